@@ -1,0 +1,3 @@
+# Input drivers
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -1,0 +1,3 @@
+# Output loads
+
+set_load 10 [all_outputs]

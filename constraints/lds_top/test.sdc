@@ -1,0 +1,33 @@
+# Test ports
+
+# Scan chain 47 is the register port's chain on reg_clk; every other chain is on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+    lappend core_scan_in "test_scan_in\[$chain\]"
+    lappend core_scan_out "test_scan_out\[$chain\]"
+}
+set test_core_inputs [get_ports [concat $core_scan_in test_scan_enable]]
+set test_core_outputs [get_ports [concat $core_scan_out test_bist_done test_bist_fail]]
+set test_reg_inputs [get_ports {test_scan_in[47]}]
+set test_reg_outputs [get_ports {test_scan_out[47]}]
+
+# budgets
+set test_core_budget [expr {$port_share * $core_period}]
+set test_reg_budget [expr {$port_share * 10000.0}]
+set_input_delay {*}$core_outside -max $test_core_budget $test_core_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_core_inputs
+set_output_delay {*}$core_outside -max $test_core_budget $test_core_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_core_outputs
+set_input_delay {*}$reg_outside -max $test_reg_budget $test_reg_inputs
+set_input_delay {*}$reg_outside -min 0.0 $test_reg_inputs
+set_output_delay {*}$reg_outside -max $test_reg_budget $test_reg_outputs
+set_output_delay {*}$reg_outside -min 0.0 $test_reg_outputs
+
+# test_mode is asynchronous and synchronised to clk, where its rise starts a BIST run. Bound it
+# to one core period beyond its port budget, and drop its hold check, which the synchroniser
+# makes meaningless.
+set_input_delay {*}$core_outside -max $test_core_budget [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+set_max_delay -ignore_clock_latency [expr {$test_core_budget + 1176.0}] -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]

@@ -1,0 +1,336 @@
+Kowloon-LDS interface
+=====================
+
+Kowloon-LDS is seen by two compute units, a register host and a tester. This
+guide gives every port and register of the two hardened levels, the timing of
+each transfer at the pins, and the outcome wherever two requests can meet on
+one word, bank, barrier slot or resource. Cycle numbers count rising edges of
+``clk``. Edge N is the edge that samples a transfer at the input pins.
+
+Top-level ports (``lds_top``)
+-----------------------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ==============================================================
+Port               Dir   Width Description
+================== ===== ===== ==============================================================
+clk                in    1     Core clock, 850 MHz in ``func`` and ``bist``, 100 MHz in ``shift``
+rst_n              in    1     Core reset, active low, asynchronous assertion
+reg_clk            in    1     Register port clock, 100 MHz, asynchronous to ``clk``
+reg_rst_n          in    1     Register port reset, active low, asynchronous assertion
+test_mode          in    1     Test mode; low in ``func``, high in ``shift`` and ``bist``
+test_scan_enable   in    1     Scan shift enable; also the test enable of every clock gate
+test_scan_in       in    48    Scan chain inputs (see below)
+test_scan_out      out   48    Scan chain outputs (low until scan is stitched)
+test_bist_done     out   1     Last BIST run has finished
+test_bist_fail     out   1     Last BIST run found a fault in an enabled partition
+================== ===== ===== ==============================================================
+
+Bits ``[4i+3:4i]`` of ``test_scan_in`` and ``test_scan_out`` carry the four
+chains of ``u_partition_i``. Bits 46:32 carry the top's chains on ``clk`` and
+bit 47 its chain on ``reg_clk``.
+
+Unit request, response and barrier ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both units have the same ports, with the prefix ``near_`` (west edge) or
+``far_`` (east edge). Lane *i* uses bits ``[16i+15:16i]`` of the address,
+``[32i+31:32i]`` of the data, ``[4i+3:4i]`` of the byte enables and
+``[2i+1:2i]`` of the opcode.
+
+==================== ===== ===== ============================================================
+Port                 Dir   Width Description
+==================== ===== ===== ============================================================
+\*_req_valid         in    1     A request is presented
+\*_req_ready         out   1     The block can take a request
+\*_req_lane_valid    in    8     Lane carries an access
+\*_req_addr          in    128   Byte address per lane; bits 1:0 are ignored
+\*_req_data          in    256   Store data or atomic operand per lane
+\*_req_be            in    32    Byte enables per lane; used by stores only
+\*_req_op            in    16    Opcode per lane (see below)
+\*_rsp_valid         out   1     A response is presented (one cycle)
+\*_rsp_data          out   256   Returned data per lane
+\*_bar_valid         in    1     A wave arrives at a barrier
+\*_bar_ready         out   1     The block can take an arrival
+\*_bar_slot          in    4     Barrier slot
+\*_bar_count         in    6     Waves expected at the slot, 1 to 32
+\*_bar_release       out   16    One bit per slot, high for one cycle on release
+==================== ===== ===== ============================================================
+
+==== ===================== ============================================
+op   Access                Returned value
+==== ===================== ============================================
+0    load                  the word before the access
+1    store                 zero
+2    integer atomic add    the word before the access
+3    FP32 atomic add       the word before the access
+==== ===================== ============================================
+
+A lane whose ``lane_valid`` bit is low returns zero and has no effect. A
+request with no valid lane still gets one response, of all zeros. Loads and
+atomics act on the whole 32-bit word and ignore the byte enables. A store
+writes the enabled bytes only. A store with no byte enabled leaves memory
+unchanged.
+
+The integer atomic adds the lane's data to the word, modulo 2^32. The FP32
+atomic adds the lane's data to the word as IEEE 754 single precision, rounding
+to nearest even, with these exceptions:
+
+* a subnormal operand is taken as a zero of the same sign;
+* a result below the smallest normal magnitude is written as a zero with the
+  sign of the exact sum;
+* an exact zero sum of operands of opposite sign is +0, and (-0) + (-0) is -0;
+* any NaN result is written as the canonical NaN 0x7FC00000, including
+  infinity plus infinity of opposite sign;
+* a sum that overflows is written as infinity of its sign.
+
+Register port
+~~~~~~~~~~~~~
+
+============ ===== ===== ===================================================
+Port         Dir   Width Description
+============ ===== ===== ===================================================
+reg_req      in    1     Access request, four-phase, on ``reg_clk``
+reg_ack      out   1     Access done, four-phase
+reg_write    in    1     High for a write
+reg_addr     in    4     Register address (word)
+reg_wdata    in    32    Write data
+reg_rdata    out   32    Read data, valid while ``reg_ack`` is high
+============ ===== ===== ===================================================
+
+Every register port signal is sampled or driven on the rising edge of
+``reg_clk``.
+
+Memory map and addressing
+-------------------------
+
+The 16-bit byte address names a 32-bit word by bits 15:2. The word address
+``w`` splits into a bank and a row:
+
+* bank = ``w[4:0]`` with the swizzle off, ``w[4:0] ^ w[9:5]`` with it on;
+* row = ``w[13:5]``.
+
+Bank bits 4:2 select the partition (``u_partition_0`` to ``_7``) and bits 1:0
+the bank in it. Row bit 8 selects one of the bank's two SRAMs and row bits
+7:0 the word in it.
+
+Request transfers
+-----------------
+
+Near port
+~~~~~~~~~
+
+A request transfers at every rising edge at which ``near_req_valid`` and
+``near_req_ready`` are both high. ``near_req_ready`` does not depend on
+``near_req_valid`` in the same cycle. At most 8 requests of one unit are in
+flight, and the block lowers ready rather than exceed this.
+
+Far link
+~~~~~~~~
+
+The far unit sits behind one retiming register in each direction of the chip
+channel. At the pins of ``lds_top`` a far request transfers at every edge at
+which ``far_req_valid`` is high. The far unit may present a request at the
+pin at edge t only if ``far_req_ready`` was high at the pin at edge t-2
+(that is, the unit saw ready through its retiming register and its request
+passes through the other one). The block holds requests that arrive in the
+two cycles after ready falls in a 2-entry skid buffer. The same rule applies
+to ``far_bar_valid`` and ``far_bar_ready``. A request presented against a low
+ready two cycles earlier is a protocol error and its outcome is not defined.
+
+Responses
+~~~~~~~~~
+
+Each request gets exactly one response, and each unit's responses come in the
+order of its requests. ``*_rsp_valid`` is high for exactly one cycle for each
+response, and there is no response ready: the unit must take every response.
+Lane *i* of ``*_rsp_data`` answers lane *i* of the request.
+
+Latency
+~~~~~~~
+
+Latency is counted from the edge that samples the request at the input pins
+(edge N) to the first edge at which the unit can sample ``*_rsp_valid`` high
+at the output pins. A load with no contention takes 7 cycles (the response is
+driven from edge N+6), within the limit of 8. Each loss at a bank adds 4
+cycles to the lane. This holds at both ports, measured at the pins of
+``lds_top``.
+
+A lane that loses a pick at its bank is offered again exactly 4 cycles after
+its earlier offer. A request is answered once all its lanes are granted, and
+then after every earlier request of the same unit has been answered.
+
+Barriers
+--------
+
+Each of the 16 slots counts wave arrivals from both units. An arrival
+transfers at an edge at which ``*_bar_valid`` is high and ``*_bar_ready`` is
+high (near), or by the far link rule above (far). The first arrival at an idle
+slot sets its expected count from ``*_bar_count``. Later arrivals at that slot
+before it releases must carry the same count. When the number of arrivals
+reaches the expected count, the slot releases: bit *slot* of
+``near_bar_release`` is high for one cycle, starting 3 edges after the edge N
+that sampled the last arrival, and bit *slot* of ``far_bar_release`` is high
+for one cycle starting 2 edges after it. Through the far link's retiming
+register both units therefore see the release in the same cycle, 4 cycles
+after the last arrival entered either port. The slot is then idle again.
+
+Arrivals at one slot from both units in the same cycle both count. Several
+slots may release in the same cycle. An arrival that would exceed the
+expected count, or a count outside 1 to 32, is a protocol error.
+
+A barrier arrival carries no memory ordering: a wave must have received the
+responses of all its earlier requests before it arrives.
+
+Registers
+---------
+
+Register accesses use a four-phase handshake on ``reg_clk``. The host drives
+``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``,
+holding them until ``reg_ack`` rises. The block performs the access in the
+core clock domain and raises ``reg_ack``. ``reg_rdata`` is valid while
+``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
+``reg_ack``. The host starts the next access only after ``reg_ack`` is low.
+
+======= ============== ====== ====== ===================================================
+Address Name           Bits   Reset  Description
+======= ============== ====== ====== ===================================================
+0x0     LDS_CONTROL    0      0      SWIZZLE: bank swizzle on
+\                      1      0      PRIORITY_FIXED: fixed unit priority at every bank
+\                      2      0      PRIORITY_FAR: with PRIORITY_FIXED, the far unit wins
+0x1     BIST_CONTROL   7:0    0xFF   PARTITION_MASK: partitions that take part in BIST
+\                      8      0      START: write 1 to request a BIST run; reads 0
+0x2     BIST_STATUS    0      0      BUSY: a BIST run is requested or running
+\                      1      0      DONE: the last BIST run has finished
+\                      2      0      FAIL: the last BIST run found a fault
+\                      15:8   0      PARTITION_FAIL: fault found, one bit per partition
+0x3     UNIT_STATUS    0      \-     NEAR_IDLE: no near request in flight
+\                      1      \-     FAR_IDLE: no far request in flight
+======= ============== ====== ====== ===================================================
+
+Other addresses read zero and ignore writes. Unlisted bits read zero.
+
+LDS_CONTROL may only be written while both units are idle (no request in
+flight and none presented, and for the far unit none in the link). UNIT_STATUS
+covers the far skid buffer but not the link's retiming register. Writes during
+a BIST run are allowed. A write of SWIZZLE changes which word each address
+names, so memory contents must be taken as lost. With PRIORITY_FIXED low, each
+bank alternates its unit priority: it flips after every cycle in which
+eligible lanes of both units met at that bank. With PRIORITY_FIXED high, PRIORITY_FAR
+decides every pick between eligible lanes of both units. In both settings the
+bank's reservation rule (see the specification) bounds how often a lane can
+be refused.
+
+Meeting on one word, bank, slot or resource
+-------------------------------------------
+
+========================================================= ====================================================================
+Case                                                      Outcome
+========================================================= ====================================================================
+Loads of one request to one word                          All return the same word
+Stores of one request to one word                         Merged; each byte comes from the highest lane that enables it
+Load and store of one request to one word                 Order is free: the load returns the word before or after the store
+Atomics, or an atomic and another access, of one request  Order is free: the accesses take effect one at a time in some order,
+to one word                                               and each returned value is the word before its own access
+Accesses of different requests of one unit to one word    Program order: each takes effect after all earlier requests' accesses
+Near and far accesses to one word                         Order is free, one at a time; loads picked together return one value
+Two arrivals at one barrier slot in one cycle             Both count
+Register write of LDS_CONTROL during traffic              Not allowed; outcome not defined
+BIST request during traffic                               Readies fall, the block drains, then BIST runs (see below)
+========================================================= ====================================================================
+
+"Order is free" means that the result is that of some serial order of the
+accesses, in which each access reads the value left by the one before it. It
+does not mean that a value can be lost or mixed: a store either is or is not
+ordered before a given atomic, and the atomic's returned value and the final
+word agree with that order.
+
+Resets
+------
+
+``rst_n`` is synchronised to ``clk`` by two flops. From the first edge after
+the synchronised core reset is asserted, every ready (``near_req_ready``,
+``near_bar_ready``, ``far_req_ready``, ``far_bar_ready``) is low and the
+register port does not acknowledge. The far readies fall 2 cycles before the
+far port logic is reset, so that requests already in the link are taken into
+the skid buffer, and rise only after the reset ends. Requests in flight are
+discarded without a response: each of their lanes may or may not have taken
+effect. Every access that was answered before the reset keeps its effect,
+because the partitions stop picking new accesses and drain their adders and
+write buffers for 12 cycles before their own reset takes effect. ``rst_n``
+must stay low for at least 16 ``clk`` cycles.
+
+After a core reset the registers hold their reset values. SRAM contents
+survive. The swizzle returns to off, so words written with the swizzle on stay
+at their swizzled places until the swizzle is written on again. Barrier slots
+return to idle, and arrivals counted before the reset are lost.
+
+``reg_rst_n`` resets only the register port's front end on ``reg_clk``. It must
+stay low for at least 4 ``reg_clk`` cycles. The
+handshake returns to idle with ``reg_ack`` low. An access whose handshake was
+cut by the reset may or may not take effect. The core is not affected.
+
+A core reset alone leaves the front end in its state. An access started
+during a core reset is not acknowledged until the core reset ends, and is
+then performed.
+
+Memory BIST
+-----------
+
+A BIST run is requested by writing START in BIST_CONTROL, or by a rising edge
+of the synchronised ``test_mode`` while ``test_scan_enable`` is low (which
+requests one run with every partition enabled; lower ``test_mode`` and raise it
+again for another). To enter scan test without a BIST run, raise
+``test_scan_enable`` before ``test_mode``. ``test_scan_enable`` must stay low
+while a run is requested or running. A write of START while BUSY is high is
+ignored. On a
+request, every ready falls. The run starts once both units have no request in
+flight and every partition's write buffers and adders are empty. Each enabled
+partition then runs March C- over its eight SRAMs in parallel. BUSY is high
+from the request to the end of the run, and readies rise again after it.
+DONE and ``test_bist_done`` rise at the end of the run and stay high until the
+next request. FAIL and ``test_bist_fail`` are high if any enabled partition
+found a fault.
+
+The contents of every SRAM of an enabled partition are lost after BIST.
+
+Partition ports (``lds_partition``)
+-----------------------------------
+
+The partition is placed eight times. The top ties ``part_id`` to the
+instance number. Lanes 0 to 7 of every lane bus are the near unit's, and 8 to
+15 the far unit's. Each lane's word address is ``{row[8:0], bank[4:0]}``
+after the swizzle.
+
+================== ===== ===== ================================================================
+Port               Dir   Width Description
+================== ===== ===== ================================================================
+clk                in    1     Core clock
+rst                in    1     Synchronous reset, active high, registered at the top
+part_id            in    3     Instance number, tied at the top
+offer_valid        in    16    Lane offered
+offer_addr         in    224   Word address per lane, 14 bits
+offer_data         in    512   Data per lane, 32 bits
+offer_be           in    64    Byte enables per lane, 4 bits
+offer_op           in    32    Opcode per lane, 2 bits
+offer_tag          in    8     Request tag: [3:0] near, [7:4] far
+priority_fixed     in    1     LDS_CONTROL.PRIORITY_FIXED
+priority_far       in    1     LDS_CONTROL.PRIORITY_FAR
+grant              out   16    Lane granted here, registered (edge N+3)
+rdata              out   512   Returned word per lane, registered (edge N+4), zero for stores and lanes not granted here
+idle               out   1     Every write buffer and adder is empty
+bist_start         in    1     One-cycle pulse: run March C-
+bist_busy          out   1     BIST running
+bist_done          out   1     BIST finished since the last start
+bist_fail          out   1     BIST found a fault since the last start
+test_mode          in    1     Holds the SRAMs' chip enables low outside BIST, to keep contents in scan test
+test_scan_enable   in    1     Scan shift enable and clock gate test enable
+test_scan_in       in    4     Scan chain inputs
+test_scan_out      out   4     Scan chain outputs (low until scan is stitched)
+================== ===== ===== ================================================================
+
+The offer for a lane is valid in the cycle after edge N+1 and is sampled by
+the partition's input register at edge N+2. ``grant`` for it is registered at
+N+3 and ``rdata`` at N+4.

@@ -1,0 +1,102 @@
+# Flow stages of one level
+#
+# make synth LEVEL=name       build/name/1_synth.v and reports/synth_cells.txt
+# make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
+# make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
+# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib
+#
+# Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
+# Trial runs: BUILD_DIR, DESIGN_JSON and THREADS can be overridden
+
+LEVEL ?= lds_partition
+BUILD_DIR ?= build/$(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+THREADS ?= 8
+
+FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+FLOW_LEVEL := flow/$(LEVEL)
+FLOW_SDC := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_MODES = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; puts $$modes' | tclsh)
+
+# stage inputs
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl
+FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+  flow/lib/settings.tcl flow/lib/scan_replace.tcl $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl \
+  $(FLOW_LEVEL)/pdn.tcl $(FLOW_SDC)
+GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+  flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
+  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+ABSTRACT_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+
+.PHONY: synth floorplan place abstract flow-force
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
+
+# Rewrite a stage's stamp only when the hash of its inputs changes, so that
+# a stage reruns for new content and never for a new date alone
+define flow_stamp
+	@mkdir -p $(BUILD_DIR)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+# Run one stage with its log and run time; a failed stage leaves no output
+define flow_run
+	@echo "== $(LEVEL): $(1)"
+	@set -o pipefail; start=$$(date +%s); \
+	  if ! $(FLOW_ENV) $(2) 2>&1 | tee $(BUILD_DIR)/logs/$(1).log; then rm -f $@; exit 1; fi; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
+endef
+
+flow-force:
+
+$(BUILD_DIR)/1_synth.inputs: flow-force
+	$(call flow_stamp,$(SYNTH_INPUTS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
+	$(call flow_run,1_synth,yosys -c flow/lib/synth.tcl)
+
+$(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v flow-force
+	$(call flow_stamp,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
+	$(call flow_run,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD_DIR)/3_1_global.inputs: $(BUILD_DIR)/2_floorplan.odb flow-force
+	$(call flow_stamp,$(GLOBAL_INPUTS))
+
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/3_1_global.inputs
+	$(call flow_run,3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
+
+$(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/3_1_global.odb flow-force
+	$(call flow_stamp,$(PLACE_INPUTS))
+
+# Stitch, repair and legalise, then check every mode's constraints on the placed database, each
+# mode in a session of its own
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
+	$(call flow_run,3_2_place,$(OPENROAD) flow/lib/place.tcl)
+	@for mode in $(FLOW_MODES); do \
+	  echo "== $(LEVEL): mode $$mode"; \
+	  log=$(BUILD_DIR)/logs/3_place_$$mode.log; \
+	  if ! MODE=$$mode $(FLOW_ENV) $(OPENROAD) flow/lib/modes.tcl > $$log 2>&1; then \
+	    tail -20 $$log; rm -f $@; exit 1; \
+	  fi; \
+	  grep '^Check:\|^Timing:' $$log; \
+	done
+
+$(BUILD_DIR)/abstract.inputs: $(BUILD_DIR)/3_place.odb flow-force
+	$(call flow_stamp,$(ABSTRACT_INPUTS))
+
+# Write each corner's view in a session of its own, because with several
+# corners loaded every view gets the slow corner's clock to output
+$(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.inputs
+	$(call flow_run,4_abstract_SS,CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_FF,CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)

@@ -1,0 +1,31 @@
+# Partition setup
+
+set design lds_partition
+
+# cells and macros
+set flavours {L SL}
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_cell SDFHx1_ASAP7_75t_L
+set macro_cells {fakeram7_256x32}
+
+# constraints by mode; shift holds every clock gate open
+set constraints constraints/lds_partition
+set modes {func shift bist}
+set main_mode func
+set gates_open_modes {shift}
+set abstract_sdc $constraints/abstract.sdc
+set clock_period 1176
+
+# scan
+set scan_enable test_scan_enable
+set scan_in test_scan_in
+set scan_out test_scan_out
+set scan_buffer BUFx2_ASAP7_75t_L
+set scan_chains 4
+set scan_chain_limit 1000
+set scan_avoid_last *first_stage*
+
+# placement and routing
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M6

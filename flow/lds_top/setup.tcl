@@ -1,0 +1,45 @@
+# Top setup
+
+set design lds_top
+
+# cells and macros
+set flavours {L SL}
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_cell SDFHx1_ASAP7_75t_L
+set macro_cells {lds_partition fakeram7_256x32}
+
+# constraints by mode
+set constraints constraints/lds_top
+set modes {func shift bist}
+set main_mode flow
+set gates_open_modes {shift}
+set clock_period 1176
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan: partitions hold ports 0 to 31, the top's clk chains take 32 to 46 and reg_clk 47
+set scan_enable test_scan_enable
+set scan_in test_scan_in
+set scan_out test_scan_out
+set scan_chains 16
+set scan_groups {clk {32 46} reg_clk {47 47}}
+set scan_chain_limit 1000
+set scan_avoid_last *first_stage*
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+
+# The library stitches one clock domain from port 0, which would cut the partitions' chains
+# here. Until it takes a level's own stitch, send its stitch to the top's.
+if {[info commands library_source] eq ""} {
+    rename source library_source
+    proc source {args} {
+        if {[lindex $args end] eq "flow/lib/scan_stitch.tcl"} {
+            lset args end flow/lds_top/scan_stitch.tcl
+        }
+        uplevel 1 [list library_source {*}$args]
+    }
+}

@@ -1,0 +1,87 @@
+# Placed abstract of one corner
+
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+set corner $::env(CORNER)
+set folder $build/abstract
+file mkdir $folder
+
+foreach file [liberty_files $corner] {
+  read_liberty $file
+}
+read_db $build/3_place.odb
+read_constraints $abstract_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Leave the source latency out of the view
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+puts "Abstract: $folder/${design}_$corner.lib"
+if {$corner ne "SS"} {
+  exit
+}
+
+# Write the LEF from the slow corner's session, every used layer covered
+write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+
+# Cover M6 only outside the top's reserved bands. The level's band
+# obstructions keep the level's own wires out of them, and the cover that
+# write_abstract_lef puts over the whole layer would keep the top out too.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+}
+set covers {}
+set low [$die yMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lappend covers [list $low [lindex $band 0]]
+  set low [lindex $band 1]
+}
+lappend covers [list $low [$die yMax]]
+set m6_rects {}
+foreach cover $covers {
+  lassign $cover y1 y2
+  if {$y2 > $y1} {
+    lappend m6_rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+      [expr {$y1 / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  }
+}
+set channel [open $folder/$design.lef]
+set lines [split [read $channel] \n]
+close $channel
+set result {}
+set section ""
+set layer ""
+set m6_written 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set section OBS
+  } elseif {$section eq "OBS" && [lindex $words 0] eq "END"} {
+    if {!$m6_written} {
+      lappend result "    LAYER M6 ;" {*}$m6_rects
+    }
+    set section ""
+  } elseif {$section eq "OBS" && [lindex $words 0] eq "LAYER"} {
+    set layer [lindex $words 1]
+    if {$layer eq "M6"} {
+      lappend result $line {*}$m6_rects
+      set m6_written 1
+      continue
+    }
+  } elseif {$section eq "OBS" && $layer eq "M6"} {
+    continue
+  }
+  lappend result $line
+}
+set channel [open $folder/$design.lef w]
+puts -nonewline $channel [join $result \n]
+close $channel
+puts "Abstract: $folder/$design.lef, M6 covered outside [llength $bands] reserved bands"

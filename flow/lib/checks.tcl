@@ -1,0 +1,109 @@
+# Flow checks
+
+# Read a mode's constraints, and stop on any name that matches nothing
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set misses [regexp -all -line -inline {^.*(?:not found|no valid objects|matched no|match nothing).*$} $text]
+  if {[llength $misses]} {
+    error "$sdc names objects that match nothing:\n[join $misses \n]"
+  }
+  puts "Check: $sdc read, every name matched"
+}
+
+# Stop on an unconstrained endpoint or any other finding of check_setup
+proc check_constraints {mode} {
+  if {![check_setup -verbose]} {
+    error "check_setup found problems in mode $mode: unconstrained endpoints, missing port delays, unclocked registers, loops or clocks"
+  }
+  puts "Check: mode $mode has no unconstrained endpoint and no other check_setup finding"
+}
+
+# Hold each clock gate's SE at 0 in the flow's session of a mode whose scan
+# enable holds the gates open. OpenSTA passes no clock edge through a gate
+# whose SE is held at 1, which leaves every gated register unclocked; with
+# SE at 0 the gate's enable decides, and every gated register is timed.
+proc time_open_clock_gates {} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} return
+  suppress_message STA 1521
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
+  puts "Check: SE of [llength $gates] clock gates held at 0 in the flow's timing of this mode"
+}
+
+# Stop on a macro that is unplaced, outside the core, off the grid or overlapping
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set problems {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend problems "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      lappend problems "$name is off the placement grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend problems "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $boxes]} {
+    lappend problems "no macro found"
+  }
+  if {[llength $problems]} {
+    error "macro check failed:\n[join $problems \n]"
+  }
+  puts "Check: [expr {[llength $boxes] / 2}] macros placed inside the core, on the grid, without overlap"
+}
+
+# Stop on a supply pin off its net, or a supply net that does not reach its pins
+proc check_supplies {{floorplanning 0}} {
+  set block [ord::get_db_block]
+  set problems {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      } elseif {[$net getSigType] ne $type} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not a $type net"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    error "supply check failed, [llength $problems] pins:\n[join [lrange $problems 0 20] \n]"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {$floorplanning} {
+      check_power_grid -net [$net getName] -floorplanning
+    } else {
+      check_power_grid -net [$net getName]
+    }
+  }
+  puts "Check: $pins supply pins on their nets, grid connected"
+}

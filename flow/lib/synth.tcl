@@ -1,0 +1,94 @@
+# Synthesis
+
+yosys -import
+source flow/lib/views.tcl
+file mkdir $build/reports
+
+# Read cells and macros as black boxes
+set liberty [liberty_files SS]
+read_liberty -overwrite -setattr liberty_cell -lib {*}$liberty
+
+# Read the RTL
+read_slang --top $design {*}[design_sources]
+hierarchy -check -top $design
+
+# Elaborate and optimise flat, so that ABC sees whole pipeline stages
+synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -flatten -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Name each flop after the register it holds
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Keep the clock gates that the RTL instantiates
+setattr -set keep 1 t:ICG*
+
+# Map flops to the one flop that has a scan twin
+set flop_liberty [lsearch -inline -glob $liberty *SEQ_[lindex $flavours 0]VT_SS*]
+set flop_dont_use {}
+foreach cell {DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} {
+  lappend flop_dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_liberty {*}$flop_dont_use
+opt
+setundef -zero
+
+# Map logic for delay at the clock period
+set constraint_file $build/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx4_ASAP7_75t_[lindex $flavours 0]"
+puts $channel "set_load 3.9"
+close $channel
+set logic_dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_R *_SRAM} {
+  lappend logic_dont_use -dont_use $cell
+}
+set liberty_args {}
+foreach file $liberty {
+  lappend liberty_args -liberty $file
+}
+abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$logic_dont_use \
+  -script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+
+# Tie constants and clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_[lindex $flavours 0] A Y
+check -assert -mapped
+
+# Count cells
+tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+tee -q -o $build/reports/synth_stat.json stat -json {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# Summarise the cell count
+set summary [dict create cells 0 standard_cells 0 flops 0 clock_gates 0 macros 0 slvt_cells 0 standard_area 0.0 macro_area 0.0]
+set channel [open $build/reports/synth_stat.txt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area cell]} continue
+  if {![string is double -strict $area] || $cell eq "cells"} continue
+  dict incr summary cells $count
+  if {$cell in $macro_cells} {
+    dict incr summary macros $count
+    dict set summary macro_area [expr {[dict get $summary macro_area] + $area}]
+    continue
+  }
+  dict incr summary standard_cells $count
+  dict set summary standard_area [expr {[dict get $summary standard_area] + $area}]
+  if {[string match DFF* $cell]} { dict incr summary flops $count }
+  if {[string match ICG* $cell]} { dict incr summary clock_gates $count }
+  if {[string match *_SL $cell]} { dict incr summary slvt_cells $count }
+}
+close $channel
+if {[dict get $summary cells] == 0} {
+  error "no cell lines found in $build/reports/synth_stat.txt"
+}
+set channel [open $build/reports/synth_cells.txt w]
+dict for {key value} $summary {
+  puts $channel [format "%-16s %s" $key $value]
+}
+puts $channel [format "%-16s %.1f" slvt_percent [expr {100.0 * [dict get $summary slvt_cells] / [dict get $summary standard_cells]}]]
+close $channel
+puts "Synthesis: [dict get $summary cells] cells, [dict get $summary flops] flops, [dict get $summary macros] macros"

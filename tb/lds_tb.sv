@@ -1,0 +1,2343 @@
+// Kowloon-LDS top-level testbench
+
+`timescale 1ns/1ps
+
+// Pins of the block under test
+interface lds_tb_pins;
+
+  // Clocks and resets
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // Test port
+  logic test_mode;
+  logic test_scan_enable;
+  logic [47:0] test_scan_in;
+  logic [47:0] test_scan_out;
+  logic test_bist_done;
+  logic test_bist_fail;
+
+  // Near unit port
+  logic near_req_valid;
+  logic near_req_ready;
+  logic [7:0] near_req_lane_valid;
+  logic [127:0] near_req_addr;
+  logic [255:0] near_req_data;
+  logic [31:0] near_req_be;
+  logic [15:0] near_req_op;
+  logic near_rsp_valid;
+  logic [255:0] near_rsp_data;
+  logic near_bar_valid;
+  logic near_bar_ready;
+  logic [3:0] near_bar_slot;
+  logic [5:0] near_bar_count;
+  logic [15:0] near_bar_release;
+
+  // Far unit link, at the pins of the block
+  logic far_req_valid;
+  logic far_req_ready;
+  logic [7:0] far_req_lane_valid;
+  logic [127:0] far_req_addr;
+  logic [255:0] far_req_data;
+  logic [31:0] far_req_be;
+  logic [15:0] far_req_op;
+  logic far_rsp_valid;
+  logic [255:0] far_rsp_data;
+  logic far_bar_valid;
+  logic far_bar_ready;
+  logic [3:0] far_bar_slot;
+  logic [5:0] far_bar_count;
+  logic [15:0] far_bar_release;
+
+  // Register port
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [3:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+endinterface
+
+// Bench state, stimulus and checks
+package lds_tb_pkg;
+
+  import lds_ref_pkg::*;
+
+  localparam int NEAR = 0;
+  localparam int FAR = 1;
+
+  localparam int CHECK_MODEL = 0;
+  localparam int CHECK_LOG = 1;
+
+  localparam int LOAD_LATENCY = 7;
+  localparam int RETRY_CYCLES = 4;
+  localparam int HANG_WINDOWS = 1000;
+  localparam int ERROR_LIMIT = 20;
+  localparam int WORK_ROWS = 64;
+
+  // Request as a unit queues it
+  typedef struct packed {
+    request_t request;
+    int id;
+    int not_before;
+    int gap;
+    int expect_latency;
+    int max_latency;
+    int mode;
+    int accept_window;
+  } item_t;
+
+  typedef struct packed {
+    int slot;
+    int count;
+    int not_before;
+  } arrival_t;
+
+  class lds_bench;
+
+    virtual lds_tb_pins pins;
+    real period_ns;
+
+    // Bench state
+    string test_name;
+    int seed;
+    int window;
+    int error_count;
+    logic [63:0] random_state;
+    int next_id;
+
+    // Unit queues: waiting to be sent, and accepted but not answered
+    item_t send_queue [2][$];
+    item_t outstanding [2][$];
+    int last_accept [2];
+    arrival_t arrival_queue [2][$];
+
+    // Far unit side of the link
+    logic far_unit_req_valid;
+    item_t far_unit_item;
+    item_t far_pin_item;
+    item_t near_pin_item;
+    logic far_unit_bar_valid;
+    arrival_t far_unit_arrival;
+    logic far_ready_seen;
+    logic far_bar_ready_seen;
+    logic far_ready_last_pin;
+    logic far_bar_ready_last_pin;
+    logic far_rsp_seen_valid;
+    logic [255:0] far_rsp_seen_data;
+    logic far_rsp_last_valid;
+    logic [255:0] far_rsp_last_data;
+    logic [15:0] far_release_seen;
+    logic [15:0] far_release_last_pin;
+
+    // Responses logged for directed checks, by request id
+    logic [255:0] logged_data [int];
+    int latency_of [int];
+
+    // Throughput measurement
+    int measure_from;
+    int measure_to;
+    int measured_lanes [2];
+
+    // Core reset tracking, in windows
+    logic rst_n_last;
+    int reset_fall_window;
+    int reset_rise_window;
+    logic core_reset_effect;
+    int reset_count;
+
+    // Register port tracking
+    int reg_reset_edges;
+    logic reg_port_started;
+    logic register_job_done;
+    logic reg_ack_last;
+    logic reg_req_in_core_reset;
+
+    // BIST tracking
+    logic bist_quiet;
+    int bist_done_high_window;
+
+    // Barrier expectations, by window
+    logic [15:0] expect_near_release [int];
+    logic [15:0] expect_far_release [int];
+    int releases_seen;
+
+    // Random barrier traffic
+    logic barrier_random;
+    int bar_expected [SLOTS];
+    int bar_issued [SLOTS];
+    logic [1:0] bar_waiting [SLOTS];
+    int barrier_max_count;
+
+    // Random request traffic
+    logic [1:0] random_traffic;
+    int random_rows [2][$];
+    int random_banks [$];
+
+    function new(virtual lds_tb_pins pins);
+      this.pins = pins;
+      period_ns = 1.176;
+      window = 0;
+      error_count = 0;
+      next_id = 0;
+      last_accept[NEAR] = -100;
+      last_accept[FAR] = -100;
+      far_unit_req_valid = 1'b0;
+      far_unit_item = '0;
+      far_pin_item = '0;
+      near_pin_item = '0;
+      far_unit_bar_valid = 1'b0;
+      far_unit_arrival = '0;
+      far_ready_seen = 1'b0;
+      far_bar_ready_seen = 1'b0;
+      far_ready_last_pin = 1'b0;
+      far_bar_ready_last_pin = 1'b0;
+      far_rsp_seen_valid = 1'b0;
+      far_rsp_seen_data = '0;
+      far_rsp_last_valid = 1'b0;
+      far_rsp_last_data = '0;
+      far_release_seen = '0;
+      far_release_last_pin = '0;
+      measure_from = 0;
+      measure_to = 0;
+      measured_lanes[NEAR] = 0;
+      measured_lanes[FAR] = 0;
+      rst_n_last = 1'b1;
+      reset_fall_window = 0;
+      reset_rise_window = 1 << 30;
+      core_reset_effect = 1'b0;
+      reset_count = 0;
+      reg_reset_edges = 0;
+      reg_port_started = 1'b0;
+      register_job_done = 1'b0;
+      reg_ack_last = 1'b0;
+      reg_req_in_core_reset = 1'b0;
+      bist_quiet = 1'b0;
+      bist_done_high_window = 0;
+      releases_seen = 0;
+      barrier_random = 1'b0;
+      barrier_max_count = 4;
+      random_traffic = 2'b00;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        bar_expected[slot] = 0;
+        bar_issued[slot] = 0;
+        bar_waiting[slot] = 2'b00;
+      end
+      memory_forget_all();
+      registers_reset();
+      barrier_reset();
+    endfunction
+
+    // Failure reporting
+
+    function void fail(string message);
+      error_count++;
+      $display("[%0t] ERROR window %0d: %s", $time, window, message);
+      if (error_count >= ERROR_LIMIT) begin
+        $display("BENCH FAIL: %0d errors, run stopped", error_count);
+        $error("bench failed");
+        $finish;
+      end
+    endfunction
+
+    function void note(string message);
+      $display("[%0t] window %0d: %s", $time, window, message);
+    endfunction
+
+    // Random numbers
+
+    function logic [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[47:16];
+    endfunction
+
+    function int random_below(int limit);
+      return int'(random32() % limit);
+    endfunction
+
+    // A normal FP32 value of moderate size
+    function logic [31:0] random_float();
+      logic [31:0] value;
+      value = random32();
+      value[30:23] = 8'd120 + 8'(random_below(16));
+      return value;
+    endfunction
+
+    // Requests
+
+    function item_t new_item();
+      item_t item;
+      item = '0;
+      item.id = next_id;
+      next_id++;
+      item.mode = CHECK_MODEL;
+      return item;
+    endfunction
+
+    function void set_lane(inout item_t item, input int lane, input logic [1:0] op,
+                           input logic [15:0] address, input logic [31:0] data, input logic [3:0] enables);
+      item.request.lane_valid[lane] = 1'b1;
+      item.request.op[2*lane +: 2] = op;
+      item.request.addr[16*lane +: 16] = address;
+      item.request.data[32*lane +: 32] = data;
+      item.request.be[4*lane +: 4] = enables;
+    endfunction
+
+    // Tests use 64 rows, 32 in each SRAM of a bank, so that the memory
+    // can be filled and checked quickly
+    function int work_row(int index);
+      return index < 32 ? index : 224 + index;
+    endfunction
+
+    function int random_row();
+      return work_row(random_below(WORK_ROWS));
+    endfunction
+
+    // A row of the unit's own parity, so that the units share no word
+    function int unit_row(int unit);
+      return work_row(2 * random_below(WORK_ROWS / 2) + unit);
+    endfunction
+
+    function logic [15:0] bank_address(int bank, int row);
+      return address_of(bank, row, swizzle);
+    endfunction
+
+    function void send(int unit, item_t item);
+      send_queue[unit].push_back(item);
+    endfunction
+
+    function void arrive(int unit, int slot, int count, int not_before);
+      arrival_t arrival;
+      arrival.slot = slot;
+      arrival.count = count;
+      arrival.not_before = not_before;
+      arrival_queue[unit].push_back(arrival);
+    endfunction
+
+    function bit units_idle();
+      return send_queue[NEAR].size() == 0 && send_queue[FAR].size() == 0 && outstanding[NEAR].size() == 0 &&
+             outstanding[FAR].size() == 0 && !far_unit_req_valid && !pins.far_req_valid;
+    endfunction
+
+    function bit barriers_idle();
+      bit idle;
+      idle = arrival_queue[NEAR].size() == 0 && arrival_queue[FAR].size() == 0 && !far_unit_bar_valid &&
+             !pins.far_bar_valid && expect_near_release.num() == 0 && expect_far_release.num() == 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (bar_expected[slot] != 0)
+          idle = 0;
+      end
+      return idle;
+    endfunction
+
+    function int lane_count(logic [7:0] lanes);
+      int count;
+      count = 0;
+      for (int i = 0; i < 8; i++)
+        count += int'(lanes[i]);
+      return count;
+    endfunction
+
+    function string unit_name(int unit);
+      return unit == NEAR ? "near" : "far";
+    endfunction
+
+    // Waiting
+
+    task wait_windows(int count);
+      int target;
+      target = window + count;
+      while (window < target)
+        @(negedge pins.clk);
+    endtask
+
+    task wait_idle(string what);
+      int start;
+      start = window;
+      while (!units_idle() || !barriers_idle()) begin
+        @(negedge pins.clk);
+        if (window - start > 20000) begin
+          fail($sformatf("%s: traffic did not drain (near %0d/%0d, far %0d/%0d queued/in flight)", what,
+                         send_queue[NEAR].size(), outstanding[NEAR].size(), send_queue[FAR].size(),
+                         outstanding[FAR].size()));
+          return;
+        end
+      end
+      wait_windows(4);
+    endtask
+
+    // Core cycle: drive after each rising edge, sample before the next
+    task core_loop();
+      @(posedge pins.clk);
+      forever begin
+        #(period_ns / 4.0);
+        window++;
+        drive_cycle();
+        @(negedge pins.clk);
+        sample_cycle();
+        @(posedge pins.clk);
+      end
+    endtask
+
+    // Drive the inputs that edge 'window' samples
+    function void drive_cycle();
+      item_t item;
+
+      // Far link toward the block
+      far_pin_item = far_unit_item;
+      pins.far_req_valid = far_unit_req_valid;
+      pins.far_req_lane_valid = far_unit_item.request.lane_valid;
+      pins.far_req_addr = far_unit_item.request.addr;
+      pins.far_req_data = far_unit_item.request.data;
+      pins.far_req_be = far_unit_item.request.be;
+      pins.far_req_op = far_unit_item.request.op;
+      pins.far_bar_valid = far_unit_bar_valid;
+      pins.far_bar_slot = far_unit_arrival.slot[3:0];
+      pins.far_bar_count = far_unit_arrival.count[5:0];
+
+      // Far link toward the far unit
+      far_ready_seen = far_ready_last_pin;
+      far_bar_ready_seen = far_bar_ready_last_pin;
+
+      // Random traffic refill
+      for (int unit = 0; unit < 2; unit++) begin
+        if (random_traffic[unit] && send_queue[unit].size() < 2)
+          send(unit, random_request(unit));
+      end
+      if (barrier_random)
+        random_arrivals();
+
+      // Far unit: issue for the next window if it saw ready
+      far_unit_req_valid = 1'b0;
+      if (far_ready_seen && send_queue[FAR].size() > 0) begin
+        item = send_queue[FAR][0];
+        if (window + 1 >= item.not_before && window + 1 >= last_accept[FAR] + item.gap) begin
+          far_unit_item = send_queue[FAR].pop_front();
+          far_unit_req_valid = 1'b1;
+          last_accept[FAR] = window + 1;
+        end
+      end
+      far_unit_bar_valid = 1'b0;
+      if (far_bar_ready_seen && arrival_queue[FAR].size() > 0) begin
+        if (window + 1 >= arrival_queue[FAR][0].not_before) begin
+          far_unit_arrival = arrival_queue[FAR].pop_front();
+          far_unit_bar_valid = 1'b1;
+        end
+      end
+
+      // Near unit
+      pins.near_req_valid = 1'b0;
+      if (send_queue[NEAR].size() > 0) begin
+        item = send_queue[NEAR][0];
+        if (window >= item.not_before && window >= last_accept[NEAR] + item.gap) begin
+          near_pin_item = item;
+          pins.near_req_valid = 1'b1;
+          pins.near_req_lane_valid = item.request.lane_valid;
+          pins.near_req_addr = item.request.addr;
+          pins.near_req_data = item.request.data;
+          pins.near_req_be = item.request.be;
+          pins.near_req_op = item.request.op;
+        end
+      end
+      pins.near_bar_valid = 1'b0;
+      if (arrival_queue[NEAR].size() > 0 && window >= arrival_queue[NEAR][0].not_before) begin
+        pins.near_bar_valid = 1'b1;
+        pins.near_bar_slot = arrival_queue[NEAR][0].slot[3:0];
+        pins.near_bar_count = arrival_queue[NEAR][0].count[5:0];
+      end
+    endfunction
+
+    // Observe what edge 'window' samples
+    function void sample_cycle();
+      item_t item;
+      bit judged;
+
+      // Far link toward the far unit
+      far_ready_last_pin = pins.far_req_ready;
+      far_bar_ready_last_pin = pins.far_bar_ready;
+      far_rsp_seen_valid = far_rsp_last_valid;
+      far_rsp_seen_data = far_rsp_last_data;
+      far_rsp_last_valid = pins.far_rsp_valid;
+      far_rsp_last_data = pins.far_rsp_data;
+      far_release_seen = far_release_last_pin;
+      far_release_last_pin = pins.far_bar_release;
+
+      track_core_reset();
+      judged = window >= reset_fall_window + 5;
+
+      // Request transfers
+      if (pins.near_req_valid && pins.near_req_ready) begin
+        item = near_pin_item;
+        if (send_queue[NEAR].size() > 0 && send_queue[NEAR][0].id == item.id)
+          void'(send_queue[NEAR].pop_front());
+        item.accept_window = window;
+        outstanding[NEAR].push_back(item);
+        last_accept[NEAR] = window;
+      end
+      if (pins.far_req_valid) begin
+        item = far_pin_item;
+        item.accept_window = window;
+        outstanding[FAR].push_back(item);
+      end
+
+      // Responses: near at its pins, far behind its link register
+      if (pins.near_rsp_valid === 1'b1 && reset_count > 0)
+        take_response(NEAR, window, pins.near_rsp_data);
+      if (far_rsp_seen_valid === 1'b1 && reset_count > 0)
+        take_response(FAR, window - 1, far_rsp_seen_data);
+      check_hang();
+
+      // At most 8 requests of a unit in flight at the pins; the far
+      // response of this edge is taken one window later
+      if (outstanding[NEAR].size() > 8)
+        fail($sformatf("%0d near requests in flight, more than 8 (accepted from %0d)", outstanding[NEAR].size(),
+                       outstanding[NEAR][0].accept_window));
+      if (outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1) > 8)
+        fail($sformatf("%0d far requests in flight, more than 8 (accepted from %0d)",
+                       outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1), outstanding[FAR][0].accept_window));
+
+      // Barrier arrivals and releases
+      if (pins.near_bar_valid && pins.near_bar_ready) begin
+        count_arrival(NEAR, int'(pins.near_bar_slot), int'(pins.near_bar_count));
+        if (arrival_queue[NEAR].size() > 0)
+          void'(arrival_queue[NEAR].pop_front());
+      end
+      if (pins.far_bar_valid)
+        count_arrival(FAR, int'(pins.far_bar_slot), int'(pins.far_bar_count));
+      check_releases(judged);
+
+      // Readies while BIST runs
+      if (pins.test_bist_done === 1'b1)
+        bist_done_high_window = window;
+      if (bist_quiet && pins.test_bist_done !== 1'b1 && window >= bist_done_high_window + 3) begin
+        if (!readies_low())
+          fail({"ready high while BIST is requested or running ", readies()});
+      end
+    endfunction
+
+    function bit readies_low();
+      return pins.near_req_ready === 1'b0 && pins.far_req_ready === 1'b0 && pins.near_bar_ready === 1'b0 &&
+             pins.far_bar_ready === 1'b0;
+    endfunction
+
+    function string readies();
+      return $sformatf("(near %b/%b, far %b/%b)", pins.near_req_ready, pins.near_bar_ready, pins.far_req_ready,
+                       pins.far_bar_ready);
+    endfunction
+
+    // Core reset: readies low from the third edge after rst_n falls
+    // until it rises, nothing answered from the fifth
+    function void track_core_reset();
+      if (!pins.rst_n && rst_n_last) begin
+        reset_fall_window = window;
+        reset_rise_window = 1 << 30;
+      end
+      if (pins.rst_n && !rst_n_last)
+        reset_rise_window = window;
+      rst_n_last = pins.rst_n;
+
+      if (window >= reset_fall_window + 3 && window <= reset_rise_window) begin
+        core_reset_effect = !pins.rst_n;
+        if (!readies_low())
+          fail({"ready high during core reset ", readies()});
+      end else begin
+        core_reset_effect = 1'b0;
+      end
+
+      // Drop what was in flight, once the reset has acted
+      if (window == reset_fall_window + 5) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          if (outstanding[unit].size() > 0)
+            note($sformatf("core reset drops %0d %s requests", outstanding[unit].size(), unit_name(unit)));
+          while (outstanding[unit].size() > 0) begin
+            item_t item;
+            item = outstanding[unit].pop_front();
+            forget_request(item.request);
+          end
+        end
+        core_reset();
+        expect_near_release.delete();
+        expect_far_release.delete();
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          bar_expected[slot] = 0;
+          bar_issued[slot] = 0;
+          bar_waiting[slot] = 2'b00;
+        end
+        reset_count++;
+      end
+    endfunction
+
+    // Check a response against the oldest request of the unit
+    function void take_response(int unit, int pin_window, logic [255:0] data);
+      item_t item;
+      int latency;
+      string message;
+
+      if (pin_window >= reset_fall_window + 5 && pin_window <= reset_rise_window + 2) begin
+        fail($sformatf("%s response during core reset", unit_name(unit)));
+        return;
+      end
+      if (outstanding[unit].size() == 0) begin
+        fail($sformatf("%s response without a request in flight: %064x", unit_name(unit), data));
+        return;
+      end
+      item = outstanding[unit].pop_front();
+      latency = pin_window - item.accept_window;
+      latency_of[item.id] = latency;
+
+      if (item.expect_latency != 0 && latency != item.expect_latency)
+        fail($sformatf("%s request %0d: latency %0d cycles, expected exactly %0d", unit_name(unit), item.id, latency,
+                       item.expect_latency));
+      if (item.max_latency != 0 && latency > item.max_latency)
+        fail($sformatf("%s request %0d: latency %0d cycles, bound %0d", unit_name(unit), item.id, latency,
+                       item.max_latency));
+
+      if (item.mode == CHECK_LOG) begin
+        logged_data[item.id] = data;
+      end else if (!check_request(item.request, data, message)) begin
+        fail($sformatf("%s request %0d accepted at %0d:%s", unit_name(unit), item.id, item.accept_window, message));
+      end
+
+      if (pin_window >= measure_from && pin_window < measure_to)
+        measured_lanes[unit] += lane_count(item.request.lane_valid);
+    endfunction
+
+    function void check_hang();
+      for (int unit = 0; unit < 2; unit++) begin
+        if (outstanding[unit].size() > 0 && window - outstanding[unit][0].accept_window > HANG_WINDOWS) begin
+          fail($sformatf("%s request %0d accepted at %0d has no response after %0d cycles", unit_name(unit),
+                         outstanding[unit][0].id, outstanding[unit][0].accept_window, HANG_WINDOWS));
+          void'(outstanding[unit].pop_front());
+        end
+      end
+    endfunction
+
+    // Barrier model and release checks
+
+    function void count_arrival(int unit, int slot, int count);
+      string message;
+      if (count < 1 || count > 32)
+        fail($sformatf("bench sent a barrier count of %0d", count));
+      if (barrier_arrive(slot, count, message)) begin
+        expect_near_release[window + 4] = expect_near_release.exists(window + 4) ?
+                                          (expect_near_release[window + 4] | (16'h1 << slot)) : (16'h1 << slot);
+        expect_far_release[window + 3] = expect_far_release.exists(window + 3) ?
+                                         (expect_far_release[window + 3] | (16'h1 << slot)) : (16'h1 << slot);
+      end
+      if (message != "")
+        fail({"bench broke the barrier protocol: ", message});
+    endfunction
+
+    function void check_releases(bit judged);
+      logic [15:0] near_expected;
+      logic [15:0] far_expected;
+
+      near_expected = expect_near_release.exists(window) ? expect_near_release[window] : 16'h0;
+      far_expected = expect_far_release.exists(window) ? expect_far_release[window] : 16'h0;
+      expect_near_release.delete(window);
+      expect_far_release.delete(window);
+
+      if (judged && window >= 8) begin
+        if (pins.near_bar_release !== near_expected)
+          fail($sformatf("near_bar_release %04x, expected %04x", pins.near_bar_release, near_expected));
+        if (pins.far_bar_release !== far_expected)
+          fail($sformatf("far_bar_release %04x, expected %04x", pins.far_bar_release, far_expected));
+        if (window >= reset_fall_window + 6 && pins.near_bar_release !== far_release_seen)
+          fail($sformatf("release seen by the near unit %04x and by the far unit %04x differ", pins.near_bar_release,
+                         far_release_seen));
+        releases_seen += $countones(pins.near_bar_release);
+      end
+
+      // Slots of the random arrivals become free once both units saw them
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (pins.near_bar_release[slot] === 1'b1)
+          bar_waiting[slot][NEAR] = 1'b0;
+        if (far_release_seen[slot] === 1'b1)
+          bar_waiting[slot][FAR] = 1'b0;
+        if (bar_expected[slot] != 0 && bar_issued[slot] == bar_expected[slot] && bar_waiting[slot] == 2'b00) begin
+          bar_expected[slot] = 0;
+          bar_issued[slot] = 0;
+        end
+      end
+    endfunction
+
+    // Complete the slots that random arrivals left part-way
+    function void complete_random_slots();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        while (bar_expected[slot] != 0 && bar_issued[slot] < bar_expected[slot]) begin
+          bar_issued[slot]++;
+          if (bar_issued[slot] == bar_expected[slot])
+            bar_waiting[slot] = 2'b11;
+          arrive(bar_issued[slot] % 2, slot, bar_expected[slot], 0);
+        end
+      end
+    endfunction
+
+    // Random arrivals from both units, never past a slot's count
+    function void random_arrivals();
+      for (int unit = 0; unit < 2; unit++) begin
+        int slot;
+        if (arrival_queue[unit].size() > 0 || random_below(4) != 0)
+          continue;
+        slot = random_below(SLOTS);
+        if (bar_expected[slot] == 0) begin
+          bar_expected[slot] = 1 + random_below(barrier_max_count);
+          bar_issued[slot] = 0;
+        end
+        if (bar_issued[slot] < bar_expected[slot]) begin
+          bar_issued[slot]++;
+          if (bar_issued[slot] == bar_expected[slot])
+            bar_waiting[slot] = 2'b11;
+          arrive(unit, slot, bar_expected[slot], 0);
+        end
+      end
+    endfunction
+
+    // Random requests: each unit owns the words of its row parity, so
+    // the two units share banks but never a word
+    function item_t random_request(int unit);
+      item_t item;
+      int atomics [int];
+      item = new_item();
+      item.gap = random_below(4) == 0 ? 1 + random_below(6) : 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int bank;
+        int row;
+        int choice;
+        logic [1:0] op;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [3:0] enables;
+        int word;
+        if (random_below(8) == 0)
+          continue;
+        bank = random_below(3) == 0 ? random_below(32) : random_banks[random_below(random_banks.size())];
+        row = random_rows[unit][random_below(random_rows[unit].size())];
+        address = bank_address(bank, row);
+        choice = random_below(20);
+        op = choice < 8 ? OP_LOAD : choice < 14 ? OP_STORE : choice < 17 ? OP_ADD : OP_FADD;
+        data = op == OP_FADD ? random_float() : random32();
+        enables = random_below(2) == 0 ? 4'hf : 4'(random32());
+        word = word_of(address);
+        if (op == OP_ADD || op == OP_FADD) begin
+          if (atomics.exists(word) && atomics[word] >= 3)
+            op = OP_LOAD;
+          else
+            atomics[word] = atomics.exists(word) ? atomics[word] + 1 : 1;
+        end
+        set_lane(item, lane, op, address, data, enables);
+      end
+      return item;
+    endfunction
+
+    // Register port host
+
+    // Watch reg_ack, and count reg_clk edges in reset
+    task register_monitor();
+      forever begin
+        @(negedge pins.reg_clk);
+        if (pins.reg_rst_n === 1'b0) begin
+          if (reg_reset_edges >= 3 && pins.reg_ack !== 1'b0)
+            fail("reg_ack high during register port reset");
+        end
+        if (pins.reg_rst_n === 1'b1 && reg_port_started) begin
+          if (pins.reg_ack === 1'b1 && reg_ack_last === 1'b0 && pins.reg_req !== 1'b1)
+            fail("reg_ack rose without reg_req");
+          if (pins.reg_ack === 1'b1 && reg_ack_last === 1'b0 && reg_req_in_core_reset && !pins.rst_n)
+            fail("reg_ack for an access started during core reset, before the reset ended");
+        end
+        reg_ack_last = pins.reg_ack;
+      end
+    endtask
+
+    task register_reset_counter();
+      forever begin
+        @(posedge pins.reg_clk);
+        if (pins.reg_rst_n === 1'b0) begin
+          reg_reset_edges++;
+          if (reg_reset_edges >= 3)
+            reg_port_started = 1'b1;
+        end else begin
+          reg_reset_edges = 0;
+        end
+      end
+    endtask
+
+    // One four-phase access; returns the read data
+    task register_access(input logic write, input logic [3:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+      int cycles;
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_write = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_req = 1'b1;
+      reg_req_in_core_reset = core_reset_effect;
+      cycles = 0;
+      read_data = '0;
+      forever begin
+        @(negedge pins.reg_clk);
+        if (pins.reg_ack === 1'b1)
+          break;
+        cycles++;
+        if (cycles > 400) begin
+          fail($sformatf("register %0s of %0h: no reg_ack", write ? "write" : "read", address));
+          break;
+        end
+      end
+      read_data = pins.reg_rdata;
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_req = 1'b0;
+      reg_req_in_core_reset = 1'b0;
+      cycles = 0;
+      forever begin
+        @(negedge pins.reg_clk);
+        if (pins.reg_ack !== 1'b1)
+          break;
+        cycles++;
+        if (cycles > 400) begin
+          fail("reg_ack stays high after reg_req fell");
+          break;
+        end
+      end
+      if (write)
+        register_write(address, data);
+    endtask
+
+    task register_write_checked(logic [3:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      register_access(1'b1, address, data, unused);
+    endtask
+
+    task register_read_checked(logic [3:0] address);
+      logic [31:0] value;
+      logic [31:0] expected;
+      register_access(1'b0, address, '0, value);
+      expected = register_read(address, 1'b1, 1'b1);
+      if (value !== expected)
+        fail($sformatf("register %0h reads %08x, expected %08x", address, value, expected));
+    endtask
+
+    // Resets
+
+    task start_core_reset(real phase);
+      @(posedge pins.clk);
+      #(period_ns * phase);
+      pins.rst_n = 1'b0;
+    endtask
+
+    task end_core_reset(real phase);
+      @(posedge pins.clk);
+      #(period_ns * phase);
+      pins.rst_n = 1'b1;
+    endtask
+
+    // Wait until both request readies are high again after a reset
+    task wait_ready(string what);
+      int start;
+      start = window;
+      while (!(pins.near_req_ready === 1'b1 && pins.far_req_ready === 1'b1)) begin
+        @(negedge pins.clk);
+        if (window - start > 2000) begin
+          fail($sformatf("%s: readies stay low", what));
+          return;
+        end
+      end
+    endtask
+
+    // Memory fill and check of the working rows, 8 consecutive words a
+    // request, the units on alternate groups of banks so that they do not
+    // conflict
+
+    task sweep_memory(logic [1:0] op);
+      for (int i = 0; i < WORK_ROWS; i++) begin
+        for (int group = 0; group < 4; group++) begin
+          item_t item;
+          item = new_item();
+          for (int lane = 0; lane < LANES; lane++)
+            set_lane(item, lane, op, 16'((work_row(i) * 32 + 8 * group + lane) * 4), random32(), 4'hf);
+          send(group % 2, item);
+        end
+      end
+      wait_idle(op == OP_STORE ? "memory fill" : "memory check");
+    endtask
+
+    task fill_memory();
+      sweep_memory(OP_STORE);
+    endtask
+
+    task check_memory(string what);
+      note($sformatf("checking the working rows by loads (%s)", what));
+      sweep_memory(OP_LOAD);
+    endtask
+
+    // Throughput streams
+
+    // Request k of a unit takes one word in each of 8 banks: the near unit
+    // banks 0-7 and 16-23 on alternate requests, the far unit 8-15 and 24-31
+    function item_t stream_request(int unit, int k, int kind);
+      item_t item;
+      int group;
+      int row;
+      item = new_item();
+      group = 2 * (k % 2) + unit;
+      row = work_row((k / 2) % WORK_ROWS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [15:0] address;
+        int choice;
+        address = bank_address(8 * group + lane, row);
+        if (kind == 0) begin
+          set_lane(item, lane, OP_FADD, address, random_float(), 4'h0);
+        end else begin
+          choice = random_below(4);
+          if (choice < 2)
+            set_lane(item, lane, OP_LOAD, address, '0, 4'h0);
+          else if (choice == 2)
+            set_lane(item, lane, OP_STORE, address, random32(), 4'hf);
+          else
+            set_lane(item, lane, OP_STORE, address, random32(), 4'(1 + random_below(14)));
+        end
+      end
+      return item;
+    endfunction
+
+    // Stream both units and report lanes answered per cycle in steady state
+    task run_stream(int kind, int requests, string figure);
+      int start;
+      int first_id;
+      int worst;
+      real rate;
+      start = window + 4;
+      first_id = next_id;
+      for (int k = 0; k < requests; k++) begin
+        item_t item;
+        for (int unit = 0; unit < 2; unit++) begin
+          item = stream_request(unit, k, kind);
+          item.not_before = start;
+          item.expect_latency = kind == 0 ? 0 : LOAD_LATENCY;
+          send(unit, item);
+        end
+      end
+      measured_lanes[NEAR] = 0;
+      measured_lanes[FAR] = 0;
+      measure_from = start + LOAD_LATENCY + 40;
+      measure_to = start + requests - 20;
+      wait_idle(figure);
+      rate = real'(measured_lanes[NEAR] + measured_lanes[FAR]) / real'(measure_to - measure_from);
+      worst = 0;
+      for (int id = first_id; id < next_id; id++) begin
+        if (latency_of.exists(id) && latency_of[id] > worst)
+          worst = latency_of[id];
+      end
+      note($sformatf("%s: longest latency %0d cycles", figure, worst));
+      $display("FIGURE %s %0.3f", figure, rate);
+      $display("FIGURE %s_start_ns %0.1f", figure, (measure_from * period_ns));
+      $display("FIGURE %s_end_ns %0.1f", figure, (measure_to * period_ns));
+      note($sformatf("%s: near %0d and far %0d lanes in %0d cycles", figure, measured_lanes[NEAR],
+                     measured_lanes[FAR], measure_to - measure_from));
+      if (rate < 16.0)
+        fail($sformatf("%s is %0.3f, below 16 lanes a cycle", figure, rate));
+      measure_from = 0;
+      measure_to = 0;
+    endtask
+
+    // Common start of every run: both resets, then fill memory
+
+    task start_run();
+      repeat (20) @(posedge pins.clk);
+      #0.77;
+      pins.reg_rst_n = 1'b1;
+      repeat (4) @(posedge pins.clk);
+      end_core_reset(0.37);
+      wait_ready("first reset");
+      fill_memory();
+    endtask
+
+    task finish_run();
+      wait_idle("end of run");
+      check_memory("end of run");
+      $display("FIGURE cycles %0d", window);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors", error_count);
+        $error("bench failed");
+      end
+      $finish;
+    endtask
+
+    // Helpers for directed tests
+
+    function item_t one_lane(logic [1:0] op, logic [15:0] address, logic [31:0] data,
+                                       logic [3:0] enables);
+      item_t item;
+      item = new_item();
+      set_lane(item, 0, op, address, data, enables);
+      return item;
+    endfunction
+
+    task wait_response(int id, string what);
+      int start;
+      start = window;
+      while (!latency_of.exists(id)) begin
+        @(negedge pins.clk);
+        if (window - start > 2 * HANG_WINDOWS) begin
+          fail($sformatf("%s: request %0d never answered", what, id));
+          return;
+        end
+      end
+    endtask
+
+    // Write a word through the near unit and wait for it
+    task poke(logic [15:0] address, logic [31:0] value);
+      send(NEAR, one_lane(OP_STORE, address, value, 4'hf));
+      wait_idle("poke");
+    endtask
+
+    // Find a serial order of two units' single-lane accesses to one word
+    // that explains every returned value; loads go first when they fit
+    function bit serial_order_exists(logic [31:0] start, item_t first [$], item_t second [$],
+                                               output logic [31:0] final_value);
+      int i;
+      int j;
+      logic [31:0] value;
+      i = 0;
+      j = 0;
+      value = start;
+      while (i < first.size() || j < second.size()) begin
+        bit first_fits;
+        bit second_fits;
+        bit first_load;
+        item_t item;
+        first_fits = i < first.size() && logged_data[first[i].id][31:0] == value;
+        second_fits = j < second.size() && logged_data[second[j].id][31:0] == value;
+        first_load = i < first.size() && first[i].request.op[1:0] == OP_LOAD;
+        if (first_fits && second_fits && !first_load && second[j].request.op[1:0] != OP_LOAD) begin
+          note($sformatf("requests %0d and %0d both returned %08x", first[i].id, second[j].id, value));
+          return 0;
+        end
+        if (first_fits && (first_load || !second_fits)) begin
+          item = first[i];
+          i++;
+        end else if (second_fits) begin
+          item = second[j];
+          j++;
+        end else begin
+          note($sformatf("value %08x: next near returns %08x, next far returns %08x", value,
+                         i < first.size() ? logged_data[first[i].id][31:0] : 32'h0,
+                         j < second.size() ? logged_data[second[j].id][31:0] : 32'h0));
+          return 0;
+        end
+        if (item.request.op[1:0] == OP_ADD)
+          value = int_add(value, item.request.data[31:0]);
+        else if (item.request.op[1:0] == OP_FADD)
+          value = fp32_add(value, item.request.data[31:0]);
+      end
+      final_value = value;
+      return 1;
+    endfunction
+
+    // Latency: single loads, known conflicts, contests, forwarding
+
+    task test_latency();
+      latency_single();
+      latency_conflicts();
+      latency_contest(3'b000);
+      latency_contest(3'b010);
+      latency_contest(3'b110);
+      register_write_checked(4'h0, 32'h0);
+      latency_forwarding();
+    endtask
+
+    task latency_single();
+      note("single requests without contention");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int trial = 0; trial < 6; trial++) begin
+          item_t item;
+          int row;
+          item = new_item();
+          row = random_row();
+          for (int lane = 0; lane < LANES; lane++) begin
+            case (trial)
+              0: if (lane == 3) set_lane(item, lane, OP_LOAD, bank_address(random_below(32), row), '0, '0);
+              1: set_lane(item, lane, OP_LOAD, bank_address(4 * lane + 1, random_row()), '0, '0);
+              2: set_lane(item, lane, OP_LOAD, bank_address(17, row), '0, '0);
+              3: set_lane(item, lane, OP_LOAD, bank_address(31 - lane, row), '0, '0);
+              4: if (lane % 2 == 1) set_lane(item, lane, OP_LOAD, bank_address(lane, row), '0, '0);
+              default: ;
+            endcase
+          end
+          if (trial < 5)
+            item.expect_latency = LOAD_LATENCY;
+          send(unit, item);
+          wait_idle("single request");
+        end
+      end
+
+      // Both units at once, apart and on one word
+      for (int trial = 0; trial < 4; trial++) begin
+        item_t near_item;
+        item_t far_item;
+        int start;
+        int row;
+        start = window + 6;
+        row = random_row();
+        near_item = new_item();
+        far_item = new_item();
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (trial < 2) begin
+            set_lane(near_item, lane, OP_LOAD, bank_address(lane + 8 * trial, row), '0, '0);
+            set_lane(far_item, lane, OP_LOAD, bank_address(lane + 16 + 8 * trial, row), '0, '0);
+          end else begin
+            set_lane(near_item, lane, OP_LOAD, bank_address(lane, row), '0, '0);
+            set_lane(far_item, lane, OP_LOAD, bank_address(7 - lane, row), '0, '0);
+          end
+        end
+        near_item.not_before = start;
+        far_item.not_before = start;
+        near_item.expect_latency = LOAD_LATENCY;
+        far_item.expect_latency = LOAD_LATENCY;
+        send(NEAR, near_item);
+        send(FAR, far_item);
+        wait_idle("loads from both units");
+      end
+    endtask
+
+    // A request whose n lanes need n accesses of one bank is answered
+    // after n offers, each 4 cycles after the one before
+    task latency_conflicts();
+      note("requests with a known number of conflicts");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int n = 2; n <= 8; n++) begin
+            item_t item;
+            int bank;
+            int row;
+            bank = random_below(32);
+            row = random_below(WORK_ROWS - 8);
+            if ((kind == 3 && n > 4) || (kind != 0 && n % 2 == 1))
+              continue;
+            item = new_item();
+            for (int lane = 0; lane < n; lane++) begin
+              case (kind)
+                0: set_lane(item, lane, OP_LOAD, bank_address(bank, work_row(row + lane)), '0, '0);
+                1: set_lane(item, lane, OP_STORE, bank_address(bank, work_row(row + lane)), random32(), 4'hf);
+                2: set_lane(item, lane, lane % 2 ? OP_FADD : OP_ADD, bank_address(bank, work_row(row + lane)),
+                            lane % 2 ? random_float() : random32(), '0);
+                default: set_lane(item, lane, OP_ADD, bank_address(bank, work_row(row)), random32(), '0);
+              endcase
+            end
+            item.expect_latency = LOAD_LATENCY + RETRY_CYCLES * (n - 1);
+            send(unit, item);
+            wait_idle("conflicts");
+          end
+        end
+      end
+
+      // Two banks in one request: the busier bank decides
+      for (int unit = 0; unit < 2; unit++) begin
+        item_t item;
+        item = new_item();
+        for (int lane = 0; lane < LANES; lane++)
+          set_lane(item, lane, OP_LOAD, bank_address(lane < 5 ? 9 : 22, work_row(10 + lane)), '0, '0);
+        item.expect_latency = LOAD_LATENCY + RETRY_CYCLES * 4;
+        send(unit, item);
+        wait_idle("two banks");
+      end
+    endtask
+
+    // One lane of each unit on one bank in the same cycle: the loser is
+    // answered 4 cycles after the winner; the winner follows the priority
+    task latency_contest(logic [2:0] control);
+      int winner [4];
+      int first_winner [4];
+      note($sformatf("contests between the units, LDS_CONTROL %03b", control));
+      register_write_checked(4'h0, {29'b0, control});
+      for (int round = 0; round < 2; round++) begin
+        for (int b = 0; b < 4; b++) begin
+          item_t near_item;
+          item_t far_item;
+          int bank;
+          int start;
+          int near_latency;
+          int far_latency;
+          int expected;
+          bank = 5 + 7 * b;
+          start = window + 6;
+          near_item = one_lane(OP_LOAD, bank_address(bank, work_row(4 + round)), '0, '0);
+          far_item = one_lane(OP_LOAD, bank_address(bank, work_row(40 + round)), '0, '0);
+          near_item.not_before = start;
+          far_item.not_before = start;
+          send(NEAR, near_item);
+          send(FAR, far_item);
+          wait_idle("contest");
+          near_latency = latency_of[near_item.id];
+          far_latency = latency_of[far_item.id];
+          if (near_latency == LOAD_LATENCY && far_latency == LOAD_LATENCY + RETRY_CYCLES)
+            winner[b] = NEAR;
+          else if (far_latency == LOAD_LATENCY && near_latency == LOAD_LATENCY + RETRY_CYCLES)
+            winner[b] = FAR;
+          else begin
+            fail($sformatf("contest at bank %0d: latencies near %0d far %0d, expected 7 and 11 in some order",
+                           bank, near_latency, far_latency));
+            continue;
+          end
+          if (round == 0)
+            first_winner[b] = winner[b];
+          if (control[1])
+            expected = control[2] ? FAR : NEAR;
+          else
+            expected = round == 0 ? winner[b] : 1 - first_winner[b];
+          if (winner[b] != expected)
+            fail($sformatf("contest at bank %0d, round %0d: %s won, expected %s", bank, round,
+                           unit_name(winner[b]), unit_name(expected)));
+        end
+      end
+
+      // Loads of one word from both units are granted together
+      for (int b = 0; b < 2; b++) begin
+        item_t near_item;
+        item_t far_item;
+        int start;
+        start = window + 6;
+        near_item = one_lane(OP_LOAD, bank_address(3 + b, work_row(20)), '0, '0);
+        far_item = one_lane(OP_LOAD, bank_address(3 + b, work_row(20)), '0, '0);
+        near_item.not_before = start;
+        far_item.not_before = start;
+        near_item.expect_latency = LOAD_LATENCY;
+        far_item.expect_latency = LOAD_LATENCY;
+        send(NEAR, near_item);
+        send(FAR, far_item);
+        wait_idle("shared load");
+      end
+    endtask
+
+    // A load after an atomic or a partial store to its word is served
+    // from the forwarded word without a retry
+    task latency_forwarding();
+      note("loads after an atomic or a partial store to the same word");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int spacing = 1; spacing <= 8; spacing++) begin
+            item_t first;
+            item_t load;
+            logic [15:0] address;
+            int start;
+            address = bank_address(random_below(32), random_row());
+            case (kind)
+              0: first = one_lane(OP_ADD, address, random32(), '0);
+              1: first = one_lane(OP_FADD, address, random_float(), '0);
+              default: first = one_lane(OP_STORE, address, random32(), 4'(1 + random_below(14)));
+            endcase
+            load = one_lane(OP_LOAD, address, '0, '0);
+            start = window + 6;
+            first.not_before = start;
+            load.not_before = start + spacing;
+            load.expect_latency = LOAD_LATENCY;
+            send(unit, first);
+            send(unit, load);
+            wait_idle("forwarding");
+          end
+        end
+      end
+    endtask
+
+    // Ordering: merges, same-word atomics, store after atomic, free orders
+
+    task test_ordering();
+      model_self_test();
+      ordering_merges();
+      ordering_atomic_chains();
+      ordering_store_after_atomic();
+      ordering_free_lanes();
+      ordering_float_cases();
+    endtask
+
+    // Hand-worked FP32 sums, so a fault in the model's adder shows here
+    task model_self_test();
+      logic [15:0] address;
+      int index;
+      logic [31:0] saved;
+      logic [3:0] saved_known;
+      request_t request;
+      string message;
+      logic [31:0] cases [15][3] = '{
+        '{32'h3f80_0000, 32'h4000_0000, 32'h4040_0000},  // 1 + 2
+        '{32'h3f80_0000, 32'h3380_0000, 32'h3f80_0000},  // 1 + 2^-24, tie to even
+        '{32'h3f80_0001, 32'h3380_0000, 32'h3f80_0002},  // 1+ulp + 2^-24, tie to even upward
+        '{32'h3f80_0000, 32'h3380_0001, 32'h3f80_0001},  // just above the tie
+        '{32'h3f80_0000, 32'hbf80_0000, 32'h0000_0000},  // exact cancellation is +0
+        '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000},  // -0 + -0
+        '{32'h0000_0001, 32'h3f80_0000, 32'h3f80_0000},  // subnormal operand flushed
+        '{32'h0080_0001, 32'h8080_0000, 32'h0000_0000},  // subnormal result flushed, sign of sum
+        '{32'h8080_0001, 32'h0080_0000, 32'h8000_0000},  // negative subnormal result
+        '{32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000},  // inf - inf
+        '{32'h7fa0_0000, 32'h3f80_0000, 32'h7fc0_0000},  // signalling NaN operand
+        '{32'h7f7f_ffff, 32'h7f7f_ffff, 32'h7f80_0000},  // overflow
+        '{32'h7f7f_ffff, 32'h7300_0000, 32'h7f80_0000},  // overflow by rounding a tie
+        '{32'hff7f_ffff, 32'hf2ff_ffff, 32'hff7f_ffff},  // just below that tie
+        '{32'hc000_0000, 32'h3f80_0000, 32'hbf80_0000}   // -2 + 1
+      };
+      for (int i = 0; i < 15; i++) begin
+        logic [31:0] sum;
+        sum = fp32_add(cases[i][0], cases[i][1]);
+        if (sum !== cases[i][2])
+          fail($sformatf("reference model: %08x + %08x gives %08x, expected %08x", cases[i][0], cases[i][1], sum,
+                         cases[i][2]));
+      end
+      if (int_add(32'hffff_ffff, 32'h2) !== 32'h1)
+        fail("reference model: integer add does not wrap");
+
+      // Byte stores of one request, each byte from the highest lane
+      address = bank_address(3, work_row(7));
+      index = index_of(address);
+      saved = memory[index];
+      saved_known = known[index];
+      memory_set(index, 32'h1122_3344);
+      request = '0;
+      request.lane_valid = 8'b0000_0111;
+      request.op = 16'h0015;
+      request.addr = {16'h0, 16'h0, 16'h0, 16'h0, 16'h0, address + 16'h2, address + 16'h1, address};
+      request.data = {160'h0, 32'hcccc_cccc, 32'hbbbb_bbbb, 32'haaaa_aaaa};
+      request.be = 32'h0000_0621;
+      if (!check_request(request, '0, message) || memory[index] !== 32'h11cc_ccaa)
+        fail($sformatf("reference model: byte merge gives %08x, expected 11ccccaa;%s", memory[index], message));
+      memory[index] = saved;
+      known[index] = saved_known;
+    endtask
+
+    // Byte and halfword stores of one request merge into the word
+    task ordering_merges();
+      note("byte and halfword array stores");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int trial = 0; trial < 6; trial++) begin
+          item_t item;
+          int bank;
+          int row;
+          bank = random_below(32);
+          row = random_row();
+          item = new_item();
+          for (int lane = 0; lane < LANES; lane++) begin
+            case (trial)
+              0: if (lane < 4) set_lane(item, lane, OP_STORE, bank_address(bank, row) + 16'(lane), random32(),
+                                        4'h1 << lane);
+              1: if (lane < 2) set_lane(item, lane, OP_STORE, bank_address(bank, row) + 16'(2 * lane), random32(),
+                                        lane == 0 ? 4'h3 : 4'hc);
+              2: set_lane(item, lane, OP_STORE, bank_address(lane < 4 ? bank : (bank + 1) % 32, row) + 16'(lane % 4),
+                          random32(), 4'h1 << (lane % 4));
+              3: set_lane(item, lane, OP_STORE, bank_address(bank, row), random32(), 4'(random32()));
+              4: if (lane < 3) set_lane(item, lane, OP_STORE, bank_address(bank, row), random32(),
+                                        lane == 0 ? 4'h1 : lane == 1 ? 4'h4 : 4'h2);
+              default: if (lane % 2 == 0) set_lane(item, lane, OP_STORE, bank_address(bank, row) + 16'(lane % 4),
+                                                   random32(), lane < 4 ? 4'h3 : 4'hc);
+            endcase
+          end
+          item.expect_latency = LOAD_LATENCY;
+          send(unit, item);
+          send(unit, one_lane(OP_LOAD, bank_address(bank, row), '0, '0));
+          if (trial == 2)
+            send(unit, one_lane(OP_LOAD, bank_address((bank + 1) % 32, row), '0, '0));
+          wait_idle("merges");
+        end
+      end
+    endtask
+
+    // Same-word atomics at 1 to 4 cycles apart, every value checked
+    task ordering_atomic_chains();
+      note("same-word atomic chains");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            logic [15:0] address;
+            int start;
+            address = bank_address(random_below(32), random_row());
+            start = window + 6;
+            for (int i = 0; i < 8; i++) begin
+              item_t item;
+              item = one_lane(kind == 0 ? OP_ADD : OP_FADD, address, kind == 0 ? random32() : random_float(), '0);
+              item.not_before = start + spacing * i;
+              send(unit, item);
+            end
+            send(unit, one_lane(OP_LOAD, address, '0, '0));
+            wait_idle("atomic chain");
+          end
+        end
+      end
+
+      // Both units on one word, alternating every cycle and every 2 cycles
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        item_t near_items [$];
+        item_t far_items [$];
+        logic [15:0] address;
+        logic [31:0] start_value;
+        logic [31:0] final_value;
+        item_t check;
+        int start;
+        address = bank_address(random_below(32), random_row());
+        start_value = random32();
+        poke(address, start_value);
+        start = window + 6;
+        for (int i = 0; i < 6; i++) begin
+          item_t item;
+          item = one_lane(OP_ADD, address, random32() | 32'h1, '0);
+          item.mode = CHECK_LOG;
+          item.not_before = start + 2 * spacing * i;
+          near_items.push_back(item);
+          send(NEAR, item);
+          item = one_lane(OP_ADD, address, random32() | 32'h1, '0);
+          item.mode = CHECK_LOG;
+          item.not_before = start + 2 * spacing * i + spacing;
+          far_items.push_back(item);
+          send(FAR, item);
+        end
+        check = one_lane(OP_LOAD, address, '0, '0);
+        check.mode = CHECK_LOG;
+        wait_idle("shared atomic chain");
+        send(NEAR, check);
+        wait_idle("shared atomic chain");
+        if (!serial_order_exists(start_value, near_items, far_items, final_value))
+          fail($sformatf("near and far atomics on %04x, %0d cycles apart: no serial order explains the values",
+                         address, spacing));
+        else if (logged_data[check.id][31:0] !== final_value)
+          fail($sformatf("near and far atomics on %04x: word ends %08x, the serial order gives %08x", address,
+                         logged_data[check.id][31:0], final_value));
+        memory_set(index_of(address), logged_data[check.id][31:0]);
+      end
+    endtask
+
+    // A store picked one cycle after an atomic to its word takes effect
+    // after it, so the word ends as the store left it
+    task ordering_store_after_atomic();
+      note("store one cycle after an atomic to the same word");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          item_t atomic;
+          item_t store;
+          logic [15:0] address;
+          int start;
+          address = bank_address(random_below(32), random_row());
+          atomic = one_lane(kind % 2 == 0 ? OP_ADD : OP_FADD, address, kind % 2 == 0 ? random32() : random_float(),
+                            '0);
+          store = one_lane(OP_STORE, address, random32(), kind < 2 ? 4'hf : 4'h6);
+          start = window + 6;
+          atomic.not_before = start;
+          store.not_before = start + 1;
+          send(unit, atomic);
+          send(unit, store);
+          for (int i = 1; i <= 8; i++) begin
+            item_t load;
+            load = one_lane(OP_LOAD, address, '0, '0);
+            load.not_before = start + 1 + i;
+            send(unit, load);
+          end
+          wait_idle("store after atomic");
+        end
+      end
+
+      // Near atomic and far store one cycle later: either order, never a lost value
+      for (int trial = 0; trial < 4; trial++) begin
+        item_t atomic;
+        item_t store;
+        item_t check;
+        logic [15:0] address;
+        logic [31:0] old_value;
+        logic [31:0] store_value;
+        logic [31:0] returned;
+        logic [31:0] final_value;
+        int start;
+        address = bank_address(random_below(32), random_row());
+        old_value = random32();
+        poke(address, old_value);
+        store_value = random32();
+        atomic = one_lane(OP_ADD, address, random32() | 32'h1, '0);
+        store = one_lane(OP_STORE, address, store_value, 4'hf);
+        atomic.mode = CHECK_LOG;
+        store.mode = CHECK_LOG;
+        start = window + 6;
+        atomic.not_before = start;
+        store.not_before = start + 1;
+        send(trial % 2 == 0 ? NEAR : FAR, atomic);
+        send(trial % 2 == 0 ? FAR : NEAR, store);
+        wait_idle("cross-unit store after atomic");
+        check = one_lane(OP_LOAD, address, '0, '0);
+        check.mode = CHECK_LOG;
+        send(NEAR, check);
+        wait_idle("cross-unit store after atomic");
+        returned = logged_data[atomic.id][31:0];
+        final_value = logged_data[check.id][31:0];
+        if (logged_data[store.id] !== '0)
+          fail("store returned data");
+        if (!((returned === old_value && final_value === store_value) ||
+              (returned === store_value && final_value === store_value + atomic.request.data[31:0])))
+          fail($sformatf("atomic then store across units on %04x: atomic returned %08x, word ends %08x %s",
+                         address, returned, final_value,
+                         $sformatf("(before %08x, store %08x)", old_value, store_value)));
+        memory_set(index_of(address), final_value);
+      end
+    endtask
+
+    // Lanes of one request on one word: any serial order is accepted
+    task ordering_free_lanes();
+      note("lanes of one request on one word");
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int trial = 0; trial < 8; trial++) begin
+          item_t item;
+          logic [15:0] address;
+          address = bank_address(random_below(32), random_row());
+          item = new_item();
+          case (trial)
+            0: begin
+              set_lane(item, 0, OP_ADD, address, random32(), '0);
+              set_lane(item, 1, OP_STORE, address, random32(), 4'hf);
+            end
+            1: begin
+              set_lane(item, 2, OP_STORE, address, random32(), 4'hf);
+              set_lane(item, 5, OP_FADD, address, random_float(), '0);
+            end
+            2: begin
+              set_lane(item, 0, OP_ADD, address, random32(), '0);
+              set_lane(item, 1, OP_ADD, address, random32(), '0);
+            end
+            3: begin
+              set_lane(item, 0, OP_LOAD, address, '0, '0);
+              set_lane(item, 1, OP_STORE, address, random32(), 4'h3);
+              set_lane(item, 4, OP_LOAD, address, '0, '0);
+            end
+            4: begin
+              set_lane(item, 3, OP_ADD, address, random32(), '0);
+              set_lane(item, 6, OP_LOAD, address, '0, '0);
+            end
+            5: begin
+              set_lane(item, 0, OP_FADD, address, random_float(), '0);
+              set_lane(item, 1, OP_ADD, address, random32(), '0);
+              set_lane(item, 2, OP_STORE, address, random32(), 4'h9);
+              set_lane(item, 7, OP_STORE, address, random32(), 4'h2);
+            end
+            6: begin
+              set_lane(item, 1, OP_STORE, address, random32(), 4'h1);
+              set_lane(item, 2, OP_ADD, address, random32(), '0);
+              set_lane(item, 3, OP_LOAD, address, '0, '0);
+              set_lane(item, 4, OP_ADD, address, random32(), '0);
+            end
+            default: begin
+              for (int lane = 0; lane < LANES; lane++)
+                set_lane(item, lane, lane % 2 ? OP_STORE : OP_LOAD, bank_address(random_below(32), work_row(33)),
+                         random32(), 4'(random32()));
+              set_lane(item, 7, OP_ADD, address, random32(), '0);
+              set_lane(item, 6, OP_STORE, address, random32(), 4'hf);
+            end
+          endcase
+          send(unit, item);
+          send(unit, one_lane(OP_LOAD, address, '0, '0));
+          wait_idle("free lanes");
+        end
+      end
+    endtask
+
+    // FP32 atomics on special values, checked against the model
+    task ordering_float_cases();
+      logic [31:0] values [12] = '{32'h7fc0_0000, 32'h7f80_0000, 32'hff80_0000, 32'h0000_0001, 32'h8060_0000,
+                                   32'h0080_0000, 32'h8080_0000, 32'h7f7f_ffff, 32'h3f80_0000, 32'hbf80_0000,
+                                   32'h8000_0000, 32'h0000_0000};
+      note("FP32 atomics on special values");
+      for (int i = 0; i < 12; i++) begin
+        for (int j = 0; j < 12; j++) begin
+          item_t item;
+          logic [15:0] address;
+          address = bank_address((i * 12 + j) % 32, work_row(50 + (i * 12 + j) / 32));
+          send(FAR, one_lane(OP_STORE, address, values[i], 4'hf));
+          send(FAR, one_lane(OP_FADD, address, values[j], '0));
+          send(FAR, one_lane(OP_LOAD, address, '0, '0));
+        end
+      end
+      wait_idle("float cases");
+    endtask
+
+    // Barrier
+
+    task test_barrier();
+      int start;
+      int released;
+
+      note("single arrivals");
+      start = window + 6;
+      arrive(NEAR, 0, 1, start);
+      arrive(FAR, 1, 1, start + 10);
+      arrive(NEAR, 2, 2, start + 20);
+      arrive(FAR, 2, 2, start + 20);
+      arrive(NEAR, 3, 1, start + 30);
+      arrive(FAR, 7, 1, start + 30);
+      wait_idle("single arrivals");
+
+      note("32 arrivals at one slot");
+      start = window + 6;
+      for (int i = 0; i < 16; i++) begin
+        arrive(NEAR, 9, 32, start + 3 * i);
+        arrive(FAR, 9, 32, start + 2 * i + 1);
+      end
+      wait_idle("32 arrivals");
+
+      note("every slot, one a cycle, and all slots at once");
+      start = window + 6;
+      for (int slot = 0; slot < SLOTS; slot++)
+        arrive(slot % 2 ? FAR : NEAR, slot, 1, start + slot);
+      wait_idle("every slot");
+      start = window + 6;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        arrive(NEAR, slot, 2, start + slot);
+        arrive(FAR, slot, 2, start + 15);
+      end
+      wait_idle("all slots at once");
+
+      note("random arrivals");
+      released = releases_seen;
+      barrier_max_count = 6;
+      barrier_random = 1'b1;
+      wait_windows(600);
+      barrier_max_count = 32;
+      wait_windows(600);
+      barrier_random = 1'b0;
+      complete_random_slots();
+      wait_idle("random arrivals");
+      note($sformatf("%0d releases seen", releases_seen));
+      if (releases_seen - released < 50)
+        fail($sformatf("only %0d releases in the random arrivals", releases_seen - released));
+    endtask
+
+    // Both units' FP32 atomic streams at four phase offsets, the far one
+    // two bank groups ahead and 0 to 3 cycles behind. Two cycles behind,
+    // both units offer the same 8 banks in every cycle and a loser comes
+    // back in the same phase, so each bank serves one atomic in 4 cycles:
+    // 8 lanes a cycle. There the priority alternates at every contested
+    // pick, so neither unit may fall below 40% of the lanes.
+    task test_phases();
+      for (int offset = 0; offset < 4; offset++) begin
+        int start;
+        int requests;
+        int cycles;
+        bit contested;
+        real rate;
+        requests = 360;
+        start = window + 6;
+        contested = offset == 2;
+        for (int k = 0; k < requests; k++) begin
+          item_t near_item;
+          item_t far_item;
+          near_item = new_item();
+          far_item = new_item();
+          for (int lane = 0; lane < LANES; lane++) begin
+            set_lane(near_item, lane, OP_FADD, bank_address(8 * (k % 4) + lane, work_row((k / 4) % 32)),
+                     random_float(), '0);
+            set_lane(far_item, lane, OP_FADD,
+                     bank_address(8 * ((k + 2) % 4) + lane, work_row(32 + ((k + 2) / 4) % 32)), random_float(), '0);
+          end
+          near_item.not_before = start;
+          far_item.not_before = start + offset;
+          send(NEAR, near_item);
+          send(FAR, far_item);
+        end
+        measured_lanes[NEAR] = 0;
+        measured_lanes[FAR] = 0;
+        measure_from = start + 120;
+        measure_to = start + requests - 20;
+        cycles = measure_to - measure_from;
+        wait_idle("phases");
+        rate = real'(measured_lanes[NEAR] + measured_lanes[FAR]) / real'(cycles);
+        $display("FIGURE phase%0d_atomic_lanes_per_cycle %0.3f", offset, rate);
+        note($sformatf("far stream %0d cycles behind: near %0d, far %0d lanes in %0d cycles", offset,
+                       measured_lanes[NEAR], measured_lanes[FAR], cycles));
+        if (rate < (contested ? 8.0 : 16.0))
+          fail($sformatf("atomic streams %0d cycles apart: %0.3f lanes a cycle, below %0d", offset, rate,
+                         contested ? 8 : 16));
+        for (int unit = 0; unit < 2; unit++) begin
+          if (contested ? measured_lanes[unit] * 5 < (measured_lanes[NEAR] + measured_lanes[FAR]) * 2 :
+                          measured_lanes[unit] < 8 * cycles)
+            fail($sformatf("atomic streams %0d cycles apart: the %s unit gets %0d lanes in %0d cycles", offset,
+                           unit_name(unit), measured_lanes[unit], cycles));
+        end
+        measure_from = 0;
+        measure_to = 0;
+      end
+    endtask
+
+    // Starvation: one unit streams atomics at a bank, the other must get in.
+    // A reservation lasts one re-offer, because nothing else is eligible
+    // meanwhile, and the streaming unit can reserve again only after it
+    // has refilled the write buffer, at most every 7 cycles. A lone lane
+    // offered every 4 cycles is therefore refused at most 4 times: twice
+    // while the bank is reserved, once when the full buffer refuses both
+    // units and the streaming one takes the reservation, and once more
+    // while it holds it. The priority has flipped to the lone lane's unit
+    // by then, so it wins at the fifth offer.
+    localparam int LONE_LANE_BOUND = LOAD_LATENCY + 4 * RETRY_CYCLES;
+
+    task test_starvation();
+      for (int streamer = 0; streamer < 2; streamer++) begin
+        starvation_other_words(streamer, 1'b0);
+        starvation_other_words(streamer, 1'b1);
+        starvation_one_word(streamer, 1'b0);
+        starvation_one_word(streamer, 1'b1);
+      end
+    endtask
+
+    // The streamer sends atomics to different words of one bank every 2
+    // cycles; the other unit loads other words of that bank
+    task starvation_other_words(int streamer, logic continuous);
+      int other;
+      int bank;
+      int start;
+      int answered;
+      int worst;
+      item_t probes [$];
+      other = 1 - streamer;
+      bank = random_below(32);
+      start = window + 6;
+      note($sformatf("%s atomics every 2 cycles at bank %0d, %s %s loads", unit_name(streamer), bank,
+                     continuous ? "streamed" : "single", unit_name(other)));
+      for (int k = 0; k < 120; k++) begin
+        item_t item;
+        item = one_lane(k % 3 == 0 ? OP_ADD : OP_FADD, bank_address(bank, work_row(2 * (k % 32) + streamer)),
+                        k % 3 == 0 ? random32() : random_float(), '0);
+        item.not_before = start + 2 * k;
+        send(streamer, item);
+      end
+      answered = 0;
+      worst = 0;
+      while (send_queue[streamer].size() > 30) begin
+        item_t probe;
+        probe = one_lane(OP_LOAD, bank_address(bank, unit_row(other)), '0, '0);
+        if (!continuous)
+          probe.max_latency = LONE_LANE_BOUND;
+        probe.not_before = start + 10;
+        probes.push_back(probe);
+        send(other, probe);
+        if (continuous)
+          @(negedge pins.clk);
+        else
+          wait_response(probe.id, "probe");
+      end
+      wait_idle("starvation, other words");
+      foreach (probes[i]) begin
+        if (latency_of.exists(probes[i].id)) begin
+          answered++;
+          worst = latency_of[probes[i].id] > worst ? latency_of[probes[i].id] : worst;
+        end
+      end
+      note($sformatf("%0d %s loads answered, longest %0d cycles", answered, unit_name(other), worst));
+      if (answered != probes.size())
+        fail($sformatf("%0d of %0d %s loads answered", answered, probes.size(), unit_name(other)));
+    endtask
+
+    // The streamer sends atomics to one word every 4 cycles, and the other
+    // unit sends an atomic to that word one cycle after each
+    task starvation_one_word(int streamer, logic continuous);
+      int other;
+      int start;
+      int worst;
+      logic [15:0] address;
+      logic [31:0] start_value;
+      logic [31:0] final_value;
+      item_t streamed [$];
+      item_t probes [$];
+      item_t check;
+      other = 1 - streamer;
+      address = bank_address(random_below(32), random_row());
+      start_value = random32();
+      poke(address, start_value);
+      note($sformatf("%s atomics to %04x every 4 cycles, %s %s atomics one cycle after", unit_name(streamer),
+                     address, continuous ? "streamed" : "single", unit_name(other)));
+      start = window + 6;
+      for (int k = 0; k < 60; k++) begin
+        item_t item;
+        item = one_lane(OP_ADD, address, random32() | 32'h1, '0);
+        item.mode = CHECK_LOG;
+        item.not_before = start + 4 * k;
+        streamed.push_back(item);
+        send(streamer, item);
+      end
+      for (int k = 0; k < 60; k++) begin
+        item_t probe;
+        probe = one_lane(OP_ADD, address, random32() | 32'h1, '0);
+        probe.mode = CHECK_LOG;
+        if (continuous) begin
+          probe.not_before = start + 4 * k + 1;
+        end else begin
+          while (window + 3 < start + 4 * k + 1)
+            @(negedge pins.clk);
+          if (window + 3 > start + 4 * k + 1)
+            continue;
+          probe.not_before = start + 4 * k + 1;
+          probe.max_latency = LONE_LANE_BOUND;
+        end
+        probes.push_back(probe);
+        send(other, probe);
+        if (!continuous)
+          wait_response(probe.id, "probe");
+      end
+      wait_idle("starvation, one word");
+      check = one_lane(OP_LOAD, address, '0, '0);
+      check.mode = CHECK_LOG;
+      send(NEAR, check);
+      wait_idle("starvation, one word");
+      worst = 0;
+      foreach (probes[i]) begin
+        if (latency_of.exists(probes[i].id) && latency_of[probes[i].id] > worst)
+          worst = latency_of[probes[i].id];
+      end
+      note($sformatf("%0d %s atomics, longest %0d cycles", probes.size(), unit_name(other), worst));
+      if (probes.size() < 6)
+        fail("too few probes sent");
+      if (!serial_order_exists(start_value, streamed, probes, final_value))
+        fail($sformatf("atomics of both units on %04x: no serial order explains the values", address));
+      else if (logged_data[check.id][31:0] !== final_value)
+        fail($sformatf("atomics of both units on %04x: word ends %08x, the serial order gives %08x", address,
+                       logged_data[check.id][31:0], final_value));
+      memory_set(index_of(address), logged_data[check.id][31:0]);
+    endtask
+
+    // Core reset
+
+    task test_core_reset();
+      logic [15:0] swizzled [$];
+
+      // Words written with the swizzle on
+      register_write_checked(4'h0, 32'h1);
+      for (int i = 0; i < 32; i++) begin
+        logic [15:0] address;
+        address = bank_address(random_below(32), random_row());
+        swizzled.push_back(address);
+        send(i % 2, one_lane(OP_STORE, address, random32(), 4'hf));
+      end
+      wait_idle("swizzled stores");
+
+      // Resets in mid-traffic at several phases and lengths
+      random_setup();
+      for (int trial = 0; trial < 4; trial++)
+        reset_in_traffic(trial);
+
+      // The swizzle is off after the reset; words stay where they were put
+      note("swizzled words after the reset, swizzle off then on");
+      if (swizzle !== 1'b0)
+        fail("model: swizzle on after core reset");
+      foreach (swizzled[i])
+        send(i % 2, one_lane(OP_LOAD, swizzled[i], '0, '0));
+      wait_idle("swizzle off");
+      register_write_checked(4'h0, 32'h1);
+      foreach (swizzled[i])
+        send(1 - i % 2, one_lane(OP_LOAD, swizzled[i], '0, '0));
+      wait_idle("swizzle on");
+      register_write_checked(4'h0, 32'h0);
+
+      // Answered stores survive a reset while the other unit reads their bank
+      for (int trial = 0; trial < 6; trial++)
+        reset_after_store(trial);
+    endtask
+
+    task reset_in_traffic(int trial);
+      real phases [4] = '{0.1, 0.45, 0.8, 0.3};
+      int lengths [4] = '{16, 40, 17, 22};
+      int rise;
+      logic [31:0] value;
+      note($sformatf("core reset %0d in mid-traffic", trial));
+      random_traffic = 2'b11;
+      wait_windows(150 + random_below(40));
+
+      // Assert, with arrivals waiting at both units
+      start_core_reset(phases[trial]);
+      wait_windows(6);
+      arrive(NEAR, 5, 2, 0);
+      arrive(FAR, 5, 2, 0);
+
+      // A register write during the reset waits for its end
+      if (trial == 1) begin
+        register_job_done = 1'b0;
+        fork
+          begin
+            register_access(1'b1, 4'h1, 32'h3c, value);
+            register_job_done = 1'b1;
+          end
+        join_none
+      end
+      wait_windows(lengths[trial] - 6);
+      end_core_reset(phases[3 - trial]);
+      rise = window;
+      wait_ready("core reset");
+      note($sformatf("readies high %0d cycles after rst_n rose", window - rise));
+      wait_windows(200);
+      random_traffic = 2'b00;
+      wait_idle("after core reset");
+      if (trial == 1) begin
+        while (!register_job_done)
+          @(negedge pins.reg_clk);
+        register_read_checked(4'h1);
+      end
+    endtask
+
+    task reset_after_store(int trial);
+      int writer;
+      int reader;
+      int bank;
+      logic [15:0] address;
+      item_t store;
+      writer = trial % 2;
+      reader = 1 - writer;
+      bank = random_below(32);
+      address = bank_address(bank, unit_row(writer));
+      note($sformatf("%s store to %04x, reset while the %s unit reads bank %0d", unit_name(writer), address,
+                     unit_name(reader), bank));
+      for (int k = 0; k < 64; k++)
+        send(reader, one_lane(OP_LOAD, bank_address(bank, unit_row(reader)), '0, '0));
+      wait_windows(10);
+      case (trial / 2)
+        0: store = one_lane(OP_STORE, address, random32(), 4'hf);
+        1: store = one_lane(OP_STORE, address, random32(), 4'h5);
+        default: store = one_lane(OP_FADD, address, random_float(), '0);
+      endcase
+      send(writer, store);
+      wait_response(store.id, "store before reset");
+      start_core_reset(0.2 + 0.1 * trial);
+      wait_windows(18);
+      end_core_reset(0.6);
+      wait_ready("store and reset");
+      send_queue[reader].delete();
+      wait_idle("store and reset");
+      send(reader, one_lane(OP_LOAD, address, '0, '0));
+      send(writer, one_lane(OP_LOAD, address, '0, '0));
+      wait_idle("store and reset");
+    endtask
+
+    // Registers and the register port reset
+
+    task test_registers();
+      logic [31:0] value;
+
+      note("reset values and unused addresses");
+      for (int address = 0; address < 16; address++)
+        register_read_checked(4'(address));
+      register_write_checked(4'h0, 32'hffff_fff8);
+      register_read_checked(4'h0);
+      register_write_checked(4'h0, 32'hffff_ffff);
+      register_read_checked(4'h0);
+      register_write_checked(4'h0, 32'h0);
+      register_write_checked(4'h1, 32'hffff_fea5);
+      register_read_checked(4'h1);
+      for (int address = 4; address < 16; address += 5) begin
+        register_write_checked(4'(address), 32'hffff_ffff);
+        register_read_checked(4'(address));
+      end
+      register_read_checked(4'h0);
+      register_read_checked(4'h1);
+
+      // Unit status while one unit streams
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int k = 0; k < 400; k++) begin
+          item_t item;
+          item = stream_request(unit, k, 1);
+          item.expect_latency = LOAD_LATENCY;
+          send(unit, item);
+        end
+        wait_windows(60);
+        register_access(1'b0, 4'h3, '0, value);
+        if (value !== (unit == NEAR ? 32'h2 : 32'h1))
+          fail($sformatf("UNIT_STATUS reads %08x while only the %s unit has requests in flight", value,
+                         unit_name(unit)));
+        wait_idle("unit status");
+        register_read_checked(4'h3);
+      end
+
+      // Register port resets while the core streams
+      for (int trial = 0; trial < 5; trial++)
+        register_reset(trial);
+      wait_idle("register resets");
+    endtask
+
+    // Cut an access with reg_rst_n, then access in the first cycle after
+    task register_reset(int trial);
+      logic [31:0] mask_before;
+      logic [31:0] value;
+      logic [31:0] cut_value;
+      int waited;
+      note($sformatf("register port reset %0d", trial));
+      for (int k = 0; k < 300; k++) begin
+        item_t item;
+        item = stream_request(k % 2, k / 2, 1);
+        item.expect_latency = LOAD_LATENCY;
+        send(k % 2, item);
+      end
+      wait_windows(20);
+      mask_before = partition_mask;
+      cut_value = {24'b0, 8'(random32())};
+
+      // Start a write, and reset the port at a different point each time
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_write = 1'b1;
+      pins.reg_addr = 4'h1;
+      pins.reg_wdata = cut_value;
+      @(posedge pins.reg_clk);
+      #2.0;
+      if (trial != 4)
+        pins.reg_req = 1'b1;
+      waited = 0;
+      case (trial)
+        0: #1.3;
+        1: repeat (2) @(posedge pins.reg_clk);
+        2: begin
+          while (pins.reg_ack !== 1'b1 && waited < 400) begin
+            @(negedge pins.reg_clk);
+            waited++;
+          end
+        end
+        3: repeat (5) @(posedge pins.reg_clk);
+        default: #4.4;
+      endcase
+      // Trial 3 holds reg_req through the reset, which must still keep
+      // reg_ack low
+      #3.7;
+      pins.reg_rst_n = 1'b0;
+      if (trial != 3)
+        pins.reg_req = 1'b0;
+      repeat (4 + trial) @(posedge pins.reg_clk);
+      pins.reg_req = 1'b0;
+      #6.1;
+      pins.reg_rst_n = 1'b1;
+
+      // First access right after the reset ends
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_write = 1'b0;
+      pins.reg_addr = 4'h1;
+      pins.reg_req = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge pins.reg_clk);
+        if (pins.reg_ack === 1'b1)
+          break;
+        waited++;
+        if (waited > 400) begin
+          fail("no reg_ack for the first access after the register port reset");
+          break;
+        end
+      end
+      value = pins.reg_rdata;
+      @(posedge pins.reg_clk);
+      #2.0;
+      pins.reg_req = 1'b0;
+      while (pins.reg_ack === 1'b1)
+        @(negedge pins.reg_clk);
+      note($sformatf("first access %0d reg_clk cycles after the reset", waited + 1));
+      if (trial == 4) begin
+        if (value !== {24'b0, mask_before})
+          fail($sformatf("BIST_CONTROL reads %08x after a reset with no access, expected %08x", value, mask_before));
+      end else if (trial == 2) begin
+        if (value !== cut_value)
+          fail($sformatf("BIST_CONTROL reads %08x after an acknowledged write of %08x", value, cut_value));
+      end else if (value !== {24'b0, mask_before} && value !== {24'b0, cut_value[7:0]}) begin
+        fail($sformatf("BIST_CONTROL reads %08x after a cut write of %08x over %08x", value, cut_value, mask_before));
+      end
+      partition_mask = value[7:0];
+
+      // A full access after that
+      register_write_checked(4'h1, 32'hc3);
+      register_read_checked(4'h1);
+      register_write_checked(4'h1, 32'hff);
+      wait_idle("register reset");
+    endtask
+
+    // Memory BIST in mid-traffic
+
+    task test_bist();
+      logic [31:0] value;
+      random_setup();
+
+      note("BIST of partitions 1, 3, 4 and 6 requested in mid-traffic");
+      random_traffic = 2'b11;
+      wait_windows(300);
+      register_write_checked(4'h1, 32'h15a);
+      bist_quiet = 1'b1;
+      if (pins.test_bist_done !== 1'b0)
+        fail("test_bist_done high after a BIST request");
+      register_access(1'b0, 4'h2, '0, value);
+      if (value !== 32'h1)
+        fail($sformatf("BIST_STATUS reads %08x while BIST runs, expected BUSY alone", value));
+      random_traffic = 2'b00;
+      bist_wait("register request", 8'h5a);
+      register_access(1'b0, 4'h2, '0, value);
+      if (value !== 32'h2)
+        fail($sformatf("BIST_STATUS reads %08x after the run, expected DONE alone", value));
+      wait_idle("after BIST");
+
+      note("traffic after BIST; partitions 0, 2, 5 and 7 kept their words");
+      random_traffic = 2'b11;
+      wait_windows(400);
+      random_traffic = 2'b00;
+      wait_idle("after BIST");
+      check_memory("after BIST");
+
+      note("BIST requested by test_mode");
+      register_write_checked(4'h1, 32'hff);
+      #3.3;
+      pins.test_mode = 1'b1;
+      bist_quiet = 1'b1;
+      bist_wait("test_mode request", 8'hff);
+      wait_windows(20);
+      pins.test_mode = 1'b0;
+      register_access(1'b0, 4'h2, '0, value);
+      if (value !== 32'h2)
+        fail($sformatf("BIST_STATUS reads %08x after the test_mode run, expected DONE alone", value));
+      wait_ready("after test_mode BIST");
+      fill_memory();
+      random_traffic = 2'b11;
+      wait_windows(300);
+      random_traffic = 2'b00;
+      wait_idle("after the second BIST");
+    endtask
+
+    // Wait for the run to end; the enabled partitions' words are lost
+    // from then on, before any request can reach them
+    task bist_wait(string what, logic [7:0] enabled);
+      int start;
+      start = window;
+      while (pins.test_bist_done !== 1'b0) begin
+        @(negedge pins.clk);
+        if (window - start > 100) begin
+          fail($sformatf("BIST (%s): test_bist_done stays high after the request", what));
+          break;
+        end
+      end
+      while (pins.test_bist_done !== 1'b1) begin
+        @(negedge pins.clk);
+        if (window - start > 100000) begin
+          fail($sformatf("BIST (%s) did not finish", what));
+          return;
+        end
+      end
+      bist_finish(enabled);
+      bist_quiet = 1'b0;
+      note($sformatf("BIST (%s) done %0d cycles after the request", what, window - start));
+      if (pins.test_bist_fail !== 1'b0)
+        fail($sformatf("BIST (%s) reports a fault", what));
+      if (outstanding[NEAR].size() != 0 || outstanding[FAR].size() != 0)
+        fail("BIST finished with requests unanswered");
+    endtask
+
+    // Random traffic
+
+    function void random_setup();
+      random_rows[NEAR].delete();
+      random_rows[FAR].delete();
+      random_banks.delete();
+      for (int i = 0; i < 6; i++) begin
+        random_rows[NEAR].push_back(unit_row(NEAR));
+        random_rows[FAR].push_back(unit_row(FAR));
+        random_banks.push_back(random_below(32));
+      end
+    endfunction
+
+    task test_random();
+      int swizzle_on;
+      int control;
+      if (!$value$plusargs("swizzle=%d", swizzle_on))
+        swizzle_on = 0;
+      control = random_below(3);
+      control = swizzle_on | (control == 0 ? 0 : control == 1 ? 2 : 6);
+      register_write_checked(4'h0, 32'(control));
+      register_read_checked(4'h0);
+      random_setup();
+      note($sformatf("random traffic, LDS_CONTROL %03b", control[2:0]));
+      barrier_max_count = 8;
+      barrier_random = 1'b1;
+      random_traffic = 2'b11;
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_windows(600);
+        random_setup();
+      end
+      random_traffic = 2'b00;
+      barrier_random = 1'b0;
+      complete_random_slots();
+      wait_idle("random traffic");
+    endtask
+
+    // Peak workload and plain throughput
+
+    task test_workload();
+      run_stream(0, 1200, "atomic_lanes_per_cycle");
+    endtask
+
+    task test_throughput();
+      run_stream(1, 800, "lanes_per_cycle");
+    endtask
+
+    // Test selection
+    task run();
+      fork
+        core_loop();
+        register_monitor();
+        register_reset_counter();
+      join_none
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "random";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed) * 64'h1000_0000_01b3;
+      if (random_state == 0)
+        random_state = 1;
+      $display("lds_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+      start_run();
+      case (test_name)
+        "workload": test_workload();
+        "throughput": test_throughput();
+        "latency": test_latency();
+        "ordering": test_ordering();
+        "barrier": test_barrier();
+        "phases": test_phases();
+        "starvation": test_starvation();
+        "core_reset": test_core_reset();
+        "registers": test_registers();
+        "bist": test_bist();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
+
+module lds_tb;
+
+  import lds_tb_pkg::*;
+
+  real period_ns;
+  lds_tb_pins pins();
+  lds_bench bench;
+
+  lds_top dut (
+    .clk                 (pins.clk),
+    .rst_n               (pins.rst_n),
+    .reg_clk             (pins.reg_clk),
+    .reg_rst_n           (pins.reg_rst_n),
+    .test_mode           (pins.test_mode),
+    .test_scan_enable    (pins.test_scan_enable),
+    .test_scan_in        (pins.test_scan_in),
+    .test_scan_out       (pins.test_scan_out),
+    .test_bist_done      (pins.test_bist_done),
+    .test_bist_fail      (pins.test_bist_fail),
+    .near_req_valid      (pins.near_req_valid),
+    .near_req_ready      (pins.near_req_ready),
+    .near_req_lane_valid (pins.near_req_lane_valid),
+    .near_req_addr       (pins.near_req_addr),
+    .near_req_data       (pins.near_req_data),
+    .near_req_be         (pins.near_req_be),
+    .near_req_op         (pins.near_req_op),
+    .near_rsp_valid      (pins.near_rsp_valid),
+    .near_rsp_data       (pins.near_rsp_data),
+    .near_bar_valid      (pins.near_bar_valid),
+    .near_bar_ready      (pins.near_bar_ready),
+    .near_bar_slot       (pins.near_bar_slot),
+    .near_bar_count      (pins.near_bar_count),
+    .near_bar_release    (pins.near_bar_release),
+    .far_req_valid       (pins.far_req_valid),
+    .far_req_ready       (pins.far_req_ready),
+    .far_req_lane_valid  (pins.far_req_lane_valid),
+    .far_req_addr        (pins.far_req_addr),
+    .far_req_data        (pins.far_req_data),
+    .far_req_be          (pins.far_req_be),
+    .far_req_op          (pins.far_req_op),
+    .far_rsp_valid       (pins.far_rsp_valid),
+    .far_rsp_data        (pins.far_rsp_data),
+    .far_bar_valid       (pins.far_bar_valid),
+    .far_bar_ready       (pins.far_bar_ready),
+    .far_bar_slot        (pins.far_bar_slot),
+    .far_bar_count       (pins.far_bar_count),
+    .far_bar_release     (pins.far_bar_release),
+    .reg_req             (pins.reg_req),
+    .reg_ack             (pins.reg_ack),
+    .reg_write           (pins.reg_write),
+    .reg_addr            (pins.reg_addr),
+    .reg_wdata           (pins.reg_wdata),
+    .reg_rdata           (pins.reg_rdata)
+  );
+
+  // Clocks
+
+  function automatic real clock_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.176;
+    return period;
+  endfunction
+
+  initial begin
+    period_ns = clock_period();
+    pins.clk = 1'b0;
+    forever #(period_ns / 2.0) pins.clk = ~pins.clk;
+  end
+
+  // Run reg_clk at 10 ns with a phase unrelated to clk
+  initial begin
+    pins.reg_clk = 1'b0;
+    #3.31;
+    forever #5.0 pins.reg_clk = ~pins.reg_clk;
+  end
+
+  // Inputs at time 0
+  initial begin
+    pins.rst_n = 1'b0;
+    pins.reg_rst_n = 1'b0;
+    pins.test_mode = 1'b0;
+    pins.test_scan_enable = 1'b0;
+    pins.test_scan_in = '0;
+    pins.near_req_valid = 1'b0;
+    pins.near_req_lane_valid = '0;
+    pins.near_req_addr = '0;
+    pins.near_req_data = '0;
+    pins.near_req_be = '0;
+    pins.near_req_op = '0;
+    pins.near_bar_valid = 1'b0;
+    pins.near_bar_slot = '0;
+    pins.near_bar_count = '0;
+    pins.far_req_valid = 1'b0;
+    pins.far_req_lane_valid = '0;
+    pins.far_req_addr = '0;
+    pins.far_req_data = '0;
+    pins.far_req_be = '0;
+    pins.far_req_op = '0;
+    pins.far_bar_valid = 1'b0;
+    pins.far_bar_slot = '0;
+    pins.far_bar_count = '0;
+    pins.reg_req = 1'b0;
+    pins.reg_write = 1'b0;
+    pins.reg_addr = '0;
+    pins.reg_wdata = '0;
+  end
+
+  // Watchdog
+  initial begin
+    #150us;
+    $display("BENCH FAIL: watchdog at window %0d", bench.window);
+    $error("watchdog");
+    $finish;
+  end
+
+  // Run the test
+  initial begin
+    bench = new(pins);
+
+    // Set the period after construction: a real constructor argument
+    // reaches this Verilator build as zero
+    bench.period_ns = clock_period();
+    bench.run();
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# Damaged floorplan for the floorplan check
+
+# Read the placed partition and break three targets
+read_db $env(PLACED_ODB)
+set block [ord::get_db_block]
+
+# Turn the first SRAM away from its bank's channel
+set sram [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}]] 0]
+set sram [$block findInst $sram]
+$sram setPlacementStatus PLACED
+$sram setOrient R0
+$sram setPlacementStatus LOCKED
+
+# Move one pin to the north edge
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm "offer_valid\[0\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - $width}] \
+  [expr {[$die xMax] / 2 + $width}] [$die yMax]
+
+# Drop one reserved M6 band
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+    break
+  }
+}
+
+write_db $env(BAD_ODB)
