@@ -27,3 +27,9 @@ sdc = ["constraints/lds_top/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/lds_top/bist.sdc"]
+
+[[inserted]]
+hold = { test_scan_enable = 0, test_mode = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; in func the scan enable and test mode are low"
