@@ -7,6 +7,20 @@ synth = "build/lds_partition/1_synth.v"
 odb = "build/lds_partition/6_final.odb"
 gds = "build/lds_partition/6_final.gds"
 
+# port budgets, as the partition's constraints set them (the specification, Partition port budgets)
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "test_scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[macro]]
 name = "fakeram7_256x32"
 
