@@ -60,11 +60,12 @@ floorplan-check:
 	  echo "floorplan check failed the damaged floorplan, as expected"; \
 	fi
 
-# CI: the function checks beside the partition's flow and the top's synthesis
+# CI: the function checks beside the partition's flow to its placed views and the top's synthesis
 ci-function: bench mutants
 
 ci-partition:
-	$(MAKE) build/lds_partition/3_place.odb LEVEL=lds_partition THREADS=6
+	$(MAKE) build/lds_partition/abstract/lds_partition.lef LEVEL=lds_partition THREADS=6
+	$(MAKE) flow-bad-inputs LEVEL=lds_partition THREADS=1
 
 ci-top:
 	$(MAKE) build/lds_top/1_synth.v LEVEL=lds_top THREADS=2

@@ -14,7 +14,7 @@ name = "fakeram7_256x32"
 name = "lds_partition"
 lef = "build/lds_partition/abstract/lds_partition.lef"
 gds = "build/lds_partition/6_final.gds"
-lib = { slow = "build/lds_partition/abstract/lds_partition_SS.lib", fast = "build/lds_partition/abstract/lds_partition_FF.lib" }
+lib = { slow = "build/lds_partition/abstract/lds_partition_SS.lib", typical = "build/lds_partition/abstract/lds_partition_TT.lib", fast = "build/lds_partition/abstract/lds_partition_FF.lib" }
 
 [[mode]]
 name = "func"
