@@ -4,26 +4,16 @@ module lds_atomic_unit (
   input  logic        clk,
   input  logic        test_scan_enable,
   input  logic        start,
-  input  logic [1:0]  operation,
+  input  logic        float_add,
   input  logic [31:0] old_word,
   input  logic [31:0] operand,
-  input  logic [3:0]  byte_enable,
   output logic [31:0] result
 );
 
-  localparam logic [1:0] OP_STORE = 2'd1;
-  localparam logic [1:0] OP_FLOAT = 2'd3;
-
-  // Merge store bytes or add integers
-  logic [31:0] merged;
+  // Add integers
   logic [31:0] word;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      merged[8*b +: 8] = byte_enable[b] ? operand[8*b +: 8] : old_word[8*b +: 8];
-    end
-    word = (operation == OP_STORE) ? merged : (old_word + operand);
-  end
+  assign word = old_word + operand;
 
   // Unpack and align FP32 operands
   logic        nan;
@@ -78,7 +68,7 @@ module lds_atomic_unit (
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_float           <= operation == OP_FLOAT;
+    stage_float           <= float_add;
     stage_word            <= word;
     stage_nan             <= nan;
     stage_infinite        <= infinite;

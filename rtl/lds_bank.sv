@@ -8,22 +8,24 @@ module lds_bank (
 
   // Lanes from the partition input register
   input  logic [15:0]       lane_here,
-  input  logic [13:0]       lane_address [16],
+  input  logic [8:0]        lane_row [16],
   input  logic [31:0]       lane_data [16],
-  input  logic [1:0]        lane_opcode [16],
+  input  logic [3:0]        lane_byte_select [16],
+  input  logic [3:0]        lane_merged_enable [16],
   input  logic [15:0]       lane_reads,
   input  logic [15:0]       lane_rmw,
   input  logic [15:0]       lane_atomic,
-  input  logic [15:0]       lane_store,
-  input  logic [15:0]       lane_partial_store,
+  input  logic [15:0]       lane_float,
   input  logic [15:0]       lane_full_store,
   input  logic [15:0]       lane_group [16],
-  input  logic [3:0]        lane_byte_select [16],
-  input  logic [3:0]        lane_merged_enable [16],
   input  logic [1:0]        unit_offered,
   input  logic [3:0]        unit_tag [2],
   input  logic              priority_fixed,
   input  logic              priority_far,
+
+  // Offer on its way into the input register
+  input  logic [8:0]        offer_row [16],
+  input  logic [15:0]       offer_older [2],
 
   // Shared atomic unit arbitration
   output logic              rmw_request,
@@ -37,9 +39,8 @@ module lds_bank (
 
   // Atomic unit
   output logic              atomic_start,
-  output logic [1:0]        atomic_operation,
+  output logic              atomic_float,
   output logic [31:0]       atomic_operand,
-  output logic [3:0]        atomic_byte_enable,
   input  logic [31:0]       atomic_result,
 
   // Memory BIST
@@ -54,6 +55,7 @@ module lds_bank (
 
   // Ordering, reservation and priority state
   logic [15:0]              waiting [2];
+  logic [1:0]               ordering_blocked;
   logic                     reserved;
   logic                     reserved_far;
   logic [3:0]               reserved_tag;
@@ -67,79 +69,46 @@ module lds_bank (
   logic [ENTRIES-1:0]       entry_older [ENTRIES];
 
   // Read-modify-write pipeline
+  logic [15:0]              hazard_row;
+  logic [15:0]              lane_hazard;
   logic                     stage1_valid;
-  logic [8:0]               stage1_row;
+  logic                     stage1_merge;
   logic [ENTRIES-1:0]       stage1_slot;
+  logic [3:0]               stage1_enable;
   logic                     stage2_valid;
+  logic                     stage2_merge;
   logic [ENTRIES-1:0]       stage2_slot;
+  logic [31:0]              stage2_word;
+  logic [31:0]              stage2_result;
 
   // Read source of the returned word
   logic [1:0]               source_sram;
   logic [ENTRIES-1:0]       source_entry;
   logic                     source_stage2;
 
-  // Block lanes behind an older waiting request or another unit's reservation
+  // Find eligible lanes and candidates. Ordering and the hazard are registered one cycle ahead.
   logic [1:0]               unit_blocked;
-  logic [15:0]              lane_blocked;
-  logic [15:0]              hazard_row;
-  logic [15:0]              lane_hazard;
-  logic [1:0]               partial_hazard;
   logic [15:0]              eligible;
+  logic [15:0]              candidate;
   logic                     buffer_full;
 
-  function automatic logic [15:0] older_tags(input logic [3:0] tag);
-    logic [15:0] mask;
-    for (int w = 0; w < 16; w++) begin
-      mask[w] = (4'(tag - 4'(w)) >= 4'd1) && (4'(tag - 4'(w)) <= 4'd7);
-    end
-    return mask;
-  endfunction
-
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      unit_blocked[u] = (|(waiting[u] & older_tags(unit_tag[u])))
-                      | (reserved & (reserved_far != (u == 1)));
-    end
-    for (int i = 0; i < 16; i++) begin
-      lane_blocked[i] = unit_blocked[i / 8];
-      hazard_row[i]   = stage1_valid & (lane_address[i][13:5] == stage1_row);
-    end
-  end
-
-  // Apply the hazard to stores through one class bit per unit, because every store of a unit at
-  // the hazard row is the same word and so one store group, and its class is known only late
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      partial_hazard[u] = |(lane_here[8*u +: 8] & lane_partial_store[8*u +: 8] & hazard_row[8*u +: 8]);
-    end
-    for (int i = 0; i < 16; i++) begin
-      lane_hazard[i] = hazard_row[i] & (lane_atomic[i] | (lane_store[i] & partial_hazard[i / 8]));
-      eligible[i]    = lane_here[i] & ~lane_blocked[i] & ~lane_hazard[i];
-    end
-  end
-
   assign buffer_full = &entry_valid;
-
-  // Ask for a shared atomic unit with any atomic or store lane, because a store's class is late
-  assign rmw_request = ~buffer_full
-                     & (|(lane_here & ~lane_blocked & ((lane_atomic & ~hazard_row) | lane_store)));
-
-  // Hold back atomics while a shared atomic unit serves the partner bank
-  logic [15:0] reads_allowed;
+  assign lane_hazard = hazard_row & lane_rmw;
 
   always_comb begin
-    reads_allowed = rmw_allowed ? lane_reads : (lane_reads & ~lane_rmw);
+    for (int u = 0; u < 2; u++) begin
+      unit_blocked[u] = ordering_blocked[u] | (reserved & (reserved_far != (u == 1)));
+    end
+    for (int i = 0; i < 16; i++) begin
+      eligible[i]  = lane_here[i] & ~unit_blocked[i / 8];
+      candidate[i] = eligible[i] & ~lane_hazard[i] & ~(lane_atomic[i] & ~rmw_allowed) & ~buffer_full;
+    end
   end
 
-  // Pick the first lane of the priority unit, else of the other unit
-  logic [15:0] candidate;
-  logic [15:0] without_stores;
-  logic [7:0]  first_near;
-  logic [7:0]  first_far;
-  logic [1:0]  any_candidate;
-  logic        take_far;
-  logic [15:0] winner;
+  // Ask for a shared atomic unit with any atomic that can win
+  assign rmw_request = ~buffer_full & (|(eligible & lane_atomic & ~lane_hazard));
 
+  // Pick the first candidate of each unit, then the unit
   function automatic logic [7:0] first_one(input logic [7:0] request);
     logic [7:0] result;
     logic       seen;
@@ -151,91 +120,85 @@ module lds_bank (
     return result;
   endfunction
 
-  function automatic logic [8:0] row_of(input logic [7:0] first, input logic [13:0] address [8]);
-    logic [8:0] row;
-    row = '0;
-    for (int i = 0; i < 8; i++) begin
-      row = row | ({9{first[i]}} & address[i][13:5]);
-    end
-    return row;
-  endfunction
-
-  // Find each unit's first lane with and without its hazard-row stores, and their rows, then
-  // choose by the late class bit and the unit priority, to keep both off the row select
-  logic [7:0]  first_all [2];
-  logic [7:0]  first_clean [2];
-  logic [8:0]  row_all [2];
-  logic [8:0]  row_clean [2];
-  logic [13:0] unit_address [2][8];
-  logic [1:0]  unit_reads;
-  logic [8:0]  unit_row [2];
-  logic [8:0]  winner_row;
-  logic        winner_reads;
+  logic [7:0]  first [2];
+  logic [1:0]  any_candidate;
+  logic        take_far;
 
   always_comb begin
-    candidate      = lane_here & ~lane_blocked & ~(hazard_row & lane_atomic)
-                   & ~(lane_atomic & {16{~rmw_allowed}}) & {16{~buffer_full}};
-    without_stores = candidate & ~(hazard_row & lane_store);
     for (int u = 0; u < 2; u++) begin
+      first[u]         = first_one(candidate[8*u +: 8]);
+      any_candidate[u] = |candidate[8*u +: 8];
+    end
+    take_far = any_candidate[1] & (far_first | ~any_candidate[0]);
+  end
+
+  // Select each unit's first lane fields, then the winning unit's, so that the unit choice comes last
+  logic [8:0]  unit_row [2];
+  logic [15:0] unit_group [2];
+  logic [3:0]  unit_enable [2];
+  logic [31:0] unit_merged [2];
+  logic [1:0]  unit_reads;
+  logic [1:0]  unit_rmw;
+  logic [1:0]  unit_atomic;
+  logic [1:0]  unit_float;
+  logic [1:0]  unit_full_store;
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      unit_row[u]        = '0;
+      unit_group[u]      = '0;
+      unit_enable[u]     = '0;
       for (int i = 0; i < 8; i++) begin
-        unit_address[u][i] = lane_address[8*u + i];
+        unit_row[u]    = unit_row[u]    | ({9{first[u][i]}}  & lane_row[8*u + i]);
+        unit_group[u]  = unit_group[u]  | ({16{first[u][i]}} & lane_group[8*u + i]);
+        unit_enable[u] = unit_enable[u] | ({4{first[u][i]}}  & lane_merged_enable[8*u + i]);
       end
-      first_all[u]   = first_one(candidate[8*u +: 8]);
-      first_clean[u] = first_one(without_stores[8*u +: 8]);
-      row_all[u]     = row_of(first_all[u], unit_address[u]);
-      row_clean[u]   = row_of(first_clean[u], unit_address[u]);
-      unit_row[u]    = partial_hazard[u] ? row_clean[u] : row_all[u];
-      unit_reads[u]  = partial_hazard[u] ? (|(first_clean[u] & reads_allowed[8*u +: 8]))
-                                         : (|(first_all[u] & reads_allowed[8*u +: 8]));
-      any_candidate[u] = partial_hazard[u] ? (|without_stores[8*u +: 8]) : (|candidate[8*u +: 8]);
+      unit_reads[u]      = |(first[u] & lane_reads[8*u +: 8]);
+      unit_rmw[u]        = |(first[u] & lane_rmw[8*u +: 8]);
+      unit_atomic[u]     = |(first[u] & lane_atomic[8*u +: 8]);
+      unit_float[u]      = |(first[u] & lane_float[8*u +: 8]);
+      unit_full_store[u] = |(first[u] & lane_full_store[8*u +: 8]);
     end
-    first_near   = partial_hazard[0] ? first_clean[0] : first_all[0];
-    first_far    = partial_hazard[1] ? first_clean[1] : first_all[1];
-    take_far     = any_candidate[1] & (far_first | ~any_candidate[0]);
-    winner       = take_far ? {first_far, 8'h00} : {8'h00, first_near};
-    winner_row   = take_far ? unit_row[1] : unit_row[0];
-    winner_reads = take_far ? unit_reads[1] : unit_reads[0];
   end
 
-  // Select the winner's kind and group
-  logic [1:0]  winner_opcode;
+  // Merge store bytes and atomic operands of each unit's group here; a group never spans the units,
+  // and one row holds a group's word only at this bank
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      unit_merged[u] = '0;
+      for (int i = 0; i < 8; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          unit_merged[u][8*b +: 8] = unit_merged[u][8*b +: 8]
+                                   | ({8{unit_group[u][8*u + i] & lane_here[8*u + i] & lane_byte_select[8*u + i][b]}}
+                                      & lane_data[8*u + i][8*b +: 8]);
+        end
+      end
+    end
+  end
+
+  logic [8:0]  winner_row;
   logic [3:0]  winner_merged_enable;
-  logic [15:0] winner_group;
-  logic        winner_rmw;
-  logic        winner_full_store;
-  logic        cancel;
-
-  always_comb begin
-    winner_opcode        = '0;
-    winner_merged_enable = '0;
-    winner_group         = '0;
-    for (int i = 0; i < 16; i++) begin
-      winner_opcode        = winner_opcode        | ({2{winner[i]}}  & lane_opcode[i]);
-      winner_merged_enable = winner_merged_enable | ({4{winner[i]}}  & lane_merged_enable[i]);
-      winner_group         = winner_group         | ({16{winner[i]}} & lane_group[i]);
-    end
-    cancel            = ~rmw_allowed & (|(winner & lane_partial_store));
-    winner_rmw        = |(winner & lane_rmw) & ~cancel;
-    winner_full_store = |(winner & lane_full_store);
-  end
-
-  // Refuse a merging store that wins while the shared unit serves the partner bank
-  assign grant = winner_group & eligible & {16{~cancel}};
-
-  // Merge store bytes and atomic operands of the granted lanes
   logic [31:0] merged_data;
+  logic        winner_reads;
+  logic        winner_rmw;
+  logic        winner_atomic;
+  logic        winner_float;
+  logic        winner_full_store;
 
   always_comb begin
-    merged_data = '0;
-    for (int i = 0; i < 16; i++) begin
-      for (int b = 0; b < 4; b++) begin
-        merged_data[8*b +: 8] = merged_data[8*b +: 8]
-                              | ({8{grant[i] & lane_byte_select[i][b]}} & lane_data[i][8*b +: 8]);
-      end
-    end
+    winner_row           = take_far ? unit_row[1]        : unit_row[0];
+    winner_merged_enable = take_far ? unit_enable[1]     : unit_enable[0];
+    merged_data          = take_far ? unit_merged[1]     : unit_merged[0];
+    winner_reads         = take_far ? unit_reads[1]      : unit_reads[0];
+    winner_rmw           = take_far ? unit_rmw[1]        : unit_rmw[0];
+    winner_atomic        = take_far ? unit_atomic[1]     : unit_atomic[0];
+    winner_float         = take_far ? unit_float[1]      : unit_float[0];
+    winner_full_store    = take_far ? unit_full_store[1] : unit_full_store[0];
+    grant                = (take_far ? unit_group[1] : unit_group[0]) & eligible;
   end
 
-  // Find the youngest write buffer entry of the winner's row
+  // Find the youngest write buffer entry of each unit's row, then of the winner's
+  logic [ENTRIES-1:0] unit_match [2];
   logic [ENTRIES-1:0] entry_match;
   logic [ENTRIES-1:0] entry_youngest;
   logic [ENTRIES-1:0] entry_oldest;
@@ -243,9 +206,12 @@ module lds_bank (
   logic               from_stage2;
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      entry_match[k] = entry_valid[k] & (entry_row[k] == winner_row);
+    for (int u = 0; u < 2; u++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        unit_match[u][k] = entry_valid[k] & (entry_row[k] == unit_row[u]);
+      end
     end
+    entry_match = take_far ? unit_match[1] : unit_match[0];
     for (int k = 0; k < ENTRIES; k++) begin
       entry_youngest[k] = entry_match[k];
       entry_oldest[k]   = entry_valid[k];
@@ -263,10 +229,10 @@ module lds_bank (
   end
 
   // Drain the oldest filled entry in a cycle without a read
-  logic       drain;
-  logic [8:0] drain_row;
+  logic        drain;
+  logic [8:0]  drain_row;
   logic [31:0] drain_data;
-  logic       allocate;
+  logic        allocate;
 
   always_comb begin
     drain_row  = '0;
@@ -333,7 +299,7 @@ module lds_bank (
 
     always_ff @(posedge entry_clock) begin
       if (entry_fill[k]) begin
-        data <= atomic_result;
+        data <= stage2_result;
       end else begin
         data <= merged_data;
         row  <= winner_row;
@@ -348,10 +314,14 @@ module lds_bank (
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
+      stage1_merge <= 1'b0;
       stage2_valid <= 1'b0;
+      stage2_merge <= 1'b0;
     end else begin
       stage1_valid <= winner_rmw;
+      stage1_merge <= winner_rmw & ~winner_atomic;
       stage2_valid <= stage1_valid;
+      stage2_merge <= stage1_merge;
     end
   end
 
@@ -372,18 +342,29 @@ module lds_bank (
   );
 
   always_ff @(posedge operand_clock) begin
-    stage1_row         <= winner_row;
-    stage1_slot        <= free_slot;
-    atomic_operation   <= winner_opcode;
-    atomic_operand     <= merged_data;
-    atomic_byte_enable <= winner_merged_enable;
+    stage1_slot    <= free_slot;
+    atomic_float   <= winner_float;
+    atomic_operand <= merged_data;
+    stage1_enable  <= winner_merged_enable;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       atomic_start <= 1'b0;
     end else begin
-      atomic_start <= winner_rmw;
+      atomic_start <= winner_atomic;
+    end
+  end
+
+  // Mark the lanes offered to the row of this cycle's read-modify-write; next cycle those that are
+  // read-modify-writes meet the hazard
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hazard_row <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        hazard_row[i] <= winner_rmw & (offer_row[i] == winner_row);
+      end
     end
   end
 
@@ -410,13 +391,40 @@ module lds_bank (
     end
   end
 
+  // Merge a partial store into the word read, in the bank's own stage 1
+  logic        merge_clock;
+  logic [31:0] merged_word;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      merged_word[8*b +: 8] = stage1_enable[b] ? atomic_operand[8*b +: 8] : operand_word[8*b +: 8];
+    end
+  end
+
+  lds_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (stage1_merge),
+    .test_enable (test_scan_enable),
+    .gated_clk   (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    stage2_word <= merged_word;
+  end
+
+  assign stage2_result = stage2_merge ? stage2_word : atomic_result;
+
   // Keep stage 2 out of the atomic operand, because the hazard rule never forwards it there
-  assign read_word = operand_word | ({32{source_stage2}} & atomic_result);
+  assign read_word = operand_word | ({32{source_stage2}} & stage2_result);
 
   // Update waiting requests
   logic [15:0] refused;
+  logic [1:0]  unit_refused;
 
-  assign refused = lane_here & ~grant;
+  always_comb begin
+    refused      = lane_here & ~grant;
+    unit_refused = {|refused[15:8], |refused[7:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,33 +433,61 @@ module lds_bank (
     end else begin
       for (int u = 0; u < 2; u++) begin
         if (unit_offered[u]) begin
-          waiting[u][unit_tag[u]] <= |refused[8*u +: 8];
+          waiting[u][unit_tag[u]] <= unit_refused[u];
         end
       end
     end
   end
 
-  // Reserve the bank for a refused eligible lane
+  // Register next cycle's ordering block from the waiting requests after this cycle and the tags
+  // older than the next offer's. Only the bit of this cycle's request waits for the pick.
+  logic [15:0] waiting_kept [2];
+  logic [1:0]  blocked_next;
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      waiting_kept[u] = waiting[u];
+      if (unit_offered[u]) begin
+        waiting_kept[u][unit_tag[u]] = 1'b0;
+      end
+      blocked_next[u] = (|(waiting_kept[u] & offer_older[u]))
+                      | (unit_offered[u] & offer_older[u][unit_tag[u]] & unit_refused[u]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ordering_blocked <= '0;
+    end else begin
+      ordering_blocked <= blocked_next;
+    end
+  end
+
+  // Reserve the bank for a refused eligible lane, a hazard lane included
   logic [15:0] contender;
   logic        near_contends;
   logic        far_contends;
+  logic        reserve_far;
   logic        release_reservation;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      contender[i] = lane_here[i] & ~lane_blocked[i] & ~grant[i]
+      contender[i] = eligible[i] & ~grant[i]
                    & (buffer_full
                       | lane_hazard[i]
-                      | (lane_rmw[i] & ~rmw_allowed)
-                      | ((i < 8) ? (|winner[15:8]) : (|winner[7:0])));
+                      | (lane_atomic[i] & ~rmw_allowed)
+                      | ((i < 8) ? take_far : (any_candidate[0] & ~take_far)));
     end
     near_contends       = |contender[7:0];
     far_contends        = |contender[15:8];
+    reserve_far         = far_contends & (~near_contends | ~reserved_far);
     release_reservation = reserved_far
-                        ? (unit_offered[1] & (unit_tag[1] == reserved_tag) & ~(|refused[15:8]))
-                        : (unit_offered[0] & (unit_tag[0] == reserved_tag) & ~(|refused[7:0]));
+                        ? (unit_offered[1] & (unit_tag[1] == reserved_tag) & ~unit_refused[1])
+                        : (unit_offered[0] & (unit_tag[0] == reserved_tag) & ~unit_refused[0]);
   end
 
+  // Give a tie to the unit that did not take the previous reservation, which reserved_far still
+  // names after the reservation ends, so that no priority setting can keep one unit refused
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved     <= 1'b0;
@@ -463,12 +499,12 @@ module lds_bank (
       end
     end else if (near_contends | far_contends) begin
       reserved     <= 1'b1;
-      reserved_far <= far_contends & (far_first | ~near_contends);
-      reserved_tag <= (far_contends & (far_first | ~near_contends)) ? unit_tag[1] : unit_tag[0];
+      reserved_far <= reserve_far;
+      reserved_tag <= reserve_far ? unit_tag[1] : unit_tag[0];
     end
   end
 
-  // Alternate the unit priority after each pick between both units
+  // Alternate the unit priority after each cycle in which both units had an eligible lane
   always_ff @(posedge clk) begin
     if (rst) begin
       far_first <= 1'b0;

@@ -4,19 +4,20 @@ module lds_offer_loop (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_scan_enable,
+  input  logic         halt,
   input  logic         new_valid,
   input  logic [423:0] new_request,
   input  logic [3:0]   new_tag,
-  input  logic         rob_room,
   input  logic [7:0]   grant,
   output logic         take_new,
   output logic [7:0]   offer_valid,
   output logic [415:0] offer_payload,
   output logic [3:0]   offer_tag,
+  output logic         done_valid,
+  output logic [2:0]   done_tag,
   output logic         return_valid,
   output logic [2:0]   return_tag,
-  output logic [7:0]   return_grant,
-  output logic         return_done
+  output logic [7:0]   return_grant
 );
 
   localparam int SLOT_BITS = 428;
@@ -46,12 +47,17 @@ module lds_offer_loop (
   // Re-offer its losers ahead of a new request
   assign losers     = {8{oldest_active}} & oldest[11:4] & ~grant;
   assign reoffer    = |losers;
-  assign take_new   = ~reoffer & new_valid & rob_room;
+  assign take_new   = ~reoffer & new_valid & ~halt;
   assign offer_load = reoffer | take_new;
 
+  // Report a request whose last lanes were granted
+  assign done_valid = oldest_active & ~reoffer;
+  assign done_tag   = oldest[2:0];
+
   // Offer register
+  // Stop offering as soon as a core reset is requested, so the partitions drain before their own reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | halt) begin
       offer_active <= 1'b0;
       offer_valid  <= '0;
     end else begin
@@ -117,7 +123,6 @@ module lds_offer_loop (
   always_ff @(posedge clk) begin
     return_tag   <= oldest[2:0];
     return_grant <= grant;
-    return_done  <= ~reoffer;
   end
 
 endmodule

@@ -7,6 +7,8 @@ module lds_port #(
   input  logic         rst,
   input  logic         test_scan_enable,
   input  logic         accept_enable,
+  input  logic         halt,
+  input  logic         response_stop,
   input  logic         swizzle,
 
   input  logic         req_valid,
@@ -34,154 +36,85 @@ module lds_port #(
   // Request layout: lane valid, word addresses, data, byte enables, opcodes
   localparam int REQUEST_BITS = 424;
 
-  logic [REQUEST_BITS-1:0] pin_request;
-  logic [REQUEST_BITS-1:0] input_request;
-  logic [REQUEST_BITS-1:0] decoded_request;
-  logic [REQUEST_BITS-1:0] hold_request;
+  // Queue depth: the near port takes one request a cycle against a registered ready, and the far
+  // port must also hold the two requests that can still arrive through the link after ready falls
+  localparam int QUEUE_DEPTH = FAR ? 4 : 2;
+
+  logic                    accept;
+  logic                    queue_valid;
+  logic [REQUEST_BITS-1:0] queue_request;
+  logic [2:0]              queue_count;
   logic [REQUEST_BITS-1:0] new_request;
-  logic                    incoming_valid;
-  logic [REQUEST_BITS-1:0] incoming_request;
-  logic [1:0]              skid_count;
-  logic                    input_valid;
-  logic                    input_clk;
-  logic                    hold_valid;
-  logic                    hold_load;
-  logic                    hold_clk;
-  logic                    input_stays;
-  logic                    input_offered;
   logic                    take_new;
   logic [7:0]              allocate_mask;
   logic [3:0]              allocate_tag;
-  logic                    rob_room;
-  logic                    rob_empty;
   logic [415:0]            offer_payload;
+  logic                    done_valid;
+  logic [2:0]              done_tag;
   logic                    return_valid;
   logic [2:0]              return_tag;
   logic [7:0]              return_grant;
-  logic                    return_done;
-  logic [2:0]              queue_count;
-  logic [2:0]              link_count;
-  logic [2:0]              ready_limit;
+  logic                    respond;
+  logic                    respond_next;
+  logic [3:0]              in_flight;
+  logic [3:0]              in_flight_next;
+  logic [2:0]              queue_next;
+  logic [1:0]              link_pending;
+  logic [3:0]              unit_limit;
   logic                    ready_next;
 
-  // Pack the pins, dropping the byte offsets
-  always_comb begin
-    pin_request[7:0] = req_lane_valid;
-    for (int l = 0; l < 8; l++) begin
-      pin_request[8+14*l+:14] = req_addr[16*l+2+:14];
-    end
-    pin_request[375:120] = req_data;
-    pin_request[407:376] = req_be;
-    pin_request[423:408] = req_op;
-  end
-
-  // Feed the input register from the pins or the far skid buffer
+  // Accept every far request presented, since the link rule already followed the ready
   if (FAR) begin : g_far
-    logic ready_delay_1;
-    logic ready_delay_2;
-
-    lds_skid_buffer #(
-      .WIDTH (REQUEST_BITS)
-    ) u_skid_buffer (
-      .clk              (clk),
-      .rst              (rst),
-      .test_scan_enable (test_scan_enable),
-      .in_valid         (req_valid),
-      .in_data          (pin_request),
-      .out_stall        (input_stays),
-      .out_valid        (incoming_valid),
-      .out_data         (incoming_request),
-      .count            (skid_count)
-    );
-
-    // Count the arrivals still in the link
-    always_ff @(posedge clk) begin
-      ready_delay_1 <= req_ready;
-      ready_delay_2 <= ready_delay_1;
-    end
-
-    assign link_count  = {2'b00, ready_delay_1} + {2'b00, ready_delay_2};
-    assign ready_limit = 3'd3;
+    assign accept = req_valid;
   end else begin : g_near
-    assign incoming_valid   = req_valid & req_ready;
-    assign incoming_request = pin_request;
-    assign skid_count       = 2'd0;
-    assign link_count       = 3'd0;
-    assign ready_limit      = 3'd1;
+    assign accept = req_valid & req_ready;
   end
 
-  // Input register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= input_stays | incoming_valid;
-    end
-  end
-
-  lds_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (incoming_valid),
-    .test_enable (test_scan_enable),
-    .gated_clk   (input_clk)
+  // Input registers and skid entries
+  lds_skid_buffer #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk              (clk),
+    .rst              (rst),
+    .test_scan_enable (test_scan_enable),
+    .push             (accept),
+    .req_lane_valid   (req_lane_valid),
+    .req_addr         (req_addr),
+    .req_data         (req_data),
+    .req_be           (req_be),
+    .req_op           (req_op),
+    .pop              (take_new),
+    .head_valid       (queue_valid),
+    .head_request     (queue_request),
+    .count            (queue_count)
   );
-
-  always_ff @(posedge input_clk) begin
-    input_request <= incoming_request;
-  end
 
   // Decode banks with the swizzle
   always_comb begin
-    decoded_request = input_request;
+    new_request = queue_request;
     for (int l = 0; l < 8; l++) begin
-      decoded_request[8+14*l+:5] = input_request[8+14*l+:5] ^ (input_request[13+14*l+:5] & {5{swizzle}});
+      new_request[8+14*l+:5] = queue_request[8+14*l+:5] ^ (queue_request[13+14*l+:5] & {5{swizzle}});
     end
   end
-
-  // Hold a request that the offer register cannot take
-  assign input_offered = take_new & ~hold_valid;
-  assign input_stays   = input_valid & hold_valid & ~take_new;
-  assign hold_load     = input_valid & ~input_offered & ~input_stays;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_valid <= 1'b0;
-    end else begin
-      hold_valid <= (hold_valid & ~take_new) | hold_load;
-    end
-  end
-
-  lds_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (test_scan_enable),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_request <= decoded_request;
-  end
-
-  // Offer the held request first
-  assign new_request = hold_valid ? hold_request : decoded_request;
 
   lds_offer_loop u_offer_loop (
     .clk              (clk),
     .rst              (rst),
     .test_scan_enable (test_scan_enable),
-    .new_valid        (hold_valid | input_valid),
+    .halt             (halt),
+    .new_valid        (queue_valid),
     .new_request      (new_request),
     .new_tag          (allocate_tag),
-    .rob_room         (rob_room),
     .grant            (grant),
     .take_new         (take_new),
     .offer_valid      (offer_valid),
     .offer_payload    (offer_payload),
     .offer_tag        (offer_tag),
+    .done_valid       (done_valid),
+    .done_tag         (done_tag),
     .return_valid     (return_valid),
     .return_tag       (return_tag),
-    .return_grant     (return_grant),
-    .return_done      (return_done)
+    .return_grant     (return_grant)
   );
 
   assign offer_addr = offer_payload[111:0];
@@ -200,29 +133,61 @@ module lds_port #(
     .clk              (clk),
     .rst              (rst),
     .test_scan_enable (test_scan_enable),
+    .response_stop    (response_stop),
     .allocate         (take_new),
     .allocate_mask    (allocate_mask),
     .allocate_tag     (allocate_tag),
-    .room             (rob_room),
+    .done_valid       (done_valid),
+    .done_tag         (done_tag),
     .return_valid     (return_valid),
     .return_tag       (return_tag),
     .return_grant     (return_grant),
-    .return_done      (return_done),
     .merge_data       (merge_data),
+    .respond          (respond),
+    .respond_next     (respond_next),
     .rsp_valid        (rsp_valid),
-    .rsp_data         (rsp_data),
-    .empty            (rob_empty)
+    .rsp_data         (rsp_data)
   );
 
-  // Raise ready only if every request that can still arrive fits
-  // Count as if nothing leaves after the coming edge, because later departures are not known yet.
-  assign queue_count = {1'b0, skid_count} + {2'b00, input_valid} + {2'b00, hold_valid} + {2'b00, req_ready} + link_count;
-  assign ready_next  = accept_enable & (queue_count <= ready_limit + {2'b00, take_new});
+  // Count requests from acceptance to response
+  // The count covers the queue and the reorder buffer, so the reorder buffer always has room.
+  assign in_flight_next = in_flight + {3'd0, accept} - {3'd0, respond};
+  assign queue_next     = queue_count + {2'b00, accept} - {2'b00, take_new};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+    end
+  end
+
+  // Raise ready only if every request that the unit can still present fits
+  // A far ready reaches the pins as a request two cycles later, so the two readies before it are
+  // counted as requests still in the link. The far count of requests in flight is taken after the
+  // response that the reorder buffer will give at the next edge, which keeps the far port at one
+  // request a cycle with 8 in flight.
+  if (FAR) begin : g_far_ready
+    logic ready_previous;
+
+    always_ff @(posedge clk) begin
+      ready_previous <= req_ready;
+    end
+
+    assign link_pending = {1'b0, req_ready} + {1'b0, ready_previous};
+    assign unit_limit   = 4'd7 + {3'd0, respond_next};
+  end else begin : g_near_ready
+    assign link_pending = 2'd0;
+    assign unit_limit   = 4'd7;
+  end
+
+  assign ready_next = accept_enable & ({1'b0, queue_next} + {2'b00, link_pending} < 4'(QUEUE_DEPTH)) &
+                      (in_flight_next + {2'b00, link_pending} <= unit_limit);
 
   always_ff @(posedge clk) begin
     req_ready <= ready_next;
   end
 
-  assign idle = ~input_valid & ~hold_valid & (skid_count == 2'd0) & rob_empty;
+  assign idle = (in_flight == 4'd0);
 
 endmodule

@@ -4,18 +4,20 @@ module lds_reorder_buffer (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_scan_enable,
+  input  logic         response_stop,
   input  logic         allocate,
   input  logic [7:0]   allocate_mask,
   output logic [3:0]   allocate_tag,
-  output logic         room,
+  input  logic         done_valid,
+  input  logic [2:0]   done_tag,
   input  logic         return_valid,
   input  logic [2:0]   return_tag,
   input  logic [7:0]   return_grant,
-  input  logic         return_done,
   input  logic [255:0] merge_data,
+  output logic         respond,
+  output logic         respond_next,
   output logic         rsp_valid,
-  output logic [255:0] rsp_data,
-  output logic         empty
+  output logic [255:0] rsp_data
 );
 
   logic [7:0]   entry_valid;
@@ -23,18 +25,18 @@ module lds_reorder_buffer (
   logic [7:0]   entry_mask [8];
   logic [31:0]  entry_data [8][8];
   logic [2:0]   head;
+  logic [2:0]   head_next;
   logic         head_return;
-  logic         respond;
   logic         rsp_clk;
   logic [7:0]   head_mask;
   logic [255:0] head_data;
 
-  assign room  = ~entry_valid[allocate_tag[2:0]];
-  assign empty = ~|entry_valid;
+  // Answer the head once all its lanes are granted
+  assign respond = entry_valid[head] & entry_done[head];
 
-  // Answer the head once its last lanes return
-  assign head_return = return_valid & (return_tag == head);
-  assign respond     = entry_valid[head] & (entry_done[head] | (head_return & return_done));
+  // Tell the far port one cycle ahead whether the next head will be answered
+  assign head_next    = head + {2'b00, respond};
+  assign respond_next = entry_valid[head_next] & (entry_done[head_next] | (done_valid & (done_tag == head_next)));
 
   // Track entries
   always_ff @(posedge clk) begin
@@ -44,8 +46,8 @@ module lds_reorder_buffer (
       head         <= '0;
       allocate_tag <= '0;
     end else begin
-      if (return_valid & return_done) begin
-        entry_done[return_tag] <= 1'b1;
+      if (done_valid) begin
+        entry_done[done_tag] <= 1'b1;
       end
       if (allocate) begin
         entry_valid[allocate_tag[2:0]] <= 1'b1;
@@ -54,7 +56,7 @@ module lds_reorder_buffer (
       end
       if (respond) begin
         entry_valid[head] <= 1'b0;
-        head              <= head + 3'd1;
+        head              <= head_next;
       end
     end
   end
@@ -97,6 +99,8 @@ module lds_reorder_buffer (
   end
 
   // Select the head, taking lanes that return now from the merge register
+  assign head_return = return_valid & (return_tag == head);
+
   always_comb begin
     head_mask = entry_mask[head];
     for (int l = 0; l < 8; l++) begin
@@ -109,8 +113,10 @@ module lds_reorder_buffer (
   end
 
   // Response register
+  // Give no response from the cycle after the readies fall, because the requests still in flight are
+  // discarded. The far ready has counted on a response at the edge at which the readies fall.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | response_stop) begin
       rsp_valid <= 1'b0;
     end else begin
       rsp_valid <= respond;

@@ -4,6 +4,7 @@ module lds_reset_ctrl (
   input  logic clk,
   input  logic rst_n,
   output logic reset_request,
+  output logic response_stop,
   output logic core_reset,
   output logic partition_reset
 );
@@ -26,8 +27,11 @@ module lds_reset_ctrl (
     request_delay <= {request_delay[12:0], reset_request};
   end
 
-  // Assert the top's reset 2 cycles after the readies fall and the partitions' 12 cycles later, release both together
+  // Stop responses with the readies, and reset the top 2 cycles later
+  // The far section keeps taking the two requests still in the link until its reset. The
+  // partitions' reset follows 12 cycles later, and all of them release together.
   always_ff @(posedge clk) begin
+    response_stop   <= reset_request;
     core_reset      <= reset_request & request_delay[1];
     partition_reset <= reset_request & request_delay[13];
   end

@@ -16,6 +16,7 @@ module lds_test_ctrl (
   input  logic [7:0] partition_bist_fail,
 
   output logic       partition_test_mode,
+  output logic       sram_hold,
   output logic [7:0] bist_start,
   output logic       busy,
   output logic       done,
@@ -120,6 +121,9 @@ module lds_test_ctrl (
   end
 
   assign partition_test_mode = test_mode & (test_scan_enable | mode_granted);
+
+  // Keep the readies low while the partitions hold their SRAMs off after a run requested by test_mode
+  assign sram_hold = mode_granted;
 
   // Enable every partition for a run requested by test_mode
   lds_clock_gate u_run_gate (

@@ -51,6 +51,7 @@ module lds_top (
 );
 
   logic              reset_request;
+  logic              response_stop;
   logic              core_reset;
   logic              partition_reset;
   logic              accept_enable;
@@ -65,6 +66,7 @@ module lds_top (
   logic [7:0]        partition_fail;
   logic [7:0]        bist_start;
   logic              partition_test_mode;
+  logic              sram_hold;
   logic              near_idle;
   logic              far_idle;
   logic              request_level;
@@ -95,12 +97,13 @@ module lds_top (
     .clk             (clk),
     .rst_n           (rst_n),
     .reset_request   (reset_request),
+    .response_stop   (response_stop),
     .core_reset      (core_reset),
     .partition_reset (partition_reset)
   );
 
-  // Keep every ready low in reset and while BIST runs
-  assign accept_enable = ~reset_request & ~core_reset & ~bist_busy;
+  // Keep every ready low in reset, while BIST runs and while the SRAMs are held off by test_mode
+  assign accept_enable = ~reset_request & ~core_reset & ~bist_busy & ~sram_hold;
 
   // Near port, west end
   lds_port #(
@@ -110,6 +113,8 @@ module lds_top (
     .rst              (core_reset),
     .test_scan_enable (test_scan_enable),
     .accept_enable    (accept_enable),
+    .halt             (reset_request),
+    .response_stop    (response_stop),
     .swizzle          (swizzle),
     .req_valid        (near_req_valid),
     .req_ready        (near_req_ready),
@@ -139,6 +144,8 @@ module lds_top (
     .rst              (core_reset),
     .test_scan_enable (test_scan_enable),
     .accept_enable    (accept_enable),
+    .halt             (reset_request),
+    .response_stop    (response_stop),
     .swizzle          (swizzle),
     .req_valid        (far_req_valid),
     .req_ready        (far_req_ready),
@@ -452,6 +459,7 @@ module lds_top (
     .partition_bist_done (partition_bist_done),
     .partition_bist_fail (partition_bist_fail),
     .partition_test_mode (partition_test_mode),
+    .sram_hold           (sram_hold),
     .bist_start          (bist_start),
     .busy                (bist_busy),
     .done                (bist_done),

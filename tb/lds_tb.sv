@@ -78,6 +78,12 @@ package lds_tb_pkg;
   localparam int ERROR_LIMIT = 20;
   localparam int WORK_ROWS = 64;
 
+  // Rates are measured from this many cycles after a stream starts, over
+  // whole multiples of this many cycles, so that a periodic steady state
+  // gives its exact rate
+  localparam int STEADY_AFTER = 100;
+  localparam int RATE_PERIOD = 32;
+
   // Request as a unit queues it
   typedef struct packed {
     request_t request;
@@ -136,8 +142,10 @@ package lds_tb_pkg;
     // Responses logged for directed checks, by request id
     logic [255:0] logged_data [int];
     int latency_of [int];
+    int accepted_at [int];
 
-    // Throughput measurement
+    // Throughput measurement; atomic units a partition, found at the pins
+    int atomic_units;
     int measure_from;
     int measure_to;
     int measured_lanes [2];
@@ -149,6 +157,12 @@ package lds_tb_pkg;
     logic core_reset_effect;
     int reset_count;
 
+    // First transfers after a core reset, for the near request, near
+    // arrival, far request and far arrival: window each ready rose, and
+    // whether a transfer was presented in the first cycle it could be
+    int ready_rise [4];
+    bit first_transfer [4];
+
     // Register port tracking
     int reg_reset_edges;
     logic reg_port_started;
@@ -159,6 +173,7 @@ package lds_tb_pkg;
     // BIST tracking
     logic bist_quiet;
     int bist_done_high_window;
+    int bist_done_low_window;
 
     // Barrier expectations, by window
     logic [15:0] expect_near_release [int];
@@ -176,6 +191,25 @@ package lds_tb_pkg;
     logic [1:0] random_traffic;
     int random_rows [2][$];
     int random_banks [$];
+
+    // Hand-worked FP32 sums: word, operand, result
+    logic [31:0] float_cases [15][3] = '{
+      '{32'h3f80_0000, 32'h4000_0000, 32'h4040_0000},  // 1 + 2
+      '{32'h3f80_0000, 32'h3380_0000, 32'h3f80_0000},  // 1 + 2^-24, tie to even
+      '{32'h3f80_0001, 32'h3380_0000, 32'h3f80_0002},  // 1+ulp + 2^-24, tie to even upward
+      '{32'h3f80_0000, 32'h3380_0001, 32'h3f80_0001},  // just above the tie
+      '{32'h3f80_0000, 32'hbf80_0000, 32'h0000_0000},  // exact cancellation is +0
+      '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000},  // -0 + -0
+      '{32'h0000_0001, 32'h3f80_0000, 32'h3f80_0000},  // subnormal operand flushed
+      '{32'h0080_0001, 32'h8080_0000, 32'h0000_0000},  // subnormal result flushed, sign of sum
+      '{32'h8080_0001, 32'h0080_0000, 32'h8000_0000},  // negative subnormal result
+      '{32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000},  // inf - inf
+      '{32'h7fa0_0000, 32'h3f80_0000, 32'h7fc0_0000},  // signalling NaN operand
+      '{32'h7f7f_ffff, 32'h7f7f_ffff, 32'h7f80_0000},  // overflow
+      '{32'h7f7f_ffff, 32'h7300_0000, 32'h7f80_0000},  // overflow by rounding a tie
+      '{32'hff7f_ffff, 32'hf2ff_ffff, 32'hff7f_ffff},  // just below that tie
+      '{32'hc000_0000, 32'h3f80_0000, 32'hbf80_0000}   // -2 + 1
+    };
 
     function new(virtual lds_tb_pins pins);
       this.pins = pins;
@@ -201,6 +235,7 @@ package lds_tb_pkg;
       far_rsp_last_data = '0;
       far_release_seen = '0;
       far_release_last_pin = '0;
+      atomic_units = 0;
       measure_from = 0;
       measure_to = 0;
       measured_lanes[NEAR] = 0;
@@ -210,6 +245,10 @@ package lds_tb_pkg;
       reset_rise_window = 1 << 30;
       core_reset_effect = 1'b0;
       reset_count = 0;
+      for (int i = 0; i < 4; i++) begin
+        ready_rise[i] = -1;
+        first_transfer[i] = 0;
+      end
       reg_reset_edges = 0;
       reg_port_started = 1'b0;
       register_job_done = 1'b0;
@@ -217,6 +256,7 @@ package lds_tb_pkg;
       reg_req_in_core_reset = 1'b0;
       bist_quiet = 1'b0;
       bist_done_high_window = 0;
+      bist_done_low_window = 0;
       releases_seen = 0;
       barrier_random = 1'b0;
       barrier_max_count = 4;
@@ -468,6 +508,8 @@ package lds_tb_pkg;
       far_release_last_pin = pins.far_bar_release;
 
       track_core_reset();
+      if (window > reset_rise_window)
+        track_first_transfers();
       judged = window >= reset_fall_window + 5;
 
       // Request transfers
@@ -490,16 +532,22 @@ package lds_tb_pkg;
         take_response(NEAR, window, pins.near_rsp_data);
       if (far_rsp_seen_valid === 1'b1 && reset_count > 0)
         take_response(FAR, window - 1, far_rsp_seen_data);
+      drop_at_core_reset();
       check_hang();
 
       // At most 8 requests of a unit in flight at the pins; the far
-      // response of this edge is taken one window later
-      if (outstanding[NEAR].size() > 8)
-        fail($sformatf("%0d near requests in flight, more than 8 (accepted from %0d)", outstanding[NEAR].size(),
-                       outstanding[NEAR][0].accept_window));
-      if (outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1) > 8)
-        fail($sformatf("%0d far requests in flight, more than 8 (accepted from %0d)",
-                       outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1), outstanding[FAR][0].accept_window));
+      // response of this edge is taken one window later. Skip the start of
+      // a core reset, where the responses stop while the far link still
+      // delivers the requests that its ready allowed.
+      if (window < reset_fall_window || window >= reset_fall_window + 5) begin
+        if (outstanding[NEAR].size() > 8)
+          fail($sformatf("%0d near requests in flight, more than 8 (accepted from %0d)", outstanding[NEAR].size(),
+                         outstanding[NEAR][0].accept_window));
+        if (outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1) > 8)
+          fail($sformatf("%0d far requests in flight, more than 8 (accepted from %0d)",
+                         outstanding[FAR].size() - int'(pins.far_rsp_valid === 1'b1),
+                         outstanding[FAR][0].accept_window));
+      end
 
       // Barrier arrivals and releases
       if (pins.near_bar_valid && pins.near_bar_ready) begin
@@ -514,6 +562,8 @@ package lds_tb_pkg;
       // Readies while BIST runs
       if (pins.test_bist_done === 1'b1)
         bist_done_high_window = window;
+      if (pins.test_bist_done === 1'b0)
+        bist_done_low_window = window;
       if (bist_quiet && pins.test_bist_done !== 1'b1 && window >= bist_done_high_window + 3) begin
         if (!readies_low())
           fail({"ready high while BIST is requested or running ", readies()});
@@ -537,8 +587,13 @@ package lds_tb_pkg;
         reset_fall_window = window;
         reset_rise_window = 1 << 30;
       end
-      if (pins.rst_n && !rst_n_last)
+      if (pins.rst_n && !rst_n_last) begin
         reset_rise_window = window;
+        for (int i = 0; i < 4; i++) begin
+          ready_rise[i] = -1;
+          first_transfer[i] = 0;
+        end
+      end
       rst_n_last = pins.rst_n;
 
       if (window >= reset_fall_window + 3 && window <= reset_rise_window) begin
@@ -548,8 +603,11 @@ package lds_tb_pkg;
       end else begin
         core_reset_effect = 1'b0;
       end
+    endfunction
 
-      // Drop what was in flight, once the reset has acted
+    // Drop what was in flight once the reset has acted, after taking the
+    // far response that left the pins the cycle before
+    function void drop_at_core_reset();
       if (window == reset_fall_window + 5) begin
         for (int unit = 0; unit < 2; unit++) begin
           if (outstanding[unit].size() > 0)
@@ -572,6 +630,30 @@ package lds_tb_pkg;
       end
     endfunction
 
+    // The far unit sees its readies through the link register, so its
+    // first transfer reaches the pins 2 cycles after the ready rose there
+    function void track_first_transfers();
+      logic [3:0] ready;
+      logic [3:0] valid;
+      ready = {pins.far_bar_ready, pins.far_req_ready, pins.near_bar_ready, pins.near_req_ready};
+      valid = {pins.far_bar_valid, pins.far_req_valid, pins.near_bar_valid, pins.near_req_valid};
+      for (int i = 0; i < 4; i++) begin
+        if (ready_rise[i] < 0 && ready[i] === 1'b1)
+          ready_rise[i] = window;
+        if (ready_rise[i] >= 0 && window == ready_rise[i] + (i >= 2 ? 2 : 0) && valid[i] === 1'b1)
+          first_transfer[i] = 1;
+      end
+    endfunction
+
+    function string transfer_name(int i);
+      case (i)
+        0: return "near request";
+        1: return "near barrier arrival";
+        2: return "far request";
+        default: return "far barrier arrival";
+      endcase
+    endfunction
+
     // Check a response against the oldest request of the unit
     function void take_response(int unit, int pin_window, logic [255:0] data);
       item_t item;
@@ -589,6 +671,7 @@ package lds_tb_pkg;
       item = outstanding[unit].pop_front();
       latency = pin_window - item.accept_window;
       latency_of[item.id] = latency;
+      accepted_at[item.id] = item.accept_window;
 
       if (item.expect_latency != 0 && latency != item.expect_latency)
         fail($sformatf("%s request %0d: latency %0d cycles, expected exactly %0d", unit_name(unit), item.id, latency,
@@ -750,6 +833,8 @@ package lds_tb_pkg;
             fail("reg_ack rose without reg_req");
           if (pins.reg_ack === 1'b1 && reg_ack_last === 1'b0 && reg_req_in_core_reset && !pins.rst_n)
             fail("reg_ack for an access started during core reset, before the reset ended");
+          if (pins.reg_ack === 1'b0 && reg_ack_last === 1'b1 && pins.reg_req === 1'b1)
+            fail("reg_ack fell while reg_req was still high");
         end
         reg_ack_last = pins.reg_ack;
       end
@@ -794,7 +879,9 @@ package lds_tb_pkg;
         end
       end
       read_data = pins.reg_rdata;
-      @(posedge pins.reg_clk);
+
+      // Hold the request a while, which reg_ack must follow
+      repeat (1 + random_below(4)) @(posedge pins.reg_clk);
       #2.0;
       pins.reg_req = 1'b0;
       reg_req_in_core_reset = 1'b0;
@@ -813,9 +900,15 @@ package lds_tb_pkg;
         register_write(address, data);
     endtask
 
+    // A write returns the register's contents from before it
     task register_write_checked(logic [3:0] address, logic [31:0] data);
-      logic [31:0] unused;
-      register_access(1'b1, address, data, unused);
+      logic [31:0] value;
+      logic [31:0] expected;
+      expected = register_read(address, 1'b1, 1'b1);
+      register_access(1'b1, address, data, value);
+      if (address != 4'h3 && value !== expected)
+        fail($sformatf("write of %08x to register %0h returns %08x, expected the old contents %08x", data, address,
+                       value, expected));
     endtask
 
     task register_read_checked(logic [3:0] address);
@@ -911,7 +1004,7 @@ package lds_tb_pkg;
     endfunction
 
     // Stream both units and report lanes answered per cycle in steady state
-    task run_stream(int kind, int requests, string figure);
+    task run_stream(int kind, int requests, string figure, real bound);
       int start;
       int first_id;
       int worst;
@@ -929,8 +1022,8 @@ package lds_tb_pkg;
       end
       measured_lanes[NEAR] = 0;
       measured_lanes[FAR] = 0;
-      measure_from = start + LOAD_LATENCY + 40;
-      measure_to = start + requests - 20;
+      measure_from = start + STEADY_AFTER;
+      measure_to = measure_from + RATE_PERIOD * ((requests - STEADY_AFTER - 20) / RATE_PERIOD);
       wait_idle(figure);
       rate = real'(measured_lanes[NEAR] + measured_lanes[FAR]) / real'(measure_to - measure_from);
       worst = 0;
@@ -944,8 +1037,8 @@ package lds_tb_pkg;
       $display("FIGURE %s_end_ns %0.1f", figure, (measure_to * period_ns));
       note($sformatf("%s: near %0d and far %0d lanes in %0d cycles", figure, measured_lanes[NEAR],
                      measured_lanes[FAR], measure_to - measure_from));
-      if (rate < 16.0)
-        fail($sformatf("%s is %0.3f, below 16 lanes a cycle", figure, rate));
+      if (rate < bound)
+        fail($sformatf("%s is %0.3f, below %0.0f lanes a cycle", figure, rate, bound));
       measure_from = 0;
       measure_to = 0;
     endtask
@@ -1055,6 +1148,7 @@ package lds_tb_pkg;
       latency_contest(3'b010);
       latency_contest(3'b110);
       register_write_checked(4'h0, 32'h0);
+      latency_every_bank();
       latency_forwarding();
     endtask
 
@@ -1076,8 +1170,7 @@ package lds_tb_pkg;
               default: ;
             endcase
           end
-          if (trial < 5)
-            item.expect_latency = LOAD_LATENCY;
+          item.expect_latency = LOAD_LATENCY;
           send(unit, item);
           wait_idle("single request");
         end
@@ -1156,69 +1249,274 @@ package lds_tb_pkg;
     endtask
 
     // One lane of each unit on one bank in the same cycle: the loser is
-    // answered 4 cycles after the winner; the winner follows the priority
+    // answered 4 cycles after the winner; the winner follows the priority.
+    // Pairs go to every bank 6 cycles apart, so that a re-offer never
+    // delays the next pair.
     task latency_contest(logic [2:0] control);
-      int winner [4];
-      int first_winner [4];
-      note($sformatf("contests between the units, LDS_CONTROL %03b", control));
+      int winner [32];
+      int first_winner [32];
+      note($sformatf("contests between the units at every bank, LDS_CONTROL %03b", control));
       register_write_checked(4'h0, {29'b0, control});
       for (int round = 0; round < 2; round++) begin
-        for (int b = 0; b < 4; b++) begin
-          item_t near_item;
-          item_t far_item;
-          int bank;
-          int start;
+        item_t near_items [32];
+        item_t far_items [32];
+        int start;
+        start = window + 6;
+        for (int bank = 0; bank < 32; bank++) begin
+          near_items[bank] = one_lane(OP_LOAD, bank_address(bank, work_row(4 + round)), '0, '0);
+          far_items[bank] = one_lane(OP_LOAD, bank_address(bank, work_row(40 + round)), '0, '0);
+          near_items[bank].not_before = start + 6 * bank;
+          far_items[bank].not_before = start + 6 * bank;
+          send(NEAR, near_items[bank]);
+          send(FAR, far_items[bank]);
+        end
+        wait_idle("contest");
+        for (int bank = 0; bank < 32; bank++) begin
           int near_latency;
           int far_latency;
           int expected;
-          bank = 5 + 7 * b;
-          start = window + 6;
-          near_item = one_lane(OP_LOAD, bank_address(bank, work_row(4 + round)), '0, '0);
-          far_item = one_lane(OP_LOAD, bank_address(bank, work_row(40 + round)), '0, '0);
-          near_item.not_before = start;
-          far_item.not_before = start;
-          send(NEAR, near_item);
-          send(FAR, far_item);
-          wait_idle("contest");
-          near_latency = latency_of[near_item.id];
-          far_latency = latency_of[far_item.id];
+          near_latency = latency_of[near_items[bank].id];
+          far_latency = latency_of[far_items[bank].id];
           if (near_latency == LOAD_LATENCY && far_latency == LOAD_LATENCY + RETRY_CYCLES)
-            winner[b] = NEAR;
+            winner[bank] = NEAR;
           else if (far_latency == LOAD_LATENCY && near_latency == LOAD_LATENCY + RETRY_CYCLES)
-            winner[b] = FAR;
+            winner[bank] = FAR;
           else begin
             fail($sformatf("contest at bank %0d: latencies near %0d far %0d, expected 7 and 11 in some order",
                            bank, near_latency, far_latency));
             continue;
           end
           if (round == 0)
-            first_winner[b] = winner[b];
+            first_winner[bank] = winner[bank];
           if (control[1])
             expected = control[2] ? FAR : NEAR;
           else
-            expected = round == 0 ? winner[b] : 1 - first_winner[b];
-          if (winner[b] != expected)
+            expected = round == 0 ? winner[bank] : 1 - first_winner[bank];
+          if (winner[bank] != expected)
             fail($sformatf("contest at bank %0d, round %0d: %s won, expected %s", bank, round,
-                           unit_name(winner[b]), unit_name(expected)));
+                           unit_name(winner[bank]), unit_name(expected)));
         end
       end
 
       // Loads of one word from both units are granted together
-      for (int b = 0; b < 2; b++) begin
+      for (int bank = 0; bank < 32; bank++) begin
         item_t near_item;
         item_t far_item;
-        int start;
-        start = window + 6;
-        near_item = one_lane(OP_LOAD, bank_address(3 + b, work_row(20)), '0, '0);
-        far_item = one_lane(OP_LOAD, bank_address(3 + b, work_row(20)), '0, '0);
-        near_item.not_before = start;
-        far_item.not_before = start;
+        near_item = one_lane(OP_LOAD, bank_address(bank, work_row(20)), '0, '0);
+        far_item = one_lane(OP_LOAD, bank_address(bank, work_row(20)), '0, '0);
+        near_item.not_before = window + 6 + 2 * bank;
+        far_item.not_before = near_item.not_before;
         near_item.expect_latency = LOAD_LATENCY;
         far_item.expect_latency = LOAD_LATENCY;
         send(NEAR, near_item);
         send(FAR, far_item);
-        wait_idle("shared load");
       end
+      wait_idle("shared load");
+    endtask
+
+    // Requests whose outcome at every bank follows from the pick and
+    // reservation rules alone
+    task latency_every_bank();
+      int start;
+
+      note("one word loaded by all 8 lanes, at every bank");
+      start = window + 6;
+      for (int bank = 0; bank < 32; bank++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          item_t item;
+          logic [15:0] address;
+          item = new_item();
+          address = bank_address((bank + 16 * unit) % 32, random_row());
+          for (int lane = 0; lane < LANES; lane++)
+            set_lane(item, lane, OP_LOAD, address, '0, '0);
+          item.not_before = start + bank;
+          item.expect_latency = LOAD_LATENCY;
+          send(unit, item);
+        end
+      end
+      wait_idle("one word in all lanes");
+
+      // The loads share the first access and the merged stores take the
+      // second, 4 cycles later
+      note("loads and stores of one request to one word, at every bank");
+      start = window + 6;
+      for (int bank = 0; bank < 32; bank++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          item_t item;
+          logic [15:0] address;
+          item = new_item();
+          address = bank_address((bank + 16 * unit) % 32, random_row());
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane % 2 == 0)
+              set_lane(item, lane, OP_LOAD, address, '0, '0);
+            else
+              set_lane(item, lane, OP_STORE, address, random32(), 4'(random32()));
+          end
+          item.not_before = start + 5 * bank;
+          item.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+          send(unit, item);
+        end
+      end
+      wait_idle("loads and stores on one word");
+
+      // Banks that differ in one bit, on one row, never share an access
+      note("lanes on banks that differ in single bits, on one row");
+      start = window + 6;
+      for (int base = 0; base < 32; base++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          for (int unit = 0; unit < 2; unit++) begin
+            item_t item;
+            int row;
+            int first;
+            item = new_item();
+            row = random_row();
+            first = pattern == 0 ? base ^ (16 * unit) : base ^ unit;
+            for (int lane = 0; lane < LANES; lane++)
+              set_lane(item, lane, OP_LOAD, bank_address(pattern == 0 ? first ^ lane : first ^ (lane << 2), row), '0,
+                       '0);
+            item.not_before = start + 2 * base + pattern;
+            item.expect_latency = LOAD_LATENCY;
+            send(unit, item);
+          end
+        end
+      end
+      wait_idle("single-bit banks");
+
+      // A store one cycle after an atomic to its bank meets the hazard
+      // only if it is partial and to the same word; then it comes back 4
+      // cycles later. Those pairs are 6 cycles apart, so that the re-offer
+      // meets no new request and the next atomic's answer need not wait
+      // for the store's; the others are 3 cycles apart. A bank sees a pair
+      // only every 32 pairs, so its write buffer is never full. Every bank
+      // and lane position is used.
+      note("stores one cycle after an atomic to their bank");
+      start = window + 6;
+      for (int k = 0; k < 768; k++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          item_t atomic;
+          item_t store;
+          int bank;
+          int kind;
+          int row;
+          logic [15:0] address;
+          kind = k / 256;
+          bank = (k % 32 + 16 * unit) % 32;
+          row = work_row(2 * random_below(WORK_ROWS / 2));
+          address = bank_address(bank, row);
+          atomic = one_lane(k % 2 == 0 ? OP_FADD : OP_ADD, address, k % 2 == 0 ? random_float() : random32(), '0);
+          store = new_item();
+          set_lane(store, (k / 32) % 8, OP_STORE, kind == 0 ? bank_address(bank, row + 1) : address, random32(),
+                   kind == 1 ? 4'hf : 4'(1 + random_below(14)));
+          atomic.not_before = start + (kind < 2 ? 3 * k : 1536 + 6 * (k - 512));
+          store.not_before = atomic.not_before + 1;
+          atomic.expect_latency = LOAD_LATENCY;
+          store.expect_latency = kind == 2 ? LOAD_LATENCY + RETRY_CYCLES : LOAD_LATENCY;
+          send(unit, atomic);
+          send(unit, store);
+        end
+      end
+      wait_idle("stores after atomics");
+
+      // Every near lane meets every far lane at some bank: on one row
+      // they share the read, on different rows one of them loses once
+      note("near and far lanes meeting at every bank, lane by lane");
+      start = window + 6;
+      for (int group = 0; group < 4; group++) begin
+        for (int rotation = 0; rotation < 8; rotation++) begin
+          for (int same = 0; same < 2; same++) begin
+            item_t near_item;
+            item_t far_item;
+            int near_row;
+            int far_row;
+            int index;
+            near_row = unit_row(NEAR);
+            far_row = same ? near_row : unit_row(FAR);
+            near_item = new_item();
+            far_item = new_item();
+            for (int lane = 0; lane < LANES; lane++) begin
+              set_lane(near_item, lane, OP_LOAD, bank_address(8 * group + lane, near_row), '0, '0);
+              set_lane(far_item, lane, OP_LOAD, bank_address(8 * group + (lane + rotation) % 8, far_row), '0, '0);
+            end
+            index = 16 * group + 2 * rotation + same;
+            near_item.not_before = start + 6 * index;
+            far_item.not_before = start + 6 * index;
+            if (same) begin
+              near_item.expect_latency = LOAD_LATENCY;
+              far_item.expect_latency = LOAD_LATENCY;
+            end else begin
+              near_item.max_latency = LOAD_LATENCY + RETRY_CYCLES;
+              far_item.max_latency = LOAD_LATENCY + RETRY_CYCLES;
+            end
+            send(NEAR, near_item);
+            send(FAR, far_item);
+          end
+        end
+      end
+      wait_idle("lanes meeting");
+
+      // The hazard reserves the bank: unit A's atomic to X, unit B's
+      // atomic to X one cycle later, and A's load of another word of the
+      // bank one cycle after that. B's atomic meets the hazard and
+      // reserves, so A's load waits for it: 7, 11 and 11 cycles.
+      note("hazard reservations at every bank");
+      start = window + 6;
+      for (int bank = 0; bank < 32; bank++) begin
+        for (int first = 0; first < 2; first++) begin
+          item_t atomic;
+          item_t hazard;
+          item_t load;
+          logic [15:0] address;
+          int at;
+          address = bank_address(bank, unit_row(first));
+          atomic = one_lane(OP_ADD, address, random32(), '0);
+          hazard = one_lane(OP_ADD, address, random32(), '0);
+          load = one_lane(OP_LOAD, bank_address(bank, unit_row(1 - first) ^ 2), '0, '0);
+          at = start + 16 * bank + 8 * first;
+          atomic.not_before = at;
+          hazard.not_before = at + 1;
+          load.not_before = at + 2;
+          atomic.expect_latency = LOAD_LATENCY;
+          hazard.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+          load.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+          send(first, atomic);
+          send(1 - first, hazard);
+          send(first, load);
+        end
+      end
+      wait_idle("hazard reservations");
+
+      // The loser of a contest reserves: one cycle later both units load
+      // a third word of the bank, and neither load is taken until the
+      // loser's lane has been granted; then they share one read
+      note("contest reservations at every bank");
+      start = window + 6;
+      for (int bank = 0; bank < 32; bank++) begin
+        item_t near_item;
+        item_t far_item;
+        item_t near_next;
+        item_t far_next;
+        int row;
+        int at;
+        row = work_row(2 * random_below(WORK_ROWS / 2));
+        near_item = one_lane(OP_LOAD, bank_address(bank, unit_row(NEAR)), '0, '0);
+        far_item = one_lane(OP_LOAD, bank_address(bank, unit_row(FAR)), '0, '0);
+        near_next = one_lane(OP_LOAD, bank_address(bank, row ^ 4), '0, '0);
+        far_next = one_lane(OP_LOAD, bank_address(bank, row ^ 4), '0, '0);
+        at = start + 8 * bank;
+        near_item.not_before = at;
+        far_item.not_before = at;
+        near_next.not_before = at + 1;
+        far_next.not_before = at + 1;
+        near_item.max_latency = LOAD_LATENCY + RETRY_CYCLES;
+        far_item.max_latency = LOAD_LATENCY + RETRY_CYCLES;
+        near_next.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+        far_next.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+        send(NEAR, near_item);
+        send(FAR, far_item);
+        send(NEAR, near_next);
+        send(FAR, far_next);
+      end
+      wait_idle("contest reservations");
     endtask
 
     // A load after an atomic or a partial store to its word is served
@@ -1258,11 +1556,13 @@ package lds_tb_pkg;
       ordering_merges();
       ordering_atomic_chains();
       ordering_store_after_atomic();
+      settled_pick_order();
       ordering_free_lanes();
+      settled_lane_order();
       ordering_float_cases();
     endtask
 
-    // Hand-worked FP32 sums, so a fault in the model's adder shows here
+    // Check the model's adder on the hand-worked sums
     task model_self_test();
       logic [15:0] address;
       int index;
@@ -1270,29 +1570,12 @@ package lds_tb_pkg;
       logic [3:0] saved_known;
       request_t request;
       string message;
-      logic [31:0] cases [15][3] = '{
-        '{32'h3f80_0000, 32'h4000_0000, 32'h4040_0000},  // 1 + 2
-        '{32'h3f80_0000, 32'h3380_0000, 32'h3f80_0000},  // 1 + 2^-24, tie to even
-        '{32'h3f80_0001, 32'h3380_0000, 32'h3f80_0002},  // 1+ulp + 2^-24, tie to even upward
-        '{32'h3f80_0000, 32'h3380_0001, 32'h3f80_0001},  // just above the tie
-        '{32'h3f80_0000, 32'hbf80_0000, 32'h0000_0000},  // exact cancellation is +0
-        '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000},  // -0 + -0
-        '{32'h0000_0001, 32'h3f80_0000, 32'h3f80_0000},  // subnormal operand flushed
-        '{32'h0080_0001, 32'h8080_0000, 32'h0000_0000},  // subnormal result flushed, sign of sum
-        '{32'h8080_0001, 32'h0080_0000, 32'h8000_0000},  // negative subnormal result
-        '{32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000},  // inf - inf
-        '{32'h7fa0_0000, 32'h3f80_0000, 32'h7fc0_0000},  // signalling NaN operand
-        '{32'h7f7f_ffff, 32'h7f7f_ffff, 32'h7f80_0000},  // overflow
-        '{32'h7f7f_ffff, 32'h7300_0000, 32'h7f80_0000},  // overflow by rounding a tie
-        '{32'hff7f_ffff, 32'hf2ff_ffff, 32'hff7f_ffff},  // just below that tie
-        '{32'hc000_0000, 32'h3f80_0000, 32'hbf80_0000}   // -2 + 1
-      };
       for (int i = 0; i < 15; i++) begin
         logic [31:0] sum;
-        sum = fp32_add(cases[i][0], cases[i][1]);
-        if (sum !== cases[i][2])
-          fail($sformatf("reference model: %08x + %08x gives %08x, expected %08x", cases[i][0], cases[i][1], sum,
-                         cases[i][2]));
+        sum = fp32_add(float_cases[i][0], float_cases[i][1]);
+        if (sum !== float_cases[i][2])
+          fail($sformatf("reference model: %08x + %08x gives %08x, expected %08x", float_cases[i][0], float_cases[i][1],
+                         sum, float_cases[i][2]));
       end
       if (int_add(32'hffff_ffff, 32'h2) !== 32'h1)
         fail("reference model: integer add does not wrap");
@@ -1485,6 +1768,58 @@ package lds_tb_pkg;
       end
     endtask
 
+    // Settled case, pick order on one word: with X = 10, an atomic +1 to X
+    // and a full-word store of 100 to X accepted in the next cycle leave
+    // the atomic returning 10 and every later load 100
+    task settled_pick_order();
+      note("settled case: atomic then full-word store to one word in the next cycle");
+      for (int unit = 0; unit < 2; unit++) begin
+        item_t atomic;
+        item_t store;
+        item_t loads [$];
+        logic [15:0] address;
+        int start;
+        address = bank_address(random_below(32), random_row());
+        poke(address, 32'd10);
+        atomic = one_lane(OP_ADD, address, 32'd1, '0);
+        store = one_lane(OP_STORE, address, 32'd100, 4'hf);
+        atomic.mode = CHECK_LOG;
+        store.mode = CHECK_LOG;
+        start = window + 6;
+        atomic.not_before = start;
+        store.not_before = start + 1;
+        send(unit, atomic);
+        send(unit, store);
+        for (int i = 1; i <= 6; i++) begin
+          item_t load;
+          load = one_lane(OP_LOAD, address, '0, '0);
+          load.mode = CHECK_LOG;
+          load.not_before = start + 1 + i;
+          loads.push_back(load);
+          send(unit, load);
+        end
+        wait_idle("pick order");
+        memory_set(index_of(address), 32'd100);
+        if (!logged_data.exists(atomic.id) || !logged_data.exists(store.id)) begin
+          fail("pick order: atomic or store not answered");
+          continue;
+        end
+        if (accepted_at[store.id] != accepted_at[atomic.id] + 1)
+          fail($sformatf("pick order, %s unit: store accepted %0d cycles after the atomic, so the case was not run",
+                         unit_name(unit), accepted_at[store.id] - accepted_at[atomic.id]));
+        if (logged_data[atomic.id] !== 256'd10)
+          fail($sformatf("pick order, %s unit: atomic +1 on 10 returned %08x, expected 0000000a",
+                         unit_name(unit), logged_data[atomic.id][31:0]));
+        if (logged_data[store.id] !== '0)
+          fail($sformatf("pick order, %s unit: store returned %08x", unit_name(unit), logged_data[store.id][31:0]));
+        foreach (loads[i]) begin
+          if (logged_data[loads[i].id] !== 256'd100)
+            fail($sformatf("pick order, %s unit: load %0d cycles after the store returned %08x, expected 00000064",
+                           unit_name(unit), i + 1, logged_data[loads[i].id][31:0]));
+        end
+      end
+    endtask
+
     // Lanes of one request on one word: any serial order is accepted
     task ordering_free_lanes();
       note("lanes of one request on one word");
@@ -1543,6 +1878,77 @@ package lds_tb_pkg;
       end
     endtask
 
+    // Settled case, lane order within a request: with X = 0, one request
+    // adds 1 to X in lane 0 and stores 100 to X in lane 1. Either order is
+    // allowed, so the atomic returns 0 and X ends 100, or it returns 100
+    // and X ends 101. A lone atomic of 0 by the other unit one cycle before
+    // meets the hazard with lane 0, and must fit the same serial order.
+    task settled_lane_order();
+      note("settled case: atomic and store lanes of one request on one word");
+      for (int trial = 0; trial < 4; trial++) begin
+        int unit;
+        int other;
+        bit with_other;
+        item_t item;
+        item_t earlier;
+        item_t check;
+        logic [15:0] address;
+        logic [31:0] returned;
+        logic [31:0] other_returned;
+        logic [31:0] final_value;
+        int start;
+        unit = trial % 2;
+        other = 1 - unit;
+        with_other = trial >= 2;
+        address = bank_address(random_below(32), random_row());
+        poke(address, 32'd0);
+        item = new_item();
+        set_lane(item, 0, OP_ADD, address, 32'd1, '0);
+        set_lane(item, 1, OP_STORE, address, 32'd100, 4'hf);
+        item.mode = CHECK_LOG;
+        start = window + 6;
+        item.not_before = start;
+        if (with_other) begin
+          earlier = one_lane(OP_ADD, address, 32'd0, '0);
+          earlier.mode = CHECK_LOG;
+          earlier.not_before = start - 1;
+          send(other, earlier);
+        end
+        send(unit, item);
+        wait_idle("lane order");
+        check = one_lane(OP_LOAD, address, '0, '0);
+        check.mode = CHECK_LOG;
+        send(unit, check);
+        wait_idle("lane order");
+        if (!logged_data.exists(item.id) || !logged_data.exists(check.id) ||
+            (with_other && !logged_data.exists(earlier.id))) begin
+          fail("lane order: a request was not answered");
+          continue;
+        end
+        returned = logged_data[item.id][31:0];
+        final_value = logged_data[check.id][31:0];
+        memory_set(index_of(address), final_value);
+        note($sformatf("lane order, %s request%s: atomic returned %0d, word ends %0d", unit_name(unit),
+                       with_other ? $sformatf(" after a %s atomic of 0", unit_name(other)) : "", returned,
+                       final_value));
+        if (logged_data[item.id][255:32] !== '0)
+          fail($sformatf("lane order: store or invalid lanes returned data %056x", logged_data[item.id][255:32]));
+        if (!((returned === 32'd0 && final_value === 32'd100) || (returned === 32'd100 && final_value === 32'd101)))
+          fail($sformatf("lane order, %s request: atomic returned %08x and the word ends %08x, expected 0 and 100 or 100 and 101",
+                         unit_name(unit), returned, final_value));
+        if (with_other) begin
+          if (accepted_at[earlier.id] != accepted_at[item.id] - 1)
+            fail($sformatf("lane order: the %s atomic was accepted %0d cycles before the request, not 1, so the case was not run",
+                           unit_name(other), accepted_at[item.id] - accepted_at[earlier.id]));
+          other_returned = logged_data[earlier.id][31:0];
+          if (returned === 32'd0 ? !(other_returned inside {32'd0, 32'd1, 32'd100}) :
+                                   !(other_returned inside {32'd0, 32'd100, 32'd101}))
+            fail($sformatf("lane order: the %s atomic of 0 returned %08x, which no serial order with the request gives",
+                           unit_name(other), other_returned));
+        end
+      end
+    endtask
+
     // FP32 atomics on special values, checked against the model
     task ordering_float_cases();
       logic [31:0] values [12] = '{32'h7fc0_0000, 32'h7f80_0000, 32'hff80_0000, 32'h0000_0001, 32'h8060_0000,
@@ -1560,6 +1966,30 @@ package lds_tb_pkg;
         end
       end
       wait_idle("float cases");
+
+      // Each adder takes the hand-worked sums, 8 banks a request
+      note("hand-worked FP32 sums at every bank");
+      for (int i = 0; i < 15; i++) begin
+        for (int group = 0; group < 4; group++) begin
+          item_t store;
+          item_t add;
+          item_t load;
+          int row;
+          row = work_row(2 * (i % 16) + group % 2);
+          store = new_item();
+          add = new_item();
+          load = new_item();
+          for (int lane = 0; lane < LANES; lane++) begin
+            set_lane(store, lane, OP_STORE, bank_address(8 * group + lane, row), float_cases[i][0], 4'hf);
+            set_lane(add, lane, OP_FADD, bank_address(8 * group + lane, row), float_cases[i][1], '0);
+            set_lane(load, lane, OP_LOAD, bank_address(8 * group + lane, row), '0, '0);
+          end
+          send(group % 2, store);
+          send(group % 2, add);
+          send(group % 2, load);
+        end
+      end
+      wait_idle("hand-worked sums");
     endtask
 
     // Barrier
@@ -1616,19 +2046,25 @@ package lds_tb_pkg;
     // Both units' FP32 atomic streams at four phase offsets, the far one
     // two bank groups ahead and 0 to 3 cycles behind. Two cycles behind,
     // both units offer the same 8 banks in every cycle and a loser comes
-    // back in the same phase, so each bank serves one atomic in 4 cycles:
-    // 8 lanes a cycle. There the priority alternates at every contested
-    // pick, so neither unit may fall below 40% of the lanes.
+    // back in the same phase, so each bank serves one atomic in 4 cycles,
+    // half the atomic rate. There, and with shared atomic units, neither
+    // unit may fall below 40% of the lanes; otherwise each unit's stream
+    // is free of conflicts and takes half the rate.
     task test_phases();
+      find_atomic_units();
       for (int offset = 0; offset < 4; offset++) begin
         int start;
         int requests;
         int cycles;
         bit contested;
+        bit even_split;
         real rate;
+        real bound;
         requests = 360;
         start = window + 6;
         contested = offset == 2;
+        even_split = !contested && atomic_units == 4;
+        bound = contested ? 2.0 * atomic_units : 4.0 * atomic_units;
         for (int k = 0; k < requests; k++) begin
           item_t near_item;
           item_t far_item;
@@ -1647,20 +2083,19 @@ package lds_tb_pkg;
         end
         measured_lanes[NEAR] = 0;
         measured_lanes[FAR] = 0;
-        measure_from = start + 120;
-        measure_to = start + requests - 20;
+        measure_from = start + STEADY_AFTER;
+        measure_to = measure_from + RATE_PERIOD * ((requests - STEADY_AFTER - 20) / RATE_PERIOD);
         cycles = measure_to - measure_from;
         wait_idle("phases");
         rate = real'(measured_lanes[NEAR] + measured_lanes[FAR]) / real'(cycles);
         $display("FIGURE phase%0d_atomic_lanes_per_cycle %0.3f", offset, rate);
         note($sformatf("far stream %0d cycles behind: near %0d, far %0d lanes in %0d cycles", offset,
                        measured_lanes[NEAR], measured_lanes[FAR], cycles));
-        if (rate < (contested ? 8.0 : 16.0))
-          fail($sformatf("atomic streams %0d cycles apart: %0.3f lanes a cycle, below %0d", offset, rate,
-                         contested ? 8 : 16));
+        if (rate < bound)
+          fail($sformatf("atomic streams %0d cycles apart: %0.3f lanes a cycle, below %0.0f", offset, rate, bound));
         for (int unit = 0; unit < 2; unit++) begin
-          if (contested ? measured_lanes[unit] * 5 < (measured_lanes[NEAR] + measured_lanes[FAR]) * 2 :
-                          measured_lanes[unit] < 8 * cycles)
+          if (even_split ? measured_lanes[unit] < 8 * cycles :
+                           measured_lanes[unit] * 5 < (measured_lanes[NEAR] + measured_lanes[FAR]) * 2)
             fail($sformatf("atomic streams %0d cycles apart: the %s unit gets %0d lanes in %0d cycles", offset,
                            unit_name(unit), measured_lanes[unit], cycles));
         end
@@ -1669,29 +2104,37 @@ package lds_tb_pkg;
       end
     endtask
 
-    // Starvation: one unit streams atomics at a bank, the other must get in.
-    // A reservation lasts one re-offer, because nothing else is eligible
-    // meanwhile, and the streaming unit can reserve again only after it
-    // has refilled the write buffer, at most every 7 cycles. A lone lane
-    // offered every 4 cycles is therefore refused at most 4 times: twice
-    // while the bank is reserved, once when the full buffer refuses both
-    // units and the streaming one takes the reservation, and once more
-    // while it holds it. The priority has flipped to the lone lane's unit
-    // by then, so it wins at the fifth offer.
+    // Bounded refusal: one unit streams atomics at a bank, and a lone lane
+    // of the other unit offered there is refused at most 4 times, so it is
+    // answered within 7 + 4 x 4 cycles. The bound holds for the two streams
+    // below at every phase of the lone lane against the stream.
     localparam int LONE_LANE_BOUND = LOAD_LATENCY + 4 * RETRY_CYCLES;
 
     task test_starvation();
       for (int streamer = 0; streamer < 2; streamer++) begin
-        starvation_other_words(streamer, 1'b0);
-        starvation_other_words(streamer, 1'b1);
-        starvation_one_word(streamer, 1'b0);
-        starvation_one_word(streamer, 1'b1);
+        for (int phase = 0; phase < 4; phase++)
+          starvation_other_words(streamer, phase, 1'b0);
+        starvation_other_words(streamer, 0, 1'b1);
+        for (int phase = 0; phase < 4; phase++)
+          starvation_one_word(streamer, phase, 1'b0);
+        starvation_one_word(streamer, 1, 1'b1);
       end
     endtask
 
+    // First window at least 3 ahead that lies 'phase' cycles after a
+    // multiple of 4 cycles from 'start'
+    function int phase_window(int start, int phase);
+      int target;
+      target = window + 3 > start ? window + 3 : start;
+      while ((target - start) % 4 != phase)
+        target++;
+      return target;
+    endfunction
+
     // The streamer sends atomics to different words of one bank every 2
-    // cycles; the other unit loads other words of that bank
-    task starvation_other_words(int streamer, logic continuous);
+    // cycles; the other unit loads other words of that bank, one lane at a
+    // time at a fixed phase, or in every cycle
+    task starvation_other_words(int streamer, int phase, logic continuous);
       int other;
       int bank;
       int start;
@@ -1701,8 +2144,12 @@ package lds_tb_pkg;
       other = 1 - streamer;
       bank = random_below(32);
       start = window + 6;
-      note($sformatf("%s atomics every 2 cycles at bank %0d, %s %s loads", unit_name(streamer), bank,
-                     continuous ? "streamed" : "single", unit_name(other)));
+      if (continuous)
+        note($sformatf("bounded refusal: %s atomics every 2 cycles at bank %0d, %s loads in every cycle",
+                       unit_name(streamer), bank, unit_name(other)));
+      else
+        note($sformatf("bounded refusal: %s atomics every 2 cycles at bank %0d, lone %s loads at phase %0d of 4",
+                       unit_name(streamer), bank, unit_name(other), phase));
       for (int k = 0; k < 120; k++) begin
         item_t item;
         item = one_lane(k % 3 == 0 ? OP_ADD : OP_FADD, bank_address(bank, work_row(2 * (k % 32) + streamer)),
@@ -1715,9 +2162,12 @@ package lds_tb_pkg;
       while (send_queue[streamer].size() > 30) begin
         item_t probe;
         probe = one_lane(OP_LOAD, bank_address(bank, unit_row(other)), '0, '0);
-        if (!continuous)
+        if (continuous) begin
+          probe.not_before = start + 10;
+        end else begin
+          probe.not_before = phase_window(start + 8, phase);
           probe.max_latency = LONE_LANE_BOUND;
-        probe.not_before = start + 10;
+        end
         probes.push_back(probe);
         send(other, probe);
         if (continuous)
@@ -1735,11 +2185,14 @@ package lds_tb_pkg;
       note($sformatf("%0d %s loads answered, longest %0d cycles", answered, unit_name(other), worst));
       if (answered != probes.size())
         fail($sformatf("%0d of %0d %s loads answered", answered, probes.size(), unit_name(other)));
+      if (!continuous && probes.size() < 5)
+        fail($sformatf("bounded refusal: only %0d lone loads sent during the stream", probes.size()));
     endtask
 
     // The streamer sends atomics to one word every 4 cycles, and the other
-    // unit sends an atomic to that word one cycle after each
-    task starvation_one_word(int streamer, logic continuous);
+    // unit sends an atomic to that word 'phase' cycles after each, one at a
+    // time or after every one of them
+    task starvation_one_word(int streamer, int phase, logic continuous);
       int other;
       int start;
       int worst;
@@ -1753,8 +2206,12 @@ package lds_tb_pkg;
       address = bank_address(random_below(32), random_row());
       start_value = random32();
       poke(address, start_value);
-      note($sformatf("%s atomics to %04x every 4 cycles, %s %s atomics one cycle after", unit_name(streamer),
-                     address, continuous ? "streamed" : "single", unit_name(other)));
+      if (continuous)
+        note($sformatf("bounded refusal: %s atomics to %04x every 4 cycles, a %s atomic %0d cycles after each",
+                       unit_name(streamer), address, unit_name(other), phase));
+      else
+        note($sformatf("bounded refusal: %s atomics to %04x every 4 cycles, lone %s atomics %0d cycles after",
+                       unit_name(streamer), address, unit_name(other), phase));
       start = window + 6;
       for (int k = 0; k < 60; k++) begin
         item_t item;
@@ -1769,13 +2226,13 @@ package lds_tb_pkg;
         probe = one_lane(OP_ADD, address, random32() | 32'h1, '0);
         probe.mode = CHECK_LOG;
         if (continuous) begin
-          probe.not_before = start + 4 * k + 1;
+          probe.not_before = start + 4 * k + phase;
         end else begin
-          while (window + 3 < start + 4 * k + 1)
+          while (window + 3 < start + 4 * k + phase)
             @(negedge pins.clk);
-          if (window + 3 > start + 4 * k + 1)
+          if (window + 3 > start + 4 * k + phase)
             continue;
-          probe.not_before = start + 4 * k + 1;
+          probe.not_before = start + 4 * k + phase;
           probe.max_latency = LONE_LANE_BOUND;
         end
         probes.push_back(probe);
@@ -1795,7 +2252,8 @@ package lds_tb_pkg;
       end
       note($sformatf("%0d %s atomics, longest %0d cycles", probes.size(), unit_name(other), worst));
       if (probes.size() < 6)
-        fail("too few probes sent");
+        fail($sformatf("bounded refusal: only %0d %s atomics sent during the stream", probes.size(),
+                       unit_name(other)));
       if (!serial_order_exists(start_value, streamed, probes, final_value))
         fail($sformatf("atomics of both units on %04x: no serial order explains the values", address));
       else if (logged_data[check.id][31:0] !== final_value)
@@ -1851,11 +2309,18 @@ package lds_tb_pkg;
       random_traffic = 2'b11;
       wait_windows(150 + random_below(40));
 
-      // Assert, with arrivals waiting at both units
+      // Count one arrival at slot 6 just before the reset, which loses it
+      arrive(NEAR, 6, 2, window + 1);
+      while (arrival_queue[NEAR].size() > 0)
+        @(negedge pins.clk);
+
+      // Assert, with arrivals waiting at both units; the far arrival at
+      // slot 6 is the first of a new round, so it must not release
       start_core_reset(phases[trial]);
       wait_windows(6);
       arrive(NEAR, 5, 2, 0);
       arrive(FAR, 5, 2, 0);
+      arrive(FAR, 6, 2, 0);
 
       // A register write during the reset waits for its end
       if (trial == 1) begin
@@ -1872,6 +2337,15 @@ package lds_tb_pkg;
       rise = window;
       wait_ready("core reset");
       note($sformatf("readies high %0d cycles after rst_n rose", window - rise));
+
+      // Every port takes a transfer in the first cycle it can
+      wait_windows(4);
+      for (int i = 0; i < 4; i++) begin
+        if (!first_transfer[i])
+          fail($sformatf("core reset %0d: no %s presented in the first cycle after the reset (ready rose at %0d)",
+                         trial, transfer_name(i), ready_rise[i]));
+      end
+      arrive(NEAR, 6, 2, window + 20);
       wait_windows(200);
       random_traffic = 2'b00;
       wait_idle("after core reset");
@@ -2057,6 +2531,7 @@ package lds_tb_pkg;
 
     task test_bist();
       logic [31:0] value;
+      int start;
       random_setup();
 
       note("BIST of partitions 1, 3, 4 and 6 requested in mid-traffic");
@@ -2089,7 +2564,16 @@ package lds_tb_pkg;
       pins.test_mode = 1'b1;
       bist_quiet = 1'b1;
       bist_wait("test_mode request", 8'hff);
-      wait_windows(20);
+
+      // Readies stay low while test_mode is high after the run; arrivals
+      // wait and are taken once test_mode has fallen
+      arrive(NEAR, 12, 2, 0);
+      arrive(FAR, 12, 2, 0);
+      for (int i = 0; i < 20; i++) begin
+        @(negedge pins.clk);
+        if (!readies_low())
+          fail({"ready high after the test_mode run, with test_mode still high ", readies()});
+      end
       pins.test_mode = 1'b0;
       register_access(1'b0, 4'h2, '0, value);
       if (value !== 32'h2)
@@ -2100,6 +2584,45 @@ package lds_tb_pkg;
       wait_windows(300);
       random_traffic = 2'b00;
       wait_idle("after the second BIST");
+
+      // With no partition enabled the run ends once the block has
+      // drained, before the register write is acknowledged
+      note("BIST with no partition enabled");
+      start = window;
+      register_write_checked(4'h1, 32'h100);
+      wait_windows(20);
+      if (bist_done_low_window <= start)
+        fail("BIST with no partition: test_bist_done did not fall at the request");
+      if (pins.test_bist_done !== 1'b1 || pins.test_bist_fail !== 1'b0)
+        fail($sformatf("BIST with no partition: test_bist_done %b and test_bist_fail %b, expected 1 and 0",
+                       pins.test_bist_done, pins.test_bist_fail));
+      bist_finish(8'h00);
+      register_read_checked(4'h2);
+      register_read_checked(4'h1);
+
+      // A core reset ends a run without a result
+      note("core reset during a BIST run of partitions 0 and 7");
+      register_write_checked(4'h1, 32'h181);
+      bist_quiet = 1'b1;
+      wait_windows(400);
+      if (pins.test_bist_done !== 1'b0)
+        fail("BIST of partitions 0 and 7 ended before the core reset, so the case was not run");
+      start_core_reset(0.4);
+      bist_quiet = 1'b0;
+      wait_windows(20);
+      end_core_reset(0.6);
+      wait_ready("core reset during BIST");
+      memory_forget_partition(0);
+      memory_forget_partition(7);
+      if (pins.test_bist_done !== 1'b0 || pins.test_bist_fail !== 1'b0)
+        fail($sformatf("test_bist_done %b and test_bist_fail %b after a core reset cut the run, expected 0",
+                       pins.test_bist_done, pins.test_bist_fail));
+      register_read_checked(4'h2);
+      register_read_checked(4'h1);
+      random_traffic = 2'b11;
+      wait_windows(300);
+      random_traffic = 2'b00;
+      wait_idle("after the cut BIST");
     endtask
 
     // Wait for the run to end; the enabled partitions' words are lost
@@ -2169,12 +2692,51 @@ package lds_tb_pkg;
 
     // Peak workload and plain throughput
 
+    // The atomic rate is 4 lanes a cycle for each atomic unit of a
+    // partition: 16 with one unit per bank, 12 when banks 2 and 3 share
+    // one, 8 when banks 0 and 1 share another. Sharing shows at the pins
+    // as a refusal of one of two atomic lanes offered to a pair of banks.
+    task find_atomic_units();
+      int shared [2];
+      shared[0] = 0;
+      shared[1] = 0;
+      note("atomic lanes to bank pairs 0-1 and 2-3 of every partition");
+      for (int partition = 0; partition < 8; partition++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          item_t item;
+          int bank;
+          bank = 4 * partition + 2 * pair;
+          item = new_item();
+          set_lane(item, 0, OP_ADD, bank_address(bank, random_row()), random32(), '0);
+          set_lane(item, 1, OP_FADD, bank_address(bank + 1, random_row()), random_float(), '0);
+          send(partition % 2, item);
+          wait_idle("bank pairs");
+          if (latency_of[item.id] == LOAD_LATENCY + RETRY_CYCLES)
+            shared[pair]++;
+          else if (latency_of[item.id] != LOAD_LATENCY)
+            fail($sformatf("atomics to banks %0d and %0d: latency %0d, expected 7, or 11 with a shared atomic unit",
+                           bank, bank + 1, latency_of[item.id]));
+        end
+      end
+      atomic_units = shared[0] == 0 && shared[1] == 0 ? 4 : shared[0] == 0 && shared[1] == 8 ? 3 :
+                     shared[0] == 8 && shared[1] == 8 ? 2 : 0;
+      if (atomic_units == 0) begin
+        fail($sformatf("bank pairs 0-1 share an atomic unit in %0d and 2-3 in %0d of 8 partitions, %s", shared[0],
+                       shared[1], "which no ATOMIC_UNITS value gives"));
+        atomic_units = 4;
+      end
+      note($sformatf("%0d atomic units a partition, so the stated atomic rate is %0d lanes a cycle", atomic_units,
+                     4 * atomic_units));
+      $display("FIGURE atomic_units %0d", atomic_units);
+    endtask
+
     task test_workload();
-      run_stream(0, 1200, "atomic_lanes_per_cycle");
+      find_atomic_units();
+      run_stream(0, 1200, "atomic_lanes_per_cycle", 4.0 * atomic_units);
     endtask
 
     task test_throughput();
-      run_stream(1, 800, "lanes_per_cycle");
+      run_stream(1, 800, "lanes_per_cycle", 16.0);
     endtask
 
     // Test selection
