@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=registers",
       "+test=bist",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +swizzle=1"
     ]
   },
   "spec": "doc/specification.rst",
