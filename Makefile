@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff-runs
 # flow stages per level
 -include flow/flow.mk
 
-.PHONY: help ci test bench mutants early model floorplan-check ci-function ci-partition ci-top
+.PHONY: help ci test bench mutants early model floorplan-check ci-partition ci-top
 
 help:
 	@echo "make ci              checks that run on every landing (the test command)"
@@ -22,18 +22,18 @@ help:
 	@echo "make place LEVEL=x   flow through placement of one level"
 
 # bench and lock at both levels
-bench:
-	@for level in $(LEVELS); do \
-	  echo "== signoff lock,design,bench: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$$level.bench; \
-	done
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	@echo "== signoff lock,design,bench: $*"
+	signoff run signoff/$*.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$*.bench
 
 # mutants at both levels
-mutants:
-	@for level in $(LEVELS); do \
-	  echo "== signoff mutants: $$level"; \
-	  signoff run signoff/$$level.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/$$level.mutants; \
-	done
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	@echo "== signoff mutants: $*"
+	signoff run signoff/$*.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/$*.mutants
 
 # constraints of the placed partition and of the top's netlist
 early:
@@ -60,8 +60,10 @@ floorplan-check:
 	  echo "floorplan check failed the damaged floorplan, as expected"; \
 	fi
 
-# CI: the function checks beside the partition's flow to its placed views and the top's synthesis
-ci-function: bench mutants
+# CI: the function checks of each level beside the partition's flow to its placed views and the top's synthesis
+ci-function-%:
+	$(MAKE) bench-$*
+	$(MAKE) mutants-$*
 
 ci-partition:
 	$(MAKE) build/lds_partition/abstract/lds_partition.lef LEVEL=lds_partition THREADS=6
@@ -71,7 +73,7 @@ ci-top:
 	$(MAKE) build/lds_top/1_synth.v LEVEL=lds_top THREADS=2
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-partition ci-top
+	$(MAKE) -j 4 --output-sync=line $(addprefix ci-function-,$(LEVELS)) ci-partition ci-top
 	$(MAKE) floorplan-check
 	$(MAKE) early
 
