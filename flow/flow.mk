@@ -3,7 +3,8 @@
 # make synth LEVEL=name       build/name/1_synth.v and reports/synth_cells.txt
 # make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
-# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib
+# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib
+# make flow-bad-inputs        each check of the flow stops on its damaged input
 #
 # Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
 # Trial runs: BUILD_DIR, DESIGN_JSON and THREADS can be overridden
@@ -29,11 +30,11 @@ GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
-  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+  $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 ABSTRACT_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place abstract flow-force
+.PHONY: synth floorplan place abstract flow-force flow-bad-inputs
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -100,3 +101,34 @@ $(BUILD_DIR)/abstract.inputs: $(BUILD_DIR)/3_place.odb flow-force
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.inputs
 	$(call flow_run,4_abstract_SS,CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_FF,CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_TT,CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+
+# Damaged inputs from tests/cases, each on the placed database. Every case
+# must stop its check with a non-zero exit and the check's own message.
+BAD_INPUTS_ODB ?= $(BUILD_DIR)/3_place.odb
+FLOW_BAD_CASES := \
+  unconstrained_endpoint:check_setup.found.problems \
+  unmatched_name:match.nothing \
+  macro_overlap:overlaps \
+  macro_off_grid:off.the.placement.grid \
+  macro_outside:outside.the.core \
+  macro_orientation:placed.MX,.not.one.of \
+  supply_pin:is.unconnected \
+  supply_grid:Check.connectivity.failed
+
+flow-bad-inputs:
+	@test -f $(BAD_INPUTS_ODB) || { echo "FAIL  no placed database $(BAD_INPUTS_ODB): run make place first"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	@failed=0; \
+	for entry in $(FLOW_BAD_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  log=$(BUILD_DIR)/logs/bad_$$name.log; \
+	  if CASE=$$name PLACED_ODB=$(BAD_INPUTS_ODB) $(FLOW_ENV) $(OPENROAD) tests/cases/flow_checks_bad.tcl > $$log 2>&1; then \
+	    echo "FAIL  $$name: the check passed its damaged input"; failed=1; \
+	  elif ! grep -q "$$message" $$log; then \
+	    echo "FAIL  $$name: stopped without the expected message ($$message), see $$log"; failed=1; \
+	  else \
+	    echo "PASS  $$name: stopped with \"$$(grep -m1 "$$message" $$log)\""; \
+	  fi; \
+	done; \
+	exit $$failed

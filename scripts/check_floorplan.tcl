@@ -272,6 +272,31 @@ if {$level eq "lds_partition"} {
   set share [expr {double($band_height) / [$die dy]}]
   check [expr {$share >= 0.32}] [format "reserved M6 bands cover %.1f%% of the height (a third planned)" [expr {100 * $share}]]
 
+  # Check the layers of the grid's straps and rails, and of the supply pins
+  set grid_layers {}
+  set supply_pin_layers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
+          dict set grid_layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict set supply_pin_layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  set grid_layers [lsort [dict keys $grid_layers]]
+  set supply_pin_layers [lsort [dict keys $supply_pin_layers]]
+  check [expr {$grid_layers eq {M1 M2 M5 M6}}] "power grid on $grid_layers (M1 M2 M5 M6 planned)"
+  check [expr {$supply_pin_layers eq {M6}}] "supply pins on $supply_pin_layers (M6 planned)"
+
   # Check scan
   lassign [count_flops] scan plain
   check [expr {$plain == 0}] "$plain flops left without scan"

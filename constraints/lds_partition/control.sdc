@@ -5,15 +5,11 @@ set outside [at_mean_arrival clk]
 
 # Budget control inputs like the offer. Reset, the priority bits and the
 # BIST start come from registers in the spine centre, no farther than the
-# offer register.
-set control_inputs [get_ports {rst priority_fixed priority_far bist_start}]
+# offer register. The instance number is tied at the top and registered on
+# entry, so the same budget costs it nothing.
+set control_inputs [get_ports {rst priority_fixed priority_far bist_start part_id[*]}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-
-# Give the instance number no delay outside. The top ties it to a constant
-# for each instance, so it never changes while the clock runs.
-set_input_delay {*}$outside -max 0 [get_ports {part_id[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {part_id[*]}]
 
 # Budget status outputs like the returns. They go to the test access
 # controller and the reset and BIST collection in the spine centre.

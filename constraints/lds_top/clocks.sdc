@@ -18,9 +18,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, and the partitions' views rest on it, so both get 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */lds_partition]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */lds_partition]
+# The SRAMs have a typical view only, so they get 10%. The partitions keep the 5% above,
+# because their views come from the slow and fast corners with the SRAMs' 10% applied inside.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 

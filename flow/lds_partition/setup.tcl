@@ -7,11 +7,13 @@ set flavours {L SL}
 set flop_cell DFFHQNx1_ASAP7_75t_L
 set scan_cell SDFHx1_ASAP7_75t_L
 set macro_cells {fakeram7_256x32}
+set macro_orientations {R0 MY}
 
-# constraints by mode; shift holds every clock gate open
+# constraints by mode; the flow's own mode leaves the test controls free,
+# and shift holds every clock gate open
 set constraints constraints/lds_partition
 set modes {func shift bist}
-set main_mode func
+set main_mode flow
 set gates_open_modes {shift}
 set abstract_sdc $constraints/abstract.sdc
 set clock_period 1176

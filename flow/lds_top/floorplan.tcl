@@ -79,38 +79,25 @@ proc inst_box {name} {
 set west_edge [lindex [inst_box [lindex $partitions 0]] 0]
 set east_edge [lindex [inst_box [lindex $partitions 3]] 2]
 
-# Block the channels between partitions and along the north and south edges. The central
-# south channel stays open for the clock and reset buffers on their way to the spine.
-set blockages {}
-foreach row {{0 1 2 3} {4 5 6 7}} {
-    for {set column 0} {$column < 3} {incr column} {
-        lassign [inst_box [lindex $partitions [lindex $row $column]]] - low left high
-        lassign [inst_box [lindex $partitions [lindex $row $column+1]]] right
-        set box [list $left $low $right $high]
-        if {[lindex $row 0] == 4 && $column == 1} {
-            set clock_channel $box
-        } else {
-            lappend blockages $box
-        }
-    }
-}
-lappend blockages [list $west_edge 0 [lindex $clock_channel 0] $south_y]
-lappend blockages [list [lindex $clock_channel 2] 0 $east_edge $south_y]
-lappend blockages [list $west_edge [expr {$north_y + $partition_height}] $east_edge $die_height]
-foreach box $blockages {
-    odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]
-}
+# Find the clock channel, between the two middle partitions of the south row, where clk and rst_n
+# enter on their way to the spine
+lassign [inst_box [lindex $partitions 5]] - - clock_channel_west
+lassign [inst_box [lindex $partitions 6]] clock_channel_east
+set centre [expr {($clock_channel_west + $clock_channel_east) / 2}]
 
-# Keep rows only in the columns, the spine and the clock channel, clear of the partitions by
-# a halo of two sites and one row
+# Keep rows only in the columns, the spine, the clock channel and the south edge channel, clear
+# of the partitions by a halo of two sites and one row. The south edge channel holds the port
+# buffers of the south pins and the repeaters of their wires to the columns, which the detailed
+# placer would otherwise move far from their wires.
 set halo_x 0.108
 set halo_y 0.27
 set regions [list \
     [list 0 0 [expr {$west_edge - $halo_x}] $die_height] \
     [list [expr {$east_edge + $halo_x}] 0 $die_width $die_height] \
     [list 0 [expr {$spine_low + $halo_y}] $die_width [expr {$spine_high - $halo_y}]] \
-    [list [expr {[lindex $clock_channel 0] + $halo_x}] 0 [expr {[lindex $clock_channel 2] - $halo_x}] \
-        [expr {$spine_low + $halo_y}]]]
+    [list [expr {$clock_channel_west + $halo_x}] 0 [expr {$clock_channel_east - $halo_x}] \
+        [expr {$spine_low + $halo_y}]] \
+    [list 0 0 $die_width [expr {$south_y - $halo_y}]]]
 set site [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site getWidth]
 set row_count 0
@@ -147,7 +134,7 @@ foreach row [$block getRows] {
         incr row_count
     }
 }
-puts "floorplan: $row_count rows in the columns, the spine and the clock channel"
+puts "floorplan: $row_count rows in the columns, the spine, the clock channel and the south edge channel"
 
 # Order a unit port by lane, lanes 0-3 south of the spine, controls at the spine, lanes 4-7 north
 proc unit_pin_order {prefix} {
@@ -209,8 +196,6 @@ spread_pins [unit_pin_order near] west 1.0 [expr {$die_height - 1.0}] {M4 M6}
 spread_pins [unit_pin_order far] east 1.0 [expr {$die_height - 1.0}] {M4 M6}
 
 # Place clk and rst_n at the south centre, the register port west of them and test east
-set centre [expr {([lindex $clock_channel 0] + [lindex $clock_channel 2]) / 2}]
-spread_pins {clk rst_n} south [expr {$centre - 1.0}] [expr {$centre + 1.0}] {M5}
 set register_pins {reg_clk reg_rst_n reg_req reg_ack reg_write}
 foreach {name width} {reg_addr 4 reg_wdata 32 reg_rdata 32} {
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -222,10 +207,11 @@ for {set bit 0} {$bit < 48} {incr bit} {
     lappend test_pins "test_scan_in\[$bit\]" "test_scan_out\[$bit\]"
 }
 set pin_step 0.576
-spread_pins $register_pins south [expr {$centre - 4.0 - [llength $register_pins] * $pin_step}] \
-    [expr {$centre - 4.0}] {M5}
-spread_pins $test_pins south [expr {$centre + 4.0}] \
-    [expr {$centre + 4.0 + [llength $test_pins] * $pin_step}] {M5}
+set register_west [expr {$centre - 4.0 - [llength $register_pins] * $pin_step}]
+set test_east [expr {$centre + 4.0 + [llength $test_pins] * $pin_step}]
+spread_pins {clk rst_n} south [expr {$centre - 1.0}] [expr {$centre + 1.0}] {M5}
+spread_pins $register_pins south $register_west [expr {$centre - 4.0}] {M5}
+spread_pins $test_pins south [expr {$centre + 4.0}] $test_east {M5}
 
 # Every port must be placed
 foreach bterm [$block getBTerms] {

@@ -98,26 +98,34 @@ dict for {clock range} $scan_groups {
     }
 }
 
-# Remove a constant driver that nothing reads any longer
+# Remove the tie cell and the buffers that drove a scan output port's constant, back from the
+# port's old net, each once nothing reads its output any longer
 proc release_constant {net} {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        } else {
-            incr loads
+    while {$net ne "NULL"} {
+        set loads 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-    }
-    if {$loads || [llength [$net getBTerms]]} {
-        return
-    }
-    foreach inst $drivers {
-        if {[string match TIE* [[$inst getMaster] getName]]} {
+        if {$loads || [llength [$net getBTerms]]} {
+            return
+        }
+        odb::dbNet_destroy $net
+        set net "NULL"
+        foreach inst $drivers {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set net [[$inst findITerm A] getNet]
+            } elseif {![string match TIE* $master]} {
+                continue
+            }
             odb::dbInst_destroy $inst
         }
     }
-    odb::dbNet_destroy $net
 }
 
 # Give a port a net of its own

@@ -7,6 +7,7 @@ set flavours {L SL}
 set flop_cell DFFHQNx1_ASAP7_75t_L
 set scan_cell SDFHx1_ASAP7_75t_L
 set macro_cells {lds_partition fakeram7_256x32}
+set macro_orientations {R0 MX}
 
 # constraints by mode
 set constraints constraints/lds_top
@@ -32,14 +33,3 @@ set scan_buffer BUFx2_ASAP7_75t_L
 # placement
 set place_density 0.60
 
-# The library stitches one clock domain from port 0, which would cut the partitions' chains
-# here. Until it takes a level's own stitch, send its stitch to the top's.
-if {[info commands library_source] eq ""} {
-    rename source library_source
-    proc source {args} {
-        if {[lindex $args end] eq "flow/lib/scan_stitch.tcl"} {
-            lset args end flow/lds_top/scan_stitch.tcl
-        }
-        uplevel 1 [list library_source {*}$args]
-    }
-}

@@ -35,8 +35,10 @@ proc time_open_clock_gates {} {
   puts "Check: SE of [llength $gates] clock gates held at 0 in the flow's timing of this mode"
 }
 
-# Stop on a macro that is unplaced, outside the core, off the grid or overlapping
+# Stop on a macro that is unplaced, outside the core, off the grid, overlapping
+# or in an orientation that the level does not plan
 proc check_macros {} {
+  global macro_orientations
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [lindex [$block getRows] 0]
@@ -59,6 +61,9 @@ proc check_macros {} {
     if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
       lappend problems "$name is off the placement grid"
     }
+    if {[$inst getOrient] ni $macro_orientations} {
+      lappend problems "$name is placed [$inst getOrient], not one of $macro_orientations"
+    }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
           [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
@@ -73,7 +78,7 @@ proc check_macros {} {
   if {[llength $problems]} {
     error "macro check failed:\n[join $problems \n]"
   }
-  puts "Check: [expr {[llength $boxes] / 2}] macros placed inside the core, on the grid, without overlap"
+  puts "Check: [expr {[llength $boxes] / 2}] macros placed inside the core, on the grid, without overlap, in $macro_orientations"
 }
 
 # Stop on a supply pin off its net, or a supply net that does not reach its pins

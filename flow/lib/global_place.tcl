@@ -7,6 +7,7 @@ foreach file [liberty_files SS] {
   read_liberty $file
 }
 read_db $build/2_floorplan.odb
+set_dont_use [get_lib_cells $dont_use_cells]
 read_constraints $constraints/$main_mode.sdc
 
 # Estimate wires with the platform's layer values

@@ -13,6 +13,16 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Keep repair off the weak and hold cells that the platform bars, and off
+# flops, latches and clock gates, which only the RTL and scan place
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Macros may stand in any unrotated orientation unless the level plans fewer
+if {![info exists macro_orientations]} {
+  set macro_orientations {R0 MX MY R180}
+}
 
 # Liberty of one corner (SS, TT or FF), cells of every flavour first
 proc liberty_files {corner} {

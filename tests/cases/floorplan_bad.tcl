@@ -1,6 +1,6 @@
 # Damaged floorplan for the floorplan check
 
-# Read the placed partition and break three targets
+# Read the placed partition and break four targets
 read_db $env(PLACED_ODB)
 set block [ord::get_db_block]
 
@@ -28,6 +28,18 @@ foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
     odb::dbObstruction_destroy $obstruction
     break
+  }
+}
+
+# Remove the M5 straps of both supplies
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        odb::dbSBox_destroy $box
+      }
+    }
   }
 }
 
