@@ -1,0 +1,8 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+partition_p1,2026-12-20,5dcd53f,lds_partition,place,-111.9,-54571.6,-9.2,,,5256.5,45412,partition_placement.rst
+partition_p2,2026-12-20,5dcd53f,lds_partition,place,-6.3,-142.5,34.9,,,5386.9,46837,partition_placement.rst
+partition_p3,2026-12-20,uncommitted,lds_partition,place,-6.7,-174.3,16.9,,,5711.5,49678,partition_placement.rst
+partition_r1,2026-12-20,uncommitted,lds_partition,place,-85.1,-32678,25.7,,,,45197,partition_pick.rst
+partition_r2,2026-12-20,uncommitted,lds_partition,place,-2.5,-4.8,16.6,,,,36491,partition_pick.rst
+partition_p4,2026-12-20,uncommitted,lds_partition,place,-1.3,-1.3,17.6,,,4865.8,40893,partition_scan_enable.rst
+partition_p6,2026-12-20,6adb931,lds_partition,place,8.1,0,16.2,,,4375.4,35341,partition_scan_enable.rst
