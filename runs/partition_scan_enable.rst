@@ -38,9 +38,9 @@ constraints without a driving cell, so they keep the test controls' arcs::
    * - Synthesis cells, flops, clock gates
      - 39,564, 3,205, 65
      - 33,382, 2,961, 63
-   * - Die (um), start utilization
-     - 130.0 x 131.8, 45.8%
-     - 124.848 x 125.280, 45.8%
+   * - Core (um), start utilization
+     - 127.872 x 129.600, 45.8%
+     - 122.688 x 123.120, 45.8%
    * - Placed cells, cell area, SLVT
      - 40,893, 4,865.8 um2, 4.9%
      - 35,341, 4,375.4 um2, 4.4%
