@@ -4,13 +4,47 @@ yosys -import
 source flow/lib/views.tcl
 file mkdir $build/reports
 
-# Read cells and macros as black boxes
+# Find the hardened levels among the macros, those without a kit LEF
+set hardened {}
+foreach macro $macro_cells {
+  if {![file exists $platform/lef/$macro.lef]} {
+    lappend hardened $macro
+  }
+}
+
+# Read cells and kit macros as black boxes. A hardened level's Liberty is
+# left out, so that the level synthesises before its views exist.
 set liberty [liberty_files SS]
+foreach macro $hardened {
+  set liberty [lsearch -all -inline -exact -not $liberty [macro_view $macro lib SS]]
+}
 read_liberty -overwrite -setattr liberty_cell -lib {*}$liberty
 
-# Read the RTL
-read_slang --top $design {*}[design_sources]
+# Read the RTL, each hardened level as a black box with its RTL's ports. Read
+# in full, its RTL would replace the Liberty black box and be flattened in.
+set black_boxes {}
+foreach macro $hardened {
+  lappend black_boxes --blackboxed-module $macro
+}
+read_slang --top $design {*}$black_boxes {*}[design_sources]
 hierarchy -check -top $design
+
+# Unset the parameters that the black box instances carry, every localparam
+# of the level's RTL among them, which the netlist readers of OpenROAD and
+# OpenSTA refuse
+foreach macro $hardened {
+  tee -q -o $build/reports/${macro}_parameters.txt dump t:$macro
+  set channel [open $build/reports/${macro}_parameters.txt]
+  set text [read $channel]
+  close $channel
+  set parameters {}
+  foreach {- name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+    lappend parameters -unset $name
+  }
+  if {[llength $parameters]} {
+    setparam {*}$parameters t:$macro
+  }
+}
 
 # Elaborate and optimise flat, so that ABC sees whole pipeline stages
 synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -68,6 +102,11 @@ set summary [dict create cells 0 standard_cells 0 flops 0 clock_gates 0 macros 0
 set channel [open $build/reports/synth_stat.txt]
 foreach line [split [read $channel] "\n"] {
   if {![regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area cell]} continue
+  if {$cell in $hardened} {
+    dict incr summary cells $count
+    dict incr summary macros $count
+    continue
+  }
   if {![string is double -strict $area] || $cell eq "cells"} continue
   dict incr summary cells $count
   if {$cell in $macro_cells} {
