@@ -5,7 +5,9 @@ Kowloon-LDS is delivered as one hard block, ``lds_top``, with the eight
 ``lds_partition`` instances inside it. You place one block per compute-unit
 pair. The near unit connects on the west edge, the far unit's link on the east
 edge, and the register port and test ports on the south edge, with ``clk``
-and ``rst_n`` at the south centre. The planned die is 506 x 276 um.
+and ``rst_n`` at the south centre. The flow's placement of the top gives a die
+of 558.144 x 303.210 um. The LEF that comes with the views has the final
+outline.
 
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.
 These notes cover what you must provide around the block.
@@ -32,11 +34,12 @@ Clocks and resets
      - Active low. You may assert it asynchronously, and the block
        synchronises it. Keep it low for at least 16 ``clk`` cycles with
        ``clk`` running, so that the partitions can drain before their own
-       reset.
+       reset. A shorter pulse can reset the top without the partitions and
+       is not supported.
    * - ``reg_rst_n``
-     - Active low, asserted asynchronously, with ``reg_clk`` running. The
-       interface guide sets no minimum width yet. Hold it low for at least
-       4 ``reg_clk`` cycles, which covers its two-flop synchroniser.
+     - Active low, asserted asynchronously, with ``reg_clk`` running. Hold it
+       low for at least 4 ``reg_clk`` cycles, which covers its two-flop
+       synchroniser.
 
 Each reset acts on its own domain alone. A core reset discards the requests
 in flight without a response, and each of their lanes may or may not have
@@ -67,9 +70,10 @@ The far unit may present a request at the block's pin at edge t only if
 ``far_req_ready`` was high at the pin at edge t-2. Seen from the unit, it
 acts on ready as its retiming register shows it, and its request passes the
 other register. The block holds the requests that arrive in the two cycles
-after ready falls in a 2-entry skid buffer. The same rule holds for ``far_bar_valid`` and
-``far_bar_ready``. A request sent against a ready that was low two cycles
-before is a protocol error, and its outcome is not defined.
+after ready falls in a 2-entry skid buffer. The same rule holds for
+``far_bar_valid`` and ``far_bar_ready``. A request sent against a ready that
+was low two cycles before is a protocol error, and its outcome is not
+defined.
 
 Through the link the far unit sees a load answered 2 cycles later than the
 near unit would, because of the two retiming registers. The far barrier
@@ -147,9 +151,11 @@ Every ``test_*`` port has 40% of the 10 ns period outside the block in shift.
      - ``reg_clk``
      - The register front end
 
-The chain lengths are given with the scan-stitched netlist. Outside BIST the
-SRAM chip enables are held low in test mode, so a scan test leaves the memory
-contents in place.
+The chain lengths are given with the scan-stitched netlist. The SRAM chip
+enables are held low during shift, so shifting leaves the memory contents in
+place. In capture cycles they are held low only if the pattern loads the test
+access controller's ``granted`` flop with 1, so treat the contents as lost
+after a scan test unless your patterns do that.
 
 Memory BIST
 -----------
@@ -162,8 +168,11 @@ You can run BIST in two ways.
 * From the tester, in ``bist`` mode. Raise ``test_mode`` with
   ``test_scan_enable`` low. This requests one run with every partition.
   Wait for ``test_bist_done`` and read ``test_bist_fail``. Lower
-  ``test_mode`` and raise it again for another run. To enter scan shift
-  without starting a run, raise ``test_scan_enable`` before ``test_mode``.
+  ``test_mode`` and raise it again for another run. The readies stay low
+  until ``test_mode`` is low again, because the SRAMs stay disabled while it
+  is high. To enter scan shift
+  without starting a run, raise ``test_scan_enable`` at least 2 ``clk``
+  cycles before ``test_mode``.
 
 Every ready falls as soon as BIST is requested. The requests in flight are
 answered first, the block drains, and then March C- runs for about 2,560
@@ -199,8 +208,8 @@ The project's Makefile builds every view from a clean checkout.
      - Abstract for chip placement and routing
      - Placed abstract, read by the top
    * - Liberty
-     - SS and FF
-     - SS and FF, read by the top
+     - SS, TT and FF
+     - SS, TT and FF, read by the top
    * - Netlist
      - Final
      - Final
@@ -215,21 +224,26 @@ Each Liberty view is written with one corner per session, from an SDC without
 a driving cell on the clock. The top is timed with the partition's Liberty,
 which leaves out the paths inside the partition, so the project also times
 both levels flat with its own script. If you time the block flat, read each
-level's netlist and SPEF. The bump placement, the grid scripts and the IR results for each
-partition placement come with the views.
+level's netlist and SPEF. The bump placement, the grid scripts and the IR
+results for each partition placement come with the views.
 
 Known limits
 ------------
 
-* The block is not signed off yet. Sizes, power and timing figures are
-  estimates until the flow measures them.
+* The block is not signed off yet. Power and timing figures are estimates
+  until the flow measures them on a routed database.
 * The SRAMs have a typical-only timing model, derated by 10%, so every path
   through an SRAM is an estimate.
-* The partition is built and verified with 4 atomic units only.
+* Each partition has 2 atomic units, each shared by two banks. Atomic adds
+  are therefore served at 8 lanes a cycle, half the rate of loads and stores,
+  and a request with atomics at both banks of a pair is answered in 11
+  cycles.
 * The FP32 atomic flushes subnormal operands and results to zero and returns
   the canonical NaN 0x7FC00000 for any NaN result.
 * Lanes of one request on one word, and near and far accesses to one word,
   take effect in an order the block chooses.
+* A register access cut by a core reset can be performed again after the
+  reset. Avoid register accesses around a core reset if that matters.
 * The memory has no parity or ECC.
 * A barrier arrival carries no memory ordering. An arrival that exceeds the
   slot's count, or a count outside 1 to 32, is a protocol error.

@@ -125,7 +125,9 @@ Near port
 A request transfers at every rising edge at which ``near_req_valid`` and
 ``near_req_ready`` are both high. ``near_req_ready`` does not depend on
 ``near_req_valid`` in the same cycle. At most 8 requests of one unit are in
-flight, and the block lowers ready rather than exceed this.
+flight, counted from the edge that takes a request to the edge that drives its
+response, and the block lowers ready rather than exceed this. This allows one
+request a cycle without contention.
 
 Far link
 ~~~~~~~~
@@ -145,7 +147,7 @@ Responses
 
 Each request gets exactly one response, and each unit's responses come in the
 order of its requests. ``*_rsp_valid`` is high for exactly one cycle for each
-response, and there is no response ready: the unit must take every response.
+response. There is no response ready, so the unit must take every response.
 Lane *i* of ``*_rsp_data`` answers lane *i* of the request.
 
 Latency
@@ -154,13 +156,28 @@ Latency
 Latency is counted from the edge that samples the request at the input pins
 (edge N) to the first edge at which the unit can sample ``*_rsp_valid`` high
 at the output pins. A load with no contention takes 7 cycles (the response is
-driven from edge N+6), within the limit of 8. Each loss at a bank adds 4
-cycles to the lane. This holds at both ports, measured at the pins of
-``lds_top``.
+driven from edge N+6), within the limit of 8. A request with no valid lane,
+and a request of stores only, take the same 7 cycles. Each loss at a bank
+adds 4 cycles to the lane. A request also waits one cycle for each cycle in
+which its unit re-offers the losers of an earlier request, since re-offers go
+first. This holds at both ports, measured at the pins of ``lds_top``.
 
 A lane that loses a pick at its bank is offered again exactly 4 cycles after
 its earlier offer. A request is answered once all its lanes are granted, and
 then after every earlier request of the same unit has been answered.
+
+The banks of a partition share their atomic units in pairs, banks 0 and 1
+and banks 2 and 3. When both banks of a pair would start an atomic in the same
+cycle, one of them is refused as at a conflict. A request with one atomic at each
+bank of a pair, and nothing else running, is therefore answered in 11 cycles,
+and a request with atomics at two banks of different pairs in 7.
+
+Throughput
+~~~~~~~~~~
+
+With no bank conflict the block serves 16 lanes of loads and stores a cycle
+across both units, 8 from each. Atomic adds are served at 8 lanes a cycle
+across both units.
 
 Barriers
 --------
@@ -170,18 +187,27 @@ transfers at an edge at which ``*_bar_valid`` is high and ``*_bar_ready`` is
 high (near), or by the far link rule above (far). The first arrival at an idle
 slot sets its expected count from ``*_bar_count``. Later arrivals at that slot
 before it releases must carry the same count. When the number of arrivals
-reaches the expected count, the slot releases: bit *slot* of
+reaches the expected count, the slot releases. Bit *slot* of
 ``near_bar_release`` is high for one cycle, starting 3 edges after the edge N
 that sampled the last arrival, and bit *slot* of ``far_bar_release`` is high
 for one cycle starting 2 edges after it. Through the far link's retiming
 register both units therefore see the release in the same cycle, 4 cycles
 after the last arrival entered either port. The slot is then idle again.
 
-Arrivals at one slot from both units in the same cycle both count. Several
-slots may release in the same cycle. An arrival that would exceed the
-expected count, or a count outside 1 to 32, is a protocol error.
+Arrivals at one slot from both units in the same cycle both count. If they
+are the first of a round, the near arrival's count is taken. An arrival
+sampled one edge after the last arrival of a round already starts the next
+round. Several slots may release in the same cycle. An arrival that would
+exceed the expected count, or a count outside 1 to 32, is a protocol error.
+The block does not detect it, and the slot may then never release until a
+core reset.
 
-A barrier arrival carries no memory ordering: a wave must have received the
+The far link rule holds for arrivals as for requests, but the block takes a
+far arrival at every edge at which ``far_bar_valid`` is high. ``*_bar_ready``
+falls only for a core reset, while BIST is requested or running, and after a
+run made while ``test_mode`` is high (see Memory BIST).
+
+A barrier arrival carries no memory ordering. A wave must have received the
 responses of all its earlier requests before it arrives.
 
 Registers
@@ -191,8 +217,10 @@ Register accesses use a four-phase handshake on ``reg_clk``. The host drives
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``,
 holding them until ``reg_ack`` rises. The block performs the access in the
 core clock domain and raises ``reg_ack``. ``reg_rdata`` is valid while
-``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
-``reg_ack``. The host starts the next access only after ``reg_ack`` is low.
+``reg_ack`` is high. It holds the register's value from before the access, so
+a write returns the old contents. The host then lowers ``reg_req``, and the
+block lowers ``reg_ack``. The host starts the next access only after
+``reg_ack`` is low.
 
 ======= ============== ====== ====== ===================================================
 Address Name           Bits   Reset  Description
@@ -210,18 +238,22 @@ Address Name           Bits   Reset  Description
 \                      1      \-     FAR_IDLE: no far request in flight
 ======= ============== ====== ====== ===================================================
 
-Other addresses read zero and ignore writes. Unlisted bits read zero.
+Other addresses read zero and ignore writes. Unlisted bits read zero and
+ignore writes. A write with START set runs the partitions named in
+PARTITION_MASK by the same write, and that mask is also stored.
 
 LDS_CONTROL may only be written while both units are idle (no request in
 flight and none presented, and for the far unit none in the link). UNIT_STATUS
-covers the far skid buffer but not the link's retiming register. Writes during
+covers the far request queue but not the link's retiming register. Writes during
 a BIST run are allowed. A write of SWIZZLE changes which word each address
 names, so memory contents must be taken as lost. With PRIORITY_FIXED low, each
-bank alternates its unit priority: it flips after every cycle in which
-eligible lanes of both units met at that bank. With PRIORITY_FIXED high, PRIORITY_FAR
-decides every pick between eligible lanes of both units. In both settings the
-bank's reservation rule (see the specification) bounds how often a lane can
-be refused.
+bank alternates its unit priority. It flips after every cycle in which
+eligible lanes of both units met at that bank (the specification, Bank
+pipeline, defines eligible). With PRIORITY_FIXED high, PRIORITY_FAR decides
+every pick between lanes of both units. In both settings a lane that loses to
+the other unit, or is refused for a full write buffer or a pending
+read-modify-write of its word, reserves the bank for its request, so that the
+other unit cannot keep taking the bank from it.
 
 Meeting on one word, bank, slot or resource
 -------------------------------------------
@@ -253,63 +285,83 @@ Resets
 ``rst_n`` is synchronised to ``clk`` by two flops. From the first edge after
 the synchronised core reset is asserted, every ready (``near_req_ready``,
 ``near_bar_ready``, ``far_req_ready``, ``far_bar_ready``) is low and the
-register port does not acknowledge. The far readies fall 2 cycles before the
-far port logic is reset, so that requests already in the link are taken into
-the skid buffer, and rise only after the reset ends. Requests in flight are
-discarded without a response: each of their lanes may or may not have taken
-effect. Every access that was answered before the reset keeps its effect,
-because the partitions stop picking new accesses and drain their adders and
-write buffers for 12 cycles before their own reset takes effect. ``rst_n``
-must stay low for at least 16 ``clk`` cycles.
+register port starts no access. A response may still be driven from that
+edge, and none follows it. The far readies fall 2 cycles before the far port
+logic is reset, so that requests already in the link are taken into the far
+request queue, and rise only after the reset ends. Requests in flight are
+discarded without a response, and each of their lanes may or may not have
+taken effect. Every access that was answered before the reset keeps its
+effect, because no lane is offered once the readies have fallen, and the
+partitions drain their adders and write buffers before their own reset takes
+effect, 12 cycles after the top's. ``rst_n`` must stay low for at least 16
+``clk`` cycles. A shorter pulse is not supported, because it can reset the
+top without the partitions, or stop responses without a reset. The readies
+rise at the second edge after the synchronised reset ends, about 4 edges
+after ``rst_n`` rises. A request presented before that is not taken.
 
 After a core reset the registers hold their reset values. SRAM contents
 survive. The swizzle returns to off, so words written with the swizzle on stay
 at their swizzled places until the swizzle is written on again. Barrier slots
-return to idle, and arrivals counted before the reset are lost.
+return to idle, and arrivals counted before the reset are lost. A BIST run in
+progress ends without a result, and BUSY, DONE and FAIL read zero.
 
-``reg_rst_n`` resets only the register port's front end on ``reg_clk``. It must
-stay low for at least 4 ``reg_clk`` cycles. The
-handshake returns to idle with ``reg_ack`` low. An access whose handshake was
-cut by the reset may or may not take effect. The core is not affected.
+``reg_rst_n`` resets only the register port's front end on ``reg_clk``. It
+must stay low for at least 4 ``reg_clk`` cycles. The handshake returns to
+idle with ``reg_ack`` low. An access whose handshake was cut by the reset may
+or may not take effect. The core is not affected. The first access after the
+reset may wait until the core has finished an access that it had already
+started, so the two never mix.
 
 A core reset alone leaves the front end in its state. An access started
 during a core reset is not acknowledged until the core reset ends, and is
-then performed.
+then performed. An access that the core performed just before a core reset,
+but whose acknowledge the reset cut, is performed a second time after the
+reset ends. A write then takes effect again after the reset, and a read
+returns the value after the reset.
 
 Memory BIST
 -----------
 
 A BIST run is requested by writing START in BIST_CONTROL, or by a rising edge
-of the synchronised ``test_mode`` while ``test_scan_enable`` is low (which
-requests one run with every partition enabled; lower ``test_mode`` and raise it
-again for another). To enter scan test without a BIST run, raise
-``test_scan_enable`` before ``test_mode``. ``test_scan_enable`` must stay low
-while a run is requested or running. A write of START while BUSY is high is
-ignored. On a
-request, every ready falls. The run starts once both units have no request in
-flight and every partition's write buffers and adders are empty. Each enabled
-partition then runs March C- over its eight SRAMs in parallel. BUSY is high
-from the request to the end of the run, and readies rise again after it.
-DONE and ``test_bist_done`` rise at the end of the run and stay high until the
-next request. FAIL and ``test_bist_fail`` are high if any enabled partition
-found a fault.
+of the synchronised ``test_mode`` while the synchronised ``test_scan_enable``
+is low. A ``test_mode`` request runs every partition, whatever PARTITION_MASK
+holds. Lower ``test_mode`` and raise it again for another run. To enter scan
+test without a BIST run, raise ``test_scan_enable`` at least 2 ``clk`` cycles
+before ``test_mode``. ``test_scan_enable`` must stay low while a run is
+requested or running. A request while BUSY is high is ignored.
+
+On a request, every ready falls and DONE, FAIL and PARTITION_FAIL are cleared.
+The run starts once both units have no request in flight and every partition's
+write buffers and adders are empty. Each enabled partition then runs March C-
+over its eight SRAMs in parallel, for about 2,560 cycles. BUSY is high from
+the request to the end of the run, and the readies rise again after it, or
+after ``test_mode`` falls (see below). DONE and ``test_bist_done`` rise at the
+end of the run and stay high until the next request. FAIL and
+``test_bist_fail`` are high if any enabled partition found a fault. A request
+with no partition enabled ends as soon as the block has drained, with DONE
+high and FAIL low.
 
 The contents of every SRAM of an enabled partition are lost after BIST.
+
+After a run made while ``test_mode`` is high, the SRAMs stay disabled and
+every ready stays low for as long as ``test_mode`` is high. The readies rise a few
+cycles after ``test_mode`` falls, through its two-flop synchroniser.
 
 Partition ports (``lds_partition``)
 -----------------------------------
 
-The partition is placed eight times. The top ties ``part_id`` to the
-instance number. Lanes 0 to 7 of every lane bus are the near unit's, and 8 to
-15 the far unit's. Each lane's word address is ``{row[8:0], bank[4:0]}``
-after the swizzle.
+The partition is placed eight times. The top ties ``part_id`` to the instance
+number, and the partition registers it, so it holds the tied value after the
+first clock edge, well inside the first reset. Lanes 0 to 7 of every lane bus are
+the near unit's, and 8 to 15 the far unit's. Each lane's word address is
+``{row[8:0], bank[4:0]}`` after the swizzle.
 
 ================== ===== ===== ================================================================
 Port               Dir   Width Description
 ================== ===== ===== ================================================================
 clk                in    1     Core clock
 rst                in    1     Synchronous reset, active high, registered at the top
-part_id            in    3     Instance number, tied at the top
+part_id            in    3     Instance number, tied at the top and registered on entry
 offer_valid        in    16    Lane offered
 offer_addr         in    224   Word address per lane, 14 bits
 offer_data         in    512   Data per lane, 32 bits
@@ -319,13 +371,13 @@ offer_tag          in    8     Request tag: [3:0] near, [7:4] far
 priority_fixed     in    1     LDS_CONTROL.PRIORITY_FIXED
 priority_far       in    1     LDS_CONTROL.PRIORITY_FAR
 grant              out   16    Lane granted here, registered (edge N+3)
-rdata              out   512   Returned word per lane, registered (edge N+4), zero for stores and lanes not granted here
-idle               out   1     Every write buffer and adder is empty
+rdata              out   512   Returned word per lane, registered (edge N+4) for one cycle, zero otherwise
+idle               out   1     Every write buffer and adder is empty, registered
 bist_start         in    1     One-cycle pulse: run March C-
 bist_busy          out   1     BIST running
 bist_done          out   1     BIST finished since the last start
 bist_fail          out   1     BIST found a fault since the last start
-test_mode          in    1     Holds the SRAMs' chip enables low outside BIST, to keep contents in scan test
+test_mode          in    1     Holds the SRAMs' chip enables low while BIST is idle, to keep contents in test
 test_scan_enable   in    1     Scan shift enable and clock gate test enable
 test_scan_in       in    4     Scan chain inputs
 test_scan_out      out   4     Scan chain outputs (low until scan is stitched)
@@ -333,4 +385,14 @@ test_scan_out      out   4     Scan chain outputs (low until scan is stitched)
 
 The offer for a lane is valid in the cycle after edge N+1 and is sampled by
 the partition's input register at edge N+2. ``grant`` for it is registered at
-N+3 and ``rdata`` at N+4.
+N+3 and ``rdata`` at N+4. ``rdata`` carries a lane's word only in the cycle
+after a load or atomic lane is granted, and is zero in every other cycle and
+for store lanes, so that the top can OR the eight partitions' returns. The
+partition registers ``priority_fixed``, ``priority_far`` and ``bist_start``
+at its input, so each takes effect one cycle after it arrives. Every SRAM
+chip enable is low while ``rst`` or ``test_scan_enable`` is high.
+
+The top drives the partitions' ``test_mode`` as ``test_mode`` and
+(``test_scan_enable`` or a grant that it raises once a BIST drain ends while
+``test_mode`` is high). In ``shift`` the pin passes straight through. In
+``bist`` the partitions see it only after the block has drained.

@@ -12,15 +12,16 @@ test access controller and the power grid from the package bumps.
 
 Each unit can send one request a cycle on its own port, 8 lanes wide, and
 gets one response per request, in program order. With no bank conflict the block
-serves 16 lanes a cycle across both units, and the same rate for FP32 atomic
-adds.
+serves 16 lanes of loads and stores a cycle across both units. Atomic adds are
+served at 8 lanes a cycle, because each pair of banks in a partition shares one
+atomic unit (see Atomic units).
 
 What you see at the pins is given in *Kowloon-LDS interface*: the ports, the
 register map, the transfer timing and the outcome wherever two accesses meet
 on one word, bank, slot or resource. This guide explains how the block reaches
 those outcomes and how it is built. Figures marked as estimates come from the
-plan or rest on the SRAM's typical-only model. They are replaced as trial
-synthesis and the flow measure them.
+plan or rest on the SRAM's typical-only model. Cell counts and floorplan sizes
+come from the flow, and the section Status of the figures says which.
 
 Design
 ------
@@ -36,14 +37,15 @@ Design
    * - Near port section
      - top, west end
      - 1
-     - Input registers, bank decode with swizzle, request tags, retry
-       storage and select, offer register, grant collection, reorder buffer
-       and response register for the near unit
+     - Request queue of 2 entries (input and hold registers), bank decode
+       with swizzle, request tags, retry storage and select, offer register,
+       grant collection, reorder buffer and response register for the near
+       unit
    * - Far port section
      - top, east end
      - 1
-     - The same for the far unit, behind a 2-entry skid buffer for requests
-       and one for barrier arrivals
+     - The same for the far unit, with a request queue of 4 entries that
+       adds the 2-entry skid buffer of the link
    * - Return merge
      - top, spine
      - 1
@@ -67,12 +69,12 @@ Design
      - partition
      - 4
      - Conflict pick, two SRAM wrappers, a write buffer of 3 entries with
-       forwarding, byte merge
+       forwarding, byte merge of stores, and the partial-store merge stage
    * - Atomic unit
      - partition
-     - 4
-     - Integer add, FP32 add and the partial-store merge, in two pipelined
-       stages from the SRAM's read data
+     - 2
+     - Integer add and FP32 add, in two pipelined stages from the SRAM's read
+       data, shared by banks 0 and 1 or by banks 2 and 3
    * - Lane return
      - partition
      - 1
@@ -102,8 +104,8 @@ both units are idle.
 Each bank is built from two ``fakeram7_256x32`` macros stacked in depth. Row
 bit 8 selects the macro and row bits 7:0 the word in it. The SRAM has no write
 mask, so a store whose merged byte enables cover the whole word is written in
-one access, and any other store is a read-merge-write through the atomic
-unit's stages.
+one access, and any other store is a read-merge-write through the bank's
+read-modify-write stages.
 
 Requests, conflicts and ordering
 --------------------------------
@@ -112,21 +114,58 @@ Offers and retries
 ~~~~~~~~~~~~~~~~~~
 
 Each unit numbers its requests with a 4-bit tag in program order and has at
-most 8 in flight. The port section decodes the bank of every lane and places
-one request a cycle in its offer register. Every partition sees all 16 lanes
-of both offer registers with their tags. A partition takes the lanes whose
-bank lies in it and reports a grant for each lane that its bank picked.
+most 8 in flight. The port section writes each accepted request straight from
+the pins into the next free entry of its request queue, whose entries are the
+input registers. It decodes the bank of every lane of the oldest entry with
+the swizzle as it stands, and places one request a cycle in its offer
+register. A request that finds the queue empty is offered at the next edge, so
+the queue adds no cycle. Every partition sees all 16 lanes of both offer
+registers with their tags. A partition takes the lanes whose bank lies in it
+and reports a grant for each lane that its bank picked.
 
 In each offer cycle a unit offers the lanes of one request only. The losers of
 the request offered 4 cycles earlier go first, and a new request is offered
 only in a cycle without such losers. A lane that loses is therefore offered
-again exactly 4 cycles after its previous offer. The top keeps the payload of
-each unit's last 4 offers for these retries.
+again exactly 4 cycles after its previous offer. The offer register and three
+retry slots hold each unit's last 4 offers. The slots advance every cycle,
+whether or not an offer was made, so the offer that returns is always the one
+made 4 cycles before.
+
+A request that cannot be offered in the cycle after its capture, because
+losers are offered again, stays in the queue, and each re-offer delays the
+unit's later requests by one cycle. A request is in flight from the edge
+that accepts it to the edge that registers its response. The port's ready is
+registered and follows two limits, so that the queue never overflows and at
+most 8 requests are in flight at the pins. The reorder buffer then always has
+a free entry, and a request is never held back for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - Ready is high in the cycle after edge e only if
+   * - Near
+     - After the request accepted at e and the one offered at e are counted,
+       at most 1 request is left in the queue, and at most 7 are in flight.
+   * - Far
+     - The far ready reaches the pins as a request 2 edges later, so the
+       two readies already given count as requests still in the link. The
+       queue after e plus those 2 must stay below 4 entries, and the
+       requests in flight after e plus those 2 must be at most 7, or 8 when
+       the reorder buffer will register a response at edge e+1.
+
+The far port's look-ahead is exact, because a request is marked done at edge
+N+5 and its response is registered at N+6. Without it the far port could
+not take one request a cycle with 8 in flight. While a unit presents a
+request in every cycle, each re-offer of its losers costs it one transfer.
 
 The reorder buffer collects each lane's word as it is granted and answers a
 request once all its lanes are granted and every earlier request of the unit
 has been answered. A lane without valid is answered with zero and never
-offered.
+offered. A store lane is granted like any other lane and is answered with
+zero. A request with no valid lane still takes an offer cycle and is answered
+after the same 7 cycles as a load.
 
 Conflicts at a bank
 ~~~~~~~~~~~~~~~~~~~
@@ -142,10 +181,13 @@ Reads go first. A write leaves the write buffer in a cycle without a read, or
 ahead of every lane when the buffer is full. A loaded bank therefore keeps
 serving reads at one a cycle while its writes wait in the buffer.
 
-The pick prefers the eligible lane of the priority unit, then the lowest lane
-number. With ``PRIORITY_FIXED`` low the priority alternates between the units
-at each bank. A reservation keeps the other unit from taking the bank again
-while a refused lane waits, so no lane is refused without bound.
+The pick prefers a lane of the priority unit, then the lowest lane number.
+With ``PRIORITY_FIXED`` low the priority alternates between the units at each
+bank. A lane that is refused because the other unit won, because the write
+buffer was full or because of the hazard described below reserves the bank for
+its request, and the other unit cannot take the bank until that request's
+lanes there are granted. This keeps a stream from one unit from refusing the
+other unit's lane at every re-offer.
 
 Byte merge, write buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,26 +195,29 @@ Byte merge, write buffer and forwarding
 Stores of one request to one word are merged byte by byte, each byte from the
 highest lane that enables it. A merged word that covers all four bytes goes
 into the write buffer at once and needs no read. A partial word is read, merged
-in the first stage of the atomic unit and written back through the buffer.
+in the bank's own first stage, beside the atomic unit's, and written back
+through the buffer. It does not use the atomic unit.
 
 Each bank has a write buffer of 3 entries, kept in the order of the picks. An
 atomic or a partial store takes its entry when it is picked, and the second
-adder stage fills it two cycles later (edge N+5). Entries leave oldest first,
+stage fills it two cycles later (edge N+5). Entries leave oldest first,
 and only once filled.
 
 Every load and every read-modify-write works on the youngest value of its
 word. That value comes from the youngest matching buffer entry, from the
-second adder stage when the matching access was picked in the previous cycle,
+second stage when the matching access was picked in the previous cycle,
 or else from the SRAM. The return register takes the same word, so an atomic
 returns the value before its own add even when the word was forwarded. A load
 picked one cycle after an atomic to its word is served without a retry. An
 atomic or partial store to the word of a read-modify-write picked in the
-previous cycle is refused, because its first stage would need a sum that is
-not ready.
+previous cycle meets the hazard and is refused, because its first stage would
+need a sum that is not ready. It reserves the bank like a lane that lost to
+the other unit.
 
-At the peak workload a bank picks an atomic every second cycle and writes each
-sum back in the free cycle after it is filled, so at most two entries are in
-use. The third entry leaves room for stores in the same stream.
+A bank that picks an atomic every second cycle, which is the most its one
+access a cycle allows, writes each sum back in the free cycle after it is
+filled, so at most two entries are in use. The third entry leaves room for
+stores in the same stream.
 
 Ordering
 ~~~~~~~~
@@ -204,15 +249,17 @@ test.
      - Rule now
    * - Bounded refusal
      - The near unit sends atomics to one word every 4 cycles, and a far
-       atomic to that word is offered one cycle after each. The far lane is
-       refused by the hazard rule, comes back exactly 4 cycles later and
+       atomic to that word is offered one cycle after each. The far lane
+       meets the hazard and is refused, comes back exactly 4 cycles later and
        meets the next near atomic's hazard again, forever. A near atomic
        stream to other words of one bank, with far loads to that bank, can
        likewise meet a full write buffer at every re-offer.
-     - A bank reserves itself for the unit of a lane that it refused for a
-       full buffer, by the hazard rule or because the other unit won. Lanes
-       of the other unit are not eligible until the reserving request has had
-       all its lanes at this bank granted.
+     - A lane that is refused because it met the hazard, because the write
+       buffer was full or because the other unit won reserves the bank for
+       its request. Lanes of the other unit are not eligible until that
+       request has had all its lanes at the bank granted. When both units
+       would reserve in one cycle, the unit that did not take the bank's
+       previous reservation gets it.
    * - Answered stores survive a core reset
      - A near store is answered while its entry waits in the write buffer,
        because far loads keep the bank reading every cycle. A core reset
@@ -247,6 +294,14 @@ selects the SRAM. The pick for a lane offered at edge N+1 is made in the cycle
 before edge N+3, from the partition's input register. Edge N+3 registers the
 grants, presents the SRAM address and registers the bank's pipeline state.
 
+To keep the pick within one cycle, the partition works out several of its
+inputs a cycle early from the offer pins and registers them at N+2 with the
+offer. These are the bank that each lane names, the store groups with their
+merged byte enables, each unit's ordering check and each lane's match with the
+row of the read-modify-write being picked. Each registered result equals what
+the rules below give in the pick cycle, so the rules are stated for that
+cycle.
+
 State of a bank
 ~~~~~~~~~~~~~~~
 
@@ -263,9 +318,12 @@ State of a bank
        refused and cleared otherwise.
    * - Reservation
      - Valid, unit and request tag.
-   * - ``priority_far``
-     - The unit that wins a pick between both units, while
-       ``priority_fixed`` is low.
+   * - ``far_first``
+     - The unit that wins a pick between lanes of both units (high for the
+       far unit).
+   * - Last reservation unit
+     - The unit that took the bank's most recent reservation. It decides a
+       tie between both units for the next one.
    * - Write buffer
      - 3 entries, kept in pick order, each with valid, filled, row and data.
    * - Adder pipeline
@@ -281,21 +339,39 @@ holds:
    is older than tag t when ``(t - w) mod 16`` is 1 to 7. Lanes of the same
    request are never older than each other.
 2. Reservation. The bank is reserved for the other unit.
-3. Hazard. The lane is a read-modify-write (an atomic, or a store whose merged
-   enables do not cover the word) to the row of the read-modify-write picked
-   in the previous cycle.
+
+Only these two rules make a lane not eligible. A lane that is not eligible is
+refused and reserves nothing.
+
+Hazard
+~~~~~~
+
+A read-modify-write is an atomic, or a store whose merged enables do not cover
+the word. An eligible read-modify-write lane to the row of the
+read-modify-write picked in the previous cycle meets the hazard, because its
+first stage would need a sum that stage 2 has not yet produced. A lane that
+meets the hazard stays eligible, but it cannot win and is not granted with a
+winner. It is refused and reserves the bank as the section Reservation states.
+A load to that row does not meet the hazard, since it takes stage 2's result.
+
+All the stores of one unit at one row of a bank belong to one request and one
+word, so they form one store group, and either all of them meet the hazard or
+none does.
 
 Pick
 ~~~~
 
+The candidates are the eligible lanes that do not meet the hazard. In each
+cycle the bank works through these steps:
+
 1. If all 3 write buffer entries are allocated, the bank drains the oldest
    entry, which is always filled then, and refuses every lane.
-2. Otherwise the winner is the eligible lane of the priority unit with the
-   lowest lane number, else the eligible lane of the other unit with the
-   lowest lane number.
-3. A load winner grants every eligible load lane to the same row, of both
+2. Otherwise the winner is the candidate of the priority unit with the lowest
+   lane number, else the candidate of the other unit with the lowest lane
+   number. If there is no candidate, no lane is granted.
+3. A load winner grants every eligible load lane to the same word, of both
    units. A store winner grants every eligible store lane of its own request
-   to the same row, and their bytes are merged, each byte from the highest
+   to the same word, and their bytes are merged, each byte from the highest
    lane that enables it. An atomic winner is granted alone.
 4. A granted full-word store allocates a filled write buffer entry and makes
    no SRAM access. A store with no merged enables is granted and allocates
@@ -303,20 +379,48 @@ Pick
    an entry that stage 2 fills at edge N+5.
 5. In a cycle without a read, the oldest entry drains to the SRAM if it is
    filled.
-6. When ``priority_fixed`` is low, ``priority_far`` flips after every cycle in
-   which both units had an eligible lane. When it is high, ``priority_far``
-   follows the register.
+6. When ``priority_fixed`` is low, ``far_first`` flips after every cycle in
+   which both units had an eligible lane at the bank, counting lanes that
+   meet the hazard and lanes refused for a full buffer or for a shared
+   atomic unit. When
+   ``priority_fixed`` is high, ``far_first`` follows ``priority_far``.
 
 Reservation
 ~~~~~~~~~~~
 
-A lane that was eligible and is refused because the buffer was full, because
-a lane of the other unit won, or by the hazard rule, reserves the bank for its
-unit and request tag if the bank holds no reservation. When lanes of both
-units are refused in this way in one cycle, the priority unit takes the
-reservation. The reservation ends at the end of a cycle in which the
-reserving request is offered and all its lanes at this bank are granted. A
-lane that loses to another lane of its own unit reserves nothing.
+An eligible lane that is refused reserves the bank for its unit and request
+tag, if the bank holds no reservation, when one of these is the cause:
+
+* The write buffer was full.
+* The lane met the hazard.
+* A lane of the other unit won.
+* With a shared atomic unit, the unit was given to the partner bank (see
+  Atomic units).
+
+When lanes of both units would reserve in one cycle, the reservation goes to
+the unit that did not take the bank's previous reservation. Each bank keeps
+the unit of its last reservation for this, and it resets to the near unit, so
+the far unit wins the first such tie. The tie does not follow the priority
+unit, so the refusals stay bounded with ``PRIORITY_FIXED`` set as well. An
+eligible lane that is refused only because another lane of its own request
+won reserves nothing. A lane that meets the hazard of its own unit's
+read-modify-write does reserve. While the bank is reserved, the other unit's
+lanes are not eligible, and the reservation is not replaced.
+
+The reservation ends at the end of a cycle in which the reserving request is
+offered and none of its lanes at this bank is refused. A lane refused in that
+cycle reserves nothing, so the next reservation can start one cycle later.
+Only losers are offered again, so this is the first offer of that request
+after its last lane at the bank was granted. A request that has several lanes
+at the bank keeps the reservation until the last of them is granted, which
+takes one offer for each separate access, 4 cycles apart.
+
+The bound on refusals is set for two cases of one unit streaming atomics at a
+bank, to one word every 4 cycles or to different words every 2 cycles, while
+the other unit offers a single lane there. That lane is refused at most 4
+times and is answered within 7 + 4 x 4 = 23 cycles. The bound comes from
+counting the reservations of those streams cycle by cycle. No bound has been
+derived for every mix of traffic.
 
 Data and forwarding
 ~~~~~~~~~~~~~~~~~~~
@@ -335,8 +439,9 @@ and aligns, and stage 2 adds, normalises and rounds.
 Core reset
 ~~~~~~~~~~
 
-The partition's reset takes effect 12 cycles after the top's. In those cycles
-no lane is offered, so the adders finish and the write buffers drain.
+The partition's reset takes effect 12 cycles after the top's, and no lane is
+offered after the readies fall, 2 cycles before the top's reset. In those 14
+cycles the read-modify-write stages finish and the write buffers drain.
 
 Pipeline and latency
 --------------------
@@ -352,7 +457,7 @@ a register stage.
      - Top
      - Partition
    * - N
-     - Port input register captures the request
+     - A request queue entry captures the request
      -
    * - N+1
      - Offer register, after bank decode and retry select
@@ -365,10 +470,11 @@ a register stage.
      - Grant register, SRAM samples the address, bank state
    * - N+4
      - Grant register
-     - Return register (read or forwarded word), adder stage 1
+     - Return register (read or forwarded word), stage 1
    * - N+5
-     - Merge register, losers offered again
-     - Adder stage 2 fills the write buffer entry
+     - Merge register, losers offered again, request marked done when it has
+       none
+     - Stage 2 fills the write buffer entry
    * - N+6
      - Response register drives ``*_rsp_valid`` and ``*_rsp_data``
      -
@@ -382,10 +488,13 @@ return register and the response register. The retry loop cannot take it. A
 lane offered at N+1 is picked before N+3, its loss is seen by the top at N+4
 and it is offered again at N+5, which is exactly the 4 cycles allowed. Each
 loss adds 4 cycles, so a load that loses k times is answered 7 + 4k cycles
-after N, if no earlier request of its unit is still waiting.
+after N, if no earlier request of its unit is still waiting. A request that
+waits in the queue behind re-offers of earlier losers is answered one cycle
+later for each cycle it waits.
 
-The far skid buffers are bypassed when empty and add no cycle. Latency at the
-far port is measured at the pins of ``lds_top``, not at the far unit.
+The far port's queue, which holds the skid buffer's entries, adds no cycle
+when it is empty. Latency at the far port is measured at the pins of
+``lds_top``, not at the far unit.
 
 The read-add-write path of each bank is the critical one. The SRAM's read data
 arrives about 240 ps after the clock at SS (estimate, with derate), and stage 1
@@ -400,6 +509,22 @@ count that the first arrival carries (1 to 32 waves). Arrivals from both units
 in one cycle both count. When the count is reached, the slot releases both
 units so that they see the release in the same cycle, and returns to idle.
 
+A slot counts down the waves it still expects. An arrival that reaches a slot
+in the cycle of its release, which is an arrival captured one cycle after the
+last one of the round, starts the next round with its own count. When the
+first arrivals of a round come from both units in one cycle, the near
+arrival's count is taken. The interface guide makes an arrival beyond the
+count, or a count outside 1 to 32, a protocol error. The block does not
+detect it. An extra arrival after the release simply starts a new round, but
+two arrivals in one cycle that exceed the count, or a count of 0, take the
+count below zero, and the slot then never releases until a core reset.
+
+Far arrivals pass no skid buffer. The slots take one arrival from each unit
+in every cycle, and ``far_bar_ready`` falls only for a core reset or a BIST
+run, so a far arrival is taken whenever it is presented, including the two
+cycles after the ready falls that the link rule allows. Arrivals taken while
+a core reset is starting are lost with the slots' state.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -407,16 +532,16 @@ units so that they see the release in the same cycle, and returns to idle.
    * - Edge
      - Step
    * - N
-     - Port register captures the last arrival (near directly, far through a
-       skid buffer that is bypassed when empty)
+     - Port register captures the last arrival
    * - N+1
      - The slot counts it
    * - N+2
      - The slot releases, and the far release register drives
        ``far_bar_release``
    * - N+3
-     - The near release register drives ``near_bar_release``, and the far
-       link's retiming register passes the far release on
+     - The near release register, loaded from the far one, drives
+       ``near_bar_release``, and the far link's retiming register passes the
+       far release on
    * - N+4
      - Both units sample the release
 
@@ -438,25 +563,78 @@ the handshake while the levels cross, so they need no synchroniser. The
 constraints bound these held buses with a maximum delay, not with a false
 path.
 
+The front end captures ``reg_write``, ``reg_addr`` and bits 8:0 of
+``reg_wdata`` when it starts an access, and only those bits are used. It
+starts an access only when the previous handshake is complete on both sides,
+so a new access never meets the acknowledge of an old one. The core performs
+the access once, when the synchronised request level arrives, and registers
+the read value with it. The value read is the register as it
+was before the access, so a write returns the old contents in ``reg_rdata``.
+A write of ``START`` runs the partitions named in ``PARTITION_MASK`` of the
+same write, which is also stored.
+
 ``LDS_CONTROL`` may only be written while both units are idle. A core reset
-alone does not reset the front end, so an access started during the core
-reset is answered after it ends.
+alone does not reset the front end. The core performs no access from the
+first cycle of the synchronised core reset to its end, so an access started
+during the core reset is performed and answered after it ends.
+
+A core reset can also cut an access that the core has already performed, if
+it clears the acknowledge level before the front end has caught it. The front
+end then still holds the request, and the core performs the access a second
+time after the reset. A write cut in this way takes effect before the reset,
+is undone by it, and takes effect again afterwards. A cut write of ``START``
+can therefore request a BIST run after the reset. A read cut in this way
+returns the value after the reset.
 
 Atomic units
 ------------
 
 The parameter ``ATOMIC_UNITS`` of ``lds_partition`` sets the number of atomic
-units in a partition. The hardened partition is built with the default of 4,
-one unit per bank, and the top instantiates it without an override. A unit
-completes one read-add-write every two cycles, so 32 banks give 16 atomic
-lanes a cycle.
+units in a partition, from 2 to 4. The top instantiates the partition without
+an override, so the parameter's default is the value that is built. The
+default is 2. With 4, one unit per bank, a unit completes one read-add-write
+every two cycles, and 32 banks give 16 atomic lanes a cycle.
 
-Values of 2 and 3 are legal. With 2, banks 0 and 1 share one unit and banks 2
-and 3 the other, and the atomic rate falls to 8 lanes a cycle. With 3, banks 2
-and 3 share a unit and the rate is 12 lanes a cycle. A read-modify-write lane
-whose bank cannot have the shared unit in that cycle is refused and offered
-again. Only the value 4 is built, simulated and model-checked, so the bound on
-refusals has not been shown for the shared variants.
+The value was chosen from the partition's cell count in the flow's synthesis
+(Yosys with ABC, ASAP7 LVT and SLVT cells) of the settled RTL at each legal
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - ``ATOMIC_UNITS``
+     - Cells of ``lds_partition``
+     - Atomic lanes a cycle
+   * - 2 (built)
+     - 33,382
+     - 8
+   * - 3
+     - 36,897
+     - 12
+   * - 4
+     - 39,106
+     - 16
+
+Two units give the count nearest the planned 25,000 cells, and the
+requirements accept their atomic rate of 8 lanes a cycle. Loads and stores
+without a conflict are still served at 16 lanes a cycle. No function was
+removed and no logic was added to reach a size. The partition stays about a
+third above its planned size, and the section Size records this.
+
+With 2 units, banks 0 and 1 share one unit and banks 2 and 3 the other. With
+3, only banks 2 and 3 share a unit. A bank asks for its
+shared unit in every cycle in which its write buffer has room and it has an
+eligible atomic that does not meet the hazard. Partial stores merge in the
+bank and do not ask. When both banks ask, the unit goes to the bank that holds
+the turn, and the turn passes to the other bank after every such cycle. In the
+bank that does not get the unit, atomic lanes cannot win, and they reserve the
+bank as the section Reservation states. A request with atomics to both banks
+of a pair therefore has one of them granted 4 cycles after the other, and is
+answered in 11 cycles when nothing else runs. The protocol models have one
+unit per bank, so the bound on refusals has not been model-checked for shared
+units. The bench's starvation run checks the bound of 23 cycles with the built
+partition's shared units.
 
 FP32 add
 ~~~~~~~~
@@ -472,8 +650,10 @@ sticky bits. Stage 2 adds or subtracts the significands, normalises with a
 leading-zero count, and rounds to nearest even. It then applies the special
 cases: a result below the smallest normal becomes a zero with the sign of the
 exact sum, an overflow becomes an infinity of its sign, and any NaN result
-becomes 0x7FC00000. The integer add and the partial-store merge are done in
-stage 1 and passed on by stage 2.
+becomes 0x7FC00000. The integer add is done in stage 1 and passed on by stage
+2. The bank merges a partial store in a stage of its own with the same
+timing, and its second stage selects the merged word or the atomic unit's
+result.
 
 Clocks, resets and modes
 ------------------------
@@ -560,21 +740,52 @@ accepts a transfer while the logic behind it is in reset.
      - The handshake returns to idle with ``reg_ack`` low. The core is not
        affected.
 
-A core reset runs in three steps. From the first edge after the synchronised
-reset, every ready is low. The top's core logic is reset 2 cycles later, so the
-far readies are low 2 cycles before the far section's reset and the requests
-already in the link are taken into the skid buffer first. Each partition's
-reset follows 12 cycles after the top's. No lane is offered in those 12
-cycles, so the adders finish and the write buffers drain.
+A core reset runs in the steps below. Edge S is the edge at which the
+synchroniser's output asserts.
 
-The 12 cycles cover the drain with room to spare. The last offer reaches a
-bank's pick one cycle after the top's reset, its read-modify-write fills its
-entry two cycles later, and with no reads left the three entries drain in the
-next three cycles. A partition is therefore idle about 6 cycles after the
-top's reset. ``rst_n`` must stay low for at least 16 cycles, which are the
-2 cycles of the synchroniser, the 2 cycles to the top's reset and the 12 to
-the partitions' reset. All resets release together, and the readies rise
-after that.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step
+   * - S+1
+     - Every ready falls, for requests and barrier arrivals of both units.
+       The offer registers are cleared and no lane is offered again. The
+       register file starts no access. The last response is driven from
+       this edge, and none follows.
+   * - S+3
+     - The top's reset register rises, so the top's state is cleared at S+4.
+       The last far request that the link can still deliver, against the
+       ready seen at S+1, arrives at S+3 and is taken into the queue first.
+   * - S+15
+     - The partitions' reset register rises, 12 cycles after the top's.
+   * - Release
+     - All three reset registers fall at the same edge, the first after the
+       synchroniser's output releases. The readies rise one edge later.
+
+Requests in flight at S+1 are discarded. No lane is offered after S, so the
+partitions' adders finish and their write buffers drain before their own
+reset. The last offer, registered at S, is picked before S+2, its
+read-modify-write fills its entry at S+4, and with no reads left the entries
+drain in the next cycles. A partition is therefore idle by about S+5, well
+before S+15. The SRAM chip enables are held low while a partition is in
+reset.
+
+The delays come from a 14-stage shift register on the synchronised reset. It
+has no reset of its own, so that it settles from any power-up state, and a
+full-length reset fills it. The top's reset is asserted once the synchronised
+reset has lasted 3 cycles and the partitions' reset once it has lasted 15.
+``rst_n`` must therefore stay low for at least 16 cycles of ``clk``, which
+leaves one cycle for the synchroniser's uncertainty. The readies are high
+again about 4 edges after ``rst_n`` rises.
+
+A shorter ``rst_n`` pulse is not supported. With 1 or 2 cycles of
+synchronised reset, offers and responses stop but nothing is reset, so
+requests in flight can be left without a response. From 3 to 14 cycles, the
+top is reset but the partitions are not, and their waiting bits and
+reservations, left from the discarded requests, can then hold back new
+requests indefinitely.
 
 The swizzle resets to off. After a core reset, words written with the swizzle
 on stay at their swizzled places until you write the swizzle on again.
@@ -590,23 +801,51 @@ run takes about 2,560 cycles, or 3.0 us at 850 MHz (estimate, before the drain
 and the start).
 
 The test access controller takes a BIST request from the ``START`` bit of
-``BIST_CONTROL``, with the partitions in ``PARTITION_MASK``, or from a rise of
-``test_mode`` while ``test_scan_enable`` is low, with every partition. It then
-works through these steps:
+``BIST_CONTROL``, with the partitions named in the same write, or from a rise
+of the synchronised ``test_mode`` while the synchronised ``test_scan_enable``
+is low, with every partition. A request while a run is requested or running
+is ignored. The controller then works through these steps:
 
-1. Every ready falls, and ``BUSY`` is set.
-2. The controller waits until both reorder buffers are empty and every
-   partition's ``idle`` is high, so no traffic and no write is left to meet
-   the BIST on a single-port SRAM.
+1. Every ready falls, and ``BUSY`` is set. ``DONE``, ``FAIL`` and
+   ``PARTITION_FAIL`` are cleared.
+2. It waits at least 3 cycles, so that requests still in the far link arrive,
+   and then until both port sections are empty (request queue and reorder
+   buffer) and every partition's ``idle`` is high. No traffic and no write
+   is then left to meet the BIST on a single-port SRAM.
 3. It pulses ``bist_start`` to each partition in the mask.
-4. It waits for ``bist_done`` from each of them, and collects
-   ``bist_fail`` into ``PARTITION_FAIL`` and ``FAIL``.
+4. It waits until each of them has been seen busy and reports done, and
+   collects ``bist_fail`` into ``PARTITION_FAIL`` and ``FAIL``.
 5. It sets ``DONE``, ``test_bist_done`` and ``test_bist_fail``, clears
-   ``BUSY`` and raises the readies.
+   ``BUSY`` and raises the readies, unless ``granted`` holds them low (see
+   below).
 
-The contents of every SRAM in an enabled partition are lost after BIST.
-While ``test_mode`` is high and no BIST run is active, every SRAM chip enable
-is held low, so scan testing leaves the contents in place.
+A request with an empty mask drains the block and then ends at once, with
+``DONE`` set and ``FAIL`` low. A core reset ends a run. It clears ``BUSY``,
+``DONE`` and ``FAIL``, and each partition's engine stops at the partition's
+own reset. A core reset while ``test_mode`` stays high requests no new run,
+because only a rise of ``test_mode`` does. The contents of every SRAM in an
+enabled partition are lost after BIST.
+
+Each partition holds its SRAM chip enables low while its ``test_mode`` input
+is high and its engine is idle, and whenever ``test_scan_enable`` is high. The
+top drives the partitions' ``test_mode`` as ``test_mode & (test_scan_enable |
+granted)``. ``granted`` rises when a BIST drain completes while the
+synchronised ``test_mode`` is high, and falls with it. In ``shift`` the pin
+therefore passes straight through, and shifting leaves the contents in place.
+In ``bist`` the partitions see ``test_mode`` only once the block has drained,
+so requests still in flight when ``test_mode`` rises complete normally. In
+the capture cycles of a scan test, with ``test_scan_enable`` low and no BIST
+request, the partitions see ``test_mode`` only if the scan load has set
+``granted``, which is a scan flop of the test access controller. Otherwise
+the capture clocks can enable the SRAMs, and their contents are not kept.
+
+After a run in ``bist`` mode the partitions keep seeing ``test_mode`` and hold
+their SRAMs off, so the readies stay low for as long as ``granted`` is high,
+until the synchronised ``test_mode`` falls. ``BUSY``, ``DONE`` and
+``test_bist_done`` still change at the end of the run. To enter scan test
+without a BIST run, ``test_scan_enable`` must rise at least 2 cycles of
+``clk`` before ``test_mode``, because both pass through two-flop
+synchronisers.
 
 Scan
 ----
@@ -623,27 +862,31 @@ the first stage of a synchroniser.
    * - Domain
      - Chains
      - Ports
-     - Flops (estimate)
+     - Flops
    * - Each partition, ``clk``
      - 4
      - ``test_scan_in[4i+3:4i]`` for ``u_partition_i``
-     - about 2,800 (the total less the top's), so 4,000 places are 70% used
+     - 2,961, in chains of 740 and 741
    * - Top, ``clk``
-     - up to 15
+     - 15
      - ``test_scan_in[46:32]``
-     - about 10,500 in the named registers, so 15,000 places are 70% used
+     - about 11,600, in chains of about 775
    * - Top, ``reg_clk``
      - 1
      - ``test_scan_in[47]``
-     - the register front end, well under 1,000
+     - the register front end, 37
    * - Total
      - 48
      -
-     - about 33,000, which needs at least 34 chains
+     - about 35,300
 
-``test_scan_out`` follows the same numbering. A full load of the longest chain
-takes 1,000 cycles, or 10 us at 100 MHz. The measured chain lengths come from
-the scan-stitched netlists and are not yet known.
+The partition's figures come from the flow's placement of the settled RTL.
+The top's come from its first placement, on the netlist of its first
+synthesis (11,631 flops), where the 15 core chains held 772 or 773 flops
+each. ``test_scan_out`` follows the same numbering. A full load of the
+longest chain takes under 800 cycles, or 8 us at 100 MHz. The chains are
+stitched in the placed netlists, and no scan shift simulation has run on them
+yet.
 
 Floorplan
 ---------
@@ -657,30 +900,39 @@ buffers and the retry storage are at the spine's two ends.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 16 18 22 44
 
    * - Item
-     - Size (planned)
-     - Derivation
+     - Planned
+     - From the flow
+     - Derivation of the plan
    * - Partition
      - 112 x 112 um
+     - 124.848 x 125.280 um
      - 46% utilization, see below
    * - Spine
      - 40 um high
+     - 40.230 um high
      - East-west track budget, see below
    * - End columns
      - 20 um wide
+     - 20.304 um wide
      - About 47% utilization, see below
    * - Channels
      - 6 um
+     - 6.048 um between partitions, 6.210 um at the north and south edges
      - Limit 10 um, see below
    * - Die
      - 506 x 276 um
+     - 558.144 x 303.210 um
      - 20 + 4 x 112 + 3 x 6 + 20 = 506 um wide, 6 + 112 + 40 + 112 + 6 =
        276 um high (0.140 mm²)
 
-These are first figures. The flow corrects them once trial synthesis gives
-the real cell areas.
+The planned figures were derived before synthesis. The flow sizes each
+partition from its synthesised cell area and then builds the top around it,
+snapping every size to the placement grid. The figures from the flow come from
+its floorplan and placement of both levels on the settled RTL, the top reading
+the partition's own abstract. Every channel stays under the limit of 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +956,9 @@ A ``fakeram7_256x32`` is 8.36 x 42 um (351 um²), so the eight macros take
 and cells, which leaves 2,961 um² for the 25,000 planned cells, or 0.118 um² a
 cell on average. For scale, a scan flop (``SDFHx1``) is 0.365 um² and an
 ``INVx1`` 0.044 um². The flow sizes the real core from the synthesised cell
-area at the same utilization.
+area at the same utilization. For the settled RTL it took 4,110 um² of cells
+and the 2,809 um² of macros to a core of 122.688 x 123.120 um at 45.8%, inside
+a die of 124.848 x 125.280 um.
 
 Inside a partition, the eight SRAMs stand in one row along the edge away from
 the spine. Each bank's two macros are mirrored to face their pins into a
@@ -713,7 +967,8 @@ input registers, return registers and pins lie along the spine edge.
 
 The partition has 1,406 signal pins by the interface guide's port list, all
 on the spine edge on M3 and M5. That edge has 3,111 M3 tracks (112 / 0.036)
-and 2,333 M5 tracks (112 / 0.048), so the pins use 26% of them.
+and 2,333 M5 tracks (112 / 0.048), so the pins use 26% of them, or 23% of
+the 124.848 um edge of the built partition.
 
 East-west track budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -798,8 +1053,9 @@ Power grid
 ----------
 
 The package bumps sit on a 50 um pitch in a VDD and VSS checkerboard over the
-whole die, about 50 sites on 506 x 276 um. M9 (vertical) and M8 (horizontal)
-straps form a dense mesh through the bump sites. M7 straps join that mesh to
+whole die, about 50 sites on the planned die of 506 x 276 um and about 68 on
+the flow's die of 558 x 303 um. M9 (vertical) and M8 (horizontal) straps
+form a dense mesh through the bump sites. M7 straps join that mesh to
 the top's cells and to the partitions' M6 straps. The spine and the end
 columns have M1 and M2 rails.
 
@@ -867,19 +1123,32 @@ rest for its register's clock to output and its pin buffer.
 
    * - Ports
      - Path across the levels
-     - Budget
-   * - ``offer_*``, ``priority_*``
-     - The top's offer register at a spine end, its repeated wire of up to
-       about 500 um, then the partition's input register
-     - To be set by the constraints; see constraints/lds_partition
+     - Budget at 850 MHz
+   * - ``offer_*``
+     - The top's offer register in the spine, its fanout tree and repeated
+       wire to all eight partitions, then the partition's input register
+     - 40% of the period outside (470 ps), 671 ps inside
    * - ``grant``, ``rdata``
      - The partition's grant and return registers, then up to about 500 um of
        wire and the OR tree of the merge into the top's grant and merge
        registers
-     - To be set by the constraints; see constraints/lds_partition
-   * - ``rst``, ``bist_*``, ``idle``, ``test_*``
-     - Registers in the top's spine centre and the partition's registers
-     - To be set by the constraints; see constraints/lds_partition
+     - 45% outside (529 ps), 612 ps inside
+   * - ``rst``, ``priority_*``, ``bist_start``, ``part_id``
+     - Registers in the top's spine centre, no farther than the offer
+       register, then the partition's input registers. ``part_id`` is tied
+       and is registered on entry.
+     - As the offer, 40% outside
+   * - ``idle``, ``bist_busy``, ``bist_done``, ``bist_fail``
+     - The partition's status registers, then the test access controller
+       and the reset and BIST collection in the spine centre
+     - As the returns, 45% outside
+   * - ``test_scan_in``, ``test_scan_out``
+     - The top's scan pins, budgeted at 40% outside the top, and the
+       partition's scan flops
+     - 50% of the period each way
+   * - ``test_mode``, ``test_scan_enable``
+     - Held constant in each mode by case analysis
+     - None
 
 The top's own ports have fixed budgets, given here as the time left inside
 the block at 850 MHz after the outside delay and the setup uncertainty.
@@ -916,6 +1185,13 @@ the block at 850 MHz after the outside delay and the setup uncertainty.
 Size
 ----
 
+The cell counts below come from the flow's synthesis (``make synth``, Yosys
+with ABC on the ASAP7 LVT and SLVT cells), before scan insertion and
+placement, except for the row after placement. The top is synthesised with the
+partition as a black box, so its count leaves out the partitions' cells. The
+first synthesis of the partition ran on the RTL before its pick was
+restructured for timing, with 4 atomic units.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
@@ -924,26 +1200,91 @@ Size
      - ``lds_partition``
      - ``lds_top``
      - As placed
-   * - Cells, planned (estimate)
+   * - Cells, first plan (estimate)
      - 25,000
      - 16,000
      - 216,000
-   * - Cells, expected from the registers (estimate)
-     - as planned
-     - 20,000 to 26,000
-     - 220,000 to 226,000
+   * - Cells at first synthesis
+     - 41,564
+     - 32,991
+     - 365,503
+   * - Cells at synthesis, settled RTL
+     - 33,382
+     - about 31,300
+     - about 298,000
+   * - Cells after placement, settled RTL
+     - 35,341
+     - 38,540
+     - 321,268
+   * - Flops at first synthesis
+     - 2,918
+     - 11,631
+     - 34,975
+   * - Clock gates at first synthesis
+     - 61
+     - 184
+     - 672
    * - Macros
      - 8 SRAMs
      - 8 partitions
      - 64 SRAMs
-   * - Measured at trial synthesis
-     - not yet measured
-     - not yet measured
-     - not yet measured
 
-The sign-off's cell limits are twice the planned counts. LVT is the base
-flavour, and SLVT is held to 28% of the cells. The top's planned size is
-corrected at trial synthesis without cutting function.
+The "as placed" column is eight partitions and one top. Placement adds port
+buffers, repeaters and the cells of timing repair to the synthesised netlist.
+The top's first plan of 16,000 cells came before its registers were counted,
+and its flops alone number 11,631. Its planned size is therefore corrected to
+the synthesised count of the settled RTL, about 31,300 cells, with no function
+cut. The partition stays above its plan of 25,000 at every legal
+``ATOMIC_UNITS`` (see Atomic units), and its plan is not raised. Nothing was
+removed or added to reach either size.
+
+At the first placement of the top, made on a stand-in partition abstract, the
+top's cells filled 21% of the west end column, 28% of the east end column
+and 9% to 30% of the thirds of the spine.
+
+The sign-off's cell limits were set at twice the first plan, 50,000 cells for
+the partition and 32,000 for the top. LVT is the base flavour, and SLVT is
+held to 28% of the cells.
+
+Known limitations
+-----------------
+
+These weaknesses of the design are known and are kept as they are.
+
+* The partition is built with 2 atomic units, so atomic adds are served at 8
+  lanes a cycle, half the rate of loads and stores. The requirements accept
+  this for 2 units. The bench's workload and phases runs measure 8 lanes a
+  cycle at all four phase offsets of the two atomic streams.
+* The partition's 33,382 cells at synthesis are about a third above its
+  planned 25,000 (see Size).
+* With 4 atomic units, when both units stream atomics to the same banks in
+  the same cycles (in the bench, the far stream two bank groups ahead and two
+  cycles behind the near one), every loser meets the next pair of atomics at
+  its re-offer. Each bank then serves one atomic in 4 cycles, and the two
+  units share 8 lanes a cycle by the alternating priority, each taking at
+  least 40% of them. The bench's phases run measured 16 lanes a cycle at the
+  other three offsets with 4 units.
+* A reservation lasts until the reserving request has had every lane at the
+  bank granted, so a request with 8 atomics at one bank can hold the other
+  unit off for 8 offers, or 32 cycles. A bound on refusals has been set only
+  for the streams that the section Reservation names.
+* A ``rst_n`` pulse shorter than 16 cycles can stop responses without a
+  reset, or reset the top without the partitions, and leave requests
+  unanswered until the next full reset.
+* A register access cut by a core reset can be performed a second time after
+  the reset.
+* The barrier does not detect a count error. A slot whose count goes below
+  zero stays unreleased until a core reset.
+* The shared atomic units, which the built partition has, are not
+  model-checked. The protocol models have one unit per bank.
+* The scan chains are stitched in the netlists only. In the RTL every
+  ``test_scan_out`` bit is tied low.
+* In scan capture the SRAMs are held off only if the pattern loads
+  ``granted`` with 1. No pin-level rule yet keeps them off in capture while
+  also letting a BIST requested by ``test_mode`` drain.
+* The far port's ready depends, in one cycle, on the top's grant register,
+  the loser detect, the reorder buffer's look-ahead and the ready compare.
+  Its slack is not yet known.
 
 Protocol models
 ---------------
@@ -953,9 +1294,13 @@ Protocol models
 Status of the figures
 ---------------------
 
-No figure in this guide has been measured on the design yet. The sizes, the
-flop counts, the power and the BIST run length are estimates from the plan.
-The track budget, the pin count, the latency counts and the IR shares are
-derived from the plan, the interface guide and the ASAP7 technology files.
-Timing figures will rest on the SRAM's typical-only model with a 10% derate
-and are estimates for that reason.
+The cell, flop and clock gate counts, the chain lengths and the floorplan
+sizes from the flow come from its synthesis and placement. The top's region
+utilization comes from a placement on a stand-in partition abstract and is an
+estimate. The atomic rates come from the bench. The power, the BIST run
+length and the SRAM's read delay are estimates from the plan. The track
+budget, the pin count, the latency counts and the IR shares are derived from
+the plan, the interface guide and the ASAP7 technology files. Timing figures
+rest on the SRAM's typical-only model with a 10% derate and are estimates for
+that reason. No routed database exists yet, so no figure has been measured
+after routing.
