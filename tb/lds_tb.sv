@@ -329,9 +329,12 @@ package lds_tb_pkg;
     endfunction
 
     // Tests use 64 rows, 32 in each SRAM of a bank, so that the memory
-    // can be filled and checked quickly
+    // can be filled and checked quickly. Row bits 7:5 repeat index bits
+    // 2:0, so that every row bit toggles.
     function int work_row(int index);
-      return index < 32 ? index : 224 + index;
+      logic [5:0] i;
+      i = index[5:0];
+      return int'({i[5], i[2:0], i[4:0]});
     endfunction
 
     function int random_row();
@@ -1401,11 +1404,11 @@ package lds_tb_pkg;
           logic [15:0] address;
           kind = k / 256;
           bank = (k % 32 + 16 * unit) % 32;
-          row = work_row(2 * random_below(WORK_ROWS / 2));
-          address = bank_address(bank, row);
+          row = 2 * random_below(WORK_ROWS / 2);
+          address = bank_address(bank, work_row(row));
           atomic = one_lane(k % 2 == 0 ? OP_FADD : OP_ADD, address, k % 2 == 0 ? random_float() : random32(), '0);
           store = new_item();
-          set_lane(store, (k / 32) % 8, OP_STORE, kind == 0 ? bank_address(bank, row + 1) : address, random32(),
+          set_lane(store, (k / 32) % 8, OP_STORE, kind == 0 ? bank_address(bank, work_row(row + 1)) : address, random32(),
                    kind == 1 ? 4'hf : 4'(1 + random_below(14)));
           atomic.not_before = start + (kind < 2 ? 3 * k : 1536 + 6 * (k - 512));
           store.not_before = atomic.not_before + 1;
@@ -1416,6 +1419,45 @@ package lds_tb_pkg;
         end
       end
       wait_idle("stores after atomics");
+
+      // Two store lanes of one request that together cover the word are a
+      // full store, and meet no hazard one cycle after an atomic to it.
+      // Every pair of lanes is used in every partition, each lane of the
+      // pair taking byte 1 in turn.
+      note("two-lane full stores one cycle after an atomic to their word");
+      start = window + 6;
+      for (int k = 0; k < 448; k++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          item_t atomic;
+          item_t store;
+          logic [15:0] address;
+          int pair;
+          int first;
+          int second;
+          int bank;
+          pair = k % 28;
+          first = 0;
+          second = pair;
+          while (second >= 7 - first) begin
+            second -= 7 - first;
+            first++;
+          end
+          second += first + 1;
+          bank = (4 * ((k / 28) % 8) + pair % 4) ^ (16 * unit);
+          address = bank_address(bank, random_row());
+          atomic = one_lane(OP_ADD, address, random32(), '0);
+          store = new_item();
+          set_lane(store, first, OP_STORE, address, random32(), k / 224 == 0 ? 4'h2 : 4'hd);
+          set_lane(store, second, OP_STORE, address, random32(), k / 224 == 0 ? 4'hd : 4'h2);
+          atomic.not_before = start + 3 * k;
+          store.not_before = start + 3 * k + 1;
+          atomic.expect_latency = LOAD_LATENCY;
+          store.expect_latency = LOAD_LATENCY;
+          send(unit, atomic);
+          send(unit, store);
+        end
+      end
+      wait_idle("two-lane full stores");
 
       // Every near lane meets every far lane at some bank: on one row
       // they share the read, on different rows one of them loses once
@@ -1455,31 +1497,38 @@ package lds_tb_pkg;
       wait_idle("lanes meeting");
 
       // The hazard reserves the bank: unit A's atomic to X, unit B's
-      // atomic to X one cycle later, and A's load of another word of the
-      // bank one cycle after that. B's atomic meets the hazard and
-      // reserves, so A's load waits for it: 7, 11 and 11 cycles.
+      // atomic to X one cycle later, then B's load at the neighbouring
+      // bank, then A's load of another word of X's bank. B's atomic meets
+      // the hazard and reserves, and B's other request does not end the
+      // reservation, so A's load waits for B's atomic: 7, 11 and 11
+      // cycles, and B's load waits for B's atomic to be answered.
       note("hazard reservations at every bank");
       start = window + 6;
       for (int bank = 0; bank < 32; bank++) begin
         for (int first = 0; first < 2; first++) begin
           item_t atomic;
           item_t hazard;
+          item_t other;
           item_t load;
           logic [15:0] address;
           int at;
           address = bank_address(bank, unit_row(first));
           atomic = one_lane(OP_ADD, address, random32(), '0);
           hazard = one_lane(OP_ADD, address, random32(), '0);
-          load = one_lane(OP_LOAD, bank_address(bank, unit_row(1 - first) ^ 2), '0, '0);
+          other = one_lane(OP_LOAD, bank_address(bank ^ 1, random_row()), '0, '0);
+          load = one_lane(OP_LOAD, bank_address(bank, unit_row(1 - first)), '0, '0);
           at = start + 16 * bank + 8 * first;
           atomic.not_before = at;
           hazard.not_before = at + 1;
-          load.not_before = at + 2;
+          other.not_before = at + 2;
+          load.not_before = at + 3;
           atomic.expect_latency = LOAD_LATENCY;
           hazard.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
+          other.max_latency = LOAD_LATENCY + RETRY_CYCLES;
           load.expect_latency = LOAD_LATENCY + RETRY_CYCLES;
           send(first, atomic);
           send(1 - first, hazard);
+          send(1 - first, other);
           send(first, load);
         end
       end
@@ -1497,11 +1546,11 @@ package lds_tb_pkg;
         item_t far_next;
         int row;
         int at;
-        row = work_row(2 * random_below(WORK_ROWS / 2));
-        near_item = one_lane(OP_LOAD, bank_address(bank, unit_row(NEAR)), '0, '0);
+        row = 2 * random_below(WORK_ROWS / 2);
+        near_item = one_lane(OP_LOAD, bank_address(bank, work_row(row)), '0, '0);
         far_item = one_lane(OP_LOAD, bank_address(bank, unit_row(FAR)), '0, '0);
-        near_next = one_lane(OP_LOAD, bank_address(bank, row ^ 4), '0, '0);
-        far_next = one_lane(OP_LOAD, bank_address(bank, row ^ 4), '0, '0);
+        near_next = one_lane(OP_LOAD, bank_address(bank, work_row(row ^ 2)), '0, '0);
+        far_next = one_lane(OP_LOAD, bank_address(bank, work_row(row ^ 2)), '0, '0);
         at = start + 8 * bank;
         near_item.not_before = at;
         far_item.not_before = at;
@@ -1990,6 +2039,36 @@ package lds_tb_pkg;
         end
       end
       wait_idle("hand-worked sums");
+
+      // Each mantissa bit alone makes a NaN, in the word or the operand
+      note("NaNs with one mantissa bit, at every bank");
+      for (int position = 0; position < 23; position++) begin
+        for (int group = 0; group < 4; group++) begin
+          for (int side = 0; side < 2; side++) begin
+            item_t store;
+            item_t add;
+            item_t load;
+            logic [31:0] nan;
+            int row;
+            nan = {position[0], 8'hff, 23'(1) << position};
+            row = work_row(2 * (position % 32) + side);
+            store = new_item();
+            add = new_item();
+            load = new_item();
+            for (int lane = 0; lane < LANES; lane++) begin
+              set_lane(store, lane, OP_STORE, bank_address(8 * group + lane, row), lane % 2 == side ? nan : 32'h3f80_0000,
+                       4'hf);
+              set_lane(add, lane, OP_FADD, bank_address(8 * group + lane, row), lane % 2 == side ? 32'h3f80_0000 : nan,
+                       '0);
+              set_lane(load, lane, OP_LOAD, bank_address(8 * group + lane, row), '0, '0);
+            end
+            send(group % 2, store);
+            send(group % 2, add);
+            send(group % 2, load);
+          end
+        end
+      end
+      wait_idle("single-bit NaNs");
     endtask
 
     // Barrier
