@@ -21,11 +21,17 @@ FLOW_SDC := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_MODES = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; puts $$modes' | tclsh)
 
+# LEF and slow Liberty of each hardened level that this level places, those macros without a
+# kit LEF, so that a new abstract reruns the floorplan and everything after it
+MACRO_VIEWS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
+  if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { \
+  puts "build/$$m/abstract/$$m.lef build/$$m/abstract/$${m}_SS.lib" } }' | tclsh)
+
 # stage inputs
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_replace.tcl $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl \
-  $(FLOW_LEVEL)/pdn.tcl $(FLOW_SDC)
+  $(FLOW_LEVEL)/pdn.tcl $(FLOW_SDC) $(MACRO_VIEWS)
 GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \

@@ -1,6 +1,6 @@
 # Test ports
 
-# Scan chain 47 is the register port's chain on reg_clk; every other chain is on clk.
+# Scan chain 47 is the register port's chain on reg_clk. Every other chain is on clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 47} {incr chain} {

@@ -26,6 +26,12 @@ set scan_in test_scan_in
 set scan_out test_scan_out
 set scan_chains 16
 set scan_groups {clk {32 46} reg_clk {47 47}}
+set scan_ports {}
+dict for {clock range} $scan_groups {
+    for {set port [lindex $range 0]} {$port <= [lindex $range 1]} {incr port} {
+        lappend scan_ports $port
+    }
+}
 set scan_chain_limit 1000
 set scan_avoid_last *first_stage*
 set scan_buffer BUFx2_ASAP7_75t_L

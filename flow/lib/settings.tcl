@@ -2,32 +2,45 @@
 
 package require json::write
 
-# Trace each scan chain from its scan input port; zero lengths before stitching
+# Trace each scan chain from its scan input port; zero lengths before stitching.
+# A level whose chains do not start at port 0 lists its ports in scan_ports.
 proc scan_chains {} {
-  global scan_in scan_chains scan_cell
+  global scan_in scan_chains scan_cell scan_ports
   set block [ord::get_db_block]
+  set family [regsub {x[0-9p]+_.*$} $scan_cell "*"]
+  if {[info exists scan_ports]} {
+    set ports $scan_ports
+  } else {
+    set ports {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      lappend ports $chain
+    }
+  }
   set lengths {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach chain $ports {
     set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
     set length 0
     while {$net ne "NULL"} {
-      set next "NULL"
-      set buffer "NULL"
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SI" && [$master getName] eq $scan_cell} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-          break
-        }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-          set buffer [[$iterm getInst] findITerm Y]
-        }
-      }
 
-      # Follow a buffer that repair put on the chain
-      if {$next eq "NULL" && $buffer ne "NULL"} {
-        set next [$buffer getNet]
+      # Find the next scan input on the net, or behind buffers that repair put on it
+      set next "NULL"
+      set queue [list $net]
+      while {$next eq "NULL" && [llength $queue]} {
+        set search [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$search getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match $family $master]} {
+            set next [[$inst findITerm QN] getNet]
+            incr length
+            break
+          }
+          if {[regexp {^(BUF|HB)} $master]} {
+            lappend queue [[$inst findITerm Y] getNet]
+          }
+        }
       }
       set net $next
       if {$length > 100000} {
@@ -55,7 +68,7 @@ proc write_settings {path} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     incr area [expr {[$master getWidth] * [$master getHeight]}]
-    if {[$master getName] eq $scan_cell} {
+    if {[string match [regsub {x[0-9p]+_.*$} $scan_cell "*"] [$master getName]]} {
       incr flops
     }
     if {[$master isBlock]} {

@@ -1,0 +1,55 @@
+# Routing
+
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+source flow/lib/corners.tcl
+source flow/$level/clock.tcl
+
+read_corner_views
+read_db $build/4_cts.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+set ::clock_tree_built 1
+read_constraints $constraints/$main_mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route globally
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_1_grt_before
+
+# Repair with the global route's parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_corners 5_1_grt
+write_db $build/5_1_grt.odb
+write_guides $build/5_1_grt.guide
+
+# Route in detail
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+write_db $build/5_2_route.odb
+
+# Fill the rows
+set fill_cells {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${name}_ASAP7_75t_[lindex $flavours 0]
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build/5_3_fill.odb
