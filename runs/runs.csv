@@ -6,3 +6,8 @@ partition_r1,2026-12-20,uncommitted,lds_partition,place,-85.1,-32678,25.7,,,,451
 partition_r2,2026-12-20,uncommitted,lds_partition,place,-2.5,-4.8,16.6,,,,36491,partition_pick.rst
 partition_p4,2026-12-20,uncommitted,lds_partition,place,-1.3,-1.3,17.6,,,4865.8,40893,partition_scan_enable.rst
 partition_p6,2026-12-20,6adb931,lds_partition,place,8.1,0,16.2,,,4375.4,35341,partition_scan_enable.rst
+top1,2026-12-20,uncommitted,lds_top,place,-134.6,-272.5,40.1,,,7118.9,42953,top_first_placement.rst
+top2,2026-12-20,uncommitted,lds_top,place (failed in detailed placement),,,,,,,,top_first_placement.rst
+top3,2026-12-20,uncommitted,lds_top,place,67.2,0,18.8,,,7225.3,42702,top_first_placement.rst
+top4,2026-12-20,uncommitted,lds_top,place,114.6,0,18.9,,,7107.4,40935,top_placement.rst
+top_canonical2,2026-12-20,1c26507,lds_top,place,86.2,0,18.9,,,6825.4,38540,top_placement.rst
