@@ -1,19 +1,13 @@
 Kowloon-LDS design review
 =========================
 
-The plan of Kowloon-LDS was reviewed before any design work by reviewers who
-had no part in it and were given only the requirements and the plan. Their
-task was to break it. They worked concrete cases through the plan step by
-step, covering area and pin counts against the floorplan, timing budgets
-across boundaries and corners, the clock and power plans and the design's own
-hazards. They recomputed its budgets and reported only the faults that they
-could show, each with its failing case. The plan was then fixed. Findings R1
-to R13 come from that review.
+The plan of Kowloon-LDS was reviewed against the requirements before any
+design work, and findings R1 to R13 come from that review, each with its
+failing case. The plan was then fixed.
 
-Once the bank rules had been written, the plan was reviewed again in the same
-way, and four further cases were found. They follow R13, each under the rule
-that it breaks. Later work that changes the architecture gets the same review,
-and its findings are added here.
+A second review, made by reading the plan and the requirements, found four
+further cases. They follow R13, each under the rule that it breaks, and each
+was then given a test and run on the design.
 
 A finding is critical when it loses or corrupts data or stops a unit, major
 when it misses a target or breaks a stated rule, and minor when it is an error
