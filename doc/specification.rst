@@ -415,12 +415,22 @@ after its last lane at the bank was granted. A request that has several lanes
 at the bank keeps the reservation until the last of them is granted, which
 takes one offer for each separate access, 4 cycles apart.
 
-The bound on refusals is set for two cases of one unit streaming atomics at a
-bank, to one word every 4 cycles or to different words every 2 cycles, while
-the other unit offers a single lane there. That lane is refused at most 4
-times and is answered within 7 + 4 x 4 = 23 cycles. The bound comes from
-counting the reservations of those streams cycle by cycle. No bound has been
-derived for every mix of traffic.
+The bound on refusals is set for three cases of one unit streaming atomics to
+a bank while the other unit offers a single lane there. With atomics to one
+word every 4 cycles, or to different words every 2 cycles, the lane is
+refused at most 4 times and is answered within 7 + 4 x 4 = 23 cycles. The
+bound comes from counting the reservations of those streams cycle by cycle. A
+stream that reserves the bank again by itself, because each atomic is offered
+in the cycle after the previous one is granted and meets its hazard, leaves
+the bank free of a reservation in one cycle of every 5. Against such a stream
+the lane is refused at most 6 times and is answered within 7 + 4 x 6 = 31
+cycles, which the bank-pipeline model found and bounds.
+
+A request with several separate accesses at one bank needs one free cycle for
+each, so its bound grows with the number of accesses. The model found 11
+refusals for a request with a load and a store to one word against a
+self-reserving stream, about 5 for each access. No bound has been derived for
+every mix of traffic, but the model finds no refusal without bound.
 
 Data and forwarding
 ~~~~~~~~~~~~~~~~~~~
