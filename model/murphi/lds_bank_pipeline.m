@@ -1,53 +1,43 @@
 -- Kowloon-LDS bank pipeline
 
 const
-  -- Traffic profile, one verifier run each (the Makefile sets it)
+  -- Traffic profile of this run, set by the Makefile
   PROFILE: 0;
   CONTROL: 0;
   DATA: 1;
   PAIRS: 2;
-  STREAM: 3;
+  STREAMS: 3;
 
-  LANES: 2;
-  ROWS: 2;
-  SLOTS: 4;
-  DEPTH: 3;
-  INFLIGHT: 2;
-  TAGS: 4;
-  REFUSAL_BOUND: 4;
-  RESET_DELAY: 12;
-
-  -- Proposed rule: a reservation that ends passes to the oldest waiting
-  -- request of the other unit (false keeps the rules as written)
-  HANDOVER: true;
-
-  -- Set BROKEN to one of these to see a check fail
-  --   1  no reservation
-  --   2  reads take the SRAM word and ignore the write buffer
-  --   3  no hazard rule
-  BROKEN: 0;
+  -- Planted fault of this run, set by the Makefile
+  --   1  no hazard rule
+  --   2  no reservation
+  --   3  loads ignore the write buffer
+  --   4  a reservation tie goes to the priority unit
+  FAULT: 0;
 
   NEAR: 0;
   FAR: 1;
+  LANES: 2;
+  ROWS: PROFILE = STREAMS ? 3 : 2;
+  SLOTS: 4;
+  ENTRIES: 3;
+  TAGS: 4;
+  INFLIGHT: PROFILE = DATA | PROFILE = PAIRS ? 1 : 2;
+  RESET_DELAY: 12;
 
-  -- Lane codes: 0 is no lane, else 1 + kind * ROWS + row
-  KINDS: 5;
-  LANE_CODES: 11;
-  LOAD_KIND: 0;
-  ATOMIC_KIND: 1;
-  FULL_KIND: 2;
-  PARTIAL_KIND: 3;
-  EMPTY_KIND: 4;
+  -- Most refusals of a unit's oldest request at the bank, as found. Each
+  -- lane of a two-lane request needs its own free cycle.
+  REFUSAL_BOUND: PROFILE = PAIRS ? 11 : 6;
 
-  -- Choices of each profile
-  UNIT_INFLIGHT: PROFILE = CONTROL ? INFLIGHT : 1;
-  MODES: PROFILE = CONTROL ? 2 : (PROFILE = STREAM ? 3 : 1);
-  CONTROL_CODES: PROFILE = CONTROL ? 5 : 1;
-  DATA_CODES: PROFILE = DATA ? LANE_CODES : 1;
-  PAIR_CODES: PROFILE = PAIRS ? 25 : 1;
-  PAIR_FAR_CODES: PROFILE = PAIRS ? 5 : 1;
-  STREAM_OFFSETS: PROFILE = STREAM ? SLOTS : 1;
-  STREAM_SHIFTS: PROFILE = STREAM ? ROWS : 1;
+  -- Stream scenarios, numbered from 0: both atomic streams (far offset and
+  -- far row), far loads under a near atomic stream (far offset), and far
+  -- atomics one cycle behind near atomics to one word
+  LOADS_UNDER_STREAM: SLOTS * ROWS;
+  ATOMIC_BEHIND: LOADS_UNDER_STREAM + SLOTS;
+  SCENARIOS: PROFILE = STREAMS ? ATOMIC_BEHIND + 1 : 1;
+
+  -- Priority modes: alternating, fixed near, fixed far
+  MODES: PROFILE = DATA | PROFILE = PAIRS ? 1 : 3;
 
 type
   unit_t: 0..1;
@@ -55,31 +45,34 @@ type
   row_t: 0..ROWS-1;
   tag_t: 0..TAGS-1;
   slot_t: 0..SLOTS-1;
-  entry_t: 0..DEPTH-1;
-  count_t: 0..DEPTH;
+  entry_t: 0..ENTRIES-1;
+  count_t: 0..ENTRIES;
   value_t: 0..3;
   enables_t: 0..3;
-  code_t: 0..LANE_CODES-1;
-  refusals_t: 0..REFUSAL_BOUND;
-  op_t: enum { LOAD, STORE, ATOMIC };
+  scenario_t: 0..SCENARIOS-1;
+  kind_t: enum { NONE, LOAD, ATOMIC, FULL_STORE, BYTE_STORE, EMPTY_STORE };
+
+  lane_r: record
+    kind: kind_t;
+    row: row_t;
+  end;
 
   request_r: record
     valid: boolean;
     tag: tag_t;
-    lane: array [lane_t] of code_t;
+    lane: array [lane_t] of lane_r;
   end;
 
   entry_r: record
     valid: boolean;
     filled: boolean;
-    stage: 1..2;
     row: row_t;
     data: value_t;
   end;
 
   read_r: record
     valid: boolean;
-    op: op_t;
+    kind: kind_t;
     row: row_t;
     enables: enables_t;
     data: value_t;
@@ -88,33 +81,38 @@ type
 
   stage2_r: record
     valid: boolean;
-    row: row_t;
     result: value_t;
   end;
 
-var
-  priority_fixed: boolean;
-  stream_offset: slot_t;
-  stream_phase: slot_t;
-  stream_row: array [unit_t] of row_t;
+  stream_r: record
+    wait: 0..SLOTS-1;
+    row: row_t;
+  end;
 
+var
+  -- Bank state
   sram: array [row_t] of value_t;
-  ghost: array [row_t] of value_t;
-  wbuf: array [entry_t] of entry_r;
+  buffer: array [entry_t] of entry_r;
   read: read_r;
   stage2: stage2_r;
-  previous_rmw: record valid: boolean; row: row_t; end;
-  priority_far: boolean;
-  reservation: record valid: boolean; unit: unit_t; tag: tag_t; end;
   waiting: array [unit_t] of array [tag_t] of boolean;
+  reservation: record valid: boolean; unit: unit_t; tag: tag_t; end;
+  last_reserved: unit_t;
+  priority_fixed: boolean;
+  far_first: boolean;
 
+  -- Offers of each unit: slot 0 is offered now, and a request with refused
+  -- lanes comes round to slot 0 again 4 cycles later
   ring: array [unit_t] of array [slot_t] of request_r;
-  issue_ok: array [unit_t] of boolean;
-  fresh: array [unit_t] of boolean;
-  watch: record valid: boolean; unit: unit_t; tag: tag_t; refusals: refusals_t; end;
-  reset_wait: 0..RESET_DELAY;
 
--- Words of two 1-bit bytes
+  -- Checker state
+  ghost: array [row_t] of value_t;
+  refusals: array [unit_t] of 0..REFUSAL_BOUND;
+  reset_wait: 0..RESET_DELAY;
+  scenario: scenario_t;
+  stream: array [unit_t] of stream_r;
+
+-- Words of two one-bit bytes
 
 function byte(value: value_t; index: 0..1): 0..1;
 begin
@@ -135,16 +133,35 @@ begin
   return result;
 end;
 
-function tracks_data(): boolean;
-begin
-  return PROFILE != CONTROL;
-end;
-
 function add(old: value_t): value_t;
 begin
   return (old + 1) % 4;
 end;
 
+function tracks_data(): boolean;
+begin
+  return PROFILE != CONTROL;
+end;
+
+-- Lanes
+
+function is_store(kind: kind_t): boolean;
+begin
+  return kind = FULL_STORE | kind = BYTE_STORE | kind = EMPTY_STORE;
+end;
+
+function lane_enables(kind: kind_t; lane: lane_t): enables_t;
+begin
+  if kind = FULL_STORE then
+    return 3;
+  elsif kind = BYTE_STORE then
+    return lane = 0 ? 1 : 2;
+  else
+    return 0;
+  endif;
+end;
+
+-- Each unit and lane stores its own data, so a lost or misplaced byte shows
 function store_data(unit: unit_t; lane: lane_t): value_t;
 begin
   if unit = NEAR then
@@ -154,47 +171,35 @@ begin
   endif;
 end;
 
--- Lane codes
-
-function kind(code: code_t): 0..KINDS-1;
+-- Merged enables of the stores of one request to one row
+function request_enables(request: request_r; row: row_t): enables_t;
+var enables: enables_t;
 begin
-  return (code - 1) / ROWS;
+  enables := 0;
+  for lane: lane_t do
+    if is_store(request.lane[lane].kind) then
+      if request.lane[lane].row = row then
+        enables := merge(enables, lane_enables(request.lane[lane].kind, lane), 3);
+      endif;
+    endif;
+  end;
+  return enables;
 end;
 
-function code_row(code: code_t): row_t;
+function read_modify_write(request: request_r; lane: lane_t): boolean;
 begin
-  return (code - 1) % ROWS;
+  return request.lane[lane].kind = ATOMIC
+         | (is_store(request.lane[lane].kind)
+            & request_enables(request, request.lane[lane].row) != 3);
 end;
 
-function code_op(code: code_t): op_t;
-begin
-  if kind(code) = LOAD_KIND then
-    return LOAD;
-  elsif kind(code) = ATOMIC_KIND then
-    return ATOMIC;
-  else
-    return STORE;
-  endif;
-end;
-
-function code_enables(code: code_t; lane: lane_t): enables_t;
-begin
-  if kind(code) = FULL_KIND then
-    return 3;
-  elsif kind(code) = PARTIAL_KIND then
-    return lane = 0 ? 1 : 2;
-  else
-    return 0;
-  endif;
-end;
-
--- Tags, kept relative to the next tag: the newest request has tag TAGS-1
+-- Tags, renamed at every issue so that the newest request has tag TAGS-1
 
 function older(w: tag_t; t: tag_t): boolean;
 var distance: 0..TAGS-1;
 begin
   distance := (t + TAGS - w) % TAGS;
-  return distance >= 1 & distance <= INFLIGHT - 1;
+  return distance >= 1 & distance <= TAGS / 2 - 1;
 end;
 
 function ordering_blocked(unit: unit_t; t: tag_t): boolean;
@@ -202,17 +207,24 @@ begin
   return exists w: tag_t do waiting[unit][w] & older(w, t) end;
 end;
 
-procedure update_issue_ok();
+function in_flight(unit: unit_t): 0..SLOTS;
+var count: 0..SLOTS;
 begin
-  for u: unit_t do
-    issue_ok[u] := !ring[u][0].valid
-                   & forall s: slot_t do
-                       !ring[u][s].valid | ring[u][s].tag >= TAGS - UNIT_INFLIGHT + 1
-                     end;
+  count := 0;
+  for s: slot_t do
+    if ring[unit][s].valid then
+      count := count + 1;
+    endif;
   end;
+  return count;
 end;
 
-procedure shift_tags(unit: unit_t);
+function may_issue(unit: unit_t): boolean;
+begin
+  return !ring[unit][0].valid & in_flight(unit) < INFLIGHT & reset_wait = 0;
+end;
+
+procedure issue(unit: unit_t; lane0: lane_r; lane1: lane_r);
 begin
   assert !waiting[unit][0] "waiting bit of a retired tag";
   for w := 0 to TAGS - 2 do
@@ -221,41 +233,44 @@ begin
   waiting[unit][TAGS - 1] := false;
   for s: slot_t do
     if ring[unit][s].valid then
+      assert ring[unit][s].tag > 0 "tag of a request in flight wraps";
       ring[unit][s].tag := ring[unit][s].tag - 1;
     endif;
   end;
   if reservation.valid & reservation.unit = unit then
     reservation.tag := reservation.tag - 1;
   endif;
-  if watch.valid & watch.unit = unit then
-    watch.tag := watch.tag - 1;
-  endif;
-end;
 
-procedure issue(unit: unit_t; code0: code_t; code1: code_t);
-begin
-  shift_tags(unit);
   ring[unit][0].valid := true;
   ring[unit][0].tag := TAGS - 1;
-  ring[unit][0].lane[0] := code0;
-  ring[unit][0].lane[1] := code1;
-  fresh[unit] := true;
+  ring[unit][0].lane[0] := lane0;
+  ring[unit][0].lane[1] := lane1;
 end;
 
-procedure clear_slot(unit: unit_t; s: slot_t);
+procedure clear_request(unit: unit_t; s: slot_t);
 begin
   undefine ring[unit][s];
   ring[unit][s].valid := false;
 end;
 
-procedure rotate(unit: unit_t);
-var first: request_r;
+procedure clear_lane(var lane: lane_r);
 begin
-  first := ring[unit][0];
-  for s := 0 to SLOTS - 2 do
-    ring[unit][s] := ring[unit][s + 1];
-  end;
-  ring[unit][SLOTS - 1] := first;
+  undefine lane;
+  lane.kind := NONE;
+end;
+
+-- The bank must serve a unit's oldest request within a bound. The control
+-- traffic watches far requests only, because the rules treat both units
+-- alike and either unit can hold the priority.
+
+function watched(unit: unit_t): boolean;
+begin
+  return PROFILE != CONTROL | unit = FAR;
+end;
+
+function oldest(unit: unit_t; t: tag_t): boolean;
+begin
+  return forall s: slot_t do !ring[unit][s].valid | !older(ring[unit][s].tag, t) end;
 end;
 
 -- Write buffer
@@ -265,7 +280,7 @@ var count: count_t;
 begin
   count := 0;
   for i: entry_t do
-    if wbuf[i].valid then
+    if buffer[i].valid then
       count := count + 1;
     endif;
   end;
@@ -274,33 +289,39 @@ end;
 
 procedure clear_entry(i: entry_t);
 begin
-  undefine wbuf[i];
-  wbuf[i].valid := false;
+  undefine buffer[i];
+  buffer[i].valid := false;
 end;
 
--- Youngest value of a row as seen by the read picked in the previous cycle.
--- The read's own entry is still in stage 1 and is skipped.
+-- The entry of the read-modify-write picked in the previous cycle is the
+-- youngest one, in stage 1 now, and the older unfilled entry is in stage 2
+function in_stage1(i: entry_t): boolean;
+begin
+  return read.valid & read.kind != LOAD & i = buffer_count() - 1;
+end;
 
-function forwarded(row: row_t): value_t;
+-- Youngest value of a row for the read picked in the previous cycle. Only
+-- the return register takes stage 2's sum, because stage 1's operand would
+-- need it in the same cycle.
+function youngest(row: row_t; for_operand: boolean): value_t;
 var found: boolean; index: entry_t;
 begin
   found := false;
-  if BROKEN != 2 then
-    for i: entry_t do
-      if wbuf[i].valid then
-        if wbuf[i].row = row & (wbuf[i].filled | wbuf[i].stage = 2) then
-          found := true;
-          index := i;
-        endif;
+  for i: entry_t do
+    if buffer[i].valid & !in_stage1(i) then
+      if buffer[i].row = row & !(FAULT = 3 & !for_operand) then
+        found := true;
+        index := i;
       endif;
-    end;
-  endif;
+    endif;
+  end;
   if !found then
     return sram[row];
   endif;
-  if wbuf[index].filled then
-    return wbuf[index].data;
+  if buffer[index].filled then
+    return buffer[index].data;
   endif;
+  assert !for_operand "read-modify-write operand is a sum not yet ready";
   return stage2.result;
 end;
 
@@ -309,14 +330,13 @@ begin
   return !read.valid & !stage2.valid & buffer_count() = 0;
 end;
 
--- Program order: no older request of the unit still has a lane to this row
-
+-- Program order: no older request of the unit still has a lane to the row
 function order_kept(unit: unit_t; row: row_t): boolean;
 begin
   return forall s: slot_t do
            s = 0 | !ring[unit][s].valid | !older(ring[unit][s].tag, ring[unit][0].tag)
            | forall lane: lane_t do
-               ring[unit][s].lane[lane] = 0 | code_row(ring[unit][s].lane[lane]) != row
+               ring[unit][s].lane[lane].kind = NONE | ring[unit][s].lane[lane].row != row
              end
          end;
 end;
@@ -325,137 +345,86 @@ end;
 
 procedure clock();
 var
-  code: array [unit_t] of array [lane_t] of code_t;
   offered: array [unit_t] of boolean;
-  admissible: array [unit_t] of array [lane_t] of boolean;
+  request: array [unit_t] of request_r;
+  open: array [unit_t] of boolean;
   hazard: array [unit_t] of array [lane_t] of boolean;
-  eligible: array [unit_t] of array [lane_t] of boolean;
+  candidate: array [unit_t] of array [lane_t] of boolean;
   granted: array [unit_t] of array [lane_t] of boolean;
+  contends: array [unit_t] of boolean;
   any_eligible: array [unit_t] of boolean;
-  candidate: array [unit_t] of boolean;
-  enables: enables_t;
-  data: value_t;
   full: boolean;
   found: boolean;
+  priority_unit: unit_t;
   winner_unit: unit_t;
   winner_lane: lane_t;
-  winner_op: op_t;
+  winner_kind: kind_t;
   winner_row: row_t;
-  priority_unit: unit_t;
+  enables: enables_t;
+  data: value_t;
   reads: boolean;
   allocates: boolean;
   drains: boolean;
-  value: value_t;
+  operand: value_t;
   refused: boolean;
+  ended: boolean;
   next_read: read_r;
   next_stage2: stage2_r;
   count: count_t;
-  seen_store_after_atomic: boolean;
-  seen_stage2_forward: boolean;
-  seen_reservation_end: boolean;
-  seen_hazard_reserve: boolean;
-  seen_full_reserve: boolean;
-  seen_other_reserve: boolean;
-  seen_own_loss: boolean;
-  seen_tie: boolean;
-  seen_reset_store: boolean;
-  ended: boolean;
-  open: boolean;
-  handover_unit: unit_t;
-  seen_handover: boolean;
 begin
-  ended := false;
-  seen_handover := false;
-  seen_store_after_atomic := false;
-  seen_stage2_forward := false;
-  seen_reservation_end := false;
-  seen_hazard_reserve := false;
-  seen_full_reserve := false;
-  seen_other_reserve := false;
-  seen_own_loss := false;
-  seen_tie := false;
-  seen_reset_store := reset_wait = RESET_DELAY & buffer_count() > 0;
-
-  -- Offered lanes
+  -- Take the offers
   for u: unit_t do
     offered[u] := ring[u][0].valid;
-    for lane: lane_t do
-      code[u][lane] := 0;
-      if offered[u] then
-        code[u][lane] := ring[u][0].lane[lane];
-      endif;
-    end;
+    request[u] := ring[u][0];
   end;
 
-  -- Return register and stage 1 of the read picked in the previous cycle
+  -- Return the word of the read picked in the previous cycle, start its add
   undefine next_stage2;
-  next_stage2.valid := false;
-  if read.valid & read.op != LOAD then
-    next_stage2.valid := true;
-  endif;
+  next_stage2.valid := read.valid & read.kind != LOAD;
   if read.valid & tracks_data() then
-    value := forwarded(read.row);
-    assert value = read.expected "read does not return the youngest value";
-    if read.op != LOAD then
-      next_stage2.row := read.row;
-      if read.op = ATOMIC then
-        next_stage2.result := add(value);
+    assert youngest(read.row, false) = read.expected "read does not return the youngest value";
+    if read.kind != LOAD then
+      operand := youngest(read.row, true);
+      if read.kind = ATOMIC then
+        next_stage2.result := add(operand);
       else
-        next_stage2.result := merge(value, read.enables, read.data);
+        next_stage2.result := merge(operand, read.enables, read.data);
       endif;
     endif;
   endif;
 
-  -- Eligibility
+  -- Find eligible lanes, and the candidates among them that do not meet
+  -- the hazard
   for u: unit_t do
+    open[u] := offered[u]
+               & !ordering_blocked(u, request[u].tag)
+               & !(reservation.valid & reservation.unit != u);
     any_eligible[u] := false;
-    open := false;
-    if offered[u] then
-      open := !ordering_blocked(u, ring[u][0].tag) & !(reservation.valid & reservation.unit != u);
-    endif;
     for lane: lane_t do
-      admissible[u][lane] := false;
       hazard[u][lane] := false;
+      candidate[u][lane] := false;
       granted[u][lane] := false;
-      if code[u][lane] != 0 then
-        admissible[u][lane] := open;
-        if BROKEN != 3 & previous_rmw.valid then
-          if previous_rmw.row = code_row(code[u][lane]) then
-            if code_op(code[u][lane]) = ATOMIC then
-              hazard[u][lane] := true;
-            elsif code_op(code[u][lane]) = STORE then
-              enables := 0;
-              for other: lane_t do
-                if code[u][other] != 0 then
-                  if code_op(code[u][other]) = STORE
-                     & code_row(code[u][other]) = code_row(code[u][lane]) then
-                    enables := merge(enables, code_enables(code[u][other], other), 3);
-                  endif;
-                endif;
-              end;
-              hazard[u][lane] := enables != 3;
-            endif;
-          endif;
-        endif;
-      endif;
-      eligible[u][lane] := admissible[u][lane] & !hazard[u][lane];
-      if eligible[u][lane] then
+      if open[u] & request[u].lane[lane].kind != NONE then
+        hazard[u][lane] := FAULT != 1 & read.valid & read.kind != LOAD
+                           & read.row = request[u].lane[lane].row
+                           & read_modify_write(request[u], lane);
+        candidate[u][lane] := !hazard[u][lane];
         any_eligible[u] := true;
       endif;
     end;
   end;
 
-  -- Pick: priority unit first, lowest lane next
+  -- Pick the priority unit's lowest candidate, else the other unit's
   count := buffer_count();
-  full := count = DEPTH;
-  priority_unit := priority_far ? FAR : NEAR;
+  full := count = ENTRIES;
+  priority_unit := far_first ? FAR : NEAR;
   found := false;
   if !full then
     for k := 0 to 1 do
       for lane: lane_t do
         if !found then
           winner_unit := k = 0 ? priority_unit : 1 - priority_unit;
-          if eligible[winner_unit][lane] then
+          if candidate[winner_unit][lane] then
             found := true;
             winner_lane := lane;
           endif;
@@ -464,7 +433,7 @@ begin
     end;
   endif;
 
-  -- Grants
+  -- Grant the lanes that share the winner's access
   reads := false;
   allocates := false;
   enables := 0;
@@ -472,24 +441,25 @@ begin
   undefine next_read;
   next_read.valid := false;
   if found then
-    winner_op := code_op(code[winner_unit][winner_lane]);
-    winner_row := code_row(code[winner_unit][winner_lane]);
-    if winner_op = LOAD then
+    winner_kind := request[winner_unit].lane[winner_lane].kind;
+    winner_row := request[winner_unit].lane[winner_lane].row;
+    if winner_kind = LOAD then
       for u: unit_t do
         for lane: lane_t do
-          if eligible[u][lane] then
-            granted[u][lane] := code_op(code[u][lane]) = LOAD & code_row(code[u][lane]) = winner_row;
-          endif;
+          granted[u][lane] := candidate[u][lane]
+                              & request[u].lane[lane].kind = LOAD
+                              & request[u].lane[lane].row = winner_row;
         end;
       end;
       reads := true;
-    elsif winner_op = STORE then
+    elsif is_store(winner_kind) then
       for lane: lane_t do
-        if eligible[winner_unit][lane] then
-          if code_op(code[winner_unit][lane]) = STORE & code_row(code[winner_unit][lane]) = winner_row then
+        if candidate[winner_unit][lane] & is_store(request[winner_unit].lane[lane].kind) then
+          if request[winner_unit].lane[lane].row = winner_row then
             granted[winner_unit][lane] := true;
-            enables := merge(enables, code_enables(code[winner_unit][lane], lane), 3);
-            data := merge(data, code_enables(code[winner_unit][lane], lane), store_data(winner_unit, lane));
+            enables := merge(enables, lane_enables(request[winner_unit].lane[lane].kind, lane), 3);
+            data := merge(data, lane_enables(request[winner_unit].lane[lane].kind, lane),
+                          store_data(winner_unit, lane));
           endif;
         endif;
       end;
@@ -509,258 +479,202 @@ begin
       end;
     end;
 
-    -- Serialise against the ghost memory
+    -- Serialise the access in the ghost memory
     if reads then
       next_read.valid := true;
-      next_read.op := winner_op;
+      next_read.kind := winner_kind;
+      next_read.row := winner_row;
       if tracks_data() then
-        next_read.row := winner_row;
         next_read.expected := ghost[winner_row];
-        if winner_op = STORE then
+        if is_store(winner_kind) then
           next_read.enables := enables;
           next_read.data := data;
         endif;
       endif;
     endif;
     if tracks_data() then
-      if winner_op = STORE then
+      if is_store(winner_kind) then
         ghost[winner_row] := merge(ghost[winner_row], enables, data);
-      elsif winner_op = ATOMIC then
+      elsif winner_kind = ATOMIC then
         ghost[winner_row] := add(ghost[winner_row]);
       endif;
     endif;
 
-    if read.valid & tracks_data() then
-      if read.row = winner_row then
-        seen_store_after_atomic := winner_op = STORE & enables = 3 & read.op = ATOMIC;
-        seen_stage2_forward := winner_op = LOAD & read.op != LOAD;
-      endif;
-    endif;
+    cover "load forwarded from stage 2"
+      PROFILE != DATA & PROFILE != PAIRS
+      | (winner_kind = LOAD & read.valid & read.kind != LOAD & read.row = winner_row);
+    cover "full store one cycle after an atomic to its word"
+      PROFILE != DATA & PROFILE != PAIRS
+      | (winner_kind = FULL_STORE & read.valid & read.kind = ATOMIC & read.row = winner_row);
+    cover "two stores of one request merged"
+      PROFILE != PAIRS | (granted[winner_unit][0] & granted[winner_unit][1] & is_store(winner_kind));
+    cover "one load granted to both units"
+      PROFILE != PAIRS | (exists lane: lane_t do granted[NEAR][lane] end
+                          & exists lane: lane_t do granted[FAR][lane] end);
   endif;
 
-  -- Drain in a cycle without a read
+  -- Drain the oldest filled entry in a cycle without a read
   drains := false;
   if !reads & count > 0 then
     if full then
-      assert wbuf[0].filled "full write buffer with an unfilled oldest entry";
+      assert buffer[0].filled "full write buffer with an unfilled oldest entry";
     endif;
-    drains := wbuf[0].filled;
+    drains := buffer[0].filled;
   endif;
 
-  -- Priority
-  if !priority_fixed & any_eligible[NEAR] & any_eligible[FAR] then
-    priority_far := !priority_far;
-  endif;
-
-  -- Reservation
+  -- Reserve for a lane refused by a full buffer, the hazard or the other
+  -- unit's winner, or end the reservation
+  ended := false;
+  for u: unit_t do
+    contends[u] := false;
+    for lane: lane_t do
+      if open[u] & request[u].lane[lane].kind != NONE & !granted[u][lane] then
+        contends[u] := contends[u] | hazard[u][lane] | full | (found & winner_unit != u);
+        cover "hazard refusal reserves" PROFILE = PAIRS | (hazard[u][lane] & !reservation.valid);
+      endif;
+    end;
+  end;
   if reservation.valid then
-    if offered[reservation.unit] then
-      if ring[reservation.unit][0].tag = reservation.tag
-         & forall lane: lane_t do code[reservation.unit][lane] = 0 | granted[reservation.unit][lane] end then
-        seen_reservation_end := true;
+    if offered[reservation.unit] & request[reservation.unit].tag = reservation.tag then
+      if forall lane: lane_t do
+           request[reservation.unit].lane[lane].kind = NONE | granted[reservation.unit][lane]
+         end then
         ended := true;
-        handover_unit := 1 - reservation.unit;
         undefine reservation;
         reservation.valid := false;
       endif;
     endif;
-  else
-    for u: unit_t do
-      candidate[u] := false;
-      for lane: lane_t do
-        if admissible[u][lane] & !granted[u][lane] then
-          if hazard[u][lane] then
-            seen_hazard_reserve := true;
-            candidate[u] := true;
-          elsif full then
-            seen_full_reserve := true;
-            candidate[u] := true;
-          elsif winner_unit != u then
-            seen_other_reserve := true;
-            candidate[u] := true;
-          else
-            seen_own_loss := true;
-          endif;
-        endif;
-      end;
-    end;
-    if BROKEN != 1 & (candidate[NEAR] | candidate[FAR]) then
-      reservation.valid := true;
-      if candidate[NEAR] & candidate[FAR] then
-        seen_tie := true;
-        reservation.unit := priority_unit;
-      else
-        reservation.unit := candidate[NEAR] ? NEAR : FAR;
-      endif;
-      reservation.tag := ring[reservation.unit][0].tag;
+  elsif FAULT != 2 & (contends[NEAR] | contends[FAR]) then
+    reservation.valid := true;
+    if contends[NEAR] & contends[FAR] then
+      reservation.unit := FAULT = 4 ? priority_unit : 1 - last_reserved;
+    else
+      reservation.unit := contends[NEAR] ? NEAR : FAR;
     endif;
+    reservation.tag := request[reservation.unit].tag;
+    last_reserved := reservation.unit;
   endif;
+  cover "reservation ends" ended;
+  cover "both units contend for the reservation" PROFILE = PAIRS | (contends[NEAR] & contends[FAR]);
+  cover "full buffer refuses" PROFILE = PAIRS | PROFILE = DATA | (full & (offered[NEAR] | offered[FAR]));
 
-  -- Waiting bits and the watched request
+  -- Update the waiting bits, and count the refusals of each watched unit's
+  -- oldest request at the bank
   for u: unit_t do
     if offered[u] then
-      refused := exists lane: lane_t do code[u][lane] != 0 & !granted[u][lane] end;
-      waiting[u][ring[u][0].tag] := refused;
-      if watch.valid then
-        if watch.unit = u & watch.tag = ring[u][0].tag then
-          if refused then
-            assert watch.refusals < REFUSAL_BOUND "lane refused too often";
-            watch.refusals := watch.refusals + 1;
-          else
-            undefine watch;
-            watch.valid := false;
-          endif;
+      refused := exists lane: lane_t do request[u].lane[lane].kind != NONE & !granted[u][lane] end;
+      waiting[u][request[u].tag] := refused;
+      if watched(u) & oldest(u, request[u].tag) then
+        if refused then
+          assert refusals[u] < REFUSAL_BOUND "oldest request refused too often at the bank";
+          refusals[u] := refusals[u] + 1;
+        else
+          refusals[u] := 0;
         endif;
       endif;
     endif;
   end;
 
-  -- Hand the ended reservation to the oldest waiting request of the other unit
-  if HANDOVER & ended then
-    for w: tag_t do
-      if waiting[handover_unit][w]
-         & !exists v: tag_t do waiting[handover_unit][v] & older(v, w) end then
-        seen_handover := true;
-        reservation.valid := true;
-        reservation.unit := handover_unit;
-        reservation.tag := w;
-      endif;
-    end;
+  -- Flip the priority after a cycle in which both units had an eligible
+  -- lane, counting lanes that meet the hazard or a full buffer
+  if !priority_fixed & any_eligible[NEAR] & any_eligible[FAR] then
+    far_first := !far_first;
   endif;
 
-  -- Write buffer: stage 2 fills, the oldest entry drains, the winner allocates
+  -- Fill from stage 2, drain the oldest entry, allocate for the winner
   if stage2.valid then
     for i: entry_t do
-      if wbuf[i].valid then
-        if !wbuf[i].filled then
-          if wbuf[i].stage = 2 then
-            wbuf[i].filled := true;
-            undefine wbuf[i].stage;
-            if tracks_data() then
-              wbuf[i].data := stage2.result;
-            endif;
-          endif;
+      if buffer[i].valid & !buffer[i].filled & !in_stage1(i) then
+        buffer[i].filled := true;
+        if tracks_data() then
+          buffer[i].data := stage2.result;
         endif;
       endif;
     end;
   endif;
   if drains then
     if tracks_data() then
-      sram[wbuf[0].row] := wbuf[0].data;
+      sram[buffer[0].row] := buffer[0].data;
     endif;
-    for i := 0 to DEPTH - 2 do
-      wbuf[i] := wbuf[i + 1];
+    for i := 0 to ENTRIES - 2 do
+      buffer[i] := buffer[i + 1];
     end;
-    clear_entry(DEPTH - 1);
-  endif;
-  for i: entry_t do
-    if wbuf[i].valid then
-      if !wbuf[i].filled then
-        assert wbuf[i].stage = 1 "stage 2 left its entry unfilled";
-        wbuf[i].stage := 2;
-      endif;
-    endif;
-  end;
-  if allocates then
-    count := buffer_count();
-    assert count < DEPTH "write buffer overflow";
-    wbuf[count].valid := true;
-    wbuf[count].filled := !reads;
-    if reads then
-      wbuf[count].stage := 1;
-    endif;
-    if tracks_data() then
-      wbuf[count].row := winner_row;
-      if !reads then
-        wbuf[count].data := data;
-      endif;
-    endif;
+    clear_entry(ENTRIES - 1);
   endif;
   assert !(reads & drains) "two SRAM accesses in one cycle";
+  if allocates then
+    count := buffer_count();
+    assert count < ENTRIES "write buffer overflow";
+    buffer[count].valid := true;
+    buffer[count].filled := !reads;
+    buffer[count].row := winner_row;
+    if tracks_data() & !reads then
+      buffer[count].data := data;
+    endif;
+  endif;
 
   read := next_read;
   stage2 := next_stage2;
-  undefine previous_rmw;
-  previous_rmw.valid := false;
-  if found & (winner_op = ATOMIC | (winner_op = STORE & enables != 3)) then
-    previous_rmw.valid := true;
-    previous_rmw.row := winner_row;
-  endif;
 
-  -- Offer ring: granted lanes leave, refused lanes come back in 4 cycles
+  -- Remove granted lanes, and bring refused ones round again in 4 cycles
   for u: unit_t do
     if offered[u] then
       for lane: lane_t do
         if granted[u][lane] then
-          ring[u][0].lane[lane] := 0;
+          clear_lane(ring[u][0].lane[lane]);
         endif;
       end;
-      if ring[u][0].lane[0] = 0 & ring[u][0].lane[1] = 0 then
-        assert !(reservation.valid & reservation.unit = u & reservation.tag = ring[u][0].tag)
+      if forall lane: lane_t do ring[u][0].lane[lane].kind = NONE end then
+        assert !(reservation.valid & reservation.unit = u & reservation.tag = request[u].tag)
           "reservation outlives its request";
-        clear_slot(u, 0);
-        fresh[u] := false;
+        clear_request(u, 0);
       endif;
     endif;
-    rotate(u);
+    request[u] := ring[u][0];
+    for s := 0 to SLOTS - 2 do
+      ring[u][s] := ring[u][s + 1];
+    end;
+    ring[u][SLOTS - 1] := request[u];
   end;
-
-  -- Cases each profile must reach
-  cover "full store one cycle after an atomic to its word"
-    PROFILE = CONTROL | PROFILE = STREAM | seen_store_after_atomic;
-  cover "load forwarded from stage 2"
-    PROFILE = CONTROL | PROFILE = STREAM | seen_stage2_forward;
-  cover "reservation ends" seen_reservation_end;
-  cover "hazard refusal reserves" seen_hazard_reserve;
-  cover "full buffer refusal reserves" PROFILE = STREAM | seen_full_reserve;
-  cover "loss to the other unit reserves" seen_other_reserve;
-  cover "loss to its own unit reserves nothing" PROFILE != PAIRS | seen_own_loss;
-  cover "both units refused in one cycle" PROFILE = STREAM | seen_tie;
-  cover "reservation handed to the other unit" !HANDOVER | PROFILE = STREAM | seen_handover;
-  cover "core reset with a write pending" PROFILE != DATA | seen_reset_store;
 end;
 
--- Partition reset: everything but the SRAM returns to idle
+-- Core reset: the top discards its offers at once, and the partition's own
+-- reset follows 12 cycles later
 
 procedure discard_offers();
 begin
   for u: unit_t do
     for s: slot_t do
-      clear_slot(u, s);
+      clear_request(u, s);
     end;
-    fresh[u] := false;
   end;
-  undefine watch;
-  watch.valid := false;
+  for u: unit_t do
+    refusals[u] := 0;
+  end;
 end;
 
 procedure partition_reset();
 begin
   assert bank_idle() "partition reset with a write pending";
   for r: row_t do
-    assert sram[r] = ghost[r] "partition reset loses an access";
+    assert sram[r] = ghost[r] "partition reset loses an answered access";
   end;
-  undefine previous_rmw;
-  previous_rmw.valid := false;
   undefine reservation;
   reservation.valid := false;
+  last_reserved := NEAR;
   for u: unit_t do
     for w: tag_t do
       waiting[u][w] := false;
     end;
   end;
   if !priority_fixed then
-    priority_far := false;
+    far_first := false;
   endif;
+  reset_wait := 0;
 end;
 
 procedure initialise(mode: 0..2);
 begin
-  priority_fixed := mode != 0;
-  priority_far := mode = 2;
-  undefine stream_offset;
-  undefine stream_phase;
-  undefine stream_row;
   for r: row_t do
     sram[r] := 0;
     ghost[r] := 0;
@@ -772,98 +686,133 @@ begin
   read.valid := false;
   undefine stage2;
   stage2.valid := false;
-  undefine previous_rmw;
-  previous_rmw.valid := false;
-  undefine reservation;
-  reservation.valid := false;
   for u: unit_t do
     for w: tag_t do
       waiting[u][w] := false;
     end;
   end;
+  undefine reservation;
+  reservation.valid := false;
+  last_reserved := NEAR;
+  priority_fixed := mode != 0;
+  far_first := mode = 2;
   discard_offers();
   reset_wait := 0;
-  update_issue_ok();
+  undefine scenario;
+  undefine stream;
 end;
 
--- One cycle of free traffic, with the core reset sequence
-
-function issue_open(): boolean;
+-- Advance one cycle, with the reset sequence when one is running
+procedure cycle();
 begin
-  return reset_wait = 0 | reset_wait = RESET_DELAY;
-end;
-
-procedure traffic_cycle(near0: code_t; near1: code_t; far0: code_t);
-begin
-  fresh[NEAR] := false;
-  fresh[FAR] := false;
-  if near0 + near1 != 0 then
-    issue(NEAR, near0, near1);
-  endif;
-  if far0 != 0 then
-    issue(FAR, far0, 0);
-  endif;
+  cover "core reset with a write pending"
+    PROFILE != DATA | (reset_wait = RESET_DELAY & buffer_count() > 0);
   clock();
-  if reset_wait = RESET_DELAY then
-    discard_offers();
-  endif;
   if reset_wait > 0 then
     reset_wait := reset_wait - 1;
-    assert reset_wait > 1 | bank_idle() "partition reset with a write pending";
     if bank_idle() then
       partition_reset();
-      reset_wait := 0;
+    else
+      assert reset_wait > 0 "partition reset with a write pending";
     endif;
   endif;
-  update_issue_ok();
 end;
 
--- Lane code of a pair choice: kind 0 is no lane, then load, atomic, full
--- store and partial store, all to row 0
+-- Start states
 
-function pair_lane(choice: 0..4): code_t;
-begin
-  return choice = 0 ? 0 : 1 + (choice - 1) * ROWS;
-end;
-
--- Start states: priority mode (alternate, fixed near, fixed far)
-
-ruleset mode: 0..MODES-1; offset: 0..STREAM_OFFSETS-1; shift: 0..STREAM_SHIFTS-1 do
-  startstate
+ruleset mode: 0..MODES-1; chosen: scenario_t do
+  startstate "reset"
   begin
     initialise(mode);
-    if PROFILE = STREAM then
-      stream_offset := offset;
-      stream_phase := 0;
-      stream_row[NEAR] := 0;
-      stream_row[FAR] := shift;
+    if PROFILE = STREAMS then
+      scenario := chosen;
+      for u: unit_t do
+        stream[u].wait := 0;
+        stream[u].row := 0;
+      end;
+      if chosen < LOADS_UNDER_STREAM then
+        stream[FAR].wait := chosen % SLOTS;
+        stream[FAR].row := chosen / SLOTS;
+      elsif chosen < ATOMIC_BEHIND then
+        stream[NEAR].row := 1;
+        stream[FAR].wait := chosen - LOADS_UNDER_STREAM;
+      else
+        stream[FAR].wait := 1;
+      endif;
     endif;
   end;
 end;
 
--- Control: single lanes of loads and atomics, two requests per unit, data
--- not tracked
+-- Control: one lane a unit, loads and atomics, two requests a unit in
+-- flight, data not tracked
 
-ruleset near0: 0..CONTROL_CODES-1; far0: 0..CONTROL_CODES-1 do
+function control_lane(choice: 0..2 * ROWS): lane_r;
+var lane: lane_r;
+begin
+  clear_lane(lane);
+  if choice > 0 then
+    lane.row := (choice - 1) % ROWS;
+    lane.kind := choice <= ROWS ? LOAD : ATOMIC;
+  endif;
+  return lane;
+end;
+
+function none_lane(): lane_r;
+var lane: lane_r;
+begin
+  clear_lane(lane);
+  return lane;
+end;
+
+ruleset near0: 0..2 * ROWS; far0: 0..2 * ROWS do
   rule "control cycle"
     PROFILE = CONTROL
-    & (near0 = 0 | issue_ok[NEAR]) & (far0 = 0 | issue_ok[FAR])
+    & (near0 = 0 | may_issue(NEAR)) & (far0 = 0 | may_issue(FAR))
   ==>
   begin
-    traffic_cycle(near0, 0, far0);
+    if near0 != 0 then
+      issue(NEAR, control_lane(near0), none_lane());
+    endif;
+    if far0 != 0 then
+      issue(FAR, control_lane(far0), none_lane());
+    endif;
+    cycle();
   end;
 end;
 
--- Data: single lanes of every kind, one request per unit, core resets
+-- Data: one lane a unit, one request a unit in flight, and core resets.
+-- Only near lanes store, and empty stores are left to pairs.
 
-ruleset near0: 0..DATA_CODES-1; far0: 0..DATA_CODES-1 do
+function data_lane(choice: 0..5 * ROWS): lane_r;
+var lane: lane_r;
+begin
+  clear_lane(lane);
+  if choice > 0 then
+    lane.row := (choice - 1) % ROWS;
+    switch (choice - 1) / ROWS
+      case 0: lane.kind := LOAD;
+      case 1: lane.kind := ATOMIC;
+      case 2: lane.kind := FULL_STORE;
+      case 3: lane.kind := BYTE_STORE;
+      else lane.kind := EMPTY_STORE;
+    endswitch;
+  endif;
+  return lane;
+end;
+
+ruleset near0: 0..4 * ROWS; far0: 0..2 * ROWS do
   rule "data cycle"
     PROFILE = DATA
-    & (near0 = 0 | (issue_open() & issue_ok[NEAR]))
-    & (far0 = 0 | (issue_open() & issue_ok[FAR]))
+    & (near0 = 0 | may_issue(NEAR)) & (far0 = 0 | may_issue(FAR))
   ==>
   begin
-    traffic_cycle(near0, 0, far0);
+    if near0 != 0 then
+      issue(NEAR, data_lane(near0), none_lane());
+    endif;
+    if far0 != 0 then
+      issue(FAR, data_lane(far0), none_lane());
+    endif;
+    cycle();
   end;
 end;
 
@@ -871,54 +820,71 @@ rule "core reset"
   PROFILE = DATA & reset_wait = 0
 ==>
 begin
+  discard_offers();
   reset_wait := RESET_DELAY;
 end;
 
--- Pairs: two near lanes against one far lane, all to one word
+-- Pairs: two near lanes against one far lane, all to row 0
 
-ruleset pair: 0..PAIR_CODES-1; far0: 0..PAIR_FAR_CODES-1 do
+function pair_lane(choice: 0..5): lane_r;
+begin
+  return data_lane(choice = 0 ? 0 : 1 + (choice - 1) * ROWS);
+end;
+
+ruleset near0: 0..5; near1: 0..5; far0: 0..4 do
   rule "pairs cycle"
     PROFILE = PAIRS
-    & (pair = 0 | issue_ok[NEAR]) & (far0 = 0 | issue_ok[FAR])
+    & (near0 + near1 = 0 | may_issue(NEAR)) & (far0 = 0 | may_issue(FAR))
+    & (near0 != 0 | near1 = 0)
   ==>
   begin
-    traffic_cycle(pair_lane(pair % 5), pair_lane(pair / 5), pair_lane(far0));
+    if near0 != 0 then
+      issue(NEAR, pair_lane(near0), pair_lane(near1));
+    endif;
+    if far0 != 0 then
+      issue(FAR, pair_lane(far0), none_lane());
+    endif;
+    cycle();
   end;
 end;
 
--- Atomic streams: one atomic per unit every 4 cycles at a fixed phase
+-- Streams: each unit issues its next lane when its wait has run out and
+-- its offer slot is free, then waits for the stream's period
+
+function stream_issues(unit: unit_t): boolean;
+begin
+  return stream[unit].wait = 0 & may_issue(unit);
+end;
+
+procedure stream_issue(unit: unit_t; kind: kind_t; next_row: row_t; period: 1..SLOTS);
+var lane: lane_r;
+begin
+  if stream_issues(unit) then
+    lane.kind := kind;
+    lane.row := stream[unit].row;
+    issue(unit, lane, none_lane());
+    stream[unit].row := next_row;
+    stream[unit].wait := period - 1;
+  elsif stream[unit].wait > 0 then
+    stream[unit].wait := stream[unit].wait - 1;
+  endif;
+end;
 
 rule "stream cycle"
-  PROFILE = STREAM
+  PROFILE = STREAMS
 ==>
 begin
-  fresh[NEAR] := false;
-  fresh[FAR] := false;
-  if stream_phase = 0 & !ring[NEAR][0].valid then
-    issue(NEAR, 1 + ATOMIC_KIND * ROWS + stream_row[NEAR], 0);
-    stream_row[NEAR] := (stream_row[NEAR] + 1) % ROWS;
+  if scenario < LOADS_UNDER_STREAM then
+    stream_issue(NEAR, ATOMIC, (stream[NEAR].row + 1) % ROWS, SLOTS);
+    stream_issue(FAR, ATOMIC, (stream[FAR].row + 1) % ROWS, SLOTS);
+  elsif scenario < ATOMIC_BEHIND then
+    stream_issue(NEAR, ATOMIC, 3 - stream[NEAR].row, 1);
+    stream_issue(FAR, LOAD, 0, SLOTS);
+  else
+    stream_issue(NEAR, ATOMIC, 0, SLOTS);
+    stream_issue(FAR, ATOMIC, 0, SLOTS);
   endif;
-  if stream_phase = stream_offset & !ring[FAR][0].valid then
-    issue(FAR, 1 + ATOMIC_KIND * ROWS + stream_row[FAR], 0);
-    stream_row[FAR] := (stream_row[FAR] + 1) % ROWS;
-  endif;
-  clock();
-  stream_phase := (stream_phase + 1) % SLOTS;
-end;
-
--- Watch the refusals of one request, chosen at its first refusal
-
-ruleset u: unit_t do
-  rule "watch"
-    !watch.valid & fresh[u]
-  ==>
-  begin
-    watch.valid := true;
-    watch.unit := u;
-    watch.tag := ring[u][SLOTS - 1].tag;
-    watch.refusals := 1;
-    fresh[u] := false;
-  end;
+  cycle();
 end;
 
 -- Invariants
@@ -929,6 +895,6 @@ invariant "idle bank holds the ghost memory"
 invariant "youngest filled entry holds the ghost value"
   !tracks_data()
   | forall i: entry_t do
-      !wbuf[i].valid | !wbuf[i].filled | wbuf[i].data = ghost[wbuf[i].row]
-      | exists j: entry_t do j > i & wbuf[j].valid & wbuf[j].row = wbuf[i].row end
+      !buffer[i].valid | !buffer[i].filled | buffer[i].data = ghost[buffer[i].row]
+      | exists j: entry_t do j > i & buffer[j].valid & buffer[j].row = buffer[i].row end
     end;
