@@ -41,6 +41,7 @@ lists every run that decided something.
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, ccbaa26 |
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, ccbaa26 |
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, ccbaa26 |
+| Protocol models | each under 5 minutes, no error | both pass: messages model 868,291 states, bank-pipeline model 4 profiles up to 2,213,252 states; no refusal without bound | `make model`, cc13520 |
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
 | Partition placed WNS at SS | -59 ps or better | +8.1 ps (TNS 0, hold +16.2 ps) | P6, 6adb931 |
 | Partition start utilization | 46% | 45.8% | P6, 6adb931 |
@@ -57,6 +58,8 @@ Closed for the trial netlist:
 
 - Specification, interface guide, integration notes and the review table in
   `doc/`.
+- The two Murphi protocol models, run by `make model`, and what they found,
+  in the specification's Protocol models section.
 - The RTL of both levels, the reference model and the testbench, passing at
   both levels.
 - Constraints by mode, clock and interface for both levels, and the flow to
