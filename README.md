@@ -67,11 +67,24 @@ Closed for the trial netlist:
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off at both levels.
+- Clock trees, routing, GDS and the full sign-off at both levels. The
+  partition's clock tree stage has been written and run in a scratch build;
+  the top has no clock tree or ECO file yet.
 - The scan shift simulation, the four-state simulation, the flat IR and flat
   timing scripts.
 - The partition's cell count stays above the plan's 25,000 at every atomic
   unit count (33,382 at 2, 36,897 at 3, 39,106 at 4). No function was cut.
+- The flow's own placement constraints at the top give `test_scan_enable` a
+  multicycle of 8 core periods, with a written reason but no proof or
+  testbench assertion. Sign-off's modes do not read that file.
+- Nine slew misses remain in the placed top (worst 357 ps against 320 ps).
+- Mutants that survive: clock-gate enables that only save power, memory BIST
+  internals that a fault-free SRAM model cannot show, and one merged byte
+  enable bit of partition 0 that showed no difference at the pins.
+- The protocol models leave out the shared atomic units, which the hardened
+  default of 2 units uses; the bench's starvation run covers them.
+- In scan capture the SRAMs are held off only when the pattern loads the test
+  controller's `granted` flop with 1, so every pattern must constrain it.
 
 Using the repository
 --------------------
