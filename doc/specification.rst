@@ -424,7 +424,10 @@ stream that reserves the bank again by itself, because each atomic is offered
 in the cycle after the previous one is granted and meets its hazard, leaves
 the bank free of a reservation in one cycle of every 5. Against such a stream
 the lane is refused at most 6 times and is answered within 7 + 4 x 6 = 31
-cycles, which the bank-pipeline model found and bounds.
+cycles, which the bank-pipeline model found and bounds. Each bound counts from
+the offer at which the lane is its unit's only lane waiting at the bank. A
+lane that first waits behind an older lane of its own unit, which the ordering
+rule holds back, is answered that much later.
 
 A request with several separate accesses at one bank needs one free cycle for
 each, so its bound grows with the number of accesses. The model found 11

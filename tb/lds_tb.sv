@@ -102,6 +102,14 @@ package lds_tb_pkg;
     int not_before;
   } arrival_t;
 
+  // One lane's access to a word, with the value it returned
+  typedef struct packed {
+    logic [1:0] op;
+    logic [31:0] operand;
+    logic [3:0] enables;
+    logic [31:0] returned;
+  } access_t;
+
   class lds_bench;
 
     virtual lds_tb_pins pins;
@@ -186,6 +194,10 @@ package lds_tb_pkg;
     int bar_issued [SLOTS];
     logic [1:0] bar_waiting [SLOTS];
     int barrier_max_count;
+
+    // Accesses of each unit to one word, in program order, for the
+    // serial order search
+    access_t order_list [2][$];
 
     // Random request traffic
     logic [1:0] random_traffic;
@@ -1140,6 +1152,41 @@ package lds_tb_pkg;
       end
       final_value = value;
       return 1;
+    endfunction
+
+    function access_t access_of(item_t item, int lane);
+      access_t access;
+      access.op = item.request.op[2*lane +: 2];
+      access.operand = item.request.data[32*lane +: 32];
+      access.enables = item.request.be[4*lane +: 4];
+      access.returned = logged_data[item.id][32*lane +: 32];
+      return access;
+    endfunction
+
+    // Search every interleaving of the two units' lists in order_list for
+    // one that explains each returned value and ends at the final word.
+    // Stores fit anywhere, so the search branches at them.
+    function bit order_from(int i, int j, logic [31:0] value, logic [31:0] final_value);
+      for (int unit = 0; unit < 2; unit++) begin
+        access_t access;
+        logic [31:0] next_value;
+        int index;
+        index = unit == NEAR ? i : j;
+        if (index >= order_list[unit].size())
+          continue;
+        access = order_list[unit][index];
+        if (access.op != OP_STORE && access.returned !== value)
+          continue;
+        case (access.op)
+          OP_STORE: next_value = merge_bytes(value, access.operand, access.enables);
+          OP_ADD: next_value = int_add(value, access.operand);
+          OP_FADD: next_value = fp32_add(value, access.operand);
+          default: next_value = value;
+        endcase
+        if (order_from(i + int'(unit == NEAR), j + int'(unit == FAR), next_value, final_value))
+          return 1;
+      end
+      return i == order_list[NEAR].size() && j == order_list[FAR].size() && value === final_value;
     endfunction
 
     // Latency: single loads, known conflicts, contests, forwarding
@@ -2188,8 +2235,33 @@ package lds_tb_pkg;
     // answered within 7 + 4 x 4 cycles. The bound holds for the two streams
     // below at every phase of the lone lane against the stream.
     localparam int LONE_LANE_BOUND = LOAD_LATENCY + 4 * RETRY_CYCLES;
+    localparam int SELF_RESERVING_BOUND = LOAD_LATENCY + 6 * RETRY_CYCLES;
+    int longest_self_reserving;
 
     task test_starvation();
+
+      // Run the bank-pipeline model's cases first, while the banks still
+      // hold their reset state (last reservation by the near unit). Writing
+      // PRIORITY_FIXED with PRIORITY_FAR and then clearing it sets the
+      // unit that the alternating priority starts from.
+      register_write_checked(4'h0, 32'h2);
+      register_write_checked(4'h0, 32'h0);
+      starvation_two_lanes(10, NEAR);
+      register_write_checked(4'h0, 32'h6);
+      register_write_checked(4'h0, 32'h0);
+      starvation_two_lanes(2, FAR);
+
+      // Run the model's self-reserving case, then sweep the lone atomic's
+      // offset against longer streams from both units
+      longest_self_reserving = 0;
+      starvation_self_reserving(14, FAR, 6, 4);
+      for (int lone_unit = 0; lone_unit < 2; lone_unit++) begin
+        for (int offset = 2; offset <= 12; offset++)
+          starvation_self_reserving(14, lone_unit, offset, 8);
+      end
+      note($sformatf("lone atomics against self-reserving streams, accepted from +6: longest %0d cycles",
+                     longest_self_reserving));
+
       for (int streamer = 0; streamer < 2; streamer++) begin
         for (int phase = 0; phase < 4; phase++)
           starvation_other_words(streamer, phase, 1'b0);
@@ -2198,6 +2270,185 @@ package lds_tb_pkg;
           starvation_one_word(streamer, phase, 1'b0);
         starvation_one_word(streamer, 1, 1'b1);
       end
+
+      // Fixed priority, near and then far: lone atomics keep the 23-cycle bound
+      for (int far_first = 0; far_first < 2; far_first++) begin
+        note($sformatf("bounded refusal with fixed priority to the %s unit", unit_name(far_first)));
+        register_write_checked(4'h0, {29'b0, far_first[0], 2'b10});
+        for (int streamer = 0; streamer < 2; streamer++) begin
+          for (int phase = 0; phase < 4; phase++)
+            starvation_one_word(streamer, phase, 1'b0);
+        end
+      end
+      register_write_checked(4'h0, 32'h0);
+    endtask
+
+    // Send one lane to a word at 'offset' cycles after 'start'
+    function item_t timed_lane(int unit, int start, int offset, logic [1:0] op, logic [15:0] address,
+                               logic [31:0] data);
+      item_t item;
+      item = one_lane(op, address, data, op == OP_STORE ? 4'hf : 4'h0);
+      item.mode = CHECK_LOG;
+      item.not_before = start + offset;
+      send(unit, item);
+      return item;
+    endfunction
+
+    // Load the word once the traffic has drained
+    task final_word(logic [15:0] address, output logic [31:0] value);
+      item_t check;
+      check = one_lane(OP_LOAD, address, '0, '0);
+      check.mode = CHECK_LOG;
+      send(NEAR, check);
+      wait_idle("final word");
+      value = logged_data[check.id][31:0];
+    endtask
+
+    // Check that every access of both units to one word has been
+    // accepted at its planned edge, so that the case ran as planned
+    function void check_planned(item_t items [$], string what);
+      foreach (items[i]) begin
+        if (accepted_at.exists(items[i].id) && accepted_at[items[i].id] != items[i].not_before)
+          fail($sformatf("%s: request %0d accepted at %0d, planned for %0d, so the case was not run as planned",
+                         what, items[i].id, accepted_at[items[i].id], items[i].not_before));
+      end
+    endfunction
+
+    // A lone atomic against a stream of the other unit that reserves the
+    // bank by itself, with fixed priority to the lone unit. The lone unit
+    // first sends two atomics at +0 and +1, and the lone one at
+    // 'lone_offset'. Each streamed atomic is accepted 5 cycles after the
+    // one before, so that the bank offers it in the cycle after it granted
+    // the one before, where it meets the hazard and reserves the bank
+    // again. The atomic unit partner of the bank stays idle, so the shared
+    // unit refuses nothing.
+    //
+    // The atomic at +1 is refused once and granted at its re-offer, in
+    // the cycle after edge +6. An atomic accepted before +6 waits behind
+    // it to keep program order and is a single lane only from then, so
+    // its bound is counted from +6.
+    task starvation_self_reserving(int bank, int lone_unit, int lone_offset, int stream_length);
+      int bound;
+      int streamer;
+      logic [15:0] address;
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+      int start;
+      item_t items [2][$];
+      item_t lone;
+      streamer = 1 - lone_unit;
+      address = bank_address(bank, 8'h17);
+      start_value = random32();
+      poke(address, start_value);
+      note($sformatf("bounded refusal: lone %s atomic to %04x at +%0d against %0d self-reserving %s atomics, %s first",
+                     unit_name(lone_unit), address, lone_offset, stream_length, unit_name(streamer),
+                     unit_name(lone_unit)));
+      register_write_checked(4'h0, {29'b0, lone_unit == FAR, 2'b10});
+      start = window + 6;
+      items[lone_unit].push_back(timed_lane(lone_unit, start, 0, OP_ADD, address, 32'h1));
+      items[lone_unit].push_back(timed_lane(lone_unit, start, 1, OP_ADD, address, 32'h1));
+      lone = timed_lane(lone_unit, start, lone_offset, OP_ADD, address, 32'h1);
+      items[lone_unit].push_back(lone);
+      for (int k = 0; k < stream_length; k++)
+        items[streamer].push_back(timed_lane(streamer, start, 6 + 5 * k, OP_ADD, address, 32'h1));
+      wait_idle("self-reserving stream");
+      register_write_checked(4'h0, 32'h0);
+      final_word(address, end_value);
+      check_planned(items[NEAR], "self-reserving stream");
+      check_planned(items[FAR], "self-reserving stream");
+
+      // Report and check every latency and value
+      for (int unit = 0; unit < 2; unit++) begin
+        foreach (items[unit][i])
+          note($sformatf("%s atomic %0d accepted at +%0d: latency %0d, returned %08x", unit_name(unit), i,
+                         items[unit][i].not_before - start, latency_of[items[unit][i].id],
+                         logged_data[items[unit][i].id][31:0]));
+      end
+      bound = SELF_RESERVING_BOUND + (lone_offset < 6 ? 6 - lone_offset : 0);
+      if (latency_of[lone.id] > bound)
+        fail($sformatf("lone %s atomic against a self-reserving stream: latency %0d cycles, bound %0d",
+                       unit_name(lone_unit), latency_of[lone.id], bound));
+      if (lone_offset >= 6 && latency_of[lone.id] > longest_self_reserving)
+        longest_self_reserving = latency_of[lone.id];
+      order_list[NEAR].delete();
+      order_list[FAR].delete();
+      for (int unit = 0; unit < 2; unit++) begin
+        foreach (items[unit][i])
+          order_list[unit].push_back(access_of(items[unit][i], 0));
+      end
+      if (end_value !== start_value + 32'(3 + stream_length))
+        fail($sformatf("self-reserving stream on %04x: word ends %08x, expected %08x after %0d atomics of +1",
+                       address, end_value, start_value + 32'(3 + stream_length), 3 + stream_length));
+      else if (!order_from(0, 0, start_value, end_value))
+        fail($sformatf("self-reserving stream on %04x: no serial order explains the values", address));
+      memory_set(index_of(address), end_value);
+    endtask
+
+    // A near request with a load and a full store to one word, against a
+    // far stream that reserves the bank by itself (alternating priority).
+    // The specification gives no tight bound for a request with several
+    // separate accesses at the bank. Each access is taken as a lone lane
+    // against the stream, refused at most 6 times, which gives the
+    // watchdog bound 7 + 4 x 6 x 2 = 55 cycles for the two accesses. The
+    // atomic unit partner of the bank stays idle.
+    task starvation_two_lanes(int bank, int first_unit);
+      localparam int TWO_ACCESS_BOUND = LOAD_LATENCY + RETRY_CYCLES * 6 * 2;
+      logic [15:0] address;
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+      int start;
+      item_t near_items [$];
+      item_t far_items [$];
+      item_t pair;
+      address = bank_address(bank, 8'h17);
+      start_value = random32();
+      poke(address, start_value);
+      note($sformatf("bounded refusal: near load and full store to %04x in one request against a far stream, %s first",
+                     address, unit_name(first_unit)));
+      start = window + 6;
+      far_items.push_back(timed_lane(FAR, start, 0, OP_STORE, address, random32()));
+      far_items.push_back(timed_lane(FAR, start, 1, OP_ADD, address, random32()));
+      far_items.push_back(timed_lane(FAR, start, 2, OP_LOAD, address, '0));
+      far_items.push_back(timed_lane(FAR, start, 3, OP_ADD, address, random32()));
+      far_items.push_back(timed_lane(FAR, start, 4, OP_ADD, address, random32()));
+      for (int k = 0; k < 7; k++)
+        far_items.push_back(timed_lane(FAR, start, 9 + 5 * k, OP_ADD, address, random32()));
+      far_items.push_back(timed_lane(FAR, start, 44, OP_LOAD, address, '0));
+      near_items.push_back(timed_lane(NEAR, start, 2, OP_LOAD, address, '0));
+      pair = new_item();
+      set_lane(pair, 0, OP_LOAD, address, '0, 4'h0);
+      set_lane(pair, 1, OP_STORE, address, 32'hffff_ffff, 4'hf);
+      pair.mode = CHECK_LOG;
+      pair.not_before = start + 4;
+      send(NEAR, pair);
+      near_items.push_back(pair);
+      wait_idle("load and store against a far stream");
+      final_word(address, end_value);
+      check_planned(near_items, "load and store against a far stream");
+      check_planned(far_items, "load and store against a far stream");
+
+      // Report and check the two-lane request
+      note($sformatf("near load and store accepted at +4: latency %0d cycles (watchdog bound %0d), load returned %08x",
+                     latency_of[pair.id], TWO_ACCESS_BOUND, logged_data[pair.id][31:0]));
+      if (latency_of[pair.id] > TWO_ACCESS_BOUND)
+        fail($sformatf("near load and store against a far stream: latency %0d cycles, bound %0d",
+                       latency_of[pair.id], TWO_ACCESS_BOUND));
+      if (logged_data[pair.id][63:32] !== 32'h0)
+        fail($sformatf("near load and store against a far stream: store lane returned %08x, expected 0",
+                       logged_data[pair.id][63:32]));
+
+      // The pick grants the load lane first, so it returns the word before the store
+      order_list[NEAR].delete();
+      order_list[FAR].delete();
+      order_list[NEAR].push_back(access_of(near_items[0], 0));
+      order_list[NEAR].push_back(access_of(pair, 0));
+      order_list[NEAR].push_back(access_of(pair, 1));
+      foreach (far_items[i])
+        order_list[FAR].push_back(access_of(far_items[i], 0));
+      if (!order_from(0, 0, start_value, end_value))
+        fail($sformatf("load and store against a far stream on %04x: no serial order with the load before the store explains the values, word ends %08x",
+                       address, end_value));
+      memory_set(index_of(address), end_value);
     endtask
 
     // First window at least 3 ahead that lies 'phase' cycles after a
