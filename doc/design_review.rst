@@ -219,7 +219,10 @@ every bench cover below passes. The covers marked pending have not run.
      - ``test=starvation`` runs both streams from each unit. A lone lane of
        the other unit, at each of the four phases against the stream, must
        be answered within 23 cycles, and the same-word atomics must match a
-       serial order. The bank-pipeline
+       serial order. The bank-pipeline model's counterexamples are cases of
+       the same run: a lone lane against a stream that reserves the bank
+       again by itself must be answered within 31 cycles, with fixed priority
+       to either unit too. The bank-pipeline
        model's streams profile, with far atomics behind near atomics to one
        word, asserts the bound on refusals.
    * - Answered stores survive a core reset
