@@ -37,16 +37,16 @@ lists every run that decided something.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench at both levels | every run passes | 12 of 12 runs pass at `lds_top` and at `lds_partition` | `make bench`, ccbaa26 |
-| Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, ccbaa26 |
-| FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, ccbaa26 |
-| Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, ccbaa26 |
+| Bench at both levels | every run passes | 12 of 12 runs pass at `lds_top` and at `lds_partition` | `make ci`, 2c568ce |
+| Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, 2c568ce |
+| FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, 2c568ce |
+| Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
 | Protocol models | each under 5 minutes, no error | both pass: messages model 868,291 states, bank-pipeline model 4 profiles up to 2,213,252 states; no refusal without bound | `make model`, cc13520 |
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
 | Partition placed WNS at SS | -59 ps or better | +8.1 ps (TNS 0, hold +16.2 ps) | P6, 6adb931 |
 | Partition start utilization | 46% | 45.8% | P6, 6adb931 |
-| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make mutants`, 68c50ed |
-| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30, 15 of 20 | `make mutants`, 68c50ed |
+| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make ci`, 2c568ce |
+| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30, 15 of 20 | `make ci`, 2c568ce |
 | Top cells at synthesis | 32,000 at most (twice the plan) | 31,293 (11,640 flops, 184 clock gates) | top canonical2, 1c26507 |
 | Top placed WNS at SS, with the partition's placed views | -59 ps or better | +86.2 ps (TNS 0, hold +18.9 ps) | top canonical2, 1c26507 |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk` | floorplan check on P6 and canonical2 |
@@ -97,7 +97,8 @@ The test command is `make ci`. It runs the bench and the mutants of both
 levels, the partition's flow to its placed views with the damaged inputs of
 the flow checks, the top's synthesis, the floorplan check with its damaged
 copy, and `signoff run --early` on each level. `.ci/run` installs what it
-needs and calls it.
+needs and calls it. On a clean clone of 2c568ce with an empty HOME it passed
+in 21 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
