@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff-runs
 
 # flow stages per level
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: help ci test bench mutants early model floorplan-check ci-partition ci-top
 
@@ -20,6 +21,7 @@ help:
 	@echo "make floorplan-check floorplan and scan targets on the placed partition, and the bad case"
 	@echo "make model           Murphi protocol models (outside CI)"
 	@echo "make place LEVEL=x   flow through placement of one level"
+	@echo "make cts|route|final LEVEL=x  clock tree, routing and GDS of one level (first full pass, in progress)"
 
 # bench and lock at both levels
 bench: $(addprefix bench-,$(LEVELS))

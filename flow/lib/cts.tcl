@@ -34,29 +34,32 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 
-# Size up each macro gate for the macro's clock pin, and measure its delay
-# from the clock root
+# Measure the registers' mean arrival and each tree buffer's, with the
+# macro gates still off
 set clock [lindex [all_clocks] 0]
-set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
-set gate_master [[ord::get_db] findMaster $macro_clock_gate]
-foreach {gate_pin macro_pin} $macro_gates {
-  [$gate_pin getInst] swapMaster $gate_master
-  $gate_pin connect $root
-}
-set ::clock_tree_built 1
-read_constraints $constraints/$main_mode.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_clock_arrival [get_full_name $clock] SS]
 puts [format "Clock: mean register arrival %.1f ps at SS" $mean]
-
-# Hang each gate on the tree buffer nearest to it whose arrival, with the
-# gate's delay added, lands within the window of the registers' mean
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst getFirstOutput]
   lappend taps $output [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
 }
+
+# Size up each macro gate for the macro's clock pin, and measure its delay
+# from the clock root
+set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+foreach {gate_pin macro_pin} $macro_gates {
+  [$gate_pin getInst] swapMaster $gate_master
+  $gate_pin connect $root
+}
+estimate_parasitics -placement
+
+# Hang each gate on the tree buffer nearest to it whose arrival, with the
+# gate's delay added, lands within the window of the registers' mean
 foreach {gate_pin macro_pin} $macro_gates {
   set gate [$gate_pin getInst]
   set start [get_property [get_pins [$gate getName]/[[$gate_pin getMTerm] getName]] arrival_max_rise]
@@ -86,6 +89,8 @@ estimate_parasitics -placement
 detailed_placement
 
 # Time with the built tree. The port delays then count from the mean arrival.
+set ::clock_tree_built 1
+read_constraints $constraints/$main_mode.sdc
 estimate_parasitics -placement
 report_corners 4_cts_built
 

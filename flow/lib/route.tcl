@@ -1,4 +1,4 @@
-# Routing
+# Global routing
 
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
@@ -37,19 +37,3 @@ global_connect
 estimate_parasitics -global_routing
 report_corners 5_1_grt
 write_db $build/5_1_grt.odb
-write_guides $build/5_1_grt.guide
-
-# Route in detail
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-write_db $build/5_2_route.odb
-
-# Fill the rows
-set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_[lindex $flavours 0]
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $build/5_3_fill.odb

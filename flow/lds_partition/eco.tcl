@@ -1,0 +1,5 @@
+# Partition ECO
+
+# Repair setup, then hold with the top's margin, on the extracted parasitics
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose

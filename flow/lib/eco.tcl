@@ -1,0 +1,62 @@
+# Routed ECO
+
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+source flow/lib/corners.tcl
+source flow/lib/fill.tcl
+source flow/$level/clock.tcl
+
+read_corner_views
+read_db $build/6_final.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+set ::clock_tree_built 1
+read_constraints $constraints/$main_mode.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+report_corners 6_eco_before
+
+# Record where each cell stands
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Make the level's changes between the incremental route's marks
+remove_fillers
+global_route -start_incremental
+source flow/$level/eco.tcl
+detailed_placement
+
+# Take the wires off every net of a new, moved or resized cell, so that the
+# router routes them afresh
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+
+# Fill, route and check
+fill_rows
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+check_supplies
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
