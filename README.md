@@ -68,8 +68,11 @@ Closed for the trial netlist:
 Open:
 
 - Clock trees, routing, GDS and the full sign-off at both levels. The
-  partition's clock tree stage has been written and run in a scratch build;
-  the top has no clock tree or ECO file yet.
+  partition's clock tree and global route ran by hand in a scratch build
+  (`runs/partition_clock_route.rst`: insertion 220 ps at SS, 36 ps spread at
+  the port registers, setup -3.5 ps at SS after repair at global route, no
+  overflow). Detailed routing, the final stage and the ECO stage have not
+  completed, and the top has no clock tree or ECO file yet.
 - The scan shift simulation, the four-state simulation, the flat IR and flat
   timing scripts.
 - The partition's cell count stays above the plan's 25,000 at every atomic
