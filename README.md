@@ -69,7 +69,7 @@ Open:
 
 - Clock trees, routing, GDS and the full sign-off at both levels. The
   partition's clock tree and global route ran by hand in a scratch build
-  (`runs/partition_clock_route.rst`: insertion 220 ps at SS, 36 ps spread at
+  (run record "Partition clock tree and global route": insertion 220 ps at SS, 36 ps spread at
   the port registers, setup -3.5 ps at SS after repair at global route, no
   overflow). Detailed routing, the final stage and the ECO stage have not
   completed, and the top has no clock tree or ECO file yet.
