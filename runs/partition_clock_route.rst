@@ -73,5 +73,10 @@ routing became a session of its own that starts from the saved global route.
      -
      - 0
 
-Detailed routing, the final database, GDS and sign-off had not finished when
-this record was written, and the ECO stage has not run.
+Detailed routing from route2's global route left 15,111 violations after its
+first iteration (24 minutes at 8 threads, 13.2 GB), most of them on M2
+(4,227 end-of-line keep-outs, 1,584 shorts), and still had 12,193 at 30% of
+the second. The run was stopped there. A trial global route with
+adjustments of 0.5 on M2 and 0.35 on M3 overflowed (78, GRT-0116) with 10%
+more wire, so the next try lies between the two. The final database, GDS,
+sign-off and the ECO stage have not run.

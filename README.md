@@ -71,8 +71,9 @@ Open:
   partition's clock tree and global route ran by hand in a scratch build
   (run record "Partition clock tree and global route": insertion 220 ps at SS, 36 ps spread at
   the port registers, setup -3.5 ps at SS after repair at global route, no
-  overflow). Detailed routing, the final stage and the ECO stage have not
-  completed, and the top has no clock tree or ECO file yet.
+  overflow). Detailed routing left 15,111 violations after its first
+  iteration, mostly on M2, and was stopped. The final stage and the ECO stage
+  have not run, and the top has no clock tree or ECO file yet.
 - The scan shift simulation, the four-state simulation, the flat IR and flat
   timing scripts.
 - The partition's cell count stays above the plan's 25,000 at every atomic
