@@ -11,17 +11,21 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help ci test bench mutants early model floorplan-check ci-partition ci-top
+.PHONY: help ci test bench mutants coverage four-state early model floorplan-check ci-partition ci-top \
+  signoff signoff-build signoff-runs
 
 help:
 	@echo "make ci              checks that run on every landing (the test command)"
 	@echo "make bench           signoff lock, design and bench at both levels"
 	@echo "make mutants         signoff mutants at both levels"
+	@echo "make coverage        signoff coverage of the bench at both levels"
+	@echo "make four-state      Icarus four-state simulation of both levels, and its two damaged copies"
 	@echo "make early           signoff --early on the placed partition and the top's netlist"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition, and the bad case"
 	@echo "make model           Murphi protocol models (outside CI)"
 	@echo "make place LEVEL=x   flow through placement of one level"
-	@echo "make cts|route|final LEVEL=x  clock tree, routing and GDS of one level (first full pass, in progress)"
+	@echo "make cts|grt|route|eco|final LEVEL=x  clock tree, routing, ECO and GDS of one level"
+	@echo "make signoff         both levels from the sources to GDS, then the full sign-off and the own checks"
 
 # bench and lock at both levels
 bench: $(addprefix bench-,$(LEVELS))
@@ -36,6 +40,26 @@ mutants: $(addprefix mutants-,$(LEVELS))
 mutants-%:
 	@echo "== signoff mutants: $*"
 	signoff run signoff/$*.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/$*.mutants
+
+# line and branch coverage of the bench at both levels
+coverage: $(addprefix coverage-,$(LEVELS))
+
+coverage-%:
+	@echo "== signoff coverage: $*"
+	signoff run signoff/$*.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/$*.coverage
+
+# four-state simulation of both levels, then a copy of each with a register's reset removed, which must fail
+four-state:
+	@echo "== four-state: lds_partition"
+	scripts/four_state.sh lds_partition --out build/four_state/lds_partition
+	@echo "== four-state: lds_top"
+	scripts/four_state.sh lds_top --out build/four_state/lds_top
+	@echo "== four-state: bank without its priority reset, expected to fail on grant"
+	scripts/four_state.sh lds_partition --out build/four_state/bank_no_reset \
+	  --replace rtl/lds_bank.sv=tests/cases/four_state_bank_no_reset.sv --expect-fail grant
+	@echo "== four-state: barrier without its slot reset, expected to fail on near_bar_release"
+	scripts/four_state.sh lds_top --out build/four_state/barrier_no_reset \
+	  --replace rtl/lds_barrier.sv=tests/cases/four_state_barrier_no_reset.sv --expect-fail near_bar_release
 
 # constraints of the placed partition and of the top's netlist
 early:
@@ -65,6 +89,7 @@ floorplan-check:
 # CI: the function checks of each level beside the partition's flow to its placed views and the top's synthesis
 ci-function-%:
 	$(MAKE) bench-$*
+	$(MAKE) coverage-$*
 	$(MAKE) mutants-$*
 
 ci-partition:
@@ -78,8 +103,29 @@ ci:
 	$(MAKE) -j 4 --output-sync=line $(addprefix ci-function-,$(LEVELS)) ci-partition ci-top
 	$(MAKE) floorplan-check
 	$(MAKE) early
+	$(MAKE) four-state
 
 model:
 	$(MAKE) -C model/murphi model
 
 test: ci
+
+# Both levels from the sources to GDS: the partition, its views from the
+# final database, then the top on those views
+signoff-build:
+	$(MAKE) final LEVEL=lds_partition THREADS=$(THREADS)
+	$(MAKE) abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final THREADS=$(THREADS)
+	$(MAKE) final LEVEL=lds_top THREADS=$(THREADS)
+
+# The full sign-off of each level, the partition first since the top's
+# levels check reads its run in build/signoff; every run goes on after a failed one
+signoff-runs:
+	status=0; \
+	for level in $(LEVELS); do \
+	  echo "== signoff run: $$level"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
+signoff: signoff-build
+	$(MAKE) -k signoff-runs

@@ -1,7 +1,9 @@
 # Clock tree, routing and final views of one level
 #
 # make cts LEVEL=name     build/name/4_cts.odb and its timing reports
-# make route LEVEL=name   build/name/5_1_grt.odb and 5_2_route.odb
+# make grt LEVEL=name     build/name/5_1_grt.odb, routed globally and repaired
+# make route LEVEL=name   build/name/5_2_route.odb, routed in detail
+# make eco LEVEL=name     build/name/5_3_eco.odb, repaired on the routed level's extraction
 # make final LEVEL=name   build/name/6_final.odb, .def, .v, .spef and 6_final.gds
 #
 # Level files: flow/name/clock.tcl, and flow/name/eco.tcl for make eco
@@ -12,19 +14,20 @@ CORNER_SCRIPTS = flow/lib/views.tcl flow/lib/checks.tcl flow/lib/corners.tcl flo
 
 # stage inputs
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
-ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl flow/lib/detail_route.tcl $(CORNER_SCRIPTS) \
+GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
+ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
+ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) \
   $(CLOCK_LEVEL_FILES)
-FINAL_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/final.tcl flow/lib/gds.tcl $(CORNER_SCRIPTS) \
+FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/lib/final.tcl flow/lib/gds.tcl $(CORNER_SCRIPTS) \
   $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
-ECO_INPUTS = $(BUILD_DIR)/6_final.odb flow/lib/eco.tcl $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) \
-  $(CLOCK_LEVEL_FILES)
 
-.PHONY: cts route final eco
+.PHONY: cts grt route final eco
 
 cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.gds
-eco: $(BUILD_DIR)/6_eco.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 
 $(BUILD_DIR)/4_cts.inputs: $(BUILD_DIR)/3_place.odb flow-force
 	$(call flow_stamp,$(CTS_INPUTS))
@@ -32,24 +35,31 @@ $(BUILD_DIR)/4_cts.inputs: $(BUILD_DIR)/3_place.odb flow-force
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
 	$(call flow_run,4_cts,$(OPENROAD) flow/lib/cts.tcl)
 
-$(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/4_cts.odb flow-force
+$(BUILD_DIR)/5_1_grt.inputs: $(BUILD_DIR)/4_cts.odb flow-force
+	$(call flow_stamp,$(GRT_INPUTS))
+
+# Route globally and repair with the global route's parasitics
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.inputs
+	$(call flow_run,5_1_grt,$(OPENROAD) flow/lib/route.tcl)
+
+$(BUILD_DIR)/5_2_route.inputs: $(BUILD_DIR)/5_1_grt.odb flow-force
 	$(call flow_stamp,$(ROUTE_INPUTS))
 
-# Global route and repair, then fill and route in detail
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_route.inputs
-	$(call flow_run,5_1_grt,$(OPENROAD) flow/lib/route.tcl)
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.inputs
 	$(call flow_run,5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_2_route.odb flow-force
+$(BUILD_DIR)/5_3_eco.inputs: $(BUILD_DIR)/5_2_route.odb flow-force
+	$(call flow_stamp,$(ECO_INPUTS))
+
+# Repair the last misses on the routed level and route the touched nets
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.inputs
+	$(call flow_run,5_3_extract,EXTRACT_DB=$(BUILD_DIR)/5_2_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco_before.spef $(OPENROAD) flow/lib/extract.tcl)
+	$(call flow_run,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_3_eco.odb flow-force
 	$(call flow_stamp,$(FINAL_INPUTS))
 
 # Write and extract the final database, then merge the GDS
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.inputs
 	$(call flow_run,6_final,$(OPENROAD) flow/lib/final.tcl)
 	$(call flow_run,6_gds,tclsh flow/lib/gds.tcl)
-
-$(BUILD_DIR)/6_eco.inputs: $(BUILD_DIR)/6_final.odb flow-force
-	$(call flow_stamp,$(ECO_INPUTS))
-
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.inputs
-	$(call flow_run,6_eco,$(OPENROAD) flow/lib/eco.tcl)

@@ -3,7 +3,8 @@
 # make synth LEVEL=name       build/name/1_synth.v and reports/synth_cells.txt
 # make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
-# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib
+# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib,
+#                             from the placed database, or with ABSTRACT_SOURCE=6_final from the final one
 # make flow-bad-inputs        each check of the flow stops on its damaged input
 #
 # Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
@@ -13,8 +14,9 @@ LEVEL ?= lds_partition
 BUILD_DIR ?= build/$(LEVEL)
 DESIGN_JSON ?= designs/$(LEVEL).json
 THREADS ?= 8
+ABSTRACT_SOURCE ?= 3_place
 
-FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
+FLOW_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_LEVEL := flow/$(LEVEL)
 FLOW_SDC := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
@@ -37,7 +39,7 @@ GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
   $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
-ABSTRACT_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place abstract flow-force flow-bad-inputs
@@ -99,7 +101,16 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 	  grep '^Check:\|^Timing:' $$log; \
 	done
 
-$(BUILD_DIR)/abstract.inputs: $(BUILD_DIR)/3_place.odb flow-force
+# The final stage's target is its GDS, written after the database and SPEF
+ifeq ($(ABSTRACT_SOURCE),6_final)
+ABSTRACT_FILES = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
+ABSTRACT_STAGE = $(BUILD_DIR)/6_final.gds
+else
+ABSTRACT_FILES = $(BUILD_DIR)/3_place.odb
+ABSTRACT_STAGE = $(BUILD_DIR)/3_place.odb
+endif
+
+$(BUILD_DIR)/abstract.inputs: $(ABSTRACT_STAGE) flow-force
 	$(call flow_stamp,$(ABSTRACT_INPUTS))
 
 # Write each corner's view in a session of its own, because with several

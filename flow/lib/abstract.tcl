@@ -1,4 +1,4 @@
-# Placed abstract of one corner
+# Abstract of one corner
 
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
@@ -9,10 +9,19 @@ file mkdir $folder
 foreach file [liberty_files $corner] {
   read_liberty $file
 }
-read_db $build/3_place.odb
-read_constraints $abstract_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Time the routed level with its tree and extracted parasitics, and a
+# placed level with ideal clocks and estimated ones
+set source $::env(ABSTRACT_SOURCE)
+read_db $build/$source.odb
+if {$source eq "6_final"} {
+  set ::clock_tree_built 1
+  read_constraints $abstract_sdc
+  read_spef $build/6_final.spef
+} else {
+  read_constraints $abstract_sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Leave the source latency out of the view
 set_clock_latency -source 0 [all_clocks]

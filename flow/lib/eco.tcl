@@ -7,22 +7,25 @@ source flow/lib/fill.tcl
 source flow/$level/clock.tcl
 
 read_corner_views
-read_db $build/6_final.odb
+read_db $build/5_2_route.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
 read_constraints $constraints/$main_mode.sdc
+
+# Read the routed level's extraction into each corner
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/5_3_eco_before.spef
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-report_corners 6_eco_before
+report_corners 5_3_eco_before
 
 # Record where each cell stands
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
@@ -31,11 +34,13 @@ remove_fillers
 global_route -start_incremental
 source flow/$level/eco.tcl
 detailed_placement
+fill_rows
 
 # Take the wires off every net of a new, moved or resized cell, so that the
 # router routes them afresh
 set touched {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
@@ -52,11 +57,12 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-# Fill, route and check
-fill_rows
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+# Route the touched nets and check
+if {[dict size $touched]} {
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+}
+check_placement -verbose
 check_supplies
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
+write_db $build/5_3_eco.odb

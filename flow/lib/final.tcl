@@ -6,7 +6,7 @@ source flow/lib/corners.tcl
 source flow/$level/clock.tcl
 
 read_corner_views
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $constraints/$main_mode.sdc
 
