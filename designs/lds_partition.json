@@ -33,6 +33,7 @@
       "rtl/lds_offer_loop.sv",
       "rtl/lds_reorder_buffer.sv",
       "rtl/lds_port.sv",
+      "rtl/lds_return_column.sv",
       "rtl/lds_return_merge.sv",
       "rtl/lds_barrier.sv",
       "rtl/lds_reg_front.sv",

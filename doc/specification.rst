@@ -49,8 +49,10 @@ Design
    * - Return merge
      - top, spine
      - 1
-     - ORs the eight partitions' grants and read data and carries the near
-       lanes west and the far lanes east
+     - ORs the eight partitions' grants, and their read data column by
+       column along the spine: the near lanes' sum runs west from the east
+       column and the far lanes' sum east from the west column, so one
+       256-bit sum crosses each gap between columns each way
    * - Barrier
      - top, spine centre
      - 1
@@ -1143,8 +1145,8 @@ rest for its register's clock to output and its pin buffer.
      - 40% of the period outside (470 ps), 671 ps inside
    * - ``grant``, ``rdata``
      - The partition's grant and return registers, then up to about 500 um of
-       wire and the OR tree of the merge into the top's grant and merge
-       registers
+       wire and the merge's OR chain along the spine into the top's grant
+       and merge registers
      - 45% outside (529 ps), 612 ps inside
    * - ``rst``, ``priority_*``, ``bist_start``, ``part_id``
      - Registers in the top's spine centre, no farther than the offer

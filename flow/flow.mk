@@ -4,7 +4,8 @@
 # make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
 # make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib,
-#                             from the placed database, or with ABSTRACT_SOURCE=6_final from the final one
+#                             from the placed database, or with ABSTRACT_SOURCE=4_cts or 6_final from the
+#                             clock tree's or the final one
 # make flow-bad-inputs        each check of the flow stops on its damaged input
 #
 # Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
@@ -105,6 +106,9 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 ifeq ($(ABSTRACT_SOURCE),6_final)
 ABSTRACT_FILES = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 ABSTRACT_STAGE = $(BUILD_DIR)/6_final.gds
+else ifeq ($(ABSTRACT_SOURCE),4_cts)
+ABSTRACT_FILES = $(BUILD_DIR)/4_cts.odb
+ABSTRACT_STAGE = $(BUILD_DIR)/4_cts.odb
 else
 ABSTRACT_FILES = $(BUILD_DIR)/3_place.odb
 ABSTRACT_STAGE = $(BUILD_DIR)/3_place.odb

@@ -15,17 +15,38 @@ module lds_return_merge (
   logic [511:0] rdata_sum;
   logic [15:0]  grant_q;
   logic [511:0] merge_q;
+  logic [4:0][255:0] near_chain;
+  logic [4:0][255:0] far_chain;
 
-  // OR the partitions' returns
+  // OR the partitions' grants
   // A lane is granted by one partition at most, and the others return zero for it.
   always_comb begin
     grant_sum = '0;
-    rdata_sum = '0;
     for (int p = 0; p < 8; p++) begin
       grant_sum = grant_sum | partition_grant[p];
-      rdata_sum = rdata_sum | partition_rdata[p];
     end
   end
+
+  // OR the partitions' data column by column along the spine
+  // Column c holds partitions c (north) and c + 4 (south), west to east. Near
+  // lanes run west from the east column and far lanes east from the west one,
+  // so that one 256-bit sum crosses each gap between columns each way.
+  assign near_chain[4] = '0;
+  assign far_chain[0]  = '0;
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    lds_return_column #(
+      .NEAR_END (c == 3),
+      .FAR_END  (c == 0)
+    ) u_column (
+      .north_rdata (partition_rdata[c]),
+      .south_rdata (partition_rdata[c+4]),
+      .near_in     (near_chain[c+1]),
+      .far_in      (far_chain[c]),
+      .near_out    (near_chain[c]),
+      .far_out     (far_chain[c+1])
+    );
+  end
+  assign rdata_sum = {far_chain[4], near_chain[0]};
 
   // Top grant register
   always_ff @(posedge clk) begin

@@ -28,6 +28,9 @@ set scan_chain_limit 1000
 set scan_avoid_last *first_stage*
 
 # placement and routing
-set place_density 0.62
+# Spread the cells over the whole free area. At 0.62 they packed into one
+# block below the SRAMs and left the edges empty, and detailed routing still
+# had 3,575 violations, mostly on M2 to M4, after three passes.
+set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M6

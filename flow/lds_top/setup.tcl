@@ -9,10 +9,17 @@ set scan_cell SDFHx1_ASAP7_75t_L
 set macro_cells {lds_partition fakeram7_256x32}
 set macro_orientations {R0 MX}
 
+# Keep each column's return merge whole, so that the near and far sums run
+# along the spine as chains and are not rebalanced into one tree across it
+set keep_modules {lds_return_column$*}
+
 # constraints by mode
 set constraints constraints/lds_top
 set modes {func shift bist}
 set main_mode flow
+
+# The flow mode adds the scan shift clock on the clk pin, beside clk
+set shared_clocks {flow {clk clk_shift}}
 set gates_open_modes {shift}
 set clock_period 1176
 

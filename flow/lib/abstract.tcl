@@ -9,18 +9,25 @@ file mkdir $folder
 foreach file [liberty_files $corner] {
   read_liberty $file
 }
-# Time the routed level with its tree and extracted parasitics, and a
-# placed level with ideal clocks and estimated ones
+# Time the routed level with its tree and extracted parasitics, the level
+# with its tree and estimated ones, or the placed level with ideal clocks
 set source $::env(ABSTRACT_SOURCE)
 read_db $build/$source.odb
-if {$source eq "6_final"} {
+if {$source ne "3_place"} {
   set ::clock_tree_built 1
-  read_constraints $abstract_sdc
+}
+read_constraints $abstract_sdc
+if {$source eq "6_final"} {
   read_spef $build/6_final.spef
 } else {
-  read_constraints $abstract_sdc
   source $platform/setRC.tcl
   estimate_parasitics -placement
+}
+
+# Keep the clock tree's figures beside the views, since the top's tree
+# allows for the insertion that the views were written with
+if {$source ne "3_place" && $corner eq "SS"} {
+  file copy -force $build/reports/${source}_summary.txt $folder/${design}_clock.txt
 }
 
 # Leave the source latency out of the view

@@ -15,9 +15,27 @@ proc read_constraints {sdc} {
   puts "Check: $sdc read, every name matched"
 }
 
-# Stop on an unconstrained endpoint or any other finding of check_setup
+# Stop on an unconstrained endpoint or any other finding of check_setup. A
+# mode that merges two modes' clocks on one pin, as the top's flow mode does,
+# lists those clocks in shared_clocks; its registers then have both, and
+# every other finding still stops it.
 proc check_constraints {mode} {
-  if {![check_setup -verbose]} {
+  global shared_clocks
+  set checks {}
+  if {[info exists shared_clocks] && [dict exists $shared_clocks $mode]} {
+    set checks {-no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks}
+    set names [lsort [dict get $shared_clocks $mode]]
+    foreach clock [all_clocks] {
+      lappend found [get_full_name $clock]
+    }
+    foreach name $names {
+      if {$name ni $found} {
+        error "mode $mode has no clock $name, which shared_clocks names"
+      }
+    }
+    puts "Check: mode $mode shares the clock pin between [join $names { and }], so registers with both are allowed"
+  }
+  if {![check_setup -verbose {*}$checks]} {
     error "check_setup found problems in mode $mode: unconstrained endpoints, missing port delays, unclocked registers, loops or clocks"
   }
   puts "Check: mode $mode has no unconstrained endpoint and no other check_setup finding"

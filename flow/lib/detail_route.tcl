@@ -11,6 +11,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # decaps' metal
 fill_rows
 
-# Route in detail
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Route in detail, stopping after a bounded number of passes, so that a
+# level that does not converge still reaches the ECO and final stages with
+# its violations reported
+set route_passes 12
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_passes -verbose 1
 write_db $build/5_2_route.odb

@@ -26,7 +26,16 @@ set black_boxes {}
 foreach macro $hardened {
   lappend black_boxes --blackboxed-module $macro
 }
-read_slang --top $design {*}$black_boxes {*}[design_sources]
+# A level that places some modules as units keeps them whole, so that ABC
+# leaves their structure as the RTL gives it
+if {[info exists keep_modules]} {
+  read_slang --top $design --best-effort-hierarchy {*}$black_boxes {*}[design_sources]
+  foreach module $keep_modules {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+} else {
+  read_slang --top $design {*}$black_boxes {*}[design_sources]
+}
 hierarchy -check -top $design
 
 # Unset the parameters that the black box instances carry, every localparam
@@ -100,14 +109,22 @@ write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
 # Summarise the cell count
 set summary [dict create cells 0 standard_cells 0 flops 0 clock_gates 0 macros 0 slvt_cells 0 standard_area 0.0 macro_area 0.0]
 set channel [open $build/reports/synth_stat.txt]
-foreach line [split [read $channel] "\n"] {
+set text [read $channel]
+close $channel
+
+# With kept modules, count only the totals over the hierarchy
+set totals [string first "=== design hierarchy ===" $text]
+if {$totals >= 0} {
+  set text [string range $text $totals end]
+}
+foreach line [split $text "\n"] {
   if {![regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area cell]} continue
   if {$cell in $hardened} {
     dict incr summary cells $count
     dict incr summary macros $count
     continue
   }
-  if {![string is double -strict $area] || $cell eq "cells"} continue
+  if {![string is double -strict $area] || ![string match *_ASAP7_* $cell] && $cell ni $macro_cells} continue
   dict incr summary cells $count
   if {$cell in $macro_cells} {
     dict incr summary macros $count
@@ -120,7 +137,6 @@ foreach line [split [read $channel] "\n"] {
   if {[string match ICG* $cell]} { dict incr summary clock_gates $count }
   if {[string match *_SL $cell]} { dict incr summary slvt_cells $count }
 }
-close $channel
 if {[dict get $summary cells] == 0} {
   error "no cell lines found in $build/reports/synth_stat.txt"
 }

@@ -1,0 +1,68 @@
+# Top clock tree
+
+# Leave the scan shift clock out of the flow's constraints until the tree is
+# built, because the builder takes one clock on the clock pin
+set shift_clock_after_tree 1
+
+# Buffers and wires
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_layer M5
+
+# Cluster the sinks by 20 within 40 um. The builder's defaults spread the
+# registers' arrivals from 464 to 622 ps at SS, these from 478 to 639 with
+# the port registers 107 ps apart instead of 145.
+set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
+
+# Balance each leaf's registers to within 10 ps of the median arrival, in
+# steps of one BUFx12 (about 21 ps at SS). The builder leaves the gated
+# branches up to 130 ps late and the free ones 35 ps early.
+set clock_balance_window 10.0
+set clock_balance_step 21.0
+
+# Take each partition's clock pin off the tree builder's sinks, give it a
+# driver beside the pin, and hang that driver after the tree on a tree
+# buffer whose arrival, with the driver's delay and the partition's own
+# insertion, lands within 15 ps of the top registers' mean. Left on, the
+# partitions go on the builder's macro tree beside the clock gates.
+set macro_clock_pins {lds_partition clk}
+set gate_clock_pin A
+set macro_clock_gate BUFx12_ASAP7_75t_L
+set macro_clock_window 15
+
+# Measure each driver's delay on the tree buffer nearest to it, since on the
+# clock root eight drivers 200 to 370 um apart see one long wire's slew
+set macro_clock_measure tap
+
+# The tree's buffers near the partitions' pins arrive 370 ps and later, and
+# the pins need about 300. Hang each driver on an earlier tree buffer within
+# 40 um, and make up the difference with BUFx2 delay buffers of about 18 ps.
+set macro_clock_delay BUFx2_ASAP7_75t_L
+set macro_clock_step 18.0
+set macro_clock_reach 40.0
+
+# Read the partition's insertion, the mean clock arrival at its registers at
+# each corner, from the clock figures written with the views that the top
+# reads
+set partition_report build/lds_partition/abstract/lds_partition_clock.txt
+set channel [open $partition_report]
+set report [read $channel]
+close $channel
+set macro_insertion {}
+foreach corner {SS FF} {
+  if {![regexp -line "^insertion_mean_${corner}_ps +(\[0-9.\]+)" $report -> insertion]} {
+    error "$partition_report gives no insertion_mean_${corner}_ps"
+  }
+  dict set macro_insertion lds_partition $corner $insertion
+}
+
+# Leave 10 ps of hold slack at every corner, because flat timing reads hold
+# into a partition 4 to 6 ps worse than its view does
+set hold_margin 10
+
+# Leave the test controls out of the port registers' skew, because the
+# functional mode holds them constant
+set held_ports {test_mode test_scan_enable test_scan_in*}
+
+# Route the tree from M4 up, so that its trunks reach M5 and M7
+set clock_min_routing_layer M4

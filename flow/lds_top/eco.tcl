@@ -1,0 +1,6 @@
+# Top ECO
+
+# Repair setup, then hold with the margin for flat timing, on the extracted
+# parasitics
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
