@@ -15,3 +15,5 @@ partition_cts3,2026-12-20,uncommitted,lds_partition,cts,2.9,0,9.4,,,4678.3,38475
 partition_route2,2026-12-20,uncommitted,lds_partition,global route,-3.5,-32.9,9.7,0,,4702.5,38723,partition_clock_route.rst
 partition_droute2,2026-12-20,dcc43bf,lds_partition,detailed route (stopped),,,,,15111,,,partition_clock_route.rst
 partition_droute3,2026-12-21,fadff80,lds_partition,detailed route (stopped in pass 4),,,,0,3741,,,partition_detail_route.rst
+top_grt_flat,2026-12-20,1c26507,lds_top,global route probe (3 passes),,,,493056,,,,top_return_merge.rst
+top_grt_column,2026-12-21,f9f5299,lds_top,global route probe (3 passes),93.9,0,,4004,,6773.6,38547,top_return_merge.rst

@@ -28,6 +28,8 @@ set reg_outside [at_mean_arrival reg_clk]
 set near_budget 410.0
 set far_budget 590.0
 set port_share 0.35
+
+# Launch the enable from clk_shift, which test.sdc then leaves out of clk's budget
 if {[llength [get_clocks -quiet clk_shift]]} {
     set shift_outside [at_mean_arrival clk_shift]
     set_input_delay {*}$shift_outside -max [expr {0.40 * 10000.0}] [get_ports test_scan_enable]

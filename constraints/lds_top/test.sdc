@@ -7,7 +7,13 @@ for {set chain 0} {$chain < 47} {incr chain} {
     lappend core_scan_in "test_scan_in\[$chain\]"
     lappend core_scan_out "test_scan_out\[$chain\]"
 }
-set test_core_inputs [get_ports [concat $core_scan_in test_scan_enable]]
+# The flow's own mode launches test_scan_enable from its shift clock instead, where that
+# clock exists
+set core_test_controls {}
+if {![info exists shift_outside]} {
+    set core_test_controls test_scan_enable
+}
+set test_core_inputs [get_ports [concat $core_scan_in $core_test_controls]]
 set test_core_outputs [get_ports [concat $core_scan_out test_bist_done test_bist_fail]]
 set test_reg_inputs [get_ports {test_scan_in[47]}]
 set test_reg_outputs [get_ports {test_scan_out[47]}]
