@@ -10,8 +10,9 @@ SIGNOFF_OUT := build/signoff-runs
 # flow stages per level
 -include flow/flow.mk
 -include flow/backend.mk
+-include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state early model floorplan-check ci-partition ci-top \
+.PHONY: help ci test bench mutants coverage four-state early model floorplan-check ci-partition ci-top ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -26,6 +27,7 @@ help:
 	@echo "make place LEVEL=x   flow through placement of one level"
 	@echo "make cts|grt|route|eco|final LEVEL=x  clock tree, routing, ECO and GDS of one level"
 	@echo "make signoff         both levels from the sources to GDS, then the full sign-off and the own checks"
+	@echo "make own-checks      scan shift, netlist BIST, design figures, flat timing and flat IR on the final levels"
 
 # bench and lock at both levels
 bench: $(addprefix bench-,$(LEVELS))
@@ -95,6 +97,14 @@ ci-function-%:
 ci-partition:
 	$(MAKE) build/lds_partition/abstract/lds_partition.lef LEVEL=lds_partition THREADS=6
 	$(MAKE) flow-bad-inputs LEVEL=lds_partition THREADS=1
+	$(MAKE) ci-partition-netlist PARTITION_NETLIST=build/lds_partition/3_place.v
+
+# scan shift and netlist BIST on the placed partition, and their damaged inputs
+ci-partition-netlist:
+	$(MAKE) scan-shift LEVEL=lds_partition NETLIST=$(PARTITION_NETLIST)
+	$(MAKE) scan-shift-bad
+	$(MAKE) bist-netlist LEVEL=lds_partition NETLIST=$(PARTITION_NETLIST)
+	$(MAKE) bist-netlist-bad
 
 ci-top:
 	$(MAKE) build/lds_top/1_synth.v LEVEL=lds_top THREADS=2
@@ -128,4 +138,8 @@ signoff-runs:
 	exit $$status
 
 signoff: signoff-build
-	$(MAKE) -k signoff-runs
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-bad || status=1; \
+	exit $$status

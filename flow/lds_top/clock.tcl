@@ -14,10 +14,10 @@ set clock_layer M5
 # the port registers 107 ps apart instead of 145.
 set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
 
-# Balance each leaf's registers to within 10 ps of the median arrival, in
+# Balance each leaf's registers to within 20 ps of the median arrival, in
 # steps of one BUFx12 (about 21 ps at SS). The builder leaves the gated
 # branches up to 130 ps late and the free ones 35 ps early.
-set clock_balance_window 10.0
+set clock_balance_window 20.0
 set clock_balance_step 21.0
 
 # Take each partition's clock pin off the tree builder's sinks, give it a
@@ -59,6 +59,11 @@ foreach corner {SS FF} {
 # Leave 10 ps of hold slack at every corner, because flat timing reads hold
 # into a partition 4 to 6 ps worse than its view does
 set hold_margin 10
+
+# Let hold repair add buffers up to 40% of the instances. Nearly every scan
+# hop between two clock leaves needs one, and at the default 20% the repair
+# stopped the clock tree stage (RSZ-0060) after 9,478 buffers.
+set hold_buffer_percent 40
 
 # Leave the test controls out of the port registers' skew, because the
 # functional mode holds them constant

@@ -5,6 +5,12 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/$level/clock.tcl
 
+# Hold buffers that repair may add, in percent of the level's instances,
+# unless the level sets its own budget
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
 read_corner_views
 read_db $build/3_place.odb
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -417,7 +423,7 @@ report_corners 4_cts_built
 # Repair setup, then hold with the margin left for the top
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
 # Legalise and check
 detailed_placement

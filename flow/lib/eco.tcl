@@ -6,6 +6,12 @@ source flow/lib/corners.tcl
 source flow/lib/fill.tcl
 source flow/$level/clock.tcl
 
+# Hold buffers that repair may add, in percent of the level's instances,
+# unless the level sets its own budget
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
 read_corner_views
 read_db $build/5_2_route.odb
 set_dont_use [get_lib_cells $dont_use_cells]

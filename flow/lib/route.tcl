@@ -5,6 +5,12 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/$level/clock.tcl
 
+# Hold buffers that repair may add, in percent of the level's instances,
+# unless the level sets its own budget
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
 read_corner_views
 read_db $build/4_cts.odb
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -28,7 +34,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
