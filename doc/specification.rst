@@ -900,8 +900,10 @@ The top's come from its first placement, on the netlist of its first
 synthesis (11,631 flops), where the 15 core chains held 772 or 773 flops
 each. ``test_scan_out`` follows the same numbering. A full load of the
 longest chain takes under 800 cycles, or 8 us at 100 MHz. The chains are
-stitched in the placed netlists, and no scan shift simulation has run on them
-yet.
+stitched in the placed netlists. A scan shift simulation of the netlists
+(``make scan-shift``) shifts a random stream through every chain and checks
+each chain's length and inversion. Every SDFHx1 feeds QN to the next SI, so
+a chain of odd length inverts.
 
 Floorplan
 ---------
@@ -1300,11 +1302,24 @@ These weaknesses of the design are known and are kept as they are.
 * The far port's ready depends, in one cycle, on the top's grant register,
   the loser detect, the reorder buffer's look-ahead and the ready compare.
   Its slack is not yet known.
+* The far path of the FP32 adder's normalization has an underflow-to-zero
+  branch that no pair of operands reaches, which a SAT proof over both
+  inputs of the adder shows. Its few gates serve no function.
+* A load or atomic of a word that has not been written since power-up or
+  since a BIST run returns an undefined value.
 
 Protocol models
 ---------------
 
 .. include:: protocol_models.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f9f5299, whose last change merged the return
+data column by column after the top's global routing overflowed. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message and in its run record.
 
 Status of the figures
 ---------------------
