@@ -65,6 +65,11 @@ set hold_margin 10
 # stopped the clock tree stage (RSZ-0060) after 9,478 buffers.
 set hold_buffer_percent 40
 
+# Buffer what the hold repair leaves with BUFx2 at each endpoint. On the top
+# it stopped (RSZ-0064) at -46 ps SS and -48 ps FF on about 1,800 scan inputs,
+# and five rounds of this closed both corners.
+set hold_leftover_cell BUFx2_ASAP7_75t_L
+
 # Leave the test controls out of the port registers' skew, because the
 # functional mode holds them constant
 set held_ports {test_mode test_scan_enable test_scan_in*}

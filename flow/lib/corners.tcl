@@ -110,3 +110,31 @@ proc report_corners {stage} {
   }
   close $channel
 }
+
+# Buffer each hold endpoint that repair_timing leaves under the margin, one
+# buffer at the endpoint's pin a round, for up to six rounds. The repair
+# stops with RSZ-0064 on scan inputs that already carry one hold buffer.
+proc buffer_hold_leftovers {cell margin estimate prefix} {
+  set serial 0
+  for {set round 1} {$round <= 6} {incr round} {
+    {*}$estimate
+    utl::teeStringBegin
+    report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end -digits 1
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack] && $slack < $margin} {
+        dict set pins $pin $slack
+      }
+    }
+    if {![dict size $pins]} break
+    puts [format "Hold: round %d, %d endpoints under the %.0f ps margin, worst %.1f ps" $round [dict size $pins] \
+      $margin [tcl::mathfunc::min {*}[dict values $pins]]]
+    dict for {pin slack} $pins {
+      incr serial
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name ${prefix}_$serial \
+        -net_name ${prefix}_$serial
+    }
+  }
+  puts "Hold: $serial buffers on the endpoints that repair left"
+}

@@ -424,6 +424,9 @@ report_corners 4_cts_built
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[info exists hold_leftover_cell]} {
+  buffer_hold_leftovers $hold_leftover_cell $hold_margin {estimate_parasitics -placement} cts_hold
+}
 
 # Legalise and check
 detailed_placement
