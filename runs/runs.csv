@@ -17,3 +17,7 @@ partition_droute2,2026-12-20,dcc43bf,lds_partition,detailed route (stopped),,,,,
 partition_droute3,2026-12-21,fadff80,lds_partition,detailed route (stopped in pass 4),,,,0,3741,,,partition_detail_route.rst
 top_grt_flat,2026-12-20,1c26507,lds_top,global route probe (3 passes),,,,493056,,,,top_return_merge.rst
 top_grt_column,2026-12-21,f9f5299,lds_top,global route probe (3 passes),93.9,0,,4004,,6773.6,38547,top_return_merge.rst
+top_cts5,2026-12-21,uncommitted,lds_top,cts,1.8,0,-126.5,,,8007.1,51522,top_clock_tree.rst
+top_cts6,2026-12-21,uncommitted,lds_top,cts,-1.7,-1.7,-46.0,,,8099.1,52529,top_clock_tree.rst
+top_cts9,2026-12-21,uncommitted,lds_top,cts,8.1,0,6.2,,,8270.2,55007,top_clock_tree.rst
+top_canonical_cts1,2026-12-21,10e1981,lds_top,cts,11.1,0,-70.2,,,,53768,top_clock_tree.rst

@@ -53,6 +53,7 @@ bist-netlist-bad:
 	  echo "BIST check could not run on the blind netlist"; exit 1; \
 	fi
 	@echo "BIST check failed the blind netlist, as expected"
+# databases
 PLACED_PARTITION := build/lds_partition
 PLACED_TOP := build/lds_top
 FINAL_PARTITION := build/lds_partition
@@ -155,18 +156,19 @@ flat-ir:
 	THREADS=4 OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 \
 	  scripts/flat_ir/run.sh build/lds_top/$(FLAT_IR_STAGE).odb build/lds_partition/$(FLAT_IR_STAGE).odb build/flat_ir
 
-# the flat IR check on a top with its bumps removed, which must fail on the drop (after make flat-ir)
+# the flat IR check fed from one bump a rail, which must fail on the drop (after make flat-ir)
 flat-ir-bad:
-	@echo "== flat IR drop: top with its bumps removed, expected to fail"
+	@echo "== flat IR drop: one bump a rail, expected to fail"
 	mkdir -p $(CHECKS_OUT)/flat_ir_bad
-	FLAT_IR_TOP=build/lds_top/$(FLAT_IR_STAGE).odb BAD_ODB=$(CHECKS_OUT)/flat_ir_bad/top.odb \
-	  openroad -no_init -no_splash -threads 1 -exit tests/cases/flat_ir_bumps_removed.tcl
-	if FLAT_IR_TOP=$(CHECKS_OUT)/flat_ir_bad/top.odb FLAT_IR_PARTITION=build/lds_partition/$(FLAT_IR_STAGE).odb \
-	  FLAT_IR_POWER=build/flat_ir/power FLAT_IR_OUT=$(CHECKS_OUT)/flat_ir_bad \
+	FLAT_IR_BUMPS=build/lds_top/bumps.csv BAD_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv \
+	  tclsh tests/cases/flat_ir_bumps_removed.tcl
+	if FLAT_IR_TOP=build/lds_top/$(FLAT_IR_STAGE).odb FLAT_IR_PARTITION=build/lds_partition/$(FLAT_IR_STAGE).odb \
+	  FLAT_IR_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv FLAT_IR_POWER=build/flat_ir/power \
+	  FLAT_IR_OUT=$(CHECKS_OUT)/flat_ir_bad \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/flat_ir.tcl > $(CHECKS_OUT)/flat_ir_bad.log 2>&1; then \
-	  echo "flat IR check passed a top without its bumps"; exit 1; \
+	  echo "flat IR check passed one bump a rail"; exit 1; \
 	elif grep -q "^FLAT IR FAIL" $(CHECKS_OUT)/flat_ir_bad.log; then \
-	  echo "flat IR check failed the top without its bumps, as expected"; \
+	  echo "flat IR check failed one bump a rail, as expected"; \
 	else \
 	  tail -5 $(CHECKS_OUT)/flat_ir_bad.log; echo "flat IR check stopped before judging the drop"; exit 1; \
 	fi
