@@ -34,7 +34,7 @@ MACRO_VIEWS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_ce
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_replace.tcl $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl \
-  $(FLOW_LEVEL)/pdn.tcl $(FLOW_SDC) $(MACRO_VIEWS)
+  $(FLOW_LEVEL)/pdn.tcl $(wildcard $(FLOW_LEVEL)/bumps.tcl) $(FLOW_SDC) $(MACRO_VIEWS)
 GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \

@@ -107,3 +107,47 @@ Fix. The partition places at a density of 0.50, which spreads the cells over
 nearly all of the free area, and detailed routing stops after 12 passes, so
 that a run that does not converge still reaches the ECO and final stages
 with its violations reported.
+
+droute4: at a placement density of 0.50
+---------------------------------------
+
+The partition was placed again at 0.50 (placed func WNS -4.5 ps, TNS -16.6
+ps, hold +18.5 ps, 35,770 cells), built its tree (setup -3.1 ps at SS, hold
++14.4 ps at SS and +7.5 ps at FF) and routed globally with no overflow and
+at most 42.5% use on M3 (setup -3.0 ps, hold +9.1 ps at FF, 39,146 cells).
+The layout picture shows the cells spread over the whole width below the
+SRAMs. Detailed routing with 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 11824.
+    [INFO DRT-0199]   Number of violations = 2282.
+
+The first two passes took 22 and 29 minutes and left 40% fewer violations
+than droute3's, but the third pass stood at 2,042 at 80% of the die, so the
+spread placement is not enough to converge in the 12 passes the flow allows
+within this pass of work.
+
+The marker file of the second pass (2,282 markers) shows where they lie.
+Counted in 12.5 um squares, rows from the north edge down:
+
+.. code-block:: text
+
+       0    0    0    0    0    0    0    0    0    0
+       0    0    0    0    0    4    4    0    3    3
+       0    0    7   14    0    0    4    0    0    0
+       3    2    7   23    5    6    8    7    1    0
+      18   14   28   25   10   13   13   11   19    9
+       6   25    9   29   37   18   30   17    8    0
+       1    9  102   39   72   40   30   15    9    0
+       5    9   29    6   39   31   88  172   18    0
+       1  117   76   30    9   24   56  170    7    0
+       1  112   95  104   23   45  155   76   20    7
+
+Four fifths of them lie in the southern 50 um, between the 1,406 pins on the
+south edge (703 on M3 and 703 on M5) and the 1,923 registers on port paths,
+and 501 involve a supply net. The SRAM row and the channels between the
+SRAMs are nearly clean. So the crowding is at the pin edge, where the
+partition's whole port count enters 125 um of edge, and the global router's
+uniform adjustment of 0.25 does not see it. Not yet tried: a higher
+adjustment on M2 to M4 over the southern band alone, routability-driven
+global placement, padding on the port registers, and pins on a second
+edge or more layers.

@@ -21,3 +21,8 @@ top_cts5,2026-12-21,uncommitted,lds_top,cts,1.8,0,-126.5,,,8007.1,51522,top_cloc
 top_cts6,2026-12-21,uncommitted,lds_top,cts,-1.7,-1.7,-46.0,,,8099.1,52529,top_clock_tree.rst
 top_cts9,2026-12-21,uncommitted,lds_top,cts,8.1,0,6.2,,,8270.2,55007,top_clock_tree.rst
 top_canonical_cts1,2026-12-21,10e1981,lds_top,cts,11.1,0,-70.2,,,,53768,top_clock_tree.rst
+top_canonical_cts2,2026-12-21,a780bc1,lds_top,cts,11.1,0,-12.2,,,8531.0,58574,top_clock_tree.rst
+partition_p7,2026-12-21,766df22,lds_partition,place,-4.5,-16.6,18.5,,,4434.3,35770,partition_detail_route.rst
+partition_cts4,2026-12-21,766df22,lds_partition,cts,-3.1,-3.1,7.5,,,4739.7,38929,partition_detail_route.rst
+partition_grt4,2026-12-21,766df22,lds_partition,global route,-3.0,-8.7,9.1,0,,4760.9,39146,partition_detail_route.rst
+partition_droute4,2026-12-21,766df22,lds_partition,detailed route (second pass),,,,0,2282,,,partition_detail_route.rst

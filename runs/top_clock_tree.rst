@@ -88,7 +88,22 @@ one BUFx2 a round for up to six rounds. cts9 closed hold at both corners::
      - -67.4 / -70.2
      - 53,768
      - column merge netlist, before the leftover step, 9,340 hold buffers
+   * - canonical2
+     - +11.1
+     - +3.1 / -12.2
+     - 58,574
+     - column merge netlist with the leftover step, 4,806 leftover buffers, 8,531.0 um2
 
-The tree adds 43% of cells and 21% of area to the placed top, most of it
-hold buffers on scan paths. Reordering the chains by clock leaf after the
+On the column merge netlist (canonical2) six rounds of the leftover step
+ended 53 endpoints short, at -25.0 ps, and hold at FF stayed at -12.2 ps
+(TNS -45.4 ps)::
+
+    Hold: round 6, 53 endpoints under the 10 ps margin, worst -25.0 ps
+    Hold: 4806 buffers on the endpoints that repair left
+
+Its registers arrive at 561.6 ps at SS (523.1 to 601.0) and 346.9 ps at FF,
+and the 3,143 port registers at 523.1 to 584.5 ps at SS, 38.5 ps below and
+22.9 ps above the mean. The tree took the placed top from 38,546 cells and
+6,770.6 um2 to 58,574 cells and 8,531.0 um2, most of it hold buffers on
+scan paths. Reordering the chains by clock leaf after the
 tree would remove most of them and was not tried.

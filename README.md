@@ -12,104 +12,179 @@ power grid from the package bumps.
 
 ![Placed lds_top](runs/lds_top_placed.png)
 
-The placed top (run canonical2, 558 x 303 um): the eight partitions facing
+The placed top (558 x 303 um, commit 766df22): the eight partitions facing
 the spine, whose two ends hold the reorder buffers and retry storage, and the
 port columns at the west and east edges. Cell density is in grey.
 
-![Placed lds_partition](runs/lds_partition_placed.png)
+![Partition at global route](runs/lds_partition_grt.png)
 
-The placed partition (run P6, 125 x 125 um): the eight SRAMs along the north
-edge, the reserved M6 bands for the top's buses in yellow, cell density in
-grey and the pins on the south edge.
+The partition after its clock tree and global route (125 x 125 um, commit
+766df22, placement density 0.50): the eight SRAMs along the north edge, the
+reserved M6 bands for the top's buses in yellow, cell density in grey and the
+pins on the south edge.
 
 Status
 ------
 
-The design is not signed off. The RTL of both levels is complete and passes
-its testbench at both levels. Both levels are placed on their floorplans.
-Clock trees, routing, GDS, the power grid analysis and the full sign-off runs
-have not been made yet, so every figure below rests on placement parasitics
-and ideal clocks, and the partition's timing at the top rests on its placed
-abstract.
+The design is not signed off. This is the first full pass from RTL towards
+GDS, run to find the misses. The RTL is frozen at f9f5299 (the
+specification, RTL freeze).
 
-Figures are from the commits named in the table. The table in `runs/`
-lists every run that decided something.
+- `lds_partition` is placed, has its clock tree and is routed globally with
+  no overflow. Its detailed routing did not converge in this pass: 2,282
+  violations were left after the second of its passes, four fifths of them
+  at the south pin edge (run record "Partition detailed routing"), so it has
+  no routed database, GDS or final views yet.
+- `lds_top` is synthesized with the column merge, placed and has a clock
+  tree balanced to the partitions' insertion. It is not routed: its global
+  route did not finish in this pass, so it has no GDS and no sign-off run.
+- The project's own checks exist and have run on the placed databases.
+  `signoff run` in full has not run at either level.
+
+Figures are from the commits named in the table. `runs/runs.csv` lists every
+run that decided something, and the run records beside it give the tool's
+own lines.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench at both levels | every run passes | 12 of 12 runs pass at `lds_top` and at `lds_partition` | `make ci`, 2c568ce |
-| Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, 2c568ce |
-| FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, 2c568ce |
+| Bench at both levels | every run passes | 12 of 12 runs pass at each level | `make bench`, f9f5299 |
+| Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
+| FP32 atomic rate | 16 lanes a cycle (8 accepted with 2 atomic units) | 8.0 | bench `test=workload`, f9f5299 |
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
-| Protocol models | each under 5 minutes, no error | both pass: messages model 868,291 states, bank-pipeline model 4 profiles up to 2,213,252 states; no refusal without bound | `make model`, cc13520 |
-| Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
-| Partition placed WNS at SS | -59 ps or better | +8.1 ps (TNS 0, hold +16.2 ps) | P6, 6adb931 |
-| Partition start utilization | 46% | 45.8% | P6, 6adb931 |
-| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make ci`, 2c568ce |
+| Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80 |
+| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make mutants`, f9f5299 |
 | Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30, 15 of 20 | `make ci`, 2c568ce |
-| Top cells at synthesis | 32,000 at most (twice the plan) | 31,293 (11,640 flops, 184 clock gates) | top canonical2, 1c26507 |
-| Top placed WNS at SS, with the partition's placed views | -59 ps or better | +86.2 ps (TNS 0, hold +18.9 ps) | top canonical2, 1c26507 |
-| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk` | floorplan check on P6 and canonical2 |
+| Four-state simulation | no control output unknown after reset | none at either level | `make four-state`, fadff80 |
+| Protocol models | each under 5 minutes, no error | both pass, no refusal without bound | `make model`, cc13520 |
+| Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
+| Top cells at synthesis | 32,000 at most | 32,319 | flow synthesis, f9f5299 |
+| Partition start utilization | 46% | 45.8% | `scripts/start_utilization.tcl`, 6cfaa82 |
+| SLVT share | at most 28% of the cells | partition 5.3%, top 3.1%, whole design 5.0% | `scripts/cell_share.tcl` on the partition's global route and the top's first tree, 6cfaa82 |
+| Partition placed WNS at SS | -59 ps or better | -4.5 ps (TNS -16.6 ps, hold +18.5 ps) | place at density 0.50, 766df22 |
+| Partition after its tree, SS | no negative slack | setup -3.1 ps, hold +14.4 ps (FF +7.5 ps) | cts, 766df22 |
+| Partition at global route, SS | no negative slack, no overflow | setup -3.0 ps, hold +17.3 ps (FF +9.1 ps), no overflow | grt, 766df22 |
+| Partition insertion and port registers at SS | registers at ports within 5% of the period of their mean | insertion 230.2 ps, port registers 206.0 to 250.1 ps | cts, 766df22 |
+| Top placed WNS at SS | -59 ps or better | +102.7 ps (hold +19.1 ps) | place, 766df22 |
+| Top after its tree, SS and FF | no negative slack | setup +11.1 ps; hold +3.1 ps at SS, -12.2 ps at FF (TNS -45.4 ps) | cts canonical2, a780bc1 |
+| Top port registers at SS | within 5% of the period of their mean | 523.1 to 584.5 ps around 561.6 ps | cts canonical2, a780bc1 |
+| Top global route | no overflow | 4,004 after 3 congestion passes of a probe (493,056 before the column merge) | probe, f9f5299 |
+| Flat IR drop at 1.25 times peak | 3% a rail | VDD 0.79%, VSS 1.08% | `make flat-ir` on the previous placed pair, 4f1c0a0 |
+| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`; all 48 shift through the placed netlists | `make scan-shift`, 10e1981 |
+| Memory BIST on the netlist | every planted fault found | 5 of 5 at both levels, placed netlists | `make bist-netlist`, 10e1981 |
 
 What is closed and what is open
 -------------------------------
 
-Closed for the trial netlist:
+Closed in this pass:
 
-- Specification, interface guide, integration notes and the review table in
-  `doc/`.
-- The two Murphi protocol models, run by `make model`, and what they found,
-  in the specification's Protocol models section.
-- The RTL of both levels, the reference model and the testbench, passing at
-  both levels.
-- Constraints by mode, clock and interface for both levels, and the flow to
-  placement with its checks, each seen to stop on a damaged input.
+- RTL freeze at f9f5299. Its last change merges the return data column by
+  column, after the top's global route overflowed on the flat merge (run
+  record "Top return merge and global routing").
+- The four-state simulation, the scan shift simulation, the netlist BIST
+  against planted faults, the SLVT share, the start utilization, flat timing
+  and flat IR, each as a script with its damaged inputs (see Own checks).
+- Coverage in CI, through sign-off's own check.
+- The flow's stages to the final database and GDS, each with a content
+  stamp, and `make signoff` over both levels.
+- The top's flow-only multicycle on `test_scan_enable` is gone. The flow
+  mode launches the enable from a 10 ns shift clock on the `clk` pin,
+  physically exclusive with `clk`.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off at both levels. The
-  partition's clock tree and global route ran by hand in a scratch build
-  (run record "Partition clock tree and global route": insertion 220 ps at SS, 36 ps spread at
-  the port registers, setup -3.5 ps at SS after repair at global route, no
-  overflow). Detailed routing left 15,111 violations after its first
-  iteration, mostly on M2, and was stopped. The final stage and the ECO stage
-  have not run, and the top has no clock tree or ECO file yet.
-- The scan shift simulation, the four-state simulation, the flat IR and flat
-  timing scripts.
-- The partition's cell count stays above the plan's 25,000 at every atomic
-  unit count (33,382 at 2, 36,897 at 3, 39,106 at 4). No function was cut.
-- The flow's own placement constraints at the top give `test_scan_enable` a
-  multicycle of 8 core periods, with a written reason but no proof or
-  testbench assertion. Sign-off's modes do not read that file.
-- Nine slew misses remain in the placed top (worst 357 ps against 320 ps).
+- `signoff run` in full at either level. The partition's detailed route
+  and final stage are the first step to it, the top's route the second.
+- The top's routing. A probe of its global route left 4,004 overflows after
+  3 congestion passes, 2,750 of them on M7 at under 1% use, and each of the
+  router's extra passes took 2 to 3 minutes, so the stage was stopped. The
+  cause of the M7 overflow is not yet known.
+- The top's tree leaves hold at -12.2 ps at FF (TNS -45.4 ps) after 4,806
+  leftover buffers, and adds 43% of cells to the placed top, most of them
+  hold buffers on scan inputs one hop from a flop on another clock leaf.
+  Ordering the chains by clock leaf after the tree was not tried.
+- The top's port registers lie 38.5 ps below and 22.9 ps above their mean
+  arrival at SS. That is inside 5% of the period, which sign-off's clocks
+  check takes, but not inside the 30 ps that the flat timing script holds
+  them to. The specification gives no figure of its own for them.
+- Flat timing has run only on development data (placement parasitics and
+  scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
+  offer registers into the partitions, hold -46.0 ps. No routed data exists.
+- The flat IR figures rest on placed databases with placement parasitics,
+  no fill or decap, and a top whose activity is only 15% traced: the
+  harness's top netlist did not run the bench, and that was not followed
+  up. The drop analysis fed from the database's bump pins holds every M9
+  strap a pin touches at the supply, so the script feeds the bump sites.
+- The lock's goal for FP32 atomics is 16 lanes a cycle at the top; the
+  requirements accept 8 with 2 atomic units, which the partition has. The
+  goals check will list it as a miss.
+- The partition's cell count stays above the plan's 25,000 (33,382 at
+  synthesis). No function was cut.
+- The FP32 adder's far path has an unreachable underflow branch, proved by
+  SAT over both inputs; it is left in, since the RTL is frozen.
 - Mutants that survive: clock-gate enables that only save power, memory BIST
   internals that a fault-free SRAM model cannot show, and one merged byte
-  enable bit of partition 0 that showed no difference at the pins.
-- The protocol models leave out the shared atomic units, which the hardened
-  default of 2 units uses; the bench's starvation run covers them.
+  enable bit of partition 0.
 - In scan capture the SRAMs are held off only when the pattern loads the test
-  controller's `granted` flop with 1, so every pattern must constrain it.
+  controller's `granted` flop with 1.
+- The protocol models leave out the shared atomic units, which the bench's
+  starvation run covers.
+- The scan shift and BIST simulations are two-state and zero-delay, and have
+  run on placed netlists only.
+
+Own checks
+----------
+
+The sign-off command judges each level on its own. These scripts measure
+what it does not, and each is seen to fail on a damaged input in
+`tests/cases/`.
+
+| Check | Command | Damaged input, which must fail |
+|---|---|---|
+| Four-state simulation of each level's RTL in Icarus: no control output unknown after reset | `make four-state` | a bank and a barrier, each with one register's reset removed |
+| Scan shift through every chain of a netlist, lengths and inversion against the stitched record | `make scan-shift LEVEL=x` | a cut link and two swapped flops in the partition's chains |
+| Memory BIST on a netlist: a good memory passes, five planted SRAM faults are found | `make bist-netlist LEVEL=x` | a partition netlist blind to one SRAM bit |
+| SLVT share, at most 28% of the cells | `make design-figures` | a partition at 29% SLVT |
+| Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
+| Flat timing through both levels, every mode at SS and FF, and the port registers' clock within 30 ps of the mean | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock |
+| Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
+
+The scan shift and BIST scripts simulate the netlist in Verilator with cell
+models made from the kit's typical Liberty, their own clock gate models and
+an SRAM model of their own, since the kit's model ORs the write data into
+the old word. They are two-state and zero-delay. Flat timing reads the top's
+netlist with the partition's in all eight places and each level's SPEF, and
+runs one `sta` session for each mode and corner, about an hour at 4 threads.
+Flat IR builds one flat database with each partition's cells and grid moved
+to its placement, feeds each rail at the bump sites, and takes each
+instance's power from the bench's workload run, times 1.25, with 1.6 mW for
+each SRAM. The run records say how each was measured.
 
 Using the repository
 --------------------
 
-The project needs the `signoff` command, OpenROAD, Yosys with `read_slang`,
-Verilator, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and
-Debian's rumur for the protocol models.
+The project needs the `signoff` command, OpenROAD, OpenSTA, Yosys with
+`read_slang`, Verilator, Icarus Verilog, the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`, and Debian's rumur for the protocol
+models.
 
-The test command is `make ci`. It runs the bench and the mutants of both
-levels, the partition's flow to its placed views with the damaged inputs of
-the flow checks, the top's synthesis, the floorplan check with its damaged
-copy, and `signoff run --early` on each level. `.ci/run` installs what it
-needs and calls it. On a clean clone of 2c568ce with an empty HOME it passed
-in 21 minutes on 15 cores.
+The test command is `make ci`. It runs the bench, coverage and mutants of
+both levels, the partition's flow to its placed views with the damaged
+inputs of the flow checks, the scan shift and netlist BIST on the placed
+partition with their damaged inputs, the top's synthesis, the floorplan
+check with its damaged copy, `signoff run --early` on each level, and the
+four-state simulation. `.ci/run` installs what it needs and calls it. On a
+clean clone of 4f1c0a0 with an empty HOME it passed in 24 minutes 47
+seconds on 15 cores, beside an 8-thread detailed route.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make bench`, `make mutants` | sign-off's bench and mutants at both levels |
-| `make place LEVEL=lds_partition` | the flow through placement of one level |
-| `make abstract LEVEL=lds_partition` | the partition's LEF and timing views |
+| `make bench`, `make coverage`, `make mutants` | sign-off's bench, coverage and mutants at both levels |
+| `make place LEVEL=x` | the flow through placement of one level |
+| `make cts`, `grt`, `route`, `eco`, `final LEVEL=x` | the clock tree, global and detailed routing, the ECO on the routed level, and the final database with its SPEF and GDS |
+| `make abstract LEVEL=lds_partition` | the partition's LEF and timing views, from the placed database, or with `ABSTRACT_SOURCE=4_cts` or `6_final` from the clock tree's or the final one |
+| `make signoff` | both levels from the sources to GDS, the partition's views from its final database, `signoff run` at both levels, then the own checks and their damaged inputs |
+| `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and on their damaged inputs |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Make `build/` a link to a folder outside the repository before a long run.
