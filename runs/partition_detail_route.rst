@@ -122,9 +122,18 @@ SRAMs. Detailed routing with 8 threads::
     [INFO DRT-0199]   Number of violations = 2282.
 
 The first two passes took 22 and 29 minutes and left 40% fewer violations
-than droute3's, but the third pass stood at 2,042 at 80% of the die, so the
-spread placement is not enough to converge in the 12 passes the flow allows
-within this pass of work.
+than droute3's. The third pass stood at 2,042 at 80% of the die and ended
+at 2,020, and then the router converged::
+
+    [INFO DRT-0199]   Number of violations = 2020.
+    [INFO DRT-0199]   Number of violations = 62.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Eight passes took 98 minutes (5,853 s for the stage) at 8 threads beside
+other jobs, with 286,779 um of wire.
 
 The marker file of the second pass (2,282 markers) shows where they lie.
 Counted in 12.5 um squares, rows from the north edge down:
@@ -147,7 +156,8 @@ south edge (703 on M3 and 703 on M5) and the 1,923 registers on port paths,
 and 501 involve a supply net. The SRAM row and the channels between the
 SRAMs are nearly clean. So the crowding is at the pin edge, where the
 partition's whole port count enters 125 um of edge, and the global router's
-uniform adjustment of 0.25 does not see it. Not yet tried: a higher
+uniform adjustment of 0.25 does not see it. It costs the first three passes
+most of the stage's time. Not yet tried, to shorten them: a higher
 adjustment on M2 to M4 over the southern band alone, routability-driven
 global placement, padding on the port registers, and pins on a second
 edge or more layers.

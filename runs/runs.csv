@@ -25,4 +25,4 @@ top_canonical_cts2,2026-12-21,a780bc1,lds_top,cts,11.1,0,-12.2,,,8531.0,58574,to
 partition_p7,2026-12-21,766df22,lds_partition,place,-4.5,-16.6,18.5,,,4434.3,35770,partition_detail_route.rst
 partition_cts4,2026-12-21,766df22,lds_partition,cts,-3.1,-3.1,7.5,,,4739.7,38929,partition_detail_route.rst
 partition_grt4,2026-12-21,766df22,lds_partition,global route,-3.0,-8.7,9.1,0,,4760.9,39146,partition_detail_route.rst
-partition_droute4,2026-12-21,766df22,lds_partition,detailed route (second pass),,,,0,2282,,,partition_detail_route.rst
+partition_droute4,2026-12-21,766df22,lds_partition,detailed route,,,,0,0,,,partition_detail_route.rst

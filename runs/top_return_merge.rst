@@ -41,3 +41,54 @@ same three congestion passes::
 The wire length fell to 1,290,119 um and the overflow to 4,004, of which
 2,750 is on M7 at 0.75% use, so it sits in a few blocked places rather than
 across the die. The route stage runs 50 congestion passes.
+
+M7 over the partitions
+----------------------
+
+Probes on a copy of the placed top of 766df22 (3 threads, adjustment 0.25)
+looked into what the column merge left. With M7 as the top signal layer the
+global router gives M7 no capacity over a partition wherever the partition's
+abstract blocks M6, which is 83.6 of its 125.3 um of height, although the
+abstract has no M7 blockage. Of the 4,004 overflows above, 3,410 were such
+cells with no capacity and one wire, from 22 nets such as
+``test_scan_in[24..27]`` that run from the south edge over ``u_partition_5``
+and ``u_partition_6`` to the spine. Removing every M7 strap did not change
+it. Letting the router see M8, with M8's own capacity set to zero by an
+adjustment of 1.0, gave M7 its capacity back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Passes
+     - Overflow M2 / M3 / M4 / M5 / M6 / M7
+     - Total
+     - Time (s)
+   * - flow as committed
+     - 3
+     - 142 / 20 / 247 / 490 / 171 / 2,977
+     - 4,047
+     - 211
+   * - M8 seen, closed to signals
+     - 3
+     - 159 / 0 / 232 / 1 / 185 / 0
+     - 577
+     - 203
+   * - flow as committed
+     - 10
+     - 41 / 1 / 55 / 17 / 23 / 73
+     - 210
+     - 1,034
+   * - M8 seen, closed to signals
+     - 10
+     - 32 / 0 / 51 / 1 / 56 / 0
+     - 140
+     - 823
+
+No signal used M8 in any probe. What remains, about 110 to 120 horizontal
+overflows, sits in the spine's centre (x 240 to 290 um, y 130 to 175 um),
+where about 1,000 cells stand in each 20 um of spine against about 300
+elsewhere, mostly the return merge, the barrier and buffers; that spot also
+makes each pass grow from about 40 to 110 seconds. The M8 change is written
+as a diff of the route and ECO stages but not yet run through make, and the
+spine's centre has not been spread.
