@@ -57,7 +57,10 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+# Let the incremental route finish with some congestion, which the detailed
+# router clears: on the partition 926 nets by the crowded pin edge stopped it
+# with GRT-0116
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
 # Route the touched nets and check
 if {[dict size $touched]} {
