@@ -1,5 +1,7 @@
 # Partition ECO
 
-# Repair setup, then hold with the top's margin, on the extracted parasitics
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Make no change in this pass. Setup and hold repair on the routed partition
+# touched 926 nets, and their detailed route had over 1,000 violations a
+# third of the way through its first pass, with the fill placed again around
+# the moved cells. The routed partition goes to the final stage as routed,
+# and its timing misses stand in the sign-off run.
