@@ -1332,5 +1332,6 @@ length and the SRAM's read delay are estimates from the plan. The track
 budget, the pin count, the latency counts and the IR shares are derived from
 the plan, the interface guide and the ASAP7 technology files. Timing figures
 rest on the SRAM's typical-only model with a 10% derate and are estimates for
-that reason. No routed database exists yet, so no figure has been measured
-after routing.
+that reason. The partition has been routed and extracted, and its figures
+after routing come from that run. The top has been placed and has its clock
+tree, but has not been routed.

@@ -161,3 +161,55 @@ most of the stage's time. Not yet tried, to shorten them: a higher
 adjustment on M2 to M4 over the southern band alone, routability-driven
 global placement, padding on the port registers, and pins on a second
 edge or more layers.
+
+final and sign-off
+------------------
+
+The ECO's repair (setup -19.3 ps at SS, hold +6.1 ps at FF before it)
+touched 926 nets. Their incremental global route stopped on congestion
+(``GRT-0116``), and with congestion allowed their detailed route had 1,037
+violations 30% into its first pass, so it was stopped and the partition's
+ECO file makes no change in this pass. The final stage wrote the database,
+DEF, netlist, SPEF and merged GDS at a9cd85f. ``signoff run
+signoff/lds_partition.toml -j 11`` on them (ff75fa5, 24 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 56 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  macros       7 of 7 items passed, 68 s
+    PASS  structure    6 of 6 items passed, 78 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  parasitics   3 of 3 items passed, 221 s
+    PASS  electrical   19 of 19 items passed, 224 s
+    FAIL  slack        49 of 51 items passed, 230 s
+            fail setup/func/SS: -0.019329 ns (at least 0), g_bank[2].u_bank.reserved_far_reg/QN to bank_atomic_operand[11]_reg/D; 22 of 6321 endpoints miss, by 0.1223 ns in all
+            fail setup/bist/SS: -0.019329 ns (at least 0), g_bank[2].u_bank.reserved_far_reg/QN to bank_atomic_operand[11]_reg/D; 22 of 6321 endpoints miss, by 0.1223 ns in all
+    PASS  corners      14 of 14 items passed, 231 s
+    PASS  crossings    4 of 4 items passed, 306 s
+    PASS  lvs          7 of 7 items passed, 310 s
+    PASS  bench        15 of 15 items passed, 671 s
+    PASS  routing      6 of 6 items passed, 811 s
+    PASS  coverage     3 of 3 items passed, 932 s
+    PASS  gatesim      24 of 24 items passed, 1131 s
+    PASS  rtl          6 of 6 items passed, 1137 s
+    PASS  drc          3 of 3 items passed, 1174 s
+    PASS  power        3 of 3 items passed, 1195 s
+    PASS  ir           2 of 2 items passed, 1295 s
+    PASS  mutants      2 of 2 items passed, 1300 s
+    PASS  exceptions   3 of 3 items passed, 1426 s
+    PASS  clocks       15 of 15 items passed, 1426 s
+    PASS  constrained  26 of 26 items passed, 1426 s
+    PASS  sdc          29 of 29 items passed, 1431 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL lds_partition (not signed off): 26 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The two misses stand in ``signoff/pending``. The record check fails because
+``runs/signoff.csv`` has no row yet.

@@ -26,3 +26,4 @@ partition_p7,2026-12-21,766df22,lds_partition,place,-4.5,-16.6,18.5,,,4434.3,357
 partition_cts4,2026-12-21,766df22,lds_partition,cts,-3.1,-3.1,7.5,,,4739.7,38929,partition_detail_route.rst
 partition_grt4,2026-12-21,766df22,lds_partition,global route,-3.0,-8.7,9.1,0,,4760.9,39146,partition_detail_route.rst
 partition_droute4,2026-12-21,766df22,lds_partition,detailed route,,,,0,0,,,partition_detail_route.rst
+partition_final,2026-12-21,a9cd85f,lds_partition,final (signoff run),-19.3,-122.3,6.1,0,0,4760.9,39146,partition_detail_route.rst

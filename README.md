@@ -16,12 +16,12 @@ The placed top (558 x 303 um, commit 766df22): the eight partitions facing
 the spine, whose two ends hold the reorder buffers and retry storage, and the
 port columns at the west and east edges. Cell density is in grey.
 
-![Partition at global route](runs/lds_partition_grt.png)
+![Routed lds_partition](runs/lds_partition_gds.png)
 
-The partition after its clock tree and global route (125 x 125 um, commit
-766df22, placement density 0.50): the eight SRAMs along the north edge, the
-reserved M6 bands for the top's buses in yellow, cell density in grey and the
-pins on the south edge.
+The routed partition's GDS (125 x 125 um, commit a9cd85f): the eight SRAMs
+along the north edge, which the kit ships as empty cells, the top's M6 bands
+free of the partition's wires, and the cells and their wiring below. The
+placement density of the same run is in `runs/lds_partition_grt.png`.
 
 Status
 ------
@@ -30,16 +30,22 @@ The design is not signed off. This is the first full pass from RTL towards
 GDS, run to find the misses. The RTL is frozen at f9f5299 (the
 specification, RTL freeze).
 
-- `lds_partition` is placed, has its clock tree and is routed globally with
-  no overflow. Its detailed routing did not converge in this pass: 2,282
-  violations were left after the second of its passes, four fifths of them
-  at the south pin edge (run record "Partition detailed routing"), so it has
-  no routed database, GDS or final views yet.
+- `lds_partition` is routed with no violation left by the router, and has
+  its final database, SPEF, netlist, GDS and views from the final database,
+  all from make. Its full sign-off run fails on setup by 19.3 ps at SS
+  (`signoff run`, ff75fa5: 26 checks pass, among them DRC, LVS, the
+  bench on the final netlist, equivalence, crossings, IR at 0.265% and
+  clocks; slack and the missing run record fail, both in `signoff/pending`). The flow that built it is that of a9cd85f, run from a
+  checkout of that commit; HEAD's flow differs only in settings for the top,
+  and a rebuild of the partition at HEAD has not been run.
 - `lds_top` is synthesized with the column merge, placed and has a clock
   tree balanced to the partitions' insertion. It is not routed: its global
   route did not finish in this pass, so it has no GDS and no sign-off run.
-- The project's own checks exist and have run on the placed databases.
-  `signoff run` in full has not run at either level.
+- The project's own checks exist. Scan shift and the netlist BIST have run
+  on the partition's final netlist; the others on placed databases.
+  `signoff run` in full has run at both levels; at the top it fails on every
+  layout check for want of a routed top, and `signoff/pending` lists each
+  miss with its figure or reason.
 
 Figures are from the commits named in the table. `runs/runs.csv` lists every
 run that decided something, and the run records beside it give the tool's
@@ -59,18 +65,22 @@ own lines.
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
 | Top cells at synthesis | 32,000 at most | 32,319 | flow synthesis, f9f5299 |
 | Partition start utilization | 46% | 45.8% | `scripts/start_utilization.tcl`, 6cfaa82 |
-| SLVT share | at most 28% of the cells | partition 5.3%, top 3.1%, whole design 5.0% | `scripts/cell_share.tcl` on the partition's global route and the top's first tree, 6cfaa82 |
+| SLVT share | at most 28% of the cells | partition 5.3% (final), top 3.7% (placed), whole design 5.1% | `scripts/cell_share.tcl`, a9cd85f |
 | Partition placed WNS at SS | -59 ps or better | -4.5 ps (TNS -16.6 ps, hold +18.5 ps) | place at density 0.50, 766df22 |
 | Partition after its tree, SS | no negative slack | setup -3.1 ps, hold +14.4 ps (FF +7.5 ps) | cts, 766df22 |
 | Partition at global route, SS | no negative slack, no overflow | setup -3.0 ps, hold +17.3 ps (FF +9.1 ps), no overflow | grt, 766df22 |
 | Partition insertion and port registers at SS | registers at ports within 5% of the period of their mean | insertion 230.2 ps, port registers 206.0 to 250.1 ps | cts, 766df22 |
+| Partition detailed route | no violation | 0 after 8 passes (98 minutes at 8 threads) | route, 766df22 |
+| Partition routed and extracted, SS and FF | no negative slack | setup -19.3 ps at SS (TNS -122.3 ps, 22 endpoints); hold +14.8 ps at SS, +6.1 ps at FF | final, a9cd85f, and `signoff run` |
+| Partition insertion and port registers, routed, SS | registers at ports within 5% of the period of their mean | insertion 224.4 ps, port registers 204.4 to 252.3 ps | final, a9cd85f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (-19.3 ps setup at SS in func and bist) and record (no row yet) fail, both listed in `signoff/pending`; IR 0.265% against 0.6%, power 14.8 mW, port register skew 27.8 ps | `signoff run signoff/lds_partition.toml`, ff75fa5 |
 | Top placed WNS at SS | -59 ps or better | +102.7 ps (hold +19.1 ps) | place, 766df22 |
 | Top after its tree, SS and FF | no negative slack | setup +11.1 ps; hold +3.1 ps at SS, -12.2 ps at FF (TNS -45.4 ps) | cts canonical2, a780bc1 |
 | Top port registers at SS | within 5% of the period of their mean | 523.1 to 584.5 ps around 561.6 ps | cts canonical2, a780bc1 |
 | Top global route | no overflow | 4,004 after 3 congestion passes of a probe (493,056 before the column merge) | probe, f9f5299 |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD 0.79%, VSS 1.08% | `make flat-ir` on the previous placed pair, 4f1c0a0 |
-| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`; all 48 shift through the placed netlists | `make scan-shift`, 10e1981 |
-| Memory BIST on the netlist | every planted fault found | 5 of 5 at both levels, placed netlists | `make bist-netlist`, 10e1981 |
+| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and a9cd85f |
+| Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and a9cd85f |
 
 What is closed and what is open
 -------------------------------
@@ -92,12 +102,22 @@ Closed in this pass:
 
 Open:
 
-- `signoff run` in full at either level. The partition's detailed route
-  and final stage are the first step to it, the top's route the second.
-- The top's routing. A probe of its global route left 4,004 overflows after
-  3 congestion passes, 2,750 of them on M7 at under 1% use, and each of the
-  router's extra passes took 2 to 3 minutes, so the stage was stopped. The
-  cause of the M7 overflow is not yet known.
+- The partition misses setup by 19.3 ps at SS on 22 endpoints (from
+  `g_bank[2].u_bank.reserved_far_reg` into the atomic operand registers),
+  and hold at FF is +6.1 ps, under the 10 ps left for flat timing. The ECO
+  that repaired both touched 926 nets, whose incremental global route
+  stopped on congestion and whose detailed route had over 1,000 violations
+  a third into its first pass, so the level's ECO file makes no change in
+  this pass (run record "Partition detailed routing").
+- The partition's detailed routing takes 98 minutes, most of it in the first
+  three passes at the south pin edge, where four fifths of the markers lie.
+- The top is not routed, has no GDS, and its sign-off run fails on every
+  layout check. Global route probes found M7 without capacity over the
+  partitions' M6 blockage; letting the router see M8 while closed to signals
+  took the overflow after 3 passes from 4,047 to 577 (run record "Top return
+  merge and global routing"). That change and a spread of the spine's centre,
+  where the rest of the overflow and most of the router's time lie, are not
+  yet in the flow.
 - The top's tree leaves hold at -12.2 ps at FF (TNS -45.4 ps) after 4,806
   leftover buffers, and adds 43% of cells to the placed top, most of them
   hold buffers on scan inputs one hop from a flop on another clock leaf.
@@ -108,7 +128,8 @@ Open:
   them to. The specification gives no figure of its own for them.
 - Flat timing has run only on development data (placement parasitics and
   scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
-  offer registers into the partitions, hold -46.0 ps. No routed data exists.
+  offer registers into the partitions, hold -46.0 ps. It needs the routed
+  top.
 - The flat IR figures rest on placed databases with placement parasitics,
   no fill or decap, and a top whose activity is only 15% traced: the
   harness's top netlist did not run the bench, and that was not followed
@@ -128,8 +149,8 @@ Open:
   controller's `granted` flop with 1.
 - The protocol models leave out the shared atomic units, which the bench's
   starvation run covers.
-- The scan shift and BIST simulations are two-state and zero-delay, and have
-  run on placed netlists only.
+- The scan shift and BIST simulations are two-state and zero-delay. At the
+  top they have run on the placed netlists only.
 
 Own checks
 ----------
