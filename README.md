@@ -35,12 +35,13 @@ specification, RTL freeze).
   all from make. Its full sign-off run fails on setup by 19.3 ps at SS
   (`signoff run`, ff75fa5: 26 checks pass, among them DRC, LVS, the
   bench on the final netlist, equivalence, crossings, IR at 0.265% and
-  clocks; slack and the missing run record fail, both in `signoff/pending`). The flow that built it is that of a9cd85f, run from a
-  checkout of that commit; HEAD's flow differs only in settings for the top,
-  and a rebuild of the partition at HEAD has not been run.
+  clocks; slack and the missing run record fail, both in
+  `signoff/pending`). The flow that built it is that of a9cd85f, run from
+  a checkout of that commit; HEAD's flow differs only in settings for the
+  top, and a rebuild of the partition at HEAD has not been run.
 - `lds_top` is synthesized with the column merge, placed and has a clock
   tree balanced to the partitions' insertion. It is not routed: its global
-  route did not finish in this pass, so it has no GDS and no sign-off run.
+  route did not finish in this pass, so it has no GDS.
 - The project's own checks exist. Scan shift and the netlist BIST have run
   on the partition's final netlist; the others on placed databases.
   `signoff run` in full has run at both levels; at the top it fails on every
