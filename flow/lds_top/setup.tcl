@@ -27,6 +27,12 @@ set clock_period 1176
 set min_routing_layer M2
 set max_routing_layer M7
 
+# The global router gives the top signal layer no capacity over a partition
+# wherever the partition blocks the layer below it, which closes M7 over two
+# thirds of each partition. Naming M8 to the router, with all of its capacity
+# taken away, opens M7 there and leaves M8 to the power grid.
+set route_cover_layer M8
+
 # scan: partitions hold ports 0 to 31, the top's clk chains take 32 to 46 and reg_clk 47
 set scan_enable test_scan_enable
 set scan_in test_scan_in

@@ -25,6 +25,10 @@ foreach corner {SS FF} {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+if {[info exists route_cover_layer]} {
+  set_routing_layers -signal $min_routing_layer-$route_cover_layer -clock $clock_min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $route_cover_layer 1.0
+}
 report_corners 5_3_eco_before
 
 # Record where each cell stands
@@ -70,7 +74,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 # Route the touched nets and check
 if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
 check_placement -verbose
 check_supplies

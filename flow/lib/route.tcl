@@ -23,6 +23,12 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Route globally
 pin_access
+
+# Give the router a closed layer above the top signal layer, where the level names one
+if {[info exists route_cover_layer]} {
+  set_routing_layers -signal $min_routing_layer-$route_cover_layer -clock $clock_min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $route_cover_layer 1.0
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_1_grt_before
