@@ -4,6 +4,7 @@ source flow/lib/views.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/fill.tcl
+source flow/lib/wires.tcl
 source flow/$level/clock.tcl
 
 # Hold buffers that repair may add, in percent of the level's instances,
@@ -120,17 +121,5 @@ if {[dict size $touched]} {
 check_placement -verbose
 check_supplies
 
-# Stop on any signal net of two or more pins that has no wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "ECO: [llength $unrouted] signal nets without wires, such as [lrange $unrouted 0 4]"
-}
-puts "Check: every signal net of two or more pins has a wire"
+check_signal_wires
 write_db $build/5_3_eco.odb

@@ -2,6 +2,7 @@
 
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
+source flow/lib/wires.tcl
 set case $::env(CASE)
 puts "Case: $case on $::env(PLACED_ODB)"
 
@@ -80,6 +81,12 @@ switch $case {
       }
     }
     check_supplies
+  }
+
+  unrouted_net {
+    # The placed database stands for a routed one whose wires were taken
+    # off: none of its signal nets has a wire
+    check_signal_wires
   }
 
   default {
