@@ -19,7 +19,24 @@ read_constraints $constraints/$main_mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Capacity held back on each layer, unless the level sets its own by layer
+if {![info exists route_layer_adjustments]} {
+  set route_layer_adjustments [list $min_routing_layer-$max_routing_layer 0.25]
+}
+dict for {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Congestion passes, and whether the level lets the global route end with
+# overflow for the detailed router to clear, unless the level sets them
+if {![info exists route_congestion_iterations]} {
+  set route_congestion_iterations 50
+}
+set congestion_flags {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  set congestion_flags -allow_congestion
+}
 
 # Route globally
 pin_access
@@ -29,7 +46,8 @@ if {[info exists route_cover_layer]} {
   set_routing_layers -signal $min_routing_layer-$route_cover_layer -clock $clock_min_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $route_cover_layer 1.0
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_1_grt_before
 
@@ -37,13 +55,13 @@ report_corners 5_1_grt_before
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+global_route -end_incremental {*}$congestion_flags -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$congestion_flags -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
