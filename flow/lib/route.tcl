@@ -5,6 +5,11 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/$level/clock.tcl
 
+# The level's own routing settings, read by this stage only
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
 # Hold buffers that repair may add, in percent of the level's instances,
 # unless the level sets its own budget
 if {![info exists hold_buffer_percent]} {
