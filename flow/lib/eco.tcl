@@ -6,6 +6,12 @@ source flow/lib/corners.tcl
 source flow/lib/fill.tcl
 source flow/$level/clock.tcl
 
+# Hold buffers that repair may add, in percent of the level's instances,
+# unless the level sets its own budget
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
 read_corner_views
 read_db $build/5_2_route.odb
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -19,14 +25,45 @@ foreach corner {SS FF} {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+if {[info exists route_cover_layer]} {
+  set_routing_layers -signal $min_routing_layer-$route_cover_layer -clock $clock_min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $route_cover_layer 1.0
+}
 report_corners 5_3_eco_before
+
+# A master's footprint: its size, every pin shape and every obstruction.
+# Flavours of one cell share it, so a swap between them keeps the wires.
+proc master_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    lappend shapes [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+set footprints {}
+proc footprint_of {master} {
+  global footprints
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    dict set footprints $name [master_footprint $master]
+  }
+  return [dict get $footprints $name]
+}
 
 # Record where each cell stands
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list {*}[$inst getLocation] [footprint_of [$inst getMaster]]]
 }
 
 # Make the level's changes between the incremental route's marks
@@ -36,13 +73,13 @@ source flow/$level/eco.tcl
 detailed_placement
 fill_rows
 
-# Take the wires off every net of a new, moved or resized cell, so that the
-# router routes them afresh
+# Take the wires off every net of a new or moved cell, or of one whose new
+# master has another footprint, so that the router routes them afresh
 set touched {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  set now [list {*}[$inst getLocation] [footprint_of [$inst getMaster]]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -64,7 +101,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 # Route the touched nets and check
 if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
 check_placement -verbose
 check_supplies
