@@ -39,7 +39,9 @@ proc master_footprint {master} {
     lappend shapes [$mterm getName]
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set layer [$box getTechLayer]
+        lappend shapes [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
