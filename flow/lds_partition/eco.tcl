@@ -27,7 +27,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {$inst eq "NULL"} continue
       set name [get_full_name $inst]
       if {[dict exists $candidates $name]} continue
-      set dbinst [$block findInst $name]
+      set dbinst [sta::sta_to_db_inst $inst]
       set master [$dbinst getMaster]
       if {[$master isSequential]} continue
       if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
@@ -41,15 +41,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {$clock} continue
       set swap [$db findMaster ${base}_ASAP7_75t_SL]
       if {$swap eq "NULL"} continue
-      dict set candidates $name ${base}_ASAP7_75t_SL
+      dict set candidates $name [list $inst ${base}_ASAP7_75t_SL]
     }
   }
   set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   puts [format "ECO round %d: worst setup slack at SS %.1f ps, %d paths under %.1f ps, %d cells to swap" \
     $round $worst [llength $ends] $eco_setup_target [dict size $candidates]]
   if {![dict size $candidates]} break
-  dict for {name cell} $candidates {
-    replace_cell [get_cells $name] [get_lib_cells $cell]
+  dict for {name swap} $candidates {
+    replace_cell {*}$swap
   }
   incr eco_swapped [dict size $candidates]
 }
