@@ -28,6 +28,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set name [get_full_name $inst]
       if {[dict exists $candidates $name]} continue
       set dbinst [sta::sta_to_db_inst $inst]
+      # a port's pin belongs to the top instance, which has no database cell
+      if {$dbinst eq "NULL"} continue
       set master [$dbinst getMaster]
       if {[$master isSequential]} continue
       if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
