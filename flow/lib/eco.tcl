@@ -68,10 +68,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [footprint_of [$inst getMaster]]]
 }
 
-# Make the level's changes between the incremental route's marks
+# The level's file defines eco_swaps, changes that keep every footprint,
+# and eco_changes, those that need placement and routing. The swaps go ahead
+# of the incremental route's marks, because the global router takes the
+# wires off every net of a cell whose master changes while it marks, and no
+# detailed route follows for them: the partition's first swap of 283 cells
+# inside the marks left 654 nets without wires.
+source flow/$level/eco.tcl
+if {[llength [info procs eco_swaps]]} {
+  eco_swaps
+}
 remove_fillers
 global_route -start_incremental
-source flow/$level/eco.tcl
+if {[llength [info procs eco_changes]]} {
+  eco_changes
+}
 detailed_placement
 fill_rows
 
@@ -108,4 +119,18 @@ if {[dict size $touched]} {
 }
 check_placement -verbose
 check_supplies
+
+# Stop on any signal net of two or more pins that has no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "ECO: [llength $unrouted] signal nets without wires, such as [lrange $unrouted 0 4]"
+}
+puts "Check: every signal net of two or more pins has a wire"
 write_db $build/5_3_eco.odb
