@@ -27,3 +27,5 @@ partition_cts4,2026-12-21,766df22,lds_partition,cts,-3.1,-3.1,7.5,,,4739.7,38929
 partition_grt4,2026-12-21,766df22,lds_partition,global route,-3.0,-8.7,9.1,0,,4760.9,39146,partition_detail_route.rst
 partition_droute4,2026-12-21,766df22,lds_partition,detailed route,,,,0,0,,,partition_detail_route.rst
 partition_final,2026-12-21,a9cd85f,lds_partition,final (signoff run),-19.3,-122.3,6.1,0,0,4760.9,39146,partition_detail_route.rst
+partition_eco1,2026-12-21,6ba4e7c,lds_partition,final,13.3,0,-13.3,0,,4760.9,39146,partition_eco.rst
+partition_eco2,2026-12-21,7c4dcf1,lds_partition,final,7.0,0,6.1,0,,4760.9,39146,partition_eco.rst
