@@ -1,22 +1,6 @@
-// Clock gate, tap cell and SRAM models
+// Tap cell and SRAM models (the clock gates are those of the scan shift check)
 
 `timescale 1ns/1ps
-
-module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
-  input CLK;
-  input ENA;
-  input SE;
-  output GCLK;
-  reg enable_latch;
-
-  // Latch the enable while the clock is low
-  always_latch begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-endmodule
 
 module TAPCELL_ASAP7_75t_L;
 endmodule

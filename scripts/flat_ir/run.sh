@@ -37,16 +37,25 @@ yosys -q -l "$out/sim/yosys.log" -p "$reads write_verilog -noattr $out/sim/liber
 {
   echo '/* verilator tracing_off */'
   echo '`timescale 1ns/1ps'
-  cat "$out/sim/liberty_cells.v" "$script_dir/cell_models.v"
+  cat "$out/sim/liberty_cells.v" "$script_dir/cell_models.v" "$script_dir/../scan_shift/clock_gate_cells.sv"
 } > "$out/sim/models.v"
 
 # Build the bench on the top's RTL and the partition's netlist in all eight places. Nets are
-# traced, the cells' insides are not, and yosys's names begin with an underscore.
+# traced, the cells' insides are not, and yosys's names begin with an underscore. A routed
+# netlist lists its decap, filler and tap cells, which have no pins and no Liberty function:
+# leave them out of the simulation (the power step reads every instance from the database).
 echo "flat_ir: gate-level bench on $partition_netlist"
+grep -Ev '^\s*(DECAP|FILLER|TAPCELL)[A-Za-z0-9_]*\s+\S+\s*\(\);\s*$' "$partition_netlist" \
+  > "$out/sim/partition_logic.v.new"
+if ! cmp -s "$out/sim/partition_logic.v.new" "$out/sim/partition_logic.v"; then
+  mv "$out/sim/partition_logic.v.new" "$out/sim/partition_logic.v"
+else
+  rm "$out/sim/partition_logic.v.new"
+fi
 rtl_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/lds_top.json"))["files"]
                                                   if not f.endswith("/lds_partition.sv")))')
-sources=("$partition_netlist" $rtl_files model/lds_ref_pkg.sv tb/lds_tb.sv "$script_dir/activity_dump.sv"
-  "$script_dir/cell_models.v")
+sources=("$out/sim/partition_logic.v" $rtl_files model/lds_ref_pkg.sv tb/lds_tb.sv "$script_dir/activity_dump.sv"
+  "$script_dir/cell_models.v" "$script_dir/../scan_shift/clock_gate_cells.sv")
 # Skip the build when the bench is newer than every source
 if [ -x "$out/sim/obj/bench" ] && [ -z "$(find "${sources[@]}" -newer "$out/sim/obj/bench")" ]; then
   echo "flat_ir: $out/sim/obj/bench is newer than its sources, not rebuilt"
@@ -54,7 +63,7 @@ else
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --trace-saif --trace-underscore -j "$threads" --Mdir "$out/sim/obj" --cc \
     --main --exe --prefix Vbench --top-module lds_tb -o bench --x-initial unique --x-assign unique \
-    --output-groups 4 --output-split-cfuncs 1000 -Imodel -Itb -Irtl "$out/sim/models.v" "$partition_netlist" \
+    --output-groups 4 --output-split-cfuncs 1000 -Imodel -Itb -Irtl "$out/sim/models.v" "$out/sim/partition_logic.v" \
     $rtl_files model/lds_ref_pkg.sv tb/lds_tb.sv "$script_dir/activity_dump.sv" > "$out/sim/verilate.log" 2>&1 \
     || { tail -5 "$out/sim/verilate.log" >&2; exit 1; }
   make -s -C "$out/sim/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \

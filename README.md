@@ -32,13 +32,16 @@ specification, RTL freeze).
 
 - `lds_partition` is routed with no violation left by the router, and has
   its final database, SPEF, netlist, GDS and views from the final database,
-  all from make. Its full sign-off run fails on setup by 19.3 ps at SS
-  (`signoff run`, ff75fa5: 26 checks pass, among them DRC, LVS, the
-  bench on the final netlist, equivalence, crossings, IR at 0.265% and
-  clocks; slack and the missing run record fail, both in
-  `signoff/pending`). The flow that built it is that of a9cd85f, run from
-  a checkout of that commit; HEAD's flow differs only in settings for the
-  top, and a rebuild of the partition at HEAD has not been run.
+  all from make. An ECO swapped 283 LVT cells on its setup paths to their
+  SLVT flavour, which has the same footprint, so no wire changed (run
+  record "Partition ECO"). Its full sign-off run (`signoff run`, 96cbed2 on
+  the database of 7c4dcf1) passes every check that applies; the run record
+  row was still missing in it, and is written by the run with `--record`.
+  The flow that built it is that of the branch partition-eco (7c4dcf1,
+  merged at f23b0f0): the flow that routed the partition (a9cd85f) with
+  main's ECO files. HEAD's stage files differ from it only in settings that
+  the partition leaves at their defaults and in the wiring check's move to a
+  file of its own.
 - `lds_top` is synthesized with the column merge, placed and has a clock
   tree balanced to the partitions' insertion. It is not routed: its global
   route did not finish in this pass, so it has no GDS.
