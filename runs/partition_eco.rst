@@ -121,3 +121,56 @@ Not done: HEAD's flow was not run on the partition from its clock tree
 onwards; its stage files differ from the branch's in settings that the
 partition does not set (defaults equal to the branch's values) and in the
 ECO check's move into its own file.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/lds_partition.toml -j 3`` on the ECO'd
+partition (76 minutes beside other jobs) failed only on its stale pending
+rows for setup, which nothing failed under any more, and left the record
+open. With those rows removed, ``signoff run
+signoff/lds_partition.toml -j 3 --record`` (2c00013) wrote runs/signoff.csv::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  lvs          7 of 7 items passed, 192 s
+    PASS  macros       7 of 7 items passed, 646 s
+    PASS  crossings    4 of 4 items passed, 712 s
+    PASS  routing      6 of 6 items passed, 827 s
+    PASS  parasitics   3 of 3 items passed, 1323 s
+    PASS  electrical   19 of 19 items passed, 1323 s
+    PASS  slack        51 of 51 items passed, 1324 s
+    PASS  corners      14 of 14 items passed, 1324 s
+    PASS  coverage     3 of 3 items passed, 1682 s
+    PASS  power        3 of 3 items passed, 2060 s
+    PASS  ir           2 of 2 items passed, 2176 s
+    PASS  bench        15 of 15 items passed, 2241 s
+    PASS  rtl          6 of 6 items passed, 2426 s
+    PASS  drc          3 of 3 items passed, 2748 s
+    PASS  gatesim      24 of 24 items passed, 2759 s
+    PASS  mutants      2 of 2 items passed, 3115 s
+    PASS  exceptions   3 of 3 items passed, 4527 s
+    PASS  clocks       15 of 15 items passed, 4528 s
+    PASS  constrained  26 of 26 items passed, 4528 s
+    PASS  sdc          29 of 29 items passed, 4531 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lds_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +9.7 ps and hold slack +6.4 ps over 20,227 timed
+endpoints, 14.82 mW on the workload at TT, IR drop 0.258% on VDD and 0.265%
+on VSS against 0.6% (ideal supplies on the M6 pin shapes), port register
+skew 27.8 ps at SS against 58.8 ps, mutants 30 of 30 (4 proved equivalent)
+and 15 of 20 in control logic, coverage 99.2% of lines and 98.7% of
+branches. The DRC deck ran on 36 of the die's 169 windows (sign-off's own
+sampling).
