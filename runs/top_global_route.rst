@@ -1,0 +1,134 @@
+Top global routing on the ECO'd partition views
+===============================================
+
+These runs take ``lds_top`` from its placement to global routing on the
+views of the ECO'd partition (record "Partition ECO"). The probes ran a
+copy of ``flow/lib/route.tcl``'s first global route on a placed database,
+with 4 threads, 10 congestion passes and ``-allow_congestion``; the flow
+ran ``make cts`` and then ``make final`` with 8 threads. All ran beside
+other jobs on the 15 cores.
+
+Before
+------
+
+The previous pass's probes (record "Top return merge and global
+routing") found that the global router gives M7, the top signal layer, no
+capacity over a partition wherever the partition blocks M6, and that
+naming M8 to the router with all of its capacity taken away opens M7 there.
+That change went into the flow at c31a582: M8 stays closed to signals, as
+the requirements keep it for power.
+
+Probes at placement (c31a582)
+-----------------------------
+
+Each top was placed from floorplan to ``3_place.odb`` in a separate tree,
+on the partition views of that morning (before the ECO), and routed
+globally with M8 named and closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Placement density
+     - Adjustment
+     - Overflow after 10 passes (M2 / M4 / M6 / other)
+     - Wire (um)
+     - Time
+     - Placed setup at SS
+   * - a
+     - 0.60
+     - 0.25 on M2 to M7
+     - 140 (40 / 37 / 60 / 3)
+     - 1,331,388
+     - 1,188 s
+     - +108.0 ps
+   * - b
+     - 0.48
+     - 0.25 on M2 to M7
+     - 129 (41 / 35 / 51 / 2)
+     - 1,389,580
+     - 1,382 s
+     - +52.7 ps
+   * - c
+     - 0.60
+     - 0.45 M2, 0.30 M3, 0.10 M4 to M7
+     - 179 (39 / 71 / 66 / 3)
+     - 1,326,147
+     - 920 s
+     - +108.0 ps
+
+Probe a's congestion report holds 114 markers, 93 of them horizontal
+within x 240 to 290 um and y 120 to 180 um: the 40 um spine between the
+middle columns and the partitions' edges beside it. The markers name the
+far return chain, the column merge's nets and the partition grants. There
+only M2, M4 and M6 run east-west. A lower density spread the cells but
+left the same wires crossing the same cut, for 4% more wire and 55 ps of
+setup; lower adjustments left more overflow on M4 and M6. Neither removes
+the cause, so the flow keeps density 0.60 and adjustment 0.25, and the top
+ends its global route after 20 passes with the rest for the detailed
+router (flow/lds_top/route.tcl, 9b7b900).
+
+Flow: clock tree (9b7b900)
+--------------------------
+
+``make cts LEVEL=lds_top THREADS=8`` on the ECO'd partition's views::
+
+    Timing: setup_worst_slack_SS_ps    24.3
+    Timing: hold_worst_slack_SS_ps     7.5
+    Timing: hold_worst_slack_FF_ps     5.8
+    Timing: insertion_mean_SS_ps       511.5
+    Timing: port_range_SS_ps           487.0 554.7
+    Timing: cells                      56153
+
+The leftover hold step added 4,212 buffers in six rounds. Hold at FF
+(-12.2 ps in the previous pass's tree) is met, with 5.8 ps.
+
+Flow: global route (9b7b900)
+----------------------------
+
+The first route and its 20 congestion passes took 75 minutes, the later
+passes 3 to 6 minutes each, and ended with::
+
+    Total          7800669       2215037           28.40%             6 /  4 / 160
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+147 of the 150 markers are horizontal, in the same spine region as in the
+probes, and spread east along the spine to x 400 um. Timed on the global
+route's parasitics before repair::
+
+    Timing: setup_worst_slack_SS_ps    -423.0
+    Timing: hold_worst_slack_SS_ps     -113.8
+    Timing: hold_worst_slack_FF_ps     -179.5
+    Timing: insertion_range_SS_ps      492.6 762.4
+    Timing: port_skew_SS_ps            147.2
+
+against 474.0 to 554.7 ps of insertion after the tree. The worst paths end
+at partition pins behind single nets with hundreds of picoseconds of wire::
+
+    1    8.9   14.1   20.8 1026.5 ^ wire5423/Y (BUFx12f_ASAP7_75t_L)
+              2588.4  859.2 1994.3 ^ u_partition_4/test_scan_in[2] (lds_partition)
+    6  140.6   47.4   63.0  810.1 ^ place17398/Y (BUFx10_ASAP7_75t_L)
+              3115.8 1035.2 1845.3 ^ u_partition_4/offer_data[483] (lds_partition)
+
+Diagnosis. The clock tree's arrivals spread by 270 ps on the routed
+estimate where the tree had balanced them within 81 ps, so the setup and
+hold misses come largely from clock nets, and partly from long data nets,
+that the router took far round the crowded spine or onto thin layers. Which
+of the two it was, net by net, was not read. The router also took the
+non-default rule off the clock roots (``GRT-0273`` for ``clknet_0_clk``
+and ``clknet_0_u_reg_file.read_clk``), each time starting its passes again.
+The root cause is the crowding of the spine's east-west tracks: the plan's
+track budget for each cut between columns (about 1,490 wires against 2,600
+tracks, 57%) leaves out the spine's own cells and repeaters, and the column
+merge's chains carry more wires than the plan's 528 where they cross the
+middle.
+
+At the stop, the stage was in its incremental global route after
+``repair_design`` (118 buffers on 167 nets, 183 slew misses found), which had
+run for over 40 minutes. No 5_1_grt.odb was written.
+
+Next. Route the clock nets ahead of the signals, so that they keep their
+layers and rule; and give the spine the tracks it needs, by a taller spine
+(the plan's 40 um is a first figure) or by moving part of the east-west
+traffic onto the partitions' M6 bands with the merge's cells under them.
+Judge both at global route, by overflow and by the clock arrivals' spread.

@@ -18,7 +18,7 @@ port columns at the west and east edges. Cell density is in grey.
 
 ![Routed lds_partition](runs/lds_partition_gds.png)
 
-The routed partition's GDS (125 x 125 um, commit a9cd85f): the eight SRAMs
+The routed partition's GDS (125 x 125 um, built at 7c4dcf1): the eight SRAMs
 along the north edge, which the kit ships as empty cells, the top's M6 bands
 free of the partition's wires, and the cells and their wiring below. The
 placement density of the same run is in `runs/lds_partition_grt.png`.
@@ -26,30 +26,43 @@ placement density of the same run is in `runs/lds_partition_grt.png`.
 Status
 ------
 
-The design is not signed off. This is the first full pass from RTL towards
-GDS, run to find the misses. The RTL is frozen at f9f5299 (the
-specification, RTL freeze).
+The design is not signed off as a whole. `lds_partition` is: its full
+sign-off run ends in SIGNOFF PASS. `lds_top` is placed and has its clock
+tree, but is not routed. This is the first full pass from RTL towards GDS,
+run to find the misses. The RTL is frozen at f9f5299 (the specification,
+RTL freeze).
 
 - `lds_partition` is routed with no violation left by the router, and has
   its final database, SPEF, netlist, GDS and views from the final database,
-  all from make. An ECO swapped 283 LVT cells on its setup paths to their
-  SLVT flavour, which has the same footprint, so no wire changed (run
-  record "Partition ECO"). Its full sign-off run (`signoff run`, 96cbed2 on
-  the database of 7c4dcf1) passes every check that applies; the run record
-  row was still missing in it, and is written by the run with `--record`.
-  The flow that built it is that of the branch partition-eco (7c4dcf1,
-  merged at f23b0f0): the flow that routed the partition (a9cd85f) with
-  main's ECO files. HEAD's stage files differ from it only in settings that
-  the partition leaves at their defaults and in the wiring check's move to a
-  file of its own.
-- `lds_top` is synthesized with the column merge, placed and has a clock
-  tree balanced to the partitions' insertion. It is not routed: its global
-  route did not finish in this pass, so it has no GDS.
-- The project's own checks exist. Scan shift and the netlist BIST have run
-  on the partition's final netlist; the others on placed databases.
-  `signoff run` in full has run at both levels; at the top it fails on every
-  layout check for want of a routed top, and `signoff/pending` lists each
-  miss with its figure or reason.
+  all from make. Its ECO swapped 283 LVT cells on its setup paths to their
+  SLVT flavour, which has the same footprint, so no wire changed: setup at
+  SS went from -19.3 to +7.0 ps (run record "Partition ECO").
+  `signoff run signoff/lds_partition.toml --record` at 2c00013: SIGNOFF
+  PASS, 27 checks pass, among them DRC, LVS, the bench on the final
+  netlist, equivalence, crossings, slack (setup +9.7 ps, hold +6.4 ps), IR
+  (0.265%), power (14.82 mW) and clocks; `runs/signoff.csv` holds its
+  figures (9e73273). The database was built by the branch partition-eco
+  (7c4dcf1, merged at f23b0f0): the flow that routed the partition
+  (a9cd85f) with main's ECO files. HEAD's flow was started on the partition
+  and stopped after its first detailed route pass, to free the cores for
+  the top: its clock tree database differed from the branch's in 3 bytes
+  of 21.6 MB, its global route's timing lines were equal, and its first
+  pass left the same 11,824 violations.
+- `lds_top` is synthesized with the column merge, placed, and has a clock
+  tree balanced to the partitions' final insertion, with hold met at both
+  corners (setup +24.3 ps at SS, hold +7.5 ps at SS and +5.8 ps at FF,
+  9b7b900). Its global route ended 20 congestion passes with 160
+  overflows in the spine, and the clock arrivals spread from 474 to 762 ps
+  on its parasitics; the stage was still repairing at the stop, so the top
+  has no routed database, GDS or SPEF (run record "Top global routing on
+  the ECO'd partition views").
+- The project's own checks exist. Scan shift and the netlist BIST pass on
+  the partition's final netlist; the top's ran on its placed netlist. Flat
+  IR ran on the top's clock tree database with the final partition (see
+  the table). Flat timing needs the routed top and has run only on
+  development data. `signoff run` in full at the top fails on every layout
+  check for want of a routed top, and `signoff/pending` lists each of its
+  misses with its figure or reason.
 
 Figures are from the commits named in the table. `runs/runs.csv` lists every
 run that decided something, and the run records beside it give the tool's
@@ -63,34 +76,38 @@ own lines.
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
 | Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80 |
 | Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make mutants`, f9f5299 |
-| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30, 15 of 20 | `make ci`, 2c568ce |
+| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 30 of 30 (4 more proved equivalent), 15 of 20 | `signoff run` in full, 2c00013 |
 | Four-state simulation | no control output unknown after reset | none at either level | `make four-state`, fadff80 |
 | Protocol models | each under 5 minutes, no error | both pass, no refusal without bound | `make model`, cc13520 |
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
 | Top cells at synthesis | 32,000 at most | 32,319 | flow synthesis, f9f5299 |
 | Partition start utilization | 46% | 45.8% | `scripts/start_utilization.tcl`, 6cfaa82 |
-| SLVT share | at most 28% of the cells | partition 5.3% (final), top 3.7% (placed), whole design 5.1% | `scripts/cell_share.tcl`, a9cd85f |
+| SLVT share | at most 28% of the cells | partition 6.0% (final, after the ECO), top 3.0% (clock tree), whole design 5.5% | `scripts/cell_share.tcl` on 7c4dcf1's partition and 9b7b900's top |
 | Partition placed WNS at SS | -59 ps or better | -4.5 ps (TNS -16.6 ps, hold +18.5 ps) | place at density 0.50, 766df22 |
 | Partition after its tree, SS | no negative slack | setup -3.1 ps, hold +14.4 ps (FF +7.5 ps) | cts, 766df22 |
 | Partition at global route, SS | no negative slack, no overflow | setup -3.0 ps, hold +17.3 ps (FF +9.1 ps), no overflow | grt, 766df22 |
 | Partition insertion and port registers at SS | registers at ports within 5% of the period of their mean | insertion 230.2 ps, port registers 206.0 to 250.1 ps | cts, 766df22 |
 | Partition detailed route | no violation | 0 after 8 passes (98 minutes at 8 threads) | route, 766df22 |
-| Partition routed and extracted, SS and FF | no negative slack | setup -19.3 ps at SS (TNS -122.3 ps, 22 endpoints); hold +14.8 ps at SS, +6.1 ps at FF | final, a9cd85f, and `signoff run` |
-| Partition insertion and port registers, routed, SS | registers at ports within 5% of the period of their mean | insertion 224.4 ps, port registers 204.4 to 252.3 ps | final, a9cd85f |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (-19.3 ps setup at SS in func and bist) and record (no row yet) fail, both listed in `signoff/pending`; IR 0.265% against 0.6%, power 14.8 mW, port register skew 27.8 ps | `signoff run signoff/lds_partition.toml`, ff75fa5 |
-| Top placed WNS at SS | -59 ps or better | +102.7 ps (hold +19.1 ps) | place, 766df22 |
-| Top after its tree, SS and FF | no negative slack | setup +11.1 ps; hold +3.1 ps at SS, -12.2 ps at FF (TNS -45.4 ps) | cts canonical2, a780bc1 |
-| Top port registers at SS | within 5% of the period of their mean | 523.1 to 584.5 ps around 561.6 ps | cts canonical2, a780bc1 |
-| Top global route | no overflow | 4,004 after 3 congestion passes of a probe (493,056 before the column merge) | probe, f9f5299 |
+| Partition routed and extracted, SS and FF | no negative slack | setup +7.0 ps at SS after the ECO (-19.3 ps before it); hold +14.9 ps at SS, +6.1 ps at FF | final, 7c4dcf1 |
+| Partition insertion and port registers, routed, SS | registers at ports within 5% of the period of their mean | insertion 224.4 ps, port registers 204.4 to 252.3 ps | final, 7c4dcf1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +9.7 ps, hold +6.4 ps, IR 0.265% against 0.6%, power 14.82 mW, port register skew 27.8 ps at SS against 58.8 ps | `signoff run signoff/lds_partition.toml --record`, 2c00013 |
+| Top placed WNS at SS | -59 ps or better | +106.1 ps (hold +18.8 ps) on the ECO'd partition views | place, 9b7b900 |
+| Top after its tree, SS and FF | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
+| Top port registers at SS | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
+| Top global route | no overflow | 160 after 20 congestion passes; clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS on its parasitics, before repair | grt (stopped while repairing), 9b7b900 |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD 0.79%, VSS 1.08% | `make flat-ir` on the previous placed pair, 4f1c0a0 |
-| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and a9cd85f |
-| Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and a9cd85f |
+| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
+| Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 
 What is closed and what is open
 -------------------------------
 
 Closed in this pass:
 
+- `lds_partition` signs off: SIGNOFF PASS in a full run, with its figures
+  in `runs/signoff.csv`. Its setup miss of 19.3 ps was repaired by swapping
+  283 cells to SLVT on the routed database, with no wire touched (run
+  record "Partition ECO").
 - RTL freeze at f9f5299. Its last change merges the return data column by
   column, after the top's global route overflowed on the flat merge (run
   record "Top return merge and global routing").
@@ -99,49 +116,59 @@ Closed in this pass:
   and flat IR, each as a script with its damaged inputs (see Own checks).
 - Coverage in CI, through sign-off's own check.
 - The flow's stages to the final database and GDS, each with a content
-  stamp, and `make signoff` over both levels.
+  stamp, and `make signoff` over both levels. The ECO stage keeps the wires
+  of cells swapped to a master of the same footprint, and stops on any
+  signal net without wires (seen failing on a placed database).
 - The top's flow-only multicycle on `test_scan_enable` is gone. The flow
   mode launches the enable from a 10 ns shift clock on the `clk` pin,
   physically exclusive with `clk`.
+- The top's tree now meets hold at both corners (+7.5 ps at SS, +5.8 ps at
+  FF).
 
 Open:
 
-- The partition misses setup by 19.3 ps at SS on 22 endpoints (from
-  `g_bank[2].u_bank.reserved_far_reg` into the atomic operand registers),
-  and hold at FF is +6.1 ps, under the 10 ps left for flat timing. The ECO
-  that repaired both touched 926 nets, whose incremental global route
-  stopped on congestion and whose detailed route had over 1,000 violations
-  a third into its first pass, so the level's ECO file makes no change in
-  this pass (run record "Partition detailed routing").
+- The top is not routed, has no GDS, and its sign-off run fails on every
+  layout check. Its global route leaves about 150 overflows in the spine
+  between the middle columns, where only M2, M4 and M6 run east-west; on
+  that route the clock arrivals spread from 474 to 762 ps and setup at SS
+  reads -423 ps before repair, and the router took the non-default rule off
+  two clock roots. Neither a lower placement density nor lower layer
+  adjustments removed the overflow (run record "Top global routing on the
+  ECO'd partition views"). Not yet tried: routing the clock nets ahead of
+  the signals, a taller spine, and moving east-west traffic onto the
+  partitions' M6 bands.
+- The top's global route takes 75 minutes for 20 passes and its repair's
+  incremental routes longer still, so a top run from placement to GDS does
+  not fit a working session until the spine's crowding is solved.
 - The partition's detailed routing takes 98 minutes, most of it in the first
   three passes at the south pin edge, where four fifths of the markers lie.
-- The top is not routed, has no GDS, and its sign-off run fails on every
-  layout check. Global route probes found M7 without capacity over the
-  partitions' M6 blockage; letting the router see M8 while closed to signals
-  took the overflow after 3 passes from 4,047 to 577 (run record "Top return
-  merge and global routing"). That change and a spread of the spine's centre,
-  where the rest of the overflow and most of the router's time lie, are not
-  yet in the flow.
-- The top's tree leaves hold at -12.2 ps at FF (TNS -45.4 ps) after 4,806
-  leftover buffers, and adds 43% of cells to the placed top, most of them
-  hold buffers on scan inputs one hop from a flop on another clock leaf.
-  Ordering the chains by clock leaf after the tree was not tried.
-- The top's port registers lie 38.5 ps below and 22.9 ps above their mean
-  arrival at SS. That is inside 5% of the period, which sign-off's clocks
-  check takes, but not inside the 30 ps that the flat timing script holds
-  them to. The specification gives no figure of its own for them.
+- HEAD's flow was not run on the partition to the end: the run was stopped
+  after its first detailed route pass, whose figures equalled the branch
+  build's (see Status).
+- The partition's hold at FF is +6.1 ps (+6.4 ps in sign-off). Flat timing
+  in a similar block has read hold 4 to 6 ps worse than the block alone, so
+  the margin is thin; flat timing on routed data has not run.
+- The top's tree stage adds 46% of cells to the placed top (56,153 against
+  38,510), most of them hold buffers (4,212 in the leftover step alone),
+  which the previous pass found on scan inputs one hop from a flop on
+  another clock leaf. Ordering the chains by
+  clock leaf after the tree was not tried.
+- The top's port registers lie within 5% of the period of their mean
+  arrival at SS after the tree (487.0 to 554.7 ps around 511.5 ps), which
+  sign-off's clocks check takes, but not within the 30 ps that the flat
+  timing script holds them to. The specification gives no figure of its own
+  for them.
 - Flat timing has run only on development data (placement parasitics and
   scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
   offer registers into the partitions, hold -46.0 ps. It needs the routed
   top.
-- The flat IR figures rest on placed databases with placement parasitics,
-  no fill or decap, and a top whose activity is only 15% traced: the
-  harness's top netlist did not run the bench, and that was not followed
-  up. The drop analysis fed from the database's bump pins holds every M9
-  strap a pin touches at the supply, so the script feeds the bump sites.
+- The flat IR figures rest on databases before routing (the top's clock
+  tree database in the latest run), with no fill or decap at the top, and
+  a top whose activity is only partly traced: ports of the far unit are
+  taken at activity 0.5.
 - The lock's goal for FP32 atomics is 16 lanes a cycle at the top; the
   requirements accept 8 with 2 atomic units, which the partition has. The
-  goals check will list it as a miss.
+  goals check lists it as a miss.
 - The partition's cell count stays above the plan's 25,000 (33,382 at
   synthesis). No function was cut.
 - The FP32 adder's far path has an unreachable underflow branch, proved by
