@@ -29,9 +29,9 @@ partition_droute4,2026-12-21,766df22,lds_partition,detailed route,,,,0,0,,,parti
 partition_final,2026-12-21,a9cd85f,lds_partition,final (signoff run),-19.3,-122.3,6.1,0,0,4760.9,39146,partition_detail_route.rst
 partition_eco1,2026-12-21,6ba4e7c,lds_partition,final,13.3,0,-13.3,0,,4760.9,39146,partition_eco.rst
 partition_eco2,2026-12-21,7c4dcf1,lds_partition,final,7.0,0,6.1,0,,4760.9,39146,partition_eco.rst
-top_probe_a,2026-12-21,c31a582,lds_top,global route probe,108.0,0,,140,,,,top_global_route.rst
-top_probe_b,2026-12-21,c31a582,lds_top,global route probe,52.7,0,,129,,,,top_global_route.rst
-top_probe_c,2026-12-21,c31a582,lds_top,global route probe,108.0,0,,179,,,,top_global_route.rst
+top_probe_a,2026-12-21,c31a582,lds_top,global route probe (WNS of its placement),108.0,0,,140,,,,top_global_route.rst
+top_probe_b,2026-12-21,c31a582,lds_top,global route probe (WNS of its placement),52.7,0,,129,,,,top_global_route.rst
+top_probe_c,2026-12-21,c31a582,lds_top,global route probe (WNS of its placement),108.0,0,,179,,,,top_global_route.rst
 top_place5,2026-12-21,9b7b900,lds_top,place,106.1,0,18.8,,,,38510,top_global_route.rst
 top_cts5,2026-12-21,9b7b900,lds_top,cts,24.3,0,5.8,,,8301.7,56153,top_global_route.rst
 top_grt5,2026-12-21,9b7b900,lds_top,global route (before repair),-423.0,,-179.5,160,,8301.7,56153,top_global_route.rst
