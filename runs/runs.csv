@@ -35,3 +35,4 @@ top_probe_c,2026-12-21,c31a582,lds_top,global route probe (WNS of its placement)
 top_place5,2026-12-21,9b7b900,lds_top,place,106.1,0,18.8,,,,38510,top_global_route.rst
 top_cts5,2026-12-21,9b7b900,lds_top,cts,24.3,0,5.8,,,8301.7,56153,top_global_route.rst
 top_grt5,2026-12-21,9b7b900,lds_top,global route (before repair),-423.0,,-179.5,160,,8301.7,56153,top_global_route.rst
+flat_ir_cts,2026-12-21,513877c,lds_top,flat IR (top clock tree with final partition),,,,,,,,flat_ir.rst

@@ -1,0 +1,58 @@
+Flat IR drop of the top's clock tree database with the final partition
+=======================================================================
+
+``scripts/flat_ir/run.sh build/lds_top/4_cts.odb build/lds_partition/6_final.odb``
+at 513877c, with 4 threads: the top's clock tree database of 9b7b900 and the
+ECO'd partition's final database of 7c4dcf1, all eight placements in one
+flat database, each rail fed at its 33 bumps.
+
+The first try stopped in verilation: the partition's final netlist lists its
+decap, filler and tap cells, which have no Liberty function, and a clock gate
+that repair had sized to ICGx4, which the script's own models left out. The
+script now leaves the physical cells out of the simulation and uses the scan
+shift check's clock gate models of every size (513877c).
+
+Its own lines::
+
+    flat_ir: top             63062 instances, logic 22.03 mW, 0 SRAMs at workload
+    flat_ir: u_partition_0   94003 instances, logic 10.36 mW, 8 SRAMs at workload
+    flat_ir: u_partition_1   94003 instances, logic 10.28 mW, 8 SRAMs at workload
+    flat_ir: u_partition_2   94003 instances, logic 10.80 mW, 8 SRAMs at workload
+    flat_ir: u_partition_3   94003 instances, logic 10.76 mW, 8 SRAMs at workload
+    flat_ir: u_partition_4   94003 instances, logic 10.22 mW, 8 SRAMs at workload
+    flat_ir: u_partition_5   94003 instances, logic 10.11 mW, 8 SRAMs at workload
+    flat_ir: u_partition_6   94003 instances, logic 10.64 mW, 8 SRAMs at workload
+    flat_ir: u_partition_7   94003 instances, logic 10.62 mW, 8 SRAMs at workload
+    flat_ir: 64 SRAMs at 1.60 mW, logic 105.82 mW, analysed at 1.25 x: 260.27 mW, 371.8 mA
+    placement          VDD mV    VDD %     VSS mV    VSS %  result
+    top                  4.74    0.678       5.91    0.845  PASS
+    u_partition_0        4.88    0.697       5.31    0.758  PASS
+    u_partition_1        4.94    0.705       5.29    0.755  PASS
+    u_partition_2        4.46    0.637       5.19    0.742  PASS
+    u_partition_3        5.12    0.731       5.33    0.761  PASS
+    u_partition_4        4.98    0.711       5.11    0.730  PASS
+    u_partition_5        4.98    0.711       5.27    0.753  PASS
+    u_partition_6        5.03    0.719       5.27    0.752  PASS
+    u_partition_7        5.10    0.729       5.20    0.743  PASS
+    flat_ir: results in build/flat_ir_cts/flat_ir.csv, limit 3.0% of 0.7 V on each rail
+    power: lds_tb/dut/u_partition_0: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_1: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_2: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_3: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_4: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_5: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_6: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut/u_partition_7: 1406 pins read by the timer (1406 ports), 39163 of 39163 driven nets (100.0%) set from the trace
+    power: lds_tb/dut: 8621 pins read by the timer (1629 ports), 6290 of 59986 driven nets (10.5%) set from the trace
+
+Every placement stays within 3% on each rail: the worst drop is 0.731% on
+VDD (u_partition_3) and 0.845% on VSS (a top input buffer at the east
+edge), at 1.25 times
+the workload's power with 1.6 mW for each SRAM. The previous run, on the
+placed pair of 4f1c0a0, read 0.79% and 1.08%.
+
+Limits of this run: the top has its clock tree but no routing, fill or
+decap; the partition's cells are the routed ones with their fill and decap.
+Of the top's own driven nets only 10.5% take their activity from the
+workload's trace; the others are not set from it, and the ports are taken
+at an activity of 0.5, so the top's 22.0 mW is an estimate.

@@ -95,7 +95,7 @@ own lines.
 | Top after its tree, SS and FF | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top global route | no overflow | 160 after 20 congestion passes; clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS on its parasitics, before repair | grt (stopped while repairing), 9b7b900 |
-| Flat IR drop at 1.25 times peak | 3% a rail | VDD 0.79%, VSS 1.08% | `make flat-ir` on the previous placed pair, 4f1c0a0 |
+| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 
@@ -162,10 +162,10 @@ Open:
   scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
   offer registers into the partitions, hold -46.0 ps. It needs the routed
   top.
-- The flat IR figures rest on databases before routing (the top's clock
-  tree database in the latest run), with no fill or decap at the top, and
-  a top whose activity is only partly traced: ports of the far unit are
-  taken at activity 0.5.
+- The flat IR figures rest on the top's clock tree database, with no
+  routing, fill or decap at the top, and a top whose activity is only
+  partly traced: 10.5% of its driven nets take their activity from the
+  workload, and its ports are taken at 0.5.
 - The lock's goal for FP32 atomics is 16 lanes a cycle at the top; the
   requirements accept 8 with 2 atomic units, which the partition has. The
   goals check lists it as a miss.
