@@ -168,10 +168,13 @@ every bench cover below passes. The covers marked pending have not run.
        about 1,420 usable horizontal tracks with a 20 um spine.
      - major
      - The spine is 40 um high, giving 2,624 tracks (57% used), and the
-       specification keeps the track budget per layer.
+       specification keeps the track budget per layer. The top's global
+       route at 40 um left 160 overflows in the spine's middle, so the flow
+       raised the spine to 52 um (3,061 tracks).
      - The top's global route without overflow, and its congestion map in
-       the run record. Pending, because the top's flow has not reached
-       global routing.
+       the run record "Top global routing on the ECO'd partition views": a
+       probe of the placed top at 52 um routed without overflow after 2
+       passes. The flow's own global route at 52 um is pending.
    * - R11. The top was sized too small
      - The top's named registers are about 10,500 flops (reorder buffers
        4,096, retry payload 3,392, and the port, skid, response and merge

@@ -6,7 +6,7 @@ Kowloon-LDS is delivered as one hard block, ``lds_top``, with the eight
 pair. The near unit connects on the west edge, the far unit's link on the east
 edge, and the register port and test ports on the south edge, with ``clk``
 and ``rst_n`` at the south centre. The flow's placement of the top gives a die
-of 558.144 x 303.210 um. The LEF that comes with the views has the final
+of 558.144 x 315.090 um. The LEF that comes with the views has the final
 outline.
 
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.

@@ -929,8 +929,9 @@ buffers and the retry storage are at the spine's two ends.
      - 46% utilization, see below
    * - Spine
      - 40 um high
-     - 40.230 um high
-     - East-west track budget, see below
+     - 52.110 um high
+     - East-west track budget, see below; raised after the top's global
+       route
    * - End columns
      - 20 um wide
      - 20.304 um wide
@@ -941,7 +942,7 @@ buffers and the retry storage are at the spine's two ends.
      - Limit 10 um, see below
    * - Die
      - 506 x 276 um
-     - 558.144 x 303.210 um
+     - 558.144 x 315.090 um
      - 20 + 4 x 112 + 3 x 6 + 20 = 506 um wide, 6 + 112 + 40 + 112 + 6 =
        276 um high (0.140 mm²)
 
@@ -1049,7 +1050,19 @@ The buses take 1,490 of 2,624 tracks, or 57%, before the spine's own cells,
 repeaters and grid vias. If 75% of the raw tracks are taken as usable, 1,968
 tracks are usable and the buses fill 76% of them. A 20 um spine would give
 416 M4 and 312 M6 tracks, 1,894 in all and about 1,420 usable, which is fewer
-than the buses need. This sets the spine at 40 um.
+than the buses need. This set the spine at 40 um in the plan.
+
+The flow raises it to 52 um. With the column merge the chains carry more
+than the plan's 528 return wires where they cross the middle of the spine,
+and the spine's own cells take tracks that the budget left out. At 40 um the
+top's global route left 150 to 160 overflows on M2, M4 and M6 between the
+middle columns after 20 congestion passes, and on its parasitics the clock
+arrivals spread from 474 to 762 ps. A lower placement density and lower
+layer adjustments left as many. At 52 um a probe of the placed top routed
+without overflow after 2 passes, for 41 ps less setup slack at placement
+(run record "Top global routing on the ECO'd partition views"). M4 and M6
+in a 52 um spine give 1,083 and 812 tracks, which with the bands' 1,166
+make 3,061 at a cut, against 2,624 at 40 um.
 
 Channels and end columns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1070,8 +1083,8 @@ Power grid
 ----------
 
 The package bumps sit on a 50 um pitch in a VDD and VSS checkerboard over the
-whole die, about 50 sites on the planned die of 506 x 276 um and about 68 on
-the flow's die of 558 x 303 um. M9 (vertical) and M8 (horizontal) straps
+whole die, about 50 sites on the planned die of 506 x 276 um and 66 on the
+flow's die of 558 x 315 um. M9 (vertical) and M8 (horizontal) straps
 form a dense mesh through the bump sites. M7 straps join that mesh to
 the top's cells and to the partitions' M6 straps. The spine and the end
 columns have M1 and M2 rails.

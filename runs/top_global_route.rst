@@ -123,12 +123,35 @@ tracks, 57%) leaves out the spine's own cells and repeaters, and the column
 merge's chains carry more wires than the plan's 528 where they cross the
 middle.
 
-At the stop, the stage was in its incremental global route after
-``repair_design`` (118 buffers on 167 nets, 183 slew misses found), which had
-run for over 40 minutes. No 5_1_grt.odb was written.
+The stage's ``repair_design`` put 118 buffers on 167 nets (183 slew misses
+found), its incremental global route took about 50 minutes, and
+``repair_timing`` had brought setup at SS to -175.5 ps (TNS -135.2 ns) after
+830 iterations when the run was stopped for the fix below. No 5_1_grt.odb
+was written.
 
-Next. Route the clock nets ahead of the signals, so that they keep their
-layers and rule; and give the spine the tracks it needs, by a taller spine
-(the plan's 40 um is a first figure) or by moving part of the east-west
-traffic onto the partitions' M6 bands with the merge's cells under them.
-Judge both at global route, by overflow and by the clock arrivals' spread.
+Probe spine52: a 52 um spine (9b7b900 with the spine changed)
+-------------------------------------------------------------
+
+The top placed again with a spine of 52.110 um in place of 40.230 um, which
+makes the die 558.144 x 315.090 um (placed setup +65.1 ps, hold +19.1 ps),
+and the probe of run a (10 passes allowed, M8 named and closed)::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 1/10
+    [INFO GRT-0102] Start extra iteration 2/10
+    M4             1368816        537192           39.25%             0 /  0 /  0
+    M6             1281672        218485           17.05%             0 /  0 /  0
+    Total          8725197       2157020           24.72%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1327216 um
+    probe: global_route took 87 s
+
+No overflow after 2 passes, in 87 s, against 140 after 10 passes and 1,188 s
+at 40 um, with the same wire length. The placed setup slack falls from
++106.1 to +65.1 ps, since the partitions' pins lie 12 um further apart.
+
+Fix. The top's floorplan sets the spine at 52 um (flow/lds_top/floorplan.tcl),
+the specification records the change and its reason (Floorplan), and the
+bump feed points of the taller die are generated again into
+signoff/lds_top.power.toml. The top's flow was started again from its
+floorplan. Still to do: route the clock nets ahead of the signals, if the
+clock arrivals still spread at global route.

@@ -34,9 +34,14 @@ set column_width [snap_up 20.0 $column_grid]
 set partition_pitch [snap_up [expr {$partition_width + 6.0}] $column_grid]
 set channel [expr {$partition_pitch - $partition_width}]
 
-# Rows of the spine and the edge channels
+# Rows of the spine and the edge channels. The spine is 52 um high, not the
+# plan's 40: at 40 um the global route left 150 to 160 overflows on the
+# east-west layers between the middle columns after 20 passes, and spread
+# the clock arrivals to 762 ps; at 52 um a probe routed without overflow
+# after 2 passes (run record "Top global routing on the ECO'd partition
+# views").
 set edge_channel [snap_up 6.0 $row_height]
-set spine_height [snap_up 40.0 $row_height]
+set spine_height [snap_up 52.0 $row_height]
 set south_y $edge_channel
 set spine_low [snap_up [expr {$south_y + $partition_height}] $row_height]
 set spine_high [expr {$spine_low + $spine_height}]

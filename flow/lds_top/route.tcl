@@ -1,10 +1,10 @@
 # Top global routing settings
 
-# The return chains and the offer buses cross the 40 um spine between the
-# middle columns, where only M2, M4 and M6 run east-west. Probes of the
-# placed top (10 passes, M8 named) left 140 overflows there and gained about
-# 10 a pass at two minutes a pass; a placement density of 0.48 left 129 for
-# 55 ps of setup, and lower adjustments on M4 to M7 left 179. Let the global
-# route end after 20 passes with the rest for the detailed router.
+# The return chains and the offer buses cross the spine between the middle
+# columns, where only M2, M4 and M6 run east-west. With the plan's 40 um
+# spine, 20 passes left 160 overflows there at two to six minutes a pass;
+# with the 52 um spine a probe routed without overflow after 2 passes. The
+# bound on passes, with the rest left for the detailed router, stays, so
+# that a crowded run still reaches detailed routing in a working session.
 set route_congestion_iterations 20
 set route_allow_congestion 1
