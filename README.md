@@ -12,7 +12,8 @@ power grid from the package bumps.
 
 ![Placed lds_top](runs/lds_top_placed.png)
 
-The placed top (558 x 303 um, commit 766df22): the eight partitions facing
+The placed top with the plan's 40 um spine (558 x 303 um, commit 766df22;
+the spine is now 52 um and the die 558 x 315 um): the eight partitions facing
 the spine, whose two ends hold the reorder buffers and retry storage, and the
 port columns at the west and east edges. Cell density is in grey.
 
@@ -48,14 +49,17 @@ RTL freeze).
   the top: its clock tree database differed from the branch's in 3 bytes
   of 21.6 MB, its global route's timing lines were equal, and its first
   pass left the same 11,824 violations.
-- `lds_top` is synthesized with the column merge, placed, and has a clock
-  tree balanced to the partitions' final insertion, with hold met at both
-  corners (setup +24.3 ps at SS, hold +7.5 ps at SS and +5.8 ps at FF,
-  9b7b900). Its global route ended 20 congestion passes with 160
-  overflows in the spine, and the clock arrivals spread from 474 to 762 ps
-  on its parasitics; the stage was still repairing at the stop, so the top
-  has no routed database, GDS or SPEF (run record "Top global routing on
-  the ECO'd partition views").
+- `lds_top` is synthesized with the column merge and floorplanned with a
+  52 um spine (die 558.144 x 315.090 um, 94a57db). With the plan's 40 um
+  spine it was placed and given a clock tree balanced to the partitions'
+  final insertion, with hold met at both corners (setup +24.3 ps at SS,
+  hold +7.5 ps at SS and +5.8 ps at FF, 9b7b900); but its global route left
+  160 overflows in the spine's middle after 20 passes, and on that route
+  the clock arrivals spread from 474 to 762 ps. A probe of the placed top
+  with the 52 um spine routed without overflow after 2 passes (run record
+  "Top global routing on the ECO'd partition views"), so the floorplan
+  changed and the top's flow started again from it; that run did not reach
+  routing before the stop. The top has no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -91,11 +95,12 @@ own lines.
 | Partition routed and extracted, SS and FF | no negative slack | setup +7.0 ps at SS after the ECO (-19.3 ps before it); hold +14.9 ps at SS, +6.1 ps at FF | final, 7c4dcf1 |
 | Partition insertion and port registers, routed, SS | registers at ports within 5% of the period of their mean | insertion 224.4 ps, port registers 204.4 to 252.3 ps | final, 7c4dcf1 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +9.7 ps, hold +6.4 ps, IR 0.265% against 0.6%, power 14.82 mW, port register skew 27.8 ps at SS against 58.8 ps | `signoff run signoff/lds_partition.toml --record`, 2c00013 |
-| Top placed WNS at SS | -59 ps or better | +106.1 ps (hold +18.8 ps) on the ECO'd partition views | place, 9b7b900 |
-| Top after its tree, SS and FF | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
-| Top port registers at SS | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
-| Top global route | no overflow | 160 after 20 congestion passes; clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS on its parasitics, before repair | grt (stopped while repairing), 9b7b900 |
-| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
+| Top placed WNS at SS, 40 um spine | -59 ps or better | +106.1 ps (hold +18.8 ps) on the ECO'd partition views | place, 9b7b900 |
+| Top placed WNS at SS, 52 um spine | -59 ps or better | +65.1 ps (hold +19.1 ps) | place of probe spine52, 9b7b900 with the spine changed (now 94a57db) |
+| Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
+| Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
+| Top global route | no overflow | 40 um spine: 160 after 20 congestion passes, clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS before repair (grt, 9b7b900, stopped while repairing); 52 um spine: none after 2 passes (probe spine52) | run record Top global routing |
+| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 
@@ -128,18 +133,18 @@ Closed in this pass:
 Open:
 
 - The top is not routed, has no GDS, and its sign-off run fails on every
-  layout check. Its global route leaves about 150 overflows in the spine
+  layout check. With the 40 um spine its global route left 160 overflows
   between the middle columns, where only M2, M4 and M6 run east-west; on
   that route the clock arrivals spread from 474 to 762 ps and setup at SS
-  reads -423 ps before repair, and the router took the non-default rule off
+  read -423 ps before repair, and the router took the non-default rule off
   two clock roots. Neither a lower placement density nor lower layer
-  adjustments removed the overflow (run record "Top global routing on the
-  ECO'd partition views"). Not yet tried: routing the clock nets ahead of
-  the signals, a taller spine, and moving east-west traffic onto the
-  partitions' M6 bands.
-- The top's global route takes 75 minutes for 20 passes and its repair's
-  incremental routes longer still, so a top run from placement to GDS does
-  not fit a working session until the spine's crowding is solved.
+  adjustments removed the overflow; a 52 um spine did, in a probe of the
+  placed top (run record "Top global routing on the ECO'd partition
+  views"). The flow's own run on the 52 um spine, with its clock tree and
+  the clock arrivals on the global route, has not yet been seen. Routing
+  the clock nets ahead of the signals was not tried.
+- The 52 um spine costs 41 ps of setup at placement (+65.1 against +106.1
+  ps) and makes the die 12 um taller than with the plan's 40 um.
 - The partition's detailed routing takes 98 minutes, most of it in the first
   three passes at the south pin edge, where four fifths of the markers lie.
 - HEAD's flow was not run on the partition to the end: the run was stopped
