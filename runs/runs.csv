@@ -36,3 +36,5 @@ top_place5,2026-12-21,9b7b900,lds_top,place,106.1,0,18.8,,,,38510,top_global_rou
 top_cts5,2026-12-21,9b7b900,lds_top,cts,24.3,0,5.8,,,8301.7,56153,top_global_route.rst
 top_grt5,2026-12-21,9b7b900,lds_top,global route (before repair),-423.0,,-179.5,160,,8301.7,56153,top_global_route.rst
 flat_ir_cts,2026-12-21,513877c,lds_top,flat IR (top clock tree with final partition),,,,,,,,flat_ir.rst
+top_place6,2026-12-21,94a57db,lds_top,place (52 um spine),65.1,0,19.1,,,,,top_global_route.rst
+top_cts6,2026-12-21,94a57db,lds_top,cts (52 um spine),2.3,0,-78.8,,,,59152,top_global_route.rst

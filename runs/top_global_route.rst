@@ -155,3 +155,27 @@ bump feed points of the taller die are generated again into
 signoff/lds_top.power.toml. The top's flow was started again from its
 floorplan. Still to do: route the clock nets ahead of the signals, if the
 clock arrivals still spread at global route.
+
+Flow at 52 um: clock tree (94a57db)
+-----------------------------------
+
+``make final LEVEL=lds_top THREADS=8`` from the new floorplan placed the top
+as the probe had (setup +65.1 ps, hold +19.1 ps) and built its tree::
+
+    Timing: setup_worst_slack_SS_ps    2.3
+    Timing: hold_worst_slack_SS_ps     -53.9
+    Timing: hold_tns_SS_ps             -1255.3
+    Timing: hold_worst_slack_FF_ps     -78.8
+    Timing: hold_tns_FF_ps             -3103.8
+    Timing: insertion_mean_SS_ps       562.8
+    Timing: insertion_range_SS_ps      508.3 697.5
+    Timing: port_skew_SS_ps            173.5
+
+The tree that the level's clock file builds, with its delay chains and leaf
+balancing, was balanced on the 40 um floorplan, where the port registers lay
+within 487.0 to 554.7 ps. On the taller die they spread from 524.0 to
+697.5 ps, and the leftover hold step ended with 81 endpoints still under its
+margin after 5,581 buffers. Which branch arrives late was not read before
+the stop; the global route stage was running when the stop ended it. Next:
+read the arrivals by branch and set the tree's delay chains for the new
+distances, then judge the global route's clock arrivals.

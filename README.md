@@ -58,8 +58,11 @@ RTL freeze).
   the clock arrivals spread from 474 to 762 ps. A probe of the placed top
   with the 52 um spine routed without overflow after 2 passes (run record
   "Top global routing on the ECO'd partition views"), so the floorplan
-  changed and the top's flow started again from it; that run did not reach
-  routing before the stop. The top has no routed database, GDS or SPEF.
+  changed and the top's flow started again from it. On the taller die the
+  tree, balanced with settings found on the 40 um floorplan, spread the
+  port registers from 524.0 to 697.5 ps and left hold at -53.9 ps at SS and
+  -78.8 ps at FF (setup +2.3 ps, 94a57db); the global route was running at
+  the stop. The top has no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -99,6 +102,7 @@ own lines.
 | Top placed WNS at SS, 52 um spine | -59 ps or better | +65.1 ps (hold +19.1 ps) | place of probe spine52, 9b7b900 with the spine changed (now 94a57db) |
 | Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
+| Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +2.3 ps; hold -53.9 ps at SS, -78.8 ps at FF; port registers 524.0 to 697.5 ps around 562.8 ps | cts, 94a57db |
 | Top global route | no overflow | 40 um spine: 160 after 20 congestion passes, clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS before repair (grt, 9b7b900, stopped while repairing); 52 um spine: none after 2 passes (probe spine52) | run record Top global routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -140,9 +144,10 @@ Open:
   two clock roots. Neither a lower placement density nor lower layer
   adjustments removed the overflow; a 52 um spine did, in a probe of the
   placed top (run record "Top global routing on the ECO'd partition
-  views"). The flow's own run on the 52 um spine, with its clock tree and
-  the clock arrivals on the global route, has not yet been seen. Routing
-  the clock nets ahead of the signals was not tried.
+  views"). On the 52 um floorplan the top's tree is out of balance (port
+  registers 524.0 to 697.5 ps, hold -78.8 ps at FF) and needs its delay
+  chains set for the new distances; the flow's global route on it has not
+  been seen. Routing the clock nets ahead of the signals was not tried.
 - The 52 um spine costs 41 ps of setup at placement (+65.1 against +106.1
   ps) and makes the die 12 um taller than with the plan's 40 um.
 - The partition's detailed routing takes 98 minutes, most of it in the first
