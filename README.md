@@ -67,9 +67,12 @@ RTL freeze).
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
   the table). Flat timing needs the routed top and has run only on
-  development data. `signoff run` in full at the top fails on every layout
-  check for want of a routed top, and `signoff/pending` lists each of its
-  misses with its figure or reason.
+  development data. `signoff run signoff/lds_top.toml` in full (a9792f1) ends
+  SIGNOFF OPEN: lock, rebuilt (the new bump feed points), size, design,
+  bench, coverage (99.5% and 99.1%) and mutants (28 of 30, 17 of 20 in
+  control logic) pass, and every other check is open on a row of
+  `signoff/pending`: the atomic rate goal, and the layout and netlist checks
+  for want of a routed top.
 
 Figures are from the commits named in the table. `runs/runs.csv` lists every
 run that decided something, and the run records beside it give the tool's
