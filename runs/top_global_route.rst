@@ -176,6 +176,9 @@ balancing, was balanced on the 40 um floorplan, where the port registers lay
 within 487.0 to 554.7 ps. On the taller die they spread from 524.0 to
 697.5 ps, and the leftover hold step ended with 81 endpoints still under its
 margin after 5,581 buffers. Which branch arrives late was not read before
-the stop; the global route stage was running when the stop ended it. Next:
+the stop; the global route stage was running when the stop ended it. The
+clock file's sink clusters (40 um across) and the partition drivers' reach
+(40 um) were both chosen on the 40 um floorplan, which makes them the first
+suspects, but that was not checked. Next:
 read the arrivals by branch and set the tree's delay chains for the new
 distances, then judge the global route's clock arrivals.
