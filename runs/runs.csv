@@ -38,3 +38,4 @@ top_grt5,2026-12-21,9b7b900,lds_top,global route (before repair),-423.0,,-179.5,
 flat_ir_cts,2026-12-21,513877c,lds_top,flat IR (top clock tree with final partition),,,,,,,,flat_ir.rst
 top_place6,2026-12-21,94a57db,lds_top,place (52 um spine),65.1,0,19.1,,,,,top_global_route.rst
 top_cts6,2026-12-21,94a57db,lds_top,cts (52 um spine),2.3,0,-78.8,,,,59152,top_global_route.rst
+top_grt6,2026-12-21,94a57db,lds_top,global route (52 um spine; before repair),-227.2,-28838.8,-122.7,0,,,59152,top_global_route.rst

@@ -175,8 +175,27 @@ The tree that the level's clock file builds, with its delay chains and leaf
 balancing, was balanced on the 40 um floorplan, where the port registers lay
 within 487.0 to 554.7 ps. On the taller die they spread from 524.0 to
 697.5 ps, and the leftover hold step ended with 81 endpoints still under its
-margin after 5,581 buffers. Which branch arrives late was not read before
-the stop; the global route stage was running when the stop ended it. The
+margin after 5,581 buffers. Its global route then ended with no overflow after 10 congestion passes,
+about 12 minutes from the tree's database (against 160 overflows after 20
+passes and 75 minutes at 40 um)::
+
+    Total          8725060       2243909           25.72%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1391396 um
+    Timing: setup_worst_slack_SS_ps    -227.2
+    Timing: hold_worst_slack_FF_ps     -122.7
+    Timing: insertion_range_SS_ps      543.5 754.3
+    Timing: port_skew_SS_ps            206.4
+
+So the spine no longer crowds, and the clock arrivals' spread on the global
+route (211 ps) is close to the tree's own (189 ps): the misses now come from
+the tree. The worst setup path (offer_valid[11]_reg into u_partition_0)
+launches at 795.7 ps, behind a repeater that repair put on the tree::
+
+     6   39.8   15.3   20.4  599.3 ^ wire21028/Y (BUFx16f_ASAP7_75t_SL)
+               336.9  112.1  711.4 ^ clkbuf_leaf_18_clk_regs/A (BUFx12_ASAP7_75t_L)
+
+with 112 ps and 337 ps of slew on one clock wire, after 11 balance and
+delay buffers. The stage was still repairing when the stop ended it. The
 clock file's sink clusters (40 um across) and the partition drivers' reach
 (40 um) were both chosen on the 40 um floorplan, which makes them the first
 suspects, but that was not checked. Next:

@@ -61,8 +61,10 @@ RTL freeze).
   changed and the top's flow started again from it. On the taller die the
   tree, balanced with settings found on the 40 um floorplan, spread the
   port registers from 524.0 to 697.5 ps and left hold at -53.9 ps at SS and
-  -78.8 ps at FF (setup +2.3 ps, 94a57db); the global route was running at
-  the stop. The top has no routed database, GDS or SPEF.
+  -78.8 ps at FF (setup +2.3 ps, 94a57db). Its global route ended with no
+  overflow after 10 passes in about 12 minutes, with the clock arrivals
+  spread as the tree left them, and was repairing at the stop. The top has
+  no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -106,7 +108,7 @@ own lines.
 | Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +2.3 ps; hold -53.9 ps at SS, -78.8 ps at FF; port registers 524.0 to 697.5 ps around 562.8 ps | cts, 94a57db |
-| Top global route | no overflow | 40 um spine: 160 after 20 congestion passes, clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS before repair (grt, 9b7b900, stopped while repairing); 52 um spine: none after 2 passes (probe spine52) | run record Top global routing |
+| Top global route | no overflow | 40 um spine: 160 after 20 congestion passes, clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS before repair (grt, 9b7b900, stopped while repairing); 52 um spine: none after 2 passes (probe spine52), and none after 10 in the flow, with setup -227.2 ps and clock arrivals 543.5 to 754.3 ps before repair (grt, 94a57db, stopped while repairing) | run record Top global routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
