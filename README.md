@@ -151,8 +151,9 @@ Open:
   placed top (run record "Top global routing on the ECO'd partition
   views"). On the 52 um floorplan the top's tree is out of balance (port
   registers 524.0 to 697.5 ps, hold -78.8 ps at FF) and needs its delay
-  chains set for the new distances; the flow's global route on it has not
-  been seen. Routing the clock nets ahead of the signals was not tried.
+  chains and leaf wiring set for the new distances; its global route has no
+  overflow but keeps the tree's spread (setup -227.2 ps at SS before
+  repair). Routing the clock nets ahead of the signals was not tried.
 - The 52 um spine costs 41 ps of setup at placement (+65.1 against +106.1
   ps) and makes the die 12 um taller than with the plan's 40 um.
 - The partition's detailed routing takes 98 minutes, most of it in the first
