@@ -76,3 +76,8 @@ set held_ports {test_mode test_scan_enable test_scan_in*}
 
 # Route the tree from M4 up, so that its trunks reach M5 and M7
 set clock_min_routing_layer M4
+
+# Fix the tree's buffers in place once the tree is balanced, because the hold
+# repair adds thousands of buffers to the spine and legalises them after the
+# tree's arrivals were measured
+set clock_fix_tree 1

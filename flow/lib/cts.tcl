@@ -65,17 +65,30 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
 
+# Where the level balances its leaves, legalise the builder's buffers before
+# measuring the tree, since legalising them later moved the top's mean
+# register arrival by about 30 ps
+if {[info exists clock_balance_window]} {
+  detailed_placement
+}
+
 # Return each leaf driver's registers' arrivals at SS, as {leaf {times}}, and
-# each leaf's chain of drivers up to the clock root
+# keep each leaf's register clock pins in leaf_sinks. A leaf can also drive
+# other tree buffers: the clock net repair puts repeaters on long tree wires
+# that drive both registers and the next level's buffers.
 proc leaf_groups {clock} {
+  global leaf_sinks
   set block [ord::get_db_block]
   set groups {}
+  set leaf_sinks {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     if {![dict exists $corners SS]} continue
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    dict lappend groups [[$driver getInst] getName] [sta::time_sta_ui [dict get $corners SS]]
+    set leaf [[$driver getInst] getName]
+    dict lappend groups $leaf [sta::time_sta_ui [dict get $corners SS]]
+    dict lappend leaf_sinks $leaf $iterm
   }
   return $groups
 }
@@ -166,9 +179,13 @@ proc balance_round {clock window step delay_cell} {
     incr removed
   }
 
-  # Delay early leaves
+  # Delay early leaves: a chain of buffers after the leaf, beside its
+  # registers, takes over the leaf's registers only, so that any tree buffer
+  # that the leaf also drives keeps its arrival. A chain before the leaf
+  # delayed such a repeater's later branches too: on the top, four leaves
+  # 110 um beyond one rose from about 550 to 628 ps at SS.
   set added 0
-  global balance_serial
+  global balance_serial leaf_sinks
   dict for {leaf times} $groups {
     set moved [expr {[dict exists $shift $leaf] ? [dict get $shift $leaf] : 0.0}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $moved}]
@@ -176,14 +193,16 @@ proc balance_round {clock window step delay_cell} {
     set count [expr {int(round(($target - $mean) / $step))}]
     if {!$count} continue
     set inst [$block findInst $leaf]
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set input $iterm
-      }
+    set sinks [dict get $leaf_sinks $leaf]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    set net [$input getNet]
-    $input disconnect
+    set location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set net [[$inst getFirstOutput] getNet]
     for {set index 0} {$index < $count} {incr index} {
       incr balance_serial
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clkbuf_balance_$balance_serial]
@@ -191,10 +210,13 @@ proc balance_round {clock window step delay_cell} {
       set net [odb::dbNet_create $block clkbuf_balance_$balance_serial]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}[$inst getLocation]
+      $buffer setLocation {*}$location
       $buffer setPlacementStatus PLACED
     }
-    $input connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
     incr added $count
   }
   puts "Balance: $removed delay buffers taken out, $added added before early leaves"
@@ -207,10 +229,15 @@ proc balance_round {clock window step delay_cell} {
 set clock [lindex [all_clocks] 0]
 set_propagated_clock [all_clocks]
 set balance_serial 0
-for {set round 1} {[info exists clock_balance_window] && $round <= 4} {incr round} {
-  estimate_parasitics -placement
-  if {![balance_round [get_full_name $clock] $clock_balance_window $clock_balance_step $clock_root_buffer]} break
+proc balance_leaves {} {
+  global clock clock_balance_window clock_balance_step clock_root_buffer
+  for {set round 1} {[info exists clock_balance_window] && $round <= 4} {incr round} {
+    estimate_parasitics -placement
+    if {![balance_round [get_full_name $clock] $clock_balance_window $clock_balance_step $clock_root_buffer]} break
+    detailed_placement
+  }
 }
+balance_leaves
 
 # Measure the registers' mean arrival and each tree buffer's, with the
 # macro gates still off
@@ -375,33 +402,82 @@ foreach {gate_pin macro_pin insertion} $macro_gates {
 # Adjust each chain until its macro lands within the window at both corners,
 # since a tree buffer's wire and load shift both the gate's arrival and the
 # registers' mean. Aim midway between the corners' offsets.
-for {set round 1} {[info exists macro_clock_delay] && $round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set slow_mean [mean_clock_arrival [get_full_name $clock] SS]
-  set fast_mean [mean_clock_arrival [get_full_name $clock] FF]
-  set moved 0
-  foreach {gate_pin macro_pin insertion} $macro_gates {
-    set slow [lindex [macro_offset $macro_pin SS $slow_mean] 0]
-    set fast [lindex [macro_offset $macro_pin FF $fast_mean] 0]
-    if {abs($slow) <= $macro_clock_window && abs($fast) <= $macro_clock_window} continue
-    set offset [expr {($slow + $fast) / 2}]
-    lassign [dict get $hung $gate_pin] tap count
-    set step [expr {([chain_step $gate_pin SS] + [chain_step $gate_pin FF]) / 2}]
-    set change [expr {int(round($offset / $step))}]
-    if {!$change || ($count == 0 && $change > 0)} continue
-    set count [expr {max(0, $count - $change)}]
-    chain_gate $gate_pin $tap $count
-    dict set hung $gate_pin [list $tap $count]
-    puts [format "Clock: round %d, %s %+.1f ps at SS and %+.1f ps at FF, now %d delay buffers" \
-      $round [[$macro_pin getInst] getName] $slow $fast $count]
-    incr moved
+proc adjust_chains {} {
+  global macro_clock_delay macro_clock_window macro_gates hung clock
+  for {set round 1} {[info exists macro_clock_delay] && $round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set slow_mean [mean_clock_arrival [get_full_name $clock] SS]
+    set fast_mean [mean_clock_arrival [get_full_name $clock] FF]
+    set moved 0
+    foreach {gate_pin macro_pin insertion} $macro_gates {
+      set slow [lindex [macro_offset $macro_pin SS $slow_mean] 0]
+      set fast [lindex [macro_offset $macro_pin FF $fast_mean] 0]
+      if {abs($slow) <= $macro_clock_window && abs($fast) <= $macro_clock_window} continue
+      set offset [expr {($slow + $fast) / 2}]
+      lassign [dict get $hung $gate_pin] tap count
+      set step [expr {([chain_step $gate_pin SS] + [chain_step $gate_pin FF]) / 2}]
+      set change [expr {int(round($offset / $step))}]
+      if {!$change || ($count == 0 && $change > 0)} continue
+      set count [expr {max(0, $count - $change)}]
+      chain_gate $gate_pin $tap $count
+      dict set hung $gate_pin [list $tap $count]
+      puts [format "Clock: round %d, %s %+.1f ps at SS and %+.1f ps at FF, now %d delay buffers" \
+        $round [[$macro_pin getInst] getName] $slow $fast $count]
+      incr moved
+    }
+    if {!$moved} break
   }
-  if {!$moved} break
+}
+adjust_chains
+
+# The partitions' wires on the tree's nets slow the branches below them, by
+# about 26 ps on the top's mean register arrival. Balance the leaves again
+# with those wires in place, then bring the partitions to the new mean.
+if {[info exists clock_balance_window] && [info exists macro_clock_delay]} {
+  balance_leaves
+  adjust_chains
 }
 
 # Legalise the tree
 estimate_parasitics -placement
 detailed_placement
+
+# Where the level asks, fix the tree's buffers and inverters in place, from
+# the clock port down through clock gates, so that the hold buffers that
+# repair adds later, and their legalisation, cannot move them off the spots
+# where the tree was balanced
+proc fix_clock_tree {root} {
+  set fixed 0
+  set nets [list $root]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+          $inst setPlacementStatus FIRM
+          incr fixed
+        }
+      } elseif {![string match ICG* $master]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $fixed
+}
+if {[info exists clock_fix_tree] && $clock_fix_tree} {
+  puts "Clock: [fix_clock_tree $root] tree buffers and inverters fixed in place"
+}
 
 # Report where each macro's own registers land against the registers' mean
 estimate_parasitics -placement
