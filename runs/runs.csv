@@ -39,3 +39,6 @@ flat_ir_cts,2026-12-21,513877c,lds_top,flat IR (top clock tree with final partit
 top_place6,2026-12-21,94a57db,lds_top,place (52 um spine),65.1,0,19.1,,,,,top_global_route.rst
 top_cts6,2026-12-21,94a57db,lds_top,cts (52 um spine),2.3,0,-78.8,,,,59152,top_global_route.rst
 top_grt6,2026-12-21,94a57db,lds_top,global route (52 um spine; before repair),-227.2,-28838.8,-122.7,0,,,59152,top_global_route.rst
+partition_final5,2026-12-21,a069bab,lds_partition,final (rebuilt from an empty build folder),7.0,0,6.1,,0,4760.9,39146,partition_eco.rst
+top_cts7,2026-12-21,efffb48,lds_top,cts (52 um spine; partition clock tree views),5.0,0,0.0,,,8516.1,58722,top_clock_tree.rst
+top_grt7,2026-12-21,efffb48,lds_top,global route (52 um spine; partition clock tree views; before repair),-98.8,-3566.6,-58.0,0,,8516.1,58722,top_clock_tree.rst

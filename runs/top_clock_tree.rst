@@ -107,3 +107,82 @@ and the 3,143 port registers at 523.1 to 584.5 ps at SS, 38.5 ps below and
 6,770.6 um2 to 58,574 cells and 8,531.0 um2, most of it hold buffers on
 scan paths. Reordering the chains by clock leaf after the
 tree would remove most of them and was not tried.
+
+Balancing on the 52 um floorplan
+--------------------------------
+
+With the 52 um spine the tree spread the port registers from 524.0 to
+697.5 ps at SS (94a57db, run record Top global routing). The runs below
+were made on a machine whose build folder was empty, so the top was placed
+again on the partition's clock tree views (``make abstract
+LEVEL=lds_partition ABSTRACT_SOURCE=4_cts``, insertion 230.2 ps at SS and
+134.6 ps at FF) while the partition routed. Trials t1 to t5 ran the tree
+stage up to the legalised tree in a scratch folder at 3 or 6 threads and
+listed every leaf with its registers' mean arrival, its port registers and
+its chain of drivers; the canonical run ran ``make cts LEVEL=lds_top
+THREADS=6``.
+
+Diagnosis. Before balancing, the builder's tree spread the registers from
+489.6 to 642.3 ps. After the four balance rounds of 94a57db's script the
+latest leaves still read 617 to 628 ps (t1)::
+
+    clkbuf_leaf_17_clk_regs(495,155)@592 <- wire21017(381,138)@505
+      <- clkbuf_balance_53(381,137)@481 <- clkbuf_balance_52(381,138)@456
+      <- clkbuf_balance_27(381,137)@414 <- clkbuf_1_1_1_clk_regs(282,161)@350
+
+``wire21017`` is a repeater that the clock net repair put on a long tree
+wire; it drives four leaf buffers and one register. The balance step took
+it for an early leaf of one register and put three BUFx12 ahead of it,
+which delayed the four leaves behind it by about 67 ps. Separately, the
+registers' mean moved from 531.8 ps after balancing to 559.5 ps once the
+partitions' drivers were hung on the tree: with no delay buffer, a
+partition's driver hangs straight on a tree net (``clknet_1_1_1_clk`` for
+u_partition_3 and u_partition_7), and its wire slows every branch below
+(t3). Isolating each driver with a buffer beside its tree buffer (t4) kept
+the mean at 533.3 ps but left the partitions 8 to 120 ps late at SS, since
+no earlier tree buffer lies within reach of the eastern pins.
+
+Fix (efffb48). A delay chain now follows its leaf, placed at its registers'
+centroid, and takes over only the leaf's registers. The tree is legalised
+before it is measured and after each balance round. After the partitions
+are hung, the leaves are balanced again with the partitions' wires in
+place and the chains adjusted to the new mean. The top's tree buffers are
+then fixed in place (2,068 of them), so that the hold repair's buffers and
+their legalisation cannot move them.
+
+Result of t5 and the canonical run::
+
+    Balance: 11603 registers, target 561.7 ps, 512.5 to 601.6 ps
+    Balance: 1 delay buffers taken out, 202 added before early leaves
+    ...
+    Balance: 11603 registers, target 564.9 ps, 542.6 to 602.0 ps
+    Clock: 2068 tree buffers and inverters fixed in place
+    Hold: round 6, 36 endpoints under the 10 ps margin, worst -10.5 ps
+    Hold: 4773 buffers on the endpoints that repair left
+    Timing: setup_worst_slack_SS_ps    5.0
+    Timing: hold_worst_slack_SS_ps     8.6
+    Timing: hold_worst_slack_FF_ps     0.0
+    Timing: insertion_range_SS_ps      542.4 600.4
+    Timing: port_skew_SS_ps            52.1
+    Timing: port_range_SS_ps           544.0 596.1
+
+The registers now lie within 542.4 to 600.4 ps at SS around a mean of
+566.0 ps, with the port registers within -22.0 and +30.1 ps of it; the
+partitions land within -6.9 to +12.9 ps of the mean at SS and -15.7 to
++5.4 ps at FF. The second balance costs 228 BUFx12 and 35 ps of insertion.
+The tree stage still adds 18,021 cells (40,701 after the tree to 58,722),
+most of them hold buffers on scan inputs one hop from another leaf.
+
+Its global route (``make grt LEVEL=lds_top THREADS=6``, efffb48, same
+views) ended with no overflow after 10 congestion passes, and before
+repair read::
+
+    Timing: setup_worst_slack_SS_ps    -98.8
+    Timing: hold_worst_slack_FF_ps     -58.0
+    Timing: insertion_range_SS_ps      562.8 673.4
+    Timing: port_range_SS_ps           567.5 621.7
+
+against setup -227.2 ps and port registers spread over 206.4 ps on the
+tree of 94a57db. The run was stopped during repair, when the partition's
+final views were ready, and the top's flow started again from its
+floorplan on them.
