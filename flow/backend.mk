@@ -13,11 +13,13 @@ CLOCK_LEVEL_FILES = $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock.tcl $(FLOW_SDC)
 CORNER_SCRIPTS = flow/lib/views.tcl flow/lib/checks.tcl flow/lib/corners.tcl flow/lib/fill.tcl
 
 # stage inputs
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
-GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/route.tcl) $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
-ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES)
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) \
+  $(MACRO_CLOCK)
+GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/route.tcl) $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) \
+  $(MACRO_VIEWS)
+ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/wires.tcl $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) \
-  $(CLOCK_LEVEL_FILES)
+  $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/lib/final.tcl flow/lib/gds.tcl $(CORNER_SCRIPTS) \
   $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 

@@ -24,11 +24,17 @@ FLOW_SDC := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_MODES = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; puts $$modes' | tclsh)
 
-# LEF and slow Liberty of each hardened level that this level places, those macros without a
-# kit LEF, so that a new abstract reruns the floorplan and everything after it
+# LEF and the slow and fast Liberty of each hardened level that this level places, those
+# macros without a kit LEF. Every stage that reads them lists them, so that new views rerun
+# each such stage even where the stage before it gives the same database: a new timing view
+# leaves the floorplan unchanged, but not the timing-driven placement, the clock tree or the
+# repairs. The clock tree also reads the insertion written beside the views.
 MACRO_VIEWS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
   if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { \
-  puts "build/$$m/abstract/$$m.lef build/$$m/abstract/$${m}_SS.lib" } }' | tclsh)
+  puts "build/$$m/abstract/$$m.lef build/$$m/abstract/$${m}_SS.lib build/$$m/abstract/$${m}_FF.lib" } }' | tclsh)
+MACRO_CLOCK = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
+  if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { \
+  puts "build/$$m/abstract/$${m}_clock.txt" } }' | tclsh)
 
 # stage inputs
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl
@@ -36,10 +42,10 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/views.
   flow/lib/settings.tcl flow/lib/scan_replace.tcl $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl \
   $(FLOW_LEVEL)/pdn.tcl $(wildcard $(FLOW_LEVEL)/bumps.tcl) $(FLOW_SDC) $(MACRO_VIEWS)
 GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
-  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+  $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
-  $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
+  $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
 ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC)
 
