@@ -42,3 +42,4 @@ top_grt6,2026-12-21,94a57db,lds_top,global route (52 um spine; before repair),-2
 partition_final5,2026-12-21,a069bab,lds_partition,final (rebuilt from an empty build folder),7.0,0,6.1,,0,4760.9,39146,partition_eco.rst
 top_cts7,2026-12-21,efffb48,lds_top,cts (52 um spine; partition clock tree views),5.0,0,0.0,,,8516.1,58722,top_clock_tree.rst
 top_grt7,2026-12-21,efffb48,lds_top,global route (52 um spine; partition clock tree views; before repair),-98.8,-3566.6,-58.0,0,,8516.1,58722,top_clock_tree.rst
+top_cts8,2026-12-21,360d15a,lds_top,cts (52 um spine; partition final views),4.2,0,-10.2,,,8532.9,58998,top_clock_tree.rst

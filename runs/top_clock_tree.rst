@@ -186,3 +186,35 @@ against setup -227.2 ps and port registers spread over 206.4 ps on the
 tree of 94a57db. The run was stopped during repair, when the partition's
 final views were ready, and the top's flow started again from its
 floorplan on them.
+
+On the partition's final views
+------------------------------
+
+The partition's final views (insertion 224.4 ps at SS, 132.3 ps at FF)
+left the top's floorplan byte for byte the same, and since only the
+floorplan listed the views, the first try went from it straight to the
+global route on the tree balanced to 230.2 ps. 360d15a makes every stage
+that reads the views list them; ``make final LEVEL=lds_top THREADS=8`` then
+placed the top again (setup +65.1 ps, hold +19.1 ps, as on the earlier
+final views) and built its tree in 1,355 s::
+
+    Clock: 2043 tree buffers and inverters fixed in place
+    Timing: setup_worst_slack_SS_ps    -8.1    (before repair)
+    Timing: hold_worst_slack_FF_ps     -79.8   (before repair)
+    Hold: round 6, 35 endpoints under the 10 ps margin, worst -21.7 ps
+    Hold: 5401 buffers on the endpoints that repair left
+    Timing: setup_worst_slack_SS_ps    4.2
+    Timing: hold_worst_slack_SS_ps     8.5
+    Timing: hold_worst_slack_FF_ps     -10.2
+    Timing: insertion_mean_SS_ps       565.6
+    Timing: port_range_SS_ps           545.5 586.2
+    Timing: port_range_FF_ps           329.3 370.1
+    Timing: cells                      58998
+
+The port registers lie within -20.1 and +20.6 ps of the mean at SS (40.7
+ps apart, against 173.5 ps on 94a57db's tree), and the partitions within
+-9.0 to +22.0 ps at SS and -12.0 to +11.8 ps at FF: u_partition_0 and
+u_partition_4 stay 20 to 22 ps late at SS, outside the 15 ps window, with
+no delay buffer left to take out. Hold at FF is -10.2 ps on the 35
+endpoints that six leftover rounds did not reach; the global route stage
+repairs hold again.
