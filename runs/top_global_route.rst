@@ -201,3 +201,30 @@ clock file's sink clusters (40 um across) and the partition drivers' reach
 suspects, but that was not checked. Next:
 read the arrivals by branch and set the tree's delay chains for the new
 distances, then judge the global route's clock arrivals.
+
+Flow on the balanced tree and the final views (360d15a)
+-------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=8`` went on from the tree of run record
+Top clock tree ("On the partition's final views"). The global route ended
+with no overflow after 6 congestion passes, and the stage took 2,660 s
+with its repairs, beside other jobs::
+
+    Total          8725060       2241598           25.69%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1388412 um
+    Timing: setup_worst_slack_SS_ps    -69.0   (before repair)
+    Timing: hold_worst_slack_FF_ps     -37.2   (before repair)
+    Timing: setup_worst_slack_SS_ps    -4.3
+    Timing: hold_worst_slack_SS_ps     10.6
+    Timing: hold_worst_slack_FF_ps     9.2
+    Timing: insertion_mean_SS_ps       587.6
+    Timing: insertion_range_SS_ps      543.3 641.8
+    Timing: port_skew_SS_ps            67.9
+    Timing: cells                      60230
+
+Against 94a57db's tree, setup before repair went from -227.2 to -69.0 ps
+and the registers' spread at SS from 210.8 to 98.5 ps. On the global
+route's parasitics the port registers spread over 67.9 ps at SS (543.3 to
+611.2 ps around 587.6 ps), against 40.7 ps on the tree's estimate: the
+tree is balanced on one wire model (M5's resistance for every clock wire),
+and the router spreads the clock nets over M4 to M9.

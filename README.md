@@ -42,13 +42,16 @@ RTL freeze).
   PASS, 27 checks pass, among them DRC, LVS, the bench on the final
   netlist, equivalence, crossings, slack (setup +9.7 ps, hold +6.4 ps), IR
   (0.265%), power (14.82 mW) and clocks; `runs/signoff.csv` holds its
-  figures (9e73273). The database was built by the branch partition-eco
-  (7c4dcf1, merged at f23b0f0): the flow that routed the partition
-  (a9cd85f) with main's ECO files. HEAD's flow was started on the partition
-  and stopped after its first detailed route pass, to free the cores for
-  the top: its clock tree database differed from the branch's in 3 bytes
-  of 21.6 MB, its global route's timing lines were equal, and its first
-  pass left the same 11,824 violations.
+  figures (9e73273). That database was built by the branch partition-eco
+  (7c4dcf1, merged at f23b0f0). On a machine whose build folder was empty,
+  HEAD's flow (a069bab) rebuilt the partition from its sources through the
+  same detailed route passes (11,824 violations after the first, none after
+  the eighth, 89 minutes at 8 threads) to the same final figures: setup
+  +7.0 ps at SS, hold +14.9 ps at SS and +6.1 ps at FF, 39,146 cells (run
+  record "Partition ECO"). `signoff run signoff/lds_partition.toml -j 3` on
+  that rebuild at bcd9e12:
+  SIGNOFF PASS, 28 checks, setup +9.7 ps, hold +6.4 ps, power 14.82 mW,
+  the figures of 2c00013; it was not recorded again.
 - `lds_top` is synthesized with the column merge and floorplanned with a
   52 um spine (die 558.144 x 315.090 um, 94a57db). With the plan's 40 um
   spine it was placed and given a clock tree balanced to the partitions'
