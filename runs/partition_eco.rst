@@ -189,10 +189,13 @@ violation counts as the branch build (11,824, 2,282, 2,020, 62, 5, 4, 4,
     Timing: hold_worst_slack_FF_ps     6.1
     Timing: cells                      39146
 
-efffb48 then changed the clock tree stage's script. Each change there is
-behind a level setting that the partition's clock file does not make
-(leaf balancing, delay chains, fixing the tree), so the partition's tree is
-built as before; its stage stamp was therefore written again
+efffb48, and later the renaming of the nets that the tree stage makes,
+changed the clock tree stage's script. Each change there is behind a level
+setting that the partition's clock file does not make (leaf balancing,
+delay chains, fixing the tree), or names nets of drivers that the
+partition never creates (it hangs its SRAMs on their clock gates), so the
+partition's tree is built as before; its stage stamp was therefore written
+again each time
 (``make build/lds_partition/4_cts.inputs``) and its database touched,
 instead of running the stage and everything after it again. A build from
 an empty folder runs every stage.

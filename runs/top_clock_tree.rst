@@ -218,3 +218,23 @@ u_partition_4 stay 20 to 22 ps late at SS, outside the 15 ps window, with
 no delay buffer left to take out. Hold at FF is -10.2 ps on the 35
 endpoints that six leftover rounds did not reach; the global route stage
 repairs hold again.
+
+Net names after the tree
+------------------------
+
+``make scan-shift LEVEL=lds_top`` on a netlist written from the global
+route's database (360d15a's flow) stopped in Verilator before simulating::
+
+    %Error: .../lds_top_5_1_grt.v:132329:21: Unsupported in C: Instance has
+    the same name as variable: 'clkbuf_balance_143'
+
+The tree stage gave each balance buffer, each partition delay buffer and
+each partition clock driver a net of the instance's own name. A script
+over that netlist found 288 such pairs (260 ``clkbuf_balance_N``, 20
+``macro_clock_u_partition_N_delay_N``, 8 ``macro_clock_u_partition_N``),
+all from the tree stage; Verilog gives nets and instances one name space.
+The same names were in every top tree since the delay chains came in; the
+top's scan shift and BIST had run only on its placed netlists, before the
+tree. The stage now names each such net ``clknet_`` and the instance's
+name. The top's databases from the tree on, including the detailed route
+that was running, were built before the fix.

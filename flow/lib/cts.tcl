@@ -1,4 +1,9 @@
 # Clock tree
+#
+# Every net made here is named apart from every instance (clknet_ before the
+# instance's name), since a Verilog netlist may not give a net and an
+# instance one name: the top's netlist after the tree had 288 such pairs,
+# which the scan shift simulation's Verilator refused.
 
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
@@ -34,7 +39,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} {
     set name macro_clock_[$inst getName]
     set gate [odb::dbInst_create $block $gate_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     $macro_pin disconnect
     $macro_pin connect $net
@@ -207,7 +212,7 @@ proc balance_round {clock window step delay_cell} {
       incr balance_serial
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clkbuf_balance_$balance_serial]
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block clkbuf_balance_$balance_serial]
+      set net [odb::dbNet_create $block clknet_balance_$balance_serial]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}$location
@@ -334,7 +339,7 @@ proc chain_gate {gate_pin tap count} {
     incr chain_serial
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_delay] ${name}_delay_$chain_serial]
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_delay_$chain_serial]
+    set net [odb::dbNet_create $block clknet_${name}_delay_$chain_serial]
     $net setSigType CLOCK
     [$inst getFirstOutput] connect $net
     $inst setLocation {*}[$gate getLocation]
