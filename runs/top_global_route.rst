@@ -228,3 +228,21 @@ route's parasitics the port registers spread over 67.9 ps at SS (543.3 to
 611.2 ps around 587.6 ps), against 40.7 ps on the tree's estimate: the
 tree is balanced on one wire model (M5's resistance for every clock wire),
 and the router spreads the clock nets over M4 to M9.
+
+Detailed route, first try (360d15a)
+-----------------------------------
+
+The detailed route of that global route started at 8 threads beside other
+jobs. Pin access took 7 minutes 42 seconds; the first pass then reported::
+
+    Completing 10% with 3797 violations.
+    Completing 20% with 5862 violations.
+    elapsed time = 00:08:17, memory = 14335.19 (MB).
+    Completing 30% with 9923 violations.
+    elapsed time = 00:18:04, memory = 14569.37 (MB).
+
+at which pace the first pass alone would take about an hour. The run was
+stopped at 30% of the first pass when the tree stage's net names were
+found to clash with its instance names (run record Top clock tree, "Net
+names after the tree"), since every database from the tree on had to be
+built again. No detailed route of the top has finished.
