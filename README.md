@@ -10,12 +10,14 @@ and is placed eight times. `lds_top` holds the two port sections, the return
 merge, the barrier, the register port, the test access controller and the
 power grid from the package bumps.
 
-![Placed lds_top](runs/lds_top_placed.png)
+![lds_top after global routing](runs/lds_top_grt.png)
 
-The placed top with the plan's 40 um spine (558 x 303 um, commit 766df22;
-the spine is now 52 um and the die 558 x 315 um): the eight partitions facing
-the spine, whose two ends hold the reorder buffers and retry storage, and the
-port columns at the west and east edges. Cell density is in grey.
+The top with the 52 um spine (558 x 315 um) after its clock tree and global
+route (360d15a): the eight partitions facing the spine, whose two ends
+hold the reorder buffers and retry storage, and the port columns at the
+west and east edges, drawn by `scripts/layout_picture.py`. Cell density is
+in grey. The same top with the plan's
+40 um spine, placed, is in `runs/lds_top_placed.png` (766df22).
 
 ![Routed lds_partition](runs/lds_partition_gds.png)
 
@@ -28,8 +30,8 @@ Status
 ------
 
 The design is not signed off as a whole. `lds_partition` is: its full
-sign-off run ends in SIGNOFF PASS. `lds_top` is placed and has its clock
-tree, but is not routed. This is the first full pass from RTL towards GDS,
+sign-off run ends in SIGNOFF PASS. `lds_top` is placed, has its clock
+tree and is routed globally, but is not routed in detail. This is the first full pass from RTL towards GDS,
 run to find the misses. The RTL is frozen at f9f5299 (the specification,
 RTL freeze).
 
@@ -53,21 +55,26 @@ RTL freeze).
   SIGNOFF PASS, 28 checks, setup +9.7 ps, hold +6.4 ps, power 14.82 mW,
   the figures of 2c00013; it was not recorded again.
 - `lds_top` is synthesized with the column merge and floorplanned with a
-  52 um spine (die 558.144 x 315.090 um, 94a57db). With the plan's 40 um
-  spine it was placed and given a clock tree balanced to the partitions'
-  final insertion, with hold met at both corners (setup +24.3 ps at SS,
-  hold +7.5 ps at SS and +5.8 ps at FF, 9b7b900); but its global route left
-  160 overflows in the spine's middle after 20 passes, and on that route
-  the clock arrivals spread from 474 to 762 ps. A probe of the placed top
-  with the 52 um spine routed without overflow after 2 passes (run record
-  "Top global routing on the ECO'd partition views"), so the floorplan
-  changed and the top's flow started again from it. On the taller die the
-  tree, balanced with settings found on the 40 um floorplan, spread the
-  port registers from 524.0 to 697.5 ps and left hold at -53.9 ps at SS and
-  -78.8 ps at FF (setup +2.3 ps, 94a57db). Its global route ended with no
-  overflow after 10 passes in about 12 minutes, with the clock arrivals
-  spread as the tree left them, and was repairing at the stop. The top has
-  no routed database, GDS or SPEF.
+  52 um spine (die 558.144 x 315.090 um, 94a57db), since with the plan's 40
+  um spine its global route left 160 overflows in the spine's middle (run
+  record "Top global routing on the ECO'd partition views"). On the taller
+  die the tree, balanced with settings found at 40 um, had spread the port
+  registers from 524.0 to 697.5 ps. Two defects of the tree stage's
+  balancing were found and fixed (efffb48): a delay chain put ahead of a
+  clock repeater delayed the leaves behind it, and the partitions' drivers,
+  hung after balancing, slowed the branches under their tree nets. The
+  tree's buffers are now fixed in place before the hold repair. On the
+  partition's final views (360d15a) the tree puts the port registers within
+  545.5 to 586.2 ps at SS around 565.6 ps, with setup +4.2 ps, hold +8.5 ps
+  at SS and -10.2 ps at FF (run record "Top clock tree"); the global route
+  ends with no overflow after 6 passes and, after repair, setup -4.3 ps at
+  SS and hold +9.2 ps at FF (run record "Top global routing").
+  Its detailed route has not finished. The first try was stopped 30% into
+  its first pass (9,923 violations after 18 minutes at 8 threads), when the
+  scan shift simulation of the global route's netlist showed that the tree
+  stage gave 288 nets the names of their instances, which Verilog does not
+  allow; d3117e1 names them apart, and the top's flow was started again
+  from its tree. The top has no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -107,11 +114,11 @@ own lines.
 | Partition insertion and port registers, routed, SS | registers at ports within 5% of the period of their mean | insertion 224.4 ps, port registers 204.4 to 252.3 ps | final, 7c4dcf1 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +9.7 ps, hold +6.4 ps, IR 0.265% against 0.6%, power 14.82 mW, port register skew 27.8 ps at SS against 58.8 ps | `signoff run signoff/lds_partition.toml --record`, 2c00013 |
 | Top placed WNS at SS, 40 um spine | -59 ps or better | +106.1 ps (hold +18.8 ps) on the ECO'd partition views | place, 9b7b900 |
-| Top placed WNS at SS, 52 um spine | -59 ps or better | +65.1 ps (hold +19.1 ps) | place of probe spine52, 9b7b900 with the spine changed (now 94a57db) |
+| Top placed WNS at SS, 52 um spine | -59 ps or better | +65.1 ps (hold +19.1 ps) on the final partition views | place, 360d15a (equal to the probe spine52 on 9b7b900) |
 | Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
-| Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +2.3 ps; hold -53.9 ps at SS, -78.8 ps at FF; port registers 524.0 to 697.5 ps around 562.8 ps | cts, 94a57db |
-| Top global route | no overflow | 40 um spine: 160 after 20 congestion passes, clock arrivals 492.6 to 762.4 ps and setup -423.0 ps at SS before repair (grt, 9b7b900, stopped while repairing); 52 um spine: none after 2 passes (probe spine52), and none after 10 in the flow, with setup -227.2 ps and clock arrivals 543.5 to 754.3 ps before repair (grt, 94a57db, stopped while repairing) | run record Top global routing |
+| Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
+| Top global route | no overflow | 52 um spine on the balanced tree: none after 6 congestion passes; after repair setup -4.3 ps at SS, hold +10.6 ps at SS and +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -139,44 +146,50 @@ Closed in this pass:
 - The top's flow-only multicycle on `test_scan_enable` is gone. The flow
   mode launches the enable from a 10 ns shift clock on the `clk` pin,
   physically exclusive with `clk`.
-- The top's tree now meets hold at both corners (+7.5 ps at SS, +5.8 ps at
-  FF).
+- The top's tree on the 52 um floorplan: its port registers lie within
+  545.5 to 586.2 ps at SS around 565.6 ps (524.0 to 697.5 ps before), after
+  two defects of the balancing were fixed (efffb48), and the tree's buffers
+  stay where they were balanced. Its global route has no overflow
+  (360d15a).
+- The flow reruns every stage that reads a hardened level's views when the
+  views change (360d15a); before, only the top's floorplan listed them.
+- `lds_partition` rebuilt by HEAD's flow from an empty build folder gives
+  the branch build's figures and signs off again.
 
 Open:
 
-- The top is not routed, has no GDS, and its sign-off run fails on every
-  layout check. With the 40 um spine its global route left 160 overflows
-  between the middle columns, where only M2, M4 and M6 run east-west; on
-  that route the clock arrivals spread from 474 to 762 ps and setup at SS
-  read -423 ps before repair, and the router took the non-default rule off
-  two clock roots. Neither a lower placement density nor lower layer
-  adjustments removed the overflow; a 52 um spine did, in a probe of the
-  placed top (run record "Top global routing on the ECO'd partition
-  views"). On the 52 um floorplan the top's tree is out of balance (port
-  registers 524.0 to 697.5 ps, hold -78.8 ps at FF) and needs its delay
-  chains and leaf wiring set for the new distances; its global route has no
-  overflow but keeps the tree's spread (setup -227.2 ps at SS before
-  repair). Routing the clock nets ahead of the signals was not tried.
+- The top is not routed in detail, has no GDS, and its sign-off run fails
+  on every layout check (the rows of `signoff/pending`). Its tree and
+  global route are in hand (see Status); its first detailed route was
+  stopped early in its first pass, which at that pace takes about an hour
+  at 8 threads. The flow was running again from the tree, with the net
+  names fixed, at the stop.
+- The top's tree was balanced on an estimate that gives every clock wire
+  M5's resistance. On the global route's parasitics its port registers
+  spread over 67.9 ps at SS (543.3 to 611.2 ps around 587.6 ps), more than
+  the 5% of the period (58.8 ps) that sign-off's clocks check reads as
+  skew, and more than the 30 ps about the mean that flat timing holds. Not
+  yet judged on the routed top.
+- u_partition_0 and u_partition_4 land 20 to 22 ps after the top's mean
+  register arrival at SS, outside the tree stage's 15 ps window, with no
+  delay buffer left to take out.
+- The top's databases from before d3117e1 have nets named like their
+  instances; the top's scan shift and BIST have not run on a netlist with
+  its tree.
 - The 52 um spine costs 41 ps of setup at placement (+65.1 against +106.1
   ps) and makes the die 12 um taller than with the plan's 40 um.
-- The partition's detailed routing takes 98 minutes, most of it in the first
+- The partition's detailed routing takes 89 to 98 minutes, most of it in the first
   three passes at the south pin edge, where four fifths of the markers lie.
-- HEAD's flow was not run on the partition to the end: the run was stopped
-  after its first detailed route pass, whose figures equalled the branch
-  build's (see Status).
 - The partition's hold at FF is +6.1 ps (+6.4 ps in sign-off). Flat timing
   in a similar block has read hold 4 to 6 ps worse than the block alone, so
   the margin is thin; flat timing on routed data has not run.
-- The top's tree stage adds 46% of cells to the placed top (56,153 against
-  38,510), most of them hold buffers (4,212 in the leftover step alone),
-  which the previous pass found on scan inputs one hop from a flop on
-  another clock leaf. Ordering the chains by
-  clock leaf after the tree was not tried.
-- The top's port registers lie within 5% of the period of their mean
-  arrival at SS after the tree (487.0 to 554.7 ps around 511.5 ps), which
-  sign-off's clocks check takes, but not within the 30 ps that the flat
-  timing script holds them to. The specification gives no figure of its own
-  for them.
+- The top's tree stage takes the top from 40,672 cells after the tree to
+  58,998 after its repairs (360d15a), most of them hold buffers (5,401 in
+  the leftover step alone) on scan inputs one hop from a flop on another
+  clock leaf. Ordering the chains by clock leaf after the tree was not
+  tried. The specification gives no figure of its own for the spread of
+  the top's port registers; the flat timing script holds them to 30 ps of
+  the mean.
 - Flat timing has run only on development data (placement parasitics and
   scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
   offer registers into the partitions, hold -46.0 ps. It needs the routed
