@@ -29,12 +29,11 @@ FLOW_MODES = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; puts $$modes' | tclsh
 # each such stage even where the stage before it gives the same database: a new timing view
 # leaves the floorplan unchanged, but not the timing-driven placement, the clock tree or the
 # repairs. The clock tree also reads the insertion written beside the views.
-MACRO_VIEWS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
-  if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { \
-  puts "build/$$m/abstract/$$m.lef build/$$m/abstract/$${m}_SS.lib build/$$m/abstract/$${m}_FF.lib" } }' | tclsh)
-MACRO_CLOCK = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
-  if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { \
-  puts "build/$$m/abstract/$${m}_clock.txt" } }' | tclsh)
+HARD_MACROS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_cells { \
+  if {![file exists $$env(FLOW_HOME)/platforms/asap7/lef/$$m.lef]} { puts $$m } }' | tclsh)
+MACRO_VIEWS = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m).lef build/$(m)/abstract/$(m)_SS.lib \
+  build/$(m)/abstract/$(m)_FF.lib)
+MACRO_CLOCK = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_clock.txt)
 
 # stage inputs
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl
