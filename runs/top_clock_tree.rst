@@ -238,3 +238,15 @@ top's scan shift and BIST had run only on its placed netlists, before the
 tree. The stage now names each such net ``clknet_`` and the instance's
 name. The top's databases from the tree on, including the detailed route
 that was running, were built before the fix.
+
+After the fix, ``make grt LEVEL=lds_top THREADS=8`` (d3117e1) built the
+tree again in 1,363 s, with the partitions at the same offsets and::
+
+    Clock: 2043 tree buffers and inverters fixed in place
+    Timing: port_range_SS_ps           545.5 586.2
+    Timing: hold_worst_slack_FF_ps     -10.2
+    Timing: cells                      58998
+
+Its global route read setup -71.4 ps at SS and hold -24.7 ps at FF before
+repair (against -69.0 and -37.2 ps on 360d15a's tree, whose nets had other
+names), and was repairing at the stop.
