@@ -246,3 +246,37 @@ stopped at 30% of the first pass when the tree stage's net names were
 found to clash with its instance names (run record Top clock tree, "Net
 names after the tree"), since every database from the tree on had to be
 built again. No detailed route of the top has finished.
+
+Global route on the tree with its nets named apart (d3117e1)
+------------------------------------------------------------
+
+``make grt LEVEL=lds_top THREADS=8`` on the tree of run record Top clock
+tree ("Net names after the tree"), alone on the machine but for the session's
+own small jobs. The global route took the same 6 congestion passes to no
+overflow, and the stage took 3,361 s with its repairs::
+
+    Total          8725060       2241182           25.69%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1388355 um
+    Timing: setup_worst_slack_SS_ps    -71.4   (before repair)
+    Timing: hold_worst_slack_FF_ps     -24.7   (before repair)
+    [INFO RSZ-0038] Inserted 29 buffers in 24 nets.
+    [INFO RSZ-0040] Inserted 72 buffers.
+    [INFO RSZ-0032] Inserted 638 hold buffers.
+    Timing: setup_worst_slack_SS_ps    -9.8
+    Timing: setup_tns_SS_ps            -12.3
+    Timing: hold_worst_slack_SS_ps     10.1
+    Timing: hold_worst_slack_FF_ps     7.6
+    Timing: insertion_mean_SS_ps       587.2
+    Timing: port_skew_SS_ps            57.3
+    Timing: port_range_SS_ps           553.4 610.7
+    Timing: cells                      60245
+
+The flow's ``port_skew`` figure is the spread of the port registers
+(latest less earliest). Sign-off's clocks check reads each port register's
+distance from the mean arrival, against 5% of the period (58.8 ps): here
+the earliest lies 33.8 ps before the mean of 587.2 ps and the latest 23.5 ps
+after it. The project's flat timing script holds the same distance to
+30 ps, the tighter reading, which the earliest registers miss by 3.8 ps on
+this estimate. (The 360d15a route's 543.3 to 611.2 ps around 587.6 ps lay
+44.3 ps from the mean at worst; earlier README text compared its 67.9 ps
+spread with the 58.8 ps limit, which was the wrong reading.)
