@@ -69,12 +69,18 @@ RTL freeze).
   at SS and -10.2 ps at FF (run record "Top clock tree"); the global route
   ends with no overflow after 6 passes and, after repair, setup -4.3 ps at
   SS and hold +9.2 ps at FF (run record "Top global routing").
-  Its detailed route has not finished. The first try was stopped 30% into
-  its first pass (9,923 violations after 18 minutes at 8 threads), when the
-  scan shift simulation of the global route's netlist showed that the tree
-  stage gave 288 nets the names of their instances, which Verilog does not
-  allow; d3117e1 names them apart, and the top's flow was started again
-  from its tree. The top has no routed database, GDS or SPEF.
+  The first detailed route was stopped 30% into its first pass (9,923
+  violations after 18 minutes at 8 threads), when the scan shift
+  simulation of the global route's netlist showed that the tree stage gave
+  288 nets the names of their instances, which Verilog does not allow;
+  d3117e1 names them apart. From that tree the global route again ends
+  with no overflow after 6 passes, and after repair reads setup -9.8 ps
+  (TNS -12.3 ps) at SS and hold +7.6 ps at FF, with the port registers
+  33.8 ps before to 23.5 ps after the mean arrival of 587.2 ps at SS (run
+  record "Top global routing", d3117e1). Its detailed route at 12 threads
+  left 33,675 violations after the first pass (63 minutes) and 6,729 after
+  the second (86 minutes), and had not finished at the stop (run record
+  "Top detailed routing"). The top has no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -84,7 +90,10 @@ RTL freeze).
   bench, coverage (99.5% and 99.1%) and mutants (28 of 30, 17 of 20 in
   control logic) pass, and every other check is open on a row of
   `signoff/pending`: the atomic rate goal, and the layout and netlist checks
-  for want of a routed top.
+  for want of a routed top. `signoff run signoff/lds_top.toml --only
+  design,bench,coverage,mutants,size,goals` at f2c4a56 gives the same:
+  12 of 12 bench runs, lines 99.47% and branches 99.15%, mutants 28 of 30
+  and 17 of 20, 30,572 cells against 48,000, and the atomic rate goal open.
 
 Figures are from the commits named in the table. `runs/runs.csv` lists every
 run that decided something, and the run records beside it give the tool's
@@ -118,7 +127,8 @@ own lines.
 | Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
-| Top global route | no overflow | 52 um spine on the balanced tree: none after 6 congestion passes; after repair setup -4.3 ps at SS, hold +10.6 ps at SS and +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
+| Top global route | no overflow | 52 um spine on the balanced tree with its nets named apart: none after 6 congestion passes; after repair setup -9.8 ps at SS, hold +10.1 ps at SS and +7.6 ps at FF, port registers 553.4 to 610.7 ps around a mean of 587.2 ps (grt, d3117e1). Before: setup -4.3 ps, hold +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
+| Top detailed route | no violation | not finished: 33,675 violations after the first pass (63 minutes at 12 threads), 6,729 after the second (86 minutes) | route, d3117e1's global route at f2c4a56; run record Top detailed routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -160,16 +170,23 @@ Open:
 
 - The top is not routed in detail, has no GDS, and its sign-off run fails
   on every layout check (the rows of `signoff/pending`). Its tree and
-  global route are in hand (see Status); its first detailed route was
-  stopped early in its first pass, which at that pace takes about an hour
-  at 8 threads. The flow was running again from the tree, with the net
-  names fixed, at the stop.
+  global route are in hand (see Status). Its detailed route is slow: the
+  first two passes took 63 and 86 minutes at 12 threads and left 6,729
+  violations, and it had not finished at the stop, so its work was lost.
+  The cells crowd at the die's two ends beside the spine, up to 95% of a
+  10 um bin at the east end and 82% at the west, where the port columns,
+  the reorder buffers and the retry storage stand, against a placement
+  target of 60% (run record "Top detailed routing"). A lower density there
+  has not been tried.
 - The top's tree was balanced on an estimate that gives every clock wire
-  M5's resistance. On the global route's parasitics its port registers
-  spread over 67.9 ps at SS (543.3 to 611.2 ps around 587.6 ps), more than
-  the 5% of the period (58.8 ps) that sign-off's clocks check reads as
-  skew, and more than the 30 ps about the mean that flat timing holds. Not
-  yet judged on the routed top.
+  M5's resistance. On the global route's parasitics (d3117e1) its port
+  registers lie from 33.8 ps before to 23.5 ps after the mean arrival of
+  587.2 ps at SS. Sign-off's clocks check allows 5% of the period (58.8 ps)
+  from the mean; the flat timing script holds the tighter 30 ps, which the
+  earliest registers miss by 3.8 ps on that estimate. (Earlier text
+  compared the spread, 67.9 ps on 360d15a, with the 58.8 ps limit; the
+  check reads the distance from the mean.) Not yet judged on the routed
+  top.
 - u_partition_0 and u_partition_4 land 20 to 22 ps after the top's mean
   register arrival at SS, outside the tree stage's 15 ps window, with no
   delay buffer left to take out.
