@@ -19,6 +19,14 @@ access and track assignment took about 9 minutes. The passes::
     [INFO DRT-0267] cpu time = 11:35:21, elapsed time = 01:02:53, memory = 17866.32 (MB), peak = 21461.80 (MB)
     [INFO DRT-0199]   Number of violations = 6729.
     [INFO DRT-0267] cpu time = 15:37:43, elapsed time = 01:25:43, memory = 19672.79 (MB), peak = 23695.48 (MB)
+    [INFO DRT-0199]   Number of violations = 6212.
+    [INFO DRT-0267] cpu time = 10:30:33, elapsed time = 01:02:01, memory = 19018.47 (MB), peak = 23695.48 (MB)
+    [INFO DRT-0199]   Number of violations = 607.
+    [INFO DRT-0267] cpu time = 07:48:11, elapsed time = 00:46:59, memory = 18829.48 (MB), peak = 23695.48 (MB)
+
+After the fourth pass (pass 3) the 607 violations lie mostly on M3:
+245 shorts and 178 metal spacing markers, then 54 end-of-line keep-outs
+on M2.
 
 .. list-table:: Violations after the first and second pass
    :header-rows: 1
@@ -53,8 +61,10 @@ access and track assignment took about 9 minutes. The passes::
      - V4 (222)
 
 The first pass took 63 minutes, against 30 for the partition's at 8
-threads; the second took 86. The partition's first pass left 11,824 and
-its second 2,282, the same ratio of about five.
+threads; the second took 86, the third 62 and the fourth 47, so the first
+four passes took 4 hours 19 minutes. The partition's passes left 11,824,
+2,282, 2,020 and 62; the top's follow the same course, with a third pass
+that gains little and a fourth that clears nine tenths.
 
 Where the cells crowd
 ~~~~~~~~~~~~~~~~~~~~~
@@ -85,3 +95,19 @@ the tree stage's hold repair, which puts buffers on scan hops between
 clock leaves, is what fills the ends. Ordering the scan chains by clock
 leaf after the tree, the open item that would remove most of those
 buffers, would also thin the ends; it has not been tried.
+
+State at the stop
+~~~~~~~~~~~~~~~~~
+
+The route was in its fifth pass when the working session ended, and every
+run ends with it, so no routed database of the top was written. What the
+record leaves for the next run:
+
+- Starting the route as the first run of a session leaves it the time it
+  needs; at this pace the passes up to a few hundred violations take more
+  than four hours at 12 threads.
+- Thinning the ends is the change that the figures above point to: order
+  the scan chains by clock leaf after the tree, so that fewer scan hops
+  need hold buffers, or hold the ends' density down where the tree stage
+  puts its buffers. Either has to be judged at the tree and global route
+  before a detailed route is started.

@@ -78,9 +78,10 @@ RTL freeze).
   (TNS -12.3 ps) at SS and hold +7.6 ps at FF, with the port registers
   33.8 ps before to 23.5 ps after the mean arrival of 587.2 ps at SS (run
   record "Top global routing", d3117e1). Its detailed route at 12 threads
-  left 33,675 violations after the first pass (63 minutes) and 6,729 after
-  the second (86 minutes), and had not finished at the stop (run record
-  "Top detailed routing"). The top has no routed database, GDS or SPEF.
+  left 33,675, 6,729, 6,212 and 607 violations after its first four
+  passes (63, 86, 62 and 47 minutes), and was still routing at the stop
+  (run record "Top detailed routing"). The top has no routed database,
+  GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -128,7 +129,7 @@ own lines.
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
 | Top global route | no overflow | 52 um spine on the balanced tree with its nets named apart: none after 6 congestion passes; after repair setup -9.8 ps at SS, hold +10.1 ps at SS and +7.6 ps at FF, port registers 553.4 to 610.7 ps around a mean of 587.2 ps (grt, d3117e1). Before: setup -4.3 ps, hold +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
-| Top detailed route | no violation | not finished: 33,675 violations after the first pass (63 minutes at 12 threads), 6,729 after the second (86 minutes) | route, d3117e1's global route at f2c4a56; run record Top detailed routing |
+| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212 and 607 violations after the first four passes (63, 86, 62 and 47 minutes at 12 threads) | route, d3117e1's global route at f2c4a56; run record Top detailed routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -171,8 +172,8 @@ Open:
 - The top is not routed in detail, has no GDS, and its sign-off run fails
   on every layout check (the rows of `signoff/pending`). Its tree and
   global route are in hand (see Status). Its detailed route is slow: the
-  first two passes took 63 and 86 minutes at 12 threads and left 6,729
-  violations, and it had not finished at the stop, so its work was lost.
+  first four passes took 4 hours 19 minutes at 12 threads and left 607
+  violations; it was still routing at the stop.
   The cells crowd at the die's two ends beside the spine, up to 95% of a
   10 um bin at the east end and 82% at the west, where the port columns,
   the reorder buffers and the retry storage stand, against a placement
