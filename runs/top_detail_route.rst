@@ -99,7 +99,8 @@ buffers, would also thin the ends; it has not been tried.
 State at the stop
 ~~~~~~~~~~~~~~~~~
 
-The route was in its fifth pass when the working session ended, and every
+The route was in its fifth pass when the working session ended (``Completing
+80% with 260 violations``, 19 minutes into the pass), and every
 run ends with it, so no routed database of the top was written. What the
 record leaves for the next run:
 
