@@ -113,10 +113,64 @@ puts "ECO: [dict size $touched] nets to route again"
 # with GRT-0116
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-# Route the touched nets and check
+# The nets that a router error line names: each word that is a net, or an
+# instance and pin whose net it is
+proc eco_nets_named {block lines} {
+  set nets {}
+  foreach line $lines {
+    foreach word [regexp -all -inline {[^\s(),]+} $line] {
+      set word [string trimright $word .:]
+      foreach name [list $word [string map {\\ {}} $word]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+        set cut [string last / $name]
+        if {$cut > 0} {
+          set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+              set net [$iterm getNet]
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Route the touched nets and check. The router can stop on a pin that it
+# finds no access point for (DRT-1231), on a net that the ECO did not
+# touch; the nets that its error names lose their wires too and the route
+# runs again, at most three times. Any other error, or one that names no
+# net, stops the stage.
 if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    } message]
+    set routed_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$message ne "DRT-1231" || $attempt == 3} {
+      error "ECO: detailed route stopped with $message on attempt $attempt"
+    }
+    set nets [eco_nets_named $block [lsearch -all -inline [split $routed_log \n] {*DRT-1231*}]]
+    if {![llength $nets]} {
+      error "ECO: detailed route stopped with DRT-1231 and its message names no net"
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: DRT-1231 on attempt $attempt, [llength $nets] more nets to route again"
+  }
 }
 check_placement -verbose
 check_supplies
