@@ -250,3 +250,90 @@ tree again in 1,363 s, with the partitions at the same offsets and::
 Its global route read setup -71.4 ps at SS and hold -24.7 ps at FF before
 repair (against -69.0 and -37.2 ps on 360d15a's tree, whose nets had other
 names), and was repairing at the stop.
+
+Scan chains ordered by clock leaf (branch scan-reorder, 95673fe)
+----------------------------------------------------------------
+
+The top's detailed route spends its passes at the die's two ends, where the
+tree stage's hold buffers stand (run record Top detailed routing). A
+scratch count over the tree's database (4_cts.odb of d3117e1) traced each
+scan input back through buffers to the register that drives it: of the
+11,624 scan hops in the top's own 16 chains, 1,571 join two registers on
+one clock leaf and carry no buffer, and 10,053 join two leaves and carry
+13,687 buffers. The chains are stitched at placement in 5 um bands across
+a strip, before there are leaves; the tree then groups the registers by
+place and by clock gate, so neighbours in a band mostly sit on different
+leaves.
+
+The branch scan-reorder adds a step to the tree stage, after the tree is
+balanced and fixed and ahead of the repairs (``flow/lib/scan_reorder.tcl``,
+switched on by the top's clock settings): each chain keeps its registers,
+ports and length, and takes them leaf by leaf, the leaves in the order the
+stitched chain first reached them, inside a leaf from the register nearest
+the last one. ``make grt LEVEL=lds_top THREADS=1`` on that branch, from
+the same placed database, gave::
+
+    Scan: hops between leaves 10053 before, 1769 after; hop length 24756 um before, 38700 um after
+    Scan: 82 buffers that drove only scan inputs removed
+    [INFO RSZ-0046] Found 4287 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7488 hold buffers.
+    Hold: 0 buffers on the endpoints that repair left
+    Timing: setup_worst_slack_SS_ps    3.3
+    Timing: hold_worst_slack_SS_ps     8.2
+    Timing: hold_worst_slack_FF_ps     -0.7
+    Timing: cells                      48160
+    4_cts 1270 s
+
+against, on d3117e1's tree without the step, 11,047 endpoints, 12,913
+buffers and 5,401 more from the leftover rounds, setup +4.2 ps, hold
+-10.2 ps at FF and 58,998 cells. The tree itself is the same: each
+partition lands at the same offset from the same mean. The scratch count of
+cell area in 10 um bins (fill, decap and taps left out) on the two tree
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree database
+     - Bins over 80%
+     - Bins over 70%
+     - Densest bin
+   * - d3117e1, stitched at placement
+     - 15
+     - 47
+     - 91% (540 to 550 um, 180 to 190 um)
+   * - scan-reorder, ordered by leaf
+     - 1
+     - 17
+     - 83% (the same bin)
+
+``scripts/scan_shift/run.py`` on a netlist written from the branch's tree
+database, with the partition's final netlist in all eight places, shifted
+through all 48 chains (35,328 registers) and passed, in 10 minutes 39
+seconds.
+
+The global route on that tree (5,407 s at 1 thread) has no overflow, 1,383,880
+um of wire (1,388,355 on d3117e1), and after repair::
+
+    Timing: setup_worst_slack_SS_ps    -65.2
+    Timing: setup_tns_SS_ps            -194.8
+    Timing: hold_worst_slack_SS_ps     10.7
+    Timing: hold_worst_slack_FF_ps     8.9
+    Timing: port_range_SS_ps           544.9 610.6
+    Timing: cells                      48839
+
+Setup is 55 ps worse than d3117e1's -9.8 ps. Eight paths miss, all from
+offer address registers into partitions; the worst two run from
+``offer_addr[125]_reg`` into u_partition_0 (-65.2 ps) and u_partition_4
+(-61.0 ps), the two partitions whose clocks arrive 20 ps after the top's
+mean. That register's output passes four BUFx2 hold buffers (89 ps at SS)
+before it fans out to the partitions, the far port's offer loop and the
+next scan input. The tree stage put them there for the offer loop's slot
+registers; on the global route's estimate, timed at FF with placement
+parasitics by a scratch script, every hold path through them has at least
+23.7 ps of slack, so the buffers now only cost setup. The step is not
+taken into main in this pass: its global route misses setup by more than
+the tree it would replace, and the detailed route on d3117e1's global
+route was running. Keeping hold buffers off the nets of the offer address
+registers, whose setup into the late partitions is short, is what a next
+try needs.
