@@ -46,3 +46,5 @@ top_cts8,2026-12-21,360d15a,lds_top,cts (52 um spine; partition final views),4.2
 top_grt8,2026-12-21,360d15a,lds_top,global route (52 um spine; partition final views),-4.3,,9.2,0,,8636.9,60230,top_global_route.rst
 top_grt9,2026-12-21,d3117e1,lds_top,global route (52 um spine; partition final views; tree nets named apart),-9.8,-12.3,7.6,0,,8636.0,60245,top_global_route.rst
 top_droute2,2026-12-21,f2c4a56,lds_top,detailed route (d3117e1's global route; 12 threads; not finished; violations after the fourth pass),,,,,607,,,top_detail_route.rst
+top_cts_reorder,2026-12-22,95673fe,lds_top,cts (scan chains ordered by clock leaf; branch scan-reorder),3.3,,-0.7,,,7741.9,48160,top_clock_tree.rst
+top_grt_reorder,2026-12-22,95673fe,lds_top,global route (scan chains ordered by clock leaf; branch scan-reorder),-65.2,-194.8,8.9,0,,7805.5,48839,top_clock_tree.rst

@@ -270,7 +270,7 @@ balanced and fixed and ahead of the repairs (``flow/lib/scan_reorder.tcl``,
 switched on by the top's clock settings): each chain keeps its registers,
 ports and length, and takes them leaf by leaf, the leaves in the order the
 stitched chain first reached them, inside a leaf from the register nearest
-the last one. ``make grt LEVEL=lds_top THREADS=1`` on that branch, from
+the last one. ``make cts LEVEL=lds_top THREADS=1`` on that branch, from
 the same placed database, gave::
 
     Scan: hops between leaves 10053 before, 1769 after; hop length 24756 um before, 38700 um after
@@ -312,7 +312,7 @@ database, with the partition's final netlist in all eight places, shifted
 through all 48 chains (35,328 registers) and passed, in 10 minutes 39
 seconds.
 
-The global route on that tree (5,407 s at 1 thread) has no overflow, 1,383,880
+The global route on that tree (``make grt LEVEL=lds_top THREADS=1``, 5,407 s) has no overflow, 1,383,880
 um of wire (1,388,355 on d3117e1), and after repair::
 
     Timing: setup_worst_slack_SS_ps    -65.2
