@@ -112,3 +112,70 @@ record leaves for the next run:
   need hold buffers, or hold the ends' density down where the tree stage
   puts its buffers. Either has to be judged at the tree and global route
   before a detailed route is started.
+
+
+droute3: 14 threads from the same global route (started at e3c55bc)
+--------------------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=14`` began again at the detailed route
+from d3117e1's global route, first thing in a working session, with only
+scratch scripts at one thread beside it. The router gave the same counts
+as droute2 pass for pass, faster at 14 threads, until the ninth pass::
+
+    [INFO DRT-0199]   Number of violations = 33675.
+    [INFO DRT-0267] cpu time = 09:58:01, elapsed time = 00:47:07, memory = 18207.50 (MB), peak = 21704.26 (MB)
+    [INFO DRT-0199]   Number of violations = 6729.
+    [INFO DRT-0267] cpu time = 13:22:55, elapsed time = 01:04:14, memory = 20174.81 (MB), peak = 24353.65 (MB)
+    [INFO DRT-0199]   Number of violations = 6212.
+    [INFO DRT-0267] cpu time = 09:31:29, elapsed time = 00:47:19, memory = 19664.43 (MB), peak = 24353.65 (MB)
+    [INFO DRT-0199]   Number of violations = 607.
+    [INFO DRT-0267] cpu time = 05:52:40, elapsed time = 00:29:54, memory = 19234.73 (MB), peak = 24353.65 (MB)
+    [INFO DRT-0199]   Number of violations = 148.
+    [INFO DRT-0267] cpu time = 02:58:19, elapsed time = 00:18:42, memory = 19234.73 (MB), peak = 24353.65 (MB)
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0267] cpu time = 00:54:18, elapsed time = 00:09:56, memory = 19171.29 (MB), peak = 24353.65 (MB)
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0267] cpu time = 00:20:41, elapsed time = 00:06:00, memory = 19043.14 (MB), peak = 30164.95 (MB)
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0267] cpu time = 00:17:54, elapsed time = 00:04:18, memory = 19043.14 (MB), peak = 30207.32 (MB)
+        Completing 30% with 60 violations.
+        elapsed time = 00:10:03, memory = 33681.91 (MB).
+    /bin/bash: line 1: 24491 Killed ... openroad -no_init -no_splash -threads 14 -exit flow/lib/detail_route.tcl
+
+and the kernel's log::
+
+    Out of memory: Killed process 24491 (openroad.bin) total-vm:50121000kB, anon-rss:48980784kB
+
+Pin access took 5 minutes and the eight passes 3 hours 47 minutes. In its
+ninth pass the router grew from 19 GB to 49 GB in 13 minutes on a machine
+of 47 GB, and was killed before it wrote a database. The seventh and
+eighth passes had both left 60 violations, so the ninth would not have
+been likely to clear them either. The stage now stops after eight passes
+(``flow/lib/detail_route.tcl``); the partition routes clean in eight.
+
+What the 60 are
+~~~~~~~~~~~~~~~
+
+The marker file of the eighth pass (``5_2_route_drc.rpt-7.rpt``) holds 33
+markers on M3 (20 metal spacing, 13 shorts), 12 on M5 and M6, 11 on M7 and
+4 end-of-line markers on M5. Two causes, read from the markers and from
+the grid's shapes on the global route's database (a scratch script):
+
+- All 33 M3 markers pair a signal net with VSS or VDD, 30 of them in the
+  two crowded ends (x under 75 um or over 465 um). At each of them the grid has
+  a via stack (VIA23, VIA34, VIA45 to M5 and M6 pads) from a row's M2 rail
+  up to an M7 strap, which the top's grid puts at every strap crossing, one
+  every 5.4 um along every row. Where the cells stand at 80 to 95% of a
+  bin, the router finds no M3 track round those stacks.
+- The 27 markers on M5, M6 and M7 lie at the north and south edges of
+  u_partition_5 and u_partition_6 (y 131.49 to 131.56 um and 6.07 to 6.18
+  um), on six nets, 24 of them on four (net20934, net18609, net20866,
+  net5564): the net climbs to M7 beside the partition's M6 pins at the
+  very end of an M7 VDD strap that stops at the partition's edge (on the
+  global route's database, 168.128 to 168.672 um wide from y 131.562 um
+  north), and shorts with it.
+
+Neither kind is one that more passes clear. The first is the density of
+the ends again, now against the grid's via stacks; the second needs the
+M7 straps to end clear of the partitions' pin edges, or those nets to be
+kept off M7 there. Neither has been tried.

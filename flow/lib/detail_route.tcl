@@ -13,8 +13,11 @@ fill_rows
 
 # Route in detail, stopping after a bounded number of passes, so that a
 # level that does not converge still reaches the ECO and final stages with
-# its violations reported
-set route_passes 12
+# its violations reported. The partition routes clean in eight. The top's
+# seventh and eighth passes both left 60, and its ninth grew the router
+# past the machine's 47 GB at 14 threads, which killed it before it wrote
+# anything (run record Top detailed routing).
+set route_passes 8
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_passes -verbose 1
 write_db $build/5_2_route.odb
