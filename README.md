@@ -79,9 +79,13 @@ RTL freeze).
   33.8 ps before to 23.5 ps after the mean arrival of 587.2 ps at SS (run
   record "Top global routing", d3117e1). Its detailed route at 12 threads
   left 33,675, 6,729, 6,212 and 607 violations after its first four
-  passes (63, 86, 62 and 47 minutes), and was still routing at the stop
-  (run record "Top detailed routing"). The top has no routed database,
-  GDS or SPEF.
+  passes (63, 86, 62 and 47 minutes), and was still routing at the stop.
+  Run again at 14 threads from the start of a session, it gave the same
+  counts, then 148, 87, 60 and 60 after passes five to eight (3 hours 47
+  minutes in all), and in its ninth pass grew past the machine's 47 GB and
+  was killed before it wrote a database (run record "Top detailed
+  routing", started at e3c55bc). The stage now stops after eight passes
+  (964d263). The top has no routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -129,7 +133,7 @@ own lines.
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
 | Top global route | no overflow | 52 um spine on the balanced tree with its nets named apart: none after 6 congestion passes; after repair setup -9.8 ps at SS, hold +10.1 ps at SS and +7.6 ps at FF, port registers 553.4 to 610.7 ps around a mean of 587.2 ps (grt, d3117e1). Before: setup -4.3 ps, hold +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
-| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212 and 607 violations after the first four passes (63, 86, 62 and 47 minutes at 12 threads) | route, d3117e1's global route at f2c4a56; run record Top detailed routing |
+| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212, 607, 148, 87, 60 and 60 violations after the first eight passes (3 hours 47 minutes at 14 threads); the ninth pass ran out of memory and no database was written | route, d3117e1's global route at e3c55bc; run record Top detailed routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -171,14 +175,31 @@ Open:
 
 - The top is not routed in detail, has no GDS, and its sign-off run fails
   on every layout check (the rows of `signoff/pending`). Its tree and
-  global route are in hand (see Status). Its detailed route is slow: the
-  first four passes took 4 hours 19 minutes at 12 threads and left 607
-  violations; it was still routing at the stop.
+  global route are in hand (see Status). Its detailed route is slow and
+  does not converge: eight passes took 3 hours 47 minutes at 14 threads
+  and left 60 violations, the last two passes clearing none, and the ninth
+  ran the machine out of memory. The 60 are of two kinds (run record "Top
+  detailed routing"): 33 M3 markers against the grid's via stacks from
+  the rows' M2 rails to the M7 straps, 30 of them in the crowded ends, and
+  27 markers on M5 to M7 on six nets at the pin edges of u_partition_5 and
+  u_partition_6, where an M7 VDD strap ends at the partition's edge.
+  Neither has been tried; more passes do not clear them. The top's ECO
+  stage has not run. It routes its touched nets again when the router
+  stops on a pin without an access point (DRT-1231), taking the wires off
+  the nets that the error names (24c4b1d); that path has been run only on
+  made-up error lines against the partition's database, not in a stage.
   The cells crowd at the die's two ends beside the spine, up to 95% of a
   10 um bin at the east end and 82% at the west, where the port columns,
   the reorder buffers and the retry storage stand, against a placement
   target of 60% (run record "Top detailed routing"). A lower density there
-  has not been tried.
+  has not been tried. Ordering the scan chains by clock leaf after the tree
+  (branch scan-reorder, 95673fe) thins them: 10 um bins over 80% fall from
+  15 to 1 at the tree, hold buffers from 18,314 to 7,488 and the tree
+  stage's cells from 58,998 to 48,160, and all 48 chains shift through
+  that tree's netlist. Its global route has no overflow but misses setup by
+  65.2 ps (against 9.8), on offer address registers whose output carries
+  four hold buffers ahead of the late partitions u_partition_0 and
+  u_partition_4; it is not in main (run record "Top clock tree").
 - The top's tree was balanced on an estimate that gives every clock wire
   M5's resistance. On the global route's parasitics (d3117e1) its port
   registers lie from 33.8 ps before to 23.5 ps after the mean arrival of
@@ -204,8 +225,9 @@ Open:
 - The top's tree stage takes the top from 40,672 cells after the tree to
   58,998 after its repairs (360d15a), most of them hold buffers (5,401 in
   the leftover step alone) on scan inputs one hop from a flop on another
-  clock leaf. Ordering the chains by clock leaf after the tree was not
-  tried. The specification gives no figure of its own for the spread of
+  clock leaf: 10,053 of the top's 11,624 scan hops join two leaves. The
+  branch scan-reorder orders the chains by leaf (see above); it is not in
+  main. The specification gives no figure of its own for the spread of
   the top's port registers; the flat timing script holds them to 30 ps of
   the mean.
 - Flat timing has run only on development data (placement parasitics and
