@@ -61,6 +61,27 @@ proc footprint_of {master} {
   return [dict get $footprints $name]
 }
 
+# The nets that the detailed route's last markers name. The top's route
+# stopped with 60 markers that its last two passes did not clear (run
+# record Top detailed routing).
+proc eco_marker_names {report} {
+  if {![file exists $report]} {
+    error "ECO: no marker file $report from the detailed route"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+set marker_names [eco_marker_names $build/reports/5_2_route_drc.rpt]
+
 # Record where each cell stands
 set block [ord::get_db_block]
 set before {}
@@ -101,6 +122,22 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Take the wires off the signal nets that the detailed route's last markers
+# named too, so that the ECO's route takes them again from their guides.
+# A net that the repairs removed has no wires left to take.
+set marker_found 0
+foreach name $marker_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+    incr marker_found
+  }
+}
+puts "ECO: [llength $marker_names] nets named by the detailed route's markers, $marker_found of them signal nets still in the database"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
