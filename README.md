@@ -184,10 +184,13 @@ Open:
   27 markers on M5 to M7 on six nets at the pin edges of u_partition_5 and
   u_partition_6, where an M7 VDD strap ends at the partition's edge.
   Neither has been tried; more passes do not clear them. The top's ECO
-  stage has not run. It routes its touched nets again when the router
-  stops on a pin without an access point (DRT-1231), taking the wires off
-  the nets that the error names (24c4b1d); that path has been run only on
-  made-up error lines against the partition's database, not in a stage.
+  stage has not run. It now takes the wires off the signal nets that the
+  route's last markers name (35 nets for the 60 markers) and routes them
+  again with the nets it touches (30c1808), and when the router stops on
+  a pin without an access point (DRT-1231) it takes the wires off the nets
+  that the error names and routes again (24c4b1d). Both were run only on
+  the route's marker file, made-up error lines and the global route's or
+  the partition's database by scratch scripts, not in a stage.
   The cells crowd at the die's two ends beside the spine, up to 95% of a
   10 um bin at the east end and 82% at the west, where the port columns,
   the reorder buffers and the retry storage stand, against a placement
