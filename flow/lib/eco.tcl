@@ -179,6 +179,12 @@ proc eco_nets_named {block lines} {
   return [dict values $nets]
 }
 
+# Stop the ECO's route after as many passes as the detailed route stage
+# takes: on the top, markers that two passes do not clear stay, and the
+# router's ninth pass grew past the machine's memory (run record Top
+# detailed routing)
+set eco_route_passes 8
+
 # Route the touched nets and check. The router can stop on a pin that it
 # finds no access point for (DRT-1231), on a net that the ECO did not
 # touch; the nets that its error names lose their wires too and the route
@@ -189,7 +195,8 @@ if {[dict size $touched]} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_end_iter $eco_route_passes
     } message]
     set routed_log [utl::teeStringEnd]
     if {!$failed} break
