@@ -48,3 +48,5 @@ top_grt9,2026-12-21,d3117e1,lds_top,global route (52 um spine; partition final v
 top_droute2,2026-12-21,f2c4a56,lds_top,detailed route (d3117e1's global route; 12 threads; not finished; violations after the fourth pass),,,,,607,,,top_detail_route.rst
 top_cts_reorder,2026-12-22,95673fe,lds_top,cts (scan chains ordered by clock leaf; branch scan-reorder),3.3,,-0.7,,,7741.9,48160,top_clock_tree.rst
 top_grt_reorder,2026-12-22,95673fe,lds_top,global route (scan chains ordered by clock leaf; branch scan-reorder),-65.2,-194.8,8.9,0,,7805.5,48839,top_clock_tree.rst
+top_droute_reorder,2026-12-22,95673fe,lds_top,detailed route (scan-reorder global route; 14 threads; stopped in the second pass; violations after the first),,,,,33737,,,top_detail_route.rst
+top_droute3,2026-12-22,e3c55bc,lds_top,detailed route (d3117e1's global route; 14 threads; out of memory in the ninth pass; violations after the eighth),,,,,60,,,top_detail_route.rst

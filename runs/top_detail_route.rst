@@ -179,3 +179,46 @@ Neither kind is one that more passes clear. The first is the density of
 the ends again, now against the grid's via stacks; the second needs the
 M7 straps to end clear of the partitions' pin edges, or those nets to be
 kept off M7 there. Neither has been tried.
+
+First pass on the scan-reorder branch's global route (95673fe)
+---------------------------------------------------------------
+
+To learn whether thinning the ends speeds the route, ``make route
+LEVEL=lds_top THREADS=14`` ran on the branch scan-reorder's global route
+(run record Top clock tree, "Scan chains ordered by clock leaf"), right
+after droute3 was killed, alone on the machine, and was stopped 6 minutes
+into its second pass for the end of the working session::
+
+    [INFO DRT-0267] cpu time = 00:36:43, elapsed time = 00:02:47, memory = 1348.65 (MB), peak = 1450.69 (MB)
+    [INFO DRT-0199]   Number of violations = 33737.
+    [INFO DRT-0267] cpu time = 09:46:57, elapsed time = 00:45:33, memory = 18230.92 (MB), peak = 22041.21 (MB)
+        Completing 10% with 30711 violations.
+        elapsed time = 00:05:44, memory = 21809.63 (MB).
+
+.. list-table:: The first pass at 14 threads on the two global routes
+   :header-rows: 1
+
+   * - Global route
+     - Pin access
+     - First pass
+     - Violations after it
+     - Second pass at 10%
+   * - d3117e1 (droute3)
+     - 5 min 4 s
+     - 47 min 7 s
+     - 33,675
+     - 7 min 19 s
+   * - scan-reorder, 95673fe
+     - 2 min 47 s
+     - 45 min 33 s
+     - 33,737
+     - 5 min 44 s
+
+The first pass's progress lines match within a minute at every tenth
+(90% at 38 min 2 s against 38 min 28 s, with the same slow tenth from 70
+to 80%). With a tenth fewer cells, a fifth fewer hold buffers and one bin
+over 80% instead of 15, the first pass is no faster and leaves as many
+violations. Pin access halves and the second pass starts faster, but the
+hold buffers in the ends are not what makes the first pass slow. What is
+has not been found: the router's progress lines give fractions of its
+work, not places, and this flow writes no marker file for the first pass.

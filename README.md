@@ -202,7 +202,11 @@ Open:
   that tree's netlist. Its global route has no overflow but misses setup by
   65.2 ps (against 9.8), on offer address registers whose output carries
   four hold buffers ahead of the late partitions u_partition_0 and
-  u_partition_4; it is not in main (run record "Top clock tree").
+  u_partition_4; it is not in main (run record "Top clock tree"). Its
+  detailed route's first pass at 14 threads took 45 min 33 s and left
+  33,737 violations, against 47 min 7 s and 33,675 on d3117e1's, so the
+  hold buffers in the ends are not what makes the first pass slow (run
+  record "Top detailed routing").
 - The top's tree was balanced on an estimate that gives every clock wire
   M5's resistance. On the global route's parasitics (d3117e1) its port
   registers lie from 33.8 ps before to 23.5 ps after the mean arrival of
