@@ -216,7 +216,7 @@ into its second pass for the end of the working session::
 
 The first pass's progress lines match within a minute at every tenth
 (90% at 38 min 2 s against 38 min 28 s, with the same slow tenth from 70
-to 80%). With a tenth fewer cells, a fifth fewer hold buffers and one bin
+to 80%). With a fifth fewer cells, under half the hold buffers and one bin
 over 80% instead of 15, the first pass is no faster and leaves as many
 violations. Pin access halves and the second pass starts faster, but the
 hold buffers in the ends are not what makes the first pass slow. What is
