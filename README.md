@@ -304,8 +304,8 @@ inputs of the flow checks, the scan shift and netlist BIST on the placed
 partition with their damaged inputs, the top's synthesis, the floorplan
 check with its damaged copy, `signoff run --early` on each level, and the
 four-state simulation. `.ci/run` installs what it needs and calls it. On a
-clean clone of 9e73273 with an empty HOME it passed in 22 minutes 18
-seconds on 15 cores, beside a global route and a flat IR run.
+clean clone of 6b7e5ed with an empty HOME it passed in about 19 minutes 40
+seconds on 15 cores, with nothing else running.
 
 | Command | What it does |
 |---|---|
