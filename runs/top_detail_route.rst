@@ -222,3 +222,59 @@ violations. Pin access halves and the second pass starts faster, but the
 hold buffers in the ends are not what makes the first pass slow. What is
 has not been found: the router's progress lines give fractions of its
 work, not places, and this flow writes no marker file for the first pass.
+
+The grid's via stacks on the lower layers
+-----------------------------------------
+
+The 33 M3 markers of droute3 all sit on a via stack of the top's grid,
+read from the global route's database by a scratch script that lists the
+supply shapes within 0.3 um of each marker::
+
+    m00 M3 VSS via VIA23_1_2_80_340   73.716 171.976 74.084 172.004 STRIPE
+    m00 M3 VSS via VIA34_1_2_80_340   73.710 171.973 74.090 172.007 STRIPE
+    m00 M3 VSS via VIA45_1_2_80_340   73.707 171.967 74.093 172.013 STRIPE
+    m00 M3 VSS rect M5                73.718 171.963 74.082 172.017 DRCFILL
+    m00 M3 VSS via via5_6_24_32_1_1_340_80 73.877 171.963 73.923 172.017 STRIPE
+    m00 M3 VSS via via6_7_544_54_1_2_340_80 73.628 171.963 74.172 172.017 STRIPE
+
+The grid joins every row's M2 rail to each M7 strap of its supply with a
+stack of two cuts a level, 0.34 um apart (``add_pdn_connect -layers {M2
+M7} -cut_pitch {0.34 0.08}``). Its pads on M3 are 0.37 um wide across
+the vertical M3 tracks, so each stack closes about ten of them, on every
+rail of the supply, all the way along the strap. On M5 the pads close as
+many.
+
+A probe at one thread on the clock tree's database (4_cts.odb of
+d3117e1) ran the global router once without congestion passes, first on
+the grid as built, then on the same grid rebuilt with one cut a level
+(``-max_columns 1`` on that connect, the rest of the grid unchanged):
+
+.. list-table:: Global router's resources and overflow after its first route
+   :header-rows: 1
+
+   * - Layer
+     - Resources, two cuts
+     - Resources, one cut
+     - Overflow, two cuts
+     - Overflow, one cut
+   * - M3
+     - 2,190,281
+     - 2,450,823 (+11.9%)
+     - 1,325
+     - 338
+   * - M5
+     - 1,632,701
+     - 1,820,388 (+11.5%)
+     - 1,280
+     - 859
+   * - M6
+     - 1,817,393
+     - 1,826,515
+     - 79,378
+     - 78,383
+
+M2, M4 and M7 keep their resources. The stacks take a ninth of M3 and M5
+over the whole die, and M3 is the layer that holds most of the
+violations after every pass (droute2's table). The grid with one cut a
+level has not been built through the flow, routed, or judged for IR
+drop; it changes the floorplan stage, so the top reruns from there.

@@ -61,26 +61,36 @@ proc footprint_of {master} {
   return [dict get $footprints $name]
 }
 
-# The nets that the detailed route's last markers name. The top's route
-# stopped with 60 markers that its last two passes did not clear (run
-# record Top detailed routing).
-proc eco_marker_names {report} {
+# The detailed route's last markers, each as its layer, box in microns and
+# the nets it names. The top's route stopped with 60 markers that its last
+# two passes did not clear (run record Top detailed routing).
+proc eco_markers {report} {
   if {![file exists $report]} {
     error "ECO: no marker file $report from the detailed route"
   }
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set names {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
+  set markers {}
+  set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+  foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
     }
+    lappend markers [list $layer $x1 $y1 $x2 $y2 $nets]
   }
-  return [lsort -unique $names]
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "ECO: [regexp -all {violation type:} $text] markers in $report, [llength $markers] of them read"
+  }
+  return $markers
 }
-set marker_names [eco_marker_names $build/reports/5_2_route_drc.rpt]
+set markers [eco_markers $build/reports/5_2_route_drc.rpt]
+set marker_names {}
+foreach marker $markers {
+  lappend marker_names {*}[lindex $marker 5]
+}
+set marker_names [lsort -unique $marker_names]
 
 # Record where each cell stands
 set block [ord::get_db_block]
@@ -122,6 +132,100 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# A supply's small shapes near a marker on a lower layer: the vias from M2
+# to M7 and their pads, within a strap's width across and a rail's width
+# along the row, never a rail, a strap or the rail's own vias
+proc stack_shapes {block supply x1 y1 x2 y2} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set left [expr {round(($x1 - 0.6) * $dbu)}]
+  set right [expr {round(($x2 + 0.6) * $dbu)}]
+  set bottom [expr {round(($y1 - 0.1) * $dbu)}]
+  set top [expr {round(($y2 + 0.1) * $dbu)}]
+  set shapes {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      if {[$box getDX] > $dbu || [$box getDY] > $dbu} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer in {M2 M3 M4 M5 M6} && ([$box isVia] || $layer ne "M2")} {
+        lappend shapes $box
+      }
+    }
+  }
+  return $shapes
+}
+
+# Take out the grid's via stack under each marker on M3 to M6 that pairs a
+# signal with a supply. The top's grid climbs from every row's rail to each
+# M7 strap with two cuts a level, whose 0.37 um pads on M3 close ten
+# tracks, and in the crowded ends the router found no way round 33 of them
+# (run record Top detailed routing). The rail keeps its stacks at the
+# other straps, 5.4 um on either side.
+set stacks_cleared 0
+foreach marker $markers {
+  lassign $marker layer x1 y1 x2 y2 nets
+  if {$layer ni {M3 M4 M5 M6}} continue
+  foreach supply [lsearch -all -inline -regexp $nets {^(VDD|VSS)$}] {
+    set shapes [stack_shapes $block $supply $x1 $y1 $x2 $y2]
+    foreach box $shapes {
+      odb::dbSBox_destroy $box
+    }
+    if {[llength $shapes]} {
+      incr stacks_cleared
+    }
+  }
+}
+puts "ECO: grid via stacks taken out under $stacks_cleared markers"
+
+# Keep signals off the top signal layer over a hardened block along each
+# strap of this level that ends at the block's edge and that a marker on
+# that layer names. A net on such a column must leave the layer in the
+# 72 nm between the strap's end and the block, and the top's route
+# shorted six nets with the strap ends there (run record Top detailed
+# routing).
+set guards 0
+set tech_layer [[ord::get_db_tech] findLayer $max_routing_layer]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+  }
+}
+foreach marker $markers {
+  lassign $marker layer x1 y1 x2 y2 nets
+  if {$layer ne $max_routing_layer} continue
+  foreach supply [lsearch -all -inline -regexp $nets {^(VDD|VSS)$}] {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach strap [$swire getWires] {
+        if {[$strap isVia] || [$strap getTechLayer] ne $tech_layer} continue
+        if {[$strap xMax] < round($x1 * $dbu) || [$strap xMin] > round($x2 * $dbu)} continue
+        if {[$strap yMax] < round(($y1 - 0.05) * $dbu) || [$strap yMin] > round(($y2 + 0.05) * $dbu)} continue
+        foreach inst $blocks {
+          set box [$inst getBBox]
+          if {[$strap xMin] < [$box xMin] || [$strap xMax] > [$box xMax]} continue
+          set gap [expr {min(abs([$strap yMin] - [$box yMax]), abs([$strap yMax] - [$box yMin]))}]
+          if {$gap > 0.2 * $dbu} continue
+          set key [list [$inst getName] [$strap xMin]]
+          if {[info exists guarded($key)]} continue
+          set guarded($key) 1
+          odb::dbObstruction_create $block $tech_layer [$strap xMin] [$box yMin] [$strap xMax] [$box yMax]
+          incr guards
+        }
+      }
+    }
+  }
+}
+puts "ECO: $guards strap columns over hardened blocks closed to signals on $max_routing_layer"
 
 # Take the wires off the signal nets that the detailed route's last markers
 # named too, so that the ECO's route takes them again from their guides.
@@ -191,16 +295,17 @@ set eco_route_passes 8
 # runs again, at most three times. Any other error, or one that names no
 # net, stops the stage.
 if {[dict size $touched]} {
+  # Close the global router's cover layer to the detailed router again
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -droute_end_iter $eco_route_passes
     } message]
     set routed_log [utl::teeStringEnd]
     if {!$failed} break
-    if {$message ne "DRT-1231" || $attempt == 3} {
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
       error "ECO: detailed route stopped with $message on attempt $attempt"
     }
     set nets [eco_nets_named $block [lsearch -all -inline [split $routed_log \n] {*DRT-1231*}]]
