@@ -84,6 +84,13 @@ package lds_tb_pkg;
   localparam int STEADY_AFTER = 100;
   localparam int RATE_PERIOD = 32;
 
+  // March C- makes 10 accesses to each of the 256 words of a macro, one a
+  // cycle, so a run lasts at least this long from its request. On an idle
+  // block the drain, the start and the result add only a few cycles, and
+  // the bench allows this many for them.
+  localparam int BIST_ACCESS_CYCLES = 2560;
+  localparam int BIST_IDLE_ALLOWANCE = 32;
+
   // Request as a unit queues it
   typedef struct packed {
     request_t request;
@@ -182,6 +189,9 @@ package lds_tb_pkg;
     logic bist_quiet;
     int bist_done_high_window;
     int bist_done_low_window;
+    logic near_bar_ready_last;
+    int bist_request_window;
+    logic bist_request_idle;
 
     // Barrier expectations, by window
     logic [15:0] expect_near_release [int];
@@ -269,6 +279,9 @@ package lds_tb_pkg;
       bist_quiet = 1'b0;
       bist_done_high_window = 0;
       bist_done_low_window = 0;
+      near_bar_ready_last = 1'b0;
+      bist_request_window = 0;
+      bist_request_idle = 1'b0;
       releases_seen = 0;
       barrier_random = 1'b0;
       barrier_max_count = 4;
@@ -583,6 +596,13 @@ package lds_tb_pkg;
         if (!readies_low())
           fail({"ready high while BIST is requested or running ", readies()});
       end
+
+      // Mark each BIST request, where the near barrier ready falls
+      if (pins.near_bar_ready === 1'b0 && near_bar_ready_last === 1'b1 && pins.rst_n === 1'b1) begin
+        bist_request_window = window;
+        bist_request_idle = units_idle();
+      end
+      near_bar_ready_last = pins.near_bar_ready;
     endfunction
 
     function bit readies_low();
@@ -2959,6 +2979,7 @@ package lds_tb_pkg;
     // from then on, before any request can reach them
     task bist_wait(string what, logic [7:0] enabled);
       int start;
+      int run_cycles;
       start = window;
       while (pins.test_bist_done !== 1'b0) begin
         @(negedge pins.clk);
@@ -2977,6 +2998,19 @@ package lds_tb_pkg;
       bist_finish(enabled);
       bist_quiet = 1'b0;
       note($sformatf("BIST (%s) done %0d cycles after the request", what, window - start));
+
+      // Check the run length against March C-
+      run_cycles = window - bist_request_window;
+      if (bist_request_idle)
+        note($sformatf("BIST (%s) ran %0d cycles from the readies' fall, on an idle block", what, run_cycles));
+      else
+        note($sformatf("BIST (%s) ran %0d cycles from the readies' fall, with traffic to drain", what, run_cycles));
+      if (enabled != 8'h00 && run_cycles < BIST_ACCESS_CYCLES)
+        fail($sformatf("BIST (%s) ran %0d cycles, fewer than the %0d accesses of March C- to each SRAM", what,
+                       run_cycles, BIST_ACCESS_CYCLES));
+      if (enabled != 8'h00 && bist_request_idle && run_cycles > BIST_ACCESS_CYCLES + BIST_IDLE_ALLOWANCE)
+        fail($sformatf("BIST (%s) on an idle block ran %0d cycles, more than %0d accesses and %0d cycles of drain",
+                       what, run_cycles, BIST_ACCESS_CYCLES, BIST_IDLE_ALLOWANCE));
       if (pins.test_bist_fail !== 1'b0)
         fail($sformatf("BIST (%s) reports a fault", what));
       if (outstanding[NEAR].size() != 0 || outstanding[FAR].size() != 0)
