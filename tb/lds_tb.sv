@@ -1670,6 +1670,7 @@ package lds_tb_pkg;
     task test_ordering();
       model_self_test();
       ordering_merges();
+      ordering_merge_groups();
       ordering_atomic_chains();
       ordering_store_after_atomic();
       settled_pick_order();
@@ -1748,6 +1749,65 @@ package lds_tb_pkg;
           wait_idle("merges");
         end
       end
+    endtask
+
+    // Store groups from every first lane to lane 7, at every partition.
+    // The first lane alone enables byte 1, and the later lanes take bytes
+    // 0, 2 and 3 in turn. Byte 1 of the word takes a new value at each
+    // store, so that a byte enable lost from a merge leaves a wrong byte.
+    // Each step sends all its requests before the next step starts, so no
+    // group meets the hazard of its own word's first store.
+    task ordering_merge_groups();
+      logic [3:0] later_enables [3] = '{4'h1, 4'h4, 4'h8};
+      logic [15:0] addresses [$];
+      logic [7:0] filled_bytes [$];
+      note("store groups from every first lane at every partition");
+
+      // Set each word
+      for (int first = 0; first < LANES; first++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          for (int unit = 0; unit < 2; unit++) begin
+            logic [15:0] address;
+            logic [31:0] old_word;
+            address = bank_address(4 * partition + first % 4, work_row(2 * first + unit));
+            addresses.push_back(address);
+            filled_bytes.push_back(memory[index_of(address)][15:8]);
+            old_word = random32();
+            old_word[15:8] = filled_bytes[$] ^ 8'h55;
+            send(unit, one_lane(OP_STORE, address, old_word, 4'hf));
+          end
+        end
+      end
+      wait_idle("store groups");
+
+      // Merge a group into each
+      for (int first = 0; first < LANES; first++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          for (int unit = 0; unit < 2; unit++) begin
+            item_t item;
+            int position;
+            logic [31:0] data;
+            position = 2 * (PARTITIONS * first + partition) + unit;
+            item = new_item();
+            for (int lane = first; lane < LANES; lane++) begin
+              data = random32();
+              if (lane == first) begin
+                data[15:8] = filled_bytes[position] ^ 8'haa;
+                set_lane(item, lane, OP_STORE, addresses[position], data, 4'h2);
+              end else begin
+                set_lane(item, lane, OP_STORE, addresses[position], data, later_enables[(lane - first - 1) % 3]);
+              end
+            end
+            send(unit, item);
+          end
+        end
+      end
+      wait_idle("store groups");
+
+      // Load each word
+      for (int position = 0; position < addresses.size(); position++)
+        send(position % 2, one_lane(OP_LOAD, addresses[position], '0, '0));
+      wait_idle("store groups");
     endtask
 
     // Same-word atomics at 1 to 4 cycles apart, every value checked
