@@ -72,7 +72,9 @@ every bench cover below passes. The covers marked pending have not run.
        the highest lane that enables it. A merged word that covers all four
        bytes is written without a read.
      - ``test=ordering`` checks every byte after byte and halfword array
-       stores from one request and after stores with overlapping enables.
+       stores from one request and after stores with overlapping enables. It
+       also merges a store group from each first lane to lane 7 at every
+       partition for both units, with byte 1 enabled by the first lane alone.
    * - R3. A forwarded atomic returns a stale value
      - The word holds 5, and two atomic adds of 1 reach it 2 cycles apart.
        Both returned 5, because the return register took the SRAM's data
@@ -140,7 +142,9 @@ every bench cover below passes. The covers marked pending have not run.
        fault reported, every response, and the words of the partitions left
        out. It then requests a run by ``test_mode``, after which every ready
        must stay low until ``test_mode`` falls, runs BIST with no partition
-       and cuts a run with a core reset.
+       and cuts a run with a core reset. Every finished run must last at
+       least the 2,560 cycles of March C- from the fall of the readies, and
+       a run on an idle block at most 32 cycles more.
    * - R8. Full scan could not be reached
      - About 33,000 flops in two clock domains, in chains of at most 1,000
        flops, need at least 34 chains, and the scan ports had no width.
