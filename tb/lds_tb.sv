@@ -84,6 +84,13 @@ package lds_tb_pkg;
   localparam int STEADY_AFTER = 100;
   localparam int RATE_PERIOD = 32;
 
+  // March C- makes 10 accesses to each of the 256 words of a macro, one a
+  // cycle, so a run lasts at least this long from its request. On an idle
+  // block the drain, the start and the result add only a few cycles, and
+  // the bench allows this many for them.
+  localparam int BIST_ACCESS_CYCLES = 2560;
+  localparam int BIST_IDLE_ALLOWANCE = 32;
+
   // Request as a unit queues it
   typedef struct packed {
     request_t request;
@@ -182,6 +189,9 @@ package lds_tb_pkg;
     logic bist_quiet;
     int bist_done_high_window;
     int bist_done_low_window;
+    logic near_bar_ready_last;
+    int bist_request_window;
+    logic bist_request_idle;
 
     // Barrier expectations, by window
     logic [15:0] expect_near_release [int];
@@ -269,6 +279,9 @@ package lds_tb_pkg;
       bist_quiet = 1'b0;
       bist_done_high_window = 0;
       bist_done_low_window = 0;
+      near_bar_ready_last = 1'b0;
+      bist_request_window = 0;
+      bist_request_idle = 1'b0;
       releases_seen = 0;
       barrier_random = 1'b0;
       barrier_max_count = 4;
@@ -583,6 +596,13 @@ package lds_tb_pkg;
         if (!readies_low())
           fail({"ready high while BIST is requested or running ", readies()});
       end
+
+      // Mark each BIST request, where the near barrier ready falls
+      if (pins.near_bar_ready === 1'b0 && near_bar_ready_last === 1'b1 && pins.rst_n === 1'b1) begin
+        bist_request_window = window;
+        bist_request_idle = units_idle();
+      end
+      near_bar_ready_last = pins.near_bar_ready;
     endfunction
 
     function bit readies_low();
@@ -1650,6 +1670,7 @@ package lds_tb_pkg;
     task test_ordering();
       model_self_test();
       ordering_merges();
+      ordering_merge_groups();
       ordering_atomic_chains();
       ordering_store_after_atomic();
       settled_pick_order();
@@ -1728,6 +1749,65 @@ package lds_tb_pkg;
           wait_idle("merges");
         end
       end
+    endtask
+
+    // Store groups from every first lane to lane 7, at every partition.
+    // The first lane alone enables byte 1, and the later lanes take bytes
+    // 0, 2 and 3 in turn. Byte 1 of the word takes a new value at each
+    // store, so that a byte enable lost from a merge leaves a wrong byte.
+    // Each step sends all its requests before the next step starts, so no
+    // group meets the hazard of its own word's first store.
+    task ordering_merge_groups();
+      logic [3:0] later_enables [3] = '{4'h1, 4'h4, 4'h8};
+      logic [15:0] addresses [$];
+      logic [7:0] filled_bytes [$];
+      note("store groups from every first lane at every partition");
+
+      // Set each word
+      for (int first = 0; first < LANES; first++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          for (int unit = 0; unit < 2; unit++) begin
+            logic [15:0] address;
+            logic [31:0] old_word;
+            address = bank_address(4 * partition + first % 4, work_row(2 * first + unit));
+            addresses.push_back(address);
+            filled_bytes.push_back(memory[index_of(address)][15:8]);
+            old_word = random32();
+            old_word[15:8] = filled_bytes[$] ^ 8'h55;
+            send(unit, one_lane(OP_STORE, address, old_word, 4'hf));
+          end
+        end
+      end
+      wait_idle("store groups");
+
+      // Merge a group into each
+      for (int first = 0; first < LANES; first++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          for (int unit = 0; unit < 2; unit++) begin
+            item_t item;
+            int position;
+            logic [31:0] data;
+            position = 2 * (PARTITIONS * first + partition) + unit;
+            item = new_item();
+            for (int lane = first; lane < LANES; lane++) begin
+              data = random32();
+              if (lane == first) begin
+                data[15:8] = filled_bytes[position] ^ 8'haa;
+                set_lane(item, lane, OP_STORE, addresses[position], data, 4'h2);
+              end else begin
+                set_lane(item, lane, OP_STORE, addresses[position], data, later_enables[(lane - first - 1) % 3]);
+              end
+            end
+            send(unit, item);
+          end
+        end
+      end
+      wait_idle("store groups");
+
+      // Load each word
+      for (int position = 0; position < addresses.size(); position++)
+        send(position % 2, one_lane(OP_LOAD, addresses[position], '0, '0));
+      wait_idle("store groups");
     endtask
 
     // Same-word atomics at 1 to 4 cycles apart, every value checked
@@ -2959,6 +3039,7 @@ package lds_tb_pkg;
     // from then on, before any request can reach them
     task bist_wait(string what, logic [7:0] enabled);
       int start;
+      int run_cycles;
       start = window;
       while (pins.test_bist_done !== 1'b0) begin
         @(negedge pins.clk);
@@ -2977,6 +3058,19 @@ package lds_tb_pkg;
       bist_finish(enabled);
       bist_quiet = 1'b0;
       note($sformatf("BIST (%s) done %0d cycles after the request", what, window - start));
+
+      // Check the run length against March C-
+      run_cycles = window - bist_request_window;
+      if (bist_request_idle)
+        note($sformatf("BIST (%s) ran %0d cycles from the readies' fall, on an idle block", what, run_cycles));
+      else
+        note($sformatf("BIST (%s) ran %0d cycles from the readies' fall, with traffic to drain", what, run_cycles));
+      if (enabled != 8'h00 && run_cycles < BIST_ACCESS_CYCLES)
+        fail($sformatf("BIST (%s) ran %0d cycles, fewer than the %0d accesses of March C- to each SRAM", what,
+                       run_cycles, BIST_ACCESS_CYCLES));
+      if (enabled != 8'h00 && bist_request_idle && run_cycles > BIST_ACCESS_CYCLES + BIST_IDLE_ALLOWANCE)
+        fail($sformatf("BIST (%s) on an idle block ran %0d cycles, more than %0d accesses and %0d cycles of drain",
+                       what, run_cycles, BIST_ACCESS_CYCLES, BIST_IDLE_ALLOWANCE));
       if (pins.test_bist_fail !== 1'b0)
         fail($sformatf("BIST (%s) reports a fault", what));
       if (outstanding[NEAR].size() != 0 || outstanding[FAR].size() != 0)
