@@ -111,8 +111,8 @@ own lines.
 | FP32 atomic rate | 16 lanes a cycle (8 accepted with 2 atomic units) | 8.0 | bench `test=workload`, f9f5299 |
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
 | Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80 |
-| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | `make mutants`, f9f5299 |
-| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 30 of 30 (4 more proved equivalent), 15 of 20 | `signoff run` in full, 2c00013 |
+| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 29 of 30 (2 more proved equivalent), 18 of 20 (28 of 30 and 17 of 20 before the bench's BIST run-length check and store groups) | `signoff run --only mutants -j 1`, a3e6990 (before: `make mutants`, f9f5299) |
+| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30 (3 more proved equivalent), 16 of 20 | `signoff run --only mutants -j 1`, a3e6990 (the full run at 2c00013 gave 30 of 30 and 15 of 20) |
 | Four-state simulation | no control output unknown after reset | none at either level | `make four-state`, fadff80 |
 | Protocol models | each under 5 minutes, no error | both pass, no refusal without bound | `make model`, cc13520 |
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
@@ -252,9 +252,26 @@ Open:
   synthesis). No function was cut.
 - The FP32 adder's far path has an unreachable underflow branch, proved by
   SAT over both inputs; it is left in, since the RTL is frozen.
-- Mutants that survive: clock-gate enables that only save power, memory BIST
-  internals that a fault-free SRAM model cannot show, and one merged byte
-  enable bit of partition 0.
+- Mutants that survive (runs at a3e6990). Five only keep a clock gate open
+  in more cycles (partition 23, 97 and 103, top 13 and 106). The register
+  then reloads the value that the closed gate holds, and the specification
+  sets no rule on when a gate is closed, so the bench has no check for
+  them. Partition 93 (BIST writes on every read) is equivalent at every
+  port, since the SRAM model returns the old word during a write, which is
+  the expected value. Partition 95 (the BIST fail flag set by reset) shows
+  only at the partition's own `bist_fail` port, which the top reads after
+  a start has cleared it; only a partition-level bench would catch it. Top
+  99 ends partition 3's run one cycle early with the right result; the
+  specification gives the run length only as about 2,560 cycles. The bench
+  now fails a BIST run shorter than the 2,560 accesses of March C-, or more
+  than 32 cycles longer on an idle block (an allowance of the bench's own,
+  which the specification does not give), and merges store groups from
+  every first lane at every partition. These catch partition 105 and top 9
+  and 110. The design measures 2,568 cycles on an idle block.
+- The specification's hazard rule says that a lane meeting the hazard is
+  not granted with a winner, but the RTL grants the winner's whole group.
+  It cannot show while the stores of a group all meet the hazard or none
+  does; it was found by reading, not by a failing test.
 - In scan capture the SRAMs are held off only when the pattern loads the test
   controller's `granted` flop with 1.
 - The protocol models leave out the shared atomic units, which the bench's
