@@ -50,3 +50,4 @@ top_cts_reorder,2026-12-22,95673fe,lds_top,cts (scan chains ordered by clock lea
 top_grt_reorder,2026-12-22,95673fe,lds_top,global route (scan chains ordered by clock leaf; branch scan-reorder),-65.2,-194.8,8.9,0,,7805.5,48839,top_clock_tree.rst
 top_droute_reorder,2026-12-22,95673fe,lds_top,detailed route (scan-reorder global route; 14 threads; stopped in the second pass; violations after the first),,,,,33737,,,top_detail_route.rst
 top_droute3,2026-12-22,e3c55bc,lds_top,detailed route (d3117e1's global route; 14 threads; out of memory in the ninth pass; violations after the eighth),,,,,60,,,top_detail_route.rst
+top_droute4,2026-12-22,7ed9232,lds_top,detailed route (d3117e1's global route; 14 threads; -droute_end_iter 8 ran a ninth pass and ran out of memory; violations after the eighth),,,,,60,,,top_detail_route.rst

@@ -278,3 +278,30 @@ over the whole die, and M3 is the layer that holds most of the
 violations after every pass (droute2's table). The grid with one cut a
 level has not been built through the flow, routed, or judged for IR
 drop; it changes the floorplan stage, so the top reruns from there.
+
+droute4: the eight-pass bound gave nine passes (started at 7ed9232)
+-------------------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=14`` began again at the detailed route
+from d3117e1's global route, with ``-droute_end_iter 8``. The counts
+matched droute3 pass for pass (33,675 after the first, 6,729, 6,212, then
+60 after the seventh and eighth), but the passes ran slower, 56 min 40 s
+and 75 min 12 s for the first two against 47 and 64, because scratch
+probes and the bench's mutant runs shared the cores for the first hour.
+From then on the router was held to 14 cores and the other jobs to the
+fifteenth. The router then started a ninth pass::
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+        Completing 30% with 60 violations.
+        elapsed time = 00:12:33, memory = 33689.83 (MB).
+
+and the kernel killed it again (``Out of memory: Killed process 9177
+(openroad.bin) ... anon-rss:36744192kB``), before it wrote a database.
+A scratch probe of the ECO's route on the partition held 12 GB beside
+it at that moment, so the router died at 37 GB, not 49.
+
+Diagnosis. The router numbers its passes from zero and runs the pass
+that ``-droute_end_iter`` names, so 8 gives nine passes. The stage and
+the ECO's route now pass 7, which ends after the eighth. The top still
+has no routed database. The ECO changes of 3edf97f (grid stacks under
+the M3 markers and closed M7 columns at the strap ends) have not run.

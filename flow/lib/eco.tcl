@@ -286,8 +286,8 @@ proc eco_nets_named {block lines} {
 # Stop the ECO's route after as many passes as the detailed route stage
 # takes: on the top, markers that two passes do not clear stay, and the
 # router's ninth pass grew past the machine's memory (run record Top
-# detailed routing)
-set eco_route_passes 8
+# detailed routing). The router counts its last pass from zero.
+set eco_route_passes 7
 
 # Route the touched nets and check. The router can stop on a pin that it
 # finds no access point for (DRT-1231), on a net that the ECO did not

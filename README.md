@@ -84,8 +84,13 @@ RTL freeze).
   counts, then 148, 87, 60 and 60 after passes five to eight (3 hours 47
   minutes in all), and in its ninth pass grew past the machine's 47 GB and
   was killed before it wrote a database (run record "Top detailed
-  routing", started at e3c55bc). The stage now stops after eight passes
-  (964d263). The top has no routed database, GDS or SPEF.
+  routing", started at e3c55bc). Run a third time at 7ed9232 with
+  `-droute_end_iter 8`, it gave the same counts and again started a ninth
+  pass, which ran out of memory, because the router counts its passes
+  from zero and runs the one that the flag names (run record "Top detailed
+  routing", droute4). The route stage and the ECO's route now pass 7,
+  which ends after the eighth pass; this has not run. The top has no
+  routed database, GDS or SPEF.
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -133,7 +138,7 @@ own lines.
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
 | Top global route | no overflow | 52 um spine on the balanced tree with its nets named apart: none after 6 congestion passes; after repair setup -9.8 ps at SS, hold +10.1 ps at SS and +7.6 ps at FF, port registers 553.4 to 610.7 ps around a mean of 587.2 ps (grt, d3117e1). Before: setup -4.3 ps, hold +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
-| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212, 607, 148, 87, 60 and 60 violations after the first eight passes (3 hours 47 minutes at 14 threads); the ninth pass ran out of memory and no database was written | route, d3117e1's global route at e3c55bc; run record Top detailed routing |
+| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212, 607, 148, 87, 60 and 60 violations after the first eight passes (3 hours 47 minutes at 14 threads); the ninth pass ran out of memory and no database was written | route, d3117e1's global route at e3c55bc, and again at 7ed9232 (the same counts, then out of memory in a ninth pass again); run record Top detailed routing |
 | Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
@@ -183,7 +188,16 @@ Open:
   the rows' M2 rails to the M7 straps, 30 of them in the crowded ends, and
   27 markers on M5 to M7 on six nets at the pin edges of u_partition_5 and
   u_partition_6, where an M7 VDD strap ends at the partition's edge.
-  Neither has been tried; more passes do not clear them. The top's ECO
+  More passes do not clear them. The ECO stage now takes out the grid's
+  via stack under each M3 to M6 marker against a supply (32 stacks on the
+  eighth pass's markers) and closes to signals the M7 column over a
+  partition where a marked strap ends at its edge (5 columns), checked by
+  a scratch script on the global route's database only (3edf97f). The
+  grid's two-cut stacks take 11.9% of M3 and 11.5% of M5 from the global
+  router; one cut a level would give them back, but changes the
+  floorplan stage and has not been built (run record "Top detailed
+  routing"). The ECO's detailed route would have stopped on the
+  deprecated layer flags (DRT-0509) that it passed until 3edf97f. The top's ECO
   stage has not run. It now takes the wires off the signal nets that the
   route's last markers name (35 nets for the 60 markers) and routes them
   again with the nets it touches (30c1808), and when the router stops on
