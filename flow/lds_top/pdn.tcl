@@ -41,7 +41,11 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pi
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [mesh_offset $bump_x $core_x] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+# One cut a level from the rails to the M7 straps: two cuts 0.34 um apart left 0.37 um pads
+# on M3 and M5 that closed about ten tracks each at every strap crossing, a ninth of those
+# layers over the die, where the detailed route left its M3 spacing markers (run record Top
+# detailed routing, "The grid's via stacks on the lower layers").
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
