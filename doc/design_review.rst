@@ -151,9 +151,11 @@ every bench cover below passes. The covers marked pending have not run.
      - major
      - 48 scan inputs and outputs at the top. Each partition has 4 chains,
        the top's core domain up to 15 and ``reg_clk`` 1.
-     - Scan shift simulation through every chain of the final netlists.
-       Pending, because no such simulation has run on the stitched netlists
-       yet. The floorplan check traces each chain of a placed level for
+     - Scan shift simulation through every chain of the final netlists
+       (``make scan-shift``). It passes on the partition's final netlist;
+       the top's has run on its placed netlist only, and on its final
+       netlist it is pending, because the top is not routed in detail. The
+       floorplan check traces each chain of a placed level for
        length, clock domain and end point. It passes on the placed partition
        (4 chains of 740 or 741 flops) and on the top placed on a stand-in
        partition abstract (15 chains of 772 or 773 flops, and 37 flops on
@@ -178,7 +180,8 @@ every bench cover below passes. The covers marked pending have not run.
      - The top's global route without overflow, and its congestion map in
        the run record "Top global routing on the ECO'd partition views": a
        probe of the placed top at 52 um routed without overflow after 2
-       passes. The flow's own global route at 52 um is pending.
+       passes. The flow's own global route at 52 um ends with no overflow
+       after 6 congestion passes (run record Top global routing, d3117e1).
    * - R11. The top was sized too small
      - The top's named registers are about 10,500 flops (reorder buffers
        4,096, retry payload 3,392, and the port, skid, response and merge

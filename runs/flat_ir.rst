@@ -56,3 +56,35 @@ decap; the partition's cells are the routed ones with their fill and decap.
 Of the top's own driven nets only 10.5% take their activity from the
 workload's trace; the others are not set from it, and the ports are taken
 at an activity of 0.5, so the top's 22.0 mW is an estimate.
+
+Second run: the 52 um spine with one cut a level in the grid's stacks (7a07551)
+--------------------------------------------------------------------------------
+
+``THREADS=1 scripts/flat_ir/run.sh build/lds_top/4_cts.odb
+build/lds_partition/6_final.odb build/flat_ir_cts`` at 7a07551, on the
+top's clock tree database with the 52 um spine and the grid whose
+rail-to-M7 stacks have one cut a level, and the partition's final
+database, both rebuilt from an empty build folder at that commit. Its own
+lines::
+
+    flat_ir: top             66479 instances, logic 23.18 mW, 0 SRAMs at workload
+    flat_ir: 64 SRAMs at 1.60 mW, logic 106.97 mW, analysed at 1.25 x: 261.72 mW, 373.9 mA
+    placement          VDD mV    VDD %     VSS mV    VSS %  result
+    top                  5.43    0.776       6.23    0.890  PASS
+    u_partition_0        5.09    0.727       5.49    0.784  PASS
+    u_partition_1        5.15    0.735       5.46    0.780  PASS
+    u_partition_2        4.59    0.656       5.37    0.767  PASS
+    u_partition_3        5.42    0.774       5.50    0.786  PASS
+    u_partition_4        5.13    0.733       5.37    0.766  PASS
+    u_partition_5        5.17    0.738       5.53    0.789  PASS
+    u_partition_6        5.24    0.748       5.52    0.788  PASS
+    u_partition_7        5.27    0.753       5.52    0.788  PASS
+    FLAT IR PASS: every placement within 3.0% on VDD and VSS
+    power: lds_tb/dut: 8621 pins read by the timer (1629 ports), 6290 of 62831 driven nets (10.0%) set from the trace
+
+The worst drops rise from 0.731% to 0.776% on VDD and from 0.845% to
+0.890% on VSS, both now at the top's own cells, and stay under a third of
+the 3% limit. This is not a comparison of the grid alone: the first run
+had the 40 um spine and two cuts a level, this one the 52 um spine and
+one cut. The same limits hold as for the first run: no routing, fill or
+decap at the top, and the top's activity only 10% traced.

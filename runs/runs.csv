@@ -51,3 +51,8 @@ top_grt_reorder,2026-12-22,95673fe,lds_top,global route (scan chains ordered by 
 top_droute_reorder,2026-12-22,95673fe,lds_top,detailed route (scan-reorder global route; 14 threads; stopped in the second pass; violations after the first),,,,,33737,,,top_detail_route.rst
 top_droute3,2026-12-22,e3c55bc,lds_top,detailed route (d3117e1's global route; 14 threads; out of memory in the ninth pass; violations after the eighth),,,,,60,,,top_detail_route.rst
 top_droute4,2026-12-22,7ed9232,lds_top,detailed route (d3117e1's global route; 14 threads; -droute_end_iter 8 ran a ninth pass and ran out of memory; violations after the eighth),,,,,60,,,top_detail_route.rst
+partition_final6,2026-12-22,7a07551,lds_partition,final (rebuilt from an empty build folder at 14 threads; detailed route 23 min),7.0,0,6.1,0,0,4760.9,39146,partition_eco.rst
+top_cts10,2026-12-22,7a07551,lds_top,cts (one cut a level in the grid's stacks),4.2,0,-10.2,,,8532.9,58998,top_global_route.rst
+top_grt10,2026-12-22,7a07551,lds_top,global route (one cut a level in the grid's stacks; after repair),-41.5,-137.5,9.6,0,,8614.0,59924,top_global_route.rst
+flat_ir_cts2,2026-12-22,7a07551,lds_top,flat IR (52 um spine; one cut a level; top clock tree with final partition),,,,,,,,flat_ir.rst
+top_droute5,2026-12-22,7a07551,lds_top,detailed route (one cut a level; 85 min at 14 threads),,,,0,31,,,top_detail_route.rst

@@ -305,3 +305,93 @@ that ``-droute_end_iter`` names, so 8 gives nine passes. The stage and
 the ECO's route now pass 7, which ends after the eighth. The top still
 has no routed database. The ECO changes of 3edf97f (grid stacks under
 the M3 markers and closed M7 columns at the strap ends) have not run.
+
+droute5: one cut a level in the grid's stacks (7a07551)
+-------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=14`` from an empty build folder on the
+grid whose rail-to-M7 stacks have one cut a level (run record Top global
+routing, "Global route with one cut a level in the grid's stacks"), alone
+on the machine but for a one-thread flat IR run on the fifteenth core.
+The router's own lines::
+
+    [INFO DRT-0267] cpu time = 00:25:50, elapsed time = 00:01:55, ...   (pin access)
+    [INFO DRT-0199]   Number of violations = 38590.
+    [INFO DRT-0267] cpu time = 03:44:17, elapsed time = 00:17:51, memory = 18755.10 (MB), peak = 21946.43 (MB)
+    [INFO DRT-0199]   Number of violations = 8508.
+    [INFO DRT-0267] cpu time = 05:08:50, elapsed time = 00:24:56, ...
+    [INFO DRT-0199]   Number of violations = 5079.
+    [INFO DRT-0199]   Number of violations = 326.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0267] cpu time = 15:44:20, elapsed time = 01:25:02, memory = 17983.94 (MB), peak = 33226.01 (MB)
+
+.. list-table:: Detailed route at 14 threads, two cuts a level (droute3, d3117e1) and one (droute5, 7a07551)
+   :header-rows: 1
+
+   * - Pass
+     - Violations, two cuts
+     - Minutes, two cuts
+     - Violations, one cut
+     - Minutes, one cut
+   * - pin access
+     -
+     - 5.1
+     -
+     - 1.9
+   * - 1
+     - 33,675
+     - 47
+     - 38,590
+     - 17.9
+   * - 2
+     - 6,729
+     - 64
+     - 8,508
+     - 24.9
+   * - 3
+     - 6,212
+     - 47
+     - 5,079
+     - 19.1
+   * - 4
+     - 607
+     - 30
+     - 326
+     - 13.0
+   * - 5
+     - 148
+     - 19
+     - 48
+     - 4.3
+   * - 6 to 8
+     - 87, 60, 60
+     - 20
+     - 34, 31, 31
+     - 5.8
+   * - in all
+     -
+     - 227
+     -
+     - 85
+
+The route takes 85 minutes instead of 3 hours 47, and ends with 31
+markers instead of 60. The eighth pass ended the stage as intended
+(``-droute_end_iter 7``); the router's peak was 33.2 GB, in its sixth pass.
+
+What the 31 are (the marker file of the eighth pass): none is on M3.
+22 lie at the north and south pin edges of u_partition_4, 5 and 6 (y 6.13
+to 6.21 and 131.49 to 131.69 um), on five nets (net18609, net18606,
+net20837, net5565, net16297): metal spacing and end-of-line markers on M5
+and M6 where the net leaves the partition's pin, and shorts on M7 with a
+VDD strap that ends at the partition's edge, as in droute3. One more M7
+marker pairs ``_00465_`` with VDD at x 22.3 um, y 131.56 um. Four lie on M6
+at the east edge of u_partition_7 (x 537.7 to 537.8 um), between the nets
+``_16002_`` and ``_00671_`` and the partition's obstruction. Two pair a
+clock net with a supply in the east end (M6 at x 495.1 um with VSS, M4 at
+x 497.8 um with VDD). The ECO stage takes the grid's stacks out under the
+two supply markers on M4 and M6, closes the M7 columns over the
+partitions where a marked strap ends at a partition's edge, and routes
+the marked nets again.

@@ -280,3 +280,47 @@ after it. The project's flat timing script holds the same distance to
 this estimate. (The 360d15a route's 543.3 to 611.2 ps around 587.6 ps lay
 44.3 ps from the mean at worst; earlier README text compared its 67.9 ps
 spread with the 58.8 ps limit, which was the wrong reading.)
+
+Global route with one cut a level in the grid's stacks (7a07551)
+----------------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=14`` from an empty build folder, after
+the partition's own rebuild, alone on the machine. The grid's rail-to-M7
+stacks now have one cut a level (run record Top detailed routing, "The
+grid's via stacks on the lower layers"). Placement and the clock tree do
+not see the grid's vias, and the tree stage gave the figures of d3117e1
+to the tenth of a picosecond: setup +4.2 ps, hold +8.5 ps at SS and
+-10.2 ps at FF, port registers 545.5 to 586.2 ps, 58,998 cells. The stages
+from floorplan to global route took 33 minutes (floorplan 179 s,
+placement 325 s, tree 602 s, global route 881 s). Its own lines::
+
+    M3         Vertical      2450823       1829331          25.36%
+    M5         Vertical      1820388       1357274          25.44%
+    [INFO GRT-0102] Start extra iteration 3/20
+    Total          9078139       2235070           24.62%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1381505 um
+    Timing: setup_worst_slack_SS_ps    -102.3   (before repair)
+    Timing: hold_worst_slack_FF_ps     -24.5    (before repair)
+        final |      34 |     225 |       82 |      0 |     0 |    +0.0% |    0.353 | ...
+    [INFO RSZ-0032] Inserted 849 hold buffers.
+    Timing: setup_worst_slack_SS_ps    -41.5
+    Timing: setup_tns_SS_ps            -137.5
+    Timing: hold_worst_slack_SS_ps     10.9
+    Timing: hold_worst_slack_FF_ps     9.6
+    Timing: insertion_mean_SS_ps       588.7
+    Timing: port_range_SS_ps           551.1 609.9
+    Timing: cells                      59924
+
+The route reaches no overflow after 3 congestion passes instead of 6, with
+M3 and M5 resources as in the probe. The setup repair ended at +0.4 ps;
+the hold repair's 849 buffers and the incremental route after them took
+it to -41.5 ps on 9 endpoints, all offer address bits into u_partition_0,
+3, 4 and 7 (d3117e1: -9.8 ps after 638 hold buffers). The worst path,
+``offer_addr[119]_reg`` to ``u_partition_0``, carries three hold buffers
+(``hold29062``, ``hold25362``, ``hold29063``, 72.6 ps) between the
+register's QN and the inverter that fans out to the partitions; a
+scratch script found all three already in the clock tree's database, so
+the tree stage's hold repair put them on the shared part of the net, when
+the path still had setup slack on the placement's estimate. They are left
+for the ECO's setup repair on the extracted route, whose move list starts
+with taking buffers out.
