@@ -395,3 +395,40 @@ x 497.8 um with VDD). The ECO stage takes the grid's stacks out under the
 two supply markers on M4 and M6, closes the M7 columns over the
 partitions where a marked strap ends at a partition's edge, and routes
 the marked nets again.
+
+ECO on the routed top
+---------------------
+
+First try: the full repair (7a07551). The ECO stage read the route's
+extraction at setup -63.0 ps at SS (TNS -361.1 ps) and hold -8.0 ps at FF,
+then::
+
+    [INFO RSZ-0038] Inserted 9 buffers in 11 nets.                        (repair_design)
+        final | ... |    0.137 | ... | u_partition_3/offer_addr[103]       (setup repair)
+    [INFO RSZ-0032] Inserted 720 hold buffers.
+    max displacement           45.3 u
+    ECO: grid via stacks taken out under 2 markers
+    ECO: 6 strap columns over hardened blocks closed to signals on M7
+    ECO: 12 nets named by the detailed route's markers, 10 of them signal nets still in the database
+    ECO: 5134 nets to route again
+    [INFO DRT-0199]   Number of violations = 7150.
+    [INFO DRT-0199]   Number of violations = 1534.
+    Metal Spacing      457    761      0      5      0      4 ...   (M1, M2, V2, M3, V3, M4)
+    [ERROR DRT-1231] Pin u_far_port.u_reorder_buffer.entry_data\[316\]_reg/SI does not have access point
+    ECO: DRT-1231 on attempt 1, 1 more nets to route again
+    [INFO DRT-0199]   Number of violations = 8674.
+
+The router stopped 4 minutes into its third pass on a scan pin of a
+reorder buffer register at (547.2, 193.6) um in the east end, far from
+the two stacks that the stage took out (x 495 and 498 um). The stage's
+retry took the wires off that pin's net and routed again from the start;
+its first pass ended with 8,674 markers, more than the first try's, and
+the retry cannot give a pin an access point that it lacked, so the run
+was stopped there, 58 minutes into the stage. The partition met a route
+that did not converge after the same repairs on its routed database (run
+record Partition ECO).
+
+Second try: swaps only. The top's ECO file now takes the partition's
+rounds of swaps to SLVT flavours of the same footprint on the setup
+paths at SS, which keep every wire, so that only the nets of the route's
+last markers are routed again. Hold at FF is not repaired in this stage.
