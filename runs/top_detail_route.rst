@@ -428,7 +428,34 @@ was stopped there, 58 minutes into the stage. The partition met a route
 that did not converge after the same repairs on its routed database (run
 record Partition ECO).
 
-Second try: swaps only. The top's ECO file now takes the partition's
-rounds of swaps to SLVT flavours of the same footprint on the setup
-paths at SS, which keep every wire, so that only the nets of the route's
-last markers are routed again. Hold at FF is not repaired in this stage.
+Second try: swaps only (c219155). The top's ECO file takes the
+partition's rounds of swaps to SLVT flavours of the same footprint on the
+setup paths at SS, which keep every wire, so that only the nets of the
+route's last markers are routed again::
+
+    ECO round 1: worst setup slack at SS -63.0 ps, 75 paths under 5.0 ps, 179 cells to swap
+    ECO round 2: worst setup slack at SS -3.0 ps, 2 paths under 5.0 ps, 0 cells to swap
+    ECO: 179 cells swapped to SLVT; setup at SS -3.0 ps, hold at FF -8.0 ps
+    ECO: 10 nets to route again
+    total displacement          0.0 u
+    [INFO DPL-0001] Placed 137208 filler instances.
+    [INFO DRT-0199]   Number of violations = 2100.
+    [INFO DRT-0199]   Number of violations = 1310.
+    Metal Spacing      456    757      1      2      0      8      0     23   (M1, M2, M3, M5, V5, M6, V6, M7)
+    [ERROR DRT-1231] Pin u_far_port.u_reorder_buffer.entry_data\[316\]_reg/SI does not have access point
+    ECO: DRT-1231 on attempt 1, 1 more nets to route again
+
+With no cell moved and the route stage's 137,208 fillers, the route of 10
+nets still found 456 M1 and 757 M2 spacing markers, nearly the first
+try's 457 and 761, which its second pass did not change, and stopped in
+its third pass on the same scan pin. So neither comes from the hold
+buffers or from legalization; a second detailed route over the routed
+top meets them, while the route stage ended with none on M1 or M2. Their
+cause has not been found; the M6 and M7 markers of the first pass (about
+800) came from the closed M7 columns over wires that the route stage had
+put there. The run was stopped 55 minutes into the stage.
+
+Third try: swaps, no route. The top's ECO file sets
+``eco_route_markers 0``, so the stage keeps the detailed route's 31
+markers and routes nothing; the swaps keep every wire. The markers stay
+open for sign-off's layout checks.

@@ -12,3 +12,11 @@
 # that only the nets that the route's last markers name are routed again.
 # Hold at FF is not repaired here.
 source flow/lds_partition/eco.tcl
+
+# The route's last 31 markers stay. With swaps only, the stage's route of
+# the 10 marked nets also found about 450 M1 and 760 M2 spacing markers in
+# its first pass that the detailed route stage had not, and stopped again
+# on DRT-1231 at the same scan pin in its third pass, 55 minutes in (run
+# record Top detailed routing, "ECO on the routed top"). Rerouting on the
+# routed top is left until that is understood.
+set eco_route_markers 0

@@ -107,6 +107,14 @@ foreach inst [$block getInsts] {
 # detailed route follows for them: the partition's first swap of 283 cells
 # inside the marks left 654 nets without wires.
 source flow/$level/eco.tcl
+
+# A level may leave the detailed route's last markers as they are, so that
+# the stage routes nothing when its changes keep every footprint
+if {[info exists eco_route_markers] && !$eco_route_markers} {
+  puts "ECO: the level leaves the detailed route's [llength $markers] markers as they are"
+  set markers {}
+  set marker_names {}
+}
 if {[llength [info procs eco_swaps]]} {
   eco_swaps
 }
