@@ -31,7 +31,8 @@ Status
 
 The design is not signed off as a whole. `lds_partition` is: its full
 sign-off run ends in SIGNOFF PASS. `lds_top` is placed, has its clock
-tree and is routed globally, but is not routed in detail. This is the first full pass from RTL towards GDS,
+tree and is routed in detail with 31 markers left by the router; its ECO
+and final stages are described below. This is the first full pass from RTL towards GDS,
 run to find the misses. The RTL is frozen at f9f5299 (the specification,
 RTL freeze).
 
@@ -53,44 +54,45 @@ RTL freeze).
   record "Partition ECO"). `signoff run signoff/lds_partition.toml -j 3` on
   that rebuild at bcd9e12:
   SIGNOFF PASS, 28 checks, setup +9.7 ps, hold +6.4 ps, power 14.82 mW,
-  the figures of 2c00013; it was not recorded again.
+  the figures of 2c00013; it was not recorded again. On a new machine at
+  7a07551 the partition was built again from an empty folder at 14 threads
+  (detailed route 23 minutes, the same eight passes to none) to the same
+  final figures, and `signoff run signoff/lds_partition.toml -j 3` gave
+  SIGNOFF PASS with 28 checks, setup +9.7 ps and hold +6.4 ps.
 - `lds_top` is synthesized with the column merge and floorplanned with a
   52 um spine (die 558.144 x 315.090 um, 94a57db), since with the plan's 40
   um spine its global route left 160 overflows in the spine's middle (run
-  record "Top global routing on the ECO'd partition views"). On the taller
-  die the tree, balanced with settings found at 40 um, had spread the port
-  registers from 524.0 to 697.5 ps. Two defects of the tree stage's
-  balancing were found and fixed (efffb48): a delay chain put ahead of a
-  clock repeater delayed the leaves behind it, and the partitions' drivers,
-  hung after balancing, slowed the branches under their tree nets. The
-  tree's buffers are now fixed in place before the hold repair. On the
-  partition's final views (360d15a) the tree puts the port registers within
-  545.5 to 586.2 ps at SS around 565.6 ps, with setup +4.2 ps, hold +8.5 ps
-  at SS and -10.2 ps at FF (run record "Top clock tree"); the global route
-  ends with no overflow after 6 passes and, after repair, setup -4.3 ps at
-  SS and hold +9.2 ps at FF (run record "Top global routing").
-  The first detailed route was stopped 30% into its first pass (9,923
-  violations after 18 minutes at 8 threads), when the scan shift
-  simulation of the global route's netlist showed that the tree stage gave
-  288 nets the names of their instances, which Verilog does not allow;
-  d3117e1 names them apart. From that tree the global route again ends
-  with no overflow after 6 passes, and after repair reads setup -9.8 ps
-  (TNS -12.3 ps) at SS and hold +7.6 ps at FF, with the port registers
-  33.8 ps before to 23.5 ps after the mean arrival of 587.2 ps at SS (run
-  record "Top global routing", d3117e1). Its detailed route at 12 threads
-  left 33,675, 6,729, 6,212 and 607 violations after its first four
-  passes (63, 86, 62 and 47 minutes), and was still routing at the stop.
-  Run again at 14 threads from the start of a session, it gave the same
-  counts, then 148, 87, 60 and 60 after passes five to eight (3 hours 47
-  minutes in all), and in its ninth pass grew past the machine's 47 GB and
-  was killed before it wrote a database (run record "Top detailed
-  routing", started at e3c55bc). Run a third time at 7ed9232 with
-  `-droute_end_iter 8`, it gave the same counts and again started a ninth
-  pass, which ran out of memory, because the router counts its passes
-  from zero and runs the one that the flag names (run record "Top detailed
-  routing", droute4). The route stage and the ECO's route now pass 7,
-  which ends after the eighth pass; this has not run. The top has no
-  routed database, GDS or SPEF.
+  record "Top global routing on the ECO'd partition views"). Two defects
+  of the tree stage's balancing were found and fixed (efffb48), the tree's
+  buffers are fixed in place before the hold repair, and the tree's nets
+  are named apart from its instances (d3117e1). The tree puts the port
+  registers within 545.5 to 586.2 ps at SS around 565.6 ps, with setup
+  +4.2 ps, hold +8.5 ps at SS and -10.2 ps at FF (run record "Top clock
+  tree").
+- The top's grid joined each row's rail to each M7 strap with two cuts a
+  level, whose 0.37 um pads on M3 and M5 closed a ninth of those layers,
+  and its detailed route took 3 hours 47 minutes for eight passes, left 60
+  markers, 33 of them on M3 against those stacks, and ran out of memory in
+  a ninth pass (d3117e1's global route, run record "Top detailed
+  routing"). With one cut a level (7a07551) the global route reaches no
+  overflow after 3 passes instead of 6 and reads setup -41.5 ps at SS after
+  repair (-9.8 ps with two cuts), and the detailed route takes 85 minutes
+  at 14 threads and ends after its eighth pass with 31 markers, none on
+  M3: 22 at the pin edges of u_partition_4, 5 and 6 where an M7 VDD strap
+  ends at the partition's edge, 4 at the east edge of u_partition_7, 2
+  between clock nets and the grid in the east end (run record "Top
+  detailed routing", droute5). Flat IR on the clock tree database with
+  this grid reads 0.776% on VDD and 0.890% on VSS against 3%.
+- The top's ECO. The full repair on the routed top (setup -63.0 ps at SS
+  to +0.1 ps, then 720 hold buffers) left its route at 7,150 markers and
+  stopped twice on a scan pin without an access point (DRT-1231); it was
+  stopped after 58 minutes. The ECO now takes the partition's swaps to
+  SLVT flavours of the same footprint, which keep every wire: 179 cells
+  take setup at SS from -63.0 to -3.0 ps; hold at FF stays at -8.0 ps. It
+  then closes 6 M7 columns over the partitions at the marked strap ends,
+  takes out the grid's stacks under 2 supply markers and routes the 10
+  marked nets again (run record "Top detailed routing", "ECO on the routed
+  top").
 - The project's own checks exist. Scan shift and the netlist BIST pass on
   the partition's final netlist; the top's ran on its placed netlist. Flat
   IR ran on the top's clock tree database with the final partition (see
@@ -123,7 +125,7 @@ own lines.
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
 | Top cells at synthesis | 32,000 at most | 32,319 | flow synthesis, f9f5299 |
 | Partition start utilization | 46% | 45.8% | `scripts/start_utilization.tcl`, 6cfaa82 |
-| SLVT share | at most 28% of the cells | partition 6.0% (final, after the ECO), top 3.0% (clock tree), whole design 5.5% | `scripts/cell_share.tcl` on 7c4dcf1's partition and 9b7b900's top |
+| SLVT share | at most 28% of the cells | partition 6.0%, top 3.2% (final, after the ECO's 179 swaps), whole design 5.6% | `make design-figures` on the final databases, ad88e36 (partition rebuilt at 7a07551) |
 | Partition placed WNS at SS | -59 ps or better | -4.5 ps (TNS -16.6 ps, hold +18.5 ps) | place at density 0.50, 766df22 |
 | Partition after its tree, SS | no negative slack | setup -3.1 ps, hold +14.4 ps (FF +7.5 ps) | cts, 766df22 |
 | Partition at global route, SS | no negative slack, no overflow | setup -3.0 ps, hold +17.3 ps (FF +9.1 ps), no overflow | grt, 766df22 |
@@ -137,9 +139,11 @@ own lines.
 | Top after its tree, SS and FF, 40 um spine | no negative slack | setup +24.3 ps; hold +7.5 ps at SS, +5.8 ps at FF | cts, 9b7b900 |
 | Top port registers at SS, 40 um spine | within 5% of the period of their mean | 487.0 to 554.7 ps around 511.5 ps | cts, 9b7b900 |
 | Top after its tree, 52 um spine | no negative slack; port registers within 5% of the period of their mean | setup +4.2 ps; hold +8.5 ps at SS, -10.2 ps at FF; port registers 545.5 to 586.2 ps around 565.6 ps (524.0 to 697.5 ps before the balancing fixes, 94a57db) | cts, 360d15a |
-| Top global route | no overflow | 52 um spine on the balanced tree with its nets named apart: none after 6 congestion passes; after repair setup -9.8 ps at SS, hold +10.1 ps at SS and +7.6 ps at FF, port registers 553.4 to 610.7 ps around a mean of 587.2 ps (grt, d3117e1). Before: setup -4.3 ps, hold +9.2 ps at FF, port registers 543.3 to 611.2 ps (grt, 360d15a). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
-| Top detailed route | no violation | not finished: 33,675, 6,729, 6,212, 607, 148, 87, 60 and 60 violations after the first eight passes (3 hours 47 minutes at 14 threads); the ninth pass ran out of memory and no database was written | route, d3117e1's global route at e3c55bc, and again at 7ed9232 (the same counts, then out of memory in a ninth pass again); run record Top detailed routing |
-| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.731% (u_partition_3), VSS at most 0.845% (top), every placement passing, at 260.3 mW | `scripts/flat_ir/run.sh` at 513877c on the top's clock tree database with the 40 um spine (9b7b900) and the final partition (7c4dcf1); run record Flat IR |
+| Top global route | no overflow | one cut a level in the grid's stacks: none after 3 congestion passes; after repair setup -41.5 ps at SS (TNS -137.5 ps), hold +10.9 ps at SS and +9.6 ps at FF, port registers 551.1 to 609.9 ps around 588.7 ps (grt, 7a07551). Two cuts a level: none after 6 passes, setup -9.8 ps, hold +7.6 ps at FF (grt, d3117e1). Earlier: 40 um spine, 160 after 20 passes (9b7b900); 52 um spine on the unbalanced tree, none after 10 passes with setup -227.2 ps before repair (94a57db) | run record Top global routing |
+| Top detailed route | no violation | one cut a level: 38,590, 8,508, 5,079, 326, 48, 34, 31 and 31 violations after its eight passes, 85 minutes at 14 threads, none on M3 (route, 7a07551). Two cuts a level: 60 after eight passes in 3 hours 47 minutes, and a ninth pass ran out of memory (d3117e1's global route, at e3c55bc and 7ed9232) | run record Top detailed routing, droute5 and droute3 |
+| Top routed, after the ECO, SS and FF | no negative slack | setup -3.0 ps at SS (TNS -3.0 ps) after 179 swaps to SLVT (-63.0 ps before); hold +3.0 ps at SS, -8.0 ps at FF (TNS -59.0 ps), not repaired; 59,924 cells; the route's 31 markers kept | final, ad88e36 (route of 7a07551); run record Top detailed routing, "ECO on the routed top" |
+| Top port registers, routed, SS | within 5% of the period (58.8 ps) of their mean; the flat timing script holds 30 ps | 521.8 to 608.7 ps around 552.5 ps: 50.9 ps from the mean at worst; at FF 311.0 to 382.6 ps, 40.5 ps | `make design-figures` (scripts/clock_ports.tcl), ad88e36 |
+| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.776%, VSS at most 0.890% (both at the top's cells), every placement passing, at 261.7 mW | `scripts/flat_ir/run.sh` at 7a07551 on the top's clock tree database (52 um spine, one cut a level) and the partition's final database; before, 0.731% and 0.845% on the 40 um spine with two cuts (513877c); run record Flat IR |
 | Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
 
@@ -178,49 +182,39 @@ Closed in this pass:
 
 Open:
 
-- The top is not routed in detail, has no GDS, and its sign-off run fails
-  on every layout check (the rows of `signoff/pending`). Its tree and
-  global route are in hand (see Status). Its detailed route is slow and
-  does not converge: eight passes took 3 hours 47 minutes at 14 threads
-  and left 60 violations, the last two passes clearing none, and the ninth
-  ran the machine out of memory. The 60 are of two kinds (run record "Top
-  detailed routing"): 33 M3 markers against the grid's via stacks from
-  the rows' M2 rails to the M7 straps, 30 of them in the crowded ends, and
-  27 markers on M5 to M7 on six nets at the pin edges of u_partition_5 and
-  u_partition_6, where an M7 VDD strap ends at the partition's edge.
-  More passes do not clear them. The ECO stage now takes out the grid's
-  via stack under each M3 to M6 marker against a supply (32 stacks on the
-  eighth pass's markers) and closes to signals the M7 column over a
-  partition where a marked strap ends at its edge (5 columns), checked by
-  a scratch script on the global route's database only (3edf97f). The
-  grid's two-cut stacks take 11.9% of M3 and 11.5% of M5 from the global
-  router; one cut a level would give them back, but changes the
-  floorplan stage and has not been built (run record "Top detailed
-  routing"). The ECO's detailed route would have stopped on the
-  deprecated layer flags (DRT-0509) that it passed until 3edf97f. The top's ECO
-  stage has not run. It now takes the wires off the signal nets that the
-  route's last markers name (35 nets for the 60 markers) and routes them
-  again with the nets it touches (30c1808), and when the router stops on
-  a pin without an access point (DRT-1231) it takes the wires off the nets
-  that the error names and routes again (24c4b1d). Both were run only on
-  the route's marker file, made-up error lines and the global route's or
-  the partition's database by scratch scripts, not in a stage.
-  The cells crowd at the die's two ends beside the spine, up to 95% of a
+- The top's detailed route. With one cut a level in the grid's
+  rail-to-M7 stacks (7a07551) it takes 85 minutes at 14 threads and ends
+  after its eighth pass with 31 markers, none on M3 (run record "Top
+  detailed routing", droute5); with two cuts it took 3 hours 47 minutes
+  and left 60, 33 of them on M3 against those stacks. 22 of the 31 lie at
+  the north and south pin edges of u_partition_4, 5 and 6, where a net
+  leaving a partition pin meets an M7 VDD strap that ends at the
+  partition's edge; 4 at the east edge of u_partition_7; 2 pair a clock net
+  with a supply in the east end. The ECO stage closes the M7 columns over
+  those strap ends (6 columns), takes out the grid's stacks under the two
+  supply markers on M4 and M6, and routes the marked nets again.
+ECO_OUTCOME
+- The ECO's route finds about 450 M1 and 760 M2 spacing markers in its
+  first pass, in the try with full repair and again in the try with swaps
+  only, whose legalization moved no cell and whose fill has the route
+  stage's 137,208 fillers. The detailed route stage ended with none on M1
+  or M2. Their cause has not been found.
+- The cells crowd at the die's two ends beside the spine, up to 95% of a
   10 um bin at the east end and 82% at the west, where the port columns,
   the reorder buffers and the retry storage stand, against a placement
   target of 60% (run record "Top detailed routing"). A lower density there
   has not been tried. Ordering the scan chains by clock leaf after the tree
   (branch scan-reorder, 95673fe) thins them: 10 um bins over 80% fall from
   15 to 1 at the tree, hold buffers from 18,314 to 7,488 and the tree
-  stage's cells from 58,998 to 48,160, and all 48 chains shift through
-  that tree's netlist. Its global route has no overflow but misses setup by
-  65.2 ps (against 9.8), on offer address registers whose output carries
-  four hold buffers ahead of the late partitions u_partition_0 and
-  u_partition_4; it is not in main (run record "Top clock tree"). Its
-  detailed route's first pass at 14 threads took 45 min 33 s and left
-  33,737 violations, against 47 min 7 s and 33,675 on d3117e1's, so the
-  hold buffers in the ends are not what makes the first pass slow (run
-  record "Top detailed routing").
+  stage's cells from 58,998 to 48,160. Its global route misses setup by
+  65.2 ps, on offer address registers whose output carries four hold
+  buffers; it is not in main (run record "Top clock tree").
+- The tree stage's hold repair puts buffers on the shared part of a port
+  register's output net. On 7a07551 the offer address registers into
+  u_partition_0, 3, 4 and 7 carry up to three of them (72.6 ps on
+  `offer_addr[119]_reg`) while their paths still had setup slack on the
+  placement's estimate; the global route then reads setup -41.5 ps after
+  its own repair (run record "Top global routing").
 - The top's tree was balanced on an estimate that gives every clock wire
   M5's resistance. On the global route's parasitics (d3117e1) its port
   registers lie from 33.8 ps before to 23.5 ps after the mean arrival of
