@@ -88,3 +88,19 @@ the 3% limit. This is not a comparison of the grid alone: the first run
 had the 40 um spine and two cuts a level, this one the 52 um spine and
 one cut. The same limits hold as for the first run: no routing, fill or
 decap at the top, and the top's activity only 10% traced.
+
+Third run: both final databases (ad88e36)
+-----------------------------------------
+
+``make flat-ir`` (4 threads) on the routed top's final database and the
+partition's, both from this machine's rebuild. Its own lines::
+
+    flat_ir: 64 SRAMs at 1.60 mW, logic 107.15 mW, analysed at 1.25 x: 261.94 mW, 374.2 mA
+    top                  5.53    0.791       6.36    0.908  PASS
+    u_partition_3        5.42    0.775       5.50    0.786  PASS
+    FLAT IR PASS: every placement within 3.0% on VDD and VSS
+    power: lds_tb/dut: 8621 pins read by the timer (1629 ports), 6290 of 63757 driven nets (9.9%) set from the trace
+
+With the top's routing, fill and decap the worst drops rise by 0.015 and
+0.018 points over the clock tree database's. The top's activity is still
+only 9.9% traced.

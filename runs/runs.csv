@@ -56,3 +56,8 @@ top_cts10,2026-12-22,7a07551,lds_top,cts (one cut a level in the grid's stacks),
 top_grt10,2026-12-22,7a07551,lds_top,global route (one cut a level in the grid's stacks; after repair),-41.5,-137.5,9.6,0,,8614.0,59924,top_global_route.rst
 flat_ir_cts2,2026-12-22,7a07551,lds_top,flat IR (52 um spine; one cut a level; top clock tree with final partition),,,,,,,,flat_ir.rst
 top_droute5,2026-12-22,7a07551,lds_top,detailed route (one cut a level; 85 min at 14 threads),,,,0,31,,,top_detail_route.rst
+top_eco1,2026-12-22,c219155,lds_top,ECO (full repair; stopped in its route on DRT-1231),0.1,,,,7150,,,top_detail_route.rst
+top_final1,2026-12-22,ad88e36,lds_top,final (ECO swaps only; route's markers kept),-3.0,-3.0,-8.0,0,31,8614.0,59924,top_detail_route.rst
+top_signoff1,2026-12-22,ad88e36,lds_top,signoff run (first on a routed top),-3.0,,-22.2,,31,8614.0,59924,top_signoff.rst
+flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-4953.6,-30.7,,,,,top_signoff.rst
+flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst

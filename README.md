@@ -10,14 +10,17 @@ and is placed eight times. `lds_top` holds the two port sections, the return
 merge, the barrier, the register port, the test access controller and the
 power grid from the package bumps.
 
-![lds_top after global routing](runs/lds_top_grt.png)
+![lds_top routed](runs/lds_top_final.png)
 
-The top with the 52 um spine (558 x 315 um) after its clock tree and global
-route (360d15a): the eight partitions facing the spine, whose two ends
-hold the reorder buffers and retry storage, and the port columns at the
-west and east edges, drawn by `scripts/layout_picture.py`. Cell density is
-in grey. The same top with the plan's
-40 um spine, placed, is in `runs/lds_top_placed.png` (766df22).
+The routed top with the 52 um spine (558 x 315 um, final database of
+ad88e36 on the route of 7a07551): the eight partitions facing the spine,
+whose two ends hold the reorder buffers and retry storage, and the port
+columns at the west and east edges, drawn by `scripts/layout_picture.py`.
+Cell density is in grey. Its GDS, every layer drawn by
+`scripts/gds_picture.py`, is in `runs/lds_top_gds.png`; there the M8 and
+M9 mesh covers the die. The same top after global routing on 360d15a is in
+`runs/lds_top_grt.png`, and with the plan's 40 um spine, placed, in
+`runs/lds_top_placed.png` (766df22).
 
 ![Routed lds_partition](runs/lds_partition_gds.png)
 
@@ -30,9 +33,12 @@ Status
 ------
 
 The design is not signed off as a whole. `lds_partition` is: its full
-sign-off run ends in SIGNOFF PASS. `lds_top` is placed, has its clock
-tree and is routed in detail with 31 markers left by the router; its ECO
-and final stages are described below. This is the first full pass from RTL towards GDS,
+sign-off run ends in SIGNOFF PASS. `lds_top` is routed and has its
+GDS, SPEF and netlist from make (final of ad88e36), but does not sign
+off: its first full sign-off run fails on setup (-3.0 ps), hold (-22.2 ps
+at SS, -17.8 ps at FF), slew and the route's last 31 markers, each listed
+in `signoff/pending`. The figures below name their commits; the README
+text is at the commit that adds `runs/top_signoff.rst`. This is the first full pass from RTL towards GDS,
 run to find the misses. The RTL is frozen at f9f5299 (the specification,
 RTL freeze).
 
@@ -93,19 +99,33 @@ RTL freeze).
   takes out the grid's stacks under 2 supply markers and routes the 10
   marked nets again (run record "Top detailed routing", "ECO on the routed
   top").
-- The project's own checks exist. Scan shift and the netlist BIST pass on
-  the partition's final netlist; the top's ran on its placed netlist. Flat
-  IR ran on the top's clock tree database with the final partition (see
-  the table). Flat timing needs the routed top and has run only on
-  development data. `signoff run signoff/lds_top.toml` in full (a9792f1) ends
-  SIGNOFF OPEN: lock, rebuilt (the new bump feed points), size, design,
-  bench, coverage (99.5% and 99.1%) and mutants (28 of 30, 17 of 20 in
-  control logic) pass, and every other check is open on a row of
-  `signoff/pending`: the atomic rate goal, and the layout and netlist checks
-  for want of a routed top. `signoff run signoff/lds_top.toml --only
-  design,bench,coverage,mutants,size,goals` at f2c4a56 gives the same:
-  12 of 12 bench runs, lines 99.47% and branches 99.15%, mutants 28 of 30
-  and 17 of 20, 30,572 cells against 48,000, and the atomic rate goal open.
+- The project's own checks on the final databases of both levels
+  (after_final runs at ad88e36, partition of 7a07551): scan shift passes
+  through all 48 chains of the top's final netlist and the partition's 4,
+  and the netlist BIST finds all 5 planted faults at both levels; the SLVT
+  share is 3.2% at the top and 5.6% over the design. Flat timing through
+  both routed levels fails: func at SS setup -98.9 ps on the boundary
+  paths into u_partition_0, 3, 4 and 7 (TNS -4,953.6 ps), hold -30.7 ps
+  inside the top (TNS -1,530.1 ps), and at FF hold -27.1 ps; the port
+  registers lie up to 59.8 ps from the mean clock arrival at SS, against
+  the script's 30 ps. Flat IR on both final databases passes: 0.791% on
+  VDD and 0.908% on VSS at worst, against 3%.
+- `signoff run signoff/lds_top.toml -j 6` on the routed top (run record
+  "Sign-off of the routed top"): SIGNOFF FAIL at ad88e36,
+  7 checks passed: lock, rebuilt, size, design, bench (16 of 16),
+  coverage and mutants. Fourteen more (placement, grid, macros, equiv,
+  rtl, gatesim, parasitics, corners, power at 143.1 mW, IR at 0.60% on VDD
+  and 0.63% on VSS against 1.8%, exceptions, constrained, sdc and levels;
+  antenna has no rules in the kit) failed only because their pending rows,
+  written while the top had no routed database, now matched nothing; those
+  rows are gone. Structure and crossings failed on the configuration,
+  mended in 9691924 and passed in runs of their own but for those old
+  rows. Open on rows of `signoff/pending`, each with its figure: slack
+  (setup -3.0 ps, hold -22.2 ps at SS and -17.8 ps at FF), electrical (13
+  pins over the slew limit), clocks (clock slew at TT 71.5 ps against 60),
+  routing, DRC and LVS (the route's last markers and 5 M7 shorts), the
+  atomic rate goal and the record row. The full run has not been repeated
+  with the new pending list.
 
 Figures are from the commits named in the table. `runs/runs.csv` lists every
 run that decided something, and the run records beside it give the tool's
@@ -143,9 +163,11 @@ own lines.
 | Top detailed route | no violation | one cut a level: 38,590, 8,508, 5,079, 326, 48, 34, 31 and 31 violations after its eight passes, 85 minutes at 14 threads, none on M3 (route, 7a07551). Two cuts a level: 60 after eight passes in 3 hours 47 minutes, and a ninth pass ran out of memory (d3117e1's global route, at e3c55bc and 7ed9232) | run record Top detailed routing, droute5 and droute3 |
 | Top routed, after the ECO, SS and FF | no negative slack | setup -3.0 ps at SS (TNS -3.0 ps) after 179 swaps to SLVT (-63.0 ps before); hold +3.0 ps at SS, -8.0 ps at FF (TNS -59.0 ps), not repaired; 59,924 cells; the route's 31 markers kept | final, ad88e36 (route of 7a07551); run record Top detailed routing, "ECO on the routed top" |
 | Top port registers, routed, SS | within 5% of the period (58.8 ps) of their mean; the flat timing script holds 30 ps | 521.8 to 608.7 ps around 552.5 ps: 50.9 ps from the mean at worst; at FF 311.0 to 382.6 ps, 40.5 ps | `make design-figures` (scripts/clock_ports.tcl), ad88e36 |
-| Flat IR drop at 1.25 times peak | 3% a rail | VDD at most 0.776%, VSS at most 0.890% (both at the top's cells), every placement passing, at 261.7 mW | `scripts/flat_ir/run.sh` at 7a07551 on the top's clock tree database (52 um spine, one cut a level) and the partition's final database; before, 0.731% and 0.845% on the 40 um spine with two cuts (513877c); run record Flat IR |
-| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741, shifting through its final netlist; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`, all 48 shifting through the placed netlists | `make scan-shift`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
-| Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the placed top | `make bist-netlist`, 10e1981 and f23b0f0 (on 7c4dcf1's partition) |
+| Flat IR drop at 1.25 times peak | 3% a rail | final databases: VDD at most 0.791%, VSS at most 0.908% (both at the top's cells), every placement passing, at 261.9 mW; on the top's clock tree database 0.776% and 0.890% (7a07551) | `make flat-ir` at ad88e36 on both final databases; run record Flat IR |
+| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`; all 48 shifting through the top's final netlist with the partition's | `make scan-shift`, ad88e36 (top final) and 7a07551 (partition final) |
+| Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the top's final netlist | `make bist-netlist`, ad88e36 and 7a07551 |
+| Flat timing through both routed levels | no negative slack in any mode at SS or FF; port registers within 30 ps of the mean | fails: func at SS setup -98.9 ps (boundary paths into u_partition_0, 3, 4, 7), hold -30.7 ps at SS and -27.1 ps at FF inside the top; port registers 59.8 ps from the mean at SS | `make flat-timing`, ad88e36 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, 14 failed only on pending rows that matched nothing (now removed), structure and crossings mended in the configuration; open: slack (setup -3.0 ps, hold -22.2 ps), electrical, clocks, routing, DRC, LVS, the atomic goal and the record row; IR 0.60% and 0.63% against 1.8%, power 143.1 mW | `signoff run signoff/lds_top.toml -j 6`, ad88e36 and 9691924; run record Sign-off of the routed top |
 
 What is closed and what is open
 -------------------------------
@@ -178,7 +200,18 @@ Closed in this pass:
 - The flow reruns every stage that reads a hardened level's views when the
   views change (360d15a); before, only the top's floorplan listed them.
 - `lds_partition` rebuilt by HEAD's flow from an empty build folder gives
-  the branch build's figures and signs off again.
+  the branch build's figures and signs off again (bcd9e12, and on a new
+  machine at 7a07551).
+- The top is routed in detail and has its final database, GDS, SPEF,
+  netlist and pictures from make (route of 7a07551, final of ad88e36). The
+  grid's rail-to-M7 stacks have one cut a level, which cut the detailed
+  route from 3 hours 47 minutes to 85 minutes and its last markers from
+  60 to 31, none on M3.
+- Scan shift and the netlist BIST pass on both levels' final netlists.
+- The top's sign-off configuration names the netlist's registers in its
+  crossing entries and allows the port bits that the interface leaves
+  unused; structure and crossings pass but for their old pending rows
+  (9691924).
 
 Open:
 
@@ -193,7 +226,13 @@ Open:
   with a supply in the east end. The ECO stage closes the M7 columns over
   those strap ends (6 columns), takes out the grid's stacks under the two
   supply markers on M4 and M6, and routes the marked nets again.
-ECO_OUTCOME
+  The ECO's own route of those nets could not finish: on the routed top a
+  second detailed route met about 450 M1 and 760 M2 spacing markers that
+  the route stage had not, and stopped on DRT-1231 at one scan pin, with
+  full repair and again with swaps only. The ECO now keeps the 31 markers
+  (ad88e36), and sign-off's routing and LVS checks list them: 30 rule
+  markers and 5 shorts of M7 VDD straps with signal nets at the partition
+  edges.
 - The ECO's route finds about 450 M1 and 760 M2 spacing markers in its
   first pass, in the try with full repair and again in the try with swaps
   only, whose legalization moved no cell and whose fill has the route
@@ -222,14 +261,13 @@ ECO_OUTCOME
   from the mean; the flat timing script holds the tighter 30 ps, which the
   earliest registers miss by 3.8 ps on that estimate. (Earlier text
   compared the spread, 67.9 ps on 360d15a, with the 58.8 ps limit; the
-  check reads the distance from the mean.) Not yet judged on the routed
-  top.
+  check reads the distance from the mean.) On the routed top (ad88e36)
+  the flow's clock script reads them 50.9 ps from their mean at SS, and
+  the flat timing script 59.8 ps from the mean of all registers, against
+  its 30 ps; sign-off's clocks check passes its port register items.
 - u_partition_0 and u_partition_4 land 20 to 22 ps after the top's mean
   register arrival at SS, outside the tree stage's 15 ps window, with no
   delay buffer left to take out.
-- The top's databases from before d3117e1 have nets named like their
-  instances; the top's scan shift and BIST have not run on a netlist with
-  its tree.
 - The 52 um spine costs 41 ps of setup at placement (+65.1 against +106.1
   ps) and makes the die 12 um taller than with the plan's 40 um.
 - The partition's detailed routing takes 89 to 98 minutes, most of it in the first
@@ -245,13 +283,16 @@ ECO_OUTCOME
   main. The specification gives no figure of its own for the spread of
   the top's port registers; the flat timing script holds them to 30 ps of
   the mean.
-- Flat timing has run only on development data (placement parasitics and
-  scratch clock trees), where it failed: setup -83.4 ps at SS on the top's
-  offer registers into the partitions, hold -46.0 ps. It needs the routed
-  top.
-- The flat IR figures rest on the top's clock tree database, with no
-  routing, fill or decap at the top, and a top whose activity is only
-  partly traced: 10.5% of its driven nets take their activity from the
+- Flat timing through both routed levels fails (ad88e36): setup -98.9 ps
+  at SS on the offer paths into u_partition_0, 3, 4 and 7, which the top's
+  own view, with the partitions' timing models, reads at -3.0 ps; hold
+  -30.7 ps at SS and -27.1 ps at FF inside the top. The partitions' own
+  hold holds (+22.3 ps at SS, +6.4 ps at FF). The top's own view and the
+  flat one disagree by about 96 ps on the offer paths; which part of that
+  is the partitions' clock arrival against their models' has not been
+  read.
+- The flat IR figures (final databases, ad88e36) rest on a top whose activity is only
+  partly traced: 9.9% of its driven nets take their activity from the
   workload, and its ports are taken at 0.5.
 - The lock's goal for FP32 atomics is 16 lanes a cycle at the top; the
   requirements accept 8 with 2 atomic units, which the partition has. The
@@ -284,8 +325,7 @@ ECO_OUTCOME
   controller's `granted` flop with 1.
 - The protocol models leave out the shared atomic units, which the bench's
   starvation run covers.
-- The scan shift and BIST simulations are two-state and zero-delay. At the
-  top they have run on the placed netlists only.
+- The scan shift and BIST simulations are two-state and zero-delay.
 
 Own checks
 ----------
