@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 46% start utilization (124.848 x 125.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 15700
