@@ -49,21 +49,15 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: M7 straps of their own over each one, the same at every placement, with a
-# VDD and VSS pair astride the centre. The drop analysis feeds a block's supply current into
-# its pin straps at the block's centre, so the M6 path from there to a V6 array stays short.
-set strap_pitch 5.4
-set strap_width 0.544
-set strap_gap 0.4
-set partition_width [ord::dbu_to_microns [[[ord::get_db] findMaster lds_partition] getWidth]]
-set centre_offset [expr {$partition_width / 2 - ($strap_width + $strap_gap) / 2}]
-set centre_offset [expr {$centre_offset - floor($centre_offset / $strap_pitch) * $strap_pitch}]
+# Partitions: the core's M7 straps run on over them, joined to their M6 pin
+# straps by V6 arrays. With straps of their own in other columns, the core's
+# straps stopped at every partition edge, and the router took the free
+# column over the partition up to the strap's end: 27 of the detailed
+# route's 31 markers on 7a07551 were such ends at the pin edges (run record
+# "Top detailed routing", markers at the partition edges).
 define_pdn_grid -name partitions -macro -cells lds_partition -voltage_domains CORE \
     -orient {R0 MX} -starts_with POWER -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width $strap_width -spacing $strap_gap \
-    -pitch $strap_pitch -offset [expr {$centre_offset + $strap_width / 2}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 

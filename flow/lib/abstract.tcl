@@ -17,6 +17,17 @@ if {$source ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_constraints $abstract_sdc
+
+# Write the views for the input slew that the level's pins accept: the late
+# side at that slew, the early side at none
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
+}
+if {[info exists view_input_slew]} {
+  set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+  set_input_transition -max $view_input_slew $data_inputs
+  set_input_transition -min 0 $data_inputs
+}
 if {$source eq "6_final"} {
   read_spef $build/6_final.spef
 } else {
@@ -33,6 +44,56 @@ if {$source ne "3_place" && $corner eq "SS"} {
 # Leave the source latency out of the view
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+
+# State the pins' limits in the view, so that the level above repairs to
+# them: the input slew that the view was written for, on every data input,
+# and the last load of the view's tables on every output
+proc view_pin_limits {path input_slew output_load} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set result {}
+  set pin ""
+  set inputs 0
+  set outputs 0
+  foreach line $lines {
+    lappend result $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    # A bus group states the direction of its bits, and each bit again
+    if {[regexp {^\s*bus\("[^"]+"\)} $line]} {
+      set pin bus
+      continue
+    }
+    if {[regexp {^(\s*)direction : (input|output);} $line -> indent direction]} {
+      if {$pin eq ""} {
+        error "$path: a direction outside a pin or bus group"
+      }
+      if {$pin eq "bus"} {
+        set pin ""
+        continue
+      }
+      if {$direction eq "input" && $pin ne "clk"} {
+        lappend result "${indent}max_transition : $input_slew;"
+        incr inputs
+      } elseif {$direction eq "output"} {
+        lappend result "${indent}max_capacitance : $output_load;"
+        incr outputs
+      }
+      set pin ""
+    }
+  }
+  if {$inputs == 0 || $outputs == 0} {
+    error "$path: no pin limits written ($inputs inputs, $outputs outputs)"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  return [list $inputs $outputs]
+}
+if {[info exists view_input_slew]} {
+  lassign [view_pin_limits $folder/${design}_$corner.lib $view_input_slew $view_output_load] inputs outputs
+  puts "Abstract: $inputs input pins limited to $view_input_slew ps, $outputs output pins to $view_output_load fF"
+}
 puts "Abstract: $folder/${design}_$corner.lib"
 if {$corner ne "SS"} {
   exit
