@@ -94,6 +94,83 @@ if {[info exists view_input_slew]} {
   lassign [view_pin_limits $folder/${design}_$corner.lib $view_input_slew $view_output_load] inputs outputs
   puts "Abstract: $inputs input pins limited to $view_input_slew ps, $outputs output pins to $view_output_load fF"
 }
+
+# Put the derates into the view's input checks. write_timing_model leaves
+# the constraints' derates out, so the view's setup at offer_addr[151] was
+# 392.0 ps where the level itself, derated, needs 429.0 (run record "Flat
+# timing against the top's view"). Each input's setup and hold are timed
+# here with the input at time zero and no uncertainty, which the level
+# above applies itself, and written over the view's values.
+proc derated_input_checks {inputs} {
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set_input_delay -max 0 -clock clk $inputs
+  set_input_delay -min 0 -clock clk $inputs
+  set period [get_property [get_clocks clk] period]
+  set checks {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set setup_slack [get_property $port slack_max_$edge]
+      set hold_slack [get_property $port slack_min_$edge]
+      if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e20} {
+        dict set checks $name setup_rising $edge [expr {$period - $setup_slack}]
+      }
+      if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e20} {
+        dict set checks $name hold_rising $edge [expr {-$hold_slack}]
+      }
+    }
+  }
+  return $checks
+}
+
+proc write_input_checks {path checks} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set result {}
+  set pin ""
+  set type ""
+  set edge ""
+  set written 0
+  set kept {}
+  set largest {0 ""}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge template]} {
+      if {$type in {setup_rising hold_rising} && $template ne "scalar"} {
+        error "$path: $pin has a $type table, not a single value"
+      }
+    } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value] && $type in {setup_rising hold_rising}} {
+      if {[dict exists $checks $pin $type $edge]} {
+        set derated [dict get $checks $pin $type $edge]
+        if {$derated - $value > [lindex $largest 0]} {
+          set largest [list [expr {$derated - $value}] "$pin $type $edge"]
+        }
+        set line [format {%svalues("%.5f");} $indent $derated]
+        incr written
+      } else {
+        dict set kept $pin 1
+      }
+    }
+    lappend result $line
+  }
+  if {$written == 0} {
+    error "$path: no input check derated"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  return [list $written [dict keys $kept] $largest]
+}
+
+set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+lassign [write_input_checks $folder/${design}_$corner.lib [derated_input_checks $data_inputs]] written kept largest
+puts [format "Abstract: %d input checks derated, largest change %+.1f ps (%s); %d pins without a timed path keep their values%s" \
+  $written {*}$largest [llength $kept] [expr {[llength $kept] ? " ([lrange $kept 0 4])" : ""}]]
+
 puts "Abstract: $folder/${design}_$corner.lib"
 if {$corner ne "SS"} {
   exit
