@@ -1180,6 +1180,18 @@ rest for its register's clock to output and its pin buffer.
      - Held constant in each mode by case analysis
      - None
 
+The partition's timing views give each input's setup and hold as one value,
+not as a table on the pin's slew, so a view is exact only at the slew it
+was written for. The views are written for an input slew of 80 ps on the
+late side and none on the early side, with the partition's derates in
+every input check, and each data input carries a maximum transition of
+80 ps. The top must therefore drive every partition input within 80 ps at
+each corner. A view is then conservative for every slew the top delivers
+(setup at offer_addr[151] is 449.4 ps at 80 ps of slew and 429.0 ps at
+none, at SS). Each output carries a maximum capacitance of 184.32 fF,
+the last load of the view's tables and the limit of the partition's
+output buffer.
+
 The top's own ports have fixed budgets, given here as the time left inside
 the block at 850 MHz after the outside delay and the setup uncertainty.
 

@@ -147,6 +147,17 @@ flat-timing-bad-inputs:
 	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl; then \
 	  echo "flat timing passed a late port register clock"; exit 1; fi
 	grep "FAIL: func at SS: .*port registers .* off the mean clock arrival" $(CHECKS_OUT)/metrics/flat_late_clock/func_SS.log
+	@echo "== flat timing: a partition view kinder than the partition, expected to fail"
+	VIEW=$(FINAL_PARTITION)/abstract/lds_partition_SS.lib BAD_DIR=$(CHECKS_OUT)/metrics/flat \
+	  tclsh tests/cases/kind_view.tcl
+	if FLAT_OUT=$(CHECKS_OUT)/metrics/flat_kind_view FLAT_MODES=func FLAT_CORNERS=SS \
+	  TOP_NETLIST=$(FINAL_TOP)/6_final.v TOP_SPEF=$(FINAL_TOP)/6_final.spef \
+	  PARTITION_NETLIST=$(FINAL_PARTITION)/6_final.v PARTITION_SPEF=$(FINAL_PARTITION)/6_final.spef \
+	  PARTITION_VIEW=$(CHECKS_OUT)/metrics/flat/kind_view.lib \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/metrics/flat_kind_view.log 2>&1; then \
+	  echo "flat timing passed a kind partition view"; exit 1; fi
+	grep "the top's view is .* ps kinder than flat timing on the 20 worst partition pins (setup)" \
+	  $(CHECKS_OUT)/metrics/flat_kind_view.log
 	@echo "flat timing: every damaged input failed as expected"
 
 # flat IR drop of all eight partition placements from the bumps (about 35 minutes, 8 GB)

@@ -29,6 +29,55 @@ proc fail {message} {
   exit 1
 }
 
+# The top's own view may be kinder than flat timing by at most this much on
+# the worst paths through a partition pin, since the top is closed against it
+set view_tolerance_ps 5.0
+set view_compared 20
+
+# Set the top's view against flat timing on the worst partition pins of one
+# side, and return {kinder harsher compared} in ps, or an error message
+proc compare_views {flat_file view_file column} {
+  global view_compared
+  foreach {name file} [list flat $flat_file view $view_file] {
+    if {![file readable $file]} {
+      return [list error "missing $file"]
+    }
+    set channel [open $file]
+    set table($name) {}
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] eq ""} continue
+      if {[llength $line] != 3} {
+        close $channel
+        return [list error "unread line in $file: $line"]
+      }
+      dict set table($name) [lindex $line 0] [lindex $line $column]
+    }
+    close $channel
+  }
+  set ranked {}
+  dict for {pin slack} $table(flat) {
+    if {$slack ne "none"} {
+      lappend ranked [list $slack $pin]
+    }
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$view_compared - 1}]]
+  if {![llength $ranked]} {
+    return [list error "no timed partition pin in $flat_file"]
+  }
+  set kinder -1e9
+  set harsher -1e9
+  foreach entry $ranked {
+    lassign $entry flat pin
+    if {![dict exists $table(view) $pin] || [dict get $table(view) $pin] eq "none"} {
+      return [list error "the top's view times no path through $pin"]
+    }
+    set difference [expr {[dict get $table(view) $pin] - $flat}]
+    set kinder [expr {max($kinder, $difference)}]
+    set harsher [expr {max($harsher, -$difference)}]
+  }
+  return [list [format %.1f $kinder] [format %.1f $harsher] [llength $ranked]]
+}
+
 if {![info exists ::env(FLAT_SESSION)]} {
 
   # Run one session for each mode and corner, about 11 minutes and 6 GB each
@@ -50,7 +99,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
       if {![file exists $summary]} {
         puts "  no summary; see $log"
         incr failures
-        lappend rows [list $mode $corner - - - - - - - - "session failed"]
+        lappend rows [list $mode $corner - - - - - - - - - - - - "session failed"]
         continue
       }
       set channel [open $summary]
@@ -60,22 +109,55 @@ if {![info exists ::env(FLAT_SESSION)]} {
       if {$status || $verdict eq "fail"} {
         incr failures
       }
+
+      # Time the same pins in the top's own view, with the partition's timing view
+      set comparison {- - - -}
+      if {!$development} {
+        puts "Flat timing: the top's view, $mode at $corner"
+        set view_log $out/${mode}_${corner}_view.log
+        catch {
+          exec env FLAT_SESSION=view FLAT_MODE=$mode FLAT_CORNER=$corner \
+            sta -no_init -no_splash -threads [setting FLAT_THREADS 4] -exit [info script] >& $view_log
+        }
+        set comparison {}
+        foreach column {1 2} {
+          set result [compare_views $out/${mode}_${corner}_boundary_pins.txt $out/${mode}_${corner}_view_pins.txt $column]
+          if {[lindex $result 0] eq "error"} {
+            puts "  view comparison failed: [lindex $result 1]; see $view_log"
+            lappend comparison error error
+            set verdict fail
+            continue
+          }
+          lassign $result kinder harsher compared
+          lappend comparison $kinder $harsher
+          if {$kinder > $view_tolerance_ps} {
+            puts "  the top's view is $kinder ps kinder than flat timing on the $compared worst partition pins ([lindex {- setup hold} $column])"
+            set verdict fail
+          }
+        }
+        if {$verdict eq "fail" && !$status && [dict get $figures verdict] ne "fail"} {
+          incr failures
+        }
+      }
       lappend rows [list $mode $corner {*}[lmap key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps \
-        boundary_setup_ps boundary_hold_ps clock_port_off_mean_ps clock_limit_ps} {dict get $figures $key}] $verdict]
+        boundary_setup_ps boundary_hold_ps clock_port_off_mean_ps clock_limit_ps} {dict get $figures $key}] \
+        {*}$comparison $verdict]
     }
   }
 
   # Print the table of modes and corners
-  set format "%-6s %-6s %10s %12s %10s %12s %14s %14s %13s %11s  %s"
+  set format "%-6s %-6s %10s %12s %10s %12s %14s %14s %13s %11s %12s %13s %11s %12s  %s"
   set table [list [format $format mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
-    "boundary setup" "boundary hold" "port clock off" "port limit" verdict]]
+    "boundary setup" "boundary hold" "port clock off" "port limit" "view kinder" "view harsher" \
+    "view kinder" "view harsher" verdict]]
   foreach row $rows {
     lappend table [format $format {*}$row]
   }
   set channel [open $out/summary.txt w]
   puts $channel [join $table \n]
   close $channel
-  puts "Flat timing in ps, with paths across a partition's boundary and the port registers' clock apart:"
+  puts "Flat timing in ps, with paths across a partition's boundary and the port registers' clock apart,"
+  puts "and the top's own view against it on the $view_compared worst partition pins (setup, then hold):"
   puts [join $table \n]
   if {$failures} {
     fail "$failures of [llength $rows] sessions failed or missed timing"
@@ -85,6 +167,59 @@ if {![info exists ::env(FLAT_SESSION)]} {
     exit 2
   }
   puts "FLAT TIMING PASS"
+  exit 0
+}
+
+# The top's own view: the top's netlist and SPEF with the partition's timing view
+if {$env(FLAT_SESSION) eq "view"} {
+  set mode $env(FLAT_MODE)
+  set corner $env(FLAT_CORNER)
+  set view [setting PARTITION_VIEW build/lds_partition/abstract/lds_partition_$corner.lib]
+  set pins_file $out/${mode}_${corner}_boundary_pins.txt
+  foreach file [list $top_netlist $top_spef $view $pins_file constraints/lds_top/$mode.sdc] {
+    if {![file readable $file]} {
+      fail "missing file $file"
+    }
+  }
+  source flow/lds_top/setup.tcl
+  set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  suppress_msg 1212 198
+  foreach flavour $flavours {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+  }
+  read_liberty $view
+  read_verilog $top_netlist
+  link_design lds_top
+  read_spef $top_spef
+  set ::clock_tree_built 1
+  source constraints/lds_top/$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  # Read the pins that flat timing listed, and time each in the view
+  set channel [open $pins_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set output [open $out/${mode}_${corner}_view_pins.txt w]
+  set count 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} {
+      fail "the top's netlist has no pin [lindex $line 0]"
+    }
+    set slacks {}
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.1f $slack] : "none"}]
+    }
+    puts $output [list [lindex $line 0] {*}$slacks]
+    incr count
+  }
+  close $output
+  puts "View $mode $corner: $count partition pins timed in the top's view"
   exit 0
 }
 
@@ -305,6 +440,7 @@ progress "worst paths written to ${prefix}_setup.rpt and ${prefix}_hold.rpt"
 # out, because their slack in shift mode comes from clock-as-data paths that
 # end unconstrained (-5.6 ns at the partition's first clock buffer).
 set receivers {}
+set boundary_pins {}
 foreach copy $copies {
   foreach pin [get_pins [get_full_name $copy]/*] {
     if {[get_property $pin direction] eq "input"} {
@@ -317,6 +453,7 @@ foreach copy $copies {
       if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"
           && ![sta::is_clock $leaf]} {
         lappend receivers $leaf
+        dict lappend boundary_pins [get_full_name $pin] $leaf
       }
     }
   }
@@ -335,6 +472,14 @@ foreach {side name} {max setup min hold} {
   }
 }
 progress "[llength $receivers] pins receive nets across a boundary, paths in ${prefix}_boundary_*.rpt"
+
+# Write the worst slack through each partition pin, for the top's own view to be set against
+set channel [open ${prefix}_boundary_pins.txt w]
+dict for {pin leaves} $boundary_pins {
+  puts $channel [list $pin [lindex [worst_pin_slack $leaves max] 0] [lindex [worst_pin_slack $leaves min] 0]]
+}
+close $channel
+progress "[dict size $boundary_pins] partition pins' worst slack in ${prefix}_boundary_pins.txt"
 
 # Split the worst slack by level: the top's own endpoints and each copy's
 set endpoints {}
