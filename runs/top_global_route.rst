@@ -324,3 +324,49 @@ the tree stage's hold repair put them on the shared part of the net, when
 the path still had setup slack on the placement's estimate. They are left
 for the ECO's setup repair on the extracted route, whose move list starts
 with taking buffers out.
+
+Global route on the partition views with slew limits and derated checks (3d901d5)
+---------------------------------------------------------------------------------
+
+``make build/lds_top/5_1_grt.odb LEVEL=lds_top THREADS=8`` from the
+floorplan, after the partition's views were written for an input slew of
+80 ps with their derates in every input check, and with the top's M7 straps
+running on over the partitions (run record Flat timing against the top's
+view). Helpers' runs shared the machine. The stages took 55 minutes
+(floorplan 180 s, global placement 153 s, placement 219 s, tree 916 s,
+global route 1,853 s).
+
+Placement now repairs every partition input to 80 ps. It inserted 1,447
+buffers on 1,323 nets over the slew limit, and the placed top has 43,977
+cells against 38,604, with setup +23.2 ps against +65.1 ps. The tree stage
+gave setup +1.8 ps, hold +9.0 ps at SS and -17.4 ps at FF, port registers
+552.5 to 607.9 ps around 575.8 ps at SS, and 62,069 cells (58,998 on
+7a07551). Its own lines at global route::
+
+    [INFO GRT-0102] Start extra iteration 2/20
+    Total          9062984       2187427           24.14%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1356482 um
+    Timing: setup_worst_slack_SS_ps    -111.8   (before repair)
+    Timing: hold_worst_slack_FF_ps     -21.2    (before repair)
+    [INFO RSZ-0038] Inserted 303 buffers in 278 nets.
+        final |     265 |     732 |      182 |      0 |     0 |    +0.0% |  -42.430 |  -132740.7 |     -117.6 |      7 | u_partition_0/test_mode
+    [INFO RSZ-0032] Inserted 1020 hold buffers.
+    Timing: setup_worst_slack_SS_ps    -42.4
+    Timing: setup_tns_SS_ps            -203.9
+    Timing: hold_worst_slack_SS_ps     10.5
+    Timing: hold_worst_slack_FF_ps     9.7
+    Timing: port_range_SS_ps           568.0 630.0
+    Timing: cells                      63309
+
+No overflow after 2 passes. Before repair the top now sees the partitions
+as flat timing does, and setup reads -111.8 ps against -102.3 ps on
+7a07551's kinder views, with TNS of -9,993 ps. After repair, 7 endpoints
+miss. The worst three are the ``test_mode`` port into u_partition_0, 3
+and 7 (-42.4, -24.1 and -17.1 ps), held by the flow's ``set_max_delay``
+of the test port's budget. The worst path between registers is
+``offer_addr[64]_reg`` into u_partition_7 at -23.4 ps. The offer
+registers stand at their own port's end (112 of the 224 address
+registers west of x = 200 um and 112 east of 358 um), so a lane's offer
+travels up to about 450 um to the farthest partition's pins. The
+specification's offer budget assumed about 250 um from a register in the
+spine's centre. The detailed route was started from this database.
