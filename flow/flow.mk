@@ -46,7 +46,7 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
   $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
 ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
-  $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views.tcl) $(FLOW_SDC)
+  $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views.tcl) $(FLOW_SDC) $(wildcard constraints/$(LEVEL)/views/*.sdc)
 
 .PHONY: synth floorplan place abstract flow-force flow-bad-inputs
 

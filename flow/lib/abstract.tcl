@@ -4,6 +4,9 @@ source flow/lib/views.tcl
 source flow/lib/checks.tcl
 set corner $::env(CORNER)
 set folder $build/abstract
+if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
+  set folder $::env(ABSTRACT_DIR)
+}
 file mkdir $folder
 
 foreach file [liberty_files $corner] {
@@ -16,13 +19,13 @@ read_db $build/$source.odb
 if {$source ne "3_place"} {
   set ::clock_tree_built 1
 }
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
+}
 read_constraints $abstract_sdc
 
 # Write the views for the input slew that the level's pins accept: the late
 # side at that slew, the early side at none
-if {[file exists flow/$level/views.tcl]} {
-  source flow/$level/views.tcl
-}
 if {[info exists view_input_slew]} {
   set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
   set_input_transition -max $view_input_slew $data_inputs
@@ -37,7 +40,7 @@ if {$source eq "6_final"} {
 
 # Keep the clock tree's figures beside the views, since the top's tree
 # allows for the insertion that the views were written with
-if {$source ne "3_place" && $corner eq "SS"} {
+if {$source ne "3_place" && $corner eq "SS" && $folder eq "$build/abstract"} {
   file copy -force $build/reports/${source}_summary.txt $folder/${design}_clock.txt
 }
 
@@ -101,27 +104,62 @@ if {[info exists view_input_slew]} {
 # timing against the top's view"). Each input's setup and hold are timed
 # here with the input at time zero and no uncertainty, which the level
 # above applies itself, and written over the view's values.
-proc derated_input_checks {inputs} {
+proc derated_input_checks {clocks} {
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
-  set_input_delay -max 0 -clock clk $inputs
-  set_input_delay -min 0 -clock clk $inputs
-  set period [get_property [get_clocks clk] period]
+  set ports {}
+  foreach port [all_inputs] {
+    dict set ports [get_full_name $port] $port
+  }
   set checks {}
-  foreach port $inputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set setup_slack [get_property $port slack_max_$edge]
-      set hold_slack [get_property $port slack_min_$edge]
-      if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e20} {
-        dict set checks $name setup_rising $edge [expr {$period - $setup_slack}]
-      }
-      if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e20} {
-        dict set checks $name hold_rising $edge [expr {-$hold_slack}]
+  foreach clock [all_clocks] {
+    set source [get_full_name [get_property $clock sources]]
+    if {![dict exists $clocks $source]} continue
+    set inputs [lmap name [dict get $clocks $source] {dict get $ports $name}]
+    set_input_delay -max 0 -clock $clock $inputs
+    set_input_delay -min 0 -clock $clock $inputs
+    set period [get_property $clock period]
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set setup_slack [get_property $port slack_max_$edge]
+        set hold_slack [get_property $port slack_min_$edge]
+        if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e20} {
+          dict set checks $name setup_rising $edge [expr {$period - $setup_slack}]
+        }
+        if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e20} {
+          dict set checks $name hold_rising $edge [expr {-$hold_slack}]
+        }
       }
     }
   }
   return $checks
+}
+
+# Find the clock pin of each input's checks in the view, as {clock pins}.
+# An input with checks against two clocks keeps the view's values, because
+# its slack here would mix the paths to both.
+proc input_check_clocks {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set related {}
+  set pin ""
+  set clock ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> clock]} {
+    } elseif {[regexp {^\s*timing_type : (setup_rising|hold_rising);} $line]} {
+      dict set related $pin $clock 1
+    }
+  }
+  set clocks {}
+  dict for {pin names} $related {
+    if {[dict size $names] == 1} {
+      dict lappend clocks [lindex [dict keys $names] 0] $pin
+    }
+  }
+  return $clocks
 }
 
 proc write_input_checks {path checks} {
@@ -166,12 +204,28 @@ proc write_input_checks {path checks} {
   return [list $written [dict keys $kept] $largest]
 }
 
-set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
-lassign [write_input_checks $folder/${design}_$corner.lib [derated_input_checks $data_inputs]] written kept largest
-puts [format "Abstract: %d input checks derated, largest change %+.1f ps (%s); %d pins without a timed path keep their values%s" \
+set view $folder/${design}_$corner.lib
+lassign [write_input_checks $view [derated_input_checks [input_check_clocks $view]]] written kept largest
+puts [format "Abstract: %d input checks derated, largest change %+.1f ps (%s); %d pins keep the view's values%s" \
   $written {*}$largest [llength $kept] [expr {[llength $kept] ? " ([lrange $kept 0 4])" : ""}]]
 
 puts "Abstract: $folder/${design}_$corner.lib"
+
+# Write each clock's arrival at the level's registers at this corner. Time
+# nothing before write_timing_model: a timing update ahead of it raised
+# the partition's clock to output arcs by about 16 ps at SS.
+if {$source ne "3_place"} {
+  set channel [open $folder/${design}_${corner}_insertion.txt w]
+  puts $channel [format "%-10s %-8s %-10s %-10s %-10s %s" clock corner mean_ps min_ps max_ps registers]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [lmap {pin corners} $pins {sta::time_sta_ui [lindex [dict values $corners] 0]}]
+    puts $channel [format "%-10s %-8s %-10.1f %-10.1f %-10.1f %d" $clock $corner \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  close $channel
+  puts "Abstract: $folder/${design}_${corner}_insertion.txt"
+}
 if {$corner ne "SS"} {
   exit
 }
@@ -191,6 +245,12 @@ foreach obstruction [$block getObstructions] {
   if {[[$box getTechLayer] getName] eq "M6"} {
     lappend bands [list [$box yMin] [$box yMax]]
   }
+}
+
+# Keep the whole-layer cover on a level without bands, as the top
+if {![llength $bands]} {
+  puts "Abstract: $folder/$design.lef"
+  exit
 }
 set covers {}
 set low [$die yMin]
