@@ -10,6 +10,7 @@ SIGNOFF_OUT := build/signoff-runs
 # flow stages per level
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 .PHONY: help ci test bench mutants coverage four-state early model floorplan-check ci-partition ci-top ci-partition-netlist \
@@ -28,6 +29,7 @@ help:
 	@echo "make cts|grt|route|eco|final LEVEL=x  clock tree, routing, ECO and GDS of one level"
 	@echo "make signoff         both levels from the sources to GDS, then the full sign-off and the own checks"
 	@echo "make own-checks      scan shift, netlist BIST, design figures, flat timing and flat IR on the final levels"
+	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, SDC, database and bumps of both final levels"
 
 # bench and lock at both levels
 bench: $(addprefix bench-,$(LEVELS))
