@@ -30,6 +30,7 @@ help:
 	@echo "make signoff         both levels from the sources to GDS, then the full sign-off and the own checks"
 	@echo "make own-checks      scan shift, netlist BIST, design figures, flat timing and flat IR on the final levels"
 	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, SDC, database and bumps of both final levels"
+	@echo "make handoff-check   the top's Liberty against its own timing at the ports; handoff-check-bad, its damaged copy"
 
 # bench and lock at both levels
 bench: $(addprefix bench-,$(LEVELS))

@@ -3,6 +3,8 @@
 # make handoff          every view of both levels from its final database, in build/handoff/LEVEL/,
 #                       and build/handoff/manifest.tsv with each file's corner or mode and hash
 # make handoff-bumps    the top's bump placement and feed points from its final database
+# make handoff-check    the top's Liberty against its own timing at the ports, every corner
+# make handoff-check-bad  the same check on a damaged Liberty, which must fail
 #
 # HANDOFF_DIR, HANDOFF_BUILD_lds_partition, HANDOFF_BUILD_lds_top and THREADS can be overridden.
 # The top's views are timed with the partition's views in build/lds_partition/abstract, which
@@ -27,7 +29,7 @@ HANDOFF_INPUTS_lds_top = $(call HANDOFF_LEVEL_FILES,lds_top) $(HANDOFF_SCRIPTS) 
 HANDOFF_BUMP_INPUTS = $(HANDOFF_BUILD_lds_top)/6_final.odb flow/lds_top/bumps.tcl flow/lib/handoff_bumps.tcl \
   flow/lib/views.tcl flow/lds_top/setup.tcl
 
-.PHONY: handoff handoff-bumps
+.PHONY: handoff handoff-bumps handoff-check handoff-check-bad
 
 handoff: $(HANDOFF_DIR)/manifest.tsv
 handoff-bumps: $(HANDOFF_DIR)/lds_top/lds_top_bumps.csv
@@ -107,3 +109,21 @@ $(HANDOFF_DIR)/manifest.tsv: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(
 	@mv $@.new $@
 	@echo "handoff: $$(( $$(wc -l < $@) - 2 )) files listed in $@"
 
+# The top's Liberty against its own timing at the ports, every mode at each corner
+VIEW_TIMING_ENV = TOP_NETLIST=$(HANDOFF_BUILD_lds_top)/6_final.v TOP_SPEF=$(HANDOFF_BUILD_lds_top)/6_final.spef \
+  PARTITION_VIEW_DIR=$(PARTITION_VIEWS) VIEW_THREADS=$(THREADS)
+
+handoff-check: $(HANDOFF_DIR)/lds_top/views.tsv
+	@echo "== handoff check: the top's Liberty against its own timing"
+	$(VIEW_TIMING_ENV) VIEW_OUT=build/view_timing TOP_VIEW_DIR=$(HANDOFF_DIR)/lds_top tclsh scripts/view_timing.tcl
+
+# The same check on a view whose setup checks are 30 ps kinder, which must fail on them
+handoff-check-bad: $(HANDOFF_DIR)/lds_top/views.tsv
+	@echo "== handoff check: a view with every setup 30 ps smaller, expected to fail"
+	VIEW=$(HANDOFF_DIR)/lds_top/lds_top_SS.lib BAD_DIR=$(CHECKS_OUT)/view_timing tclsh tests/cases/view_timing_bad.tcl
+	if $(VIEW_TIMING_ENV) VIEW_OUT=$(CHECKS_OUT)/view_timing/run VIEW_CORNERS=SS TOP_VIEW_DIR=$(CHECKS_OUT)/view_timing \
+	    tclsh scripts/view_timing.tcl > $(CHECKS_OUT)/view_timing.log 2>&1; then \
+	  echo "view timing passed a view 30 ps kinder than the top"; exit 1; \
+	fi
+	grep "^SS  *input setup .* FAIL$$" $(CHECKS_OUT)/view_timing.log
+	@echo "view timing failed the kinder view, as expected"
