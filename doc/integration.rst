@@ -3,100 +3,455 @@ Kowloon-LDS integration notes
 
 Kowloon-LDS is delivered as one hard block, ``lds_top``, with the eight
 ``lds_partition`` instances inside it. You place one block per compute-unit
-pair. The near unit connects on the west edge, the far unit's link on the east
-edge, and the register port and test ports on the south edge, with ``clk``
-and ``rst_n`` at the south centre. The flow's placement of the top gives a die
-of 558.144 x 315.090 um. The LEF that comes with the views has the final
-outline.
+pair. The near unit connects on the west edge, the far unit's link on the
+east edge, and the register port and the test ports on the south edge, with
+``clk`` and ``rst_n`` at the south centre. The block routes its signals on M1
+to M7 and carries its power mesh on M8 and M9, fed from package bumps over
+its whole outline.
 
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.
-These notes cover what you must provide around the block.
+These notes cover what you must provide around the block and how the views
+are built. Entries marked *final run* are filled from the hand-off of the
+closed databases (``make handoff`` and ``make handoff-check``, see Views and
+how to rebuild them), and every such file is listed with its hash in
+``build/handoff/manifest.tsv``.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
+
+The block is 558.144 x 315.090 um, with its origin at the lower left corner.
+The top's LEF in the hand-off has the final outline, every signal pin and the
+supply pins. It covers every layer from M1 to M9 over the whole outline, so
+no chip wire may cross the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 30 14 42
 
-   * - Port
-     - What you provide
-   * - ``clk``
-     - 850 MHz in functional use and memory BIST, 100 MHz in scan shift.
-       The port budgets count from the mean clock arrival at the block's
-       port registers, so balance the clock of the far link's retiming
-       registers and of the units' port registers to the insertion delay in
-       the block's Liberty.
-   * - ``reg_clk``
-     - 100 MHz, asynchronous to ``clk``. It must run whenever you use the
-       register port or reset its front end, and during scan shift.
+   * - Edge
+     - Ports
+     - Layers
+     - Order
+   * - West
+     - ``near_*``, 727 pins
+     - M4 and M6, alternating
+     - From south to north: lanes 0 to 3, then the request, response and
+       barrier controls, then lanes 4 to 7, each lane with its valid,
+       address, data, byte enables, opcode and response data
+   * - East
+     - ``far_*``, 727 pins
+     - M4 and M6, alternating
+     - As the west edge
+   * - South
+     - ``reg_*``, 73 pins
+     - M5
+     - West of the centre line
+   * - South
+     - ``clk``, ``rst_n``
+     - M5
+     - Within 1 um of the centre line (x = 279.072 um), in the channel
+       between the second and third partition columns
+   * - South
+     - ``test_*``, 100 pins
+     - M5
+     - East of the centre line
+
+The pins are placed by ``flow/lds_top/floorplan.tcl``. The near unit's port
+registers stand in a column along the west edge and the far unit's along the
+east edge, so keep the units' wires to those edges short and straight.
+
+Clocks
+------
+
+``clk`` enters at the south centre. It runs at 850 MHz in functional use and
+memory BIST and at 100 MHz in scan shift. ``reg_clk`` runs at 100 MHz,
+asynchronous to ``clk``. It must run whenever you use the register port or
+reset its front end, and during scan shift.
+
+The block's clock tree reaches its own registers and the eight partitions'
+clock pins. Each partition then adds its own tree. The Liberty views give the
+range of arrival at the clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path``, and the hand-off lists the mean arrival at the
+top's own registers for each clock and corner
+(``lds_top_CORNER_insertion.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk``, mean at the top's registers
+     - ``clk``, earliest to latest register
+     - ``reg_clk``, mean
+   * - SS
+     - *final run*
+     - *final run*
+     - *final run*
+   * - TT
+     - *final run*
+     - *final run*
+     - *final run*
+   * - FF
+     - *final run*
+     - *final run*
+     - *final run*
+
+The port budgets below count from this mean arrival. Balance the clock of
+the far link's retiming registers and of the units' port registers to it, so
+that the block's budgets hold at the pins.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from the clock edge at
+the block's port registers. The time left inside is one period less the
+budget and the 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 20 18 18
+
+   * - Ports
+     - Modes
+     - Clock
+     - Outside
+     - Inside
+   * - ``near_*``
+     - ``func``, ``bist``
+     - ``clk``, 1.176 ns
+     - 410 ps
+     - 731 ps
+   * - ``far_*``
+     - ``func``, ``bist``
+     - ``clk``, 1.176 ns
+     - 590 ps
+     - 551 ps
+   * - ``reg_*``
+     - every mode
+     - ``reg_clk``, 10 ns
+     - 4 ns
+     - 5,965 ps
+   * - ``test_*``, ``rst_n``
+     - ``shift``
+     - ``clk`` and ``reg_clk``, 10 ns
+     - 40% (4 ns)
+     - 5,965 ps
+   * - ``test_*``, ``rst_n``
+     - ``func``, ``bist``
+     - ``clk``, 1.176 ns
+     - 35% (412 ps)
+     - 729 ps
+
+``rst_n``, ``reg_rst_n`` and ``test_mode`` reach only their two-flop
+synchronisers. Each is bounded by one core period beyond its budget and has
+no hold check, so their values in the Liberty views are bounds of those
+exceptions and not setup times. ``test_scan_in[47]`` and
+``test_scan_out[47]`` are timed against ``reg_clk``, with 35% of its period
+outside in ``func`` and ``bist``, and every other scan port against ``clk``.
+
+Each Liberty view is written with one corner per session from an SDC without
+port drivers, so the arcs start at the pins and leave the drivers to you.
+The views follow these rules:
+
+* Input setup and hold checks include the block's own 5% derate (10% on the
+  SRAMs). Apply no further derate to them.
+* Clock to output arcs carry no derate. Apply your on-chip variation to them
+  as cell delays, as the block's own SDC does to the partitions' arcs (5%
+  each way).
+* Each output has one arc per edge, taken from the late path. The block's
+  early path is shorter, so on its own the arc is optimistic for hold at
+  your receiving registers (see the check below).
+* ``test_scan_enable`` has checks against both clocks and keeps the values
+  that the timing model gave, without the derate.
+
+``make handoff-check`` sets each corner's view against the top's own timing
+(its netlist, SPEF and mode SDCs without the port drivers, with the
+partitions' views), port by port in every mode, and fails where the two lie
+more than 5 ps apart. Its largest differences, view minus the top's own
+timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Clock to output, late
+     - Clock to output, early
+   * - SS
+     - *final run*
+     - *final run*
+     - *final run*
+     - *final run*
+   * - TT
+     - *final run*
+     - *final run*
+     - *final run*
+     - *final run*
+   * - FF
+     - *final run*
+     - *final run*
+     - *final run*
+     - *final run*
+
+Leave at least the early figure as hold margin at the block's outputs.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+You only need this to time both levels flat. Every partition port is
+registered on the partition side, and each path across the boundary runs
+register to register in one period less the setup uncertainty (1,141 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition ports
+     - Outside the partition
+     - Inside
+   * - ``offer_*``, ``rst``, ``priority_*``, ``bist_start``, ``part_id``
+     - 40% (470 ps)
+     - 671 ps
+   * - ``grant``, ``rdata``, ``idle``, ``bist_*`` outputs
+     - 45% (529 ps)
+     - 612 ps
+   * - ``test_scan_in``, ``test_scan_out``
+     - 50% each way
+     -
+   * - ``test_mode``, ``test_scan_enable``
+     - held constant in each mode
+     -
+
+The partition's views are written for an input slew of 80 ps on the late
+side and none on the early side, and each of its data inputs carries a
+maximum transition of 80 ps. For a flat run, read each level's netlist and
+SPEF, the partition's once for each instance, as the project's flat timing
+script does (``make flat-timing``).
+
+Resets and the first access
+---------------------------
+
+Each reset acts on its own domain alone. Both are asserted asynchronously
+and synchronised by two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 30 32
+
+   * - Reset
+     - Hold it low for
+     - Effect
+     - First access after it
    * - ``rst_n``
-     - Active low. You may assert it asynchronously, and the block
-       synchronises it. Keep it low for at least 16 ``clk`` cycles with
-       ``clk`` running, so that the partitions can drain before their own
-       reset. A shorter pulse can reset the top without the partitions and
-       is not supported.
+     - at least 16 ``clk`` cycles, with ``clk`` running
+     - Every ready falls and the register port stops acknowledging.
+       Requests in flight are discarded without a response, and each of
+       their lanes may or may not have taken effect. Answered accesses keep
+       their effect, SRAM contents survive, and the registers, the barrier
+       slots and the swizzle return to their reset values.
+     - The readies rise at the second edge after the synchronised reset
+       ends, about 4 edges after ``rst_n`` rises. A request or arrival
+       presented while ready is high in that cycle is taken. A register
+       access started during the reset is acknowledged after it ends and
+       then performed.
    * - ``reg_rst_n``
-     - Active low, asserted asynchronously, with ``reg_clk`` running. Hold it
-       low for at least 4 ``reg_clk`` cycles, which covers its two-flop
-       synchroniser.
+     - at least 4 ``reg_clk`` cycles, with ``reg_clk`` running
+     - The handshake returns to idle with ``reg_ack`` low. An access cut by
+       the reset may or may not take effect. The core is not affected.
+     - Start it once ``reg_rst_n`` is high. It may wait until the core has
+       finished an access that it had already started.
 
-Each reset acts on its own domain alone. A core reset discards the requests
-in flight without a response, and each of their lanes may or may not have
-taken effect, so your units must issue them again. Every access answered
-before the reset keeps its effect, and SRAM contents survive. A reset of the
-register port alone leaves the core untouched.
+A shorter ``rst_n`` pulse can reset the top without the partitions and is
+not supported. Your units must issue the requests discarded by a core reset
+again. A core reset returns the swizzle to off, so if you use the swizzle,
+write it on again after every core reset and before any access.
+
+The far readies fall 2 cycles before the far section's reset takes effect,
+so that the requests already in the link are taken, and rise only after it
+ends. The bench's ``test=core_reset`` run makes a request and a barrier
+arrival at each unit in the first cycle after each of four core resets in
+mid-traffic, and ``test=registers`` makes a register access right after each
+of five register port resets.
+
+If you have no register host, tie ``reg_req`` low, but still run ``reg_clk``
+and pulse ``reg_rst_n`` at power-up, because the front end has no
+asynchronous reset and its request level would otherwise start unknown.
 
 Unit ports
 ----------
 
 The near unit connects directly. ``near_req_ready`` does not depend on
 ``near_req_valid``, and at most 8 requests of one unit are in flight. The
-block lowers ready rather than exceed this.
-
-The response port has no backpressure. ``*_rsp_valid`` is high for one cycle
-per response, in program order, and your unit must take every response in the
-cycle it is presented. The same holds for ``*_bar_release``.
-
-Far link
-~~~~~~~~
+block lowers ready rather than exceed this. The response port has no
+backpressure. ``*_rsp_valid`` is high for one cycle per response, in program
+order, and your unit must take every response in the cycle it is presented.
+The same holds for ``*_bar_release``.
 
 You place one retiming register on every ``far_*`` signal in the chip
-channel, in each direction, clocked by ``clk``. The far unit's budget at the
-block's pins is 590 ps of the 1.176 ns period, which covers the wire between
-a retiming register and the block.
-
-The far unit may present a request at the block's pin at edge t only if
-``far_req_ready`` was high at the pin at edge t-2. Seen from the unit, it
-acts on ready as its retiming register shows it, and its request passes the
-other register. The block holds the requests that arrive in the two cycles
-after ready falls in a 2-entry skid buffer. The same rule holds for
-``far_bar_valid`` and ``far_bar_ready``. A request sent against a ready that
-was low two cycles before is a protocol error, and its outcome is not
-defined.
-
-Through the link the far unit sees a load answered 2 cycles later than the
-near unit would, because of the two retiming registers. The far barrier
-release is driven one cycle early, so both units see a release in the same
-cycle.
-
-Register port
--------------
-
-The register port is a four-phase handshake on ``reg_clk`` with a 4 ns budget
-at the pins. If you have no register host, tie ``reg_req`` low, but still run
-``reg_clk`` and pulse ``reg_rst_n`` at power-up, because the front end has no
-asynchronous reset and its request level would otherwise start unknown. The
-register defaults suit normal use (swizzle off, alternating priority, every
-partition enabled for BIST).
+channel, in each direction, clocked by ``clk``. The far unit may present a
+request at the block's pin at edge t only if ``far_req_ready`` was high at
+the pin at edge t-2. The block holds the requests that arrive in the two
+cycles after ready falls in a 2-entry skid buffer. The same rule holds for
+``far_bar_valid`` and ``far_bar_ready``. Through the link the far unit sees
+a load answered 2 cycles later than the near unit. The far barrier release
+is driven one cycle early, so both units see a release in the same cycle.
 
 Write ``LDS_CONTROL`` only while both units are idle, with no request in
 flight, none presented and none in the far link. ``NEAR_IDLE`` and
 ``FAR_IDLE`` in ``UNIT_STATUS`` show when this holds. A write of ``SWIZZLE``
-changes which word each address names, so treat memory contents as lost. A
-core reset returns the swizzle to off. If you use the swizzle, write it on
-again after every core reset, before any access, to find the words where they
-were written.
+changes which word each address names, so treat memory contents as lost.
+
+Power, bumps and IR drop
+------------------------
+
+The block has two supplies, ``VDD`` and ``VSS``. Their pins in the LEF are
+the M9 straps under each bump pad of the net.
+
+The bumps lie on a 50 um pitch in a VDD and VSS checkerboard over the whole
+outline, 6 rows of 11, centred on the block: 66 bumps, 33 of each net, with
+16 um square pads. The first bump, ``bump_0_0``, is VDD at (29.072, 32.545)
+um, and a bump is VDD where its row and column add up to an even number.
+The hand-off gives the placement as ``lds_top_bumps.csv`` (name, net, x and y
+of the centre in um from the block's origin) and the feed points on the M9
+straps under each pad as ``lds_top_power_sources.toml``. Both are written
+from the final database and must equal the floorplan's, from which the grid
+and the IR checks were built.
+
+The grid is built by three scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Script
+     - Grid
+   * - ``flow/lds_top/bumps.tcl``
+     - The bump sites, the supply pins on each pad's M9 straps and the feed
+       points for the drop analysis
+   * - ``flow/lds_top/pdn.tcl``
+     - M1 and M2 rails in the spine and the end columns, and M7 straps
+       0.544 um wide at a 5.4 um pitch, which run on over the partitions and
+       join their M6 straps by V6 arrays. The M8 and M9 mesh has 2 um straps
+       at a 6.25 um pitch (an eighth of the bump pitch), offset so that each
+       bump centre falls between a VDD and a VSS strap.
+   * - ``flow/lds_partition/pdn.tcl``
+     - M1 and M2 rails, M5 straps at a 5.4 um pitch, and M6 straps between
+       the top's reserved bands, at the same pitch and offset in every gap,
+       so that the top's M7 straps meet the same pattern in all eight
+       placements
+
+The static drop is limited to 3% of the supply on each rail at 1.25 times
+the peak workload's power, measured flat through all partitions from the
+bumps. The peak workload is both units issuing conflict-free FP32 atomic adds
+every cycle, with 1.6 mW for each of the 64 SRAMs. At the peak workload's own
+power the limit is shared as 1.8% for the top (bumps to partition pins) and
+0.6% for the partition (its pins to its cells), and each level's sign-off
+checks its own share. The project's flat IR script (``make flat-ir``) checks
+every partition placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Placement
+     - VDD mV
+     - VDD %
+     - VSS mV
+     - VSS %
+   * - top's own cells
+     - *final run*
+     - *final run*
+     - *final run*
+     - *final run*
+   * - ``u_partition_0`` to ``_7``, worst
+     - *final run*
+     - *final run*
+     - *final run*
+     - *final run*
+
+On the final databases of ad88e36 the worst drops were 0.791% on VDD and
+0.908% on VSS, both at the top's own cells, at 261.9 mW (run record Flat IR
+drop, third run).
+
+Memory BIST through the register port
+-------------------------------------
+
+Each register access is a four-phase handshake on ``reg_clk``. Drive
+``reg_addr``, ``reg_write`` and ``reg_wdata``, raise ``reg_req``, wait for
+``reg_ack`` to rise, take ``reg_rdata``, lower ``reg_req`` and wait for
+``reg_ack`` to fall before the next access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Access
+     - What happens
+   * - 1
+     - Write ``BIST_CONTROL`` (0x1) with ``PARTITION_MASK`` in bits 7:0 and
+       ``START`` (bit 8) set, 0x1FF for all eight partitions
+     - Every ready falls, ``BUSY`` is set and ``DONE``, ``FAIL`` and
+       ``PARTITION_FAIL`` are cleared. The requests in flight are answered
+       and the block drains.
+   * - 2
+     - Read ``BIST_STATUS`` (0x2) until ``DONE`` (bit 1) is set
+     - After the drain, each enabled partition runs March C- over its
+       eight SRAMs for about 2,560 cycles of ``clk``, 3.0 us at 850 MHz.
+       The bench measures 2,568 cycles on an idle block.
+   * - 3
+     - Read ``FAIL`` (bit 2) and ``PARTITION_FAIL`` (bits 15:8) from the
+       same word
+     - ``BUSY`` is clear and the readies are high again.
+
+The contents of every SRAM in an enabled partition are lost, so run BIST
+only when the memory holds nothing you need. A request while ``BUSY`` is set
+is ignored, and a core reset ends a run without a result.
+
+A tester runs BIST without the register port. Raise ``test_mode`` with
+``test_scan_enable`` low, which requests one run of every partition, wait for
+``test_bist_done`` and read ``test_bist_fail``. The readies stay low until
+``test_mode`` falls again. To enter scan shift without a run, raise
+``test_scan_enable`` at least 2 ``clk`` cycles before ``test_mode``.
+
+Scan
+----
+
+The block has 48 scan chains of at most 1,000 flops. For shift, hold
+``test_mode`` and ``test_scan_enable`` high and run both clocks at 100 MHz.
+Every scan flop feeds QN to the next scan input, so a chain of odd length
+inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Scan ports
+     - Clock
+     - Chains
+     - Flops a chain
+   * - ``[4i+3:4i]``, i = 0 to 7
+     - ``clk``
+     - the 4 chains of ``u_partition_i``
+     - 740 or 741
+   * - ``[46:32]``
+     - ``clk``
+     - the top's core domain, 15 chains
+     - 773 or 774
+   * - ``[47]``
+     - ``reg_clk``
+     - the register front end
+     - 37
+
+The chain lengths are those stitched at ad88e36. ``make scan-shift`` shifts
+a random stream through every chain of a final netlist and checks each
+chain's length and inversion. The SRAM chip enables are held low during
+shift, so shifting leaves the memory contents in place. In capture cycles
+they are held low only if the pattern loads the test access controller's
+``granted`` flop with 1, so treat the contents as lost after a scan test
+unless your patterns do that.
 
 Tie-offs
 --------
@@ -127,111 +482,94 @@ Tie-offs
 Unused outputs (``test_scan_out``, ``test_bist_done``, ``test_bist_fail``) may
 be left open.
 
-Scan
-----
+Views and how to rebuild them
+-----------------------------
 
-The block has 48 scan chains of at most 1,000 flops each. For shift, hold
-``test_mode`` and ``test_scan_enable`` high and run both clocks at 100 MHz.
-Every ``test_*`` port has 40% of the 10 ns period outside the block in shift.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Scan ports
-     - Clock
-     - Chains
-   * - ``[4i+3:4i]``, i = 0 to 7
-     - ``clk``
-     - The 4 chains of ``u_partition_i``
-   * - ``[46:32]``
-     - ``clk``
-     - The top's core domain, up to 15 chains
-   * - ``[47]``
-     - ``reg_clk``
-     - The register front end
-
-The chain lengths are given with the scan-stitched netlist. The SRAM chip
-enables are held low during shift, so shifting leaves the memory contents in
-place. In capture cycles they are held low only if the pattern loads the test
-access controller's ``granted`` flop with 1, so treat the contents as lost
-after a scan test unless your patterns do that.
-
-Memory BIST
------------
-
-You can run BIST in two ways.
-
-* From the register port, in functional mode. Write ``PARTITION_MASK`` and
-  ``START`` in ``BIST_CONTROL``, then read ``BIST_STATUS`` until ``DONE`` is
-  set. ``FAIL`` and ``PARTITION_FAIL`` give the result.
-* From the tester, in ``bist`` mode. Raise ``test_mode`` with
-  ``test_scan_enable`` low. This requests one run with every partition.
-  Wait for ``test_bist_done`` and read ``test_bist_fail``. Lower
-  ``test_mode`` and raise it again for another run. The readies stay low
-  until ``test_mode`` is low again, because the SRAMs stay disabled while it
-  is high. To enter scan shift
-  without starting a run, raise ``test_scan_enable`` at least 2 ``clk``
-  cycles before ``test_mode``.
-
-Every ready falls as soon as BIST is requested. The requests in flight are
-answered first, the block drains, and then March C- runs for about 2,560
-cycles (estimate). The readies rise after the run. The contents of every SRAM
-in an enabled partition are lost, so run BIST only when the memory holds
-nothing you need.
-
-Power and routing
------------------
-
-The block expects package bumps on a 50 um pitch in a VDD and VSS checkerboard
-over its whole outline. It uses M1 to M7 for signals and M8 and M9 for its
-power mesh, so route no chip signal over it. The static drop of the block is
-held to 3% of the supply at 1.25 times its peak workload's power, from the
-bumps to its cells.
-
-Views delivered
----------------
-
-The project's Makefile builds every view from a clean checkout.
+Every view is built by make from a clean checkout. ``make signoff-build``
+builds both levels from their sources to GDS, the partition first, then its
+views from its final database, then the top on those views. ``make handoff``
+then writes every view of both levels from their final databases into
+``build/handoff/lds_partition/`` and ``build/handoff/lds_top/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 26 16 58
 
-   * - View
-     - ``lds_top``
-     - ``lds_partition``
-   * - GDS
-     - Full layout, partitions merged
-     - Full layout
-   * - LEF
-     - Abstract for chip placement and routing
-     - Placed abstract, read by the top
-   * - Liberty
-     - SS, TT and FF
-     - SS, TT and FF, read by the top
-   * - Netlist
-     - Final
-     - Final
-   * - SPEF
-     - Extracted at each corner
-     - Extracted at each corner
-   * - SDC
-     - ``func``, ``shift`` and ``bist``
-     - ``func``, ``shift`` and ``bist``
+   * - File
+     - Corner or mode
+     - Content
+   * - ``LEVEL.gds``
+     - all
+     - Layout, the top's with the partitions merged. The kit's SRAMs are
+       empty cells.
+   * - ``LEVEL.lef``
+     - all
+     - Abstract, written in the SS session
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - Timing view, one corner a session
+   * - ``LEVEL_CORNER_insertion.txt``
+     - SS, TT, FF
+     - Mean, earliest and latest clock arrival at the level's own registers
+   * - ``LEVEL.v``
+     - all
+     - Final netlist, scan chains stitched
+   * - ``LEVEL.spef``
+     - all
+     - Parasitics. The kit's extraction rules hold one process corner, so
+       one SPEF serves every corner.
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - each mode
+     - The mode's constraints written flat by the timer, each port budget
+       referred to the register nearest the mean clock arrival. Each is read
+       back and must write out to the same text.
+   * - ``LEVEL.odb``
+     - all
+     - Final database
+   * - ``lds_top_bumps.csv``, ``lds_top_power_sources.toml``
+     - all
+     - Bump placement and feed points
 
-Each Liberty view is written with one corner per session, from an SDC without
-a driving cell on the clock. The top is timed with the partition's Liberty,
-which leaves out the paths inside the partition, so the project also times
-both levels flat with its own script. If you time the block flat, read each
-level's netlist and SPEF. The bump placement, the grid scripts and the IR
-results for each partition placement come with the views.
+The hand-off stops unless the partition's views that it delivers are the
+ones from which the top's views were written and on which the top's final
+stage ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - What it builds or checks
+   * - ``make signoff-build``
+     - Both levels from the sources to their final databases and GDS
+   * - ``make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final``
+     - The partition's LEF and Liberty from its final database, which the
+       top reads
+   * - ``make handoff``
+     - Every view above and ``build/handoff/manifest.tsv``
+   * - ``make handoff-bumps``
+     - The bump placement and feed points alone
+   * - ``make handoff-check``
+     - The top's Liberty against its own timing at the ports, at SS, TT
+       and FF in every mode
+   * - ``make flat-timing``, ``make flat-ir``
+     - Flat timing through both levels, and the flat IR drop of every
+       partition placement
+   * - ``make scan-shift LEVEL=x``, ``make bist-netlist LEVEL=x``
+     - Scan shift through every chain, and memory BIST against planted
+       SRAM faults, on a final netlist
+
+``BUILD_DIR``, ``HANDOFF_DIR``, ``HANDOFF_BUILD_lds_partition``,
+``HANDOFF_BUILD_lds_top`` and ``THREADS`` point a run at other folders. On
+the final databases of ad88e36, ``make handoff`` took about 12 minutes at 2
+threads and ``make handoff-check`` about 6.
 
 Known limits
 ------------
 
-* The block is not signed off yet. Power and timing figures are estimates
-  until the flow measures them on a routed database.
+* The top does not sign off yet. Its open items stand with their figures
+  in the sign-off's pending list (``signoff/pending``), and the hand-off is
+  built from its best routed database until they close.
 * The SRAMs have a typical-only timing model, derated by 10%, so every path
   through an SRAM is an estimate.
 * Each partition has 2 atomic units, each shared by two banks. Atomic adds

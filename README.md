@@ -343,6 +343,7 @@ what it does not, and each is seen to fail on a damaged input in
 | Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
 | Flat timing through both levels, every mode at SS and FF, and the port registers' clock within 30 ps of the mean | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock |
 | Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
+| The top's Liberty against its own timing at every port, every mode at SS, TT and FF, within 5 ps | `make handoff-check` | a view with every setup 30 ps smaller |
 
 The scan shift and BIST scripts simulate the netlist in Verilator with cell
 models made from the kit's typical Liberty, their own clock gate models and
@@ -381,6 +382,7 @@ seconds on 15 cores, with nothing else running.
 | `make abstract LEVEL=lds_partition` | the partition's LEF and timing views, from the placed database, or with `ABSTRACT_SOURCE=4_cts` or `6_final` from the clock tree's or the final one |
 | `make signoff` | both levels from the sources to GDS, the partition's views from its final database, `signoff run` at both levels, then the own checks and their damaged inputs |
 | `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and on their damaged inputs |
+| `make handoff` | every hand-off view of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, each mode's flat SDC, database, the top's bumps and feed points) in `build/handoff/`, with a manifest of each file's corner or mode and hash |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Make `build/` a link to a folder outside the repository before a long run.
