@@ -102,8 +102,9 @@ if {[info exists view_input_slew]} {
 # the constraints' derates out, so the view's setup at offer_addr[151] was
 # 392.0 ps where the level itself, derated, needs 429.0 (run record "Flat
 # timing against the top's view"). Each input's setup and hold are timed
-# here with the input at time zero and no uncertainty, which the level
-# above applies itself, and written over the view's values.
+# here with the input at time zero of the clock that its checks name in
+# the view, and no uncertainty, which the level above applies itself, and
+# written over the view's values.
 proc derated_input_checks {clocks} {
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]

@@ -7,7 +7,7 @@ set mode $::env(MODE)
 set output $::env(SDC_OUT)
 
 # Load the corners that the final stage times, so that every port budget
-# takes the reference register that the final stage and sign-off take
+# takes the reference register that the final stage takes
 read_corner_views
 read_db $build/6_final.odb
 foreach corner {SS FF} {
