@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/backend.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state early model floorplan-check ci-partition ci-top ci-partition-netlist \
+.PHONY: help ci test bench mutants coverage four-state hazard-bad early model floorplan-check ci-partition ci-top ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -62,6 +62,13 @@ four-state:
 	@echo "== four-state: barrier without its slot reset, expected to fail on near_bar_release"
 	scripts/four_state.sh lds_top --out build/four_state/barrier_no_reset \
 	  --replace rtl/lds_barrier.sv=tests/cases/four_state_barrier_no_reset.sv --expect-fail near_bar_release
+
+# the bench on a lane decode that takes each store lane's own enables for the hazard, which must fail
+hazard-bad:
+	@echo "== bench: hazard decided by each lane's own enables, expected to fail"
+	scripts/bench_run.sh --out build/bench_bad/hazard \
+	  --replace rtl/lds_lane_decode.sv=tests/cases/hazard_lane_enables.sv \
+	  --expect-fail "hazard, byte stores merging to a full word" +test=ordering
 
 # constraints of the placed partition and of the top's netlist
 early:

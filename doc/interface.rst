@@ -166,6 +166,14 @@ A lane that loses a pick at its bank is offered again exactly 4 cycles after
 its earlier offer. A request is answered once all its lanes are granted, and
 then after every earlier request of the same unit has been answered.
 
+A read-modify-write is an atomic, or the stores of one request to one word
+when their enables together cover some but not all of the four bytes. It
+loses when it is offered one cycle after the offer in which a
+read-modify-write to the same word, of either unit, was granted. The stores of
+one request to one word lose or are granted together, so a request whose byte
+stores to the word together cover all four bytes is not held back, and loads
+are never held back.
+
 The banks of a partition share their atomic units in pairs, banks 0 and 1
 and banks 2 and 3. When both banks of a pair would start an atomic in the same
 cycle, one of them is refused as at a conflict. A request with one atomic at each

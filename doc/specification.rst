@@ -349,16 +349,26 @@ Hazard
 ~~~~~~
 
 A read-modify-write is an atomic, or a store whose merged enables do not cover
-the word. An eligible read-modify-write lane to the row of the
-read-modify-write picked in the previous cycle meets the hazard, because its
-first stage would need a sum that stage 2 has not yet produced. A lane that
-meets the hazard stays eligible, but it cannot win and is not granted with a
-winner. It is refused and reserves the bank as the section Reservation states.
-A load to that row does not meet the hazard, since it takes stage 2's result.
+the word. The merged enables belong to the store group, so every store lane of
+a group is a read-modify-write or none is, whatever its own enables. A group
+without any enabled byte is not one. An eligible read-modify-write lane to the
+row of the read-modify-write picked in the previous cycle meets the hazard,
+because its first stage would need a sum that stage 2 has not yet produced. A
+lane that meets the hazard stays eligible, but it cannot win. It is refused
+and reserves the bank as the section Reservation states. A load to that row
+does not meet the hazard, since it takes stage 2's result.
 
-All the stores of one unit at one row of a bank belong to one request and one
-word, so they form one store group, and either all of them meet the hazard or
-none does.
+The winner is granted together with its share of the access (step 3 of
+Pick), and that share never holds a lane that meets the hazard. Loads never
+meet it, and an atomic is granted alone. All the stores of one unit at one row
+of a bank belong to one request and one word, because a unit offers one request
+a cycle, so they form one store group. The hazard depends only on a lane's row
+and on whether it is a read-modify-write, and both are the same for every lane
+of a group, so a group meets the hazard whole or not at all. For example, one
+cycle after an atomic to a word, a request whose byte stores to that word merge
+to all four bytes is granted at its first offer, even when its winning lane
+enables only some of them. A request whose byte stores merge to fewer bytes
+is refused whole and granted 4 cycles later.
 
 Pick
 ~~~~

@@ -1673,6 +1673,7 @@ package lds_tb_pkg;
       ordering_merge_groups();
       ordering_atomic_chains();
       ordering_store_after_atomic();
+      ordering_hazard_groups();
       settled_pick_order();
       ordering_free_lanes();
       settled_lane_order();
@@ -1941,6 +1942,133 @@ package lds_tb_pkg;
                          address, returned, final_value,
                          $sformatf("(before %08x, store %08x)", old_value, store_value)));
         memory_set(index_of(address), final_value);
+      end
+    endtask
+
+    // Store groups one cycle after a read-modify-write to their word. A
+    // group meets the hazard as a whole, decided by its merged enables, so
+    // either every lane of it is refused and offered again 4 cycles later,
+    // or the group is granted at its first offer. Each case names the
+    // lanes of the second request and whether it meets the hazard.
+    function void hazard_case(int number, inout item_t item, input logic [15:0] word, input logic [15:0] other_row,
+                              input logic [15:0] partner, output bit hazard, output string name);
+      case (number)
+        0: begin
+          name = "byte stores merging to a partial word";
+          set_lane(item, 0, OP_STORE, word, random32(), 4'h1);
+          set_lane(item, 1, OP_STORE, word, random32(), 4'h4);
+          set_lane(item, 2, OP_STORE, word, random32(), 4'h2);
+          hazard = 1;
+        end
+        1: begin
+          name = "byte stores merging to a full word";
+          for (int lane = 0; lane < 4; lane++)
+            set_lane(item, lane, OP_STORE, word, random32(), 4'h1 << lane);
+          hazard = 0;
+        end
+        2: begin
+          name = "halfword winner merging with a full-word lane";
+          set_lane(item, 0, OP_STORE, word, random32(), 4'h3);
+          set_lane(item, 5, OP_STORE, word, random32(), 4'hf);
+          hazard = 0;
+        end
+        3: begin
+          name = "full-word winner merging with a halfword lane";
+          set_lane(item, 1, OP_STORE, word, random32(), 4'hf);
+          set_lane(item, 2, OP_STORE, word, random32(), 4'hc);
+          hazard = 0;
+        end
+        4: begin
+          name = "store without enables merging with a byte store";
+          set_lane(item, 0, OP_STORE, word, random32(), 4'h0);
+          set_lane(item, 3, OP_STORE, word, random32(), 4'h4);
+          hazard = 1;
+        end
+        5: begin
+          name = "store without enables alone";
+          set_lane(item, 0, OP_STORE, word, random32(), 4'h0);
+          hazard = 0;
+        end
+        6: begin
+          name = "load winner beside a partial store group";
+          set_lane(item, 0, OP_LOAD, word, '0, '0);
+          set_lane(item, 1, OP_STORE, word, random32(), 4'h3);
+          set_lane(item, 2, OP_STORE, word, random32(), 4'h8);
+          hazard = 1;
+        end
+        7: begin
+          name = "partial store group on another row of the bank";
+          set_lane(item, 0, OP_STORE, other_row, random32(), 4'h1);
+          set_lane(item, 1, OP_STORE, other_row, random32(), 4'h2);
+          hazard = 0;
+        end
+        8: begin
+          name = "partial store groups on one row of two banks";
+          set_lane(item, 0, OP_STORE, partner, random32(), 4'h4);
+          set_lane(item, 1, OP_STORE, partner, random32(), 4'h8);
+          set_lane(item, 2, OP_STORE, word, random32(), 4'h1);
+          set_lane(item, 3, OP_STORE, word, random32(), 4'h2);
+          hazard = 1;
+        end
+        9: begin
+          name = "atomic";
+          set_lane(item, 4, OP_ADD, word, random32(), '0);
+          hazard = 1;
+        end
+        default: begin
+          name = "load";
+          set_lane(item, 0, OP_LOAD, word, '0, '0);
+          hazard = 0;
+        end
+      endcase
+    endfunction
+
+    task ordering_hazard_groups();
+      note("store groups one cycle after a read-modify-write to their word");
+      for (int number = 0; number < 11; number++) begin
+        for (int pairing = 0; pairing < 3; pairing++) begin
+          item_t first;
+          item_t second;
+          int first_unit;
+          int second_unit;
+          int bank;
+          int row;
+          logic [15:0] word;
+          bit hazard;
+          string name;
+          int start;
+
+          // Lead with an atomic or a partial store, then the case one cycle later
+          first_unit = pairing == 1 ? FAR : NEAR;
+          second_unit = pairing == 0 ? NEAR : FAR;
+          bank = random_below(32);
+          row = random_below(WORK_ROWS - 1);
+          word = bank_address(bank, work_row(row));
+          case ((number + pairing) % 3)
+            0: first = one_lane(OP_ADD, word, random32(), '0);
+            1: first = one_lane(OP_FADD, word, random_float(), '0);
+            default: first = one_lane(OP_STORE, word, random32(), 4'(1 + random_below(14)));
+          endcase
+          second = new_item();
+          hazard_case(number, second, word, bank_address(bank, work_row(row + 1)), bank_address(bank ^ 1, work_row(row)),
+                      hazard, name);
+          start = window + 6;
+          first.not_before = start;
+          second.not_before = start + 1;
+          first.expect_latency = LOAD_LATENCY;
+          second.expect_latency = LOAD_LATENCY + (hazard ? RETRY_CYCLES : 0);
+          send(first_unit, first);
+          send(second_unit, second);
+          send(second_unit, one_lane(OP_LOAD, word, '0, '0));
+          wait_idle("hazard");
+          if (accepted_at[second.id] != accepted_at[first.id] + 1)
+            fail($sformatf("hazard, %s: accepted %0d cycles after the %s lead, not 1, so the case was not run", name,
+                           accepted_at[second.id] - accepted_at[first.id], unit_name(first_unit)));
+          if (latency_of[second.id] != second.expect_latency)
+            fail($sformatf("hazard, %s after a %s lead at bank %0d: %s request %s", name, unit_name(first_unit), bank,
+                           unit_name(second_unit), hazard ? "should meet the hazard as a whole" :
+                                                            "should be granted at its first offer"));
+        end
       end
     endtask
 
