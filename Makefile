@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/backend.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state hazard-bad early model floorplan-check ci-partition ci-top ci-partition-netlist \
+.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad early model floorplan-check ci-partition ci-top ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -62,6 +62,23 @@ four-state:
 	@echo "== four-state: barrier without its slot reset, expected to fail on near_bar_release"
 	scripts/four_state.sh lds_top --out build/four_state/barrier_no_reset \
 	  --replace rtl/lds_barrier.sv=tests/cases/four_state_barrier_no_reset.sv --expect-fail near_bar_release
+
+# every bench run with the clock gate rules bound into the RTL
+clock-gates:
+	@echo "== clock gates: every bench run with the gate rules"
+	scripts/bench_run.sh --out build/clock_gates/rtl --extra tb/lds_clock_gate_checks.sv --gate-rules 5 --design-runs
+
+# a gate held open in each of three places, each expected to fail on its own rule
+clock-gates-bad:
+	@echo "== clock gates: lane return gate always open, expected to fail"
+	scripts/bench_run.sh --out build/clock_gates/lane_return --extra tb/lds_clock_gate_checks.sv \
+	  --replace rtl/lds_lane_return.sv=tests/cases/gate_lane_return_open.sv --expect-fail "(lane return) opened" +test=ordering
+	@echo "== clock gates: bank operand and entry gates always open, expected to fail"
+	scripts/bench_run.sh --out build/clock_gates/bank_offered --extra tb/lds_clock_gate_checks.sv \
+	  --replace rtl/lds_bank.sv=tests/cases/gate_bank_offered_open.sv --expect-fail "(bank operand) opened" +test=ordering
+	@echo "== clock gates: partition lane gate held open by its test enable, expected to fail"
+	scripts/bench_run.sh --out build/clock_gates/lane_test_enable --extra tb/lds_clock_gate_checks.sv \
+	  --replace rtl/lds_partition.sv=tests/cases/gate_lane_test_enable.sv --expect-fail "(partition lane) opened" +test=ordering
 
 # the bench on a lane decode that takes each store lane's own enables for the hazard, which must fail
 hazard-bad:

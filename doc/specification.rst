@@ -715,6 +715,99 @@ Every register group of 8 bits or more with a common load enable is clocked
 through ``lds_clock_gate`` (an ICGx1 whose test enable is
 ``test_scan_enable``). Each SRAM's clock is gated by its chip enable.
 
+Clock gating
+~~~~~~~~~~~~
+
+In ``shift`` every gate is open through its test enable. In ``func`` and
+``bist`` a gate opens only for an edge that must load its registers, and it
+must be closed in every other cycle, in which its registers keep their value.
+The table gives, for each gate, the cycles in which it may open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Unit, gates
+     - Registers
+     - Opens only when
+   * - Partition, one a lane (16)
+     - Lane input register: row, data, byte selects, merged enables and
+       opcode flags
+     - The lane is offered
+   * - Bank, one an entry (3)
+     - Write buffer entry's row and data
+     - Stage 2 fills the entry, or the entry is the next free one and a lane
+       is offered to the bank
+   * - Bank (1)
+     - Stage 1 operand: entry number, FP32 flag, operand and merged enables
+     - A lane is offered to the bank
+   * - Bank (1)
+     - Stage 2 merged word of a partial store
+     - Stage 1 holds a partial store
+   * - Bank, one an SRAM (2)
+     - The macro's clock
+     - Its chip enable is high
+   * - Atomic unit (2)
+     - First add stage
+     - An atomic starts
+   * - Lane return, one a lane (16)
+     - Returned word
+     - In reset, at the edge that loads a granted load or atomic lane's word,
+       and at the next edge, which clears it
+   * - Memory BIST (1)
+     - Element, address, second access and active
+     - In reset, at a start, and while the run is active
+   * - Offer loop, each unit (1)
+     - Offer tag and payload
+     - A request is offered or offered again
+   * - Offer loop, one a retry slot (3)
+     - The slot's copy of an offer
+     - It is the slot's turn and the offer register holds an offer
+   * - Request queue, one an entry (2 near, 4 far)
+     - The request as captured at the pins
+     - A request is written into the entry
+   * - Reorder buffer, one an entry (8)
+     - Lane mask
+     - The entry is allocated
+   * - Reorder buffer, one an entry and lane (64)
+     - Lane word
+     - That lane of that entry returns with a grant
+   * - Reorder buffer (1)
+     - Response data
+     - A response is registered
+   * - Return merge, one a lane (16)
+     - Merged word
+     - The top grant register holds the lane's grant
+   * - Barrier, each unit (1)
+     - Arrival slot and count
+     - An arrival is taken (at the far port, whenever one is presented)
+   * - Register file (2)
+     - Partition mask, and the read data
+     - In reset or at a write of ``BIST_CONTROL``, and at a register access
+   * - Register front end, on ``reg_clk`` (2)
+     - Access address, data and write, and ``reg_rdata``
+     - An access starts, and an access finishes
+   * - Test access controller (2)
+     - Run mask, and ``PARTITION_FAIL``
+     - A BIST request is taken, and in reset, at a request or when a run
+       finishes
+
+A closed gate on a lane input register, a write buffer entry or the bank's
+operand leaves old fields in place, which nothing reads, since each use is
+qualified by a valid bit that is reset. The lane return register is the
+exception that opens for two edges. It clears the word in the cycle after it
+is loaded, because the return merge ORs the eight partitions' words, so a lane
+must read zero at every partition that did not grant it.
+
+The gates are checked by ``make clock-gates``, which runs every bench run
+with a rule bound to each gate. A gated clock must not rise after a cycle in
+which its rule keeps the gate closed. Every gate is held to its own enable and
+test enable, and the partition lanes, the bank operand and entries and the
+lane return are held to the rules in the table, which the checks follow from
+the unit's inputs. The sign-off bench sees only the pins and cannot make these
+checks. A gate that opens in more cycles only reloads the value that it holds
+and changes no output, so its mutants survive the sign-off's mutants check.
+
 Modes
 ~~~~~
 
@@ -858,11 +951,8 @@ granted)``. ``granted`` rises when a BIST drain completes while the
 synchronised ``test_mode`` is high, and falls with it. In ``shift`` the pin
 therefore passes straight through, and shifting leaves the contents in place.
 In ``bist`` the partitions see ``test_mode`` only once the block has drained,
-so requests still in flight when ``test_mode`` rises complete normally. In
-the capture cycles of a scan test, with ``test_scan_enable`` low and no BIST
-request, the partitions see ``test_mode`` only if the scan load has set
-``granted``, which is a scan flop of the test access controller. Otherwise
-the capture clocks can enable the SRAMs, and their contents are not kept.
+so requests still in flight when ``test_mode`` rises complete normally. What
+holds the SRAMs off in a scan test is given under Scan.
 
 After a run in ``bist`` mode the partitions keep seeing ``test_mode`` and hold
 their SRAMs off, so the readies stay low for as long as ``granted`` is high,
@@ -914,6 +1004,57 @@ stitched in the placed netlists. A scan shift simulation of the netlists
 (``make scan-shift``) shifts a random stream through every chain and checks
 each chain's length and inversion. Every SDFHx1 feeds QN to the next SI, so
 a chain of odd length inverts.
+
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs are not in the chains. Each bank drives its two chip enables, which
+also enable the macros' clock gates, from these terms in order:
+
+1. Low while the partition's ``rst`` or ``test_scan_enable`` is high.
+2. Otherwise high on both macros while the partition's BIST engine is active.
+3. Otherwise low while the partition's ``test_mode`` is high.
+4. Otherwise the bank's own access.
+
+In shift, ``test_scan_enable`` holds every chip enable low, whatever the
+chains hold. The macros' clock gates are then open through their test
+enable, so the macros see the shift clock with the chip enable low, and their
+contents stay in place. In a capture cycle ``test_scan_enable`` is low, and
+the chip enables follow the flops that the scan load has set, as the table
+shows for ``test_mode`` high at the pins. The partitions' ``test_mode`` is
+then the test access controller's ``granted`` flop. The partitions' reset is
+the reset sequencer's ``partition_reset`` flop, and the BIST engine's state
+is its ``active`` flop in each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Loaded by the pattern
+     - SRAMs at the capture edge
+   * - ``partition_reset`` 1
+     - Every chip enable low
+   * - ``partition_reset`` 0, ``granted`` 1, ``active`` 0
+     - Every chip enable low
+   * - ``partition_reset`` 0, ``active`` 1 in a partition
+     - All 8 SRAMs of that partition make the BIST access that the engine's
+       flops name, a write or a read, whatever ``granted`` holds
+   * - ``partition_reset`` 0, ``granted`` 0, ``active`` 0
+     - Each bank makes the access that its pick gives from the loaded lane
+       and buffer flops, so some SRAMs can be read or written
+
+A pattern keeps the SRAMs and their contents untouched in capture only if it
+loads ``granted`` with 1 and every partition's ``active`` with 0, or loads
+``partition_reset`` with 1. ATPG must be given that constraint. At the level
+of one partition, ``test_mode`` and ``rst`` are pins, and the same terms hold
+with ``test_mode`` high in place of ``granted`` 1.
+
+The scan shift simulation checks these rules on a netlist. It counts every
+rising edge of a macro clock with its chip enable high, which must not happen
+in shift. It then finds the ``granted``, ``partition_reset`` and ``active``
+flops in the chains, shifts in patterns that load them, gives one capture
+edge, and checks the first three rows of the table. The last row is reported
+only, since its outcome follows the rest of the pattern.
 
 Floorplan
 ---------
@@ -1320,8 +1461,10 @@ These weaknesses of the design are known and are kept as they are.
 * The scan chains are stitched in the netlists only. In the RTL every
   ``test_scan_out`` bit is tied low.
 * In scan capture the SRAMs are held off only if the pattern loads
-  ``granted`` with 1. No pin-level rule yet keeps them off in capture while
-  also letting a BIST requested by ``test_mode`` drain.
+  ``granted`` with 1 and every partition's BIST ``active`` with 0, or loads
+  the partitions' reset with 1 (see SRAMs in scan test). No pin-level rule
+  yet keeps them off in capture while also letting a BIST requested by
+  ``test_mode`` drain.
 * The far port's ready depends, in one cycle, on the top's grant register,
   the loser detect, the reorder buffer's look-ahead and the ready compare.
   Its slack is not yet known.

@@ -4,10 +4,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/bench_run.sh --out DIR [--extra FILE]... [--replace RTL_FILE=SUBSTITUTE]... [--expect-fail TEXT] TEST..."
+usage="usage: scripts/bench_run.sh --out DIR [--extra FILE]... [--replace RTL_FILE=SUBSTITUTE]... [--expect-fail TEXT] [--gate-rules N] (--design-runs | TEST...)"
 out=""
 extras=()
 expected=""
+gate_rules=0
 tests=()
 declare -A replacement=()
 declare -A replaced=()
@@ -17,6 +18,10 @@ while [ $# -gt 0 ]; do
     --extra) extras+=("$2"); shift 2 ;;
     --replace) replacement["${2%%=*}"]="${2#*=}"; shift 2 ;;
     --expect-fail) expected="$2"; shift 2 ;;
+    --gate-rules) gate_rules="$2"; shift 2 ;;
+    --design-runs)
+      mapfile -t tests < <(python3 -c 'import json; print("\n".join(json.load(open("designs/lds_top.json"))["bench"]["plusargs"]))')
+      shift ;;
     --*) echo "$usage"; exit 2 ;;
     *) tests+=("$1"); shift ;;
   esac
@@ -45,6 +50,7 @@ for file in "${files[@]}"; do
   [ -f "$file" ] || { echo "bench: missing $file"; exit 1; }
 done
 mkdir -p "$out"
+rm -f "$out"/test=*.log
 
 # Build on one thread
 echo "bench: building with $(verilator --version)"
@@ -66,8 +72,7 @@ for test in "${tests[@]}"; do
   status=0
   # shellcheck disable=SC2086
   timeout 300 "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $test +period_ns=1.176 >"$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] \
-      && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+  if [ "$status" -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL\|%Error\|CLOCK GATE FAIL" "$log"; then
     echo "bench: $test passed"
   else
     echo "bench: $test failed, see $log"
@@ -78,6 +83,22 @@ for test in "${tests[@]}"; do
     fi
   fi
 done
+
+# Sum the clock gate rules over the runs: each must have judged closed cycles
+if [ "$gate_rules" -gt 0 ]; then
+  cat "$out"/*.log | grep "^CLOCK GATES " | sed 's/^CLOCK GATES //' | awk -F': ' -v rules="$gate_rules" '
+    { split($2, n, /[ ,]+/); closed[$1] += n[1]; open[$1] += n[3]; failed[$1] += n[5] }
+    END {
+      count = 0; bad = 0
+      for (rule in closed) {
+        count++
+        printf "bench: clock gates, %s: %d closed, %d open, %d failed\n", rule, closed[rule], open[rule], failed[rule]
+        if (closed[rule] == 0 || failed[rule] > 0) bad = 1
+      }
+      if (count != rules) { printf "bench: %d clock gate rules reported, expected %d\n", count, rules; bad = 1 }
+      exit bad
+    }' || failed=1
+fi
 
 # A damaged input passes only by failing with the text that it names
 if [ -n "$expected" ]; then

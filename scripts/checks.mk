@@ -20,7 +20,8 @@ scan-shift:
 	python3 scripts/scan_shift/run.py --level $(LEVEL) --netlist $(NETLIST) \
 	  --partition-netlist $(PARTITION_NETLIST) --out build/scan_shift/$(LEVEL)
 
-# a cut link and a pair of swapped flops in the partition's chains, each expected to fail
+# a cut link and a pair of swapped flops in the partition's chains, and an SRAM enabled in shift,
+# each expected to fail
 scan-shift-bad:
 	@echo "== scan shift: damaged partition chains, expected to fail"
 	mkdir -p build/scan_shift/bad
@@ -34,6 +35,16 @@ scan-shift-bad:
 	  fi; \
 	  echo "scan shift failed the $$damage chain, as expected"; \
 	done
+	@echo "== scan shift: one SRAM enabled in every cycle, expected to fail"
+	python3 tests/cases/scan_sram_enable_forced.py $(PARTITION_NETLIST) build/scan_shift/bad/sram.v
+	if python3 scripts/scan_shift/run.py --level lds_partition --netlist build/scan_shift/bad/sram.v \
+	    --out build/scan_shift/bad/sram > build/scan_shift/bad/sram.log; then \
+	  echo "scan shift passed an SRAM enabled in shift"; exit 1; \
+	elif [ $$? -ne 1 ]; then \
+	  tail -5 build/scan_shift/bad/sram.log; echo "scan shift could not run on the enabled SRAM"; exit 1; \
+	fi
+	grep "SRAM accesses .* while test_scan_enable was high" build/scan_shift/bad/sram.log
+	@echo "scan shift failed the enabled SRAM, as expected"
 
 # memory BIST against planted SRAM faults
 bist-netlist:

@@ -15,6 +15,32 @@ PARTITIONS = 8
 PARTITION_CHAINS = 4
 TOP_CHAINS = 48
 SCAN_FAMILY = re.compile(r"^SDF")
+SCAN_INSTANCE = re.compile(r"^\s*SDF\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)")
+
+# Flops that decide the SRAM enables in a capture cycle, by level and in the
+# bench's order: the test access controller's granted, the partitions' reset,
+# and each partition's BIST active
+GRANTED = re.compile(r"^\\?(u_test_ctrl\.)?(sram_hold|mode_granted)_reg$")
+PARTITION_RESET = re.compile(r"^\\?(u_reset_ctrl\.)?partition_reset_reg$")
+BIST_ACTIVE = re.compile(r"^\\?(u_mbist\.)?(bist_)?active_reg$")
+
+# SRAM accesses at the capture edge, by case: (macros, partitions), or None
+# where the outcome follows the pattern's bank state and is only reported
+CAPTURES = {
+    "lds_top": {
+        "granted": (0, 0x00),
+        "granted_bist_2": (8, 0x04),
+        "not_granted": None,
+        "partition_reset_bist": (0, 0x00),
+    },
+    "lds_partition": {
+        "test_mode": (0, 0x00),
+        "test_mode_bist": (8, 0x01),
+        "no_test_mode": None,
+        "reset_bist": (0, 0x00),
+    },
+}
 
 
 def read_json(path):
@@ -47,6 +73,94 @@ def expected_lengths(arguments):
     if sorted(expected) != list(range(TOP_CHAINS)):
         raise CannotRun(f"{arguments.top_chains} does not cover ports 32 to 47")
     return expected
+
+
+def scan_instances(path, module):
+    """Names of the scan flops defined in one module of a netlist."""
+    names = []
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            found = MODULE.match(line)
+            if found:
+                current = found.group(1)
+                continue
+            found = SCAN_INSTANCE.match(line)
+            if found and current == module:
+                names.append(found.group(1))
+    return names
+
+
+def one_flop(names, pattern, what, path):
+    found = [name for name in names if pattern.match(name)]
+    if len(found) != 1:
+        raise CannotRun(f"{path}: {len(found)} scan flops match {what}, expected 1")
+    name = found[0]
+    return name + " " if name.startswith("\\") else name
+
+
+def write_targets(work, arguments):
+    """The bench's scan_targets module, which reads each target flop's QN."""
+    partition_path = arguments.netlist if arguments.level == "lds_partition" else arguments.partition_netlist
+    active = one_flop(scan_instances(partition_path, "lds_partition"), BIST_ACTIVE, "the BIST active flop",
+                      partition_path)
+    if arguments.level == "lds_partition":
+        paths = [f"scan_shift_tb.dut.{active}"]
+    else:
+        top = scan_instances(arguments.netlist, "lds_top")
+        paths = [f"scan_shift_tb.dut.{one_flop(top, GRANTED, 'granted', arguments.netlist)}",
+                 f"scan_shift_tb.dut.{one_flop(top, PARTITION_RESET, 'the partition reset', arguments.netlist)}"]
+        paths += [f"scan_shift_tb.dut.u_partition_{p}.{active}" for p in range(PARTITIONS)]
+    path = os.path.join(work, "scan_targets.sv")
+    with open(path + ".new", "w") as out:
+        out.write(f"module scan_targets (\n  output logic [{len(paths) - 1}:0] qn\n);\n\n")
+        for index, flop in enumerate(paths):
+            out.write(f"  assign qn[{index}] = {flop}.QN;\n")
+        out.write("\nendmodule\n")
+    gate_sim.replace_if_changed(path + ".new", path)
+    say("Targets: " + ", ".join(p.replace("scan_shift_tb.dut.", "").strip() for p in paths))
+    return path, len(paths)
+
+
+def judge_sram(level, lines, faults):
+    """SRAM accesses in shift and at each capture edge."""
+    shift = None
+    captured = {}
+    for line in lines:
+        found = re.match(r"^SRAM shift accesses (\d+) writes (\d+)$", line)
+        if found:
+            shift = (int(found.group(1)), int(found.group(2)))
+        found = re.match(r"^TARGET (\d+) found (\d+) times", line)
+        if found:
+            faults.append(f"target flop {found.group(1)} is found {found.group(2)} times in the chains, expected once")
+        found = re.match(r"^CAPTURE (\w+) cannot load target (\d+)$", line)
+        if found:
+            raise CannotRun(f"capture {found.group(1)}: the pattern did not load target {found.group(2)}")
+        found = re.match(r"^CAPTURE (\w+) targets (\w+) test_mode (\d) reset (\d) accesses (\d+) writes (\d+) "
+                         r"macros (\d+) partitions ([0-9a-f]+)$", line)
+        if found:
+            captured[found.group(1)] = (int(found.group(7)), int(found.group(8), 16), int(found.group(5)),
+                                        int(found.group(6)))
+    if shift is None:
+        raise CannotRun("the bench gave no SRAM count for shift")
+    say(f"SRAM in shift: {shift[0]} accesses, {shift[1]} writes")
+    if shift[0]:
+        faults.append(f"{shift[0]} SRAM accesses ({shift[1]} writes) while test_scan_enable was high")
+    if faults:
+        return
+    for name, expected in CAPTURES[level].items():
+        if name not in captured:
+            raise CannotRun(f"the bench gave no result for capture {name}")
+        macros, partitions, accesses, writes = captured[name]
+        if expected is None:
+            result = "shown, not judged"
+        elif (macros, partitions) == expected:
+            result = "pass"
+        else:
+            result = f"expected {expected[0]} macros in partitions {expected[1]:02x}"
+            faults.append(f"capture {name}: {macros} macros in partitions {partitions:02x}, {result}")
+        say(f"SRAM at capture {name}: {macros} macros in partitions {partitions:02x}, {writes} of "
+            f"{accesses} accesses writes, {result}")
 
 
 def main():
@@ -83,10 +197,11 @@ def main():
         say(f"Netlist: {scan_flops} scan flops, {other_flops} other flops and latches")
 
         # Build and shift a stream twice as long as the longest chain
+        targets, target_count = write_targets(work, arguments)
         stream = 2 * max(expected.values()) + 128
         binary = gate_sim.build(work, "scan_shift_tb",
-                                models + netlists + [os.path.join(gate_sim.HERE, "scan_shift_tb.sv")],
-                                {"CHAINS": len(expected), "STREAM": stream}, defines)
+                                models + netlists + [targets, os.path.join(gate_sim.HERE, "scan_shift_tb.sv")],
+                                {"CHAINS": len(expected), "STREAM": stream, "TARGETS": target_count}, defines)
         lines = gate_sim.simulate(work, binary, [], arguments.timeout)
     except CannotRun as problem:
         gate_sim.fail_exit(f"SCAN SHIFT FAIL: cannot run: {problem}")
@@ -128,6 +243,11 @@ def main():
         faults.append(f"{other_flops} flops or latches are outside the scan chains")
 
     say(f"Scan shift: {len(expected)} chains, {total} flops measured, {scan_flops} scan flops in the netlist")
+    if not faults:
+        try:
+            judge_sram(arguments.level, lines, faults)
+        except CannotRun as problem:
+            gate_sim.fail_exit(f"SCAN SHIFT FAIL: cannot run: {problem}")
     if faults:
         for fault in faults:
             say(f"  {fault}")

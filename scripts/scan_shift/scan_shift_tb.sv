@@ -2,10 +2,63 @@
 
 `timescale 1ns/1ps
 
+// SRAM accesses seen at the macros' clocks
+package scan_sram_watch;
+  int accesses;
+  int writes;
+  int macros;
+  int mark;
+  logic [7:0] partitions;
+endpackage
+
+module scan_sram_monitor (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  int partition;
+  int seen_mark;
+  string path;
+
+  // Find the partition from the instance path
+  initial begin
+    path = $sformatf("%m");
+    partition = 0;
+    seen_mark = -1;
+    for (int i = 0; i + 13 <= path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_partition_")
+        partition = path.getc(i + 12) - "0";
+    end
+  end
+
+  // Count every edge of the macro clock with the chip enable not low
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      scan_sram_watch::accesses++;
+      if (we_in !== 1'b0)
+        scan_sram_watch::writes++;
+      if (seen_mark != scan_sram_watch::mark) begin
+        seen_mark = scan_sram_watch::mark;
+        scan_sram_watch::macros++;
+        scan_sram_watch::partitions[partition[2:0]] = 1'b1;
+      end
+    end
+  end
+
+endmodule
+
+bind fakeram7_256x32 scan_sram_monitor u_scan_sram_monitor (
+  .clk   (clk),
+  .ce_in (ce_in),
+  .we_in (we_in)
+);
+
 module scan_shift_tb #(
   parameter int CHAINS = 4,
   parameter int STREAM = 1600,
-  parameter int MIN_COMPARED = 64
+  parameter int MIN_COMPARED = 64,
+  parameter int TARGETS = 1
 );
 
   localparam real PERIOD_NS = 10.0;
@@ -110,6 +163,26 @@ module scan_shift_tb #(
   bit inverted [CHAINS];
   int fits [CHAINS];
 
+  // Flops that decide the SRAM enables in capture: at the top the test
+  // access controller's granted, the partitions' reset and each partition's
+  // BIST active; in a partition its BIST active. Their QN pins come from the
+  // generated scan_targets module.
+  logic [TARGETS-1:0] target_qn;
+  bit target_seen [TARGETS][STREAM];
+  bit target_zero [TARGETS];
+  int target_chain [TARGETS];
+  int target_delay [TARGETS];
+  bit target_inverted [TARGETS];
+  int target_fits [TARGETS];
+  bit pattern [CHAINS][STREAM];
+  int pattern_length;
+  int shift_accesses;
+  int shift_writes;
+
+  scan_targets u_scan_targets (
+    .qn (target_qn)
+  );
+
   // Compare one chain's output with a chain's input, delayed and maybe inverted
   function automatic bit stream_matches(int chain, int source, int delay, bit inversion);
     for (int t = delay; t < STREAM; t++) begin
@@ -132,6 +205,75 @@ module scan_shift_tb #(
     return "";
   endfunction
 
+  // Find the chain, position and inversion of a target from its trace
+  function automatic void locate_target(int k);
+    target_fits[k] = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int delay = 1; delay <= STREAM - MIN_COMPARED; delay++) begin
+        for (int inversion = 0; inversion < 2; inversion++) begin
+          bit match;
+          match = 1'b1;
+          for (int t = delay; t < STREAM && match; t++)
+            match = target_seen[k][t] == (sent[c][t - delay] ^ 1'(inversion));
+          if (match) begin
+            target_fits[k]++;
+            target_chain[k] = c;
+            target_delay[k] = delay;
+            target_inverted[k] = 1'(inversion);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Shift in a random pattern that loads each target with its value, then
+  // give one capture edge with scan enable low and count the SRAM accesses
+  // at that edge
+  task automatic capture(string name, logic [TARGETS-1:0] value, bit mode_at_capture, bit reset_at_capture);
+    bit loaded;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int t = 0; t < pattern_length; t++)
+        pattern[c][t] = 1'(($urandom() >> 9) & 1);
+    end
+    for (int k = 0; k < TARGETS; k++)
+      pattern[target_chain[k]][pattern_length - target_delay[k]] = target_zero[k] ^ value[k] ^ target_inverted[k];
+    for (int t = 0; t < pattern_length; t++) begin
+      @(negedge clk);
+      for (int c = 0; c < CHAINS; c++)
+        scan_in[c] = pattern[c][t];
+    end
+    @(negedge clk);
+    shift_accesses += scan_sram_watch::accesses;
+    shift_writes += scan_sram_watch::writes;
+    loaded = 1'b1;
+    for (int k = 0; k < TARGETS; k++) begin
+      if (target_qn[k] != (target_zero[k] ^ value[k])) begin
+        $display("CAPTURE %s cannot load target %0d", name, k);
+        loaded = 1'b0;
+      end
+    end
+
+    // Capture
+    scan_sram_watch::accesses = 0;
+    scan_sram_watch::writes = 0;
+    scan_sram_watch::macros = 0;
+    scan_sram_watch::partitions = '0;
+    scan_sram_watch::mark++;
+    test_scan_enable = 1'b0;
+    test_mode = mode_at_capture;
+    reset = reset_at_capture;
+    @(negedge clk);
+    test_scan_enable = 1'b1;
+    test_mode = 1'b1;
+    reset = 1'b0;
+    if (loaded)
+      $display("CAPTURE %s targets %0h test_mode %0d reset %0d accesses %0d writes %0d macros %0d partitions %02h",
+               name, value, mode_at_capture, reset_at_capture, scan_sram_watch::accesses, scan_sram_watch::writes,
+               scan_sram_watch::macros, scan_sram_watch::partitions);
+    scan_sram_watch::accesses = 0;
+    scan_sram_watch::writes = 0;
+  endtask
+
   initial begin
     reset = 1'b1;
     test_mode = 1'b0;
@@ -141,11 +283,18 @@ module scan_shift_tb #(
     // Reset in func mode
     $timeformat(-9, 0, " ns", 10);
     $display("SCAN: %0d chains, %0d shift cycles", CHAINS, STREAM);
-    repeat (20) @(negedge clk);
+    repeat (30) @(negedge clk);
     reset = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (20) @(negedge clk);
 
-    // Enter shift, scan enable first as the specification asks
+    // Note each target's QN after reset, where its value is 0
+    for (int k = 0; k < TARGETS; k++)
+      target_zero[k] = target_qn[k];
+
+    // Enter shift, scan enable first as the specification asks. Count SRAM
+    // accesses from here on.
+    scan_sram_watch::accesses = 0;
+    scan_sram_watch::writes = 0;
     test_scan_enable = 1'b1;
     repeat (3) @(negedge clk);
     test_mode = 1'b1;
@@ -161,6 +310,8 @@ module scan_shift_tb #(
         sent[c][t] = 1'(($urandom() >> 7) & 1);
         scan_in[c] = sent[c][t];
       end
+      for (int k = 0; k < TARGETS; k++)
+        target_seen[k][t] = target_qn[k];
       if (t % 400 == 0)
         $display("SCAN: shift cycle %0d at %t", t, $realtime);
     end
@@ -188,13 +339,49 @@ module scan_shift_tb #(
         $display("CHAIN %0d ambiguous: %0d delays match the input stream", c, fits[c]);
     end
 
+    shift_accesses = scan_sram_watch::accesses;
+    shift_writes = scan_sram_watch::writes;
+
+    // Find the targets in the chains
+    for (int k = 0; k < TARGETS; k++) begin
+      locate_target(k);
+      if (target_fits[k] == 1)
+        $display("TARGET %0d chain %0d position %0d inverted %0d", k, target_chain[k], target_delay[k],
+                 target_inverted[k]);
+      else
+        $display("TARGET %0d found %0d times in the chains", k, target_fits[k]);
+    end
+
+    // Capture cycles, each after a full load of the longest chain
+    pattern_length = 0;
+    for (int c = 0; c < CHAINS; c++)
+      pattern_length = length[c] > pattern_length ? length[c] : pattern_length;
+    for (int k = 0; k < TARGETS; k++) begin
+      if (target_fits[k] != 1)
+        pattern_length = 0;
+    end
+    if (pattern_length > 0) begin
+`ifdef LDS_TOP
+      capture("granted", 10'b00000000_0_1, 1'b1, 1'b0);
+      capture("granted_bist_2", 10'b00000100_0_1, 1'b1, 1'b0);
+      capture("not_granted", 10'b00000000_0_0, 1'b1, 1'b0);
+      capture("partition_reset_bist", 10'b11111111_1_0, 1'b1, 1'b0);
+`else
+      capture("test_mode", 1'b0, 1'b1, 1'b0);
+      capture("test_mode_bist", 1'b1, 1'b1, 1'b0);
+      capture("no_test_mode", 1'b0, 1'b0, 1'b0);
+      capture("reset_bist", 1'b1, 1'b0, 1'b1);
+`endif
+    end
+    $display("SRAM shift accesses %0d writes %0d", shift_accesses, shift_writes);
+
     $display("SCAN: done at %t", $realtime);
     $finish;
   end
 
   // Stop a hung run
   initial begin
-    #(PERIOD_NS * (STREAM + 200));
+    #(PERIOD_NS * (4 * STREAM + 200));
     $display("SCAN: watchdog expired");
     $fatal(1, "scan shift did not finish");
   end
