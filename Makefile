@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/backend.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad early model floorplan-check ci-partition ci-top ci-partition-netlist \
+.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad early model floorplan-check ci-partition ci-top ci-bench-checks ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -21,6 +21,7 @@ help:
 	@echo "make mutants         signoff mutants at both levels"
 	@echo "make coverage        signoff coverage of the bench at both levels"
 	@echo "make four-state      Icarus four-state simulation of both levels, and its two damaged copies"
+	@echo "make clock-gates     every bench run with a rule bound to each clock gate; clock-gates-bad, hazard-bad: damaged RTL"
 	@echo "make early           signoff --early on the placed partition and the top's netlist"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition, and the bad case"
 	@echo "make model           Murphi protocol models (outside CI)"
@@ -133,8 +134,14 @@ ci-partition-netlist:
 ci-top:
 	$(MAKE) build/lds_top/1_synth.v LEVEL=lds_top THREADS=2
 
+# CI: the bench with the clock gate rules, and the bench's damaged inputs
+ci-bench-checks:
+	$(MAKE) clock-gates
+	$(MAKE) clock-gates-bad
+	$(MAKE) hazard-bad
+
 ci:
-	$(MAKE) -j 4 --output-sync=line $(addprefix ci-function-,$(LEVELS)) ci-partition ci-top
+	$(MAKE) -j 4 --output-sync=line $(addprefix ci-function-,$(LEVELS)) ci-partition ci-top ci-bench-checks
 	$(MAKE) floorplan-check
 	$(MAKE) early
 	$(MAKE) four-state

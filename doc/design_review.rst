@@ -11,10 +11,11 @@ was then given a test and run on the design.
 
 A finding is critical when it loses or corrupts data or stops a unit, major
 when it misses a target or breaks a stated rule, and minor when it is an error
-in the plan that would have been found later at a cost. The last column names
-the bench run (``test=NAME``, a plusarg of the top-level testbench), the
-protocol model or the flow run that covers the case, and what it checks. A
-cover that cannot run yet is marked pending, with the reason.
+in the plan that would have been found later at a cost. The column Covered by
+names the bench run (``test=NAME``, a plusarg of the top-level testbench), the
+protocol model or the flow run that covers the case, and what it checks. The
+last column says whether that cover has run and what it gave, with the commit
+of the run.
 
 The protocol models are ``model/murphi/lds_bank_pipeline.m`` and
 ``model/murphi/lds_messages.m``, run by ``make model``. The bank-pipeline
@@ -24,18 +25,22 @@ tags, the retries, the far ready and the responses of the offer loop and the
 reorder buffer. It is not cited by a row.
 
 Every bench run named below is in the sign-off configuration of both levels.
-On the settled RTL the bench passes all 12 of its runs at both levels, so
-every bench cover below passes. The covers marked pending have not run.
+The bench passed all 12 of its runs at both levels at cfb8129, in sign-off's
+mutants check, whose runs without a mutant must all pass, and in the clock
+gate check (``make clock-gates``). The protocol models last ran at cc13520
+(``make model``), and the figures of the flow runs come from the run records
+named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 8 24 26
+   :widths: 11 24 7 19 24 15
 
    * - Finding
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1. A fixed write slot starves a unit
      - The write of a read-add-write was pinned 3 cycles after its read, and
        reads took alternate cycles. The near unit issues FP32 atomics every
@@ -63,6 +68,7 @@ every bench cover below passes. The covers marked pending have not run.
        measure 8 lanes a cycle. In ``test=starvation`` a lone load to
        another word of a bank under an atomic stream must be answered within
        23 cycles at each of the four phases.
+     - Passes: bench at cfb8129, streams profile at cc13520
    * - R2. Sub-word stores of one request lose bytes
      - Lanes 0 to 3 of one request store single bytes to 0x100 to 0x103
        (enables 0001, 0010, 0100, 1000). All four were granted, but only the
@@ -75,6 +81,10 @@ every bench cover below passes. The covers marked pending have not run.
        stores from one request and after stores with overlapping enables. It
        also merges a store group from each first lane to lane 7 at every
        partition for both units, with byte 1 enabled by the first lane alone.
+       One cycle after an atomic or partial store to the word, stores whose
+       enables merge to the whole word must be granted at their first offer,
+       and stores that merge to part of it must all be refused once.
+     - Passes: bench at cfb8129
    * - R3. A forwarded atomic returns a stale value
      - The word holds 5, and two atomic adds of 1 reach it 2 cycles apart.
        Both returned 5, because the return register took the SRAM's data
@@ -85,6 +95,7 @@ every bench cover below passes. The covers marked pending have not run.
        returns the youngest value and that the youngest filled entry holds
        the reference value. ``test=ordering`` checks every value returned by
        same-word atomics 1 to 4 cycles apart, from one unit and from both.
+     - Passes: bench at cfb8129, data profile at cc13520
    * - R4. A load after a write to its word is slow
      - With nothing else running, a load that follows an atomic or a partial
        store to the same word was refused for the pending write and retried,
@@ -95,6 +106,7 @@ every bench cover below passes. The covers marked pending have not run.
      - In ``test=latency`` a load 1 to 8 cycles after an integer atomic, an
        FP32 atomic or a partial store to its word must be answered in 7
        cycles.
+     - Passes: bench at cfb8129
    * - R5. The latency count was one short
      - A load captured at N and driven from the response register at N+6 is
        sampled by the unit at N+7, so it takes 7 cycles, not 6, and the
@@ -110,6 +122,7 @@ every bench cover below passes. The covers marked pending have not run.
        two lanes of a contest in 7 and 11. Every run checks both release
        outputs in every cycle against the arrival that completed the slot,
        and ``test=barrier`` exercises them.
+     - Passes: bench at cfb8129
    * - R6. Ports took transfers during reset
      - Barrier arrivals had no ready, so an arrival sent during or just after
        a core reset was dropped and its workgroup was never released. On the
@@ -128,6 +141,7 @@ every bench cover below passes. The covers marked pending have not run.
        ``test=registers`` asserts ``reg_rst_n`` at five points of an access
        while both units stream, checks that ``reg_ack`` stays low in that
        reset, and makes an access right after each one.
+     - Passes: bench at cfb8129
    * - R7. BIST and traffic meet on one SRAM
      - A store accepted while March C- ran, or a BIST start while an atomic's
        write was pending, put two accesses on a single-port macro in one
@@ -145,6 +159,7 @@ every bench cover below passes. The covers marked pending have not run.
        and cuts a run with a core reset. Every finished run must last at
        least the 2,560 cycles of March C- from the fall of the readies, and
        a run on an idle block at most 32 cycles more.
+     - Passes: bench at cfb8129
    * - R8. Full scan could not be reached
      - About 33,000 flops in two clock domains, in chains of at most 1,000
        flops, need at least 34 chains, and the scan ports had no width.
@@ -152,14 +167,15 @@ every bench cover below passes. The covers marked pending have not run.
      - 48 scan inputs and outputs at the top. Each partition has 4 chains,
        the top's core domain up to 15 and ``reg_clk`` 1.
      - Scan shift simulation through every chain of the final netlists
-       (``make scan-shift``). It passes on the partition's final netlist;
-       the top's has run on its placed netlist only, and on its final
-       netlist it is pending, because the top is not routed in detail. The
-       floorplan check traces each chain of a placed level for
-       length, clock domain and end point. It passes on the placed partition
-       (4 chains of 740 or 741 flops) and on the top placed on a stand-in
-       partition abstract (15 chains of 772 or 773 flops, and 37 flops on
-       ``reg_clk``).
+       (``make scan-shift``), which checks each chain's length and
+       inversion, that no SRAM is accessed in shift, and the SRAMs at a
+       capture edge. The floorplan check traces each chain of a placed level
+       for length, clock domain and end point.
+     - Scan shift passes on the final netlists of ad88e36 (top) and 7a07551
+       (partition): 48 chains, 35,328 flops, with the SRAM checks of
+       cfb8129's script. The floorplan check passes on the placed partition
+       in every CI run and passed on the top's placement canonical2
+       (1c26507); it has not run on the routed top.
    * - R9. The swizzle reset moves memory contents
      - After a core reset alone the swizzle returns to off. With it on
        before the reset, a load of 0xA0 afterwards returned the word stored
@@ -169,6 +185,7 @@ every bench cover below passes. The covers marked pending have not run.
        until the swizzle is written on again.
      - ``test=core_reset`` stores 32 words with the swizzle on and loads them
        after the resets, with the swizzle off and again with it on.
+     - Passes: bench at cfb8129
    * - R10. The east-west buses did not fit
      - About 1,490 wires cross each cut between partition columns, against
        about 1,420 usable horizontal tracks with a 20 um spine.
@@ -178,10 +195,10 @@ every bench cover below passes. The covers marked pending have not run.
        route at 40 um left 160 overflows in the spine's middle, so the flow
        raised the spine to 52 um (3,061 tracks).
      - The top's global route without overflow, and its congestion map in
-       the run record "Top global routing on the ECO'd partition views": a
-       probe of the placed top at 52 um routed without overflow after 2
-       passes. The flow's own global route at 52 um ends with no overflow
-       after 6 congestion passes (run record Top global routing, d3117e1).
+       the run record "Top global routing on the ECO'd partition views".
+     - Passes: the flow's global route at 52 um ends with no overflow after
+       3 congestion passes (7a07551, run record Top global routing), after
+       6 with two cuts a level in the grid's stacks (d3117e1)
    * - R11. The top was sized too small
      - The top's named registers are about 10,500 flops (reorder buffers
        4,096, retry payload 3,392, and the port, skid, response and merge
@@ -191,19 +208,25 @@ every bench cover below passes. The covers marked pending have not run.
      - Reorder and retry storage move to the spine's ends, the end columns
        are 20 um wide, and the top's size is corrected at trial synthesis
        without cutting function.
-     - The flow's first synthesis of the top gave 32,991 cells and 11,631
-       flops, and the settled RTL about 31,300 cells, to which the top's
-       planned size is corrected. On a stand-in partition abstract the
-       placed end columns were 21% and 28% used. The top has since been
-       placed with the settled partition's abstract (38,540 cells), and the
-       utilization of its regions there is not yet reported.
+     - The trial synthesis cell count and the placed utilization of the
+       top's regions.
+     - Run, partly met. Synthesis gave 32,991 cells and 11,631 flops, and
+       the settled RTL 32,319 (f9f5299), to which the planned size is
+       corrected. The end columns were 19 to 25% used at placement
+       (canonical2, 1c26507). After the tree's hold buffers the two ends
+       reach 95% (east) and 82% (west) of a 10 um bin against a placement
+       target of 60% (run record Top detailed routing, d3117e1). The final
+       top has 59,924 cells (ad88e36).
    * - R12. Setup at FF was dropped
      - The requirements ask for setup and hold at SS and FF, and the plan
        listed setup at SS only.
      - minor
      - Restored.
-     - Sign-off timing in every mode at both corners. Pending, because no
-       routed database exists yet.
+     - Sign-off timing in every mode at both corners.
+     - Run. The partition passes at SS and FF (setup +9.7 ps, hold +6.4 ps,
+       2c00013). The top fails: setup -3.0 ps and hold -22.2 ps at SS,
+       hold -17.8 ps at FF (ad88e36, run record Sign-off of the routed top),
+       each on a row of ``signoff/pending``
    * - R13. The far unit saw the release late
      - The link's retiming register delayed the far release, so the far unit
        saw it one cycle after the near unit.
@@ -213,6 +236,7 @@ every bench cover below passes. The covers marked pending have not run.
      - ``test=barrier`` checks in every cycle that ``near_bar_release``
        equals ``far_bar_release`` of the cycle before.
        ``test=random,seed=1`` makes the same check under random arrivals.
+     - Passes: bench at cfb8129
    * - Bounded refusal
      - The near unit sends atomics to one word every 4 cycles, and a far
        atomic to that word is offered one cycle after each. The far lane
@@ -235,6 +259,7 @@ every bench cover below passes. The covers marked pending have not run.
        to either unit too. The bank-pipeline
        model's streams profile, with far atomics behind near atomics to one
        word, asserts the bound on refusals.
+     - Passes: bench at cfb8129, streams profile at cc13520
    * - Answered stores survive a core reset
      - A near store is answered while its entry waits in the write buffer,
        because far loads keep the bank reading. A core reset then cleared the
@@ -248,6 +273,7 @@ every bench cover below passes. The covers marked pending have not run.
        bank, then loads the word from both units. The bank-pipeline model's
        core reset rule asserts that no write is pending and no access is
        lost at the partition's reset.
+     - Passes: bench at cfb8129, model at cc13520
    * - Pick order on one word
      - An atomic to a word is picked, and a full-word store to the same word
        is picked one cycle later. With buffer entries taken when filled, the
@@ -263,6 +289,7 @@ every bench cover below passes. The covers marked pending have not run.
        far store one cycle later must match one of the two orders. In the
        bank-pipeline model's data and pairs profiles the memory must match
        the reference whenever the bank is idle.
+     - Passes: bench at cfb8129, model at cc13520
    * - Lane order within a request
      - One request loads a word in lane 0, stores it in lane 1 and loads it
        in lane 2. The load broadcast grants lanes 0 and 2 together, so lane 2
@@ -278,3 +305,4 @@ every bench cover below passes. The covers marked pending have not run.
        meets the hazard with lane 0. Mixed requests of loads, stores and
        atomics on one word are accepted in every serial order, there and in
        ``test=random,seed=1`` and ``test=random,seed=2,swizzle=1``.
+     - Passes: bench at cfb8129

@@ -362,13 +362,14 @@ The winner is granted together with its share of the access (step 3 of
 Pick), and that share never holds a lane that meets the hazard. Loads never
 meet it, and an atomic is granted alone. All the stores of one unit at one row
 of a bank belong to one request and one word, because a unit offers one request
-a cycle, so they form one store group. The hazard depends only on a lane's row
-and on whether it is a read-modify-write, and both are the same for every lane
+a cycle, so they form one store group. Whether a lane meets the hazard
+depends only on its row, on whether it is a read-modify-write and on whether
+it is eligible, which follows its unit. All three are the same for every lane
 of a group, so a group meets the hazard whole or not at all. For example, one
 cycle after an atomic to a word, a request whose byte stores to that word merge
 to all four bytes is granted at its first offer, even when its winning lane
-enables only some of them. A request whose byte stores merge to fewer bytes
-is refused whole and granted 4 cycles later.
+enables only some of them. A request whose byte stores merge to some but not
+all of the bytes is refused whole and granted 4 cycles later.
 
 Pick
 ~~~~
@@ -1499,5 +1500,6 @@ budget, the pin count, the latency counts and the IR shares are derived from
 the plan, the interface guide and the ASAP7 technology files. Timing figures
 rest on the SRAM's typical-only model with a 10% derate and are estimates for
 that reason. The partition has been routed and extracted, and its figures
-after routing come from that run. The top has been placed and has its clock
-tree, but has not been routed.
+after routing come from that run. The top has been routed in detail (route
+of 7a07551, final database of ad88e36), and its figures after routing come
+from its sign-off run record.

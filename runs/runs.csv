@@ -61,3 +61,4 @@ top_final1,2026-12-22,ad88e36,lds_top,final (ECO swaps only; route's markers kep
 top_signoff1,2026-12-22,ad88e36,lds_top,signoff run (first on a routed top),-3.0,,-22.2,,31,8614.0,59924,top_signoff.rst
 flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-4953.6,-30.7,,,,,top_signoff.rst
 flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst
+scan_capture1,2026-12-23,cfb8129,lds_top,scan shift with SRAM checks (final netlists of ad88e36 and 7a07551),,,,,,,,scan_capture.rst

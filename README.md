@@ -138,8 +138,8 @@ own lines.
 | FP32 atomic rate | 16 lanes a cycle (8 accepted with 2 atomic units) | 8.0 | bench `test=workload`, f9f5299 |
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
 | Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80 |
-| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 29 of 30 (2 more proved equivalent), 18 of 20 (28 of 30 and 17 of 20 before the bench's BIST run-length check and store groups) | `signoff run --only mutants -j 1`, a3e6990 (before: `make mutants`, f9f5299) |
-| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 29 of 30 (3 more proved equivalent), 16 of 20 | `signoff run --only mutants -j 1`, a3e6990 (the full run at 2c00013 gave 30 of 30 and 15 of 20) |
+| Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 29 of 30 (2 more proved equivalent), 18 of 20, the same before and after the clock gate rules, which sign-off's bench cannot carry (28 of 30 and 17 of 20 before the bench's BIST run-length check and store groups) | `signoff run --only mutants -j 1`, a974a3e and cfb8129 (a3e6990 gave the same; before: `make mutants`, f9f5299) |
+| Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 30 of 30 (4 more proved equivalent), 16 of 20, the same before and after the clock gate rules | `signoff run --only mutants -j 1`, a974a3e and cfb8129 (a3e6990 gave 29 of 30 and 16 of 20; the full run at 2c00013 30 of 30 and 15 of 20) |
 | Four-state simulation | no control output unknown after reset | none at either level | `make four-state`, fadff80 |
 | Protocol models | each under 5 minutes, no error | both pass, no refusal without bound | `make model`, cc13520 |
 | Partition cells at synthesis | about 25,000 | 33,382 (2 atomic units) | flow synthesis, 914f8a6 |
@@ -164,7 +164,7 @@ own lines.
 | Top routed, after the ECO, SS and FF | no negative slack | setup -3.0 ps at SS (TNS -3.0 ps) after 179 swaps to SLVT (-63.0 ps before); hold +3.0 ps at SS, -8.0 ps at FF (TNS -59.0 ps), not repaired; 59,924 cells; the route's 31 markers kept | final, ad88e36 (route of 7a07551); run record Top detailed routing, "ECO on the routed top" |
 | Top port registers, routed, SS | within 5% of the period (58.8 ps) of their mean; the flat timing script holds 30 ps | 521.8 to 608.7 ps around 552.5 ps: 50.9 ps from the mean at worst; at FF 311.0 to 382.6 ps, 40.5 ps | `make design-figures` (scripts/clock_ports.tcl), ad88e36 |
 | Flat IR drop at 1.25 times peak | 3% a rail | final databases: VDD at most 0.791%, VSS at most 0.908% (both at the top's cells), every placement passing, at 261.9 mW; on the top's clock tree database 0.776% and 0.890% (7a07551) | `make flat-ir` at ad88e36 on both final databases; run record Flat IR |
-| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`; all 48 shifting through the top's final netlist with the partition's | `make scan-shift`, ad88e36 (top final) and 7a07551 (partition final) |
+| Scan chains | at most 1,000 flops, one domain | partition 4 of 740 or 741; top 15 of 773 or 774 on `clk`, 1 of 37 on `reg_clk`; all 48 shifting through the top's final netlist with the partition's; no SRAM access in shift, and none at a capture edge with `granted` loaded 1 | `make scan-shift`, ad88e36 (top final) and 7a07551 (partition final); the SRAM checks with cfb8129's script |
 | Memory BIST on the netlist | every planted fault found | 5 of 5 on the partition's final netlist and on the top's final netlist | `make bist-netlist`, ad88e36 and 7a07551 |
 | Flat timing through both routed levels | no negative slack in any mode at SS or FF; port registers within 30 ps of the mean | fails: func at SS setup -98.9 ps (boundary paths into u_partition_0, 3, 4, 7), hold -30.7 ps at SS and -27.1 ps at FF inside the top; port registers 59.8 ps from the mean at SS | `make flat-timing`, ad88e36 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, 14 failed only on pending rows that matched nothing (now removed), structure and crossings mended in the configuration; open: slack (setup -3.0 ps, hold -22.2 ps), electrical, clocks, routing, DRC, LVS, the atomic goal and the record row; IR 0.60% and 0.63% against 1.8%, power 143.1 mW | `signoff run signoff/lds_top.toml -j 6`, ad88e36 and 9691924; run record Sign-off of the routed top |
@@ -212,6 +212,22 @@ Closed in this pass:
   crossing entries and allows the port bits that the interface leaves
   unused; structure and crossings pass but for their old pending rows
   (9691924).
+- The hazard rule of store groups. The specification said that a lane
+  meeting the hazard is not granted with a winner, while the RTL grants the
+  winner's whole group. No input reaches a difference, because a store
+  group's row and merged enables decide the hazard for every lane of it.
+  The specification now states the RTL's rule with that reason, and the
+  interface gives the outcome at the pins. The ordering run checks 11 cases
+  one cycle after an atomic or partial store to the word, in each unit and
+  across both, by their latency of 7 or 11 cycles (008c7cc).
+- Clock gating. The specification gives the cycles in which each gate may
+  open, and `make clock-gates` holds every gate to it in all 12 bench runs:
+  44.4 million gate-cycles judged closed, none with the gate open (cfb8129).
+- The scan shift simulation checks the SRAMs. On both final netlists no
+  macro is accessed in shift, and at a capture edge none is accessed when
+  the pattern loads `granted` with 1 or the partitions' reset with 1, while
+  all 8 macros of a partition whose BIST `active` is loaded with 1 are
+  (cfb8129's script on the final netlists of ad88e36 and 7a07551).
 
 Open:
 
@@ -301,11 +317,23 @@ Open:
   synthesis). No function was cut.
 - The FP32 adder's far path has an unreachable underflow branch, proved by
   SAT over both inputs; it is left in, since the RTL is frozen.
-- Mutants that survive (runs at a3e6990). Five only keep a clock gate open
-  in more cycles (partition 23, 97 and 103, top 13 and 106). The register
-  then reloads the value that the closed gate holds, and the specification
-  sets no rule on when a gate is closed, so the bench has no check for
-  them. Partition 93 (BIST writes on every read) is equivalent at every
+- Mutants that survive. Sign-off's mutants check gives the same figures
+  before the clock gate rules (a974a3e) and after them (cfb8129):
+  `lds_partition` 30 of 30 (4 more proved equivalent) and 16 of 20 in
+  control logic, `lds_top` 29 of 30 (2 more proved equivalent) and 18 of 20.
+  Four survivors only keep a clock gate open in more cycles (partition 97
+  and 103, top 13 and 106), where the register reloads the value that it
+  holds. The specification now says when each gate must be closed (Clock
+  gating), and `make clock-gates` holds every gate to it with rules bound
+  into the RTL; copies that hold the same gates open fail it
+  (`tests/cases/gate_lane_return_open.sv` for 97, 13 and 106,
+  `gate_bank_offered_open.sv` for 103). Sign-off's bench cannot carry those
+  rules. Its design check fails a bench that reaches inside the design
+  (`bench/inside`, seen on a copy that read one flop through `dut.`), and it
+  simulates each mutant in one flattened module, where the RTL's modules
+  that a rule binds to no longer exist. The four therefore stay survivors in
+  its figures. Partition 23 (a lane gate's test enable held high) is now
+  proved equivalent by sign-off. Partition 93 (BIST writes on every read) is equivalent at every
   port, since the SRAM model returns the old word during a write, which is
   the expected value. Partition 95 (the BIST fail flag set by reset) shows
   only at the partition's own `bist_fail` port, which the top reads after
@@ -317,12 +345,15 @@ Open:
   which the specification does not give), and merges store groups from
   every first lane at every partition. These catch partition 105 and top 9
   and 110. The design measures 2,568 cycles on an idle block.
-- The specification's hazard rule says that a lane meeting the hazard is
-  not granted with a winner, but the RTL grants the winner's whole group.
-  It cannot show while the stores of a group all meet the hazard or none
-  does; it was found by reading, not by a failing test.
-- In scan capture the SRAMs are held off only when the pattern loads the test
-  controller's `granted` flop with 1.
+- In scan capture the SRAMs are held off only when the pattern loads the
+  test controller's `granted` flop with 1 and every partition's BIST
+  `active` flop with 0, or the partitions' reset flop with 1 (the
+  specification, SRAMs in scan test). ATPG must be given that constraint,
+  and no pin-level rule yet keeps the SRAMs off in capture while also
+  letting a BIST requested by `test_mode` drain. The scan shift simulation
+  on the final netlists shows it: with `granted` 0 and no reset, the
+  capture edge accessed 17 macros in all eight partitions, 11 of them
+  writes.
 - The protocol models leave out the shared atomic units, which the bench's
   starvation run covers.
 - The scan shift and BIST simulations are two-state and zero-delay.
@@ -337,12 +368,19 @@ what it does not, and each is seen to fail on a damaged input in
 | Check | Command | Damaged input, which must fail |
 |---|---|---|
 | Four-state simulation of each level's RTL in Icarus: no control output unknown after reset | `make four-state` | a bank and a barrier, each with one register's reset removed |
-| Scan shift through every chain of a netlist, lengths and inversion against the stitched record | `make scan-shift LEVEL=x` | a cut link and two swapped flops in the partition's chains |
+| Scan shift through every chain of a netlist, lengths and inversion against the stitched record; no SRAM access in shift, and the SRAMs at a capture edge after patterns that load `granted`, the partitions' reset and BIST `active` | `make scan-shift LEVEL=x` | a cut link and two swapped flops in the partition's chains, and a partition with one SRAM's chip enable and clock gate tied high |
+| Clock gates: every bench run with a rule bound to each gate, which must not open in a cycle in which the specification keeps it closed | `make clock-gates` | a lane return gate, a bank's operand and entry gates, and a lane input gate, each held open (`make clock-gates-bad`) |
 | Memory BIST on a netlist: a good memory passes, five planted SRAM faults are found | `make bist-netlist LEVEL=x` | a partition netlist blind to one SRAM bit |
 | SLVT share, at most 28% of the cells | `make design-figures` | a partition at 29% SLVT |
 | Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
 | Flat timing through both levels, every mode at SS and FF, and the port registers' clock within 30 ps of the mean | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock |
 | Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
+
+The bench itself is also seen to fail on a lane decode that takes each store
+lane's own enables, not the group's merged ones, for the hazard (`make
+hazard-bad`, 6 errors in the ordering run's hazard cases). The clock gate
+check and that damaged input build the bench with `scripts/bench_run.sh`,
+with the same cell and SRAM models as the netlist simulations.
 
 The scan shift and BIST scripts simulate the netlist in Verilator with cell
 models made from the kit's typical Liberty, their own clock gate models and
@@ -367,8 +405,9 @@ The test command is `make ci`. It runs the bench, coverage and mutants of
 both levels, the partition's flow to its placed views with the damaged
 inputs of the flow checks, the scan shift and netlist BIST on the placed
 partition with their damaged inputs, the top's synthesis, the floorplan
-check with its damaged copy, `signoff run --early` on each level, and the
-four-state simulation. `.ci/run` installs what it needs and calls it. On a
+check with its damaged copy, `signoff run --early` on each level, the
+four-state simulation, and the clock gate check with the bench's damaged
+inputs. `.ci/run` installs what it needs and calls it. On a
 clean clone of 6b7e5ed with an empty HOME it passed in about 19 minutes 40
 seconds on 15 cores, with nothing else running.
 
@@ -376,6 +415,7 @@ seconds on 15 cores, with nothing else running.
 |---|---|
 | `make ci` | the checks of every landing |
 | `make bench`, `make coverage`, `make mutants` | sign-off's bench, coverage and mutants at both levels |
+| `make clock-gates`, `make clock-gates-bad`, `make hazard-bad` | the bench with the clock gate rules, and the bench on damaged RTL, which must fail |
 | `make place LEVEL=x` | the flow through placement of one level |
 | `make cts`, `grt`, `route`, `eco`, `final LEVEL=x` | the clock tree, global and detailed routing, the ECO on the routed level, and the final database with its SPEF and GDS |
 | `make abstract LEVEL=lds_partition` | the partition's LEF and timing views, from the placed database, or with `ABSTRACT_SOURCE=4_cts` or `6_final` from the clock tree's or the final one |
