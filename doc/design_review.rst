@@ -26,8 +26,8 @@ reorder buffer. It is not cited by a row.
 
 Every bench run named below is in the sign-off configuration of both levels.
 The bench passed all 12 of its runs at both levels at cfb8129, in sign-off's
-mutants check, whose runs without a mutant must all pass, and in the clock
-gate check (``make clock-gates``). The protocol models last ran at cc13520
+bench check and in its mutants check, whose runs without a mutant must all
+pass, and in the clock gate check (``make clock-gates``). The protocol models last ran at cc13520
 (``make model``), and the figures of the flow runs come from the run records
 named.
 

@@ -807,7 +807,7 @@ test enable, and the partition lanes, the bank operand and entries and the
 lane return are held to the rules in the table, which the checks follow from
 the unit's inputs. The sign-off bench sees only the pins and cannot make these
 checks. A gate that opens in more cycles only reloads the value that it holds
-and changes no output, so its mutants survive the sign-off's mutants check.
+and changes no output, so its mutants survive sign-off's mutants check.
 
 Modes
 ~~~~~

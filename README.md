@@ -133,11 +133,11 @@ own lines.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench at both levels | every run passes | 12 of 12 runs pass at each level | `make bench`, f9f5299 |
+| Bench at both levels | every run passes | 12 of 12 runs pass at each level | `signoff run --only lock,design,bench,coverage -j 1`, cfb8129 (first at f9f5299) |
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
 | FP32 atomic rate | 16 lanes a cycle (8 accepted with 2 atomic units) | 8.0 | bench `test=workload`, f9f5299 |
 | Load latency | at most 8 cycles, 7 expected | exactly 7 at both ports | bench `test=latency`, 2c568ce |
-| Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80 |
+| Coverage | 90% of lines and branches | `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | `make coverage`, f9f5299 and fadff80; the same at cfb8129 |
 | Mutants caught, `lds_top` | 26 of 30, 14 of 20 in control logic | 29 of 30 (2 more proved equivalent), 18 of 20, the same before and after the clock gate rules, which sign-off's bench cannot carry (28 of 30 and 17 of 20 before the bench's BIST run-length check and store groups) | `signoff run --only mutants -j 1`, a974a3e and cfb8129 (a3e6990 gave the same; before: `make mutants`, f9f5299) |
 | Mutants caught, `lds_partition` | 26 of 30, 14 of 20 in control logic | 30 of 30 (4 more proved equivalent), 16 of 20, the same before and after the clock gate rules | `signoff run --only mutants -j 1`, a974a3e and cfb8129 (a3e6990 gave 29 of 30 and 16 of 20; the full run at 2c00013 30 of 30 and 15 of 20) |
 | Four-state simulation | no control output unknown after reset | none at either level | `make four-state`, fadff80 |
@@ -409,7 +409,9 @@ check with its damaged copy, `signoff run --early` on each level, the
 four-state simulation, and the clock gate check with the bench's damaged
 inputs. `.ci/run` installs what it needs and calls it. On a
 clean clone of 6b7e5ed with an empty HOME it passed in about 19 minutes 40
-seconds on 15 cores, with nothing else running.
+seconds on 15 cores, with nothing else running. At 61e96f1, with the clock
+gate check and the bench's damaged inputs added, it passed in 29 minutes
+pinned to 3 cores of a shared machine, from an empty build folder.
 
 | Command | What it does |
 |---|---|
