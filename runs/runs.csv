@@ -63,3 +63,5 @@ flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-
 flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst
 top_grt11,2026-12-23,3d901d5,lds_top,global route (partition views with 80 ps input slew and derated checks; M7 straps over the partitions; after repair),-42.4,-203.9,9.7,0,,9138.9,63309,top_global_route.rst
 scan_capture1,2026-12-23,cfb8129,lds_top,scan shift with SRAM checks (final netlists of ad88e36 and 7a07551),,,,,,,,scan_capture.rst
+top_droute6,2026-12-23,3d901d5,lds_top,detailed route (M7 straps over the partitions; 120 min at 10 threads),,,,0,0,,,top_detail_route.rst
+top_final2,2026-12-23,ce9885c,lds_top,final (ECO swaps only: 649 cells to SLVT),-21.6,-215.7,-26.8,0,0,9138.9,63309,top_detail_route.rst

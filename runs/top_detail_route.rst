@@ -459,3 +459,66 @@ Third try: swaps, no route. The top's ECO file sets
 ``eco_route_markers 0``, so the stage keeps the detailed route's 31
 markers and routes nothing; the swaps keep every wire. The markers stay
 open for sign-off's layout checks.
+
+Detailed route with the M7 straps over the partitions (droute6)
+---------------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=10`` from the global route of 3d901d5
+(run record Top global routing, "Global route on the partition views with
+slew limits and derated checks"), beside helpers' runs whose priority was
+lowered. The markers of droute5 were read first: 27 of its 31 were M7 signal
+wires ending on the end of an M7 VDD or VSS strap at a partition's north or
+south edge (``net18609`` on M7 from y 6.138 to 131.562 um, between the
+core strap's two ends at x 238.33 um). The core's straps stopped at each
+partition, whose own straps stood in other columns, and the router took
+the free column over the partition up to the strap ends. The top's grid
+now runs the core's M7 straps on over the partitions and joins them to the
+partitions' M6 pin straps with V6 arrays (b677d24). A trial grid on the
+floorplan put 368 V6 vias a rail into u_partition_5, as many as before.
+
+Its own lines::
+
+    [INFO DRT-0199]   Number of violations = 38392.
+    [INFO DRT-0199]   Number of violations = 8641.
+    [INFO DRT-0199]   Number of violations = 4997.
+    [INFO DRT-0199]   Number of violations = 301.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    5_2_route 7201 s
+    ECO round 1: worst setup slack at SS -42.7 ps, 370 paths under 5.0 ps, 649 cells to swap
+    ECO round 2: worst setup slack at SS -21.6 ps, 40 paths under 5.0 ps, 0 cells to swap
+    ECO: 649 cells swapped to SLVT; setup at SS -21.6 ps, hold at FF -26.8 ps
+
+The route ends with no marker after its eighth pass, in 2 hours at 10
+threads on a shared machine (85 minutes at 14 threads alone for droute5),
+with at most 21.3 GB. The ECO's swaps take setup at SS from -42.7 to
+-21.6 ps. The worst setup path is the ``test_mode`` port into
+u_partition_0 under the flow's maximum delay; the worst between registers
+is in the offer paths. Hold at FF is -26.8 ps (TNS -730.5 ps), on scan
+hops between the port sections' registers, which the ECO does not repair.
+The final database has 63,309 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed top
+     - 7a07551 route, ad88e36 final
+     - 3d901d5 route, final
+   * - Markers after the eighth pass
+     - 31
+     - 0
+   * - Setup at SS after the ECO
+     - -3.0 ps, on kind partition views
+     - -21.6 ps (TNS -215.7 ps)
+   * - Hold at SS, FF
+     - +3.0 ps, -8.0 ps
+     - -1.1 ps, -26.8 ps
+   * - Port registers at SS
+     - 521.8 to 608.7 ps
+     - 533.1 to 604.5 ps around 580.2 ps
+   * - Cells
+     - 59,924
+     - 63,309
