@@ -106,3 +106,50 @@ against 129.1 and 138.2.
 Flat timing now also times each partition pin in the top's own view and sets
 the two against each other on the 20 worst pins of each side. It fails a mode
 and corner where the view is more than 5 ps kinder than flat timing.
+
+On the routed top with the new views
+------------------------------------
+
+``make flat-timing`` on the final databases of this build (top route of
+3d901d5, partition of 7a07551), with the view comparison::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS boundary setup  boundary hold port clock off  port limit  view kinder  view harsher view kinder view harsher  verdict
+    func   SS          -45.4       -494.0      -25.2       -886.6          -45.4           39.3          45.4        30.0         58.4          14.8        11.3        -10.2  fail
+    shift  SS          531.9          0.0       22.7          0.0         9025.8           63.5          23.7        30.0          9.6         337.2         8.1         14.0  fail
+    bist   SS         -104.3      -3515.4      -25.2       -886.6         -104.3           39.3          45.4        30.0        138.6          14.8        11.3        -10.2  fail
+    func   FF          257.0          0.0      -26.8      -3573.7          299.7            5.3          75.0        30.0         47.6          29.4         5.7         -5.1  fail
+    shift  FF          782.4          0.0      -13.2        -49.0         9404.5           24.2          35.1        30.0         -9.6         207.6         4.6          6.6  fail
+    bist   FF          257.0          0.0      -26.8      -3573.7          299.7            5.3          75.0        30.0        102.2          29.0         5.7         -5.1  fail
+
+Func setup at SS through the boundary improved from -98.9 to -45.4 ps, and
+the top's own view reads -21.6 ps. The two still disagree, for three reasons
+that the comparison shows pin by pin.
+
+- Slew. The worst pins still receive their nets far over the 80 ps that the
+  views were written for: ``u_partition_4/offer_addr[175]`` at 556 ps in
+  flat timing and 571 ps in the top's final electrical report, which lists
+  140 partition pins over 80 ps. Placement and the global route's
+  ``repair_design`` did repair them, but the global route's setup repair
+  then took 265 buffers out again (``RSZ-0059 Removed 265 buffers``), and
+  nothing repaired slew after it. The view is 51 to 58 ps kind exactly on
+  those pins, and within 10 to 21 ps on pins near the limit. The next run
+  needs ``repair_design`` after each timing repair, or timing repair
+  without buffer removal (``repair_timing -skip_buffer_removal``), at the
+  global route and in the ECO.
+- Output arcs. ``write_timing_model`` writes one arc for each output edge,
+  from the late path, which the top derates both ways. For hold, the
+  early arrival at the partition's return outputs is about 10 ps later in
+  the view than in flat timing (``u_partition_4/rdata[47]``, +39.3 ps flat
+  against +49.7 ps in the view), so hold into the top's return registers is
+  up to 11.3 ps kind at SS and 5.7 ps at FF.
+- ``test_mode``. In bist the flow's ``set_max_delay -ignore_clock_latency``
+  bounds the ``test_mode`` port into the partitions. Flat timing ignores the
+  partition's own clock latency to its SRAM clock gates, while the view's
+  check has that latency taken off already, so the two read 102 to 139 ps
+  apart on those pins. The RTL passes the raw ``test_mode`` into the
+  partitions, ANDed with ``granted``, so its fall reaches them
+  asynchronously.
+
+What was not done: the output arcs were not rewritten, and the partition's
+port budgets were not set again. At no input slew, the partition alone meets
+``offer_addr[151]`` with 23.0 ps to spare, and at 80 ps with 2.6 ps.
