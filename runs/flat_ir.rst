@@ -104,3 +104,29 @@ partition's, both from this machine's rebuild. Its own lines::
 With the top's routing, fill and decap the worst drops rise by 0.015 and
 0.018 points over the clock tree database's. The top's activity is still
 only 9.9% traced.
+
+Final databases with the M7 straps over the partitions (route of 3d901d5)
+--------------------------------------------------------------------------
+
+``make flat-ir`` on the final top of this build and the partition of
+7a07551, with the top's M7 straps running on over the partitions and joined
+to their M6 straps by V6 arrays (b677d24). Its own lines::
+
+    flat_ir: 64 SRAMs at 1.60 mW, logic 109.42 mW, analysed at 1.25 x: 264.77 mW, 378.2 mA
+    placement          VDD mV    VDD %     VSS mV    VSS %  result
+    top                  5.95    0.850       7.01    1.002  PASS
+    u_partition_0        4.94    0.706       5.41    0.772  PASS
+    u_partition_1        4.89    0.699       5.45    0.779  PASS
+    u_partition_2        4.69    0.670       5.17    0.739  PASS
+    u_partition_3        5.57    0.796       4.89    0.699  PASS
+    u_partition_4        4.99    0.713       5.34    0.763  PASS
+    u_partition_5        5.10    0.729       5.56    0.794  PASS
+    u_partition_6        5.36    0.766       5.31    0.758  PASS
+    u_partition_7        5.42    0.775       4.92    0.703  PASS
+    power: lds_tb/dut: 8621 pins read by the timer (1629 ports), 6290 of 67139 driven nets (9.4%) set from the trace
+
+Every placement stays within 3% on each rail. The worst drop rose from
+0.791% to 0.850% on VDD and from 0.908% to 1.002% on VSS, both at the top's
+own cells, with 3,385 more cells in the top. The partitions read 0.67% to
+0.80%, as before. The top's activity is still taken from its RTL for only
+9.4% of its driven nets, so its 25.6 mW is an estimate.

@@ -65,3 +65,5 @@ top_grt11,2026-12-23,3d901d5,lds_top,global route (partition views with 80 ps in
 scan_capture1,2026-12-23,cfb8129,lds_top,scan shift with SRAM checks (final netlists of ad88e36 and 7a07551),,,,,,,,scan_capture.rst
 top_droute6,2026-12-23,3d901d5,lds_top,detailed route (M7 straps over the partitions; 120 min at 10 threads),,,,0,0,,,top_detail_route.rst
 top_final2,2026-12-23,ce9885c,lds_top,final (ECO swaps only: 649 cells to SLVT),-21.6,-215.7,-26.8,0,0,9138.9,63309,top_detail_route.rst
+flat_timing2,2026-12-23,e4e6c4a,lds_top,flat timing with the view comparison (route of 3d901d5),-45.4,-494.0,-26.8,,,,,flat_vs_top_view.rst
+flat_ir_final2,2026-12-23,e4e6c4a,lds_top,flat IR (final databases; M7 straps over the partitions),,,,,,,,flat_ir.rst
