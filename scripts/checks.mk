@@ -160,12 +160,19 @@ flat-timing-bad-inputs:
 	  $(CHECKS_OUT)/metrics/flat_kind_view.log
 	@echo "flat timing: every damaged input failed as expected"
 
-# flat IR drop of all eight partition placements from the bumps (about 35 minutes, 8 GB)
+# flat IR drop of all eight partition placements from the bumps, on both levels' final
+# netlists and parasitics (about 40 minutes at 3 threads, 8 GB); a step whose inputs hash as before is kept
 FLAT_IR_STAGE ?= 6_final
+FLAT_IR_THREADS ?= 4
+FLAT_IR_TOP_STAGE := build/lds_top/$(FLAT_IR_STAGE)
+FLAT_IR_PARTITION_STAGE := build/lds_partition/$(FLAT_IR_STAGE)
+FLAT_IR_TOP_SPEF ?= $(FLAT_IR_TOP_STAGE).spef
+FLAT_IR_PARTITION_SPEF ?= $(FLAT_IR_PARTITION_STAGE).spef
 flat-ir:
 	@echo "== flat IR drop: $(FLAT_IR_STAGE) databases"
-	THREADS=4 OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 \
-	  scripts/flat_ir/run.sh build/lds_top/$(FLAT_IR_STAGE).odb build/lds_partition/$(FLAT_IR_STAGE).odb build/flat_ir
+	THREADS=$(FLAT_IR_THREADS) OMP_NUM_THREADS=$(FLAT_IR_THREADS) OPENBLAS_NUM_THREADS=$(FLAT_IR_THREADS) \
+	  FLAT_IR_TOP_SPEF=$(FLAT_IR_TOP_SPEF) FLAT_IR_PARTITION_SPEF=$(FLAT_IR_PARTITION_SPEF) \
+	  scripts/flat_ir/run.sh $(FLAT_IR_TOP_STAGE).odb $(FLAT_IR_PARTITION_STAGE).odb build/flat_ir
 
 # the flat IR check fed from one bump a rail, which must fail on the drop (after make flat-ir)
 flat-ir-bad:
@@ -173,7 +180,7 @@ flat-ir-bad:
 	mkdir -p $(CHECKS_OUT)/flat_ir_bad
 	FLAT_IR_BUMPS=build/lds_top/bumps.csv BAD_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv \
 	  tclsh tests/cases/flat_ir_bumps_removed.tcl
-	if FLAT_IR_TOP=build/lds_top/$(FLAT_IR_STAGE).odb FLAT_IR_PARTITION=build/lds_partition/$(FLAT_IR_STAGE).odb \
+	if FLAT_IR_TOP=$(FLAT_IR_TOP_STAGE).odb FLAT_IR_PARTITION=$(FLAT_IR_PARTITION_STAGE).odb \
 	  FLAT_IR_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv FLAT_IR_POWER=build/flat_ir/power \
 	  FLAT_IR_OUT=$(CHECKS_OUT)/flat_ir_bad \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/flat_ir.tcl > $(CHECKS_OUT)/flat_ir_bad.log 2>&1; then \

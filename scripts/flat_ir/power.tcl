@@ -5,7 +5,7 @@ set odb $::env(POWER_ODB)
 set saif $::env(POWER_SAIF)
 set out $::env(POWER_OUT)
 set scopes $::env(POWER_SCOPES)
-set min_nets [expr {[info exists ::env(POWER_MIN_NETS)] ? $::env(POWER_MIN_NETS) : 0.9}]
+set min_share [expr {[info exists ::env(POWER_MIN_SHARE)] ? $::env(POWER_MIN_SHARE) : 0.95}]
 foreach path [list $odb $saif] {
   if {![file exists $path]} {
     error "power: $path is missing"
@@ -39,8 +39,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 set period [get_property [get_clocks clk] period]
 
-# Collect each scope's net toggles. The timer's SAIF reader takes pins only, and the trace
-# holds nets, so the nets are read here and put on their drivers below.
+# Collect each scope's net toggles
 set net_counts [dict create]
 set duration 0
 set path {}
@@ -67,16 +66,28 @@ if {$duration <= 0} {
 set cycles [expr {$duration / $period}]
 puts [format "power: %s spans %.0f cycles of %.0f ps" $saif $cycles $period]
 
-# Count the level's signal ports and driven nets
+# Count the level's data inputs, driven nets and connected signal pins. A clock input
+# keeps the activity of its clock, which the timer does not let a trace replace.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set block [ord::get_db_block]
-set ports 0
+set inputs 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr ports
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports} {
+    incr inputs
   }
 }
 set driven_nets 0
+set pins 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       incr driven_nets
@@ -88,59 +99,88 @@ foreach net [$block getNets] {
 array set no_keys {}
 set scene [sta::parse_scene_or_default no_keys]
 foreach scope $scopes {
-  if {![dict exists $net_counts $scope]} {
-    error "power: $saif holds no net of $scope"
-  }
-
-  # Ports from the timer's own reader, every other net on its driving pin
-  read_saif -scope $scope $saif
-  set annotated 0
-  foreach entry [dict get $net_counts $scope] {
-    lassign $entry name high toggles
-    set net [sta::find_net [string map {\\[ [ \\] ]} $name]]
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {![llength $drivers]} {
-      continue
-    }
-    set_power_activity -pins $drivers -activity [expr {$toggles / $cycles}] -duty [expr {double($high) / $duration}]
-    incr annotated
-  }
-
-  # Stop when too few nets take their activity from the trace
-  utl::teeStringBegin
-  report_activity_annotation
-  set report [utl::teeStringEnd]
-  set port_pins 0
-  regexp -line {^saif\s+(\d+)} $report - port_pins
-  set share [expr {double($annotated) / max(1, $driven_nets)}]
-  puts [format "power: %s: %d pins read by the timer (%d ports), %d of %d driven nets (%.1f%%) set from the trace" \
-    $scope $port_pins $ports $annotated $driven_nets [expr {100.0 * $share}]]
-  if {$port_pins < $ports} {
-    error "power: $scope gives $port_pins port pins, fewer than the level's $ports ports"
-  }
-  if {$share < $min_nets} {
-    error "power: $scope gives [format %.1f [expr {100.0 * $share}]]% of the driven nets, below\
-      [expr {100.0 * $min_nets}]%"
-  }
-
-  # Verilator's SAIF misses inputs that the bench drives from its class, so give those ports
-  # the workload's rate instead
-  if {[info exists ::env(POWER_PORT_ACTIVITY)]} {
-    foreach rule $::env(POWER_PORT_ACTIVITY) {
-      lassign $rule pattern activity duty
-      set_power_activity -input_ports [get_ports $pattern] -activity $activity -duty $duty
-      puts "power: ports $pattern at activity $activity, duty $duty"
-    }
-  }
-
-  # Write each instance's total power in watts, under its database name
   set name [lindex [split $scope /] end]
   if {[info exists ::env(POWER_NAME)] && [llength $scopes] == 1} {
     set name $::env(POWER_NAME)
   }
+
+  # Put each net's activity on its driving pin or input port, which gives it to every pin
+  # on the net. The timer's own SAIF reader is not used: it takes pins only, and it stops
+  # on the divider in the names of a netlist's escaped identifiers (u_column/net13302).
+  set annotated 0
+  set traced_inputs 0
+  set traced_pins 0
+  set traced [dict create]
+  set entries [expr {[dict exists $net_counts $scope] ? [dict get $net_counts $scope] : {}}]
+  foreach entry $entries {
+    lassign $entry net_name high toggles
+    set net [sta::find_net [string map {\\[ [ \\] ]} $net_name]]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set activity [expr {$toggles / $cycles}]
+    set duty [expr {double($high) / $duration}]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set ports {}
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_full_name $port] ni $clock_ports} {
+        lappend ports $port
+      }
+    }
+    if {[llength $drivers]} {
+      set_power_activity -pins $drivers -activity $activity -duty $duty
+      incr annotated
+    } elseif {[llength $ports]} {
+      set_power_activity -input_ports $ports -activity $activity -duty $duty
+      incr traced_inputs [llength $ports]
+    } else {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {![dict exists $traced [$db_net getId]]} {
+      dict set traced [$db_net getId] 1
+      incr traced_pins [llength [$db_net getITerms]]
+    }
+  }
+
+  # List the driven nets that the trace leaves out, with the master of their driver
+  set channel [open $out/$name.untraced.txt w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $traced [$net getId]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        puts $channel "[$net getName]\t[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+  }
+  close $channel
+
+  # Stop when too few inputs, nets or pins take their activity from the trace
+  set net_share [expr {double($annotated) / max(1, $driven_nets)}]
+  set pin_share [expr {double($traced_pins) / max(1, $pins)}]
+  puts [format "power: %s: %d of %d data inputs, %d of %d driven nets (%.1f%%) and %d of %d pins (%.1f%%) set from\
+    the trace" $scope $traced_inputs $inputs $annotated $driven_nets [expr {100.0 * $net_share}] $traced_pins $pins \
+    [expr {100.0 * $pin_share}]]
+  set faults {}
+  if {$traced_inputs < $inputs} {
+    lappend faults "[expr {$inputs - $traced_inputs}] inputs not in the trace"
+  }
+  if {$net_share < $min_share} {
+    lappend faults [format "%.1f%% of the driven nets" [expr {100.0 * $net_share}]]
+  }
+  if {$pin_share < $min_share} {
+    lappend faults [format "%.1f%% of the pins" [expr {100.0 * $pin_share}]]
+  }
+  if {[llength $faults]} {
+    puts "POWER FAIL: $scope: [join $faults {, }] from the trace, against [expr {100.0 * $min_share}]% of each\
+      (untraced nets in $out/$name.untraced.txt)"
+    exit 1
+  }
+
+  # Write each instance's total power in watts, under its database name
   set file $out/$name.tsv
   set channel [open $file w]
   puts $channel "instance\tpower_w"
