@@ -181,7 +181,7 @@ flat-ir-bad:
 	FLAT_IR_BUMPS=build/lds_top/bumps.csv BAD_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv \
 	  tclsh tests/cases/flat_ir_bumps_removed.tcl
 	if FLAT_IR_TOP=$(FLAT_IR_TOP_STAGE).odb FLAT_IR_PARTITION=$(FLAT_IR_PARTITION_STAGE).odb \
-	  FLAT_IR_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv FLAT_IR_POWER=build/flat_ir/power \
+	  FLAT_IR_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv FLAT_IR_POWER=build/flat_ir/power FLAT_IR_SHARE=build/flat_ir/share \
 	  FLAT_IR_OUT=$(CHECKS_OUT)/flat_ir_bad \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/flat_ir.tcl > $(CHECKS_OUT)/flat_ir_bad.log 2>&1; then \
 	  echo "flat IR check passed one bump a rail"; exit 1; \

@@ -3,6 +3,7 @@
 set top_odb $::env(FLAT_IR_TOP)
 set partition_odb $::env(FLAT_IR_PARTITION)
 set power_folder $::env(FLAT_IR_POWER)
+set share_folder $::env(FLAT_IR_SHARE)
 set out $::env(FLAT_IR_OUT)
 set bumps $::env(FLAT_IR_BUMPS)
 set scale [expr {[info exists ::env(FLAT_IR_SCALE)] ? $::env(FLAT_IR_SCALE) : 1.25}]
@@ -254,20 +255,20 @@ set placement_names [list top {*}[dict keys $placements]]
 set worst {}
 foreach net {VDD VSS} {
   foreach name $placement_names {
-    dict set worst $net $name {0.0 ""}
+    dict set worst $net $name {0.0 "" "" "" ""}
   }
   set channel [open $out/$net.voltage.csv]
   gets $channel
   set rows 0
   while {[gets $channel line] >= 0} {
-    lassign [split $line ,] inst_name - - x y volts
+    lassign [split $line ,] inst_name - layer x y volts
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     set name [lindex [split $inst_name /] 0]
     if {![dict exists $placements $name]} {
       set name top
     }
     if {$drop > [lindex [dict get $worst $net $name] 0]} {
-      dict set worst $net $name [list $drop "$inst_name ($x, $y)"]
+      dict set worst $net $name [list $drop $inst_name $layer $x $y]
     }
     incr rows
   }
@@ -277,33 +278,56 @@ foreach net {VDD VSS} {
   }
 }
 
-# Report each placement against the limit
+# Split a partition's worst drop in two. The partition's share is the drop of the same cell
+# in the partition solved alone with that placement's power, fed at its pins; the top's share
+# is the rest, the drop from the bumps to those pins.
+proc partition_drop {name net inst_name} {
+  global share_folder supply
+  set file $share_folder/$name.$net.voltage.csv
+  if {![file exists $file]} {
+    error "flat_ir: $file is missing"
+  }
+  set cell [string range $inst_name [string length $name/] end]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line ,]
+    if {[lindex $fields 0] eq $cell} {
+      close $channel
+      set volts [lindex $fields end]
+      return [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    }
+  }
+  close $channel
+  error "flat_ir: $cell is not in $file"
+}
+
+# Report each placement and rail against the limit
 set table [open $out/flat_ir.csv w]
-puts $table "placement,vdd_drop_mv,vdd_drop_pct,vss_drop_mv,vss_drop_pct,result,vdd_worst,vss_worst"
-puts [format "%-14s %10s %8s %10s %8s  %s" placement "VDD mV" "VDD %" "VSS mV" "VSS %" result]
+puts $table "placement,rail,drop_mv,drop_pct,x_um,y_um,layer,instance,partition_mv,partition_pct,top_mv,top_pct,result"
+puts [format "%-14s %-4s %8s %7s %9s %9s %-5s %12s %6s %6s %6s  %s" placement rail "drop mV" "drop %" "x um" "y um" \
+  layer "partition mV" % "top mV" % result]
 set failures 0
 foreach name $placement_names {
-  set fields {}
-  set result PASS
   foreach net {VDD VSS} {
-    lassign [dict get $worst $net $name] drop where
+    lassign [dict get $worst $net $name] drop inst_name layer x y
+    set own [expr {$name eq "top" ? 0.0 : [partition_drop $name $net $inst_name]}]
     set pct [expr {100.0 * $drop / $supply}]
+    set result PASS
     if {$pct > $limit_pct} {
       set result FAIL
+      incr failures
     }
-    lappend fields [format %.2f [expr {$drop * 1e3}]] [format %.3f $pct]
+    set fields [list [format %.2f [expr {$drop * 1e3}]] [format %.3f $pct] $x $y $layer \
+      [format %.2f [expr {$own * 1e3}]] [format %.3f [expr {100.0 * $own / $supply}]] \
+      [format %.2f [expr {($drop - $own) * 1e3}]] [format %.3f [expr {100.0 * ($drop - $own) / $supply}]]]
+    puts $table [join [list $name $net {*}[lrange $fields 0 4] "\"$inst_name\"" {*}[lrange $fields 5 end] $result] ,]
+    puts [format "%-14s %-4s %8s %7s %9s %9s %-5s %12s %6s %6s %6s  %s  %s" $name $net {*}$fields $result $inst_name]
   }
-  if {$result eq "FAIL"} {
-    incr failures
-  }
-  puts $table [join [list $name {*}$fields $result \
-    "\"[lindex [dict get $worst VDD $name] 1]\"" "\"[lindex [dict get $worst VSS $name] 1]\""] ,]
-  puts [format "%-14s %10s %8s %10s %8s  %s" $name {*}$fields $result]
 }
 close $table
 puts "flat_ir: results in $out/flat_ir.csv, limit $limit_pct% of $supply V on each rail"
 if {$failures} {
-  puts "FLAT IR FAIL: $failures of [llength $placement_names] regions above $limit_pct%"
+  puts "FLAT IR FAIL: $failures of [expr {2 * [llength $placement_names]}] placements and rails above $limit_pct%"
   exit 1
 }
 puts "FLAT IR PASS: every placement within $limit_pct% on VDD and VSS"

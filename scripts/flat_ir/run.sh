@@ -165,17 +165,31 @@ fi
 mv "$out/power/top.inputs.new" "$out/power/top.inputs"
 grep "^power:" "$out/power/top.log"
 
-# Flat drop of both rails from the bumps. A run that reached a verdict is kept with it.
+# Partition alone in each placement, fed at its own pins, for its share of the drop
 settings="scale ${FLAT_IR_SCALE:-1.25} sram_mw ${FLAT_IR_SRAM_MW:-1.6} limit_pct ${FLAT_IR_LIMIT_PCT:-3.0}\
  bump_size ${FLAT_IR_BUMP_SIZE:-16.0}"
 echo "$settings" > "$out/settings.txt.new"
 replace_changed "$out/settings.txt.new" "$out/settings.txt"
+mkdir -p "$out/share"
 tables=("$out"/power/top.tsv "$out"/power/u_partition_?.tsv)
-if stale "$out/flat.inputs" "$top_odb" "$partition_odb" "$bumps" "${tables[@]}" "$out/settings.txt" \
-    "$script_dir/flat_ir.tcl" || ! grep -q "^FLAT IR" "$out/flat_ir.log"; then
+if stale "$out/share/share.inputs" "$top_odb" "$partition_odb" "${tables[@]}" "$out/settings.txt" \
+    "$script_dir/partition_share.tcl" || [ ! -f "$out/share/u_partition_7.VSS.voltage.csv" ]; then
+  echo "flat_ir: partition share"
+  FLAT_IR_TOP=$top_odb FLAT_IR_PARTITION=$partition_odb FLAT_IR_POWER=$out/power FLAT_IR_SHARE=$out/share \
+    openroad -no_init -no_splash -threads "$threads" -exit "$script_dir/partition_share.tcl" \
+    > "$out/share/share.log" 2>&1 || { tail -5 "$out/share/share.log" >&2; exit 1; }
+else
+  echo "flat_ir: partition share inputs unchanged, kept"
+fi
+mv "$out/share/share.inputs.new" "$out/share/share.inputs"
+grep "^share:" "$out/share/share.log"
+
+# Flat drop of both rails from the bumps. A run that reached a verdict is kept with it.
+if stale "$out/flat.inputs" "$top_odb" "$partition_odb" "$bumps" "${tables[@]}" "$out"/share/*.voltage.csv \
+    "$out/settings.txt" "$script_dir/flat_ir.tcl" || ! grep -q "^FLAT IR" "$out/flat_ir.log"; then
   echo "flat_ir: flat drop"
   FLAT_IR_TOP=$top_odb FLAT_IR_PARTITION=$partition_odb FLAT_IR_BUMPS=$bumps FLAT_IR_POWER=$out/power \
-    FLAT_IR_OUT=$out \
+    FLAT_IR_SHARE=$out/share FLAT_IR_OUT=$out \
     openroad -no_init -no_splash -threads "$threads" -exit "$script_dir/flat_ir.tcl" > "$out/flat_ir.log" 2>&1 || true
   if ! grep -q "^FLAT IR" "$out/flat_ir.log"; then
     tail -5 "$out/flat_ir.log" >&2
