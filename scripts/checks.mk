@@ -174,21 +174,42 @@ flat-ir:
 	  FLAT_IR_TOP_SPEF=$(FLAT_IR_TOP_SPEF) FLAT_IR_PARTITION_SPEF=$(FLAT_IR_PARTITION_SPEF) \
 	  scripts/flat_ir/run.sh $(FLAT_IR_TOP_STAGE).odb $(FLAT_IR_PARTITION_STAGE).odb build/flat_ir
 
-# the flat IR check fed from one bump a rail, which must fail on the drop (after make flat-ir)
+# the flat IR check on damaged inputs, each expected to fail (after make flat-ir): a trace
+# without every tenth net of the top, a trace without one partition's scope, one bump a rail
+FLAT_IR_BAD := $(CHECKS_OUT)/flat_ir_bad
 flat-ir-bad:
+	@echo "== flat IR: a trace without every tenth net of the top, expected to fail"
+	mkdir -p $(FLAT_IR_BAD)
+	python3 tests/cases/flat_ir_trace_damaged.py tenth lds_tb/dut build/flat_ir/sim/workload.saif \
+	  $(FLAT_IR_BAD)/tenth.saif
+	if POWER_LEVEL=lds_top POWER_ODB=$(FLAT_IR_TOP_STAGE).odb POWER_SAIF=$(FLAT_IR_BAD)/tenth.saif \
+	  POWER_OUT=$(FLAT_IR_BAD) POWER_SCOPES=lds_tb/dut POWER_NAME=top \
+	  POWER_MACRO_LIBS=build/lds_partition/abstract/lds_partition_TT.lib \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/power.tcl > $(FLAT_IR_BAD)/tenth.log 2>&1; then \
+	  echo "flat IR power passed a trace without every tenth net of the top"; exit 1; \
+	fi
+	grep "^POWER FAIL: lds_tb/dut: .* of the driven nets" $(FLAT_IR_BAD)/tenth.log
+	@echo "== flat IR: a trace without u_partition_3, expected to fail"
+	python3 tests/cases/flat_ir_trace_damaged.py scope lds_tb/dut/u_partition_3 build/flat_ir/sim/workload.saif \
+	  $(FLAT_IR_BAD)/scope.saif
+	if POWER_LEVEL=lds_partition POWER_ODB=$(FLAT_IR_PARTITION_STAGE).odb POWER_SAIF=$(FLAT_IR_BAD)/scope.saif \
+	  POWER_OUT=$(FLAT_IR_BAD) POWER_SCOPES=lds_tb/dut/u_partition_3 \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/power.tcl > $(FLAT_IR_BAD)/scope.log 2>&1; then \
+	  echo "flat IR power passed a trace without u_partition_3"; exit 1; \
+	fi
+	grep "^POWER FAIL: lds_tb/dut/u_partition_3: .* of the driven nets" $(FLAT_IR_BAD)/scope.log
 	@echo "== flat IR drop: one bump a rail, expected to fail"
-	mkdir -p $(CHECKS_OUT)/flat_ir_bad
-	FLAT_IR_BUMPS=build/lds_top/bumps.csv BAD_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv \
+	FLAT_IR_BUMPS=build/lds_top/bumps.csv BAD_BUMPS=$(FLAT_IR_BAD)/bumps.csv \
 	  tclsh tests/cases/flat_ir_bumps_removed.tcl
 	if FLAT_IR_TOP=$(FLAT_IR_TOP_STAGE).odb FLAT_IR_PARTITION=$(FLAT_IR_PARTITION_STAGE).odb \
-	  FLAT_IR_BUMPS=$(CHECKS_OUT)/flat_ir_bad/bumps.csv FLAT_IR_POWER=build/flat_ir/power FLAT_IR_SHARE=build/flat_ir/share \
-	  FLAT_IR_OUT=$(CHECKS_OUT)/flat_ir_bad \
-	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/flat_ir.tcl > $(CHECKS_OUT)/flat_ir_bad.log 2>&1; then \
+	  FLAT_IR_BUMPS=$(FLAT_IR_BAD)/bumps.csv FLAT_IR_POWER=build/flat_ir/power FLAT_IR_SHARE=build/flat_ir/share \
+	  FLAT_IR_OUT=$(FLAT_IR_BAD) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_ir/flat_ir.tcl > $(FLAT_IR_BAD)/bumps.log 2>&1; then \
 	  echo "flat IR check passed one bump a rail"; exit 1; \
-	elif grep -q "^FLAT IR FAIL" $(CHECKS_OUT)/flat_ir_bad.log; then \
+	elif grep -q "^FLAT IR FAIL" $(FLAT_IR_BAD)/bumps.log; then \
 	  echo "flat IR check failed one bump a rail, as expected"; \
 	else \
-	  tail -5 $(CHECKS_OUT)/flat_ir_bad.log; echo "flat IR check stopped before judging the drop"; exit 1; \
+	  tail -5 $(FLAT_IR_BAD)/bumps.log; echo "flat IR check stopped before judging the drop"; exit 1; \
 	fi
 
 # every own check of the final databases; each runs after a failed one
