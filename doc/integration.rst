@@ -349,7 +349,9 @@ every cycle, with 1.6 mW for each of the 64 SRAMs. At the peak workload's own
 power the limit is shared as 1.8% for the top (bumps to partition pins) and
 0.6% for the partition (its pins to its cells), and each level's sign-off
 checks its own share. The project's flat IR script (``make flat-ir``) checks
-every partition placement:
+every partition placement, with activity traced on both final netlists, and
+splits each worst drop into the partition's share, from the partition alone
+fed at its pins, and the top's share, from the bumps to those pins:
 
 .. list-table::
    :header-rows: 1

@@ -104,3 +104,290 @@ partition's, both from this machine's rebuild. Its own lines::
 With the top's routing, fill and decap the worst drops rise by 0.015 and
 0.018 points over the clock tree database's. The top's activity is still
 only 9.9% traced.
+
+Fourth run: both levels traced on their final netlists
+------------------------------------------------------
+
+The third run took the top's activity from its RTL, whose names match only
+9.9% of the gate netlist's driven nets, and set the request ports at an
+activity of 0.5. The flat IR script now simulates the peak workload
+(``+test=workload``) on both final netlists: the top's netlist with the
+partition's netlist in all eight places, decap, filler and tap cells left
+out, the scan shift check's clock gate models and the script's own SRAM
+model. The scan shift check's SRAM model is not used because it drives an
+unknown output in every cycle without an access, which the two-state
+simulation replaces by values of its own, while the macro holds its last
+word. The testbench
+instantiates ``lds_top`` by its ports and reads nothing inside it, so it
+runs unchanged on the netlist.
+
+The gate-level trace showed a second fault. The trace records no change of
+a signal that the testbench's class writes through its interface, nor of
+the logic between such an input and the first register, although the
+simulation computes both correctly. In the third run's trace
+``near_req_valid`` read 0 for the whole window, which is why the ports had
+been set at 0.5. The activity module now copies every data input in a
+process of its own and forces the copy onto the design's port. In the new
+trace ``near_req_data[100]`` toggles 282 times in the window of 1,056
+cycles, and so does each of the four hold buffers behind it. The
+workload's figures are the same as on RTL: ``BENCH PASS``, 8.000 atomic
+lanes a cycle, steady from 662.1 to 1903.9 ns.
+
+The power step sets each net's activity on its driving pin, or on its input
+port, and counts the pins on those nets. It no longer calls the timer's own
+SAIF reader, which stops on the divider in escaped netlist names
+(``u_return_merge.g_column[3].u_column/net13302``). It fails when fewer
+than 95% of the driven nets or of the signal pins take their activity from
+the trace, or when a data input is missing, and it writes the untraced
+driven nets to ``build/flat_ir/power/NAME.untraced.txt``.
+
+``make flat-ir FLAT_IR_THREADS=3`` at d0cdc2a, on the development copies
+of the third run's databases (the same routed top, 63,757 driven nets, and
+the partition of 7a07551), with each level's SPEF. Its own lines::
+
+    flat_ir: bench built in 499 s
+    flat_ir: 8.000 atomic lanes a cycle, traced from 662.1 to 1903.9 ns
+    power: lds_tb/dut/u_partition_0: 869 of 869 data inputs, 39163 of 39163 driven nets (100.0%) and 131084 of 131086 pins (100.0%) set from the trace
+    power: lds_tb/dut: 994 of 994 data inputs, 63757 of 63757 driven nets (100.0%) and 195406 of 195410 pins (100.0%) set from the trace
+    power: lds_tb/dut 27.279 mW in 204621 instances, written to build/flat_ir/power/top.tsv
+    flat_ir: 64 SRAMs at 1.60 mW, logic 114.69 mW, analysed at 1.25 x: 271.37 mW, 387.7 mA
+    FLAT IR PASS: every placement within 3.0% on VDD and VSS
+
+Every placement of the partition gives the same counts. No driven net is
+left out at either level. The only pins not set from the trace are those on
+the clock input nets (2 in the partition, ``clk``, and 4 at the top,
+``clk`` and ``reg_clk``), because the timer keeps the activity of a clock
+port from its clock. The trace gives the same two transitions a cycle.
+
+.. list-table:: Power of the peak workload, typical corner, before scaling
+   :header-rows: 1
+
+   * - Run
+     - Top's logic mW
+     - Partition's logic mW
+     - Analysed at 1.25 times, mW
+   * - third run: top from RTL, ports at 0.5, estimated parasitics
+     - 23.36
+     - 10.11 to 10.80
+     - 261.94
+   * - both levels traced, estimated parasitics
+     - 25.28
+     - 10.11 to 10.80
+     - 264.34
+   * - both levels traced, each level's SPEF (this run)
+     - 27.28
+     - 10.55 to 11.28
+     - 271.37
+
+Flat drop table
+~~~~~~~~~~~~~~~
+
+``build/flat_ir/flat_ir.csv`` has a row for each placement and rail: the
+worst drop, its place (x and y in um, the layer of the node and the
+instance), the partition's share and the top's share, in mV and as a share
+of the 0.7 V supply. The partition's share is the same cell's drop in the
+partition solved alone with that placement's power at 1.25 times, fed at
+its own pins. Its pins are the V6 arrays that join the top's M7 straps to
+the partition's M6 straps in that placement (368 a rail), found in the
+top's database and mapped back into the partition, each a 0.5 um source.
+The top's share is the rest, the drop from the bumps to those pins. The
+top's own cells have no partition share.
+
+.. list-table:: Flat drop at 1.25 times peak, development copies, d0cdc2a
+   :header-rows: 1
+
+   * - Placement
+     - Rail
+     - Drop mV
+     - Drop %
+     - x, y um
+     - Worst instance (layer M1)
+     - Partition mV
+     - Top mV
+   * - top
+     - VDD
+     - 5.28
+     - 0.755
+     - 526.9, 179.8
+     - ``hold28022``
+     - 0
+     - 5.28
+   * - top
+     - VSS
+     - 5.88
+     - 0.840
+     - 17.1, 128.8
+     - ``clkbuf_leaf_1_clk``
+     - 0
+     - 5.88
+   * - u_partition_0
+     - VDD
+     - 5.11
+     - 0.729
+     - 123.5, 286.8
+     - SRAM of bank 3, macro 0
+     - 2.46
+     - 2.65
+   * - u_partition_0
+     - VSS
+     - 5.51
+     - 0.788
+     - 74.6, 286.5
+     - SRAM of bank 1, macro 1
+     - 2.61
+     - 2.91
+   * - u_partition_1
+     - VDD
+     - 5.16
+     - 0.737
+     - 221.7, 286.8
+     - SRAM of bank 2, macro 0
+     - 2.50
+     - 2.66
+   * - u_partition_1
+     - VSS
+     - 5.48
+     - 0.782
+     - 189.1, 286.5
+     - SRAM of bank 1, macro 0
+     - 2.74
+     - 2.73
+   * - u_partition_2
+     - VDD
+     - 4.73
+     - 0.676
+     - 352.0, 263.3
+     - ``clkbuf_leaf_34_clk_regs``
+     - 2.83
+     - 1.90
+   * - u_partition_2
+     - VSS
+     - 5.38
+     - 0.769
+     - 369.0, 286.5
+     - SRAM of bank 2, macro 1
+     - 2.61
+     - 2.77
+   * - u_partition_3
+     - VDD
+     - 5.33
+     - 0.761
+     - 532.6, 286.8
+     - SRAM of bank 3, macro 1
+     - 2.33
+     - 3.00
+   * - u_partition_3
+     - VSS
+     - 5.50
+     - 0.786
+     - 483.5, 286.5
+     - SRAM of bank 2, macro 0
+     - 2.58
+     - 2.93
+   * - u_partition_4
+     - VDD
+     - 5.15
+     - 0.736
+     - 90.9, 28.2
+     - SRAM of bank 2, macro 0
+     - 2.50
+     - 2.65
+   * - u_partition_4
+     - VSS
+     - 5.38
+     - 0.769
+     - 123.5, 28.6
+     - SRAM of bank 3, macro 0
+     - 2.48
+     - 2.90
+   * - u_partition_5
+     - VDD
+     - 5.18
+     - 0.740
+     - 270.8, 28.2
+     - SRAM of bank 3, macro 1
+     - 2.33
+     - 2.85
+   * - u_partition_5
+     - VSS
+     - 5.55
+     - 0.792
+     - 221.7, 28.6
+     - SRAM of bank 2, macro 0
+     - 2.58
+     - 2.97
+   * - u_partition_6
+     - VDD
+     - 5.25
+     - 0.750
+     - 369.0, 28.2
+     - SRAM of bank 2, macro 1
+     - 2.40
+     - 2.85
+   * - u_partition_6
+     - VSS
+     - 5.54
+     - 0.791
+     - 336.4, 28.6
+     - SRAM of bank 1, macro 1
+     - 2.61
+     - 2.93
+   * - u_partition_7
+     - VDD
+     - 5.28
+     - 0.754
+     - 483.5, 28.2
+     - SRAM of bank 2, macro 0
+     - 2.50
+     - 2.78
+   * - u_partition_7
+     - VSS
+     - 5.41
+     - 0.773
+     - 532.6, 28.6
+     - SRAM of bank 3, macro 1
+     - 2.39
+     - 3.02
+
+Every placement stays within 3% on each rail. Against the third run on the
+same databases, the top's worst drops fall from 0.791% to 0.755% on VDD and
+from 0.908% to 0.840% on VSS, although the top's power rises by 3.9 mW. The
+third run's worst top cells were a filler and an output buffer at the east
+edge, where the far unit's ports enter, and those ports were then taken at
+0.5. The partitions' worst drops move by at most 0.02 points. Alone, fed at its pins, the partition
+reads at most 2.83 mV (0.404%) on VDD and 2.78 mV (0.397%) on VSS, against
+its 0.75% at 1.25 times peak. The top's share reaches 3.02 mV (0.432%)
+under a partition and 5.88 mV (0.840%) at its own cells, against its
+2.25%.
+
+The run took 28 minutes at 3 threads from an empty ``build/flat_ir``:
+8.3 minutes for the bench, 20 s for the workload and its two traces, 2.4
+and 1.0 minutes for the partition's and the top's power, 2.3 minutes for
+the partition solved alone in its eight placements, and 13.6 minutes for
+the flat drop. Each step is kept when the hash of its inputs is unchanged,
+so a second ``make flat-ir`` took 4 s and printed the same table. To rerun
+it on other databases, set ``FLAT_IR_STAGE``, or the files one by one with
+``FLAT_IR_TOP_SPEF``, ``FLAT_IR_PARTITION_SPEF`` (empty to estimate the
+parasitics from placement), ``FLAT_IR_TOP_NETLIST``,
+``FLAT_IR_PARTITION_NETLIST``, ``FLAT_IR_PARTITION_LIB`` and
+``FLAT_IR_BUMPS``; ``FLAT_IR_SCALE``, ``FLAT_IR_SRAM_MW`` and
+``FLAT_IR_LIMIT_PCT`` set the analysis.
+
+``make flat-ir-bad`` now also gives the power step two damaged traces from
+``tests/cases/flat_ir_trace_damaged.py``, and each stops it::
+
+    POWER FAIL: lds_tb/dut: 97 inputs not in the trace, 90.0% of the driven nets, 89.9% of the pins from the trace, against 95.0% of each (untraced nets in build/tests/flat_ir_bad/top.untraced.txt)
+    POWER FAIL: lds_tb/dut/u_partition_3: 869 inputs not in the trace, 0.0% of the driven nets, 0.0% of the pins from the trace, against 95.0% of each (untraced nets in build/tests/flat_ir_bad/u_partition_3.untraced.txt)
+    FLAT IR FAIL: 18 of 18 placements and rails above 3.0%
+
+The first trace lacks every tenth net of the top's own scope, as a trace
+whose names partly stop matching the netlist would; the second lacks the
+scope of ``u_partition_3``. The third line is the old damaged input, one
+bump a rail, on the new table (62.2% on VDD at worst). The three cases took
+15 minutes at 2 threads.
+
+Limits of this run: the databases are development copies of the third
+run's, not the closed ones. The SRAMs count the specification's 1.6 mW
+each, so the partitions' worst drops, at SRAMs, rest on that figure. The
+partition's share takes its pins at one voltage, so the split of a drop is
+an estimate where the top's drop varies across a partition.

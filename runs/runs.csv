@@ -62,3 +62,4 @@ top_signoff1,2026-12-22,ad88e36,lds_top,signoff run (first on a routed top),-3.0
 flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-4953.6,-30.7,,,,,top_signoff.rst
 flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst
 top_grt11,2026-12-23,3d901d5,lds_top,global route (partition views with 80 ps input slew and derated checks; M7 straps over the partitions; after repair),-42.4,-203.9,9.7,0,,9138.9,63309,top_global_route.rst
+flat_ir_traced1,2026-12-23,d0cdc2a,lds_top,flat IR (both levels traced on their final netlists; SPEF for power; copies of the ad88e36 databases),,,,,,,,flat_ir.rst

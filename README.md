@@ -293,7 +293,11 @@ Open:
   read.
 - The flat IR figures (final databases, ad88e36) rest on a top whose activity is only
   partly traced: 9.9% of its driven nets take their activity from the
-  workload, and its ports are taken at 0.5.
+  workload, and its ports are taken at 0.5. The flat IR script now traces
+  both final netlists. On copies of the same databases it sets every driven
+  net of both levels from the trace and reads 0.755% on VDD and 0.840% on
+  VSS at worst (run record Flat IR drop, fourth run); it has not yet run on
+  the closed databases.
 - The lock's goal for FP32 atomics is 16 lanes a cycle at the top; the
   requirements accept 8 with 2 atomic units, which the partition has. The
   goals check lists it as a miss.
@@ -342,7 +346,7 @@ what it does not, and each is seen to fail on a damaged input in
 | SLVT share, at most 28% of the cells | `make design-figures` | a partition at 29% SLVT |
 | Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
 | Flat timing through both levels, every mode at SS and FF, and the port registers' clock within 30 ps of the mean | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock |
-| Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
+| Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload, with at least 95% of each level's driven nets and pins traced | `make flat-ir` | a trace without every tenth net of the top, a trace without one partition, one bump a rail |
 | The top's Liberty against its own timing at every port, every mode at SS, TT and FF, within 5 ps | `make handoff-check` | a view with every setup 30 ps smaller |
 
 The scan shift and BIST scripts simulate the netlist in Verilator with cell
@@ -353,8 +357,10 @@ netlist with the partition's in all eight places and each level's SPEF, and
 runs one `sta` session for each mode and corner, about an hour at 4 threads.
 Flat IR builds one flat database with each partition's cells and grid moved
 to its placement, feeds each rail at the bump sites, and takes each
-instance's power from the bench's workload run, times 1.25, with 1.6 mW for
-each SRAM. The run records say how each was measured.
+instance's power from the bench's workload run on both levels' final
+netlists, with each level's SPEF, times 1.25, with 1.6 mW for each SRAM. It
+splits each placement's worst drop into the partition's share, from the
+partition solved alone and fed at its pins, and the top's. The run records say how each was measured.
 
 Using the repository
 --------------------
