@@ -161,7 +161,7 @@ flat-timing-bad-inputs:
 	@echo "flat timing: every damaged input failed as expected"
 
 # flat IR drop of all eight partition placements from the bumps, on both levels' final
-# netlists and parasitics (about 40 minutes at 3 threads, 8 GB); a step whose inputs hash as before is kept
+# netlists and parasitics (about 30 minutes at 3 threads, 8 GB); a step whose inputs hash as before is kept
 FLAT_IR_STAGE ?= 6_final
 FLAT_IR_THREADS ?= 4
 FLAT_IR_TOP_STAGE := build/lds_top/$(FLAT_IR_STAGE)
