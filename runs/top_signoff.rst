@@ -105,3 +105,61 @@ The top's own view reads setup -3.0 ps on the same offer paths, with the
 partitions as timing models; the flat view is about 96 ps worse there.
 That difference has not been traced; the partitions' own paths hold
 (hold +22.3 ps at SS, +6.4 ps at FF inside every partition).
+
+Second run: the build of 3d901d5
+--------------------------------
+
+``signoff run signoff/lds_top.toml -j 6`` on the top built from 3d901d5
+(partition views with slew limits and derated checks, M7 straps over the
+partitions), started at 4be7d40 beside the own checks. It took 64 minutes,
+DRC the longest at 3,866 s. The verdict line::
+
+    SIGNOFF FAIL lds_top (not signed off): 24 passed; failed: routing, drc, lvs; open: slack, clocks, electrical, record; not applicable: frozen, antenna, faults
+
+Routing, DRC and LVS failed only on their pending rows, which matched
+nothing: the route has no marker, DRC finds no violation in the judged
+rules (``drc_violations 0`` on 359 of 1,792 windows), and LVS traces every
+net. Those rows are removed (d06b31e, 1f4a3a8), so a run with this pending
+list ends OPEN. Structure and crossings pass with the configuration of
+9691924. Goals pass: 16 lanes a cycle, 8 atomic lanes with 2 units, and a
+die of 175,865.6 um2 against 176,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ad88e36
+     - Build of 3d901d5
+   * - Setup at SS
+     - -3.0 ps
+     - -21.6 ps, 25 endpoints
+   * - Hold at SS, TT, FF
+     - -22.2, -17.1, -17.8 ps
+     - -11.6, -9.5, -26.8 ps
+   * - Slew, SS
+     - 13 pins over 320 ps
+     - 179 pins, nearly all partition inputs over 80 ps
+   * - Clock slew at TT
+     - 71.5 ps, 6 pins
+     - 62.5 ps, 3 pins
+   * - Port registers from the mean
+     - 50.9 ps
+     - 59.9 ps at FF, 1 register over 58.8
+   * - Route markers, DRC, LVS shorts
+     - 31, 18, 5
+     - 0, 0, 0
+   * - IR at the top
+     - 0.60% and 0.63%
+     - 0.68% and 0.66%
+   * - Power
+     - 143.1 mW
+     - 145.4 mW
+   * - Mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (survivors 13, 99 and 106)
+
+The setup miss is larger because the top now sees the partition's input
+checks with their derates and at 80 ps of slew (run record Flat timing
+against the top's view). The slew items list the partition inputs that the
+global route's setup repair left over the views' 80 ps.
