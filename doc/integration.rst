@@ -11,10 +11,10 @@ its whole outline.
 
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.
 These notes cover what you must provide around the block and how the views
-are built. Entries marked *final run* are filled from the hand-off of the
-closed databases (``make handoff`` and ``make handoff-check``, see Views and
-how to rebuild them), and every such file is listed with its hash in
-``build/handoff/manifest.tsv``.
+are built. The figures below come from the hand-off of the final databases
+of the build of 3d901d5, which is not yet closed (``make handoff`` and
+``make handoff-check``, see Views and how to rebuild them). Every file of
+the hand-off is listed with its hash in ``build/handoff/manifest.tsv``.
 
 Outline and pins
 ----------------
@@ -84,17 +84,17 @@ top's own registers for each clock and corner
      - ``clk``, earliest to latest register
      - ``reg_clk``, mean
    * - SS
-     - *final run*
-     - *final run*
-     - *final run*
+     - 555.7 ps
+     - 501.5 to 622.2 ps
+     - 113.5 ps
    * - TT
-     - *final run*
-     - *final run*
-     - *final run*
+     - 429.1 ps
+     - 377.9 to 506.6 ps
+     - 84.4 ps
    * - FF
-     - *final run*
-     - *final run*
-     - *final run*
+     - 356.6 ps
+     - 308.2 to 440.6 ps
+     - 68.1 ps
 
 The port budgets below count from this mean arrival. Balance the clock of
 the far link's retiming registers and of the units' port registers to it, so
@@ -180,20 +180,20 @@ timing:
      - Clock to output, late
      - Clock to output, early
    * - SS
-     - *final run*
-     - *final run*
-     - *final run*
-     - *final run*
+     - -0.0 ps
+     - +0.0 ps
+     - -1.2 ps
+     - +29.4 ps
    * - TT
-     - *final run*
-     - *final run*
-     - *final run*
-     - *final run*
+     - -0.0 ps
+     - +0.0 ps
+     - -1.0 ps
+     - +22.1 ps
    * - FF
-     - *final run*
-     - *final run*
-     - *final run*
-     - *final run*
+     - -0.0 ps
+     - +0.0 ps
+     - -1.0 ps
+     - +17.9 ps
 
 Leave at least the early figure as hold margin at the block's outputs.
 
@@ -363,19 +363,19 @@ fed at its pins, and the top's share, from the bumps to those pins:
      - VSS mV
      - VSS %
    * - top's own cells
-     - *final run*
-     - *final run*
-     - *final run*
-     - *final run*
+     - 4.70
+     - 0.671
+     - 6.47
+     - 0.924
    * - ``u_partition_0`` to ``_7``, worst
-     - *final run*
-     - *final run*
-     - *final run*
-     - *final run*
+     - 5.48
+     - 0.783
+     - 5.58
+     - 0.797
 
-On the final databases of ad88e36 the worst drops were 0.791% on VDD and
-0.908% on VSS, both at the top's own cells, at 261.9 mW (run record Flat IR
-drop, third run).
+These are the final databases of the build of 3d901d5, at 274.7 mW with
+every driven net of both levels traced from the workload (run record Flat
+IR drop, fifth run, which gives every placement and rail).
 
 Memory BIST through the register port
 -------------------------------------

@@ -416,3 +416,45 @@ Every placement stays within 3% on each rail. The worst drop rose from
 own cells, with 3,385 more cells in the top. The partitions read 0.67% to
 0.80%, as before. The top's activity is still taken from its RTL for only
 9.4% of its driven nets, so its 25.6 mW is an estimate.
+
+Fifth run: both levels traced on the final netlists of the build of 3d901d5
+----------------------------------------------------------------------------
+
+``make flat-ir`` with the scripts of 4696fd6 (the workload traced on both
+levels' final netlists) on the final top of the build of 3d901d5 and the
+partition of 7a07551. Every driven net of both levels takes its activity
+from the trace::
+
+    power: lds_tb/dut: 994 of 994 data inputs, 67139 of 67139 driven nets (100.0%) and 202173 of 202177 pins (100.0%) set from the trace
+    power: lds_tb/dut 29.931 mW in 212087 instances, written to build/flat_ir/power/top.tsv
+    flat_ir: 64 SRAMs at 1.60 mW, logic 117.35 mW, analysed at 1.25 x: 274.68 mW, 392.4 mA
+
+::
+
+    placement      rail  drop mV  drop %      x um      y um layer partition mV      % top mV      %  result
+    top            VDD      4.70   0.671  494.7480  133.9200 M1            0.00  0.000   4.70  0.671  PASS  delaybuf_24_clk
+    top            VSS      6.47   0.924   37.9080  137.4300 M1            0.00  0.000   6.47  0.924  PASS  clkbuf_1_0__f_u_near_port.u_offer_loop.offer_clk
+    u_partition_0  VDD      4.96   0.709  123.5200  286.8480 M1            2.24  0.319   2.72  0.389  PASS  u_partition_0/g_bank\[3\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_0  VSS      5.44   0.777   74.5960  286.4640 M1            2.41  0.345   3.02  0.432  PASS  u_partition_0/g_bank\[1\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_1  VDD      4.91   0.701  221.7460  286.8480 M1            2.21  0.316   2.70  0.385  PASS  u_partition_1/g_bank\[2\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_1  VSS      5.47   0.782  189.1300  286.4640 M1            2.74  0.392   2.73  0.390  PASS  u_partition_1/g_bank\[1\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_2  VDD      4.78   0.683  352.0260  263.2500 M1            2.88  0.412   1.90  0.271  PASS  u_partition_2/clkbuf_leaf_34_clk_regs
+    u_partition_2  VSS      5.18   0.741  369.0040  286.4640 M1            2.36  0.337   2.83  0.404  PASS  u_partition_2/g_bank\[2\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_3  VDD      5.48   0.783  532.5700  286.8480 M1            2.44  0.349   3.04  0.434  PASS  u_partition_3/g_bank\[3\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_3  VSS      4.89   0.699  483.5380  286.4640 M1            2.05  0.292   2.85  0.406  PASS  u_partition_3/g_bank\[2\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_4  VDD      5.01   0.716   90.8500   28.2420 M1            2.23  0.319   2.78  0.397  PASS  u_partition_4/g_bank\[2\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_4  VSS      5.36   0.766  123.5200   28.6260 M1            2.48  0.354   2.88  0.412  PASS  u_partition_4/g_bank\[3\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_5  VDD      5.12   0.731  270.7780   28.2420 M1            2.05  0.292   3.07  0.439  PASS  u_partition_5/g_bank\[3\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_5  VSS      5.58   0.797  221.7460   28.6260 M1            2.58  0.368   3.00  0.429  PASS  u_partition_5/g_bank\[2\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_6  VDD      5.37   0.768  369.0040   28.2420 M1            2.59  0.371   2.78  0.397  PASS  u_partition_6/g_bank\[2\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_6  VSS      5.33   0.762  336.3880   28.6260 M1            2.41  0.345   2.92  0.417  PASS  u_partition_6/g_bank\[1\].u_bank.g_sram\[1\].u_sram.u_ram
+    u_partition_7  VDD      5.43   0.776  483.5380   28.2420 M1            2.62  0.374   2.81  0.402  PASS  u_partition_7/g_bank\[2\].u_bank.g_sram\[0\].u_sram.u_ram
+    u_partition_7  VSS      4.82   0.689  532.5700   28.6260 M1            1.86  0.265   2.96  0.423  PASS  u_partition_7/g_bank\[3\].u_bank.g_sram\[1\].u_sram.u_ram
+    flat_ir: results in build/flat_ir/flat_ir.csv, limit 3.0% of 0.7 V on each rail
+
+Every placement stays within 3% on each rail. The worst drops are 0.783% on
+VDD (u_partition_3, at an SRAM) and 0.924% on VSS (a clock buffer of the
+near port's offer loop at the west end of the spine). The partition's own
+share of a placement's drop is at most 0.41%, and the top's at most 0.92%.
+The third run's estimate of the top, with 9.4% of its nets traced and its
+ports at 0.5, read 0.850% and 1.002% on the same databases.

@@ -69,3 +69,4 @@ top_final2,2026-12-23,ce9885c,lds_top,final (ECO swaps only: 649 cells to SLVT),
 flat_timing2,2026-12-23,e4e6c4a,lds_top,flat timing with the view comparison (route of 3d901d5),-45.4,-494.0,-26.8,,,,,flat_vs_top_view.rst
 flat_ir_final2,2026-12-23,e4e6c4a,lds_top,flat IR (final databases; M7 straps over the partitions),,,,,,,,flat_ir.rst
 top_signoff2,2026-12-23,4be7d40,lds_top,signoff run (build of 3d901d5),-21.6,-209.7,-26.8,,0,9138.9,63309,top_signoff.rst
+flat_ir_final3,2026-12-23,4696fd6,lds_top,flat IR (both levels traced on final netlists; build of 3d901d5),,,,,,,,flat_ir.rst
