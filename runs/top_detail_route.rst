@@ -465,7 +465,7 @@ Detailed route with the M7 straps over the partitions (droute6)
 
 ``make final LEVEL=lds_top THREADS=10`` from the global route of 3d901d5
 (run record Top global routing, "Global route on the partition views with
-slew limits and derated checks"), beside helpers' runs whose priority was
+slew limits and derated checks"), beside other runs whose priority was
 lowered. The markers of droute5 were read first: 27 of its 31 were M7 signal
 wires ending on the end of an M7 VDD or VSS strap at a partition's north or
 south edge (``net18609`` on M7 from y 6.138 to 131.562 um, between the

@@ -332,7 +332,7 @@ Global route on the partition views with slew limits and derated checks (3d901d5
 floorplan, after the partition's views were written for an input slew of
 80 ps with their derates in every input check, and with the top's M7 straps
 running on over the partitions (run record Flat timing against the top's
-view). Helpers' runs shared the machine. The stages took 55 minutes
+view). Other runs shared the machine. The stages took 55 minutes
 (floorplan 180 s, global placement 153 s, placement 219 s, tree 916 s,
 global route 1,853 s).
 

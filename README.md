@@ -120,8 +120,8 @@ Open:
 - The views' output arcs. `write_timing_model` writes one arc for each
   output edge from the late path, so the early arrival at a partition's
   return outputs is about 10 ps late in the view, and the top's Liberty's
-  early arcs lie up to 28.6 ps above the top's own timing at SS (`make
-  handoff-check` on ad88e36's top). A second, early view a corner, read as
+  early arcs lie up to 29.4 ps above the top's own timing at SS (`make
+  handoff-check` on this build). A second, early view a corner, read as
   the minimum library, has not been written.
 - `test_mode` reaches the partitions as `test_mode & (test_scan_enable |
   granted)`, so its fall reaches them without a synchroniser. The flow's
