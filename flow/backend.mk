@@ -18,11 +18,8 @@ CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK
 GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/route.tcl) $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) \
   $(MACRO_VIEWS)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
-# files that a level's ECO file sources from another level
-ECO_SOURCED_lds_top = flow/lds_partition/eco.tcl
-ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/wires.tcl $(FLOW_LEVEL)/eco.tcl \
-  $(ECO_SOURCED_$(LEVEL)) $(CORNER_SCRIPTS) \
-  $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
+ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/wires.tcl \
+  $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/lib/final.tcl flow/lib/gds.tcl $(CORNER_SCRIPTS) \
   $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 

@@ -141,7 +141,8 @@ FLOW_BAD_CASES := \
   macro_orientation:placed.MX,.not.one.of \
   supply_pin:is.unconnected \
   supply_grid:Check.connectivity.failed \
-  unrouted_net:signal.nets.without.wires
+  unrouted_net:signal.nets.without.wires \
+  route_markers:route.markers.left
 
 flow-bad-inputs:
 	@test -f $(BAD_INPUTS_ODB) || { echo "FAIL  no placed database $(BAD_INPUTS_ODB): run make place first"; exit 1; }

@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/fill.tcl
 source flow/lib/wires.tcl
+source flow/lib/eco_repair.tcl
 source flow/$level/clock.tcl
 
 # Hold buffers that repair may add, in percent of the level's instances,
@@ -100,30 +101,71 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [footprint_of [$inst getMaster]]]
 }
 
-# The level's file defines eco_swaps, changes that keep every footprint,
-# and eco_changes, those that need placement and routing. The swaps go ahead
-# of the incremental route's marks, because the global router takes the
-# wires off every net of a cell whose master changes while it marks, and no
-# detailed route follows for them: the partition's first swap of 283 cells
-# inside the marks left 654 nets without wires.
+# The level's file names its repairs in eco_repairs, in this order:
+# vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint),
+# design (slew, capacitance and fanout), setup, and hold with the level's
+# margin and buffer budget
+set eco_repairs {}
+set eco_setup_target 5.0
+set eco_swap_rounds 6
 source flow/$level/eco.tcl
+foreach repair $eco_repairs {
+  if {$repair ni {vt_swap design setup hold}} {
+    error "ECO: unknown repair $repair in eco_repairs"
+  }
+}
 
 # A level may leave the detailed route's last markers as they are, so that
 # the stage routes nothing when its changes keep every footprint
+set kept_markers 0
 if {[info exists eco_route_markers] && !$eco_route_markers} {
   puts "ECO: the level leaves the detailed route's [llength $markers] markers as they are"
+  set kept_markers [llength $markers]
   set markers {}
   set marker_names {}
 }
-if {[llength [info procs eco_swaps]]} {
-  eco_swaps
+
+# Swap ahead of the incremental route's marks, because the global router
+# takes the wires off every net of a cell whose master changes while it
+# marks, and no detailed route follows for them: the partition's first swap
+# of 283 cells inside the marks left 654 nets without wires.
+if {"vt_swap" in $eco_repairs} {
+  eco_swap_vt $eco_setup_target $eco_swap_rounds
 }
+
+# Repair with new and resized cells
 remove_fillers
 global_route -start_incremental
-if {[llength [info procs eco_changes]]} {
-  eco_changes
+if {"design" in $eco_repairs} {
+  repair_design -verbose
+}
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -repair_tns 100 -verbose
+}
+# Repair times the nets that it changes on the placement estimate and the
+# others on the route's extraction. On the partition a hold repair to the
+# 10 ps margin read +10.0 ps at FF here and +6.4 ps once extracted.
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+}
+eco_report_slack "repair"
+
+# Legalize the new and resized cells alone, with every other cell locked
+# in place meanwhile. Left free, legalization moved 342 other cells around
+# the 111 cells of a hold repair on the partition, and 864 nets lost their
+# wires instead of 221.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 2] ne [footprint_of [$inst getMaster]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 fill_rows
 
 # Take the wires off every net of a new or moved cell, or of one whose new
@@ -305,6 +347,23 @@ set eco_route_passes 7
 if {[dict size $touched]} {
   # Close the global router's cover layer to the detailed router again
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+  # Take the clock tree's double-spacing rules off the nets that keep their
+  # wires while the router runs, and put them back after. Read back from the
+  # database, those nets' pin shapes and pin vias stand 18 to 27 nm from the
+  # rails and their neighbours, where the rule asks 36: a second route of
+  # the unchanged partition counted 377 such M1 and M2 spacing markers that
+  # the route stage had passed. A hold repair's route kept them through its
+  # second pass and stopped in its third on DRT-1231, at a register pin
+  # whose only near markers were these (run record Routed ECO with repair).
+  set lifted {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $touched [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    lappend lifted $net $rule
+  }
+  puts "ECO: double-spacing rules taken off [expr {[llength $lifted] / 2}] clock nets that keep their wires"
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -328,6 +387,11 @@ if {[dict size $touched]} {
     }
     puts "ECO: DRT-1231 on attempt $attempt, [llength $nets] more nets to route again"
   }
+  foreach {net rule} $lifted {
+    $net setNonDefaultRule $rule
+  }
+  check_route_markers $build/reports/5_3_eco_drc.rpt $kept_markers
+  eco_report_slack "route"
 }
 check_placement -verbose
 check_supplies

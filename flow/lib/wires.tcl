@@ -15,3 +15,18 @@ proc check_signal_wires {} {
   }
   puts "Check: every signal net of two or more pins has a wire"
 }
+
+# Stop when the detailed router's marker file holds more markers than the
+# stage allows, or when the file is missing
+proc check_route_markers {report allowed} {
+  if {![file exists $report]} {
+    error "no marker file $report from the detailed route"
+  }
+  set channel [open $report]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$count > $allowed} {
+    error "$count route markers left in $report, $allowed allowed"
+  }
+  puts "Check: $count route markers in $report, $allowed allowed"
+}

@@ -89,6 +89,11 @@ switch $case {
     check_signal_wires
   }
 
+  route_markers {
+    # Two markers left by a route that was allowed none
+    check_route_markers tests/cases/route_markers.rpt 0
+  }
+
   default {
     error "unknown case $case"
   }
