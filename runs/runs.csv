@@ -61,3 +61,5 @@ top_final1,2026-12-22,ad88e36,lds_top,final (ECO swaps only; route's markers kep
 top_signoff1,2026-12-22,ad88e36,lds_top,signoff run (first on a routed top),-3.0,,-22.2,,31,8614.0,59924,top_signoff.rst
 flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-4953.6,-30.7,,,,,top_signoff.rst
 flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst
+partition_eco_before,2026-12-23,a974a3e,lds_partition,ECO route (hold repair of 76 buffers; scratch copy of the stage's steps; stopped on DRT-1231 in the third pass; markers after the second),,,,,438,,,eco_route.rst
+partition_eco_repair,2026-12-23,ec2ad5a,lds_partition,final (ECO vt_swap design setup hold; 112 hold buffers routed to 0 markers; not kept),7.1,0,6.4,,0,4769.1,39259,eco_route.rst

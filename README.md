@@ -233,11 +233,17 @@ Open:
   (ad88e36), and sign-off's routing and LVS checks list them: 30 rule
   markers and 5 shorts of M7 VDD straps with signal nets at the partition
   edges.
-- The ECO's route finds about 450 M1 and 760 M2 spacing markers in its
-  first pass, in the try with full repair and again in the try with swaps
-  only, whose legalization moved no cell and whose fill has the route
-  stage's 137,208 fillers. The detailed route stage ended with none on M1
-  or M2. Their cause has not been found.
+- The top's ECO with full repair and a route. The ECO route's M1 and M2
+  spacing markers come from the clock tree's double-spacing rule: a second
+  route of the unchanged partition finds 377 of them, every one on a clock
+  net with the rule, and none with the rule taken off. The ECO stage now
+  takes the rule off the clock nets that keep their wires while it routes,
+  and locks the other cells while it legalizes the new ones; on the
+  partition a repair of 283 swaps and 112 hold buffers then routes to no
+  marker in 19 minutes at 4 threads, where the stage's former steps
+  stopped on DRT-1231 (run record "Routed ECO with repair"). The top's
+  stage still swaps only and routes nothing; its route with repair, which
+  needs about 25 to 33 GB, has not been run.
 - The cells crowd at the die's two ends beside the spine, up to 95% of a
   10 um bin at the east end and 82% at the west, where the port columns,
   the reorder buffers and the retry storage stand, against a placement
