@@ -70,3 +70,5 @@ flat_timing2,2026-12-23,e4e6c4a,lds_top,flat timing with the view comparison (ro
 flat_ir_final2,2026-12-23,e4e6c4a,lds_top,flat IR (final databases; M7 straps over the partitions),,,,,,,,flat_ir.rst
 top_signoff2,2026-12-23,4be7d40,lds_top,signoff run (build of 3d901d5),-21.6,-209.7,-26.8,,0,9138.9,63309,top_signoff.rst
 flat_ir_final3,2026-12-23,4696fd6,lds_top,flat IR (both levels traced on final netlists; build of 3d901d5),,,,,,,,flat_ir.rst
+partition_eco_before,2026-12-23,a974a3e,lds_partition,ECO route (hold repair of 76 buffers; scratch copy of the stage's steps; stopped on DRT-1231 in the third pass; markers after the second),,,,,438,,,eco_route.rst
+partition_eco_repair,2026-12-23,ec2ad5a,lds_partition,final (ECO vt_swap design setup hold; 112 hold buffers routed to 0 markers; not kept),7.1,0,6.4,,0,4769.1,39259,eco_route.rst
