@@ -9,6 +9,17 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_layer M5
 
+# Build the trunk and taps by script (flow/lds_top/clock_structure.tcl) and
+# leave the builder the leaves below the taps and the clock gates. Repeat
+# the trunk at least every 70 um of M5.
+set clock_structure flow/lds_top/clock_structure.tcl
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_step 70.0
+
+# Give the clock gates of more than 64 registers a tier of their own below
+# each tap: their trees take a level or two more than the smaller groups'
+set clock_tier_group 64
+
 # Cluster the sinks by 20 within 40 um. The builder's defaults spread the
 # registers' arrivals from 464 to 622 ps at SS, these from 478 to 639 with
 # the port registers 107 ps apart instead of 145.
@@ -33,6 +44,12 @@ set macro_clock_window 15
 # Measure each driver's delay on the tree buffer nearest to it, since on the
 # clock root eight drivers 200 to 370 um apart see one long wire's slew
 set macro_clock_measure tap
+
+# Hang the partition drivers only on the column buffers of the partitions'
+# branch, which the registers' delay puts ahead of the registers. A driver
+# and its wire take about 40 ps from the column buffer to the pin at SS.
+set macro_clock_taps clkbuf_partition_column_*
+set clock_partition_driver_ps 40.0
 
 # The tree's buffers near the partitions' pins arrive 370 ps and later, and
 # the pins need about 300. Hang each driver on an earlier tree buffer within

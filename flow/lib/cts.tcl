@@ -62,13 +62,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [expr {[llength $macro_gates] / 3}] macro clock gates taken off the tree"
 
-# Build the tree, with the level's own builder options
+# Build the tree, with the level's own builder options. A level with a
+# structure of its own places its trunk and taps and runs the builder below them.
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+if {[info exists clock_structure]} {
+  source $clock_structure
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+}
 
 # Where the level balances its leaves, legalise the builder's buffers before
 # measuring the tree, since legalising them later moved the top's mean
@@ -244,14 +249,22 @@ proc balance_leaves {} {
 }
 balance_leaves
 
+# Delay the registers behind the macros' branch, where the level's structure has one
+if {[llength [info procs register_delay]]} {
+  register_delay
+}
+
 # Measure the registers' mean arrival and each tree buffer's, with the
 # macro gates still off
 estimate_parasitics -placement
 set mean [mean_clock_arrival [get_full_name $clock] SS]
 puts [format "Clock: mean register arrival %.1f ps at SS" $mean]
+if {![info exists macro_clock_taps]} {
+  set macro_clock_taps clkbuf*
+}
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match $macro_clock_taps [$inst getName]]} continue
   set output [$inst getFirstOutput]
   lappend taps $output [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
 }
