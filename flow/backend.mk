@@ -14,7 +14,7 @@ CORNER_SCRIPTS = flow/lib/views.tcl flow/lib/checks.tcl flow/lib/corners.tcl flo
 
 # stage inputs
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) \
-  $(MACRO_CLOCK) $(wildcard $(FLOW_LEVEL)/clock_structure.tcl)
+  $(MACRO_CLOCK) $(wildcard $(FLOW_LEVEL)/clock_structure.tcl $(FLOW_LEVEL)/scan_order.tcl)
 GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/route.tcl) $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) \
   $(MACRO_VIEWS)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)

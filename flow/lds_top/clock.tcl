@@ -82,6 +82,13 @@ set hold_margin 10
 # stopped the clock tree stage (RSZ-0060) after 9,478 buffers.
 set hold_buffer_percent 40
 
+# Order the scan chains along the clock tree once it is built, so that most
+# scan hops join two registers on one leaf, and buffer the scan inputs that
+# still miss hold at their own pins, in BUFx2 of about 15 ps
+set scan_order flow/lds_top/scan_order.tcl
+set scan_hold_cell BUFx2_ASAP7_75t_L
+set scan_hold_step 15.0
+
 # Buffer what the hold repair leaves with BUFx2 at each endpoint. On the top
 # it stopped (RSZ-0064) at -46 ps SS and -48 ps FF on about 1,800 scan inputs,
 # and five rounds of this closed both corners.

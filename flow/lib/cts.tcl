@@ -508,6 +508,11 @@ foreach corner {SS FF} {
   }
 }
 
+# Order the scan chains along the tree, where the level asks
+if {[info exists scan_order]} {
+  source $scan_order
+}
+
 # Time with the built tree. The port delays then count from the mean arrival.
 set ::clock_tree_built 1
 read_constraints $constraints/$main_mode.sdc
@@ -517,6 +522,9 @@ report_corners 4_cts_built
 # Repair setup, then hold with the margin left for the top
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
+if {[llength [info procs repair_scan_hold]]} {
+  repair_scan_hold
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 if {[info exists hold_leftover_cell]} {
   buffer_hold_leftovers $hold_leftover_cell $hold_margin {estimate_parasitics -placement} cts_hold
