@@ -15,10 +15,14 @@ set clock_layer M5
 set clock_structure flow/lds_top/clock_structure.tcl
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_step 70.0
+set clock_branch_buffer BUFx24_ASAP7_75t_L
 
 # Give the clock gates of more than 64 registers a tier of their own below
 # each tap: their trees take a level or two more than the smaller groups'
 set clock_tier_group 64
+
+# Give registers more than 80 um from their leaf driver a buffer of their own
+set clock_wire_limit 80
 
 # Cluster the sinks by 20 within 40 um. The builder's defaults spread the
 # registers' arrivals from 464 to 622 ps at SS, these from 478 to 639 with
@@ -40,6 +44,12 @@ set macro_clock_pins {lds_partition clk}
 set gate_clock_pin A
 set macro_clock_gate BUFx12_ASAP7_75t_L
 set macro_clock_window 15
+
+# Aim the partitions 10 ps after the registers' mean. The offer paths from
+# the top's offer registers into the far partitions cross the die and bound
+# setup, while the return paths from the partitions kept 170 ps of setup
+# slack after the tree.
+set macro_clock_offset 10.0
 
 # Measure each driver's delay on the tree buffer nearest to it, since on the
 # clock root eight drivers 200 to 370 um apart see one long wire's slew

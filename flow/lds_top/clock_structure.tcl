@@ -5,9 +5,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $clock_trunk_buffer]
 
 # Place a tree buffer at x, y in um on a net and return its output net
-proc trunk_buffer {name x y net} {
+proc trunk_buffer {name x y net {master ""}} {
   global block dbu buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $net
   set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
@@ -134,14 +137,16 @@ set centre_net [trunk_run clkbuf_trunk_channel $port_x [expr {$port_y + 1.0}] $p
 
 # Partition branch: a balanced tree along the spine's centre line to one
 # buffer at each column, which later drives the partition clock drivers
-# north and south of it
+# north and south of it. Its inner buffers drive 130 to 260 um of wire, so
+# they are stronger than the trunk's.
+set branch_master [[ord::get_db] findMaster $clock_branch_buffer]
 proc partition_branch {xs net level} {
-  global spine_y
+  global spine_y branch_master
   set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
   if {[llength $xs] == 1} {
     return [list [trunk_buffer clkbuf_partition_column_[format %.0f $x] $x $spine_y $net]]
   }
-  set net [trunk_buffer clkbuf_partition_${level}_[format %.0f $x] $x $spine_y $net]
+  set net [trunk_buffer clkbuf_partition_${level}_[format %.0f $x] $x $spine_y $net $branch_master]
   set half [expr {[llength $xs] / 2}]
   return [concat [partition_branch [lrange $xs 0 [expr {$half - 1}]] $net [expr {$level + 1}]] \
     [partition_branch [lrange $xs $half end] $net [expr {$level + 1}]]]
@@ -218,7 +223,55 @@ foreach clock [all_clocks] {
 puts "Clock: builder runs on [llength $clock_nets] nets below the tiers and on the other clocks"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options -clk_nets [join $clock_nets]
+
 detailed_placement
+
+# Give each group of a leaf's registers that lies further from the leaf's
+# driver than the wire limit a buffer of its own, midway to the group. The
+# builder gives a small gate's registers no leaf buffer, and the register
+# file's read data, split between the spine and the south edge, saw 135 ps
+# of clock slew at SS on one net. A buffer at the group itself left its
+# registers up to 100 ps late, behind the whole wire. The builder's own
+# repair of long clock wires also repeated the trunk unevenly.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+  }
+}
+set split 0
+foreach net [dict keys $leaf_nets] {
+  if {[$net getFirstOutput] eq "NULL"} continue
+  lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_wire_limit * $dbu} continue
+    set home ""
+    foreach {seed members} $groups {
+      lassign $seed seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_wire_limit * $dbu / 2} {
+        set home $seed
+        break
+      }
+    }
+    if {$home eq ""} {
+      set home [list $x $y]
+    }
+    dict lappend groups $home $iterm
+  }
+  foreach {seed members} $groups {
+    incr split
+    lassign [centroid $members] x y
+    set x [expr {($x + $driver_x / double($dbu)) / 2}]
+    set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+  }
+}
+puts "Clock: $split buffers for registers far from their leaf driver"
 
 # Return the first instance above a clock pin, through buffers and clock
 # gates, whose name matches a pattern

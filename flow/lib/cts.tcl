@@ -398,6 +398,9 @@ proc macro_offset {macro_pin corner mean} {
 # insertion added, lands within the window of the registers' mean. Where no
 # tree buffer within reach has that arrival, hang it on an earlier one and
 # make up the rest with delay buffers.
+if {![info exists macro_clock_offset]} {
+  set macro_clock_offset 0.0
+}
 set chains {}
 set chain_serial 0
 set hung {}
@@ -405,7 +408,7 @@ foreach {gate_pin macro_pin insertion} $macro_gates {
   set gate [$gate_pin getInst]
   set start [get_property [get_pins [$gate getName]/[[$gate_pin getMTerm] getName]] arrival_max_rise]
   set end [get_property [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] arrival_max_rise]
-  set target [expr {$mean - $insertion - ($end - $start)}]
+  set target [expr {$mean + $macro_clock_offset - $insertion - ($end - $start)}]
   lassign [pick_tap $gate $target] tap arrival
   set count 0
   if {[info exists macro_clock_delay]} {
@@ -421,15 +424,15 @@ foreach {gate_pin macro_pin insertion} $macro_gates {
 # since a tree buffer's wire and load shift both the gate's arrival and the
 # registers' mean. Aim midway between the corners' offsets.
 proc adjust_chains {} {
-  global macro_clock_delay macro_clock_window macro_gates hung clock
+  global macro_clock_delay macro_clock_window macro_clock_offset macro_gates hung clock
   for {set round 1} {[info exists macro_clock_delay] && $round <= 4} {incr round} {
     estimate_parasitics -placement
     set slow_mean [mean_clock_arrival [get_full_name $clock] SS]
     set fast_mean [mean_clock_arrival [get_full_name $clock] FF]
     set moved 0
     foreach {gate_pin macro_pin insertion} $macro_gates {
-      set slow [lindex [macro_offset $macro_pin SS $slow_mean] 0]
-      set fast [lindex [macro_offset $macro_pin FF $fast_mean] 0]
+      set slow [expr {[lindex [macro_offset $macro_pin SS $slow_mean] 0] - $macro_clock_offset}]
+      set fast [expr {[lindex [macro_offset $macro_pin FF $fast_mean] 0] - $macro_clock_offset}]
       if {abs($slow) <= $macro_clock_window && abs($fast) <= $macro_clock_window} continue
       set offset [expr {($slow + $fast) / 2}]
       lassign [dict get $hung $gate_pin] tap count
