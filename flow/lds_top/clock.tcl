@@ -45,11 +45,13 @@ set gate_clock_pin A
 set macro_clock_gate BUFx12_ASAP7_75t_L
 set macro_clock_window 15
 
-# Aim the partitions 10 ps after the registers' mean. The offer paths from
-# the top's offer registers into the far partitions cross the die and bound
-# setup, while the return paths from the partitions kept 170 ps of setup
-# slack after the tree.
-set macro_clock_offset 10.0
+# Aim the partitions 35 ps after the registers' mean. Global routing moves
+# the registers' mean about 25 ps later than the partitions' branch, whose
+# long trunk wires the tree's estimate already reads well, so that the
+# partitions then land about 10 ps after the mean. The offer paths into the
+# far partitions bound setup there, while the return paths keep 170 ps of
+# setup slack.
+set macro_clock_offset 35.0
 
 # Measure each driver's delay on the tree buffer nearest to it, since on the
 # clock root eight drivers 200 to 370 um apart see one long wire's slew
