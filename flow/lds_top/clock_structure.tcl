@@ -232,7 +232,9 @@ detailed_placement
 # file's read data, split between the spine and the south edge, saw 135 ps
 # of clock slew at SS on one net. A buffer at the group itself left its
 # registers up to 100 ps late, behind the whole wire. The builder's own
-# repair of long clock wires also repeated the trunk unevenly.
+# repair of long clock wires also repeated the trunk unevenly. Where the
+# leaf driver is a buffer, the new buffer takes the driver's input, so that
+# it adds no stage; behind a clock gate it must follow the gate.
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -266,6 +268,15 @@ foreach net [dict keys $leaf_nets] {
     lassign [centroid $members] x y
     set x [expr {($x + $driver_x / double($dbu)) / 2}]
     set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set output [trunk_buffer clkbuf_split_$split $x $y [[$driver findITerm A] getNet]]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      continue
+    }
     set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name clkbuf_split_$split -net_name clknet_split_$split
