@@ -61,3 +61,10 @@ top_final1,2026-12-22,ad88e36,lds_top,final (ECO swaps only; route's markers kep
 top_signoff1,2026-12-22,ad88e36,lds_top,signoff run (first on a routed top),-3.0,,-22.2,,31,8614.0,59924,top_signoff.rst
 flat_timing1,2026-12-22,ad88e36,lds_top,flat timing (both routed levels),-98.9,-4953.6,-30.7,,,,,top_signoff.rst
 flat_ir_final1,2026-12-22,ad88e36,lds_top,flat IR (both final databases),,,,,,,,flat_ir.rst
+top_cts_stock_views,2026-12-23,b677d24,lds_top,cts (stock tree on 7a07551's placement and b677d24's partition views; 3 threads),3.7,0,-9.4,,,9304.3,65523,top_clock_structure.rst
+top_grt_stock_views,2026-12-23,b677d24,lds_top,global route (stock tree; after repair),-12.4,-59.8,7.5,0,,9429.6,67003,top_clock_structure.rst
+top_cts_structure_only,2026-12-23,d5ce5e4,lds_top,cts (own clock structure; scan order switched off),11.5,0,7.9,,,8840.1,59632,top_clock_structure.rst
+top_grt_structure_offset0,2026-12-23,0fbc5a3,lds_top,global route (own structure and scan order; partitions at the mean),-56.2,-368.6,9.6,0,,8239.9,50976,top_clock_structure.rst
+top_grt_structure_offset35,2026-12-23,d5ce5e4,lds_top,global route (own structure and scan order; partitions aimed 35 ps late),-3.6,-4.7,10.0,0,,8222.5,50943,top_clock_structure.rst
+top_cts_structure,2026-12-23,d265de0,lds_top,cts (own clock structure and scan order; 3727 hold buffers),7.9,0,8.0,,,8185.1,50630,top_clock_structure.rst
+top_grt_structure,2026-12-23,d265de0,lds_top,global route (own clock structure and scan order; after repair),-6.2,-18.4,10.0,0,,8214.5,50837,top_clock_structure.rst
