@@ -63,9 +63,9 @@ set macro_clock_measure tap
 set macro_clock_taps clkbuf_partition_column_*
 set clock_partition_driver_ps 40.0
 
-# The tree's buffers near the partitions' pins arrive 370 ps and later, and
-# the pins need about 300. Hang each driver on an earlier tree buffer within
-# 40 um, and make up the difference with BUFx2 delay buffers of about 18 ps.
+# The column buffers arrive about 300 ps at SS, 26 um from the pins, which
+# need about 335. Make up the difference with BUFx2 delay buffers of about
+# 18 ps.
 set macro_clock_delay BUFx2_ASAP7_75t_L
 set macro_clock_step 18.0
 set macro_clock_reach 40.0
