@@ -72,3 +72,10 @@ top_signoff2,2026-12-23,4be7d40,lds_top,signoff run (build of 3d901d5),-21.6,-20
 flat_ir_final3,2026-12-23,4696fd6,lds_top,flat IR (both levels traced on final netlists; build of 3d901d5),,,,,,,,flat_ir.rst
 partition_eco_before,2026-12-23,a974a3e,lds_partition,ECO route (hold repair of 76 buffers; scratch copy of the stage's steps; stopped on DRT-1231 in the third pass; markers after the second),,,,,438,,,eco_route.rst
 partition_eco_repair,2026-12-23,ec2ad5a,lds_partition,final (ECO vt_swap design setup hold; 112 hold buffers routed to 0 markers; not kept),7.1,0,6.4,,0,4769.1,39259,eco_route.rst
+top_cts_stock_views,2026-12-23,b677d24,lds_top,cts (stock tree on 7a07551's placement and b677d24's partition views; 3 threads),3.7,0,-9.4,,,9304.3,65523,top_clock_structure.rst
+top_grt_stock_views,2026-12-23,b677d24,lds_top,global route (stock tree; after repair),-12.4,-59.8,7.5,0,,9429.6,67003,top_clock_structure.rst
+top_cts_structure_only,2026-12-23,d5ce5e4,lds_top,cts (own clock structure; scan order switched off),11.5,0,7.9,,,8840.1,59632,top_clock_structure.rst
+top_grt_structure_offset0,2026-12-23,0fbc5a3,lds_top,global route (own structure and scan order; partitions at the mean),-56.2,-368.6,9.6,0,,8239.9,50976,top_clock_structure.rst
+top_grt_structure_offset35,2026-12-23,d5ce5e4,lds_top,global route (own structure and scan order; partitions aimed 35 ps late),-3.6,-4.7,10.0,0,,8222.5,50943,top_clock_structure.rst
+top_cts_structure,2026-12-23,d265de0,lds_top,cts (own clock structure and scan order; 3727 hold buffers),7.9,0,8.0,,,8185.1,50630,top_clock_structure.rst
+top_grt_structure,2026-12-23,d265de0,lds_top,global route (own clock structure and scan order; after repair),-6.2,-18.4,10.0,0,,8214.5,50837,top_clock_structure.rst

@@ -9,6 +9,21 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_layer M5
 
+# Build the trunk and taps by script (flow/lds_top/clock_structure.tcl) and
+# leave the builder the leaves below the taps and the clock gates. Repeat
+# the trunk at least every 70 um of M5.
+set clock_structure flow/lds_top/clock_structure.tcl
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_step 70.0
+set clock_branch_buffer BUFx24_ASAP7_75t_L
+
+# Give the clock gates of more than 64 registers a tier of their own below
+# each tap: their trees take a level or two more than the smaller groups'
+set clock_tier_group 64
+
+# Give registers more than 80 um from their leaf driver a buffer of their own
+set clock_wire_limit 80
+
 # Cluster the sinks by 20 within 40 um. The builder's defaults spread the
 # registers' arrivals from 464 to 622 ps at SS, these from 478 to 639 with
 # the port registers 107 ps apart instead of 145.
@@ -30,13 +45,27 @@ set gate_clock_pin A
 set macro_clock_gate BUFx12_ASAP7_75t_L
 set macro_clock_window 15
 
+# Aim the partitions 35 ps after the registers' mean. Global routing moves
+# the registers' mean about 25 ps later than the partitions' branch, whose
+# long trunk wires the tree's estimate already reads well, so that the
+# partitions then land about 10 ps after the mean. The offer paths into the
+# far partitions bound setup there, while the return paths keep 170 ps of
+# setup slack.
+set macro_clock_offset 35.0
+
 # Measure each driver's delay on the tree buffer nearest to it, since on the
 # clock root eight drivers 200 to 370 um apart see one long wire's slew
 set macro_clock_measure tap
 
-# The tree's buffers near the partitions' pins arrive 370 ps and later, and
-# the pins need about 300. Hang each driver on an earlier tree buffer within
-# 40 um, and make up the difference with BUFx2 delay buffers of about 18 ps.
+# Hang the partition drivers only on the column buffers of the partitions'
+# branch, which the registers' delay puts ahead of the registers. A driver
+# and its wire take about 40 ps from the column buffer to the pin at SS.
+set macro_clock_taps clkbuf_partition_column_*
+set clock_partition_driver_ps 40.0
+
+# The column buffers arrive about 300 ps at SS, 26 um from the pins, which
+# need about 335. Make up the difference with BUFx2 delay buffers of about
+# 18 ps.
 set macro_clock_delay BUFx2_ASAP7_75t_L
 set macro_clock_step 18.0
 set macro_clock_reach 40.0
@@ -64,6 +93,13 @@ set hold_margin 10
 # hop between two clock leaves needs one, and at the default 20% the repair
 # stopped the clock tree stage (RSZ-0060) after 9,478 buffers.
 set hold_buffer_percent 40
+
+# Order the scan chains along the clock tree once it is built, so that most
+# scan hops join two registers on one leaf, and buffer the scan inputs that
+# still miss hold at their own pins, in BUFx2 of about 15 ps
+set scan_order flow/lds_top/scan_order.tcl
+set scan_hold_cell BUFx2_ASAP7_75t_L
+set scan_hold_step 15.0
 
 # Buffer what the hold repair leaves with BUFx2 at each endpoint. On the top
 # it stopped (RSZ-0064) at -46 ps SS and -48 ps FF on about 1,800 scan inputs,

@@ -62,13 +62,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [expr {[llength $macro_gates] / 3}] macro clock gates taken off the tree"
 
-# Build the tree, with the level's own builder options
+# Build the tree, with the level's own builder options. A level with a
+# structure of its own places its trunk and taps and runs the builder below them.
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+if {[info exists clock_structure]} {
+  source $clock_structure
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+}
 
 # Where the level balances its leaves, legalise the builder's buffers before
 # measuring the tree, since legalising them later moved the top's mean
@@ -244,14 +249,22 @@ proc balance_leaves {} {
 }
 balance_leaves
 
+# Delay the registers behind the macros' branch, where the level's structure has one
+if {[llength [info procs register_delay]]} {
+  register_delay
+}
+
 # Measure the registers' mean arrival and each tree buffer's, with the
 # macro gates still off
 estimate_parasitics -placement
 set mean [mean_clock_arrival [get_full_name $clock] SS]
 puts [format "Clock: mean register arrival %.1f ps at SS" $mean]
+if {![info exists macro_clock_taps]} {
+  set macro_clock_taps clkbuf*
+}
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match $macro_clock_taps [$inst getName]]} continue
   set output [$inst getFirstOutput]
   lappend taps $output [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
 }
@@ -385,6 +398,9 @@ proc macro_offset {macro_pin corner mean} {
 # insertion added, lands within the window of the registers' mean. Where no
 # tree buffer within reach has that arrival, hang it on an earlier one and
 # make up the rest with delay buffers.
+if {![info exists macro_clock_offset]} {
+  set macro_clock_offset 0.0
+}
 set chains {}
 set chain_serial 0
 set hung {}
@@ -392,7 +408,7 @@ foreach {gate_pin macro_pin insertion} $macro_gates {
   set gate [$gate_pin getInst]
   set start [get_property [get_pins [$gate getName]/[[$gate_pin getMTerm] getName]] arrival_max_rise]
   set end [get_property [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] arrival_max_rise]
-  set target [expr {$mean - $insertion - ($end - $start)}]
+  set target [expr {$mean + $macro_clock_offset - $insertion - ($end - $start)}]
   lassign [pick_tap $gate $target] tap arrival
   set count 0
   if {[info exists macro_clock_delay]} {
@@ -408,15 +424,15 @@ foreach {gate_pin macro_pin insertion} $macro_gates {
 # since a tree buffer's wire and load shift both the gate's arrival and the
 # registers' mean. Aim midway between the corners' offsets.
 proc adjust_chains {} {
-  global macro_clock_delay macro_clock_window macro_gates hung clock
+  global macro_clock_delay macro_clock_window macro_clock_offset macro_gates hung clock
   for {set round 1} {[info exists macro_clock_delay] && $round <= 4} {incr round} {
     estimate_parasitics -placement
     set slow_mean [mean_clock_arrival [get_full_name $clock] SS]
     set fast_mean [mean_clock_arrival [get_full_name $clock] FF]
     set moved 0
     foreach {gate_pin macro_pin insertion} $macro_gates {
-      set slow [lindex [macro_offset $macro_pin SS $slow_mean] 0]
-      set fast [lindex [macro_offset $macro_pin FF $fast_mean] 0]
+      set slow [expr {[lindex [macro_offset $macro_pin SS $slow_mean] 0] - $macro_clock_offset}]
+      set fast [expr {[lindex [macro_offset $macro_pin FF $fast_mean] 0] - $macro_clock_offset}]
       if {abs($slow) <= $macro_clock_window && abs($fast) <= $macro_clock_window} continue
       set offset [expr {($slow + $fast) / 2}]
       lassign [dict get $hung $gate_pin] tap count
@@ -495,6 +511,11 @@ foreach corner {SS FF} {
   }
 }
 
+# Order the scan chains along the tree, where the level asks
+if {[info exists scan_order]} {
+  source $scan_order
+}
+
 # Time with the built tree. The port delays then count from the mean arrival.
 set ::clock_tree_built 1
 read_constraints $constraints/$main_mode.sdc
@@ -504,6 +525,9 @@ report_corners 4_cts_built
 # Repair setup, then hold with the margin left for the top
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
+if {[llength [info procs repair_scan_hold]]} {
+  repair_scan_hold
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 if {[info exists hold_leftover_cell]} {
   buffer_hold_leftovers $hold_leftover_cell $hold_margin {estimate_parasitics -placement} cts_hold
