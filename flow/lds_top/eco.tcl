@@ -1,12 +1,10 @@
-# Top ECO: threshold-voltage swap on the slow corner's setup paths
+# Top ECO: threshold-voltage swap on the slow corner's setup paths, then
+# slew and capacitance, setup and hold repair, routed by the stage
 #
-# The full repair on the routed top (repair_design, setup, then hold with
-# the flat timing margin) took setup at SS from -63.0 ps to +0.1 ps, then
-# added 720 hold buffers, and its route stopped twice on DRT-1231 (run
-# record Top detailed routing, "ECO on the routed top"). The top takes the
-# partition's swaps to SLVT, which keep every wire. Hold at FF is not
-# repaired here.
-set eco_repairs {vt_swap}
-
-# The route's last 31 markers stay, and the stage routes nothing
-set eco_route_markers 0
+# The swap keeps every wire. The repairs insert cells, which the stage
+# legalizes with the other cells locked and routes with the clock tree's
+# double-spacing rule taken off the clock nets that keep their wires (run
+# record Routed ECO with repair). The route of the stage's own earlier
+# steps met about 1,200 M1 and M2 spacing markers on the top and stopped on
+# DRT-1231, for that rule.
+set eco_repairs {vt_swap design setup hold}

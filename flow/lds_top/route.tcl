@@ -8,3 +8,10 @@
 # that a crowded run still reaches detailed routing in a working session.
 set route_congestion_iterations 20
 set route_allow_congestion 1
+
+# The setup repair at global route took out 265 of the buffers that the
+# slew repair had put in (RSZ-0059), and 140 partition inputs were left over
+# the 80 ps that the partition's views are written for, up to 653 ps (run
+# record Flat timing against the top's view). Keep those buffers, and repair
+# slew and capacitance once more after the timing repairs.
+set route_keep_design_repair 1

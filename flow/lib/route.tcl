@@ -62,8 +62,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_flags -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+# A level may keep the slew repair's buffers through the setup repair, and
+# repair slew and capacitance again after the timing repairs
+set setup_flags {}
+if {[info exists route_keep_design_repair] && $route_keep_design_repair} {
+  set setup_flags -skip_buffer_removal
+}
+repair_timing -setup -repair_tns 100 {*}$setup_flags -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[info exists route_keep_design_repair] && $route_keep_design_repair} {
+  repair_design -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_flags -congestion_report_file $build/reports/5_1_congestion_timing.rpt
