@@ -13,8 +13,9 @@ CLOCK_LEVEL_FILES = $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock.tcl $(FLOW_SDC)
 CORNER_SCRIPTS = flow/lib/views.tcl flow/lib/checks.tcl flow/lib/corners.tcl flow/lib/fill.tcl
 
 # stage inputs
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) \
-  $(MACRO_CLOCK) $(wildcard $(FLOW_LEVEL)/clock_structure.tcl $(FLOW_LEVEL)/scan_order.tcl)
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/cts_repair_session.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) \
+  $(MACRO_CLOCK) $(wildcard $(FLOW_LEVEL)/clock_structure.tcl $(FLOW_LEVEL)/scan_order.tcl \
+  $(FLOW_LEVEL)/scan_hold.tcl)
 GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/route.tcl) $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) \
   $(MACRO_VIEWS)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
@@ -35,7 +36,9 @@ $(BUILD_DIR)/4_cts.inputs: $(BUILD_DIR)/3_place.odb flow-force
 	$(call flow_stamp,$(CTS_INPUTS))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
+	@rm -f $(BUILD_DIR)/4_1_tree.odb
 	$(call flow_run,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+	$(call flow_run,4_cts_repair,$(OPENROAD) flow/lib/cts_repair_session.tcl)
 
 $(BUILD_DIR)/5_1_grt.inputs: $(BUILD_DIR)/4_cts.odb flow-force
 	$(call flow_stamp,$(GRT_INPUTS))

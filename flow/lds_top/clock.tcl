@@ -98,6 +98,7 @@ set hold_buffer_percent 40
 # scan hops join two registers on one leaf, and buffer the scan inputs that
 # still miss hold at their own pins, in BUFx2 of about 15 ps
 set scan_order flow/lds_top/scan_order.tcl
+set scan_hold flow/lds_top/scan_hold.tcl
 set scan_hold_cell BUFx2_ASAP7_75t_L
 set scan_hold_step 15.0
 
@@ -117,3 +118,7 @@ set clock_min_routing_layer M4
 # repair adds thousands of buffers to the spine and legalises them after the
 # tree's arrivals were measured
 set clock_fix_tree 1
+
+# Repair after the tree in a session of its own, on the database that the
+# tree and the scan order wrote
+set cts_repair_session 1

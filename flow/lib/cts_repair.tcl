@@ -1,0 +1,33 @@
+# Clock tree repair
+
+# Time with the built tree. The port delays then count from the mean arrival.
+set ::clock_tree_built 1
+read_constraints $constraints/$main_mode.sdc
+estimate_parasitics -placement
+report_corners 4_cts_built
+
+# Repair setup, then hold with the margin left for the top
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+if {[info exists scan_hold]} {
+  source $scan_hold
+  repair_scan_hold
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[info exists hold_leftover_cell]} {
+  buffer_hold_leftovers $hold_leftover_cell $hold_margin {estimate_parasitics -placement} cts_hold
+}
+
+# Legalise and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints $main_mode
+
+# Report and write
+estimate_parasitics -placement
+report_corners 4_cts
+report_clock_skew -digits 1 > $build/reports/4_cts_skew.rpt
+write_db $build/4_cts.odb
