@@ -709,8 +709,20 @@ Clocks
 
 Setup and hold are met in every mode at SS and FF, with 35 ps of setup and
 8 ps of hold uncertainty, 5% derate early and late on cells and nets, and 10%
-on the SRAMs, which have a typical view only. The top's clock tree is balanced
-to the partition's insertion delay, and a script times both levels flat.
+on the SRAMs, which have a typical view only. A script times both levels
+flat.
+
+The top's clock tree is built as a structure. A trunk runs from ``clk`` to
+the spine's centre and splits there into a partition branch and a register
+branch. The partition branch ends in one buffer for each partition column,
+and each partition's clock pin is driven so that its own registers are
+clocked after the top's registers. The tree stage aims them 35 ps after the
+registers' mean arrival at SS, because routing moves that mean later than
+the partition branch, and the offer paths into the far partitions are the
+longest while the return paths have setup slack to spare. The register branch ends in taps at the
+west, middle and east of the die, with the clock gates' trees below them.
+The top's scan chains are ordered along this tree, so that most scan hops
+join two registers on one leaf and keep their clock path common.
 
 Every register group of 8 bits or more with a common load enable is clocked
 through ``lds_clock_gate`` (an ICGx1 whose test enable is
