@@ -3,7 +3,8 @@
 # make synth LEVEL=name       build/name/1_synth.v and reports/synth_cells.txt
 # make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
-# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib,
+# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib and
+#                             the early views name_SS_early.lib, name_FF_early.lib, name_TT_early.lib,
 #                             from the placed database, or with ABSTRACT_SOURCE=4_cts or 6_final from the
 #                             clock tree's or the final one
 # make flow-bad-inputs        each check of the flow stops on its damaged input
@@ -45,7 +46,7 @@ GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
   $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
-ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/early_view.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views.tcl) $(FLOW_SDC) $(wildcard constraints/$(LEVEL)/views/*.sdc)
 
 .PHONY: synth floorplan place abstract flow-force flow-bad-inputs
@@ -123,11 +124,15 @@ $(BUILD_DIR)/abstract.inputs: $(ABSTRACT_STAGE) flow-force
 	$(call flow_stamp,$(ABSTRACT_INPUTS))
 
 # Write each corner's view in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock to output
+# corners loaded every view gets the slow corner's clock to output. Each
+# early view is written from its corner's late view, in a session of its own.
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.inputs
 	$(call flow_run,4_abstract_SS,CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_SS_early,CORNER=SS VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_FF,CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_FF_early,CORNER=FF VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_TT,CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_TT_early,CORNER=TT VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 
 # Damaged inputs from tests/cases, each on the placed database. Every case
 # must stop its check with a non-zero exit and the check's own message.

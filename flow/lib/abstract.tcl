@@ -9,9 +9,32 @@ if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
 }
 file mkdir $folder
 
+# Write the late view and LEF, or with VIEW_SIDE=early the early view
+# from the late one
+set side late
+if {[info exists ::env(VIEW_SIDE)] && $::env(VIEW_SIDE) ne ""} {
+  set side $::env(VIEW_SIDE)
+}
+if {$side ni {late early}} {
+  error "VIEW_SIDE is $side, neither late nor early"
+}
+
 foreach file [liberty_files $corner] {
   read_liberty $file
 }
+
+# Time the early side through a hardened level on its early view
+if {$side eq "early"} {
+  foreach macro $macro_cells {
+    if {[file exists $platform/lef/$macro.lef]} continue
+    set early [file rootname [macro_view $macro lib $corner]]_early.lib
+    if {![file readable $early]} {
+      error "no early view $early of $macro"
+    }
+    read_liberty -min $early
+  }
+}
+
 # Time the routed level with its tree and extracted parasitics, the level
 # with its tree and estimated ones, or the placed level with ideal clocks
 set source $::env(ABSTRACT_SOURCE)
@@ -36,6 +59,13 @@ if {$source eq "6_final"} {
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
+}
+
+# Time the early side from the clock pins
+if {$side eq "early"} {
+  set_clock_latency -source 0 [all_clocks]
+  source flow/lib/early_view.tcl
+  exit
 }
 
 # Keep the clock tree's figures beside the views, since the top's tree
