@@ -1,10 +1,11 @@
 # Hand-off views of both levels
 #
 # make handoff          every view of both levels from its final database, in build/handoff/LEVEL/,
-#                       and build/handoff/manifest.tsv with each file's corner or mode and hash
+#                       and build/handoff/manifest.tsv with each file's corner or mode and hash; each
+#                       corner has a late Liberty and an early one, to be read as the minimum library
 # make handoff-bumps    the top's bump placement and feed points from its final database
-# make handoff-check    the top's Liberty against its own timing at the ports, every corner
-# make handoff-check-bad  the same check on a damaged Liberty, which must fail
+# make handoff-check    the top's late and early Liberty against its own timing at the ports, every corner
+# make handoff-check-bad  the same check on a damaged late and a damaged early Liberty, which must fail
 #
 # HANDOFF_DIR, HANDOFF_BUILD_lds_partition, HANDOFF_BUILD_lds_top and THREADS can be overridden.
 # The top's views are timed with the partition's views in build/lds_partition/abstract, which
@@ -18,14 +19,14 @@ HANDOFF_CORNERS := SS TT FF
 PARTITION_VIEWS := build/lds_partition/abstract
 
 # stage inputs
-HANDOFF_SCRIPTS = flow/lib/handoff.sh flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+HANDOFF_SCRIPTS = flow/lib/handoff.sh flow/lib/abstract.tcl flow/lib/early_view.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/corners.tcl flow/lib/handoff_sdc.tcl flow/lib/handoff_sdc_check.tcl
 HANDOFF_LEVEL_FILES = $(addprefix $(HANDOFF_BUILD_$(1))/6_final.,odb v spef gds) flow/$(1)/setup.tcl \
   $(wildcard flow/$(1)/views.tcl) $(sort $(wildcard constraints/$(1)/*.sdc constraints/$(1)/views/*.sdc))
 HANDOFF_INPUTS_lds_partition = $(call HANDOFF_LEVEL_FILES,lds_partition) $(HANDOFF_SCRIPTS)
 HANDOFF_INPUTS_lds_top = $(call HANDOFF_LEVEL_FILES,lds_top) $(HANDOFF_SCRIPTS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS)/lds_partition_$(corner).lib) \
-  $(PARTITION_VIEWS)/lds_partition.lef
+  $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS)/lds_partition_$(corner).lib \
+  $(PARTITION_VIEWS)/lds_partition_$(corner)_early.lib) $(PARTITION_VIEWS)/lds_partition.lef
 HANDOFF_BUMP_INPUTS = $(HANDOFF_BUILD_lds_top)/6_final.odb flow/lds_top/bumps.tcl flow/lib/handoff_bumps.tcl \
   flow/lib/views.tcl flow/lds_top/setup.tcl
 
@@ -76,7 +77,7 @@ $(HANDOFF_DIR)/manifest.tsv: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(
   $(HANDOFF_DIR)/lds_top/lds_top_bumps.csv
 	@echo "== handoff: partition views against the top's"
 	@status=0; \
-	for view in lds_partition.lef $(foreach corner,$(HANDOFF_CORNERS),lds_partition_$(corner).lib); do \
+	for view in lds_partition.lef $(foreach corner,$(HANDOFF_CORNERS),lds_partition_$(corner).lib lds_partition_$(corner)_early.lib); do \
 	  if ! cmp -s $(HANDOFF_DIR)/lds_partition/$$view $(PARTITION_VIEWS)/$$view; then \
 	    echo "FAIL  $$view differs from $(PARTITION_VIEWS)/$$view, which the top's views were written with"; status=1; \
 	  fi; \

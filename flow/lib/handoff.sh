@@ -39,11 +39,15 @@ run() {
 }
 
 # Write each corner's views in a session of its own, as the level's
-# abstract stage does, with the SS session also writing the LEF
+# abstract stage does, with the SS session also writing the LEF, and then
+# the corner's early view from its late view in a session of its own
 for corner in $corners; do
   run "views_$corner" CORNER="$corner" ABSTRACT_SOURCE=6_final ABSTRACT_DIR="$out" \
     openroad -no_init -no_splash -threads "$threads" -exit flow/lib/abstract.tcl
+  run "views_${corner}_early" CORNER="$corner" VIEW_SIDE=early ABSTRACT_SOURCE=6_final ABSTRACT_DIR="$out" \
+    openroad -no_init -no_splash -threads "$threads" -exit flow/lib/abstract.tcl
   printf "liberty\t%s\t%s\n" "$corner" "${level}_$corner.lib" >> "$list.new"
+  printf "liberty, early\t%s\t%s\n" "$corner" "${level}_${corner}_early.lib" >> "$list.new"
   printf "insertion\t%s\t%s\n" "$corner" "${level}_${corner}_insertion.txt" >> "$list.new"
 done
 printf "lef\tall\t%s\n" "$level.lef" >> "$list.new"
