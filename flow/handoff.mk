@@ -110,21 +110,48 @@ $(HANDOFF_DIR)/manifest.tsv: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(
 	@mv $@.new $@
 	@echo "handoff: $$(( $$(wc -l < $@) - 2 )) files listed in $@"
 
-# The top's Liberty against its own timing at the ports, every mode at each corner
+# The top's late and early Liberty against its own timing at the ports, every mode at each corner
 VIEW_TIMING_ENV = TOP_NETLIST=$(HANDOFF_BUILD_lds_top)/6_final.v TOP_SPEF=$(HANDOFF_BUILD_lds_top)/6_final.spef \
   PARTITION_VIEW_DIR=$(PARTITION_VIEWS) VIEW_THREADS=$(THREADS)
 
 handoff-check: $(HANDOFF_DIR)/lds_top/views.tsv
-	@echo "== handoff check: the top's Liberty against its own timing"
+	@echo "== handoff check: the top's late and early Liberty against its own timing"
 	$(VIEW_TIMING_ENV) VIEW_OUT=build/view_timing TOP_VIEW_DIR=$(HANDOFF_DIR)/lds_top tclsh scripts/view_timing.tcl
 
-# The same check on a view whose setup checks are 30 ps kinder, which must fail on them
+# The same check on views whose setup checks are 30 ps kinder, on an early
+# view whose arcs are 20 ps later, and on an early view with one hold check
+# that is not the late view's; each must fail on its damage
 handoff-check-bad: $(HANDOFF_DIR)/lds_top/views.tsv
-	@echo "== handoff check: a view with every setup 30 ps smaller, expected to fail"
-	VIEW=$(HANDOFF_DIR)/lds_top/lds_top_SS.lib BAD_DIR=$(CHECKS_OUT)/view_timing tclsh tests/cases/view_timing_bad.tcl
+	@echo "== handoff check: views with every setup 30 ps smaller, expected to fail"
+	for view in lds_top_SS.lib lds_top_SS_early.lib; do \
+	  VIEW=$(HANDOFF_DIR)/lds_top/$$view BAD_DIR=$(CHECKS_OUT)/view_timing tclsh tests/cases/view_timing_bad.tcl || exit 1; \
+	done
 	if $(VIEW_TIMING_ENV) VIEW_OUT=$(CHECKS_OUT)/view_timing/run VIEW_CORNERS=SS TOP_VIEW_DIR=$(CHECKS_OUT)/view_timing \
 	    tclsh scripts/view_timing.tcl > $(CHECKS_OUT)/view_timing.log 2>&1; then \
 	  echo "view timing passed a view 30 ps kinder than the top"; exit 1; \
 	fi
 	grep "^SS  *input setup .* FAIL$$" $(CHECKS_OUT)/view_timing.log
 	@echo "view timing failed the kinder view, as expected"
+	@echo "== handoff check: an early view with every clock to output arc 20 ps later, expected to fail"
+	mkdir -p $(CHECKS_OUT)/view_timing_early
+	cp $(HANDOFF_DIR)/lds_top/lds_top_SS.lib $(CHECKS_OUT)/view_timing_early/
+	VIEW=$(HANDOFF_DIR)/lds_top/lds_top_SS_early.lib BAD_DIR=$(CHECKS_OUT)/view_timing_early DAMAGE=arcs \
+	  tclsh tests/cases/view_timing_early_bad.tcl
+	if $(VIEW_TIMING_ENV) VIEW_OUT=$(CHECKS_OUT)/view_timing_early/run VIEW_CORNERS=SS \
+	    TOP_VIEW_DIR=$(CHECKS_OUT)/view_timing_early tclsh scripts/view_timing.tcl > $(CHECKS_OUT)/view_timing_early.log 2>&1; then \
+	  echo "view timing passed an early view 20 ps later than the top"; exit 1; \
+	fi
+	grep "^SS  *clock to output, early .* FAIL$$" $(CHECKS_OUT)/view_timing_early.log
+	@echo "view timing failed the early view with later arcs, as expected"
+	@echo "== handoff check: an early view with a hold check unlike the late view's, expected to fail"
+	mkdir -p $(CHECKS_OUT)/view_timing_early_check
+	cp $(HANDOFF_DIR)/lds_top/lds_top_SS.lib $(CHECKS_OUT)/view_timing_early_check/
+	VIEW=$(HANDOFF_DIR)/lds_top/lds_top_SS_early.lib BAD_DIR=$(CHECKS_OUT)/view_timing_early_check DAMAGE=check \
+	  tclsh tests/cases/view_timing_early_bad.tcl
+	if $(VIEW_TIMING_ENV) VIEW_OUT=$(CHECKS_OUT)/view_timing_early_check/run VIEW_CORNERS=SS \
+	    TOP_VIEW_DIR=$(CHECKS_OUT)/view_timing_early_check tclsh scripts/view_timing.tcl \
+	    > $(CHECKS_OUT)/view_timing_early_check.log 2>&1; then \
+	  echo "view timing passed an early view whose checks are not the late view's"; exit 1; \
+	fi
+	grep "^VIEW TIMING FAIL: .* is not the late view with early arcs: line" $(CHECKS_OUT)/view_timing_early_check.log
+	@echo "view timing failed the early view with another hold check, as expected"

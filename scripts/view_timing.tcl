@@ -25,10 +25,11 @@ set modes [setting VIEW_MODES {func shift bist}]
 # partition.
 set tolerance_ps 5.0
 
-# The view's clock to output arcs carry no derate, because the level that
+# The views' clock to output arcs carry no derate, because the level that
 # places the block derates them as cell delays, as the top's clocks.sdc
-# derates the partition's. They are set against the top's timing with the
-# same 5% each way.
+# derates the partition's. The late view's arcs are set against the top's
+# late timing and the early view's, read as the minimum library, against
+# its early timing, with the same 5% each way.
 set arc_derates {late 1.05 early 0.95}
 
 # These inputs reach only their synchronisers and are bounded by maximum
@@ -50,7 +51,8 @@ if {[info exists env(VIEW_SESSION)]} {
   set ports_file $out/ports.txt
   set sdc constraints/lds_top/$mode.sdc
   set partition_view $partition_views/lds_partition_$corner.lib
-  foreach file [list $top_netlist $top_spef $partition_view $ports_file $sdc] {
+  set partition_early_view $partition_views/lds_partition_${corner}_early.lib
+  foreach file [list $top_netlist $top_spef $partition_view $partition_early_view $ports_file $sdc] {
     if {![file readable $file]} {
       fail "missing file $file"
     }
@@ -66,6 +68,7 @@ if {[info exists env(VIEW_SESSION)]} {
   }
   read_liberty $lib_dir/fakeram7_256x32.lib
   read_liberty $partition_view
+  read_liberty -min $partition_early_view
   read_verilog $top_netlist
   link_design lds_top
   read_spef $top_spef
@@ -201,6 +204,45 @@ proc read_view {path} {
   return [list $view $tables $clocks]
 }
 
+# Hold the early view to the late one: the same lines but for its library
+# name and the values of its clock to output tables, so that it can stand
+# as the minimum library of the same cell
+proc compare_views {late_path early_path} {
+  set lines {}
+  foreach path [list $late_path $early_path] {
+    set channel [open $path]
+    lappend lines [split [read $channel] \n]
+    close $channel
+  }
+  lassign $lines late_lines early_lines
+  if {[llength $late_lines] != [llength $early_lines]} {
+    return "[llength $early_lines] lines against the late view's [llength $late_lines]"
+  }
+  set type ""
+  set number 0
+  foreach late $late_lines early $early_lines {
+    incr number
+    if {[regexp {^\s*timing_type : (\S+);} $late -> type]} {
+    } elseif {[regexp {^\s*pin\(} $late]} {
+      set type ""
+    }
+    if {$late eq $early} continue
+    if {$number == 1 && [regexp {^library \((\S+)\) \{$} $late -> name] && $early eq "library (${name}_early) \{"} {
+      continue
+    }
+    set pattern {^(\s*)values\("[^"]+"\);$}
+    if {$type eq "rising_edge" && [regexp $pattern $late -> indent] && [regexp $pattern $early -> early_indent] \
+        && $indent eq $early_indent} {
+      continue
+    }
+    return "line $number differs from the late view: \"[string trim $early]\" against \"[string trim $late]\""
+  }
+  if {[lindex $early_lines 0] eq [lindex $late_lines 0]} {
+    return "the library has the late view's name"
+  }
+  return ""
+}
+
 # Interpolate a table at one load, and refuse a load beyond its ends
 proc table_value {table load} {
   lassign $table index values
@@ -228,10 +270,18 @@ set failed 0
 set rows {}
 foreach corner $corners {
   set view_file $view_dir/lds_top_$corner.lib
-  if {![file readable $view_file]} {
-    fail "missing file $view_file"
+  set early_file $view_dir/lds_top_${corner}_early.lib
+  foreach file [list $view_file $early_file] {
+    if {![file readable $file]} {
+      fail "missing file $file"
+    }
   }
   lassign [read_view $view_file] view tables clocks
+  set difference [compare_views $view_file $early_file]
+  if {$difference ne ""} {
+    fail "$early_file is not the late view with early arcs: $difference"
+  }
+  lassign [read_view $early_file] early_view early_tables early_clocks
 
   # List each port of the view with its one clock pin
   set ports [open $out/ports.txt w]
@@ -295,7 +345,8 @@ foreach corner $corners {
         }
         lassign [dict get $timed $key] top load mode
         if {$kind in {late early}} {
-          if {[catch {table_value [dict get $tables $pin $edge] $load} value]} {
+          set table [dict get [expr {$kind eq "late" ? $tables : $early_tables}] $pin $edge]
+          if {[catch {table_value $table $load} value]} {
             fail "$corner: $pin: $value"
           }
           set value [expr {$value * [dict get $arc_derates $kind]}]
