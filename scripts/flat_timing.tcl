@@ -170,13 +170,15 @@ if {![info exists ::env(FLAT_SESSION)]} {
   exit 0
 }
 
-# The top's own view: the top's netlist and SPEF with the partition's timing view
+# The top's own view: the top's netlist and SPEF with the partition's timing
+# views, the early one as the minimum library
 if {$env(FLAT_SESSION) eq "view"} {
   set mode $env(FLAT_MODE)
   set corner $env(FLAT_CORNER)
   set view [setting PARTITION_VIEW build/lds_partition/abstract/lds_partition_$corner.lib]
+  set early_view [setting PARTITION_EARLY_VIEW build/lds_partition/abstract/lds_partition_${corner}_early.lib]
   set pins_file $out/${mode}_${corner}_boundary_pins.txt
-  foreach file [list $top_netlist $top_spef $view $pins_file constraints/lds_top/$mode.sdc] {
+  foreach file [list $top_netlist $top_spef $view $early_view $pins_file constraints/lds_top/$mode.sdc] {
     if {![file readable $file]} {
       fail "missing file $file"
     }
@@ -191,6 +193,7 @@ if {$env(FLAT_SESSION) eq "view"} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
   }
   read_liberty $view
+  read_liberty -min $early_view
   read_verilog $top_netlist
   link_design lds_top
   read_spef $top_spef
