@@ -5,12 +5,12 @@
 # out while it writes: a late derate of 2.0 left the partition's view
 # unchanged to the byte. Late derates and input slew set to the early ones
 # change only the input checks, which the late view retimes anyway. The
-# early side also differs by more than a derate, because it reads the low
-# end of the kit's pin capacitance ranges and can take another register's
-# path. The early view is therefore the late view of this corner with
-# every entry of its clock to output tables moved by the early less the
-# late timing, both timed here at that entry's load and without derates,
-# as the late view's arcs are. Its checks stay those of the late view.
+# early side differs even on the late side's path and without derates,
+# because it reads the low end of the kit's pin capacitance ranges. The
+# early view is therefore the late view of this corner with every entry of
+# its clock to output tables moved by the early less the late timing, both
+# timed here at that entry's load and without derates, as the late view's
+# arcs are. Its checks stay those of the late view.
 set late_view $folder/${design}_$corner.lib
 set early_view $folder/${design}_${corner}_early.lib
 if {![file readable $late_view]} {
