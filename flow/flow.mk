@@ -3,10 +3,10 @@
 # make synth LEVEL=name       build/name/1_synth.v and reports/synth_cells.txt
 # make floorplan LEVEL=name   build/name/2_floorplan.odb and settings.json
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
-# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib and
-#                             the early views name_SS_early.lib, name_FF_early.lib, name_TT_early.lib,
+# make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib,
 #                             from the placed database, or with ABSTRACT_SOURCE=4_cts or 6_final from the
-#                             clock tree's or the final one
+#                             clock tree's or the final one; from the final one also the early views
+#                             name_SS_early.lib, name_FF_early.lib and name_TT_early.lib
 # make flow-bad-inputs        each check of the flow stops on its damaged input
 #
 # Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
@@ -124,15 +124,20 @@ $(BUILD_DIR)/abstract.inputs: $(ABSTRACT_STAGE) flow-force
 	$(call flow_stamp,$(ABSTRACT_INPUTS))
 
 # Write each corner's view in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock to output. Each
-# early view is written from its corner's late view, in a session of its own.
+# corners loaded every view gets the slow corner's clock to output. From
+# the final database, each corner's early view follows from its late view,
+# also in a session of its own.
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.inputs
 	$(call flow_run,4_abstract_SS,CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
-	$(call flow_run,4_abstract_SS_early,CORNER=SS VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_FF,CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
-	$(call flow_run,4_abstract_FF_early,CORNER=FF VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_TT,CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+ifeq ($(ABSTRACT_SOURCE),6_final)
+	$(call flow_run,4_abstract_SS_early,CORNER=SS VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_FF_early,CORNER=FF VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_TT_early,CORNER=TT VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
+else
+	rm -f $(foreach corner,SS FF TT,$(BUILD_DIR)/abstract/$(LEVEL)_$(corner)_early.lib)
+endif
 
 # Damaged inputs from tests/cases, each on the placed database. Every case
 # must stop its check with a non-zero exit and the check's own message.
