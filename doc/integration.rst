@@ -149,26 +149,45 @@ exceptions and not setup times. ``test_scan_in[47]`` and
 ``test_scan_out[47]`` are timed against ``reg_clk``, with 35% of its period
 outside in ``func`` and ``bist``, and every other scan port against ``clk``.
 
-Each Liberty view is written with one corner per session from an SDC without
-port drivers, so the arcs start at the pins and leave the drivers to you.
-The views follow these rules:
+Each corner has two Liberty views, a late one (``lds_top_SS.lib``) and an
+early one (``lds_top_SS_early.lib``), each written in a session of its own
+from an SDC without port drivers, so the arcs start at the pins and leave
+the drivers to you. The early view has the same cell, pins and checks as
+the late view. Only the values of its clock to output tables differ, and
+these are timed from the block's earliest path to each output. Read it as
+the minimum library of its corner, so that hold at your receiving
+registers takes the early arcs and setup the late ones. In OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty lds_top_SS.lib
+   read_liberty -min lds_top_SS_early.lib
+
+In PrimeTime, compile both and pair them with ``set_min_library
+lds_top_SS.db -min_version lds_top_SS_early.db``. Only the OpenSTA form has
+been run. Never read the early view as an ordinary library, because it
+defines the same cell again. The views follow these rules:
 
 * Input setup and hold checks include the block's own 5% derate (10% on the
-  SRAMs). Apply no further derate to them.
-* Clock to output arcs carry no derate. Apply your on-chip variation to them
-  as cell delays, as the block's own SDC does to the partitions' arcs (5%
-  each way).
-* Each output has one arc per edge, taken from the late path. The block's
-  early path is shorter, so on its own the arc is optimistic for hold at
-  your receiving registers (see the check below).
+  SRAMs). Apply no further derate to them. Both views carry the same checks.
+* Clock to output arcs carry no derate in either view. Apply your on-chip
+  variation to them as cell delays, as the block's own SDC does to the
+  partitions' arcs (5% each way).
+* Each output has one arc per edge in each view, from the latest path in
+  the late view and from the earliest path, at no input slew, in the early
+  view. The late arcs alone are optimistic for hold at your receiving
+  registers, by up to 31 ps at SS.
 * ``test_scan_enable`` has checks against both clocks and keeps the values
   that the timing model gave, without the derate.
 
-``make handoff-check`` sets each corner's view against the top's own timing
+``make handoff-check`` sets each corner's views against the top's own timing
 (its netlist, SPEF and mode SDCs without the port drivers, with the
-partitions' views), port by port in every mode, and fails where the two lie
-more than 5 ps apart. Its largest differences, view minus the top's own
-timing:
+partitions' late views and their early views as the minimum library), port
+by port in every mode. It sets the late arcs against the late timing and
+the early view's arcs against the early timing, and fails where the two lie
+more than 5 ps apart, or where the early view differs from the late one in
+anything but its clock to output values. Its largest differences, view
+minus the top's own timing:
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +202,17 @@ timing:
      - -0.0 ps
      - +0.0 ps
      - -1.2 ps
-     - +29.4 ps
+     - -1.1 ps
    * - TT
      - -0.0 ps
      - +0.0 ps
      - -1.0 ps
-     - +22.1 ps
+     - -0.9 ps
    * - FF
      - -0.0 ps
      - +0.0 ps
      - -1.0 ps
-     - +17.9 ps
-
-Leave at least the early figure as hold margin at the block's outputs.
+     - -0.9 ps
 
 Inside the block
 ~~~~~~~~~~~~~~~~
@@ -226,9 +243,12 @@ register to register in one period less the setup uncertainty (1,141 ps).
 
 The partition's views are written for an input slew of 80 ps on the late
 side and none on the early side, and each of its data inputs carries a
-maximum transition of 80 ps. For a flat run, read each level's netlist and
-SPEF, the partition's once for each instance, as the project's flat timing
-script does (``make flat-timing``).
+maximum transition of 80 ps. The top's early views, ``make handoff-check``
+and the top's view in ``make flat-timing`` read the partition's early views
+as the minimum library, while the top's own flow stages read its late views
+alone. For a flat run, read each level's netlist and SPEF, the partition's
+once for each instance, as the project's flat timing script does (``make
+flat-timing``).
 
 Resets and the first access
 ---------------------------
@@ -510,6 +530,10 @@ then writes every view of both levels from their final databases into
    * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
      - Timing view, one corner a session
+   * - ``LEVEL_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - SS, TT, FF
+     - Early timing view, the minimum library of its corner's timing view,
+       written from it in a session of its own
    * - ``LEVEL_CORNER_insertion.txt``
      - SS, TT, FF
      - Mean, earliest and latest clock arrival at the level's own registers
@@ -532,6 +556,8 @@ then writes every view of both levels from their final databases into
      - all
      - Bump placement and feed points
 
+The manifest lists each early view as ``liberty, early`` with its corner.
+
 The hand-off stops unless the partition's views that it delivers are the
 ones from which the top's views were written and on which the top's final
 stage ran.
@@ -545,15 +571,15 @@ stage ran.
    * - ``make signoff-build``
      - Both levels from the sources to their final databases and GDS
    * - ``make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final``
-     - The partition's LEF and Liberty from its final database, which the
-       top reads
+     - The partition's LEF and its late and early Liberty from its final
+       database, which the top reads
    * - ``make handoff``
      - Every view above and ``build/handoff/manifest.tsv``
    * - ``make handoff-bumps``
      - The bump placement and feed points alone
    * - ``make handoff-check``
-     - The top's Liberty against its own timing at the ports, at SS, TT
-       and FF in every mode
+     - The top's late and early Liberty against its own timing at the
+       ports, at SS, TT and FF in every mode
    * - ``make flat-timing``, ``make flat-ir``
      - Flat timing through both levels, and the flat IR drop of every
        partition placement
@@ -563,8 +589,8 @@ stage ran.
 
 ``BUILD_DIR``, ``HANDOFF_DIR``, ``HANDOFF_BUILD_lds_partition``,
 ``HANDOFF_BUILD_lds_top`` and ``THREADS`` point a run at other folders. On
-the final databases of ad88e36, ``make handoff`` took about 12 minutes at 2
-threads and ``make handoff-check`` about 6.
+the final databases of 3d901d5, ``make handoff`` took 13.5 minutes at 3
+threads, with the early views, and ``make handoff-check`` about 5.
 
 Known limits
 ------------

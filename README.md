@@ -56,7 +56,7 @@ changes it.
 | Detailed route, `lds_top` | no marker | none after 8 passes (31 before the grid's M7 straps ran over the partitions) | route, 3d901d5; run record Top detailed routing |
 | Scan chains on the final netlists | at most 1,000 flops; no SRAM access in shift | 48 chains at the top, 4 in the partition, shifting through the final netlists; no SRAM access in shift | `make scan-shift`, 4be7d40 (build of 3d901d5) |
 | Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, 4be7d40 (build of 3d901d5) and 7a07551 |
-| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing at the ports | 30 files in the manifest; input setup and hold within 0.1 ps, late arcs within 1.2 ps, early arcs up to 29.4 ps above the top's own timing at SS (22.1 TT, 17.9 FF) | `make handoff`, `make handoff-check`, build of 3d901d5 |
+| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing at the ports | 36 files in the manifest, with a late and an early Liberty a corner for each level; input setup and hold within 0.1 ps, late arcs within 1.2 ps and early arcs within 1.1 ps of the top's own timing at SS, TT and FF (early arcs +29.4 ps at SS with the late view alone) | `make handoff`, `make handoff-check`, build of 3d901d5; run record Early timing views |
 
 What is closed and what is open
 -------------------------------
@@ -93,6 +93,12 @@ Closed:
   manifest, one corner a session, and `make handoff-check` sets the top's
   Liberty against its own timing (75f774e, d5855d6). The integration notes
   are a user guide for the chip team (28db894).
+- The views' early arcs. `write_timing_model` writes each output's arcs
+  from the late path alone, so the top's Liberty's early arcs lay up to
+  29.4 ps above the top's own timing at SS. Each level now has an early
+  view a corner, read as the minimum library, and the check holds it to
+  the late view and its arcs to the early timing, within 1.1 ps (run record
+  "Early timing views").
 - Scan shift and the netlist BIST pass on both levels' final netlists.
 - Activity for power and IR is traced from the peak workload on both
   levels' final netlists, with every driven net of both levels set from the
@@ -117,12 +123,11 @@ Open:
   limit, the top's view is up to 58 ps kinder than flat timing. The next
   run needs `repair_design` after each timing repair, or timing repair
   without buffer removal.
-- The views' output arcs. `write_timing_model` writes one arc for each
-  output edge from the late path, so the early arrival at a partition's
-  return outputs is about 10 ps late in the view, and the top's Liberty's
-  early arcs lie up to 29.4 ps above the top's own timing at SS (`make
-  handoff-check` on this build). A second, early view a corner, read as
-  the minimum library, has not been written.
+- Early arcs in the top's flow. The top's flow stages and its sign-off
+  configuration read the partition's late views alone, whose arcs are up
+  to 17.8 ps later than the early views' at SS, so the top's own hold at
+  the partition's outputs is kind by about that much until they read the
+  early views as the minimum library.
 - `test_mode` reaches the partitions as `test_mode & (test_scan_enable |
   granted)`, so its fall reaches them without a synchroniser. The flow's
   maximum delay on it reads -6.0 ps at SS into u_partition_0 in the top's
@@ -169,7 +174,7 @@ what it does not, and each is seen to fail on a damaged input in
 | Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
 | Flat timing through both levels, every mode at SS and FF, the port registers' clock within 30 ps of the mean, and the top's own view no more than 5 ps kinder than flat timing on the 20 worst partition pins of each side | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock, a partition view with every setup 100 ps smaller |
 | Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
-| The top's Liberty against its own timing at every port, every mode at SS, TT and FF, within 5 ps | `make handoff-check` | a view with every setup 30 ps smaller |
+| The top's late and early Liberty against its own timing at every port, every mode at SS, TT and FF, within 5 ps, and the early view equal to the late one but for its clock to output values | `make handoff-check` | views with every setup 30 ps smaller, an early view with every clock to output arc 20 ps later, an early view with one hold check unlike the late view's (`make handoff-check-bad`) |
 
 The netlist simulations run in Verilator with cell models made from the
 kit's typical Liberty, their own clock gate models and an SRAM model of
@@ -204,7 +209,7 @@ copy, `signoff run --early` on each level, and the four-state simulation.
 | `make clock-gates`, `make clock-gates-bad`, `make hazard-bad` | the bench with the clock gate rules, and the bench on damaged RTL, which must fail |
 | `make place LEVEL=x` | the flow through placement of one level |
 | `make cts`, `grt`, `route`, `eco`, `final LEVEL=x` | the clock tree, global and detailed routing, the ECO on the routed level, and the final database with its SPEF and GDS |
-| `make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final` | the partition's LEF and timing views from its final database, one corner a session |
+| `make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final` | the partition's LEF and late and early timing views from its final database, one corner and side a session |
 | `make signoff` | both levels from the sources to GDS, the partition's views from its final database, `signoff run` at both levels, then the own checks and their damaged inputs |
 | `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and on their damaged inputs |
 | `make handoff`, `make handoff-check` | every hand-off view of both levels in `build/handoff/` with a manifest, and the top's Liberty against its own timing |
