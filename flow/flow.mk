@@ -5,7 +5,8 @@
 # make place LEVEL=name       build/name/3_1_global.odb, 3_place.odb, 3_place.def, timing reports
 # make abstract LEVEL=name    build/name/abstract/name.lef, name_SS.lib, name_FF.lib, name_TT.lib,
 #                             from the placed database, or with ABSTRACT_SOURCE=4_cts or 6_final from the
-#                             clock tree's or the final one
+#                             clock tree's or the final one; from the final one also the early views
+#                             name_SS_early.lib, name_FF_early.lib and name_TT_early.lib
 # make flow-bad-inputs        each check of the flow stops on its damaged input
 #
 # Level files: flow/name/setup.tcl, floorplan.tcl, pdn.tcl and constraints/name/
@@ -45,7 +46,7 @@ GLOBAL_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global.odb flow/lib/place.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   flow/lib/settings.tcl flow/lib/scan_stitch.tcl flow/lib/report_timing.tcl flow/lib/modes.tcl \
   $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) $(FLOW_LEVEL)/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
-ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/checks.tcl \
+ABSTRACT_INPUTS = $(ABSTRACT_FILES) flow/lib/abstract.tcl flow/lib/early_view.tcl flow/lib/views.tcl flow/lib/checks.tcl \
   $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views.tcl) $(FLOW_SDC) $(wildcard constraints/$(LEVEL)/views/*.sdc)
 
 .PHONY: synth floorplan place abstract flow-force flow-bad-inputs
@@ -123,11 +124,20 @@ $(BUILD_DIR)/abstract.inputs: $(ABSTRACT_STAGE) flow-force
 	$(call flow_stamp,$(ABSTRACT_INPUTS))
 
 # Write each corner's view in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock to output
+# corners loaded every view gets the slow corner's clock to output. From
+# the final database, each corner's early view follows from its late view,
+# also in a session of its own.
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.inputs
 	$(call flow_run,4_abstract_SS,CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_FF,CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
 	$(call flow_run,4_abstract_TT,CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+ifeq ($(ABSTRACT_SOURCE),6_final)
+	$(call flow_run,4_abstract_SS_early,CORNER=SS VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_FF_early,CORNER=FF VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
+	$(call flow_run,4_abstract_TT_early,CORNER=TT VIEW_SIDE=early $(OPENROAD) flow/lib/abstract.tcl)
+else
+	rm -f $(foreach corner,SS FF TT,$(BUILD_DIR)/abstract/$(LEVEL)_$(corner)_early.lib)
+endif
 
 # Damaged inputs from tests/cases, each on the placed database. Every case
 # must stop its check with a non-zero exit and the check's own message.
