@@ -35,6 +35,8 @@ HARD_MACROS = $(shell echo 'source $(FLOW_LEVEL)/setup.tcl; foreach m $$macro_ce
 MACRO_VIEWS = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m).lef build/$(m)/abstract/$(m)_SS.lib \
   build/$(m)/abstract/$(m)_FF.lib)
 MACRO_CLOCK = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_clock.txt)
+MACRO_EARLY_VIEWS = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_SS_early.lib \
+  build/$(m)/abstract/$(m)_FF_early.lib)
 
 # stage inputs
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl

@@ -15,6 +15,22 @@ if {![info exists hold_buffer_percent]} {
 }
 
 read_corner_views
+
+# Read each hardened block's early view as the minimum library, so that the
+# hold repair sees the block's early clock-to-output arcs. Its late view
+# gives the late arc for both sides, up to 17.8 ps late at SS on the
+# partition's outputs (run record Early timing views).
+foreach macro $macro_cells {
+  set folder build/$macro/abstract
+  if {![file exists $folder/$macro.lef]} continue
+  foreach corner {SS FF} {
+    set view $folder/${macro}_${corner}_early.lib
+    if {![file exists $view]} {
+      error "ECO: no early view $view"
+    }
+    read_liberty -corner $corner -min $view
+  }
+}
 read_db $build/5_2_route.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
