@@ -1,10 +1,9 @@
-# Top ECO: threshold-voltage swap on the slow corner's setup paths, then
-# slew and capacitance, setup and hold repair, routed by the stage
+# Top ECO: threshold-voltage swap on the slow corner's setup paths
 #
-# The swap keeps every wire. The repairs insert cells, which the stage
-# legalizes with the other cells locked and routes with the clock tree's
-# double-spacing rule taken off the clock nets that keep their wires (run
-# record Routed ECO with repair). The route of the stage's own earlier
-# steps met about 1,200 M1 and M2 spacing markers on the top and stopped on
-# DRT-1231, for that rule.
-set eco_repairs {vt_swap design setup hold}
+# The swap keeps every wire, and the stage routes again only the nets that
+# the detailed route's last markers name. With slew, setup and hold repair
+# as well (76 slew buffers, 28 hold buffers and 9 resized cells), the
+# stage's route had to take 218 nets through the spine again, and stood at
+# 943 markers after eight passes, most of them shorts on M2 to M4 between
+# the partition rows (run record Top detailed routing, "ECO with repair").
+set eco_repairs {vt_swap}
