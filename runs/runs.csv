@@ -79,3 +79,5 @@ top_grt_structure_offset0,2026-12-23,0fbc5a3,lds_top,global route (own structure
 top_grt_structure_offset35,2026-12-23,d5ce5e4,lds_top,global route (own structure and scan order; partitions aimed 35 ps late),-3.6,-4.7,10.0,0,,8222.5,50943,top_clock_structure.rst
 top_cts_structure,2026-12-23,d265de0,lds_top,cts (own clock structure and scan order; 3727 hold buffers),7.9,0,8.0,,,8185.1,50630,top_clock_structure.rst
 top_grt_structure,2026-12-23,d265de0,lds_top,global route (own clock structure and scan order; after repair),-6.2,-18.4,10.0,0,,8214.5,50837,top_clock_structure.rst
+top_cts7,2026-12-23,e17929a,lds_top,cts (own clock structure and scan order; repair in its own session; 3d901d5's placement),1.1,0,9.2,,,7999.0,48659,top_global_route.rst
+top_grt12,2026-12-23,e17929a,lds_top,global route (own clock structure; slew repair kept through setup repair; after repair),-8.9,-51.4,7.7,0,,8094.2,49373,top_global_route.rst

@@ -522,3 +522,45 @@ The final database has 63,309 cells.
    * - Cells
      - 59,924
      - 63,309
+
+Detailed route on the own clock structure (droute7)
+---------------------------------------------------
+
+From the global route of e17929a (run record Top global routing, "Global
+route on the own clock structure"), at 12 threads, 5,686 s with a peak of
+22.9 GB. Markers after each of the eight passes::
+
+    38012  8561  4984  224  7  3  3  2
+
+The two that remain are M6 shorts at the east edge of u_partition_7 and
+u_partition_3 (x = 537.8 um), each between a signal net and the
+partition's obstruction.
+
+ECO with repair
+~~~~~~~~~~~~~~~
+
+The ECO then ran with ``eco_repairs {vt_swap design setup hold}`` at 12
+threads, reading the partition's early views as the minimum library::
+
+    ECO round 1: worst setup slack at SS -36.4 ps, 284 paths under 5.0 ps, 567 cells to swap
+    ECO round 2: worst setup slack at SS -7.7 ps, 6 paths under 5.0 ps, 0 cells to swap
+    [INFO RSZ-0038] Inserted 76 buffers in 79 nets.
+    [INFO RSZ-0051] Resized 9 instances: 7 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 28 hold buffers.
+    ECO repair: setup at SS -7.7 ps, hold at SS 13.6 ps, hold at FF 10.0 ps
+    ECO: 218 nets to route again
+    ECO: double-spacing rules taken off 394 clock nets that keep their wires
+
+Its route did not converge. Markers after each pass::
+
+    2313  1004  973  944  944  944  944  943
+
+The 943 lay along the spine between the partition rows (y = 120 to 180
+um) from the west end to the east end, 544 of them shorts, on M2 to M6,
+on offer and return nets and the new buffers' nets. The route stage fits
+the spine's nets together from scratch; the ECO's route has to fit 218
+nets into a spine already full of fixed wires. The run was stopped after
+its eighth pass, and the top's ECO went back to swaps with a route of the
+two marker nets alone (c.f. ``flow/lds_top/eco.tcl``). Repairing the spine
+with room left for an ECO, by placing the offer and return registers by
+the data flow, has not been tried.

@@ -370,3 +370,64 @@ registers west of x = 200 um and 112 east of 358 um), so a lane's offer
 travels up to about 450 um to the farthest partition's pins. The
 specification's offer budget assumed about 250 um from a register in the
 spine's centre. The detailed route was started from this database.
+
+Global route on the own clock structure, with the slew repair kept (e17929a)
+-------------------------------------------------------------------------------
+
+The top was rebuilt from its placed database of 3d901d5 (43,977 cells) with
+the clock structure and scan order of run record "Top clock structure", now
+in main, and with ``route_keep_design_repair``: the setup repair keeps the
+slew repair's buffers (``-skip_buffer_removal``), and ``repair_design`` runs
+again after the timing repairs. The tree stage ran at 7 threads, its repair
+session and the global route at 8, beside the partition's rerun.
+
+The tree stage first stopped in ``repair_design`` on ORD-2018 ("Pin is not
+ITerm or BTerm or modITerm"). The scan order destroys the 30 buffers that
+drove only scan inputs in the database, after the tree's ``insert_buffer``
+calls, and the resizer still held one of their pins. The database written
+just before the repair ran ``repair_design`` without error in a new
+session. The stage now writes ``4_1_tree.odb`` after the scan order and
+repairs in a session of its own (``cts_repair_session``, e17929a). Its tree
+part ran once in a copy of ``cts.tcl`` that wrote the same database before
+``repair_design``; the repair session ran on that database (342 s).
+
+Tree stage::
+
+    Clock: u_partition_0/clk at 376.3 ps, inside 224.4 ps, +28.7 ps from the mean of 572.0 ps at SS
+    Scan: hops between clock leaves 9996 before, 987 after; hop length 24186 um before, 40384 um after
+    Scan hold: 160 buffers at scan inputs
+    [INFO RSZ-0032] Inserted 2719 hold buffers.
+    Timing: setup_worst_slack_SS_ps    1.1
+    Timing: hold_worst_slack_SS_ps     9.4
+    Timing: hold_worst_slack_FF_ps     9.2
+    Timing: port_range_SS_ps           552.8 608.8   (mean 571.4)
+    Timing: cells                      48659
+
+The tree stage ends with 48,659 cells, against 62,069 on the stock tree of
+3d901d5, and 2,879 hold buffers in all against about 18,000.
+
+Global route (768 s)::
+
+    Total          9063190       2194745           24.22%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1353308 um
+    Timing: setup_worst_slack_SS_ps    -122.9   (before repair)
+    [INFO RSZ-0038] Inserted 280 buffers in 264 nets.
+    [INFO RSZ-0040] Inserted 136 buffers.
+    [INFO RSZ-0051] Resized 862 instances: 327 up, 0 up match, 0 down, 535 VT
+    [INFO RSZ-0032] Inserted 288 hold buffers.
+    [INFO RSZ-0038] Inserted 10 buffers in 10 nets.
+    Timing: setup_worst_slack_SS_ps    -8.9
+    Timing: setup_tns_SS_ps            -51.4
+    Timing: hold_worst_slack_SS_ps     10.0
+    Timing: hold_worst_slack_FF_ps     7.7
+    Timing: port_range_SS_ps           579.1 628.3   (mean 602.0)
+    Timing: port_range_FF_ps           355.0 391.2   (mean 371.3)
+    Timing: cells                      49373
+
+No overflow after 3 passes. The setup repair removed no buffer, and the
+electrical report after the stage lists no pin over its slew or
+capacitance limit, against 140 partition inputs over 80 ps on 3d901d5.
+The worst setup path is the ``test_mode`` port into u_partition_3 under
+the test port's ``set_max_delay``. The port registers lie 22.9 ps before
+and 26.3 ps after their mean at SS, and 16.3 ps before and 19.9 ps after
+it at FF. The detailed route was started from this database at 12 threads.

@@ -109,45 +109,38 @@ Closed:
 
 Open:
 
-- Top timing. Setup at SS is -21.6 ps on 25 endpoints of the offer paths
-  into the far partitions, hold -11.6 ps at SS from the far request inputs
-  and -26.8 ps at FF on scan hops. The offer registers stand at their own
-  port's end (112 of the 224 address registers in each end), so a lane's
-  offer travels up to about 450 um to the farthest partition, where the
-  specification's offer budget assumed about 250 um from the spine's
-  centre. Placing them by the data flow has not been tried.
-- Slew at partition inputs. 140 partition pins are over the 80 ps that the
-  views are written for, up to 653 ps, because the global route's setup
-  repair took out 265 of the buffers that its slew repair had put in
-  (`RSZ-0059`), and no slew repair followed. Where the slew is over the
-  limit, the top's view is up to 58 ps kinder than flat timing. The next
-  run needs `repair_design` after each timing repair, or timing repair
-  without buffer removal.
-- Early arcs in the top's flow. The top's flow stages and its sign-off
-  configuration read the partition's late views alone, whose arcs are up
-  to 17.8 ps later than the early views' at SS, so the top's own hold at
-  the partition's outputs is kind by about that much until they read the
-  early views as the minimum library.
+- Top timing. See the table for this build's figures. The worst setup
+  paths are the `test_mode` port into the partitions under the flow's
+  maximum delay and the offer paths into the far partitions. The offer
+  registers stand at their own port's end, so a lane's offer travels up to
+  about 450 um to the farthest partition, where the specification's offer
+  budget assumed about 250 um from the spine's centre. Placing them by the
+  data flow has not been tried.
+- The ECO with repair. The ECO stage can now insert cells and route them
+  on the partition (run record "Routed ECO with repair"), but on the top a
+  repair of 76 slew buffers, 28 hold buffers and 9 resized cells meant
+  routing 218 nets again through the full spine, and its route stood at
+  943 markers after eight passes (run record Top detailed routing, "ECO
+  with repair"). The top's ECO swaps cells to SLVT and routes only the
+  detailed route's last marker nets.
 - `test_mode` reaches the partitions as `test_mode & (test_scan_enable |
-  granted)`, so its fall reaches them without a synchroniser. The flow's
-  maximum delay on it reads -6.0 ps at SS into u_partition_0 in the top's
-  view, and flat timing in bist reads -104.3 ps on those pins. Passing the
-  synchronised `test_mode` instead would remove the path; the RTL is
-  frozen and has not been changed.
-- The top's clock tree. It is the stock builder with balancing steps
-  after it, and the tree stage's hold repair adds thousands of buffers on
-  scan hops between clock leaves (62,069 cells after the tree from 43,977
-  placed). A tree built as a structure by script, with the scan chains
-  ordered along it, is on the branch top-tree (7ffca4c, 0fbc5a3): scan hops
-  between leaves fall from 10,050 to 982, and the worst scan hops keep 50
-  to 60 ps of common clock path. It has not been through a global route in
-  main. Clock slew at TT is 62.5 ps at 3 pins against 60.
-- The ECO cannot repair and route on the routed top: after a repair, its
-  second detailed route met about 1,200 M1 and M2 spacing markers that the
-  route stage never had, and stopped on DRT-1231. It swaps cells to SLVT
-  and routes nothing. The cause is being traced on the partition.
-- Placement at the die's ends: the cells crowd beside the spine's ends,
-  where the port columns, reorder buffers and retry storage stand.
+  granted)`, so its fall reaches them without a synchroniser, under the
+  flow's maximum delay. Passing the synchronised `test_mode` instead would
+  remove the path; the RTL is frozen and has not been changed.
+- Early arcs in sign-off. The top's ECO reads the partition's early views
+  as the minimum library, but its other flow stages and its sign-off
+  configuration read the late views alone, whose arcs are up to 17.8 ps
+  later than the early views' at SS, so the top's own hold at the
+  partition's outputs reads kind by up to that much there. Flat timing
+  reads the partition's netlist and is the judge across the boundary.
+- Placement at the die's ends. In the placed top the west 20 um hold the
+  near port's queue (309 of its 311 um2) and half its reorder buffer, and
+  the east 20 um the far port's queue (509 of 622 um2) and half its
+  reorder buffer, beside the port registers. The spine's middle is nearly
+  empty. The queues belong at their ports; the reorder buffers and the
+  offer registers could follow the data flow toward the partitions.
+- Release 1.0 has not been made: `make signoff` from a clean checkout and
+  `signoff run --release` need the top to pass first.
 - Unchanged: the partition's cell count above the plan (33,382 at
   synthesis); the FP32 adder's unreachable underflow branch; mutants that
   only keep a clock gate open, which sign-off's bench cannot observe and
