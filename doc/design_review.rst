@@ -224,9 +224,9 @@ named.
      - Restored.
      - Sign-off timing in every mode at both corners.
      - Run. The partition passes at SS and FF (setup +9.7 ps, hold +6.4 ps,
-       2c00013). The top fails: setup -3.0 ps and hold -22.2 ps at SS,
-       hold -17.8 ps at FF (ad88e36, run record Sign-off of the routed top),
-       each on a row of ``signoff/pending``
+       e17929a). The top fails: setup -7.7 ps at SS, hold -12.7 ps at SS
+       and -10.9 ps at FF (build of 8a7845b, run record Sign-off of the
+       routed top), each on a row of ``signoff/pending``
    * - R13. The far unit saw the release late
      - The link's retiming register delayed the far release, so the far unit
        saw it one cycle after the near unit.

@@ -81,3 +81,7 @@ top_cts_structure,2026-12-23,d265de0,lds_top,cts (own clock structure and scan o
 top_grt_structure,2026-12-23,d265de0,lds_top,global route (own clock structure and scan order; after repair),-6.2,-18.4,10.0,0,,8214.5,50837,top_clock_structure.rst
 top_cts7,2026-12-23,e17929a,lds_top,cts (own clock structure and scan order; repair in its own session; 3d901d5's placement),1.1,0,9.2,,,7999.0,48659,top_global_route.rst
 top_grt12,2026-12-23,e17929a,lds_top,global route (own clock structure; slew repair kept through setup repair; after repair),-8.9,-51.4,7.7,0,,8094.2,49373,top_global_route.rst
+top_droute7,2026-12-23,e17929a,lds_top,detailed route (own clock structure; 95 min at 12 threads),,,,0,2,,,top_detail_route.rst
+top_eco_repair1,2026-12-23,0d392a1,lds_top,ECO with repair (567 swaps; 76 slew and 28 hold buffers; route stopped at 943 markers; not kept),-7.7,,10.0,,943,,,top_detail_route.rst
+top_final3,2026-12-23,8a7845b,lds_top,final (ECO swaps only: 567 cells to SLVT; route of e17929a),-7.7,-26.2,5.8,0,2,8094.2,49373,top_signoff.rst
+top_signoff3,2026-12-23,8a7845b,lds_top,signoff run --only (slack clocks electrical parasitics corners routing placement ir power goals),-7.7,-26.2,-12.7,,2,8094.2,49373,top_signoff.rst

@@ -561,6 +561,11 @@ on offer and return nets and the new buffers' nets. The route stage fits
 the spine's nets together from scratch; the ECO's route has to fit 218
 nets into a spine already full of fixed wires. The run was stopped after
 its eighth pass, and the top's ECO went back to swaps with a route of the
-two marker nets alone (c.f. ``flow/lds_top/eco.tcl``). Repairing the spine
-with room left for an ECO, by placing the offer and return registers by
-the data flow, has not been tried.
+two marker nets alone. That route stopped first on DRT-1231 at
+``u_near_port.u_offer_loop.g_slot[1].slot_q[26]_reg/SE``, took that pin's
+net as well, and stood at 77, 29, 20, 19, 17, 17 and 17 markers after seven passes. It
+was stopped at 13:28 so that the session could end with a final database,
+and the ECO now swaps and routes nothing, which leaves the route's two M6
+shorts in the final database. Leaving room in the spine for an ECO, by
+placing the offer and return registers by the data flow, has not been
+tried.

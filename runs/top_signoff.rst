@@ -163,3 +163,68 @@ The setup miss is larger because the top now sees the partition's input
 checks with their derates and at 80 ps of slew (run record Flat timing
 against the top's view). The slew items list the partition inputs that the
 global route's setup repair left over the views' 80 ps.
+
+Sign-off subset on the own clock structure (build of 8a7845b)
+-------------------------------------------------------------
+
+The top of e17929a's route (run record Top detailed routing, droute7) took
+the ECO of 8a7845b, 567 swaps to SLVT and no route, then its final stage
+(49,373 cells). Its final report reads setup -7.7 ps at SS (TNS -26.2 ps)
+and hold +4.9 ps at SS and +5.8 ps at FF. A full sign-off run was not
+made in this session. The checks that decide timing, slew, routing and
+power ran with ``signoff run signoff/lds_top.toml -j 6 --only
+slack,clocks,electrical,parasitics,corners,routing,placement,ir,power,goals
+--out build/signoff-runs/top_final7``::
+
+    PASS  placement    4 of 4 items passed, 35 s
+    OPEN  electrical   10 of 19 items passed, 258 s
+    PASS  parasitics   3 of 3 items passed, 259 s
+    OPEN  slack        34 of 45 items passed, 260 s
+    PASS  corners      14 of 14 items passed, 260 s
+    PASS  power        4 of 4 items passed, 426 s
+    FAIL  routing      5 of 6 items passed, 837 s
+    PASS  ir           2 of 2 items passed, 854 s
+
+    fail setup/func/SS: -0.007714 ns, offer_addr[103]_reg/QN to u_partition_3/offer_addr[103]; 6 of 30374 endpoints miss
+    fail hold/func/SS: -0.0127 ns, near_req_addr[14] to u_near_port.u_queue.entry_data[20]_reg/D; 15 of 30354 endpoints miss
+    fail hold/func/TT: -0.008137 ns, near_req_addr[14] to u_near_port.u_queue.entry_data[20]_reg/D; 10 of 30354 endpoints miss
+    fail hold/func/FF: -0.010872 ns, near_req_data[254] to u_near_port.u_queue.entry_data[798]_reg/D; 75 of 30354 endpoints miss
+    fail slew/func/SS: 59 pins over; worst wire37740/A 0.4007 ns (at most 0.32)
+    fail rules/Short/M6: 2: _00820_ and inst:u_partition_3 at 537.779 185.104 um, _15848_ and inst:u_partition_7 at 537.746 128.976 um
+
+Against the build of 3d901d5, setup at SS went from -21.6 to -7.7 ps (25
+to 6 endpoints), hold at FF from -26.8 ps on 144 scan hops to -10.9 ps on
+75 request inputs, and slew from 179 pins over at SS to 59. The hold
+misses are now all at the request inputs into the port queues, where the
+flow's own report reads +4.9 ps at SS: the flow times the inputs from the
+mean clock arrival, and the misses are at queue registers whose clock
+arrives late. IR reads 0.68% on VDD and 0.70% on VSS at 144 mW. The
+clocks check then ended open on one item, clock slew at TT::
+
+    OPEN  clocks       21 of 24 items passed, 1274 s
+    fail slew/func/TT: 81.13 ps (at most 60), u_return_merge.g_lane[3].u_clock_gate.enable_reg/CLK; 18 of 11640 pins over
+    ERROR goals        1 of 3 items passed, 0 s
+
+The 18 pins are the return merge's gate enable registers, behind the
+buffers that the tree script adds for registers more than 80 um from their
+leaf driver; the port registers' arrival passes. The goals check errs
+because the subset ran no bench, so the lane rates were not measured; the
+die area goal passes.
+
+Flat timing on the same build (``make flat-timing``, 4 threads)::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  boundary setup  boundary hold  port clock off  port limit  view kinder  view harsher  view kinder  view harsher  verdict
+    func   SS            1.1        0.0      -4.8      -4.8             1.1           50.6            39.1        30.0         -5.7          17.4         -3.3           3.9  fail
+    shift  SS          484.1        0.0      26.4       0.0          9021.9           50.6            36.4        30.0        -17.5         347.6          0.9           5.2  fail
+    bist   SS          -62.1     -938.5      -4.8      -4.8           -62.1           50.6            39.1        30.0        111.5          17.4         -3.3           3.9  fail
+    func   FF          235.9        0.0      -0.6      -0.6           300.4            9.8            32.6        30.0          1.7          11.5         -0.2           5.0  fail
+    bist   FF          235.9        0.0      -0.6      -0.6           300.4            9.8            32.6        30.0         94.1           9.4         -0.2           5.0  fail
+
+Through the boundary, func setup at SS now meets (+1.1 ps, against -45.4 ps
+on 3d901d5), and the top's own view agrees with flat timing within 5.7 ps
+on setup and 3.3 ps on hold on the 20 worst partition pins of each side,
+the view being the harsher. Flat timing fails on hold inside the top
+(-4.8 ps at SS), on the port registers' clock (39.1 ps from the mean at
+SS, against 30), and in bist on ``test_mode`` into the partitions (-62.1
+ps, where the view is 111.5 ps kinder, for the reason listed in the
+README).

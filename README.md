@@ -22,22 +22,23 @@ Status
 ------
 
 The design is not signed off. `lds_partition` signs off (SIGNOFF PASS).
-`lds_top` is routed and has its GDS, SPEF and netlist from make, but its
-sign-off run leaves timing, slew and clock slew open, each listed with its figure in
-`signoff/pending`. The RTL is frozen at f9f5299. The README's figures come
-from the commits named in the table; its text is at the commit that last
-changes it.
+`lds_top` is routed and has its GDS, SPEF and netlist from make. On the
+build of 8a7845b its timing, slew, routing and clock checks are open, each
+listed with its figure in `signoff/pending`. A full sign-off run of the top
+was not made on this build. The RTL is frozen at f9f5299. The README's
+figures come from the commits named in the table. Rows that name the build
+of 3d901d5 were not run again on this build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3`, 7a07551 (recorded at 2c00013) |
-| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, DRC and LVS are clean and failed only on pending rows that no longer matched (removed since); open: slack, electrical, clocks and record | `signoff run signoff/lds_top.toml -j 6`, 4be7d40 (build of 3d901d5) |
-| Setup and hold, `lds_partition`, every mode at SS and FF | no negative slack | setup +9.7 ps, hold +6.4 ps | partition sign-off, 7a07551 |
-| Setup, `lds_top`, func and bist at SS | no negative slack | -21.6 ps on 25 endpoints (offer address into u_partition_0), after 649 swaps to SLVT | top sign-off, 4be7d40 (build of 3d901d5) |
-| Hold, `lds_top`, every mode | no negative slack | -11.6 ps at SS and -9.5 ps at TT (far request inputs), -26.8 ps at FF (scan hops) | top sign-off, 4be7d40 (build of 3d901d5) |
-| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | fails: func setup -45.4 ps at SS through the boundary (-98.9 ps before the views were mended), bist -104.3 ps (`test_mode`), hold -25.2 ps at SS and -26.8 ps at FF inside the top, port registers 45.4 ps from the mean, the view up to 58.4 ps kind on pins over their slew limit | `make flat-timing`, 4be7d40 (build of 3d901d5); run record Flat timing against the top's view |
-| Near port budget | 410 ps outside | timed by the top's SDC in func and bist; its paths lie inside the slack above | top sign-off, 4be7d40 (build of 3d901d5) |
-| Far port budget | 590 ps outside | timed by the top's SDC; hold -11.6 ps at SS from `far_req_addr` | top sign-off, 4be7d40 (build of 3d901d5) |
+| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 4 --record`, e17929a (same final database as 7a07551) |
+| Sign-off, `lds_top` | SIGNOFF PASS | not run in full on this build. `signoff run --only` slack, clocks, electrical, parasitics, corners, routing, placement, ir, power and goals: see the rows below; the last full run (build of 3d901d5, 4be7d40) passed 24 checks | `signoff run signoff/lds_top.toml --only ... -j 6`, build of 8a7845b |
+| Setup and hold, `lds_partition`, every mode at SS and FF | no negative slack | setup +9.7 ps, hold +6.4 ps | partition sign-off, e17929a |
+| Setup, `lds_top`, func and bist at SS | no negative slack | -7.7 ps on 6 endpoints (TNS -26.2 ps; offer address into u_partition_3 and 7), after 567 swaps to SLVT | top sign-off subset, build of 8a7845b |
+| Hold, `lds_top`, every mode | no negative slack | -12.7 ps at SS (15 endpoints), -8.1 ps at TT, -10.9 ps at FF (75 endpoints), all from the near and far request inputs into their queues | top sign-off subset, build of 8a7845b |
+| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | fails: func setup +1.1 ps at SS (through the boundary), hold -4.8 ps at SS and -0.6 ps at FF; bist setup -62.1 ps (`test_mode`); port registers 39.1 ps from the mean at SS; the top's view within 5.7 ps of flat timing in func (setup) and 3.3 ps (hold), 111.5 ps kinder in bist | `make flat-timing`, build of 8a7845b; run record Sign-off of the routed top |
+| Near port budget | 410 ps outside | timed by the top's SDC in func and bist; hold -12.7 ps at SS from `near_req_addr` into the near queue | top sign-off subset, build of 8a7845b |
+| Far port budget | 590 ps outside | timed by the top's SDC; hold at the request inputs is in the hold row above | top sign-off subset, build of 8a7845b |
 | Register port budget | 4 ns of 10 ns | `reg_clk` paths meet: setup +5,053.9 ps and hold +25.2 ps at SS | final stage's reports (flow mode), build of 3d901d5 |
 | Load latency | at most 8 cycles | 7 at both ports | bench `test=latency`, 2c568ce |
 | Barrier release | at most 4 cycles after the last arrival | 4, every release checked against the bench's model | bench, every run, cfb8129 |
@@ -46,14 +47,14 @@ changes it.
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, f9f5299 |
 | Bench, coverage | every run passes; 90% of lines and branches | 16 of 16 at the top; `lds_top` 99.5% and 99.1%, `lds_partition` 99.2% and 98.7% | top sign-off, 4be7d40 (build of 3d901d5); `make coverage`, f9f5299 and fadff80 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | `lds_top` 29 of 30 (2 more proved equivalent) and 18 of 20; `lds_partition` 30 of 30 (4 more proved equivalent) and 16 of 20 | top sign-off, 4be7d40 (build of 3d901d5); partition `signoff run --only mutants`, cfb8129 |
-| SLVT share | at most 28% of the cells | partition 6.0%, top 5.7%, whole design 6.0% | `make design-figures`, 4be7d40 (build of 3d901d5) |
+| SLVT share | at most 28% of the cells | partition 6.0%, top 7.3%, whole design 6.2% | `make design-figures`, build of 8a7845b |
 | Partition start utilization | 46% | 45.8% | `make design-figures`, 6cfaa82 |
 | Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 0.783% on VDD (u_partition_3) and 0.924% on VSS (top), at 274.7 mW with every driven net of both levels traced from the workload | `make flat-ir` with 4696fd6's scripts on the build of 3d901d5; run record Flat IR, fifth run |
-| Top IR in sign-off | 1.8% a rail | 0.68% on VDD and 0.66% on VSS; power 145.4 mW | top sign-off, 4be7d40 (build of 3d901d5) |
+| Top IR in sign-off | 1.8% a rail | 0.68% on VDD and 0.70% on VSS; power 144 mW | top sign-off subset, build of 8a7845b |
 | Cells at synthesis | partition about 25,000, top 32,000 at most | partition 33,382, top 32,319 | flow synthesis, 914f8a6 and f9f5299 |
-| Cells as placed and final | none | partition 39,146 (final); top 43,977 placed, 63,309 final | place and final, 7a07551 and 4be7d40 (build of 3d901d5) |
+| Cells as placed and final | none | partition 39,146 (final); top 43,977 placed, 48,659 after the tree, 49,373 final | place and final, 7a07551, build of 8a7845b |
 | Outline | partition 15,700 um2, top 176,000 um2 | 124.848 x 125.280 um (15,641 um2), 558.144 x 315.090 um (175,865 um2) | floorplan, 94a57db; goals in top sign-off |
-| Detailed route, `lds_top` | no marker | none after 8 passes (31 before the grid's M7 straps ran over the partitions) | route, 3d901d5; run record Top detailed routing |
+| Detailed route, `lds_top` | no marker | 2 M6 shorts at the east edges of u_partition_3 and 7 after 8 passes; the ECO's routes of them did not converge | route of e17929a; run record Top detailed routing |
 | Scan chains on the final netlists | at most 1,000 flops; no SRAM access in shift | 48 chains at the top, 4 in the partition, shifting through the final netlists; no SRAM access in shift | `make scan-shift`, 4be7d40 (build of 3d901d5) |
 | Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, 4be7d40 (build of 3d901d5) and 7a07551 |
 | Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing at the ports | 36 files in the manifest, with a late and an early Liberty a corner for each level; input setup and hold within 0.1 ps, late arcs within 1.2 ps and early arcs within 1.1 ps of the top's own timing at SS, TT and FF (early arcs +29.4 ps at SS with the late view alone) | `make handoff`, `make handoff-check`, build of 3d901d5; run record Early timing views |
@@ -62,6 +63,24 @@ What is closed and what is open
 -------------------------------
 
 Closed:
+
+- The top's clock tree is a structure built by script: a trunk, a
+  partition branch and register taps, with the scan chains ordered along
+  it. The tree stage ends with 48,659 cells against 62,069 on the stock
+  tree, and 2,879 hold buffers against about 18,000 (run records Top clock
+  structure and Top global routing). The port registers lie within 30 ps
+  of their mean at global route.
+- Slew at partition inputs. The global route keeps the slew repair's
+  buffers through its setup repair and repairs slew again after it, and no
+  pin is over its limit after the stage, against 140 partition inputs over
+  80 ps before (e17929a). After detailed routing, sign-off finds 59 pins
+  over at SS on long offer and return nets, which the ECO could not route
+  a repair for (open, below).
+- The ECO stage can insert and route cells: the clock tree's double-spacing
+  rule is taken off the kept clock nets while it routes, and the unchanged
+  cells are locked while new ones are legalized. On the partition a repair
+  of 283 swaps and 112 hold buffers routes to no marker (run record "Routed
+  ECO with repair"). On the top it does not yet converge, as listed below.
 
 - `lds_partition` signs off: SIGNOFF PASS in a full run, with its figures
   in `runs/signoff.csv` (2c00013, and again on a rebuild at 7a07551).
@@ -104,8 +123,6 @@ Closed:
   levels' final netlists, with every driven net of both levels set from the
   trace (475a114), and the flat IR table gives each placement and rail with
   its worst cell and the partition's and the top's share (23ec446).
-- The top's detailed route ends with no marker, and its routing and LVS
-  checks pass in sign-off.
 
 Open:
 
@@ -123,6 +140,11 @@ Open:
   943 markers after eight passes (run record Top detailed routing, "ECO
   with repair"). The top's ECO swaps cells to SLVT and routes only the
   detailed route's last marker nets.
+- Routing and clock slew. The detailed route leaves 2 M6 shorts at the
+  east edges of u_partition_3 and u_partition_7, and clock slew at TT is
+  81.1 ps against 60 at 18 of the return merge's gate enable registers,
+  behind the buffers that the tree script adds for far registers (run
+  record Sign-off of the routed top, "Sign-off subset").
 - `test_mode` reaches the partitions as `test_mode & (test_scan_enable |
   granted)`, so its fall reaches them without a synchroniser, under the
   flow's maximum delay. Passing the synchronised `test_mode` instead would
@@ -165,7 +187,7 @@ what it does not, and each is seen to fail on a damaged input in
 | Memory BIST on a netlist: a good memory passes, five planted SRAM faults are found | `make bist-netlist LEVEL=x` | a partition netlist blind to one SRAM bit |
 | SLVT share, at most 28% of the cells | `make design-figures` | a partition at 29% SLVT |
 | Partition start utilization, 46% | `make design-figures` | a floorplan with a quarter of the cells removed |
-| Flat timing through both levels, every mode at SS and FF, the port registers' clock within 30 ps of the mean, and the top's own view no more than 5 ps kinder than flat timing on the 20 worst partition pins of each side | `make flat-timing` | a cell without a view, a net without parasitics, a missing netlist, a netlist without a tree, a late port register clock, a partition view with every setup 100 ps smaller |
+| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | fails: func setup +1.1 ps at SS (through the boundary), hold -4.8 ps at SS and -0.6 ps at FF; bist setup -62.1 ps (`test_mode`); port registers 39.1 ps from the mean at SS; the top's view within 5.7 ps of flat timing in func (setup) and 3.3 ps (hold), 111.5 ps kinder in bist | `make flat-timing`, build of 8a7845b; run record Sign-off of the routed top |
 | Flat IR drop of the eight partition placements from the bumps, 3% a rail at 1.25 times the peak workload | `make flat-ir` | one bump a rail |
 | The top's late and early Liberty against its own timing at every port, every mode at SS, TT and FF, within 5 ps, and the early view equal to the late one but for its clock to output values | `make handoff-check` | views with every setup 30 ps smaller, an early view with every clock to output arc 20 ps later, an early view with one hold check unlike the late view's (`make handoff-check-bad`) |
 
