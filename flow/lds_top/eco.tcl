@@ -5,7 +5,7 @@
 # cells), the stage's route had to take 218 nets through the spine again,
 # and stood at 943 markers after eight passes; with the swaps alone, the
 # route of the two nets that the detailed route's last markers name (and a
-# third after DRT-1231) stood at 17 markers after four passes (run record
+# third after DRT-1231) stood at 17 markers after seven passes (run record
 # Top detailed routing, "ECO with repair").
 set eco_repairs {vt_swap}
 
