@@ -215,7 +215,7 @@ partition's flow to its placed views with the damaged inputs of the flow
 checks, the scan shift and netlist BIST on the placed partition with their
 damaged inputs, the top's synthesis, the floorplan check with its damaged
 copy, `signoff run --early` on each level, and the four-state simulation.
-`.ci/run` installs what it needs and calls it. On a clean clone of 1f4a3a8 with an empty HOME it passed in 16 minutes 26 seconds on 15 cores beside other runs.
+`.ci/run` installs what it needs and calls it. On a clean clone of efb5d61 with an empty HOME it passed in about 16 minutes on 15 cores beside other runs.
 
 | Command | What it does |
 |---|---|
