@@ -20,6 +20,14 @@ set macro_clock_window 15
 # the top reads hold inside a block 4 to 6 ps worse than the block alone
 set hold_margin 10
 
+# Read the constraints before the parasitics in the tree's repair, the global
+# route, the ECO and the final stage, as the partition was closed and signed
+# off: its port delays count from the register chosen on unloaded clock nets.
+# The top reads them after, since that choice left its request inputs 17.6 ps
+# short of hold in sign-off. The partition's hold at its ports passed sign-off
+# with the old choice (+6.4 ps at SS); its rebuild in the new order is open.
+set constraints_before_parasitics 1
+
 # Leave the test controls out of the port registers' skew, because the
 # functional mode holds them constant
 set held_ports {test_mode test_scan_enable test_scan_in*}

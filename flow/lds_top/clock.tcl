@@ -21,8 +21,12 @@ set clock_branch_buffer BUFx24_ASAP7_75t_L
 # each tap: their trees take a level or two more than the smaller groups'
 set clock_tier_group 64
 
-# Give registers more than 80 um from their leaf driver a buffer of their own
-set clock_wire_limit 80
+# Give registers more than 40 um from their leaf driver a buffer of their
+# own, the sink clusters' diameter. At 80 um, the return merge's gate enable
+# registers, 56 to 78 um from a BUFx12 leaf driver, saw 81.1 ps of clock slew
+# at TT against 60 (build of 8a7845b); 25 registers on 10 leaf nets lay
+# beyond 40 um on that build's tree.
+set clock_wire_limit 40
 
 # Cluster the sinks by 20 within 40 um. The builder's defaults spread the
 # registers' arrivals from 464 to 622 ps at SS, these from 478 to 639 with

@@ -15,3 +15,13 @@ set route_allow_congestion 1
 # record Flat timing against the top's view). Keep those buffers, and repair
 # slew and capacitance once more after the timing repairs.
 set route_keep_design_repair 1
+
+# Repair slew and capacitance to 20% inside their limits. On the global
+# route of e17929a every pin met its limit, and after detailed routing
+# sign-off found 59 over at SS: partition inputs 12 to 22% above their
+# global route estimate (up to 88.3 ps against 80) and long scan-out, port
+# and placement-buffer nets 36 to 90% above (wire37740/A 279.7 ps at global
+# route, 400.7 ps in sign-off). Twenty per cent covers the partition inputs;
+# the long nets' gap is larger and stays to be traced.
+set route_slew_margin 20
+set route_cap_margin 20

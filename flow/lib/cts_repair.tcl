@@ -1,9 +1,18 @@
 # Clock tree repair
 
-# Time with the built tree. The port delays then count from the mean arrival.
+# Time with the built tree. The port delays then count from the mean arrival,
+# at the register whose clock arrives nearest to it when the constraints are
+# read; read them after the parasitics, unless the level keeps the old order
+# (constraints_before_parasitics), so that the register is chosen on loaded
+# clock nets.
 set ::clock_tree_built 1
-read_constraints $constraints/$main_mode.sdc
-estimate_parasitics -placement
+if {[info exists constraints_before_parasitics] && $constraints_before_parasitics} {
+  read_constraints $constraints/$main_mode.sdc
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -placement
+  read_constraints $constraints/$main_mode.sdc
+}
 report_corners 4_cts_built
 
 # Repair setup, then hold with the margin left for the top

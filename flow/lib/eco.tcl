@@ -34,11 +34,19 @@ foreach macro $macro_cells {
 read_db $build/5_2_route.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
-read_constraints $constraints/$main_mode.sdc
+set constraints_first [expr {[info exists constraints_before_parasitics] && $constraints_before_parasitics}]
+if {$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
+}
 
-# Read the routed level's extraction into each corner
+# Read the routed level's extraction into each corner, and then the
+# constraints, so that the port delays' reference register is chosen on the
+# extraction, as sign-off chooses it
 foreach corner {SS FF} {
   read_spef -corner $corner $build/5_3_eco_before.spef
+}
+if {!$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer

@@ -8,13 +8,18 @@ source flow/$level/clock.tcl
 read_corner_views
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
-read_constraints $constraints/$main_mode.sdc
+set constraints_first [expr {[info exists constraints_before_parasitics] && $constraints_before_parasitics}]
+if {$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
+}
 
 # Check the layout
 check_placement -verbose
 check_macros
 check_supplies
-check_constraints $main_mode
+if {$constraints_first} {
+  check_constraints $main_mode
+}
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches from the database
@@ -28,6 +33,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
+}
+
+# The constraints after the extraction, so that the port delays' reference
+# register is chosen on it, as sign-off chooses it
+if {!$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
+  check_constraints $main_mode
 }
 
 # Report

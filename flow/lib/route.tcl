@@ -20,7 +20,16 @@ read_corner_views
 read_db $build/4_cts.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 set ::clock_tree_built 1
-read_constraints $constraints/$main_mode.sdc
+# The port delays count from the register whose clock arrives nearest to the
+# mean when the constraints are read. Read unloaded, the top's clock nets put
+# that register 17.6 ps later than sign-off's choice on the extraction, and
+# hold at the request inputs read +4.9 ps where sign-off read -12.7 ps (run
+# record Top global routing, "The reference register"). Read them after the
+# global route's parasitics, unless the level keeps the old order.
+set constraints_first [expr {[info exists constraints_before_parasitics] && $constraints_before_parasitics}]
+if {$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -54,10 +63,21 @@ if {[info exists route_cover_layer]} {
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags \
   -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {!$constraints_first} {
+  read_constraints $constraints/$main_mode.sdc
+}
 report_corners 5_1_grt_before
 
-# Repair with the global route's parasitics
-repair_design
+# Repair with the global route's parasitics, with the level's margins on
+# slew and capacitance where it sets them
+set design_margins {}
+if {[info exists route_slew_margin]} {
+  lappend design_margins -slew_margin $route_slew_margin
+}
+if {[info exists route_cap_margin]} {
+  lappend design_margins -cap_margin $route_cap_margin
+}
+repair_design {*}$design_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_flags -congestion_report_file $build/reports/5_1_congestion_design.rpt
@@ -71,7 +91,7 @@ if {[info exists route_keep_design_repair] && $route_keep_design_repair} {
 repair_timing -setup -repair_tns 100 {*}$setup_flags -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 if {[info exists route_keep_design_repair] && $route_keep_design_repair} {
-  repair_design -verbose
+  repair_design {*}$design_margins -verbose
 }
 global_route -start_incremental
 detailed_placement
