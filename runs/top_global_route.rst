@@ -431,3 +431,122 @@ The worst setup path is the ``test_mode`` port into u_partition_3 under
 the test port's ``set_max_delay``. The port registers lie 22.9 ps before
 and 26.3 ps after their mean at SS, and 16.3 ps before and 19.9 ps after
 it at FF. The detailed route was started from this database at 12 threads.
+
+The reference register
+----------------------
+
+The sign-off subset of the build of 8a7845b read hold -12.7 ps at SS from
+``near_req_addr[14]`` into ``u_near_port.u_queue.entry_data[20]_reg``, where
+the flow's final report read +4.9 ps on the same path. The two reports
+differ only in the launch: the input delay counts from the register that
+``at_mean_arrival`` chose when the constraints were read. Sign-off read
+``u_far_port.u_reorder_buffer.entry_data[269]_reg/CLK`` at 552.3 ps (early,
+SS), the flow ``u_near_port.allocate_tag[0]_reg/CLK`` at 569.9 ps: 17.6 ps
+apart, the difference between the two slacks. Sign-off's registers' mean at
+SS is 592.6 ps, as the flow's clock report gives.
+
+Cause: the global route, the ECO and the final stage read the constraints
+right after the database, before any parasitics (the tree's repair before
+its placement estimate), so the register nearest the mean was chosen on
+clock nets with no wire load. Sign-off reads the extraction first. A probe
+(scratch script, 4 threads) timed the global route database of e17929a with
+its own parasitics and the constraints read after them: hold at SS fell
+from the stage's +10.0 ps to +0.7 ps, so the hold repair had worked to a
+reference about 9 ps late.
+
+Fix (62af262): ``flow/lib/cts_repair.tcl``, ``route.tcl``,
+``eco.tcl`` and ``final.tcl`` read the constraints after the placement
+estimate, the global route's parasitics and the extraction. The partition
+keeps the old order (``constraints_before_parasitics`` in its clock
+settings), because it was closed and signed off with it and its views feed
+the top; its rebuild in the new order is open.
+
+The same probe read the slews of sign-off's worst pins at global route.
+The detailed route's extraction reads them much higher:
+
+.. list-table:: Slew at SS, global route estimate and sign-off (build of 8a7845b)
+   :header-rows: 1
+
+   * - Pin
+     - Global route (ps)
+     - Sign-off (ps)
+     - Limit (ps)
+   * - ``wire37740/A`` (scan-out chain)
+     - 279.7
+     - 400.7
+     - 320
+   * - ``place34400/A``
+     - 258.7
+     - 386.5
+     - 320
+   * - ``output36454/A``
+     - 186.0
+     - 353.8
+     - 320
+   * - ``_42010_/A1``
+     - 258.3
+     - 350.6
+     - 320
+   * - ``u_partition_6/offer_data[104]``
+     - 78.7
+     - 88.3
+     - 80
+   * - ``u_partition_1/offer_data[47]``
+     - 71.8
+     - 87.9
+     - 80
+
+The top's global route now repairs slew and capacitance 20% inside their
+limits (``route_slew_margin``, ``route_cap_margin``), which covers the
+partition inputs (12 to 22% above their estimate); the long nets' gap, 36
+to 90%, is not explained yet.
+
+Run on the corrected reference (``make build/lds_top/5_1_grt.odb
+LEVEL=lds_top THREADS=8`` from the placement of 3d901d5, beside the
+partition's rebuild at 8 threads). The tree stage also gives registers
+more than 40 um from their leaf driver a buffer of their own (record Top
+clock structure): 11 such buffers against 2.
+
+Tree stage (167 s, repair session 381 s)::
+
+    Clock: 11 buffers for registers far from their leaf driver
+    Clock: u_partition_0/clk at 376.3 ps, inside 224.4 ps, +28.9 ps from the mean of 571.8 ps at SS
+    Scan hold: 164 buffers at scan inputs
+    [INFO RSZ-0032] Inserted 3392 hold buffers.
+    Timing: setup_worst_slack_SS_ps    1.6
+    Timing: hold_worst_slack_SS_ps     8.6
+    Timing: hold_worst_slack_FF_ps     9.3
+    Timing: port_range_SS_ps           552.8 595.0   (mean 571.2)
+    Timing: cells                      49346
+
+The tree stage now adds 3,556 hold buffers against 2,879: the repair sees
+the request inputs' hold against the register that sign-off chooses.
+
+Global route (1,391 s, beside the partition's route)::
+
+    Total          9063239       2192683           24.19%             0 /  0 /  0
+    Timing: setup_worst_slack_SS_ps    -98.9   (before repair)
+    Timing: hold_worst_slack_SS_ps     -21.2   (before repair)
+    [INFO RSZ-0034] Found 862 slew violations.
+    [INFO RSZ-0038] Inserted 1052 buffers in 862 nets.
+    [INFO RSZ-0040] Inserted 143 buffers.
+    [INFO RSZ-0051] Resized 888 instances: 351 up, 0 up match, 0 down, 537 VT
+    [INFO RSZ-0032] Inserted 491 hold buffers.
+    [INFO RSZ-0038] Inserted 36 buffers in 32 nets.
+    Timing: setup_worst_slack_SS_ps    -15.2
+    Timing: setup_tns_SS_ps            -43.1
+    Timing: hold_worst_slack_SS_ps     10.3
+    Timing: hold_worst_slack_FF_ps     9.7
+    Timing: port_range_SS_ps           579.3 619.0   (mean 603.7)
+    Timing: cells                      51068
+
+No overflow. The 20% margin put in 1,052 slew buffers against 280, and
+the stage ends with 51,068 cells against 49,373. Hold meets its 10 ps
+margin at SS (+10.3 ps) and is within 0.3 ps of it at FF, now against the
+register that sign-off chooses. Setup misses on the offer paths into the
+far partitions: ``offer_op[2]_reg`` into u_partition_3 at -15.2 ps,
+``offer_addr[104]_reg`` and ``offer_addr[89]_reg`` into u_partition_7 at
+-9.0 and -5.2 ps, then nine endpoints between -3.2 and -0.5 ps; the
+``test_mode`` paths under the flow mode's maximum delay meet (+0.2 ps into
+u_partition_3). The detailed route was started from this database at 12
+threads.
