@@ -279,3 +279,20 @@ Open
   threads. No detailed route, extraction or sign-off was run on this tree,
   and the partition's own flow was not rerun with the changed
   ``flow/lib/cts.tcl``.
+
+Far registers at 40 um
+----------------------
+
+On the build of 8a7845b sign-off read clock slew at TT of 81.1 ps against
+60 at 18 register clock pins, all gate enable registers of the return
+merge. One probe on the final database listed the leaf net of
+``u_return_merge.g_lane[3].u_clock_gate.enable_reg``: its BUFx12 driver
+stands at (100.7, 145.9) um and its four registers at x = 151 to 175 um,
+56 to 78 um away, inside the 80 um beyond which the tree script gave far
+registers a buffer of their own. A second probe on that build's tree
+database counted the registers beyond a given distance from their leaf
+driver: 25 on 10 nets beyond 40 um, 14 on 7 beyond 50 um, 7 on 3 beyond
+60 um, none beyond 80 um. The limit is now 40 um, the sink clusters'
+diameter (62af262); the tree stage of that commit's build added 11 far
+register buffers against 2. Whether that meets the 60 ps at TT is read in
+the sign-off of that build (record Sign-off of the routed top).
