@@ -569,3 +569,48 @@ and the ECO now swaps and routes nothing, which leaves the route's two M6
 shorts in the final database. Leaving room in the spine for an ECO, by
 placing the offer and return registers by the data flow, has not been
 tried.
+
+Detailed route and ECO on the corrected reference (droute8, 62af262)
+---------------------------------------------------------------------
+
+``make final LEVEL=lds_top THREADS=12`` from the global route of 62af262
+(record Top global routing, "The reference register"). The route ran
+beside the partition's rebuild at 8 threads for its first pass, then
+beside the partition's sign-off at 3 and a CI run, and took 6,631 s
+(5,686 s alone before). Markers after each pass::
+
+    38831  8631  4899  213  8  4  4  0
+
+The route ends with no marker after eight passes; the ECO routes nothing.
+
+ECO (swaps only, as before)::
+
+    Timing: setup_worst_slack_SS_ps    -40.2
+    Timing: hold_worst_slack_SS_ps     -5.5
+    Timing: hold_worst_slack_FF_ps     0.8
+    ECO round 1: worst setup slack at SS -40.2 ps, 323 paths under 5.0 ps, 659 cells to swap
+    ECO round 2: worst setup slack at SS -23.4 ps, 12 paths under 5.0 ps, 0 cells to swap
+    ECO: 659 cells swapped to SLVT; setup at SS -23.4 ps, hold at FF 0.8 ps
+
+Final stage: setup -23.4 ps at SS (TNS -32.0 ps) on five offer endpoints,
+``offer_addr[104]_reg`` into u_partition_7 the worst, and hold -5.5 ps at
+SS from ``far_req_addr[24]`` into ``u_far_port.u_queue.entry_data[452]_reg``
+and -1.9 ps into ``entry_data[28]_reg``; +0.8 ps at FF.
+
+The detailed route took 25 ps of setup from the global route's -15.2 ps
+on the worst path. Its largest step is one wire: ``place26974/Y`` to
+``place26972/A`` (net26974) takes 68.7 ps with 211 ps of slew at SS. In
+the final DEF that net runs about 75 um on M4, about 50 um on M2 and 22
+um on M3, from x = 313 to 438 um. On the hold side the registers' mean at
+SS moved from 603.7 ps at global route to 597.5 ps, and the far request
+inputs lost the rest of their 10 ps margin. The global route's estimate of
+long nets is the open cause on both sides (record Top global routing, "The
+reference register", slew table): it has not been traced whether the gap
+is the global route's layer assignment, the detailed route's use of M2 and
+M3 for long runs, or the platform's layer resistance against the
+extraction rules.
+
+The full sign-off run, flat timing, flat IR and the own checks on this
+build were started, but the machine was replaced before they ended and the
+build folder was lost with it; none of their results is recorded. The
+build is remade from the committed files in the next run.
