@@ -86,3 +86,4 @@ top_eco_repair1,2026-12-23,0d392a1,lds_top,ECO with repair (567 swaps; 76 slew a
 top_final3,2026-12-23,8a7845b,lds_top,final (ECO swaps only: 567 cells to SLVT; route of e17929a),-7.7,-26.2,5.8,0,2,8094.2,49373,top_signoff.rst
 top_signoff3,2026-12-23,8a7845b,lds_top,signoff run --only (slack clocks electrical parasitics corners routing placement ir power goals),-7.7,-26.2,-12.7,,2,8094.2,49373,top_signoff.rst
 top_grt13,2026-12-23,62af262,lds_top,global route (constraints after the parasitics; 20% slew and capacitance margin; 40 um clock wire limit; after repair),-15.2,-43.1,9.7,0,,8247.9,51068,top_global_route.rst
+top_place_offer_regions,2026-12-23,b703754,lds_top,place (trial: offer loops in regions at the spine's centre; ideal clocks),82.1,0.0,18.9,,,,43310,top_placement.rst
