@@ -121,9 +121,12 @@ reached 11,175 of the 11,603 scan registers. The missed 428 are the far
 port's retry slot 2, whose clock gate ``u_far_port.u_offer_loop.g_slot[2].
 u_clock_gate.u_icg`` had no net on its CLK pin after
 ``clock_tree_synthesis``, while the other two slots' gates and the offer
-gate sit on the tree of the middle tap's large tier. Whether the gate was
-on that tier's net when the builder started, and why it ended without a
-clock, has not been traced. The scan order now names the first
+gate sit on the tree of the middle tap's large tier. A second run with a
+print before and after the builder (scratch lines, not kept) showed the
+gate on the large tier's net before it, with the other seven offer-loop
+gates, at (339.714, 153.360) um, and after it unconnected at (328.779,
+157.539) um: the builder moved the gate 10.9 um west and 4.2 um north and left its clock pin
+without a net. Why it does so has not been traced. The scan order now names the first
 missed registers and their clock path (on the branch), which is how this
 was found. The trial has not reached global routing, and the main build
 does not use it.
