@@ -126,12 +126,14 @@ foreach inst [$block getInsts] {
 }
 
 # The level's file names its repairs in eco_repairs, in this order:
-# vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint),
+# vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint,
+# and with eco_swap_registers 1 the paths' registers as well),
 # design (slew, capacitance and fanout), setup, and hold with the level's
 # margin and buffer budget
 set eco_repairs {}
 set eco_setup_target 5.0
 set eco_swap_rounds 6
+set eco_swap_registers 0
 source flow/$level/eco.tcl
 foreach repair $eco_repairs {
   if {$repair ni {vt_swap design setup hold}} {
@@ -154,7 +156,7 @@ if {[info exists eco_route_markers] && !$eco_route_markers} {
 # marks, and no detailed route follows for them: the partition's first swap
 # of 283 cells inside the marks left 654 nets without wires.
 if {"vt_swap" in $eco_repairs} {
-  eco_swap_vt $eco_setup_target $eco_swap_rounds
+  eco_swap_vt $eco_setup_target $eco_swap_rounds $eco_swap_registers
 }
 
 # Repair with new and resized cells

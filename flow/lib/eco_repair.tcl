@@ -12,12 +12,14 @@ proc eco_report_slack {step} {
 
 # Swap LVT logic on the slow corner's setup paths to SLVT, in rounds. Each
 # round takes the paths below the target at SS, up to ten an endpoint, and
-# swaps each LVT logic cell on their data part. Registers and the clock
-# network keep their flavour, so that the clock arrivals and the registers'
-# timing stay as the clock tree stage balanced them. A cell's SLVT flavour
-# has the footprint, pin shapes and obstructions of its LVT one, so the
-# swap keeps every wire.
-proc eco_swap_vt {target rounds} {
+# swaps each LVT logic cell on their data part. The clock network keeps its
+# flavour, so that the clock arrivals stay as the clock tree stage balanced
+# them. Registers keep theirs too unless registers is 1: then the registers
+# that launch or capture those paths are swapped as well, which shortens
+# clock to output and setup without touching the clock network; clock gates
+# and latches are never swapped. A cell's SLVT flavour has the footprint,
+# pin shapes and obstructions of its LVT one, so the swap keeps every wire.
+proc eco_swap_vt {target rounds {registers 0}} {
   set db [ord::get_db]
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -34,12 +36,15 @@ proc eco_swap_vt {target rounds} {
         # a port's pin belongs to the top instance, which has no database cell
         if {$dbinst eq "NULL"} continue
         set master [$dbinst getMaster]
-        if {[$master isSequential]} continue
         if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
+        set register [expr {[$master isSequential] && [regexp {^(DFF|SDF)} $base]}]
+        if {[$master isSequential] && !($registers && $register)} continue
+        # a register's clock pin is on the clock network; any other cell
+        # with a clock net belongs to the network
         set clock 0
         foreach iterm [$dbinst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !$register} {
             set clock 1
           }
         }
