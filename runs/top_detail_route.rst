@@ -614,3 +614,46 @@ The full sign-off run, flat timing, flat IR and the own checks on this
 build were started, but the machine was replaced before they ended and the
 build folder was lost with it; none of their results is recorded. The
 build is remade from the committed files in the next run.
+
+ECO on the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was made again from the flow files of 4d472a2: the
+partition at 8 threads (``make final LEVEL=lds_partition THREADS=8``, its
+views one corner a session), then ``make final LEVEL=lds_top THREADS=12``.
+Every figure that the two builds share came out the same: the tree stage's
+setup +1.6 ps and hold +8.6/+9.3 ps, the global route's -15.2 ps and
++10.3/+9.7 ps with 51,068 cells, the detailed route's markers pass for
+pass (38831 8631 4899 213 8 4 4 0), and the final stage's setup -23.4 ps
+and hold -5.5 ps at SS. The partition's sign-off on its rebuild
+(``signoff run signoff/lds_partition.toml -j 3 --record``) gave SIGNOFF
+PASS with 28 checks and wrote the same figures into ``runs/signoff.csv``.
+
+After the swap of logic cells the offer paths into u_partition_3 and 7
+had no LVT logic cell left, while their registers were LVT. Two ECO
+variants ran at 4 threads on copies of the routed database, with the
+stage's script and a scratch switch in the level file:
+
+- Registers swapped too (``eco_swap_registers 1``: the registers that
+  launch or capture a path below the target, never a clock gate, latch or
+  clock buffer)::
+
+      ECO round 1: worst setup slack at SS -40.2 ps, 323 paths under 5.0 ps, 782 cells to swap
+      ECO round 2: worst setup slack at SS -5.0 ps, 2 paths under 5.0 ps, 0 cells to swap
+      ECO repair: setup at SS -5.0 ps, hold at SS -5.5 ps, hold at FF 0.8 ps
+
+- The same with hold repair to the 10 ps margin::
+
+      [INFO RSZ-0046] Found 129 endpoints with hold violations.
+      [INFO RSZ-0032] Inserted 83 hold buffers.
+      ECO repair: setup at SS -5.0 ps, hold at SS 11.6 ps, hold at FF 10.0 ps
+      ECO: 166 nets to route again
+
+  Its route reached 33 markers at half of its first pass after 17
+  minutes, holding 19.5 GB. It was stopped there, because the stage
+  itself had started with the same settings beside it and the two routes
+  with the CI run left 6 GB of the machine's memory free.
+
+The level's ECO now swaps registers as well and repairs hold
+(``flow/lds_top/eco.tcl``), and ``make final LEVEL=lds_top THREADS=4``
+ran the stage with it.

@@ -21,6 +21,15 @@ partition's in `runs/lds_partition_gds.png`.
 Status
 ------
 
+Latest (build of b42508d, one full `signoff run signoff/lds_top.toml -j 6`):
+SIGNOFF FAIL, 26 checks passed; routing (no marker) and clocks pass, their
+old pending rows are now removed; open are slack (setup -5.1 ps at SS on one
+offer endpoint, hold met) and electrical (9 pins over 320 ps, worst 360.3
+ps), and the record. `lds_partition` passed again on its rebuild (28
+checks). Flat timing fails (func SS setup +9.2, bist SS -67.7 ps on
+`test_mode`, port registers 33.4 ps from the mean); flat IR passes (worst
+0.775% VDD). The rows below are older where they name older builds.
+
 The design is not signed off. `lds_partition` signs off (SIGNOFF PASS).
 `lds_top` is routed and has its GDS, SPEF and netlist from make. On the
 build of 8a7845b its timing, slew, routing and clock checks are open, each
