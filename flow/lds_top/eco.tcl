@@ -1,5 +1,6 @@
 # Top ECO: threshold-voltage swap on the slow corner's setup paths, with
-# the paths' registers, and hold repair routed
+# the paths' registers, slew repair by the drivers, setup repair by sizing,
+# and hold repair, all routed
 #
 # On the route of 62af262 the swap of logic cells alone took setup at SS
 # from -40.2 to -23.4 ps (659 cells) and then found no LVT logic cell left
@@ -13,5 +14,15 @@
 # scan hops under the margin, all short nets; the earlier repair whose
 # route did not converge had 76 slew buffers and 9 resized cells on long
 # nets through the spine as well (same record, "ECO with repair").
-set eco_repairs {vt_swap hold}
+#
+# With the swaps and hold repair alone, sign-off of the build of b42508d
+# found setup -5.1 ps at SS on one endpoint (offer_addr[104]_reg into
+# u_partition_7) and 9 pins over their slew limit at SS, each on a long
+# net from a placement buffer. Both are now repaired without a new buffer
+# in the spine: slew by the driver of each pin, first its SLVT flavour and
+# then a larger drive of it, and setup by sizing cells up alone, to 3 ps
+# inside the limit, since the route of the nets that a sizing touches
+# takes some of the gain back.
+set eco_repairs {vt_swap slew setup hold}
 set eco_swap_registers 1
+set eco_setup_flags {-sequence sizeup -setup_margin 3}

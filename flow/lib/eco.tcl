@@ -128,15 +128,19 @@ foreach inst [$block getInsts] {
 # The level's file names its repairs in eco_repairs, in this order:
 # vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint,
 # and with eco_swap_registers 1 the paths' registers as well),
-# design (slew, capacitance and fanout), setup, and hold with the level's
+# slew (the drivers of pins over their slew limit: their SLVT flavour, then
+# a larger drive, no new buffer), design (slew, capacitance and fanout),
+# setup with the level's eco_setup_flags, and hold with the level's
 # margin and buffer budget
 set eco_repairs {}
 set eco_setup_target 5.0
 set eco_swap_rounds 6
 set eco_swap_registers 0
+set eco_slew_rounds 3
+set eco_setup_flags {}
 source flow/$level/eco.tcl
 foreach repair $eco_repairs {
-  if {$repair ni {vt_swap design setup hold}} {
+  if {$repair ni {vt_swap slew design setup hold}} {
     error "ECO: unknown repair $repair in eco_repairs"
   }
 }
@@ -158,15 +162,21 @@ if {[info exists eco_route_markers] && !$eco_route_markers} {
 if {"vt_swap" in $eco_repairs} {
   eco_swap_vt $eco_setup_target $eco_swap_rounds $eco_swap_registers
 }
+if {"slew" in $eco_repairs} {
+  eco_fix_slew swap $eco_slew_rounds
+}
 
 # Repair with new and resized cells
 remove_fillers
 global_route -start_incremental
+if {"slew" in $eco_repairs} {
+  eco_fix_slew size $eco_slew_rounds
+}
 if {"design" in $eco_repairs} {
   repair_design -verbose
 }
 if {"setup" in $eco_repairs} {
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 {*}$eco_setup_flags -verbose
 }
 # Repair times the nets that it changes on the placement estimate and the
 # others on the route's extraction. On the partition a hold repair to the

@@ -65,3 +65,148 @@ proc eco_swap_vt {target rounds {registers 0}} {
   puts [format "ECO: %d cells swapped to SLVT; setup at SS %.1f ps, hold at FF %.1f ps" $swapped \
     [eco_worst SS max] [eco_worst FF min]]
 }
+
+# The pins over their slew limit at the loaded corners, from the timer's
+# own check report. A line that the pattern does not read stops the stage.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set marked 0
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    incr marked
+    if {![regexp {^\s*(\S+)\s+(?:\S+\s+)?[-\d.]+\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin slew slack]} {
+      error "ECO: slew check line not read: $line"
+    }
+    if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+      dict set pins $pin $slack
+    }
+  }
+  if {$marked && ![dict size $pins]} {
+    error "ECO: $marked slew violations reported and none read"
+  }
+  return $pins
+}
+
+# A master's drive family: its function part, drive strength and flavour,
+# from the library's names (BUFx12f_ASAP7_75t_L: BUF, 12, f, L)
+proc eco_drive_of {name} {
+  if {![regexp {^(.+?)x(p?\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} $name -> base whole part fast flavour]} {
+    return {}
+  }
+  set drive [expr {[string match p* $whole] ? "0.[string range $whole 1 end]" : $whole}]
+  if {$part ne ""} {
+    set drive "$drive.[string range $part 1 end]"
+  }
+  return [list $base $drive $fast $flavour]
+}
+
+# The next larger drive of a master in its own function and flavour, with
+# the same pin names and not barred by the level's dont_use list, or NULL
+proc eco_larger_master {master} {
+  global dont_use_cells
+  set own [eco_drive_of [$master getName]]
+  if {![llength $own]} {
+    return NULL
+  }
+  lassign $own base drive fast flavour
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      set theirs [eco_drive_of $name]
+      if {![llength $theirs]} continue
+      lassign $theirs other_base other_drive other_fast other_flavour
+      if {$other_base ne $base || $other_flavour ne $flavour || $other_drive <= $drive} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      if {$best eq "NULL" || $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Repair the pins over their slew limit by their drivers alone, without a
+# new buffer, so that no new net runs through the level. With step swap
+# each driver takes its SLVT flavour, whose footprint and wires are its
+# LVT one's; with step size, run inside the incremental route's marks, it
+# takes the next larger drive of its flavour, and its nets are routed
+# again. Clock network cells and sequential cells are left as they are.
+proc eco_fix_slew {step rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set changed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [eco_slew_pins]
+    set drivers {}
+    set left 0
+    dict for {pin slack} $pins {
+      set cut [string last / $pin]
+      if {$cut < 0} {
+        incr left
+        continue
+      }
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: slew pin $pin has no instance in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "ECO: slew pin $pin has no net"
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [[$driver getMaster] isSequential]} {
+        incr left
+        continue
+      }
+      set master [$driver getMaster]
+      set name [$master getName]
+      if {$step eq "swap"} {
+        if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+          incr left
+          continue
+        }
+        set new [$db findMaster ${base}_ASAP7_75t_SL]
+      } else {
+        set new [eco_larger_master $master]
+      }
+      if {$new eq "NULL"} {
+        incr left
+        continue
+      }
+      set sta_inst [sta::find_instance [$driver getName]]
+      if {$sta_inst eq "NULL"} {
+        error "ECO: driver [$driver getName] not found by the timer"
+      }
+      dict set drivers [$driver getName] [list $sta_inst [$new getName]]
+    }
+    puts [format "ECO slew %s round %d: %d pins over their limit, %d drivers to change, %d pins left as they are" \
+      $step $round [dict size $pins] [dict size $drivers] $left]
+    if {![dict size $drivers]} break
+    dict for {name swap} $drivers {
+      replace_cell {*}$swap
+    }
+    incr changed [dict size $drivers]
+  }
+  puts [format "ECO slew %s: %d drivers changed, %d pins over their limit" $step $changed \
+    [dict size [eco_slew_pins]]]
+}
