@@ -87,3 +87,6 @@ top_final3,2026-12-23,8a7845b,lds_top,final (ECO swaps only: 567 cells to SLVT; 
 top_signoff3,2026-12-23,8a7845b,lds_top,signoff run --only (slack clocks electrical parasitics corners routing placement ir power goals),-7.7,-26.2,-12.7,,2,8094.2,49373,top_signoff.rst
 top_grt13,2026-12-23,62af262,lds_top,global route (constraints after the parasitics; 20% slew and capacitance margin; 40 um clock wire limit; after repair),-15.2,-43.1,9.7,0,,8247.9,51068,top_global_route.rst
 top_place_offer_regions,2026-12-23,b703754,lds_top,place (trial: offer loops in regions at the spine's centre; ideal clocks),82.1,0.0,18.9,,,,43310,top_placement.rst
+top_final4,2026-12-23,b42508d,lds_top,final (ECO: 782 swaps to SLVT with registers; 83 hold buffers routed to no marker; route of 4d472a2's flow),-5.1,-5.1,7.5,0,0,,51151,top_signoff.rst
+top_signoff4,2026-12-23,b42508d,lds_top,signoff run (build of b42508d; SIGNOFF FAIL with 26 checks passed),-5.1,-5.1,7.5,,0,,51151,top_signoff.rst
+flat_timing4,2026-12-23,b42508d,lds_top,flat timing (build of b42508d; bist SS setup -67.7 on test_mode; port registers 33.4 ps off),-67.7,-1696.4,6.4,,,,,top_signoff.rst

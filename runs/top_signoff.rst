@@ -228,3 +228,41 @@ the view being the harsher. Flat timing fails on hold inside the top
 SS, against 30), and in bist on ``test_mode`` into the partitions (-62.1
 ps, where the view is 111.5 ps kinder, for the reason listed in the
 README).
+
+Third full run: the build of b42508d
+------------------------------------
+
+The build folder was made again from the flow files of 4d472a2 (run record
+Top detailed routing, "ECO on the rebuilt top"), and the top's ECO of
+b42508d swapped 782 cells to SLVT, registers of the setup paths included,
+and routed 83 hold buffers (166 nets) to no marker. ``signoff run
+signoff/lds_top.toml -j 6`` took 65 minutes and gave SIGNOFF FAIL with 26
+checks passed, among them lvs, drc, hold, ir, power, mutants, bench,
+gatesim, equiv, levels and goals. Routing and clocks failed only on their
+pending rows, written for the earlier builds' markers and clock slew,
+which now matched nothing; those rows were removed (e0b805a). Open:
+
+- slack: setup -5.059 ps at SS in func and bist, one endpoint,
+  ``offer_addr[104]_reg/QN`` to ``u_partition_7/offer_addr[104]``; hold
+  +11.7 ps at SS and +7.5 ps at FF; setup at FF +259.7 ps.
+- electrical: 9 pins over the 320 ps slew limit at SS, 8 at TT and FF, in
+  func and shift; worst ``place34944/A`` 360.3 ps and ``place34906/A``
+  353.9 ps, each at the end of a long net from a placement buffer.
+- record: no ``--record`` run, since the run failed.
+
+The final database had 51,151 cells. The log of this run was lost with the
+build machine; the figures above are those read from it when it ran.
+
+Own checks on the same build (``make own-checks``): SLVT share 6.0% in
+the partition, 8.0% in the top and 6.3% over the design; partition start
+utilization 45.8%; flat IR passes (worst VDD drop 0.775% in u_partition_7's
+placement, VSS about 0.76%). Flat timing fails:
+
+- func at SS: setup +9.2 ps, hold +14.0 ps; the top's own view 7.4 ps
+  harsher than flat timing on the worst partition pins.
+- bist at SS: setup -67.7 ps (TNS -1,696.4 ps) on ``test_mode`` into the
+  partitions, where the view is 104.6 ps kinder.
+- func at FF: setup +250.5 ps, hold +6.4 ps.
+- port registers 33.4 ps from their mean clock arrival, against 30 ps.
+
+Scan shift and the netlist BIST were not confirmed on this build.
