@@ -215,8 +215,10 @@ named.
        corrected. The end columns were 19 to 25% used at placement
        (canonical2, 1c26507). After the tree's hold buffers the two ends
        reach 95% (east) and 82% (west) of a 10 um bin against a placement
-       target of 60% (run record Top detailed routing, d3117e1). The final
-       top has 59,924 cells (ad88e36).
+       target of 60% (run record Top detailed routing, d3117e1). With the
+       top's own clock structure the tree stage adds 2,879 hold buffers
+       against about 18,000 (run record Top clock structure), and the
+       final top has 51,151 cells (build of b42508d).
    * - R12. Setup at FF was dropped
      - The requirements ask for setup and hold at SS and FF, and the plan
        listed setup at SS only.
@@ -224,9 +226,11 @@ named.
      - Restored.
      - Sign-off timing in every mode at both corners.
      - Run. The partition passes at SS and FF (setup +9.7 ps, hold +6.4 ps,
-       e17929a). The top fails: setup -7.7 ps at SS, hold -12.7 ps at SS
-       and -10.9 ps at FF (build of 8a7845b, run record Sign-off of the
-       routed top), each on a row of ``signoff/pending``
+       e17929a and again on the build of b42508d). The top meets hold at
+       SS and FF (+11.7 and +7.5 ps) and setup at FF (+259.7 ps), and
+       misses setup at SS by 5.1 ps on one endpoint (build of b42508d, run
+       record Sign-off of the routed top), on a row of
+       ``signoff/pending``
    * - R13. The far unit saw the release late
      - The link's retiming register delayed the far release, so the far unit
        saw it one cycle after the near unit.
