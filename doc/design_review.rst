@@ -217,7 +217,7 @@ named.
        reach 95% (east) and 82% (west) of a 10 um bin against a placement
        target of 60% (run record Top detailed routing, d3117e1). With the
        top's own clock structure the tree stage adds 2,879 hold buffers
-       against about 18,000 (run record Top clock structure), and the
+       against about 18,000 (run record Top global routing on the ECO'd partition views), and the
        final top has 51,151 cells (build of b42508d).
    * - R12. Setup at FF was dropped
      - The requirements ask for setup and hold at SS and FF, and the plan
