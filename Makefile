@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/handoff.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad early model floorplan-check ci-partition ci-top ci-bench-checks ci-partition-netlist \
+.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad test-mode-idle test-mode-idle-bad early model floorplan-check ci-partition ci-top ci-bench-checks ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -23,6 +23,7 @@ help:
 	@echo "make coverage        signoff coverage of the bench at both levels"
 	@echo "make four-state      Icarus four-state simulation of both levels, and its two damaged copies"
 	@echo "make clock-gates     every bench run with a rule bound to each clock gate; clock-gates-bad, hazard-bad: damaged RTL"
+	@echo "make test-mode-idle  every bench run with a check that no bank reads or drains around a change of its test_mode; test-mode-idle-bad: damaged RTL"
 	@echo "make early           signoff --early on the placed partition and the top's netlist"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition, and the bad case"
 	@echo "make model           Murphi protocol models (outside CI)"
@@ -84,6 +85,18 @@ clock-gates-bad:
 	scripts/bench_run.sh --out build/clock_gates/lane_test_enable --extra tb/lds_clock_gate_checks.sv \
 	  --replace rtl/lds_partition.sv=tests/cases/gate_lane_test_enable.sv --expect-fail "(partition lane) opened" +test=ordering
 
+# every bench run with the partition test_mode check bound into each bank: no SRAM read or drain
+# within three cycles of a change of the bank's test_mode, the premise of the top's bound on it
+test-mode-idle:
+	@echo "== partition test_mode: every bench run with the bank check"
+	scripts/bench_run.sh --out build/test_mode/rtl --extra tb/lds_test_mode_checks.sv --test-mode-changes --design-runs
+
+# a test access controller that passes test_mode to the partitions before the drain, which must fail
+test-mode-idle-bad:
+	@echo "== partition test_mode: passed before the drain, expected to fail"
+	scripts/bench_run.sh --out build/test_mode/early --extra tb/lds_test_mode_checks.sv \
+	  --replace rtl/lds_test_ctrl.sv=tests/cases/test_ctrl_mode_early.sv --expect-fail "TEST MODE FAIL" +test=bist
+
 # the bench on a lane decode that takes each store lane's own enables for the hazard, which must fail
 hazard-bad:
 	@echo "== bench: hazard decided by each lane's own enables, expected to fail"
@@ -137,11 +150,14 @@ ci-partition-netlist:
 ci-top:
 	$(MAKE) build/lds_top/1_synth.v LEVEL=lds_top THREADS=2
 
-# CI: the bench with the clock gate rules, and the bench's damaged inputs
+# CI: the bench with the clock gate rules and the partition test_mode check, and the bench's
+# damaged inputs
 ci-bench-checks:
 	$(MAKE) clock-gates
 	$(MAKE) clock-gates-bad
 	$(MAKE) hazard-bad
+	$(MAKE) test-mode-idle
+	$(MAKE) test-mode-idle-bad
 
 ci:
 	$(MAKE) -j 4 --output-sync=line $(addprefix ci-function-,$(LEVELS)) ci-partition ci-top ci-bench-checks

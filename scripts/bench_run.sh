@@ -4,11 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/bench_run.sh --out DIR [--extra FILE]... [--replace RTL_FILE=SUBSTITUTE]... [--expect-fail TEXT] [--gate-rules N] (--design-runs | TEST...)"
+usage="usage: scripts/bench_run.sh --out DIR [--extra FILE]... [--replace RTL_FILE=SUBSTITUTE]... [--expect-fail TEXT] [--gate-rules N] [--test-mode-changes] (--design-runs | TEST...)"
 out=""
 extras=()
 expected=""
 gate_rules=0
+test_mode_changes=0
 tests=()
 declare -A replacement=()
 declare -A replaced=()
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
     --replace) replacement["${2%%=*}"]="${2#*=}"; shift 2 ;;
     --expect-fail) expected="$2"; shift 2 ;;
     --gate-rules) gate_rules="$2"; shift 2 ;;
+    --test-mode-changes) test_mode_changes=1; shift ;;
     --design-runs)
       mapfile -t tests < <(python3 -c 'import json; print("\n".join(json.load(open("designs/lds_top.json"))["bench"]["plusargs"]))')
       shift ;;
@@ -72,7 +74,7 @@ for test in "${tests[@]}"; do
   status=0
   # shellcheck disable=SC2086
   timeout 300 "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $test +period_ns=1.176 >"$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL\|%Error\|CLOCK GATE FAIL" "$log"; then
+  if [ "$status" -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL\|%Error\|CLOCK GATE FAIL\|TEST MODE FAIL" "$log"; then
     echo "bench: $test passed"
   else
     echo "bench: $test failed, see $log"
@@ -97,6 +99,16 @@ if [ "$gate_rules" -gt 0 ]; then
       }
       if (count != rules) { printf "bench: %d clock gate rules reported, expected %d\n", count, rules; bad = 1 }
       exit bad
+    }' || failed=1
+fi
+
+# Sum the partition test_mode check over the runs: it must have seen changes
+if [ "$test_mode_changes" -eq 1 ]; then
+  cat "$out"/*.log | grep "^TEST MODE: " | awk '
+    { runs++; changes += $3; judged += $5; failed += $8 }
+    END {
+      printf "bench: partition test_mode, %d runs, %d changes, %d cycles judged, %d failed\n", runs, changes, judged, failed
+      exit (runs == 0 || changes == 0 || failed > 0)
     }' || failed=1
 fi
 

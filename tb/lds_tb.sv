@@ -3096,12 +3096,17 @@ package lds_tb_pkg;
       wait_idle("after BIST");
       check_memory("after BIST");
 
-      note("BIST requested by test_mode");
+      // Requests still in flight when test_mode rises complete normally:
+      // the partitions see test_mode only once the block has drained
+      note("BIST requested by test_mode in mid-traffic");
       register_write_checked(4'h1, 32'hff);
+      random_traffic = 2'b11;
+      wait_windows(300);
       #3.3;
       pins.test_mode = 1'b1;
       bist_quiet = 1'b1;
       bist_wait("test_mode request", 8'hff);
+      random_traffic = 2'b00;
 
       // Readies stay low while test_mode is high after the run; arrivals
       // wait and are taken once test_mode has fallen
