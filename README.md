@@ -123,6 +123,7 @@ not; each is seen to fail on a damaged input in `tests/cases/`
 | Scan shift through every chain of a final netlist: lengths and inversion against the stitched record, no SRAM access in shift, the SRAMs held off at a capture edge | `make scan-shift LEVEL=x` | a cut link and two swapped flops; a partition with one SRAM's chip enable and clock gate tied high |
 | Clock gates closed in every cycle in which the specification keeps them closed, in every bench run | `make clock-gates` | four gates each held open (`make clock-gates-bad`) |
 | Hazard of store groups in the bench's ordering run | `make bench` | a lane decode on each store lane's own enables (`make hazard-bad`) |
+| No bank reads or drains within three cycles of a change of its `test_mode`, in every bench run | `make test-mode-idle` | a test access controller that passes `test_mode` before the drain (`make test-mode-idle-bad`) |
 | Memory BIST on a final netlist: a good memory passes, five planted faults are found | `make bist-netlist LEVEL=x` | a partition netlist blind to one SRAM bit |
 | SLVT share at most 28%; partition start utilization 46% | `make design-figures` | a partition at 29% SLVT; a floorplan with a quarter of its cells removed |
 | Flat timing through both levels, every mode at SS and FF: no negative slack, port registers within 30 ps of their mean, the top's own view at most 5 ps kinder than flat timing | `make flat-timing` | a top cell with no view, a partition net without parasitics, a port register clocked late, a partition view 100 ps kind |
@@ -145,11 +146,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Debian's rumur for the protocol
 models.
 
 The test command is `make ci`: the bench, coverage and mutants of both
-levels, the clock gate and hazard checks with their damaged inputs, the
-partition's flow to its placed views with the flow checks' damaged inputs,
-scan shift and netlist BIST on the placed partition, the top's synthesis,
-the floorplan check, `signoff run --early` at each level and the four-state
-simulation. `.ci/run` installs what it needs and calls it; on a clean clone of fe40a48 with an empty HOME it passed in about 12 minutes.
+levels, the clock gate, hazard and `test_mode` checks with their damaged
+inputs, the partition's flow to its placed views with the flow checks'
+damaged inputs, scan shift and netlist BIST on the placed partition, the
+top's synthesis, the floorplan check, `signoff run --early` at each level
+and the four-state simulation. `.ci/run` installs what it needs and calls
+it; on a clean clone of fe40a48 with an empty HOME it passed in about 12
+minutes.
 
 | Command | What it does |
 |---|---|
