@@ -657,3 +657,27 @@ stage's script and a scratch switch in the level file:
 The level's ECO now swaps registers as well and repairs hold
 (``flow/lds_top/eco.tcl``), and ``make final LEVEL=lds_top THREADS=4``
 ran the stage with it.
+
+On the build of b42508d the stage ended with setup at SS -5.1 ps on one
+endpoint and 9 pins over the slew limit (run record Sign-off of the routed
+top, "Third full run"); hold at SS +11.7 ps and at FF +7.5 ps, and 51,151
+cells.
+
+Slew by the drivers, setup by sizing (fe40a48)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 9 slew pins are each at the end of a long net from a placement buffer.
+The earlier repair with ``repair_design`` put 76 buffers on such nets and
+its route through the spine did not converge, so the stage now repairs
+slew without a new net: ``eco_fix_slew`` takes each pin over its limit in
+the timer's own check report, finds the net's driver, and swaps it to its
+SLVT flavour ahead of the incremental route's marks (the footprint and
+wires stay), then, inside the marks, to the next larger drive of its
+function and flavour that the level does not bar, whose nets are routed
+again. Clock nets and sequential drivers are left alone, and each step
+runs in rounds until no pin is over or no driver can change. Setup takes
+``repair_timing -sequence sizeup -setup_margin 3``: no buffer, no
+removal, only larger cells, to 3 ps inside the limit. The top's ECO is now
+``{vt_swap slew setup hold}``. The partition's ECO (``vt_swap`` alone) gave
+the same figures as before with the new scripts (283 swaps, setup +7.0 ps
+at SS, hold +6.1 ps at FF).
