@@ -17,12 +17,20 @@
 #
 # With the swaps and hold repair alone, sign-off of the build of b42508d
 # found setup -5.1 ps at SS on one endpoint (offer_addr[104]_reg into
-# u_partition_7) and 9 pins over their slew limit at SS, each on a long
-# net from a placement buffer. Both are now repaired without a new buffer
-# in the spine: slew by the driver of each pin, first its SLVT flavour and
-# then a larger drive of it, and setup by sizing cells up alone, to 3 ps
-# inside the limit, since the route of the nets that a sizing touches
-# takes some of the gain back.
+# u_partition_7) and 9 pins over their slew limit at SS. Setup is now
+# repaired by sizing cells up alone, to 3 ps inside the limit, since the
+# route of the nets that a sizing touches takes some of the gain back: on
+# the route of fe40a48 7 cells took the estimate from -5.0 to +4.8 ps.
+#
+# The 9 slew pins are the far ends of scan nets with one load each, which
+# run 115 to 157 um north and south over a partition on M7, from the south
+# edge's test pins to the spine (up to 360.3 ps against 320). No cell can
+# stand over the partition, and on that route the drivers' SLVT flavour
+# (8 swaps) and the next larger drive (11 cells) left all 9 pins over
+# (run record Top detailed routing, "Slew by the drivers, setup by
+# sizing"). Those nets now take twice the width and spacing instead, which
+# halves their wire's resistance.
 set eco_repairs {vt_swap slew setup hold}
 set eco_swap_registers 1
+set eco_slew_steps {wide}
 set eco_setup_flags {-sequence sizeup -setup_margin 3}

@@ -128,8 +128,10 @@ foreach inst [$block getInsts] {
 # The level's file names its repairs in eco_repairs, in this order:
 # vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint,
 # and with eco_swap_registers 1 the paths' registers as well),
-# slew (the drivers of pins over their slew limit: their SLVT flavour, then
-# a larger drive, no new buffer), design (slew, capacitance and fanout),
+# slew (the pins over their slew limit, by the steps in eco_slew_steps:
+# swap, the drivers' SLVT flavour; size, a larger drive; wide, the nets of
+# the pins still over given twice the width and spacing and routed again;
+# never a new buffer), design (slew, capacitance and fanout),
 # setup with the level's eco_setup_flags, and hold with the level's
 # margin and buffer budget
 set eco_repairs {}
@@ -137,11 +139,17 @@ set eco_setup_target 5.0
 set eco_swap_rounds 6
 set eco_swap_registers 0
 set eco_slew_rounds 3
+set eco_slew_steps {swap size}
 set eco_setup_flags {}
 source flow/$level/eco.tcl
 foreach repair $eco_repairs {
   if {$repair ni {vt_swap slew design setup hold}} {
     error "ECO: unknown repair $repair in eco_repairs"
+  }
+}
+foreach step $eco_slew_steps {
+  if {$step ni {swap size wide}} {
+    error "ECO: unknown slew step $step in eco_slew_steps"
   }
 }
 
@@ -162,14 +170,14 @@ if {[info exists eco_route_markers] && !$eco_route_markers} {
 if {"vt_swap" in $eco_repairs} {
   eco_swap_vt $eco_setup_target $eco_swap_rounds $eco_swap_registers
 }
-if {"slew" in $eco_repairs} {
+if {"slew" in $eco_repairs && "swap" in $eco_slew_steps} {
   eco_fix_slew swap $eco_slew_rounds
 }
 
 # Repair with new and resized cells
 remove_fillers
 global_route -start_incremental
-if {"slew" in $eco_repairs} {
+if {"slew" in $eco_repairs && "size" in $eco_slew_steps} {
   eco_fix_slew size $eco_slew_rounds
 }
 if {"design" in $eco_repairs} {
@@ -183,6 +191,11 @@ if {"setup" in $eco_repairs} {
 # 10 ps margin read +10.0 ps at FF here and +6.4 ps once extracted.
 if {"hold" in $eco_repairs} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+}
+# Widen last, on the nets as the other repairs leave them
+set wide_nets {}
+if {"slew" in $eco_repairs && "wide" in $eco_slew_steps} {
+  set wide_nets [eco_widen_slew_nets]
 }
 eco_report_slack "repair"
 
@@ -217,6 +230,10 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+
+foreach net $wide_nets {
+  dict set touched [$net getName] $net
 }
 
 # A supply's small shapes near a marker on a lower layer: the vias from M2

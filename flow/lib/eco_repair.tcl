@@ -210,3 +210,47 @@ proc eco_fix_slew {step rounds} {
   puts [format "ECO slew %s: %d drivers changed, %d pins over their limit" $step $changed \
     [dict size [eco_slew_pins]]]
 }
+
+# Give the nets of the pins still over their slew limit a rule of twice the
+# width and spacing, so that the route takes them again on wider wires.
+# A net that runs over a hardened block can have no buffer along it, and a
+# wire of twice the width has half the resistance. Clock nets and nets that
+# already have a rule are left alone. Returns the nets, for the stage to
+# take their wires off.
+proc eco_widen_slew_nets {} {
+  set block [ord::get_db_block]
+  set rule_name ECO_SLEW_WIDE
+  set rule NULL
+  foreach existing [$block getNonDefaultRules] {
+    if {[$existing getName] eq $rule_name} {
+      set rule $existing
+    }
+  }
+  if {$rule eq "NULL"} {
+    create_ndr -name $rule_name -width {*2} -spacing {*2}
+  }
+  set nets {}
+  set left 0
+  set pins [eco_slew_pins]
+  dict for {pin slack} $pins {
+    set cut [string last / $pin]
+    if {$cut < 0} {
+      incr left
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: slew pin $pin has no instance in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      incr left
+      continue
+    }
+    assign_ndr -ndr $rule_name -net [$net getName]
+    dict set nets [$net getName] $net
+  }
+  puts [format "ECO slew wide: %d pins over their limit, %d nets given twice the width and spacing, %d pins left as they are" \
+    [dict size $pins] [dict size $nets] $left]
+  return [dict values $nets]
+}
