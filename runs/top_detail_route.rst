@@ -681,3 +681,45 @@ removal, only larger cells, to 3 ps inside the limit. The top's ECO is now
 ``{vt_swap slew setup hold}``. The partition's ECO (``vt_swap`` alone) gave
 the same figures as before with the new scripts (283 swaps, setup +7.0 ps
 at SS, hold +6.1 ps at FF).
+
+The stage ran on the route of this build (``make final LEVEL=lds_top
+THREADS=12``; the partition, tree, global route and detailed route gave
+the same figures as the build of b42508d, pass for pass). Its lines::
+
+    ECO round 1: worst setup slack at SS -40.2 ps, 323 paths under 5.0 ps, 782 cells to swap
+    ECO round 2: worst setup slack at SS -5.0 ps, 2 paths under 5.0 ps, 0 cells to swap
+    ECO slew swap round 1: 9 pins over their limit, 8 drivers to change, 1 pins left as they are
+    ECO slew swap round 2: 9 pins over their limit, 0 drivers to change, 9 pins left as they are
+    ECO slew size round 1: 9 pins over their limit, 8 drivers to change, 1 pins left as they are
+    ECO slew size round 2: 9 pins over their limit, 2 drivers to change, 7 pins left as they are
+    ECO slew size round 3: 9 pins over their limit, 1 drivers to change, 8 pins left as they are
+    ECO slew size: 11 drivers changed, 9 pins over their limit
+    [INFO RSZ-0100] Repair move sequence: SizeUpMove
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 83 hold buffers.
+    ECO repair: setup at SS 4.8 ps, hold at SS 11.6 ps, hold at FF 10.0 ps
+    ECO: 189 nets to route again
+
+Setup sizing worked on the estimate. The drivers did nothing for slew: all
+9 pins stayed over. A probe on the routed database with its extraction
+(``report_check_types -max_slew`` and ``report_net`` at SS) shows why::
+
+    place34944/A    360.3 ps  driver wire37857 BUFx12f at (383, 4), load at (423, 137), 34.7 fF
+    place34906/A    353.9 ps  driver wire42615 BUFx16f at (391, 4), load at (428, 134), 36.5 fF
+    place34915/A    346.7 ps  driver wire42610 BUFx16f at (389, 4), load at (429, 134), 34.7 fF
+    place34580/A    346.0 ps  driver wire24704 BUFx10 at (293, 4), load at (309, 134), 35.6 fF
+    wire37911/A     337.6 ps  driver wire42613 BUFx16f at (412, 4), load at (439, 134), 35.1 fF
+    wire37915/A     336.0 ps  driver wire42611 BUFx16f at (386, 4), load at (415, 134), 31.7 fF
+    output36454/A   335.9 ps  driver wire42594 BUFx16f at (282, 158), load at (287, 0), 33.3 fF
+    place34909/A    335.6 ps  driver wire42608 BUFx16f at (390, 3), load at (430, 134), 34.3 fF
+    place34402/A    324.0 ps  driver u_partition_5/test_scan_out[1] at (215, 131), load at (278, 15), 38.5 fF
+
+Each is a net with one load that runs 115 to 157 um between the south
+edge, where the test pins stand, and the spine, over a partition of the
+bottom row. Over a partition the top routes on M7 alone, and no cell can
+stand there, so the placement's buffers sit at the two ends and the wire
+between them is one RC line whose far-end slew no driver can bring under
+320 ps. The stage was stopped in its route, and the top's ECO now gives
+those nets twice the width and spacing (``eco_slew_steps {wide}``,
+8fd5b34), with the setup sizing kept and the driver steps dropped.
