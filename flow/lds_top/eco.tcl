@@ -28,9 +28,12 @@
 # stand over the partition, and on that route the drivers' SLVT flavour
 # (8 swaps) and the next larger drive (11 cells) left all 9 pins over
 # (run record Top detailed routing, "Slew by the drivers, setup by
-# sizing"). Those nets now take twice the width and spacing instead, which
-# halves their wire's resistance.
-set eco_repairs {vt_swap slew setup hold}
+# sizing"). Twice the width and spacing on those nets (eco_slew_steps
+# {wide}) is no cure in this kit: the width tables allow 0.024 or 0.12 um
+# on M5 and 0.032 or 0.16 um on M6 and M7, not twice the minimum, and the
+# route of 8fd5b34's ECO ended after eight passes with 31 markers, 30 of
+# them RectOnly on M5 along two of the widened nets. The slew stays open,
+# and the ECO repairs setup and hold alone.
+set eco_repairs {vt_swap setup hold}
 set eco_swap_registers 1
-set eco_slew_steps {wide}
 set eco_setup_flags {-sequence sizeup -setup_margin 3}
