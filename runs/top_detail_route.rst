@@ -723,3 +723,27 @@ between them is one RC line whose far-end slew no driver can bring under
 320 ps. The stage was stopped in its route, and the top's ECO now gives
 those nets twice the width and spacing (``eco_slew_steps {wide}``,
 8fd5b34), with the setup sizing kept and the driver steps dropped.
+
+Wider scan nets (8fd5b34), and why not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran again with ``eco_slew_steps {wide}``: the same 782 swaps
+and 7 setup sizings, then ``create_ndr -width {*2} -spacing {*2}`` given
+to the 9 nets::
+
+    ECO slew wide: 9 pins over their limit, 9 nets given twice the width and spacing, 0 pins left as they are
+    ECO repair: setup at SS 4.8 ps, hold at SS 11.6 ps, hold at FF 10.0 ps
+    ECO: 182 nets to route again
+
+Its route went 1847, 258, 195, 106, 68, 62, 62 and 31 markers over its
+eight passes and the stage stopped (``31 route markers left ..., 0
+allowed``): 30 RectOnly markers on M5 along two of the widened nets
+(``net42590``, ``net11033``) and one M6 spacing marker to VSS. The kit's
+technology LEF gives M5 a width table of 0.024, 0.12, 0.216 um and up,
+and M6 and M7 0.032, 0.16, 0.288 um and up, so twice the minimum width is
+no legal width on any of them, and the 7 nets that routed without a marker
+would still have failed the deck's width rules. A legal wide wire is 0.16
+um on M7, five times the minimum. That, or moving the test pins or the
+scan nets into the channels between partitions where buffers can stand,
+is for a later build. The top's ECO now repairs setup and hold alone
+(db649af).
