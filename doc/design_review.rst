@@ -171,8 +171,8 @@ named.
        inversion, that no SRAM is accessed in shift, and the SRAMs at a
        capture edge. The floorplan check traces each chain of a placed level
        for length, clock domain and end point.
-     - Scan shift passes on the final netlists of ad88e36 (top) and 7a07551
-       (partition): 48 chains, 35,328 flops, with the SRAM checks of
+     - Scan shift passes on the final netlists of the build of db649af,
+       both levels: 48 chains, 35,328 flops, with the SRAM checks of
        cfb8129's script. The floorplan check passes on the placed partition
        in every CI run and passed on the top's placement canonical2
        (1c26507); it has not run on the routed top.
@@ -218,19 +218,18 @@ named.
        target of 60% (run record Top detailed routing, d3117e1). With the
        top's own clock structure the tree stage adds 2,879 hold buffers
        against about 18,000 (run record Top global routing on the ECO'd partition views), and the
-       final top has 51,151 cells (build of b42508d).
+       final top has 51,151 cells (builds of b42508d and db649af).
    * - R12. Setup at FF was dropped
      - The requirements ask for setup and hold at SS and FF, and the plan
        listed setup at SS only.
      - minor
      - Restored.
      - Sign-off timing in every mode at both corners.
-     - Run. The partition passes at SS and FF (setup +9.7 ps, hold +6.4 ps,
-       e17929a and again on the build of b42508d). The top meets hold at
-       SS and FF (+11.7 and +7.5 ps) and setup at FF (+259.7 ps), and
-       misses setup at SS by 5.1 ps on one endpoint (build of b42508d, run
-       record Sign-off of the routed top), on a row of
-       ``signoff/pending``
+     - Passes at both levels: the partition (setup +9.7 ps, hold +6.4 ps)
+       and the top in every mode at SS and FF in sign-off's slack check,
+       build of db649af (run record Sign-off of the routed top, "Fourth
+       full run"). Flat timing across the boundary meets in func and shift
+       at both corners and misses bist at SS on ``test_mode``
    * - R13. The far unit saw the release late
      - The link's retiming register delayed the far release, so the far unit
        saw it one cycle after the near unit.

@@ -458,3 +458,13 @@ near port's offer loop at the west end of the spine). The partition's own
 share of a placement's drop is at most 0.41%, and the top's at most 0.92%.
 The third run's estimate of the top, with 9.4% of its nets traced and its
 ports at 0.5, read 0.850% and 1.002% on the same databases.
+
+On the build of db649af
+-----------------------
+
+``make flat-ir`` on the final databases of the build of db649af, traced
+from the workload on both final netlists: 116.20 mW of logic and 64 SRAMs
+at 1.6 mW, analysed at 1.25 times, 273.25 mW and 390.4 mA. Every placement
+passes on both rails; the worst drops are in the top, 0.796% on VDD at
+``clkbuf_partition_0_278`` and 0.921% on VSS at ``clkbuf_register_root``,
+both by the clock root at the spine's centre (``build/flat_ir/flat_ir.csv``).

@@ -90,3 +90,9 @@ top_place_offer_regions,2026-12-23,b703754,lds_top,place (trial: offer loops in 
 top_final4,2026-12-23,b42508d,lds_top,final (ECO: 782 swaps to SLVT with registers; 83 hold buffers routed to no marker; route of 4d472a2's flow),-5.1,-5.1,7.5,0,0,,51151,top_signoff.rst
 top_signoff4,2026-12-23,b42508d,lds_top,signoff run (build of b42508d; SIGNOFF FAIL with 26 checks passed),-5.1,-5.1,7.5,,0,,51151,top_signoff.rst
 flat_timing4,2026-12-23,b42508d,lds_top,flat timing (build of b42508d; bist SS setup -67.7 on test_mode; port registers 33.4 ps off),-67.7,-1696.4,6.4,,,,,top_signoff.rst
+top_eco_slew_drivers,2026-12-24,fe40a48,lds_top,ECO (swaps; slew by drivers: 8 SLVT swaps and 11 upsizes left all 9 pins over; setup sizing of 7 cells; stopped in its route),4.8,,10.0,,,,,top_detail_route.rst
+top_eco_slew_wide,2026-12-24,8fd5b34,lds_top,ECO (swaps; 9 scan nets at twice the width and spacing; route ended with 31 markers: 30 RectOnly on M5; stage failed),4.8,,10.0,,31,,,top_detail_route.rst
+top_final5,2026-12-24,db649af,lds_top,final (ECO: 782 swaps with registers; 7 cells sized up for setup; 83 hold buffers; 173 nets routed to no marker),4.4,0.0,7.5,0,0,,51151,top_signoff.rst
+flat_timing5,2026-12-24,db649af,lds_top,flat timing (func SS +16.4; bist SS -67.8 on test_mode; port registers 33.4 ps off at SS and 35.4 at FF),-67.8,-1697.3,6.4,,,,,top_signoff.rst
+flat_timing_test_mode_bound,2026-12-24,db649af,lds_top,flat timing bist SS with test_mode bounded to two periods through the partitions' pins (constraints not yet built),16.4,0.0,14.0,,,,,top_signoff.rst
+flat_ir_final5,2026-12-24,db649af,lds_top,flat IR (worst VDD 0.796% and VSS 0.921% in the top at 273.3 mW),,,,,,,,flat_ir.rst
