@@ -142,9 +142,12 @@ budget and the 35 ps of setup uncertainty.
      - 35% (412 ps)
      - 729 ps
 
-``rst_n``, ``reg_rst_n`` and ``test_mode`` reach only their two-flop
-synchronisers. Each is bounded by one core period beyond its budget and has
-no hold check, so their values in the Liberty views are bounds of those
+``rst_n`` and ``reg_rst_n`` reach only their two-flop synchronisers, and
+``test_mode`` its synchroniser and, gated by the test access controller's
+``granted``, the partitions. Each is bounded by one core period beyond its
+budget, the path of ``test_mode`` through the partitions by two (see the
+specification, section Memory BIST and test access controller), and none
+has a hold check, so their values in the Liberty views are bounds of those
 exceptions and not setup times. ``test_scan_in[47]`` and
 ``test_scan_out[47]`` are timed against ``reg_clk``, with 35% of its period
 outside in ``func`` and ``bist``, and every other scan port against ``clk``.

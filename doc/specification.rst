@@ -964,8 +964,15 @@ granted)``. ``granted`` rises when a BIST drain completes while the
 synchronised ``test_mode`` is high, and falls with it. In ``shift`` the pin
 therefore passes straight through, and shifting leaves the contents in place.
 In ``bist`` the partitions see ``test_mode`` only once the block has drained,
-so requests still in flight when ``test_mode`` rises complete normally. What
-holds the SRAMs off in a scan test is given under Scan.
+so requests still in flight when ``test_mode`` rises complete normally. A
+fall of ``test_mode`` reaches the partitions without a synchroniser, while
+``granted`` still holds the readies low, so no bank reads or drains in the
+cycles around it: ``test_mode`` then blocks nothing that is asked for. The
+constraints bound the port's paths through the partitions' ``test_mode`` to
+two core periods beyond the port's budget, and the bench checks in every run
+that no bank reads or drains within three cycles of a change of its
+``test_mode`` (``make test-mode-idle``). What holds the SRAMs off in a scan
+test is given under Scan.
 
 After a run in ``bist`` mode the partitions keep seeing ``test_mode`` and hold
 their SRAMs off, so the readies stay low for as long as ``granted`` is high,

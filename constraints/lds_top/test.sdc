@@ -37,3 +37,13 @@ set_input_delay {*}$core_outside -max $test_core_budget [get_ports test_mode]
 set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
 set_max_delay -ignore_clock_latency [expr {$test_core_budget + 1176.0}] -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
+
+# The partitions' test_mode pins are test_mode & (test_scan_enable | granted). granted rises once
+# the block has drained and falls two to three cycles after test_mode does, through its
+# synchroniser, and the readies stay low while it is high, so a fall of the port reaches the
+# partitions at least two cycles before any request can. Bound the port's paths through those pins
+# to two core periods beyond its budget. The bench checks the premise, that no bank reads or drains
+# within three cycles of a change of its test_mode (tb/lds_test_mode_checks.sv, make
+# test-mode-idle).
+set_max_delay -ignore_clock_latency [expr {$test_core_budget + 2 * 1176.0}] -from [get_ports test_mode] \
+    -through [get_pins u_partition_*/test_mode]
