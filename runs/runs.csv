@@ -96,3 +96,4 @@ top_final5,2026-12-24,db649af,lds_top,final (ECO: 782 swaps with registers; 7 ce
 flat_timing5,2026-12-24,db649af,lds_top,flat timing (func SS +16.4; bist SS -67.8 on test_mode; port registers 33.4 ps off at SS and 35.4 at FF),-67.8,-1697.3,6.4,,,,,top_signoff.rst
 flat_timing_test_mode_bound,2026-12-24,db649af,lds_top,flat timing bist SS with test_mode bounded to two periods through the partitions' pins (constraints not yet built),16.4,0.0,14.0,,,,,top_signoff.rst
 flat_ir_final5,2026-12-24,db649af,lds_top,flat IR (worst VDD 0.796% and VSS 0.921% in the top at 273.3 mW),,,,,,,,flat_ir.rst
+top_signoff5,2026-12-24,803ec09,lds_top,signoff run --record (build of db649af; SIGNOFF OPEN with 29 checks passed; open: electrical),4.4,0.0,6.5,,0,8254.5,51151,top_signoff.rst

@@ -266,3 +266,78 @@ placement, VSS about 0.76%). Flat timing fails:
 - port registers 33.4 ps from their mean clock arrival, against 30 ps.
 
 Scan shift and the netlist BIST were not confirmed on this build.
+
+Fourth full run: the build of db649af
+-------------------------------------
+
+Both levels were built from an empty folder on a new machine: the
+partition at 8 threads (``make final LEVEL=lds_partition THREADS=8`` and
+its views), the top at 12 (``make final LEVEL=lds_top THREADS=12``). The
+partition, the top's tree, global route and detailed route gave the figures
+of the build of b42508d pass for pass. The top's ECO (db649af) swaps 782
+cells, sizes up 7 on the last offer path and routes 83 hold buffers; its
+route went 117, 15, 3 and 0 markers (run record Top detailed routing).
+The final stage's report: setup +4.4 ps at SS and +259.7 ps at FF, hold
++11.7 ps at SS and +7.5 ps at FF, 51,151 cells.
+
+``signoff run signoff/lds_partition.toml -j 3 --record`` at 1dafaaa, with
+the bench's new test_mode case: SIGNOFF PASS, 28 checks, bench 15 of 15,
+mutants 30 of 30 and 16 of 20; ``runs/signoff.csv`` unchanged.
+
+``signoff run signoff/lds_top.toml -j 6 --record`` at 803ec09 (sign-off
+configuration and pending list of that commit) took 53 minutes (drc
+3,077 s)::
+
+    SIGNOFF OPEN lds_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, faults, record
+
+Slack passed in every mode and corner: setup +4.4 ps at SS, +175.8 ps at
+TT and +258.7 ps at FF (func and bist; shift +486.7 ps at SS), hold +11.0,
++11.8 and +6.5 ps. Mutants 29 of 30 and 17 of 20, bench 16 of 16, drc,
+lvs, ir, power (144.3 mW), clocks (port skew 28.9 ps) and every other
+check passed. Electrical, open on its pending row::
+
+    fail slew/func/SS: 9 pins over; worst place34944/A 0.3603 ns (at most 0.32), place34906/A 0.3539 ns (at most 0.32)
+    fail slew/func/TT: 8 pins over; worst place34944/A 0.354 ns (at most 0.32)
+    fail slew/func/FF: 8 pins over; worst place34944/A 0.3509 ns (at most 0.32)
+
+The run wrote the top's 25 figures to ``runs/signoff.csv`` (6fa4eb8).
+
+Own checks on the same databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four-state, scan shift (48 chains and 35,328 flops at the top, 4 chains in
+the partition) and netlist BIST (5 of 5 at both levels) pass; SLVT share
+6.0% in the partition, 8.0% in the top, 6.3% in the design (22,868 of
+364,319 cells); partition start utilization 45.8%. Flat IR passes: worst
+0.796% on VDD and 0.921% on VSS, both in the top by the clock root, at
+273.25 mW (1.25 times the workload's 116.2 mW of logic and 64 SRAMs at
+1.6 mW). ``make flat-timing``::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS boundary setup  boundary hold port clock off  port limit  view kinder  view harsher view kinder view harsher  verdict
+    func   SS           16.4          0.0       14.0          0.0           16.4           55.4          33.4        30.0         -7.4          15.4        -3.3          6.3  fail
+    shift  SS          485.4          0.0       26.1          0.0         9045.3           56.4          30.0        30.0          7.8         335.3         0.8         14.8  fail
+    bist   SS          -67.8      -1697.3       14.0          0.0          -67.8           55.4          33.4        30.0        104.6          12.9        -3.3          6.3  fail
+    func   FF          250.5          0.0        6.4          0.0          293.2           16.3          33.5        30.0         -0.2           7.3        -1.0          4.4  fail
+    shift  FF          739.5          0.0       10.1          0.0         9433.4           17.1          35.4        30.0          5.9         193.9        -0.3          7.3  fail
+    bist   FF          250.5          0.0        6.4          0.0          293.2           16.3          33.5        30.0         89.1           5.8        -1.0          4.4  fail
+
+Through the boundary every mode meets but bist at SS. The port registers'
+clock (func SS)::
+
+    registers 35291 mean_ps 602.1 min_ps 566.7 max_ps 637.5 port_registers 3223 port_mean_ps 588.5 port_min_ps 568.7 port_max_ps 627.4 port_spread_ps 58.7 port_off_mean_ps 33.4
+
+The flat mean takes in the partitions' 32,000 registers as well as the
+top's; the final stage's own view of the top (its 3,147 port registers
+from 568.7 to 614.8 ps, mean of the top's registers 597.6 ps) is within
+28.9 ps, which is why the top's sign-off passes its clocks check.
+
+The bist miss is ``test_mode`` into the partitions. With the branch
+constraint that bounds the paths through the partitions' ``test_mode``
+pins to two core periods (0edde00), ``scripts/flat_timing.tcl`` with
+``FLAT_MODES=bist FLAT_CORNERS=SS`` on the same databases read setup
++16.4 ps, hold +14.0 ps, the view 7.4 ps harsher than flat timing, and
+failed only on the port registers (33.4 ps). Its premise is checked by
+``make test-mode-idle``: in all 12 bench runs, 64 changes of the banks'
+``test_mode`` and 192 cycles judged, no bank read or drained within three
+cycles of a change, and a controller that passes ``test_mode`` before the
+drain fails it.

@@ -13,56 +13,60 @@ the power grid from the package bumps.
 <img src="runs/lds_top_final.png" width="360" alt="lds_top routed">
 
 The routed top, 558 x 315 um (`scripts/layout_picture.py`, final database of
-the build of 3d901d5): the eight partitions facing the 52 um spine, the port columns at
-the west and east edges, cell density in grey. Every layer of the GDS is in
-`runs/lds_top_gds.png`, and the partition's in `runs/lds_partition_gds.png`.
+the build of db649af): the eight partitions facing the 52 um spine, the
+port columns at the west and east edges, cell density in grey. Every layer
+of the GDS is drawn in `runs/lds_top_gds.png` (build of 3d901d5), and the
+partition's in `runs/lds_partition_gds.png`.
 
 Status
 ------
 
 The design is not signed off. `lds_partition` signs off (SIGNOFF PASS,
-28 checks). `lds_top` is routed to no marker and has its GDS, SPEF and
-netlist from make; its last full `signoff run` (build of b42508d) gave
-SIGNOFF FAIL with 26 checks passed, open on slack (setup -5.1 ps at SS on
-one offer endpoint) and electrical (9 pins over the 320 ps slew limit),
-each on a row of `signoff/pending`. Flat timing through both levels fails
-in bist on `test_mode` and on the port registers' clock spread. Release
-1.0 has not been made.
+28 checks). `lds_top` is routed to no marker and meets setup and hold in
+every mode at SS and FF in its own sign-off; its full `signoff run` on
+the build of db649af gave SIGNOFF OPEN: 29 checks passed, and only electrical, on its
+row of `signoff/pending` (9 slew pins), is open. Flat timing through both levels fails
+on the port registers' clock (33.4 ps from the mean of every register,
+against 30) and in bist on `test_mode` into the partitions; a constraint
+for the second (below) is committed but not yet built. Release 1.0 has not
+been made.
 
 The RTL is frozen at f9f5299. Each figure below names the run and the build
 that made it; "build of X" means the flow files of commit X built from an
-empty folder. The history of the runs is in `runs/` (one record a topic,
-`runs/runs.csv` a row a run).
+empty folder, here the partition at 8 threads and the top at 12. The
+history of the runs is in `runs/` (one record a topic, `runs/runs.csv` a
+row a run).
 
 | Target | Limit | Measured | Run, build |
 |---|---|---|---|
-| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3 --record`, build of b42508d |
-| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; open: slack, electrical, record | `signoff run signoff/lds_top.toml -j 6`, build of b42508d |
-| Setup and hold, `lds_partition`, every mode at SS and FF | no negative slack | setup +9.7 ps, hold +6.4 ps | partition sign-off, build of b42508d |
-| Setup, `lds_top`, every mode at SS and FF | no negative slack | -5.1 ps at SS in func and bist (1 endpoint, `offer_addr[104]_reg` into u_partition_7); +259.7 ps at FF | top sign-off, build of b42508d |
-| Hold, `lds_top`, every mode at SS and FF | no negative slack | +11.7 ps at SS, +7.5 ps at FF | top sign-off, build of b42508d |
-| Slew, `lds_top` | 320 ps at SS | 9 pins over, worst 360.3 ps | top sign-off, build of b42508d |
-| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of their mean; the top's view at most 5 ps kinder | func: setup +9.2 ps at SS, +250.5 ps at FF, hold +14.0 ps at SS, +6.4 ps at FF; bist: setup -67.7 ps at SS on `test_mode` into the partitions, where the view is 104.6 ps kinder; port registers 33.4 ps from their mean | `make flat-timing`, build of b42508d |
-| Near port budget | 410 ps outside the block | met: the near ports are timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of b42508d |
-| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of b42508d |
+| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3 --record` at 1dafaaa, build of db649af |
+| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed; open: electrical (pending row) | `signoff run signoff/lds_top.toml -j 6 --record`, build of db649af |
+| Setup and hold, `lds_partition`, every mode at SS and FF | no negative slack | setup +9.7 ps, hold +6.4 ps | partition sign-off, build of db649af |
+| Setup, `lds_top`, every mode at SS and FF | no negative slack | +4.4 ps at SS, +175.8 ps at TT, +258.7 ps at FF in func and bist; shift +486.7 ps at SS | top sign-off, build of db649af |
+| Hold, `lds_top`, every mode at SS and FF | no negative slack | +11.0 ps at SS, +11.8 ps at TT, +6.5 ps at FF in every mode | top sign-off, build of db649af |
+| Slew, `lds_top` | 320 ps | 9 pins over at SS, worst 360.3 ps (scan nets over a partition; open) | top sign-off, build of db649af |
+| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | func: setup +16.4 ps at SS and +250.5 ps at FF, hold +14.0 and +6.4 ps; shift meets, but its view is 7.8 ps kinder at SS; bist: setup -67.8 ps at SS on `test_mode` into the partitions (view 104.6 ps kinder); port registers 33.4 ps from the mean at SS, 35.4 ps at FF | `make flat-timing`, build of db649af |
+| Flat timing in bist with `test_mode`'s bound through the partitions (0edde00's constraints) | as above | setup +16.4 ps, hold +14.0 ps at SS; the view 7.4 ps harsher; port registers 33.4 ps | `scripts/flat_timing.tcl` with `FLAT_MODES=bist FLAT_CORNERS=SS`, 0edde00's constraints on the build of db649af |
+| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of db649af |
+| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of db649af |
 | Register port budget | 4 ns of 10 ns | met: `reg_clk` paths setup +5,053.9 ps, hold +25.2 ps at SS | final stage's reports, build of 3d901d5 |
 | Load latency | at most 8 cycles | 7 at both ports | bench `test=latency`, 2c568ce |
 | Barrier release | at most 4 cycles after the last arrival | 4, every release checked against the bench's model | bench, every run, cfb8129 |
 | Re-offer of a losing lane | at most 4 cycles | 4 (a group refused for the hazard is granted 4 cycles later: latency 11 against 7) | bench `test=ordering`, 008c7cc |
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, f9f5299 |
-| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top; lines and branches 99.5% and 99.1% (top), 99.2% and 98.7% (partition) | top sign-off, build of b42508d; `make coverage`, f9f5299 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 30 of 30 and 16 of 20 | sign-off's mutants check, 4be7d40 and cfb8129 |
-| SLVT share | at most 28% of the cells | partition 6.0%, top 8.0%, design 6.3% | `make design-figures`, build of b42508d |
-| Partition start utilization | 46% | 45.8% | `make design-figures`, build of b42508d |
-| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 0.775% on VDD (u_partition_7), about 0.76% on VSS | `make flat-ir`, build of b42508d |
-| Top IR in sign-off | 1.8% a rail | passes | top sign-off, build of b42508d |
-| Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,319 | synthesis, build of b42508d |
-| Cells placed and final | none | partition 39,146 final; top 51,151 final | final stage, build of b42508d |
-| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of b42508d |
-| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains at the top, 4 in the partition; no SRAM access in shift | `make scan-shift`, build of 3d901d5 (4be7d40) |
-| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, build of 3d901d5 (4be7d40) |
-| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 36 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of 3d901d5 |
+| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; coverage passes at both levels | sign-off of both levels, build of db649af |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, build of db649af |
+| SLVT share | at most 28% of the cells | partition 6.0%, top 8.0%, design 6.3% | `make design-figures`, build of db649af |
+| Partition start utilization | 46% | 45.8% | `make design-figures`, build of db649af |
+| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 0.796% on VDD and 0.921% on VSS, both in the top at the clock root, at 273.3 mW | `make flat-ir`, build of db649af |
+| Top IR in sign-off | 1.8% a rail | passes | top sign-off, build of db649af |
+| Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,319 | synthesis, build of db649af |
+| Cells placed and final | none | partition 39,146 final; top 51,151 final; 364,319 in the whole design | final stage and `make design-figures`, build of db649af |
+| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of db649af |
+| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, build of db649af |
+| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, build of db649af |
+| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 36 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of 3d901d5 (not run on this build) |
 
 Closed and open
 ---------------
@@ -71,8 +75,11 @@ Closed:
 
 - `lds_partition` signs off, and did again on each rebuild of the build
   folder, with its figures in `runs/signoff.csv`.
-- The top routes to no marker, and its ECO swaps to SLVT, repairs hold and
-  routes its buffers to no marker (run record Top detailed routing).
+- The top routes to no marker. Its ECO swaps the setup paths' cells and
+  registers to SLVT, sizes up 7 cells for the last offer path, repairs
+  hold with 83 buffers and routes them to no marker, and the top meets
+  setup and hold in every mode at SS and FF in sign-off (run record Top
+  detailed routing).
 - The top's clock tree is a structure built by script (trunk, partition
   branch, register taps), with the scan chains ordered along it (run
   record Top clock structure).
@@ -88,17 +95,33 @@ Closed:
 
 Open:
 
-- Top setup and slew (`signoff/pending`). See the table.
+- Slew at the top (`signoff/pending`): 9 pins over 320 ps at SS, worst
+  360.3 ps. Each is the far end of a scan net that runs 115 to 157 um
+  over a bottom-row partition on M7, between the south edge's test pins
+  and the spine, where no buffer can stand. Larger or SLVT drivers left
+  all 9 over, and twice the wire width is no legal width in the kit (run
+  record Top detailed routing). Left to try: 0.16 um M7 wires on those
+  nets, or test pins and scan nets kept in the channels between
+  partitions.
 - Flat timing in bist: the partitions' `test_mode` is `test_mode &
   (test_scan_enable | granted)`, so the port's fall reaches them without a
-  synchroniser, and the flow's maximum delay on it (one period beyond its
-  port budget, clock latency ignored) is missed by 67.7 ps at SS inside the
+  synchroniser, and the flow's bound on it (one period beyond its port
+  budget, clock latency ignored) is missed by 67.8 ps at SS inside the
   partitions, where the partitions' views hide their own clock latency.
-  While `granted` is high the partitions are idle and the readies low, so
-  the fall changes no SRAM enable; stating that as an exception needs a
-  bench assertion and a new top build, and has not been done.
-- Port registers 33.4 ps from their mean clock arrival in flat timing,
-  against 30 ps.
+  While `granted` is high the banks are idle and the readies low, which
+  `make test-mode-idle` now checks in every bench run, so 0edde00 bounds
+  the paths through the partitions' `test_mode` pins to two periods. On
+  this build's databases flat bist at SS then reads +16.4 ps; the top has
+  not been built or signed off with that constraint.
+- Port registers in flat timing: 33.4 ps (SS) and 35.4 ps (FF) from the
+  mean clock arrival of all 35,291 registers, against 30 ps. The earliest
+  top port register arrives at 568.7 ps against a mean of 602.1 ps, which
+  the partitions' registers raise; the top's own sign-off, whose mean is
+  its own registers', passes. The tree's port taps would need to aim at
+  the mean of the whole design.
+- Shift mode in flat timing: the top's view is 7.8 ps kinder than flat
+  timing at SS on the worst partition pins (limit 5), in a mode with
+  +485.4 ps of setup slack; not traced.
 - Placement by the data flow: the offer loops at the spine's centre gave
   +82.1 ps of placed setup, but the tree stage then lost one clock gate's
   clock pin (run record Top placement on the settled partition); not merged.
@@ -151,8 +174,8 @@ inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of fe40a48 with an empty HOME it passed in about 12
-minutes.
+it; on a clean clone of 2f87e2c with an empty HOME it passed in about 26
+minutes beside a 12-thread route.
 
 | Command | What it does |
 |---|---|
@@ -167,6 +190,7 @@ minutes.
 
 Make `build/` a link to a folder outside the repository before a long run.
 A stage reruns when the content of its inputs changes. Both levels from an
-empty folder take about five hours at 8 threads for the partition and 12
-for the top (build of b42508d). The integration notes are in
+empty folder take about three and a half hours: the partition 50 minutes
+at 8 threads with its views, the top about two and a half hours at 12,
+half of it in detailed routing (build of db649af). The integration notes are in
 `doc/integration.rst`, the specification in `doc/specification.rst`.
