@@ -341,3 +341,8 @@ failed only on the port registers (33.4 ps). Its premise is checked by
 ``test_mode`` and 192 cycles judged, no bank read or drained within three
 cycles of a change, and a controller that passes ``test_mode`` before the
 drain fails it.
+
+With 0edde00's constraints on the same databases, ``signoff run
+signoff/lds_top.toml --only exceptions,constrained,sdc,slack -j 4 --out
+...`` passed all four (slack 45 of 45, exceptions 3 of 3, constrained 26
+of 26, sdc 30 of 30). The top has not been rebuilt with them.

@@ -111,8 +111,9 @@ Open:
   While `granted` is high the banks are idle and the readies low, which
   `make test-mode-idle` now checks in every bench run, so 0edde00 bounds
   the paths through the partitions' `test_mode` pins to two periods. On
-  this build's databases flat bist at SS then reads +16.4 ps; the top has
-  not been built or signed off with that constraint.
+  this build's databases flat bist at SS then reads +16.4 ps, and
+  `signoff run --only exceptions,constrained,sdc,slack` passes all four
+  with it; the top has not been rebuilt or fully signed off with it.
 - Port registers in flat timing: 33.4 ps (SS) and 35.4 ps (FF) from the
   mean clock arrival of all 35,291 registers, against 30 ps. The earliest
   top port register arrives at 568.7 ps against a mean of 602.1 ps, which
@@ -174,8 +175,8 @@ inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of 2f87e2c with an empty HOME it passed in about 26
-minutes beside a 12-thread route.
+it; on a clean clone of c8da1a6 with an empty HOME it passed in about 16
+minutes.
 
 | Command | What it does |
 |---|---|
