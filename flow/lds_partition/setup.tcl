@@ -14,7 +14,6 @@ set macro_orientations {R0 MY}
 set constraints constraints/lds_partition
 set modes {func shift bist}
 set main_mode flow
-set gates_open_modes {shift}
 set abstract_sdc $constraints/abstract.sdc
 set clock_period 1176
 

@@ -20,7 +20,6 @@ set main_mode flow
 
 # The flow mode adds the scan shift clock on the clk pin, beside clk
 set shared_clocks {flow {clk clk_shift}}
-set gates_open_modes {shift}
 set clock_period 1176
 
 # routing

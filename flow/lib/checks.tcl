@@ -41,18 +41,6 @@ proc check_constraints {mode} {
   puts "Check: mode $mode has no unconstrained endpoint and no other check_setup finding"
 }
 
-# Hold each clock gate's SE at 0 in the flow's session of a mode whose scan
-# enable holds the gates open. OpenSTA passes no clock edge through a gate
-# whose SE is held at 1, which leaves every gated register unclocked; with
-# SE at 0 the gate's enable decides, and every gated register is timed.
-proc time_open_clock_gates {} {
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-  if {![llength $gates]} return
-  suppress_message STA 1521
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
-  puts "Check: SE of [llength $gates] clock gates held at 0 in the flow's timing of this mode"
-}
-
 # Stop on a macro that is unplaced, outside the core, off the grid, overlapping
 # or in an orientation that the level does not plan
 proc check_macros {} {

@@ -9,9 +9,6 @@ foreach file [liberty_files SS] {
 }
 read_db $build/3_place.odb
 read_constraints $constraints/$mode.sdc
-if {$mode in $gates_open_modes} {
-  time_open_clock_gates
-}
 check_constraints $mode
 
 # Report the mode's slack with placement parasitics
