@@ -129,6 +129,13 @@ metrics-bad-inputs:
 	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl; then \
 	  echo "flat timing passed netlists without a clock tree"; exit 1; fi
 	grep "FAIL: no clock tree" $(CHECKS_OUT)/metrics/flat_no_tree/func_SS.log
+	@echo "== flat timing: shift with every gated register unclocked, expected to fail"
+	if FLAT_OUT=$(CHECKS_OUT)/metrics/flat_gates_closed FLAT_MODES=shift FLAT_CORNERS=SS FLAT_DEVELOPMENT=1 \
+	  FLAT_MODE_SDC=tests/cases/shift_gates_closed.sdc \
+	  TOP_NETLIST=$(PLACED_TOP)/3_place.v PARTITION_NETLIST=$(PLACED_PARTITION)/3_place.v \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl; then \
+	  echo "flat timing passed unclocked registers"; exit 1; fi
+	grep "FAIL: shift at SS has unclocked registers or unconstrained endpoints" $(CHECKS_OUT)/metrics/flat_gates_closed/shift_SS.log
 	@echo "== flat timing: a missing netlist, expected to fail"
 	if FLAT_OUT=$(CHECKS_OUT)/metrics/flat_missing FLAT_MODES=func FLAT_CORNERS=SS \
 	  TOP_NETLIST=$(PLACED_TOP)/3_place.v PARTITION_NETLIST=$(CHECKS_OUT)/metrics/missing.v \

@@ -240,7 +240,8 @@ if {$corner ni {SS TT FF}} {
 }
 
 # Check the netlists and constraints; the parasitics come later
-foreach file [list $top_netlist $partition_netlist constraints/lds_top/$mode.sdc] {
+set mode_sdc [setting FLAT_MODE_SDC constraints/lds_top/$mode.sdc]
+foreach file [list $top_netlist $partition_netlist $mode_sdc] {
   if {![file readable $file]} {
     fail "missing file $file"
   }
@@ -401,11 +402,17 @@ if {$spef_count == 2} {
 
 # Read the top's constraints of the mode, with clocks propagated where a tree is built
 set ::clock_tree_built [expr {!$development}]
-progress "reading constraints/lds_top/$mode.sdc"
-source constraints/lds_top/$mode.sdc
+progress "reading $mode_sdc"
+source $mode_sdc
 if {!$development} {
   set_propagated_clock [all_clocks]
 }
+
+# Stop on an unclocked register or an unconstrained endpoint
+if {![check_setup -verbose -no_clock -unconstrained_endpoints]} {
+  fail "$mode at $corner has unclocked registers or unconstrained endpoints"
+}
+progress "every register clocked and every endpoint constrained"
 
 # Worst slack of the paths through any of the pins on one side, and the
 # pins in order of slack
