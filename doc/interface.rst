@@ -184,8 +184,10 @@ Throughput
 ~~~~~~~~~~
 
 With no bank conflict the block serves 16 lanes of loads and stores a cycle
-across both units, 8 from each. Atomic adds are served at 8 lanes a cycle
-across both units.
+across both units, 8 from each. A shared atomic unit can start one atomic
+every cycle, so atomic adds without bank conflict are served at a rate of at
+least 8 lanes a cycle across both units, and of 16 when the two banks of each
+pair take atomics in alternate cycles.
 
 Barriers
 --------
@@ -246,9 +248,10 @@ Address Name           Bits   Reset  Description
 \                      1      \-     FAR_IDLE: no far request in flight
 ======= ============== ====== ====== ===================================================
 
-Other addresses read zero and ignore writes. Unlisted bits read zero and
-ignore writes. A write with START set runs the partitions named in
-PARTITION_MASK by the same write, and that mask is also stored.
+BIST_STATUS and UNIT_STATUS are read only, and writes to them are ignored.
+Other addresses and unlisted bits read zero and ignore writes. A write with
+START set runs the partitions named in PARTITION_MASK by the same write, and
+that mask is also stored.
 
 LDS_CONTROL may only be written while both units are idle (no request in
 flight and none presented, and for the far unit none in the link). UNIT_STATUS
@@ -309,9 +312,16 @@ after ``rst_n`` rises. A request presented before that is not taken.
 
 After a core reset the registers hold their reset values. SRAM contents
 survive. The swizzle returns to off, so words written with the swizzle on stay
-at their swizzled places until the swizzle is written on again. Barrier slots
-return to idle, and arrivals counted before the reset are lost. A BIST run in
-progress ends without a result, and BUSY, DONE and FAIL read zero.
+at their swizzled places until the swizzle is written on again. A BIST run in
+progress ends without a result, and BUSY, DONE and FAIL read zero. A core
+reset clears ``test_bist_done`` and ``test_bist_fail`` with DONE and FAIL.
+
+Barrier slots return to idle, and the arrivals of a round that has not
+released are lost. A round completed by an arrival taken up to and including
+the first edge after the synchronised core reset is asserted releases both
+units in the same cycle. A far arrival taken at a later edge, which the link
+rule allows for two edges after the ready falls, is lost and releases neither
+unit.
 
 ``reg_rst_n`` resets only the register port's front end on ``reg_clk``. It
 must stay low for at least 4 ``reg_clk`` cycles. The handshake returns to
@@ -333,27 +343,36 @@ Memory BIST
 A BIST run is requested by writing START in BIST_CONTROL, or by a rising edge
 of the synchronised ``test_mode`` while the synchronised ``test_scan_enable``
 is low. A ``test_mode`` request runs every partition, whatever PARTITION_MASK
-holds. Lower ``test_mode`` and raise it again for another run. To enter scan
-test without a BIST run, raise ``test_scan_enable`` at least 2 ``clk`` cycles
-before ``test_mode``. ``test_scan_enable`` must stay low while a run is
-requested or running. A request while BUSY is high is ignored.
+holds. If a START write and a rise of ``test_mode`` arrive in the same cycle,
+the START write's partitions are run. Lower ``test_mode`` and raise it again
+for another run. A rise of ``test_mode`` during a core reset requests no run.
+To enter scan test without a BIST run, raise ``test_scan_enable`` at least 2
+``clk`` cycles before ``test_mode``. ``test_scan_enable`` must stay low while
+a run is requested or running. A request while BUSY is high is ignored. A
+START write ignored in this way still stores PARTITION_MASK.
 
 On a request, every ready falls and DONE, FAIL and PARTITION_FAIL are cleared.
 The run starts once both units have no request in flight and every partition's
 write buffers and adders are empty. Each enabled partition then runs March C-
 over its eight SRAMs in parallel, for about 2,560 cycles. BUSY is high from
-the request to the end of the run, and the readies rise again after it, or
-after ``test_mode`` falls (see below). DONE and ``test_bist_done`` rise at the
-end of the run and stay high until the next request. FAIL and
-``test_bist_fail`` are high if any enabled partition found a fault. A request
-with no partition enabled ends as soon as the block has drained, with DONE
-high and FAIL low.
+the request to the end of the run. DONE and ``test_bist_done`` rise at the end
+of the run and stay high until the next request. FAIL and ``test_bist_fail``
+are high if any enabled partition found a fault. A request with no partition
+enabled ends as soon as the block has drained, with DONE high and FAIL low.
+
+Unless ``granted`` holds them (see below), the readies rise one cycle after
+``test_bist_done`` rises. At a new request ``test_bist_done`` falls one cycle
+before the readies fall.
 
 The contents of every SRAM of an enabled partition are lost after BIST.
 
-After a run made while ``test_mode`` is high, the SRAMs stay disabled and
-every ready stays low for as long as ``test_mode`` is high. The readies rise a few
-cycles after ``test_mode`` falls, through its two-flop synchroniser.
+A drain that ends while the synchronised ``test_mode`` is high sets
+``granted``, which passes ``test_mode`` to the partitions. The SRAMs then stay
+disabled after the run, and ``granted`` holds every ready low until
+``test_mode`` falls. The readies rise 4 edges after ``test_mode`` falls, 5
+with the synchroniser's uncertainty. A fall of ``test_mode`` during a run does
+not end it, and the readies rise at its end. A core reset clears ``granted``,
+so the readies rise after it even while ``test_mode`` stays high.
 
 Partition ports (``lds_partition``)
 -----------------------------------
@@ -368,7 +387,8 @@ the near unit's, and 8 to 15 the far unit's. Each lane's word address is
 Port               Dir   Width Description
 ================== ===== ===== ================================================================
 clk                in    1     Core clock
-rst                in    1     Synchronous reset, active high, registered at the top
+rst                in    1     Synchronous reset, active high, registered at the top. It clears
+                               ``bist_busy``, ``bist_done`` and ``bist_fail``.
 part_id            in    3     Instance number, tied at the top and registered on entry
 offer_valid        in    16    Lane offered
 offer_addr         in    224   Word address per lane, 14 bits
@@ -380,7 +400,7 @@ priority_fixed     in    1     LDS_CONTROL.PRIORITY_FIXED
 priority_far       in    1     LDS_CONTROL.PRIORITY_FAR
 grant              out   16    Lane granted here, registered (edge N+3)
 rdata              out   512   Returned word per lane, registered (edge N+4) for one cycle, zero otherwise
-idle               out   1     Every write buffer and adder is empty, registered
+idle               out   1     Every write buffer and adder is empty in this cycle (registered from their next state)
 bist_start         in    1     One-cycle pulse: run March C-
 bist_busy          out   1     BIST running
 bist_done          out   1     BIST finished since the last start
@@ -397,10 +417,14 @@ N+3 and ``rdata`` at N+4. ``rdata`` carries a lane's word only in the cycle
 after a load or atomic lane is granted, and is zero in every other cycle and
 for store lanes, so that the top can OR the eight partitions' returns. The
 partition registers ``priority_fixed``, ``priority_far`` and ``bist_start``
-at its input, so each takes effect one cycle after it arrives. Every SRAM
-chip enable is low while ``rst`` or ``test_scan_enable`` is high.
+at its input, and ``bist_start`` takes effect one cycle after it arrives.
+``priority_fixed`` and ``priority_far`` load each bank's ``far_first``
+(*Kowloon-LDS specification*, State of a bank) one edge after the input
+register, so an offer sampled with a new value is still picked with the old
+one, and offers sampled one edge later use the new one. Every SRAM chip
+enable is low while ``rst`` or ``test_scan_enable`` is high.
 
 The top drives the partitions' ``test_mode`` as ``test_mode`` and
-(``test_scan_enable`` or a grant that it raises once a BIST drain ends while
-``test_mode`` is high). In ``shift`` the pin passes straight through. In
-``bist`` the partitions see it only after the block has drained.
+(``test_scan_enable`` or ``granted``, see Memory BIST). In ``shift`` the pin
+passes straight through. In ``bist`` the partitions see it only after the
+block has drained.

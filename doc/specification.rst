@@ -12,9 +12,11 @@ test access controller and the power grid from the package bumps.
 
 Each unit can send one request a cycle on its own port, 8 lanes wide, and
 gets one response per request, in program order. With no bank conflict the block
-serves 16 lanes of loads and stores a cycle across both units. Atomic adds are
-served at 8 lanes a cycle, because each pair of banks in a partition shares one
-atomic unit (see Atomic units).
+serves 16 lanes of loads and stores a cycle across both units. Each pair of
+banks in a partition shares one atomic unit, which can start one atomic every
+cycle, so atomic adds without bank conflict are served at a rate of at least 8
+lanes a cycle, and of 16 when the two banks of each pair take atomics in
+alternate cycles (see Atomic units).
 
 What you see at the pins is given in *Kowloon-LDS interface*: the ports, the
 register map, the transfer timing and the outcome wherever two accesses meet
@@ -139,23 +141,26 @@ unit's later requests by one cycle. A request is in flight from the edge
 that accepts it to the edge that registers its response. The port's ready is
 registered and follows two limits, so that the queue never overflows and at
 most 8 requests are in flight at the pins. The reorder buffer then always has
-a free entry, and a request is never held back for one.
+a free entry, and a request is never held back for one. Both readies are low
+during a core reset and while BIST holds them (see Memory BIST and test access
+controller). Otherwise each follows the table below.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Port
-     - Ready is high in the cycle after edge e only if
+     - Ready is high in the cycle after edge e exactly when
    * - Near
      - After the request accepted at e and the one offered at e are counted,
        at most 1 request is left in the queue, and at most 7 are in flight.
    * - Far
      - The far ready reaches the pins as a request 2 edges later, so the
        two readies already given count as requests still in the link. The
-       queue after e plus those 2 must stay below 4 entries, and the
-       requests in flight after e plus those 2 must be at most 7, or 8 when
-       the reorder buffer will register a response at edge e+1.
+       queue after e plus the number of those two readies that were high is
+       below 4 entries, and the requests in flight after e plus the number
+       of those two readies that were high are at most 7, or 8 when the
+       reorder buffer will register a response at edge e+1.
 
 The far port's look-ahead is exact, because a request is marked done at edge
 N+5 and its response is registered at N+6. Without it the far port could
@@ -322,7 +327,7 @@ State of a bank
      - Valid, unit and request tag.
    * - ``far_first``
      - The unit that wins a pick between lanes of both units (high for the
-       far unit).
+       far unit). It resets to the near unit.
    * - Last reservation unit
      - The unit that took the bank's most recent reservation. It decides a
        tie between both units for the next one.
@@ -391,7 +396,8 @@ cycle the bank works through these steps:
    nothing. Every other winner reads the SRAM. A read-modify-write allocates
    an entry that stage 2 fills at edge N+5.
 5. In a cycle without a read, the oldest entry drains to the SRAM if it is
-   filled.
+   filled. Only an entry allocated in an earlier cycle drains, so a full-word
+   store's own entry never drains in the cycle of its pick.
 6. When ``priority_fixed`` is low, ``far_first`` flips after every cycle in
    which both units had an eligible lane at the bank, counting lanes that
    meet the hazard and lanes refused for a full buffer or for a shared
@@ -548,8 +554,14 @@ count below zero, and the slot then never releases until a core reset.
 Far arrivals pass no skid buffer. The slots take one arrival from each unit
 in every cycle, and ``far_bar_ready`` falls only for a core reset or a BIST
 run, so a far arrival is taken whenever it is presented, including the two
-cycles after the ready falls that the link rule allows. Arrivals taken while
-a core reset is starting are lost with the slots' state.
+cycles after the ready falls that the link rule allows.
+
+At a core reset, a round completed by an arrival taken at edge S+1 or earlier
+(see Resets for edge S) releases both units in the same cycle. The near
+release register has no reset and follows the far one, so it repeats the far
+release one cycle later even when the reset clears the far register at S+4.
+A far arrival taken at S+2 or S+3 is lost with the slots' state and releases
+neither unit.
 
 .. list-table::
    :header-rows: 1
@@ -653,9 +665,10 @@ With 2 units, banks 0 and 1 share one unit and banks 2 and 3 the other. With
 shared unit in every cycle in which its write buffer has room and it has an
 eligible atomic that does not meet the hazard. Partial stores merge in the
 bank and do not ask. When both banks ask, the unit goes to the bank that holds
-the turn, and the turn passes to the other bank after every such cycle. In the
-bank that does not get the unit, atomic lanes cannot win, and they reserve the
-bank as the section Reservation states. A request with atomics to both banks
+the turn, and the turn passes to the other bank after every such cycle. The
+turn resets to the even bank of the pair. In the bank that does not get the
+unit, atomic lanes cannot win, and they reserve the bank as the section
+Reservation states. A request with atomics to both banks
 of a pair therefore has one of them granted 4 cycles after the other, and is
 answered in 11 cycles when nothing else runs. The protocol models have one
 unit per bank, so the bound on refusals has not been model-checked for shared
@@ -1464,10 +1477,11 @@ Known limitations
 
 These weaknesses of the design are known and are kept as they are.
 
-* The partition is built with 2 atomic units, so atomic adds are served at 8
-  lanes a cycle, half the rate of loads and stores. The requirements accept
-  this for 2 units. The bench's workload and phases runs measure 8 lanes a
-  cycle at all four phase offsets of the two atomic streams.
+* The partition is built with 2 atomic units, so atomic adds that reach both
+  banks of a pair in the same cycle are served at 8 lanes a cycle, half the
+  rate of loads and stores. The requirements accept this for 2 units. The
+  bench's workload and phases runs measure 8 lanes a cycle at all four phase
+  offsets of the two atomic streams.
 * The partition's 33,382 cells at synthesis are about a third above its
   planned 25,000 (see Size).
 * With 4 atomic units, when both units stream atomics to the same banks in
