@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/handoff.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test bench mutants coverage four-state hazard-bad clock-gates clock-gates-bad test-mode-idle test-mode-idle-bad early model floorplan-check ci-partition ci-top ci-bench-checks ci-partition-netlist \
+.PHONY: help ci test bench mutants coverage four-state hazard-bad barrier-reset-bad clock-gates clock-gates-bad test-mode-idle test-mode-idle-bad early model floorplan-check ci-partition ci-top ci-bench-checks ci-partition-netlist \
   signoff signoff-build signoff-runs
 
 help:
@@ -24,6 +24,7 @@ help:
 	@echo "make four-state      Icarus four-state simulation of both levels, and its two damaged copies"
 	@echo "make clock-gates     every bench run with a rule bound to each clock gate; clock-gates-bad, hazard-bad: damaged RTL"
 	@echo "make test-mode-idle  every bench run with a check that no bank reads or drains around a change of its test_mode; test-mode-idle-bad: damaged RTL"
+	@echo "make barrier-reset-bad  the core reset run on a barrier whose reset splits a release, expected to fail"
 	@echo "make early           signoff --early on the placed partition and the top's netlist"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition, and the bad case"
 	@echo "make model           Murphi protocol models (outside CI)"
@@ -104,6 +105,14 @@ hazard-bad:
 	  --replace rtl/lds_lane_decode.sv=tests/cases/hazard_lane_enables.sv \
 	  --expect-fail "hazard, byte stores merging to a full word" +test=ordering
 
+# the core reset run on a barrier that clears its near release register in reset, so that a round
+# completed at the readies' fall reaches the far unit alone, which must fail
+barrier-reset-bad:
+	@echo "== bench: near release cleared by the core reset, expected to fail"
+	scripts/bench_run.sh --out build/bench_bad/barrier_reset \
+	  --replace rtl/lds_barrier.sv=tests/cases/barrier_release_reset.sv \
+	  --expect-fail "release seen by the near unit" +test=core_reset
+
 # constraints of the placed partition and of the top's netlist
 early:
 	@echo "== signoff early: lds_partition"
@@ -156,6 +165,7 @@ ci-bench-checks:
 	$(MAKE) clock-gates
 	$(MAKE) clock-gates-bad
 	$(MAKE) hazard-bad
+	$(MAKE) barrier-reset-bad
 	$(MAKE) test-mode-idle
 	$(MAKE) test-mode-idle-bad
 

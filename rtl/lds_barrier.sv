@@ -108,15 +108,20 @@ module lds_barrier (
     end
   end
 
-  // Drive the far release a cycle early, since the link delays it by one
+  // Drive the far release a cycle early, since the link delays it by one.
+  // The near release follows the far one without a reset of its own, so a
+  // release that reaches the far unit reaches the near unit a cycle later
+  // even when the reset clears the far register in between.
   always_ff @(posedge clk) begin
     if (rst) begin
-      far_bar_release  <= '0;
-      near_bar_release <= '0;
+      far_bar_release <= '0;
     end else begin
-      far_bar_release  <= slot_release;
-      near_bar_release <= far_bar_release;
+      far_bar_release <= slot_release;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    near_bar_release <= far_bar_release;
   end
 
 endmodule

@@ -165,9 +165,11 @@ package lds_tb_pkg;
     int measure_to;
     int measured_lanes [2];
 
-    // Core reset tracking, in windows
+    // Core reset tracking, in windows, with the edge at which the
+    // synchronised reset asserts
     logic rst_n_last;
     int reset_fall_window;
+    int reset_assert_edge;
     int reset_rise_window;
     logic core_reset_effect;
     int reset_count;
@@ -193,9 +195,11 @@ package lds_tb_pkg;
     int bist_request_window;
     logic bist_request_idle;
 
-    // Barrier expectations, by window
+    // Barrier expectations, by window, and the slots free to release or not
     logic [15:0] expect_near_release [int];
     logic [15:0] expect_far_release [int];
+    logic [15:0] free_near_release [int];
+    logic [15:0] free_far_release [int];
     int releases_seen;
 
     // Random barrier traffic
@@ -264,6 +268,7 @@ package lds_tb_pkg;
       measured_lanes[FAR] = 0;
       rst_n_last = 1'b1;
       reset_fall_window = 0;
+      reset_assert_edge = 0;
       reset_rise_window = 1 << 30;
       core_reset_effect = 1'b0;
       reset_count = 0;
@@ -523,7 +528,6 @@ package lds_tb_pkg;
     // Observe what edge 'window' samples
     function void sample_cycle();
       item_t item;
-      bit judged;
 
       // Far link toward the far unit
       far_ready_last_pin = pins.far_req_ready;
@@ -538,7 +542,6 @@ package lds_tb_pkg;
       track_core_reset();
       if (window > reset_rise_window)
         track_first_transfers();
-      judged = window >= reset_fall_window + 5;
 
       // Request transfers
       if (pins.near_req_valid && pins.near_req_ready) begin
@@ -585,7 +588,7 @@ package lds_tb_pkg;
       end
       if (pins.far_bar_valid)
         count_arrival(FAR, int'(pins.far_bar_slot), int'(pins.far_bar_count));
-      check_releases(judged);
+      check_releases();
 
       // Readies while BIST runs
       if (pins.test_bist_done === 1'b1)
@@ -654,8 +657,6 @@ package lds_tb_pkg;
           end
         end
         core_reset();
-        expect_near_release.delete();
-        expect_far_release.delete();
         for (int slot = 0; slot < SLOTS; slot++) begin
           bar_expected[slot] = 0;
           bar_issued[slot] = 0;
@@ -742,32 +743,54 @@ package lds_tb_pkg;
       if (count < 1 || count > 32)
         fail($sformatf("bench sent a barrier count of %0d", count));
       if (barrier_arrive(slot, count, message)) begin
-        expect_near_release[window + 4] = expect_near_release.exists(window + 4) ?
-                                          (expect_near_release[window + 4] | (16'h1 << slot)) : (16'h1 << slot);
-        expect_far_release[window + 3] = expect_far_release.exists(window + 3) ?
-                                         (expect_far_release[window + 3] | (16'h1 << slot)) : (16'h1 << slot);
+        if (window == reset_assert_edge + 1) begin
+          // Accept a release of both units or of neither for a round
+          // completed at S+1, whose release meets the top's reset at S+4
+          add_release(free_near_release, window + 4, slot);
+          add_release(free_far_release, window + 3, slot);
+        end else if (window < reset_assert_edge + 2 || window > reset_rise_window) begin
+          add_release(expect_near_release, window + 4, slot);
+          add_release(expect_far_release, window + 3, slot);
+        end
       end
       if (message != "")
         fail({"bench broke the barrier protocol: ", message});
     endfunction
 
-    function void check_releases(bit judged);
+    function void add_release(ref logic [15:0] releases [int], input int at, input int slot);
+      releases[at] = releases.exists(at) ? (releases[at] | (16'h1 << slot)) : (16'h1 << slot);
+    endfunction
+
+    function logic [15:0] take_release(ref logic [15:0] releases [int]);
+      logic [15:0] value;
+      value = releases.exists(window) ? releases[window] : 16'h0;
+      releases.delete(window);
+      return value;
+    endfunction
+
+    function void check_releases();
       logic [15:0] near_expected;
       logic [15:0] far_expected;
+      logic [15:0] near_judged;
+      logic [15:0] far_judged;
 
-      near_expected = expect_near_release.exists(window) ? expect_near_release[window] : 16'h0;
-      far_expected = expect_far_release.exists(window) ? expect_far_release[window] : 16'h0;
-      expect_near_release.delete(window);
-      expect_far_release.delete(window);
+      near_expected = take_release(expect_near_release);
+      far_expected = take_release(expect_far_release);
+      near_judged = ~take_release(free_near_release);
+      far_judged = ~take_release(free_far_release);
 
-      if (judged && window >= 8) begin
-        if (pins.near_bar_release !== near_expected)
+      // Compare the units in every cycle, reset included. The far unit sees
+      // far_bar_release a cycle late, through its link register.
+      if (window >= 2 && pins.near_bar_release !== far_release_seen)
+        fail($sformatf("release seen by the near unit %04x and by the far unit %04x differ", pins.near_bar_release,
+                       far_release_seen));
+
+      // Compare with the model once the first reset has cleared the slots
+      if (window >= 8) begin
+        if ((pins.near_bar_release & near_judged) !== near_expected)
           fail($sformatf("near_bar_release %04x, expected %04x", pins.near_bar_release, near_expected));
-        if (pins.far_bar_release !== far_expected)
+        if ((pins.far_bar_release & far_judged) !== far_expected)
           fail($sformatf("far_bar_release %04x, expected %04x", pins.far_bar_release, far_expected));
-        if (window >= reset_fall_window + 6 && pins.near_bar_release !== far_release_seen)
-          fail($sformatf("release seen by the near unit %04x and by the far unit %04x differ", pins.near_bar_release,
-                         far_release_seen));
         releases_seen += $countones(pins.near_bar_release);
       end
 
@@ -957,8 +980,11 @@ package lds_tb_pkg;
 
     // Resets
 
+    // Lower rst_n after edge 'window', so that the synchronised reset
+    // asserts two edges later
     task start_core_reset(real phase);
       @(posedge pins.clk);
+      reset_assert_edge = window + 2;
       #(period_ns * phase);
       pins.rst_n = 1'b0;
     endtask
@@ -2836,6 +2862,12 @@ package lds_tb_pkg;
       // Answered stores survive a reset while the other unit reads their bank
       for (int trial = 0; trial < 6; trial++)
         reset_after_store(trial);
+
+      // Barrier rounds completed at each edge from S-3 to S+4
+      for (int units = 1; units <= 3; units++) begin
+        for (int offset = -3; offset <= 4; offset++)
+          reset_after_round(units, offset);
+      end
     endtask
 
     task reset_in_traffic(int trial);
@@ -2925,6 +2957,66 @@ package lds_tb_pkg;
       send(reader, one_lane(OP_LOAD, address, '0, '0));
       send(writer, one_lane(OP_LOAD, address, '0, '0));
       wait_idle("store and reset");
+    endtask
+
+    // A round of the near unit, the far unit or both completes at edge
+    // S+offset, where the synchronised reset asserts at S. An arrival taken
+    // at S or earlier releases both units, one at S+2 or later neither, and
+    // one at S+1 both or neither. A unit whose ready has fallen holds its
+    // arrival until after the reset.
+    task reset_after_round(int units, int offset);
+      string name;
+      string edge_name;
+      int slot;
+      int reset_edge;
+      int releases [2];
+      bit both;
+      bit neither;
+
+      name = units == 3 ? "near and far" : unit_name(units - 1);
+      edge_name = offset == 0 ? "S" : offset < 0 ? $sformatf("S%0d", offset) : $sformatf("S+%0d", offset);
+      slot = (8 * (units - 1) + offset + 3) % SLOTS;
+      note($sformatf("%s arrival at slot %0d, edge %s of a core reset", name, slot, edge_name));
+
+      // Plan the arrivals, then lower rst_n after edge S-2
+      reset_edge = window + 8;
+      for (int unit = 0; unit < 2; unit++) begin
+        if (units[unit])
+          arrive(unit, slot, units == 3 ? 2 : 1, reset_edge + offset);
+      end
+      wait_windows(reset_edge - 2 - window);
+      start_core_reset(0.3);
+      if (reset_assert_edge != reset_edge)
+        fail($sformatf("bench placed the core reset at edge %0d, planned %0d", reset_assert_edge, reset_edge));
+
+      // Count the slot's releases at both units' pins while the reset acts
+      releases = '{0, 0};
+      while (window < reset_edge + 12) begin
+        @(negedge pins.clk);
+        releases[NEAR] += int'(pins.near_bar_release[slot]);
+        releases[FAR] += int'(pins.far_bar_release[slot]);
+      end
+      both = releases[NEAR] == 1 && releases[FAR] == 1;
+      neither = releases[NEAR] == 0 && releases[FAR] == 0;
+      if (offset <= 0 ? !both : offset >= 2 ? !neither : !(both || neither))
+        fail($sformatf("%s arrival at edge %s of a core reset: %0d near and %0d far releases of slot %0d", name,
+                       edge_name, releases[NEAR], releases[FAR], slot));
+      if (offset == 1 && both)
+        note("arrival at edge S+1 released both units");
+      if (offset == 1 && neither)
+        note("arrival at edge S+1 released neither unit");
+
+      // Hold rst_n low for 20 cycles
+      wait_windows(reset_edge + 18 - window);
+      end_core_reset(0.3);
+      wait_ready("core reset after a barrier round");
+      wait_idle("arrivals held over the reset");
+
+      // Complete a round that the reset left open
+      while (slot_arrived[slot] != 0) begin
+        arrive(FAR, slot, slot_expected[slot], 0);
+        wait_idle("round left open by the reset");
+      end
     endtask
 
     // Registers and the register port reset
