@@ -1479,9 +1479,13 @@ These weaknesses of the design are known and are kept as they are.
 
 * The partition is built with 2 atomic units, so atomic adds that reach both
   banks of a pair in the same cycle are served at 8 lanes a cycle, half the
-  rate of loads and stores. The requirements accept this for 2 units. The
-  bench's workload and phases runs measure 8 lanes a cycle at all four phase
-  offsets of the two atomic streams.
+  rate of loads and stores. The requirements accept this for 2 units. With
+  near request k sending lane i to word 8k+i and the far stream two bank
+  groups (16 words) ahead, the block serves 8.0 lanes a cycle with the far
+  stream 0, 1 or 3 cycles behind, and 4.0 (2.0 for each unit) with it 2
+  cycles behind, where both units offer the same eight banks in every cycle
+  (a directed simulation of the RTL outside the bench). That offset has bank
+  conflicts, so no requirement is missed.
 * The partition's 33,382 cells at synthesis are about a third above its
   planned 25,000 (see Size).
 * With 4 atomic units, when both units stream atomics to the same banks in
@@ -1528,9 +1532,10 @@ Protocol models
 RTL freeze
 ----------
 
-The RTL is frozen at commit f9f5299, whose last change merged the return
-data column by column after the top's global routing overflowed. After the
-freeze, an RTL change needs a reason from a report, a review or a failing
+The RTL is frozen at commit eef248a, whose last change gave the near barrier
+release register no reset of its own, so that a round completed as a core
+reset starts releases both units together (the bench's core_reset run). After
+the freeze, an RTL change needs a reason from a report, a review or a failing
 test, written in its commit message and in its run record.
 
 Status of the figures
