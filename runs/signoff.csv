@@ -15,7 +15,7 @@ lds_partition,cell_area_um2,4760.88
 lds_partition,core_area_um2,15105.3
 lds_partition,die_area_um2,15641
 lds_partition,excepted_endpoints,0
-lds_partition,exceptions,6
+lds_partition,exceptions,7
 lds_partition,hold_slack_ns,0.006449
 lds_partition,period_ns,1.176
 lds_partition,power_mw,14.8194
