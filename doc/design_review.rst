@@ -239,7 +239,10 @@ named.
      - ``test=barrier`` checks in every cycle that ``near_bar_release``
        equals ``far_bar_release`` of the cycle before.
        ``test=random,seed=1`` makes the same check under random arrivals.
-     - Passes: bench at cfb8129
+       ``test=core_reset`` completes rounds at every edge around a core
+       reset and makes it through the reset; ``make barrier-reset-bad``
+       fails on a near release register cleared by the reset.
+     - Passes: bench at eef248a
    * - Bounded refusal
      - The near unit sends atomics to one word every 4 cycles, and a far
        atomic to that word is offered one cycle after each. The far lane
