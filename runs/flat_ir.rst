@@ -468,3 +468,12 @@ at 1.6 mW, analysed at 1.25 times, 273.25 mW and 390.4 mA. Every placement
 passes on both rails; the worst drops are in the top, 0.796% on VDD at
 ``clkbuf_partition_0_278`` and 0.921% on VSS at ``clkbuf_register_root``,
 both by the clock root at the spine's centre (``build/flat_ir/flat_ir.csv``).
+
+The build of eef248a
+--------------------
+
+``make flat-ir`` on the final databases of the build of eef248a passed:
+logic 116.91 mW and 64 SRAMs at 1.6 mW, analysed at 1.25 times, 274.14 mW.
+The worst drop is 7.11 mV (1.016%) on VDD at the top's register clock root
+(``clkbuf_register_root``) and 5.85 mV (0.836%) on VSS in the top; the worst
+partition placement reads 0.800% on VSS (``u_partition_5``).

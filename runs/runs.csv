@@ -97,3 +97,10 @@ flat_timing5,2026-12-24,db649af,lds_top,flat timing (func SS +16.4; bist SS -67.
 flat_timing_test_mode_bound,2026-12-24,db649af,lds_top,flat timing bist SS with test_mode bounded to two periods through the partitions' pins (constraints not yet built),16.4,0.0,14.0,,,,,top_signoff.rst
 flat_ir_final5,2026-12-24,db649af,lds_top,flat IR (worst VDD 0.796% and VSS 0.921% in the top at 273.3 mW),,,,,,,,flat_ir.rst
 top_signoff5,2026-12-24,803ec09,lds_top,signoff run --record (build of db649af; SIGNOFF OPEN with 29 checks passed; open: electrical),4.4,0.0,6.5,,0,8254.5,51151,top_signoff.rst
+partition_final6,2026-12-24,eef248a,lds_partition,final (shift constraints with the gates' SE at 0; ECO 283 swaps),7.0,0.0,6.1,0,0,4760.9,39146,partition_eco.rst
+top_droute8,2026-12-24,eef248a,lds_top,detailed route (barrier mend and shift constraints; 136 min at 12 threads),,,,0,0,,,top_detail_route.rst
+top_final6,2026-12-24,eef248a,lds_top,final (ECO: 587 swaps; 112 hold buffers; 223 nets routed to no marker),5.2,0.0,9.4,0,0,8480.2,51641,top_detail_route.rst
+partition_signoff6,2026-12-24,728707c,lds_partition,signoff run --record (build of eef248a; SIGNOFF PASS with 28 checks; shift timed on every register),9.7,0.0,6.4,,0,4760.9,39146,top_signoff.rst
+top_signoff6,2026-12-24,500efed,lds_top,signoff run --record (build of eef248a; SIGNOFF OPEN with 29 checks passed; open: electrical),5.2,0.0,10.0,,0,8480.2,51641,top_signoff.rst
+flat_timing6,2026-12-24,eef248a,lds_top,flat timing (SS setup -0.3 on far_req_valid and port registers 35.7 ps off; FF passes; shift timed on every register),-0.3,-0.3,6.4,,,,,top_signoff.rst
+flat_ir_final6,2026-12-24,eef248a,lds_top,flat IR (worst VDD 1.016% and VSS 0.836% in the top at 274.1 mW),,,,,,,,flat_ir.rst

@@ -747,3 +747,26 @@ um on M7, five times the minimum. That, or moving the test pins or the
 scan nets into the channels between partitions where buffers can stand,
 is for a later build. The top's ECO now repairs setup and hold alone
 (db649af).
+
+The build of eef248a
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels were built again from an empty folder, with the barrier mend
+(eef248a), the shift constraints that hold every clock gate's SE at 0
+(3298f44) and the bound on ``test_mode`` through the partitions (0edde00):
+``make final LEVEL=lds_partition THREADS=8``, its views, then ``make final
+LEVEL=lds_top THREADS=12``. The partition gave the figures of the build of
+db649af (ECO 283 swaps, setup +7.0 ps at SS, hold +6.1 ps at FF). The
+top's synthesis differs in the barrier's release registers, so its
+placement and route differ too. Detailed routing took 136 minutes over
+seven passes, 38,602, 9,140, 5,598, 300, 3, 3 and 0 markers. The ECO::
+
+    ECO round 1: worst setup slack at SS -38.6 ps, 229 paths under 5.0 ps, 587 cells to swap
+    ECO round 2: worst setup slack at SS 5.2 ps, 0 paths under 5.0 ps, 0 cells to swap
+    [INFO RSZ-0032] Inserted 112 hold buffers.
+    ECO repair: setup at SS 5.2 ps, hold at SS 10.3 ps, hold at FF 10.0 ps
+    ECO: 223 nets to route again
+
+Its route went 195, 17, 18 and 0 markers (36 minutes for the stage). The
+final stage: setup +5.2 ps at SS and +250.2 ps at FF, hold +10.3 ps at SS
+and +9.4 ps at FF, 51,641 cells.

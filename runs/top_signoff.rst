@@ -346,3 +346,79 @@ With 0edde00's constraints on the same databases, ``signoff run
 signoff/lds_top.toml --only exceptions,constrained,sdc,slack -j 4 --out
 ...`` passed all four (slack 45 of 45, exceptions 3 of 3, constrained 26
 of 26, sdc 30 of 30). The top has not been rebuilt with them.
+
+Fifth full run: the build of eef248a
+------------------------------------
+
+Both levels were built from an empty folder with the barrier mend
+(eef248a), the shift constraints that hold every clock gate's SE at 0
+(3298f44) and the bound on ``test_mode`` through the partitions (0edde00);
+the route and ECO are in the run record Top detailed routing, "The build
+of eef248a".
+
+``signoff run signoff/lds_partition.toml -j 3 --record`` at 728707c:
+SIGNOFF PASS, 28 checks. The shift constraints' case analysis on the clock
+gates adds one exception (7, in ``runs/signoff.csv``). Shift now clocks
+every register behind a gate and reads setup +4,806.6 ps at SS and
++4,880.2 ps at FF, hold +20.4 ps at SS and +6.4 ps at FF; func and bist
+read setup +9.7 ps at SS and hold +6.4 ps at FF, as before.
+
+The top's first full run at d83585a failed crossings (10 of 11)::
+
+    shift	reg_rst_n	asynchronous	u_reg_front.u_reset_sync.first_stage_reg	reg_clk	UNLISTED
+
+The reset entry named only func and bist. It now names shift too, and
+``signoff run --only crossings`` passed 11 of 11; the full run was stopped
+and started again at 500efed (``-j 8 --record``)::
+
+    SIGNOFF OPEN lds_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, faults, record
+
+It took 59 minutes (drc 3,423 s). Bench 16 of 16, coverage, mutants 29 of
+30 and 17 of 20, drc, lvs, ir, power (145.0 mW), clocks (port skew 29.5
+ps) and every other check passed, and the run wrote the top's 25 figures
+to ``runs/signoff.csv``. Slack passed 45 of 45: setup +5.2 ps at SS, +163.2 ps at TT and +252.2 ps
+at FF in func and bist, shift +494.3 ps at SS and +757.4 ps at FF; hold
++10.3, +12.1 and +10.0 ps in every mode. Crossings passed with the
+``test_mode`` entry under scheme ``other``. Electrical, open on its
+pending row, has 9 pins over 320 ps at SS::
+
+    _45943_/A        0.320000    0.402064   -0.082064 (VIOLATED)
+    place34948/A     0.320000    0.370244   -0.050244 (VIOLATED)
+    place34951/A     0.320000    0.352707   -0.032707 (VIOLATED)
+
+``_45943_`` is a NOR2 in the south edge channel on the register port's
+read data into ``read_data[11]_reg``, driven by a BUFx3 at the spine 132
+um away over partition 5; the others are scan nets of the same shape, as
+in the earlier builds.
+
+Own checks on the same databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift (48 chains and 35,328 flops at the top, 4 chains in the
+partition) and netlist BIST (5 of 5 at both levels) pass; SLVT share 6.0%
+in the partition, 7.1% in the top, 6.2% in the design (22,463 of 364,809
+cells); partition start utilization 45.8%. Flat IR passes: worst 1.016% on VDD at the top's register clock root and 0.836% on VSS in the top, at 274.14 mW (1.25 times 116.91 mW of logic and 64 SRAMs at 1.6 mW). ``make flat-timing``::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS boundary setup  boundary hold port clock off  port limit  view kinder  view harsher view kinder view harsher  verdict
+    func   SS           -0.3         -0.3       16.1          0.0           14.4           49.9          35.7        30.0         -5.4          14.9        -2.1          7.3  fail
+    shift  SS          489.1          0.0       17.4          0.0         5360.9           49.9          35.7        30.0         -0.9          12.8        -2.1          7.3  fail
+    bist   SS           -0.3         -0.3       16.1          0.0           14.4           49.9          35.7        30.0         -5.4          14.9        -2.1          7.3  fail
+    func   FF          242.1          0.0        6.4          0.0          326.0           13.2          28.6        30.0         -1.5          12.5        -1.2          5.2  pass
+    shift  FF          747.4          0.0        6.4          0.0         5561.5           13.2          28.6        30.0         -1.7           6.7        -1.2          5.2  pass
+    bist   FF          242.1          0.0        6.4          0.0          326.0           13.2          28.6        30.0         -1.5          12.5        -1.2          5.2  pass
+    FLAT TIMING FAIL: 3 of 6 sessions failed or missed timing
+
+Shift now clocks every register (the session's check passes in every
+mode), and its view is no longer kinder than flat timing. At FF every mode
+passes. At SS func and bist miss setup by 0.3 ps on ``far_req_valid`` to
+``far_req_ready_reg``, and the port registers are 35.7 ps from the mean::
+
+    registers 35291 mean_ps 596.1 min_ps 560.4 max_ps 639.9 port_registers 3219 port_mean_ps 578.5 port_min_ps 560.4 port_max_ps 629.8 port_spread_ps 69.3 port_off_mean_ps 35.7 limit_ps 30.0
+
+Both come from the mean: the far port's input budget is referred to the
+whole design's mean arrival, 6.1 ps later than the top's own (590.0 ps),
+and the top's port taps aim at the top's own mean. bist meets across the
+boundary with the bound on ``test_mode`` (+14.4 ps). The flat check on
+unclocked registers fails on the shift constraints from before 3298f44
+(``tests/cases/shift_gates_closed.sdc`` on the placed netlists: "There
+are 43959 unconstrained endpoints") and passes on the current ones.

@@ -13,7 +13,7 @@ the power grid from the package bumps.
 <img src="runs/lds_top_final.png" width="360" alt="lds_top routed">
 
 The routed top, 558 x 315 um (`scripts/layout_picture.py`, final database of
-the build of db649af): the eight partitions facing the 52 um spine, the
+the build of eef248a): the eight partitions facing the 52 um spine, the
 port columns at the west and east edges, cell density in grey. Every layer
 of the GDS is drawn in `runs/lds_top_gds.png` (build of 3d901d5), and the
 partition's in `runs/lds_partition_gds.png`.
@@ -21,17 +21,19 @@ partition's in `runs/lds_partition_gds.png`.
 Status
 ------
 
-The design is not signed off. `lds_partition` signs off (SIGNOFF PASS,
-28 checks). `lds_top` is routed to no marker and meets setup and hold in
-every mode at SS and FF in its own sign-off; its full `signoff run` on
-the build of db649af gave SIGNOFF OPEN: 29 checks passed, and only electrical, on its
-row of `signoff/pending` (9 slew pins), is open. Flat timing through both levels fails
-on the port registers' clock (33.4 ps from the mean of every register,
-against 30) and in bist on `test_mode` into the partitions; a constraint
-for the second (below) is committed but not yet built. Release 1.0 has not
-been made.
+The design is not signed off. Both levels were built again from an empty
+folder with the barrier mend, the shift constraints that clock every
+register behind a clock gate, and the bound on `test_mode` through the
+partitions (build of eef248a). `lds_partition` signs off (SIGNOFF PASS, 28
+checks). `lds_top` is routed to no marker and meets setup and hold in every
+mode at SS, TT and FF in its own sign-off; its full `signoff run` gave
+SIGNOFF OPEN, with only electrical open, on its row of `signoff/pending`
+(9 slew pins). Flat timing through both levels meets at FF and misses at
+SS by 0.3 ps on one far port path and on the port registers' clock (35.7 ps
+from the mean of every register, against 30). Release 1.0 has not been
+made.
 
-The RTL is frozen at f9f5299. Each figure below names the run and the build
+The RTL is frozen at eef248a, whose barrier mend is the only change since f9f5299. Each figure below names the run and the build
 that made it; "build of X" means the flow files of commit X built from an
 empty folder, here the partition at 8 threads and the top at 12. The
 history of the runs is in `runs/` (one record a topic, `runs/runs.csv` a
@@ -39,33 +41,36 @@ row a run).
 
 | Target | Limit | Measured | Run, build |
 |---|---|---|---|
-| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3 --record` at 1dafaaa, build of db649af |
-| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed; open: electrical (pending row) | `signoff run signoff/lds_top.toml -j 6 --record`, build of db649af |
-| Setup and hold, `lds_partition`, every mode at SS and FF | no negative slack | setup +9.7 ps, hold +6.4 ps | partition sign-off, build of db649af |
-| Setup, `lds_top`, every mode at SS and FF | no negative slack | +4.4 ps at SS, +175.8 ps at TT, +258.7 ps at FF in func and bist; shift +486.7 ps at SS | top sign-off, build of db649af |
-| Hold, `lds_top`, every mode at SS and FF | no negative slack | +11.0 ps at SS, +11.8 ps at TT, +6.5 ps at FF in every mode | top sign-off, build of db649af |
-| Slew, `lds_top` | 320 ps | 9 pins over at SS, worst 360.3 ps (scan nets over a partition; open) | top sign-off, build of db649af |
-| Flat timing through both levels, every mode at SS and FF | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | func: setup +16.4 ps at SS and +250.5 ps at FF, hold +14.0 and +6.4 ps; shift meets, but its view is 7.8 ps kinder at SS; bist: setup -67.8 ps at SS on `test_mode` into the partitions (view 104.6 ps kinder); port registers 33.4 ps from the mean at SS, 35.4 ps at FF | `make flat-timing`, build of db649af |
-| Flat timing in bist with `test_mode`'s bound through the partitions (0edde00's constraints) | as above | setup +16.4 ps, hold +14.0 ps at SS; the view 7.4 ps harsher; port registers 33.4 ps | `scripts/flat_timing.tcl` with `FLAT_MODES=bist FLAT_CORNERS=SS`, 0edde00's constraints on the build of db649af |
-| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of db649af |
-| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of db649af |
+| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3 --record` at 728707c, build of eef248a |
+| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed; open: electrical (pending row) | `signoff run signoff/lds_top.toml -j 8 --record` at 500efed, build of eef248a |
+| Setup and hold, `lds_partition`, func and bist at SS, TT and FF | no negative slack | setup +9.7 ps at SS, +203.0 ps at TT, +307.2 ps at FF; hold +20.4, +12.0 and +6.4 ps | partition sign-off, build of eef248a |
+| Setup and hold, `lds_partition`, shift (every register behind a clock gate timed) | no negative slack | setup +4,806.6 ps at SS, +4,880.2 ps at FF; hold +20.4 ps at SS, +12.0 ps at TT, +6.4 ps at FF | partition sign-off, build of eef248a |
+| Setup, `lds_top`, func and bist | no negative slack | +5.2 ps at SS, +163.2 ps at TT, +252.2 ps at FF | top sign-off, build of eef248a |
+| Setup and hold, `lds_top`, shift (every register behind a clock gate timed) | no negative slack | setup +494.3 ps at SS, +757.4 ps at FF; hold +10.3 ps at SS, +12.1 ps at TT, +10.0 ps at FF | top sign-off, build of eef248a |
+| Hold, `lds_top`, func and bist | no negative slack | +10.3 ps at SS, +12.1 ps at TT, +10.0 ps at FF | top sign-off, build of eef248a |
+| Slew, `lds_top` | 320 ps | 9 pins over at SS, worst 402.1 ps (nets over a bottom-row partition; open) | top sign-off, build of eef248a |
+| Flat timing through both levels, func and bist | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | SS: setup -0.3 ps (`far_req_valid` to `far_req_ready_reg`), hold +16.1 ps, port registers 35.7 ps from the mean (missed); FF: setup +242.1 ps, hold +6.4 ps, port registers 28.6 ps (met); the view at most 1.5 ps kinder | `make flat-timing`, build of eef248a |
+| Flat timing, shift, every register clocked | as above | setup +489.1 ps at SS and +747.4 ps at FF, hold +17.4 and +6.4 ps; the view never kinder; port registers as in func | `make flat-timing`, build of eef248a |
+| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of eef248a |
+| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of eef248a |
 | Register port budget | 4 ns of 10 ns | met: `reg_clk` paths setup +5,053.9 ps, hold +25.2 ps at SS | final stage's reports, build of 3d901d5 |
 | Load latency | at most 8 cycles | 7 at both ports | bench `test=latency`, 2c568ce |
 | Barrier release | at most 4 cycles after the last arrival | 4, every release checked against the bench's model | bench, every run, cfb8129 |
+| Barrier release across a core reset | both units in the same cycle, or neither | both for a round completed up to S+1, neither from S+2, in all 24 cases; both releases compared in every cycle | bench `test=core_reset`, eef248a |
 | Re-offer of a losing lane | at most 4 cycles | 4 (a group refused for the hazard is granted 4 cycles later: latency 11 against 7) | bench `test=ordering`, 008c7cc |
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, f9f5299 |
-| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; coverage passes at both levels | sign-off of both levels, build of db649af |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, build of db649af |
-| SLVT share | at most 28% of the cells | partition 6.0%, top 8.0%, design 6.3% | `make design-figures`, build of db649af |
-| Partition start utilization | 46% | 45.8% | `make design-figures`, build of db649af |
-| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 0.796% on VDD and 0.921% on VSS, both in the top at the clock root, at 273.3 mW | `make flat-ir`, build of db649af |
-| Top IR in sign-off | 1.8% a rail | passes | top sign-off, build of db649af |
-| Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,319 | synthesis, build of db649af |
-| Cells placed and final | none | partition 39,146 final; top 51,151 final; 364,319 in the whole design | final stage and `make design-figures`, build of db649af |
-| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of db649af |
-| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, build of db649af |
-| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, build of db649af |
+| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; coverage passes at both levels | sign-off of both levels, build of eef248a |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, build of eef248a |
+| SLVT share | at most 28% of the cells | partition 6.0%, top 7.1%, design 6.2% | `make design-figures`, build of eef248a |
+| Partition start utilization | 46% | 45.8% | `make design-figures`, build of eef248a |
+| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 1.016% on VDD at the top's register clock root and 0.836% on VSS in the top, at 274.1 mW | `make flat-ir`, build of eef248a |
+| Top IR in sign-off | 1.8% a rail | passes | top sign-off, build of eef248a |
+| Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,304 | synthesis, build of eef248a |
+| Cells placed and final | none | partition 39,146 final; top 51,641 final; 364,809 in the whole design | final stage and `make design-figures`, build of eef248a |
+| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of eef248a |
+| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, build of eef248a |
+| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, build of eef248a |
 | Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 36 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of 3d901d5 (not run on this build) |
 
 Closed and open
@@ -76,10 +81,24 @@ Closed:
 - `lds_partition` signs off, and did again on each rebuild of the build
   folder, with its figures in `runs/signoff.csv`.
 - The top routes to no marker. Its ECO swaps the setup paths' cells and
-  registers to SLVT, sizes up 7 cells for the last offer path, repairs
-  hold with 83 buffers and routes them to no marker, and the top meets
-  setup and hold in every mode at SS and FF in sign-off (run record Top
-  detailed routing).
+  registers to SLVT and repairs hold with 112 buffers routed to no marker,
+  and the top meets setup and hold in every mode at SS, TT and FF in
+  sign-off (run record Top detailed routing, "The build of eef248a").
+- Both barrier releases reach the units in the same cycle through a core
+  reset: a round completed up to S+1 releases both, one from S+2 neither
+  (eef248a; run record Barrier release at a core reset; `make
+  barrier-reset-bad`).
+- Shift is timed on every register at both levels and flat. Each level's
+  shift constraints hold every clock gate's SE at 0 after the scan enable's
+  case analysis, since the timer passes no clock edge through a gate whose
+  SE is 1 (3298f44), and flat timing stops on an unclocked register or an
+  unconstrained endpoint in every mode (39a8742). Shift meets setup and
+  hold at SS and FF at both levels and flat (table above).
+- The crossing of `test_mode` into the partitions is listed as scheme
+  `other`, with its reason: a fall reaches every bank unsynchronised while
+  `granted` holds the banks idle, bounded in the test constraints and
+  checked by `make test-mode-idle` (e63c864). The bound passes sign-off and
+  flat timing in bist (+14.4 ps at SS across the boundary).
 - The top's clock tree is a structure built by script (trunk, partition
   branch, register taps), with the scan chains ordered along it (run
   record Top clock structure).
@@ -96,33 +115,22 @@ Closed:
 Open:
 
 - Slew at the top (`signoff/pending`): 9 pins over 320 ps at SS, worst
-  360.3 ps. Each is the far end of a scan net that runs 115 to 157 um
-  over a bottom-row partition on M7, between the south edge's test pins
-  and the spine, where no buffer can stand. Larger or SLVT drivers left
-  all 9 over, and twice the wire width is no legal width in the kit (run
-  record Top detailed routing). Left to try: 0.16 um M7 wires on those
-  nets, or test pins and scan nets kept in the channels between
+  402.1 ps (`_45943_/A`, register-port read data into `read_data[11]_reg`).
+  Each is the far end of a net that runs about 130 um over a bottom-row
+  partition on M7, between the south edge's test and register pins and the
+  spine, where no buffer can stand. Larger or SLVT drivers left the earlier
+  build's 9 over, and twice the wire width is no legal width in the kit
+  (run record Top detailed routing). Left to try: 0.16 um M7 wires on those
+  nets, or the south pins and their nets kept in the channels between
   partitions.
-- Flat timing in bist: the partitions' `test_mode` is `test_mode &
-  (test_scan_enable | granted)`, so the port's fall reaches them without a
-  synchroniser, and the flow's bound on it (one period beyond its port
-  budget, clock latency ignored) is missed by 67.8 ps at SS inside the
-  partitions, where the partitions' views hide their own clock latency.
-  While `granted` is high the banks are idle and the readies low, which
-  `make test-mode-idle` now checks in every bench run, so 0edde00 bounds
-  the paths through the partitions' `test_mode` pins to two periods. On
-  this build's databases flat bist at SS then reads +16.4 ps, and
-  `signoff run --only exceptions,constrained,sdc,slack` passes all four
-  with it; the top has not been rebuilt or fully signed off with it.
-- Port registers in flat timing: 33.4 ps (SS) and 35.4 ps (FF) from the
-  mean clock arrival of all 35,291 registers, against 30 ps. The earliest
-  top port register arrives at 568.7 ps against a mean of 602.1 ps, which
-  the partitions' registers raise; the top's own sign-off, whose mean is
-  its own registers', passes. The tree's port taps would need to aim at
-  the mean of the whole design.
-- Shift mode in flat timing: the top's view is 7.8 ps kinder than flat
-  timing at SS on the worst partition pins (limit 5), in a mode with
-  +485.4 ps of setup slack; not traced.
+- Flat timing at SS (missed): the port registers' clock is 35.7 ps from the
+  mean arrival of all 35,291 registers (596.1 ps), against 30, and the far
+  port path from `far_req_valid` to `far_req_ready_reg` misses setup by
+  0.3 ps, because its input budget is referred to that whole-design mean,
+  6.1 ps later than the top's own (590.0 ps). The top's own sign-off, whose
+  mean is its own registers', passes both (port registers 29.5 ps). The
+  tree's port taps would need to aim at the mean of the whole design. At
+  FF flat timing passes (28.6 ps).
 - Placement by the data flow: the offer loops at the spine's centre gave
   +82.1 ps of placed setup, but the tree stage then lost one clock gate's
   clock pin (run record Top placement on the settled partition); not merged.
@@ -130,7 +138,9 @@ Open:
   adder's unreachable underflow branch; mutants that only keep a clock gate
   open, which sign-off's bench cannot observe and `make clock-gates`
   catches; the protocol models' omission of the shared atomic units;
-  two-state, zero-delay netlist simulations.
+  two-state, zero-delay netlist simulations. The bench accepts a release of
+  both units or of neither for a round completed at S+1, so it would also
+  pass a barrier that released neither there.
 - `make signoff` from a clean checkout and release 1.0 (`signoff run
   --release`) wait for both levels to pass.
 
@@ -147,10 +157,11 @@ not; each is seen to fail on a damaged input in `tests/cases/`
 | Scan shift through every chain of a final netlist: lengths and inversion against the stitched record, no SRAM access in shift, the SRAMs held off at a capture edge | `make scan-shift LEVEL=x` | a cut link and two swapped flops; a partition with one SRAM's chip enable and clock gate tied high |
 | Clock gates closed in every cycle in which the specification keeps them closed, in every bench run | `make clock-gates` | four gates each held open (`make clock-gates-bad`) |
 | Hazard of store groups in the bench's ordering run | `make bench` | a lane decode on each store lane's own enables (`make hazard-bad`) |
+| Both barrier releases paired through a core reset, rounds completed at every edge from S-3 to S+4 | `make bench` | a barrier whose reset clears the near release register (`make barrier-reset-bad`) |
 | No bank reads or drains within three cycles of a change of its `test_mode`, in every bench run | `make test-mode-idle` | a test access controller that passes `test_mode` before the drain (`make test-mode-idle-bad`) |
 | Memory BIST on a final netlist: a good memory passes, five planted faults are found | `make bist-netlist LEVEL=x` | a partition netlist blind to one SRAM bit |
 | SLVT share at most 28%; partition start utilization 46% | `make design-figures` | a partition at 29% SLVT; a floorplan with a quarter of its cells removed |
-| Flat timing through both levels, every mode at SS and FF: no negative slack, port registers within 30 ps of their mean, the top's own view at most 5 ps kinder than flat timing | `make flat-timing` | a top cell with no view, a partition net without parasitics, a port register clocked late, a partition view 100 ps kind |
+| Flat timing through both levels, every mode at SS and FF: every register clocked and every endpoint constrained, no negative slack, port registers within 30 ps of their mean, the top's own view at most 5 ps kinder than flat timing | `make flat-timing` | a top cell with no view, a partition net without parasitics, a port register clocked late, a partition view 100 ps kind, shift with the clock gates' SE left at 1 |
 | Flat IR of the eight partition placements from the bumps at 1.25 times the peak workload, 3% a rail | `make flat-ir` | one bump a rail |
 | The top's Liberty against its own timing at every port, within 5 ps | `make handoff-check` | views with setups 30 ps small, clock to output 20 ps late (`make handoff-check-bad`) |
 
@@ -170,13 +181,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Debian's rumur for the protocol
 models.
 
 The test command is `make ci`: the bench, coverage and mutants of both
-levels, the clock gate, hazard and `test_mode` checks with their damaged
+levels, the clock gate, hazard, barrier reset and `test_mode` checks with their damaged
 inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of c8da1a6 with an empty HOME it passed in about 16
-minutes.
+it; on a clean clone of 37552a6 with an empty HOME it passed in about 23
+minutes, beside a layout run.
 
 | Command | What it does |
 |---|---|
@@ -191,7 +202,7 @@ minutes.
 
 Make `build/` a link to a folder outside the repository before a long run.
 A stage reruns when the content of its inputs changes. Both levels from an
-empty folder take about three and a half hours: the partition 50 minutes
-at 8 threads with its views, the top about two and a half hours at 12,
-half of it in detailed routing (build of db649af). The integration notes are in
+empty folder take about four hours: the partition 70 minutes at 8 threads
+with its views, the top about 3 hours 40 minutes at 12, 136 minutes of it in
+detailed routing and 36 in the ECO (build of eef248a). The integration notes are in
 `doc/integration.rst`, the specification in `doc/specification.rst`.
