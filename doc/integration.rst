@@ -604,9 +604,9 @@ Known limits
 * The SRAMs have a typical-only timing model, derated by 10%, so every path
   through an SRAM is an estimate.
 * Each partition has 2 atomic units, each shared by two banks. Atomic adds
-  are therefore served at 8 lanes a cycle, half the rate of loads and stores,
-  and a request with atomics at both banks of a pair is answered in 11
-  cycles.
+  that reach both banks of a pair in the same cycle are therefore served at
+  8 lanes a cycle, half the rate of loads and stores, and a request with
+  atomics at both banks of a pair is answered in 11 cycles.
 * The FP32 atomic flushes subnormal operands and results to zero and returns
   the canonical NaN 0x7FC00000 for any NaN result.
 * Lanes of one request on one word, and near and far accesses to one word,
