@@ -20,7 +20,7 @@ GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(wildcard $(FLOW_LEVEL)/
   $(MACRO_VIEWS)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/wires.tcl \
-  $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) $(MACRO_EARLY_VIEWS)
+  $(FLOW_LEVEL)/eco.tcl $(CORNER_SCRIPTS) $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS) $(MACRO_EARLY_VIEWS) $(MACRO_INSERTION)
 FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/lib/final.tcl flow/lib/gds.tcl $(CORNER_SCRIPTS) \
   $(CLOCK_LEVEL_FILES) $(MACRO_VIEWS)
 

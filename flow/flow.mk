@@ -37,6 +37,8 @@ MACRO_VIEWS = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m).lef build/$(m)
 MACRO_CLOCK = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_clock.txt)
 MACRO_EARLY_VIEWS = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_SS_early.lib \
   build/$(m)/abstract/$(m)_FF_early.lib)
+MACRO_INSERTION = $(foreach m,$(HARD_MACROS),build/$(m)/abstract/$(m)_SS_insertion.txt \
+  build/$(m)/abstract/$(m)_FF_insertion.txt)
 
 # stage inputs
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/views.tcl $(FLOW_LEVEL)/setup.tcl

@@ -22,18 +22,42 @@
 # route of the nets that a sizing touches takes some of the gain back: on
 # the route of fe40a48 7 cells took the estimate from -5.0 to +4.8 ps.
 #
-# The 9 slew pins are the far ends of scan nets with one load each, which
-# run 115 to 157 um north and south over a partition on M7, from the south
-# edge's test pins to the spine (up to 360.3 ps against 320). No cell can
-# stand over the partition, and on that route the drivers' SLVT flavour
-# (8 swaps) and the next larger drive (11 cells) left all 9 pins over
-# (run record Top detailed routing, "Slew by the drivers, setup by
-# sizing"). Twice the width and spacing on those nets (eco_slew_steps
-# {wide}) is no cure in this kit: the width tables allow 0.024 or 0.12 um
-# on M5 and 0.032 or 0.16 um on M6 and M7, not twice the minimum, and the
-# route of 8fd5b34's ECO ended after eight passes with 31 markers, 30 of
-# them RectOnly on M5 along two of the widened nets. The slew stays open,
-# and the ECO repairs setup and hold alone.
-set eco_repairs {vt_swap setup hold}
+# The nets over the slew limit ran between the south edge's test and
+# register port pins and the spine, 115 to 157 um over a partition on M7,
+# with one load each (up to 402.1 ps against 320 on the build of eef248a).
+# No cell can stand over the partition, a larger or faster driver left all
+# of them over (run record Top detailed routing, "Slew by the drivers,
+# setup by sizing"), and a wider wire is no cure: twice the minimum is no
+# legal width in this kit, and the kit's extraction rules give a 0.16 um
+# M7 wire the resistance and capacitance of a 0.032 um one. The channel
+# repair below sends them through the clock channel instead.
 set eco_swap_registers 1
 set eco_setup_flags {-sequence sizeup -setup_margin 3}
+
+# Flat timing counts the port budgets from the mean clock arrival of all
+# registers, 23,700 of them inside the partitions, while the tree stage
+# aims the top's taps at the top's own 11,600. On the build of eef248a the
+# whole design's mean at SS was 596.1 ps against the top's 590.0, so the
+# far port's input missed setup by 0.3 ps in flat timing, and the port
+# registers lay from 560.4 to 629.8 ps, 35.7 ps from the mean. Partitions
+# 3 and 7 were one chain buffer (about 17 ps) later than the others, which
+# put their latest port registers 33.7 ps after the mean; the far port's
+# response and queue leaves were the earliest.
+set eco_clock clk
+set eco_block_window 4.0
+set eco_port_window 20.0
+set eco_port_cell BUFx2_ASAP7_75t_L
+set eco_port_steps {SS 18.0 FF 9.0}
+
+# Buffer again the nets with one load whose slew at SS is over 300 ps, with
+# repeaters every 60 um, through the clock channel where a partition lies
+# between the ends: it is the one column of rows through the bottom
+# partition row. A net needs 300 ps of setup slack for the longer way,
+# unless it only feeds scan inputs, which the flow mode times at the core
+# clock and sign-off in shift alone.
+set eco_channel_target 300.0
+set eco_channel_step 60.0
+set eco_channel_cell BUFx6f_ASAP7_75t_L
+set eco_channel_slack 300.0
+set eco_channel_scan {*/SI u_partition_*/test_scan_in* test_scan_out*}
+set eco_repairs {block_clock port_clock channel vt_swap setup hold}

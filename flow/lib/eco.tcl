@@ -126,8 +126,14 @@ foreach inst [$block getInsts] {
 }
 
 # The level's file names its repairs in eco_repairs, in this order:
-# vt_swap (LVT to SLVT on the setup paths at SS, keeping every footprint,
-# and with eco_swap_registers 1 the paths' registers as well),
+# block_clock (each hardened block's clock chain brought to the other
+# blocks' offset from the whole design's mean by its buffers' flavour),
+# port_clock (clock leaves whose port registers arrive early against the
+# whole design's mean delayed by buffers), channel (nets with one load
+# over the slew target buffered again, through a channel where a block
+# lies between the ends), vt_swap (LVT to SLVT on the setup paths at SS,
+# keeping every footprint, and with eco_swap_registers 1 the paths'
+# registers as well),
 # slew (the pins over their slew limit, by the steps in eco_slew_steps:
 # swap, the drivers' SLVT flavour; size, a larger drive; wide, the nets of
 # the pins still over given twice the width and spacing and routed again;
@@ -143,7 +149,7 @@ set eco_slew_steps {swap size}
 set eco_setup_flags {}
 source flow/$level/eco.tcl
 foreach repair $eco_repairs {
-  if {$repair ni {vt_swap slew design setup hold}} {
+  if {$repair ni {block_clock port_clock channel vt_swap slew design setup hold}} {
     error "ECO: unknown repair $repair in eco_repairs"
   }
 }
@@ -167,6 +173,9 @@ if {[info exists eco_route_markers] && !$eco_route_markers} {
 # takes the wires off every net of a cell whose master changes while it
 # marks, and no detailed route follows for them: the partition's first swap
 # of 283 cells inside the marks left 654 nets without wires.
+if {"block_clock" in $eco_repairs} {
+  eco_aim_blocks $eco_block_window
+}
 if {"vt_swap" in $eco_repairs} {
   eco_swap_vt $eco_setup_target $eco_swap_rounds $eco_swap_registers
 }
@@ -177,6 +186,13 @@ if {"slew" in $eco_repairs && "swap" in $eco_slew_steps} {
 # Repair with new and resized cells
 remove_fillers
 global_route -start_incremental
+if {"port_clock" in $eco_repairs} {
+  eco_aim_port_leaves $eco_port_window $eco_port_cell $eco_port_steps
+}
+if {"channel" in $eco_repairs} {
+  eco_channel_nets $eco_channel_target $eco_channel_step $eco_channel_cell $eco_channel_slack \
+    $eco_channel_scan
+}
 if {"slew" in $eco_repairs && "size" in $eco_slew_steps} {
   eco_fix_slew size $eco_slew_rounds
 }
