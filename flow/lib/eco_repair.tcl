@@ -701,12 +701,29 @@ proc eco_channel_nets {target step cell slack patterns} {
       set $name [expr {[set $name] / double($dbu)}]
     }
 
+    # A block's pin on its edge gets a stub out to the rows beyond that edge
+    set start [list [list $x0 $y0]]
+    set end [list [list $x1 $y1]]
+    foreach box $blocks {
+      lassign $box left bottom right top
+      foreach side {start end} x [list $x0 $x1] y [list $y0 $y1] {
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set out [expr {$top - $y < $y - $bottom ? $top + 1.0 : $bottom - 1.0}]
+        if {$side eq "start"} {
+          lappend start [list $x0 $out]
+          set y0 $out
+        } else {
+          set end [linsert $end 0 [list $x1 $out]]
+          set y1 $out
+        }
+      }
+    }
+
     # Take the shorter L-shaped path that passes no block, or else the
     # shortest way through a channel
     set corners {}
     set through ""
-    foreach path [list [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
-        [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]] {
+    foreach path [list [concat $start [list [list $x1 $y0]] $end] [concat $start [list [list $x0 $y1]] $end]] {
       if {[eco_path_clear $path $blocks] && [eco_points_on_rows [eco_path_points $path $step] $rows]} {
         set corners $path
         break
@@ -716,7 +733,7 @@ proc eco_channel_nets {target step cell slack patterns} {
       set best ""
       foreach channel $channels {
         set x [lindex $channel 0]
-        set path [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+        set path [concat $start [list [list $x $y0] [list $x $y1]] $end]
         set detour [expr {abs($x0 - $x) + abs($x1 - $x)}]
         if {[eco_path_clear $path $blocks] && [eco_points_on_rows [eco_path_points $path $step] $rows]
             && ($best eq "" || $detour < $best)} {
