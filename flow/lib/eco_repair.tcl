@@ -701,14 +701,27 @@ proc eco_channel_nets {target step cell slack patterns} {
       set $name [expr {[set $name] / double($dbu)}]
     }
 
-    # A block's pin on its edge gets a stub out to the rows beyond that edge
+    # A block's pin on its edge gets a stub out to the nearest row beyond
+    # that edge
     set start [list [list $x0 $y0]]
     set end [list [list $x1 $y1]]
     foreach box $blocks {
       lassign $box left bottom right top
       foreach side {start end} x [list $x0 $x1] y [list $y0 $y1] {
         if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
-        set out [expr {$top - $y < $y - $bottom ? $top + 1.0 : $bottom - 1.0}]
+        set upward [expr {$top - $y < $y - $bottom}]
+        set out ""
+        foreach row $rows {
+          lassign $row row_left row_bottom row_right row_top
+          if {$x < $row_left || $x > $row_right} continue
+          set middle [expr {($row_bottom + $row_top) / 2.0}]
+          if {$upward && $row_bottom >= $top && ($out eq "" || $middle < $out)} {
+            set out $middle
+          } elseif {!$upward && $row_top <= $bottom && ($out eq "" || $middle > $out)} {
+            set out $middle
+          }
+        }
+        if {$out eq ""} continue
         if {$side eq "start"} {
           lappend start [list $x0 $out]
           set y0 $out
