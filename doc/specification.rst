@@ -732,8 +732,14 @@ and each partition's clock pin is driven so that its own registers are
 clocked after the top's registers. The tree stage aims them 35 ps after the
 registers' mean arrival at SS, because routing moves that mean later than
 the partition branch, and the offer paths into the far partitions are the
-longest while the return paths have setup slack to spare. The register branch ends in taps at the
-west, middle and east of the die, with the clock gates' trees below them.
+longest while the return paths have setup slack to spare. The register
+branch ends in taps at the west, middle and east of the die, with the
+clock gates' trees below them. On the routed top, the ECO measures every
+partition and every port register against the mean arrival of all
+registers, the partitions' included, from which flat timing counts the
+port budgets. It brings each partition within 4 ps of the others' median
+by the flavour of its chain buffers, and delays each clock leaf whose port
+registers lie more than 20 ps before that mean.
 The top's scan chains are ordered along this tree, so that most scan hops
 join two registers on one leaf and keep their clock path common.
 
@@ -1135,6 +1141,10 @@ partition from its synthesised cell area and then builds the top around it,
 snapping every size to the placement grid. The figures from the flow come from
 its floorplan and placement of both levels on the settled RTL, the top reading
 the partition's own abstract. Every channel stays under the limit of 10 um.
+Only the clock channel, between the second and third partition columns,
+has rows through the south partition row (1.9 um wide), so the ECO runs a
+long net with one load between the south edge's pins and the spine through
+it, with repeaters every 60 um, wherever a partition lies between the ends.
 
 .. list-table::
    :header-rows: 1
