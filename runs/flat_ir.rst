@@ -477,3 +477,13 @@ logic 116.91 mW and 64 SRAMs at 1.6 mW, analysed at 1.25 times, 274.14 mW.
 The worst drop is 7.11 mV (1.016%) on VDD at the top's register clock root
 (``clkbuf_register_root``) and 5.85 mV (0.836%) on VSS in the top; the worst
 partition placement reads 0.800% on VSS (``u_partition_5``).
+
+The build of ddfabaa
+--------------------
+
+``make flat-ir FLAT_IR_THREADS=3`` on the final databases after the top's
+ECO of ddfabaa passed: logic 116.95 mW and 64 SRAMs at 1.6 mW, analysed at
+1.25 times, 274.19 mW and 391.7 mA. The worst drops are unchanged, 7.11 mV
+(1.016%) on VDD at ``clkbuf_register_root`` and 5.85 mV (0.835%) on VSS in
+the top; the worst partition placement again reads 0.800% on VSS
+(``u_partition_5``).

@@ -104,3 +104,6 @@ partition_signoff6,2026-12-24,728707c,lds_partition,signoff run --record (build 
 top_signoff6,2026-12-24,500efed,lds_top,signoff run --record (build of eef248a; SIGNOFF OPEN with 29 checks passed; open: electrical),5.2,0.0,10.0,,0,8480.2,51641,top_signoff.rst
 flat_timing6,2026-12-24,eef248a,lds_top,flat timing (SS setup -0.3 on far_req_valid and port registers 35.7 ps off; FF passes; shift timed on every register),-0.3,-0.3,6.4,,,,,top_signoff.rst
 flat_ir_final6,2026-12-24,eef248a,lds_top,flat IR (worst VDD 1.016% and VSS 0.836% in the top at 274.1 mW),,,,,,,,flat_ir.rst
+top_final7,2026-12-25,ddfabaa,lds_top,final (ECO on the route of eef248a: 6 SLVT chain buffers; 46 port leaves delayed; 13 nets through the channel; 715 swaps; 465 nets routed to no marker),1.1,0.0,1.5,0,0,8498.0,51815,top_detail_route.rst
+flat_timing7,2026-12-25,ddfabaa,lds_top,flat timing (no negative slack; port registers 28.8 ps at SS and 26.2 at FF; shift SS view 5.3 ps kinder),1.6,0.0,5.0,,,,,top_signoff.rst
+flat_ir_final7,2026-12-25,ddfabaa,lds_top,flat IR (worst VDD 1.016% and VSS 0.835% in the top at 274.2 mW),,,,,,,,flat_ir.rst

@@ -770,3 +770,103 @@ seven passes, 38,602, 9,140, 5,598, 300, 3, 3 and 0 markers. The ECO::
 Its route went 195, 17, 18 and 0 markers (36 minutes for the stage). The
 final stage: setup +5.2 ps at SS and +250.2 ps at FF, hold +10.3 ps at SS
 and +9.4 ps at FF, 51,641 cells.
+
+ECO against the whole design's mean, with channel repeaters (ddfabaa)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the build of eef248a missed at SS by 0.3 ps from
+``far_req_valid`` to ``far_req_ready_reg`` and put the port registers 35.7
+ps from the mean arrival of all registers, and sign-off found 9 pins over
+320 ps of slew. Both were traced on that build's routed databases.
+
+The clock. A probe session of ``scripts/flat_timing.tcl`` in func at SS and
+FF wrote every register's arrival with its clock leaf. At SS the top's
+11,603 registers average 590.0 ps and the partitions' 23,688 average 599.1
+ps, so the whole design's mean is 596.1 ps. Partitions 3 and 7 average
+611.3 and 612.0 ps, the other six 591.2 to 598.6 ps: the tree stage's
+chain adjustment had given those two a fourth delay buffer (about 17 ps)
+for a miss of 13 ps against a window of 15. Their ``rdata[235]_reg``, which
+a top port reaches through logic, are the latest port registers (629.0 and
+629.8 ps). The earliest are the far port's response and queue leaves (560.4
+to 570 ps). At FF the span is 347.0 to 395.2 ps about a mean of 375.7 ps
+(28.7 ps).
+
+The tree stage reads each partition's insertion from the partition's final
+report (224.4 ps at SS), which counts the partition's BUFx4 input driver on
+its clock net. The figures written with the views, whose constraints have
+no driving cell, give 205.0 ps at SS and 124.0 ps at FF with 2,961
+registers, and the flat design reads about 4 ps more inside each partition,
+from the real slew at its clock pin. The tree stage therefore placed the
+partitions about 15 ps earlier than it aimed. That stage is left as it is,
+since a change there rebuilds the top from its clock tree.
+
+The slew. Every pin over the limit ends a net with one load, and 8 of the 9
+run about 130 um over a bottom-row partition on M7 between the south edge's
+test and register pins (x 289 to 335 um) and the spine. The repeaters that
+placement gave them stand at the two ends, because no cell can stand over
+a partition; the one segment between them is 4,060 ohms and 34 fF in the
+extraction. The ninth is a 160 um run along the spine from a BUFx3 into a
+BUFx24. The only column of rows through the bottom partition row is the
+clock channel (x 278.1 to 280.0 um).
+
+A wider M7 wire was tried first on paper: the kit's width table allows
+0.16 um, but a probe with a two-net DEF extracted by the flow's rules
+(``rcx_patterns.rules``, one width entry a layer) gave a 130 um M7 wire
+1,626.6 ohms and 10.83 fF at 0.032 um and 1,628.2 ohms and 10.84 fF at
+0.16 um. The extraction would not see the gain, so no wide rule was used.
+
+The ECO (``flow/lib/eco_repair.tcl``, ``flow/lds_top/eco.tcl``) now runs
+three repairs ahead of the swaps:
+
+- ``block_clock`` takes each partition's insertion and register count from
+  its views' figures, measures each partition against the whole design's
+  mean, and swaps the chain buffers of any partition more than 4 ps from
+  the partitions' median to SLVT, which keeps every wire.
+- ``port_clock`` delays each clock leaf whose port registers lie more than
+  20 ps before the whole design's mean at SS or FF, by BUFx2 buffers ahead
+  of the leaf's driver (18 ps at SS, 9 ps at FF each), as long as its
+  latest port register stays inside the window. The count is taken from
+  one measurement, since a changed net loses its extraction.
+- ``channel`` buffers again every net with one load over 300 ps at SS,
+  with BUFx6f repeaters every 60 um along an L-shaped path that passes no
+  partition and stands on rows, or else through the clock channel. A net
+  needs 300 ps of setup slack unless it only feeds scan inputs or the scan
+  output ports.
+
+Its log on the route of eef248a::
+
+    ECO block clock: 6 buffers swapped; offsets from the design's mean of 591.7 ps at SS: u_partition_0 +0.0 u_partition_1 +2.9 u_partition_2 -4.5 u_partition_3 +5.4 u_partition_4 -1.1 u_partition_5 +2.7 u_partition_6 -4.3 u_partition_7 +6.0
+    ECO block clock: 6 buffers swapped; offsets from the design's mean of 374.1 ps at FF: u_partition_0 +2.9 u_partition_1 +5.7 u_partition_2 -1.0 u_partition_3 +6.5 u_partition_4 +2.2 u_partition_5 +5.4 u_partition_6 -0.9 u_partition_7 +6.6
+    ECO: 715 cells swapped to SLVT; setup at SS 3.3 ps, hold at FF -6.3 ps
+    ECO port clock before at SS: design's mean 591.7 ps, port registers 560.4 to 617.3 ps (-31.4, +25.6)
+    ECO port clock before at FF: design's mean 374.1 ps, port registers 347.0 to 390.7 ps (-27.1, +16.6)
+    ECO port clock: 46 leaves delayed by 46 buffers, 0 early leaves without room to move
+    ECO channels: 13 nets with one load over 300.0 ps at SS
+    ECO channels: net34180 at 402.1 ps, 4 repeaters from (262, 136) to (262, 4) through the channel at 279.1 um
+    ECO channels: net11233 at 321.3 ps, 6 repeaters from (215, 134) to (271, 4) through the channel at 279.1 um
+    ECO channels: net38038 at 370.2 ps, 7 repeaters from (381, 4) to (422, 136) through the channel at 279.1 um
+    ECO channels: 13 nets buffered again
+    ECO repair: setup at SS 5.2 ps, hold at SS 10.2 ps, hold at FF 10.1 ps
+    ECO: 0 nets named by the detailed route's markers, 0 of them signal nets still in the database
+    ECO: 465 nets to route again
+
+The route of the 465 nets went 1,428, 43, 36, 1, 1 and 0 markers (35
+minutes for the stage at 12 threads, ``make final LEVEL=lds_top THREADS=12``
+at ddfabaa), and the final stage read, in the flow mode::
+
+    setup_worst_slack_SS_ps    1.1
+    hold_worst_slack_SS_ps     2.0
+    hold_worst_slack_FF_ps     1.5
+    port_range_SS_ps           566.2 617.5
+    cells                      51815
+
+The setup figure is the scan path from
+``u_far_port.u_reorder_buffer.entry_data[1845]_reg`` to ``test_scan_out[40]``.
+The exemption of the scan output ports from the slack bar was a mistake:
+sign-off times those ports in func and bist at the core clock too, and
+this path kept only +0.9 ps at SS there (top sign-off, "Sixth full run").
+The hold figures are ``far_req_*`` into
+the far queue entries, whose leaves the ECO delayed: its hold repair read
++10.1 ps at FF, on new clock nets that had no extraction yet, so the
+delay buffers' wires were missing from its view. The hold margin came out
+8.6 ps thinner than the repair aimed.

@@ -53,8 +53,10 @@ set eco_port_steps {SS 18.0 FF 9.0}
 # repeaters every 60 um, through the clock channel where a partition lies
 # between the ends: it is the one column of rows through the bottom
 # partition row. A net needs 300 ps of setup slack for the longer way,
-# unless it only feeds scan inputs, which the flow mode times at the core
-# clock and sign-off in shift alone.
+# unless it only feeds scan inputs or the scan output ports. Sign-off times
+# the scan inputs in shift alone, but the scan output ports in func and
+# bist too, at the core clock: on the ECO of ddfabaa the path to
+# test_scan_out[40] kept 0.9 ps at SS.
 set eco_channel_target 300.0
 set eco_channel_step 60.0
 set eco_channel_cell BUFx6f_ASAP7_75t_L

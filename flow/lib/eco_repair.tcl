@@ -582,9 +582,8 @@ proc eco_path_points {corners step} {
 }
 
 # Whether every endpoint behind a load pin, through buffers and inverters,
-# is a scan input: a register's SI pin, a block pin or a port that matches
-# the patterns. Sign-off times those paths in the shift mode alone, at the
-# shift clock's 10 ns, while the flow mode times them at the core clock.
+# is a pin or a port that matches the patterns, such as the scan inputs and
+# the scan output ports
 proc eco_scan_only {iterm patterns} {
   set queue [list $iterm]
   set seen 0
@@ -637,8 +636,8 @@ proc eco_scan_only {iterm patterns} {
 # router otherwise takes the straight way across it: the top's scan and
 # register port nets between the south edge's pins and the spine ran 130 um
 # over a partition on M7 and reached 402 ps. A net whose load has less than
-# slack ps of setup slack is left as it is, unless it only feeds scan
-# inputs that match the patterns.
+# slack ps of setup slack is left as it is, unless it only feeds pins and
+# ports that match the patterns.
 proc eco_channel_nets {target step cell slack patterns} {
   global eco_channel_serial
   set block [ord::get_db_block]
