@@ -598,9 +598,10 @@ threads, with the early views, and ``make handoff-check`` about 5.
 Known limits
 ------------
 
-* The top does not sign off yet. Its open items stand with their figures
-  in the sign-off's pending list (``signoff/pending``), and the hand-off is
-  built from its best routed database until they close.
+* Both levels pass sign-off on their current databases, but the full
+  rebuild from a clean checkout (``make signoff``) has not been run on
+  these flow files, and the hand-off views were last built from an earlier
+  build of the top.
 * The SRAMs have a typical-only timing model, derated by 10%, so every path
   through an SRAM is an estimate.
 * Each partition has 2 atomic units, each shared by two banks. Atomic adds

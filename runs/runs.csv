@@ -107,3 +107,5 @@ flat_ir_final6,2026-12-24,eef248a,lds_top,flat IR (worst VDD 1.016% and VSS 0.83
 top_final7,2026-12-25,ddfabaa,lds_top,final (ECO on the route of eef248a: 6 SLVT chain buffers; 46 port leaves delayed; 13 nets through the channel; 715 swaps; 465 nets routed to no marker),1.1,0.0,1.5,0,0,8498.0,51815,top_detail_route.rst
 flat_timing7,2026-12-25,ddfabaa,lds_top,flat timing (no negative slack; port registers 28.8 ps at SS and 26.2 at FF; shift SS view 5.3 ps kinder),1.6,0.0,5.0,,,,,top_signoff.rst
 flat_ir_final7,2026-12-25,ddfabaa,lds_top,flat IR (worst VDD 1.016% and VSS 0.835% in the top at 274.2 mW),,,,,,,,flat_ir.rst
+partition_signoff7,2026-12-25,92cf518,lds_partition,signoff run --record (build of eef248a; SIGNOFF PASS with 28 checks),9.7,0.0,6.4,,0,4760.9,39146,top_signoff.rst
+top_signoff7,2026-12-25,92cf518,lds_top,signoff run --record (build of ddfabaa; SIGNOFF PASS with 30 checks; no pin over its slew limit),0.9,0.0,1.7,,0,8498.0,51815,top_signoff.rst

@@ -35,16 +35,16 @@ lds_top,bench_phase0_atomic_lanes_per_cycle,8
 lds_top,bench_phase1_atomic_lanes_per_cycle,8
 lds_top,bench_phase2_atomic_lanes_per_cycle,8
 lds_top,bench_phase3_atomic_lanes_per_cycle,8
-lds_top,cell_area_um2,8480.17
+lds_top,cell_area_um2,8498.03
 lds_top,core_area_um2,175564
 lds_top,die_area_um2,175866
 lds_top,excepted_endpoints,422
 lds_top,exceptions,21
-lds_top,hold_slack_ns,0.010014
+lds_top,hold_slack_ns,0.001667
 lds_top,max_delays_ns,17.0552
 lds_top,period_ns,1.176
-lds_top,power_mw,145.026
-lds_top,setup_slack_ns,0.005172
+lds_top,power_mw,145.06
+lds_top,setup_slack_ns,0.000931
 lds_top,synth_cells,32296
 lds_top,timed_endpoints,92982
-lds_top,wire_length_um,1.28653e+06
+lds_top,wire_length_um,1.28827e+06

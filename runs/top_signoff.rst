@@ -422,3 +422,104 @@ boundary with the bound on ``test_mode`` (+14.4 ps). The flat check on
 unclocked registers fails on the shift constraints from before 3298f44
 (``tests/cases/shift_gates_closed.sdc`` on the placed netlists: "There
 are 43959 unconstrained endpoints") and passes on the current ones.
+
+Sixth full run: the ECO of ddfabaa
+----------------------------------
+
+The top's ECO and final stages ran again at ddfabaa on the route of the
+build of eef248a (run record Top detailed routing, "ECO against the whole
+design's mean, with channel repeaters"); the partition is the build of
+eef248a. A rerun of the partition's extraction, ECO and final stage at the
+new flow files in a scratch folder gave the same netlist and DEF, and a
+SPEF that differs only in its date.
+
+The first ``signoff run signoff/lds_top.toml -j 8 --record`` was stopped
+after its electrical check::
+
+    FAIL  electrical   19 of 20 items passed, 353 s
+            fail pending/*: nothing fails under the pending row lds_top:electrical: remove the row
+
+No pin is over its slew limit in any mode or corner any more, so the row
+was removed (71a8d65) and the run started again.
+
+That run ended with the levels check::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lds_partition: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lds_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+
+The build folder held no partition run any more, and without it the power
+check counted the top alone (26.5 mW). Every other check passed, drc and
+lvs included. ``signoff run signoff/lds_partition.toml -j 10 --record`` at
+92cf518 then gave SIGNOFF PASS with 28 checks and the partition's figures
+of the build of eef248a unchanged in ``runs/signoff.csv``.
+
+The top's slack in that run, which its next run repeats (func and bist
+alike)::
+
+    setup/func/SS         0.000931 ns  u_far_port.u_reorder_buffer.entry_data[1845]_reg/QN to test_scan_out[40]
+    setup/func/SS (reg)   0.001806 ns  offer_valid[4]_reg/QN to u_partition_3/offer_valid[4]
+    hold/func/SS          0.00215 ns   far_req_be[5] to u_far_port.u_queue.entry_data[1229]_reg/D
+    hold/func/FF          0.001667 ns  far_req_addr[102] to u_far_port.u_queue.entry_data[96]_reg/D
+    setup/shift/SS        0.49285 ns   rst_n to u_reset_ctrl.u_sync.first_stage_reg/D
+    slew/func/SS          0 pins over; worst u_partition_2/offer_data[43] 0.0773 ns (at most 0.08)
+    port_skew/func/SS/clk 0.026107 ns (at most 0.0588), near_req_ready_reg/CLK at 0.6175, mean 0.5914
+
+The scan path to ``test_scan_out[40]`` runs through the channel repeaters
+``channel_buffer_44`` to ``_50``: the channel repair exempted the scan
+output ports from its slack bar, and func times them at the core clock.
+The hold paths are the far port's inputs into the queue entries, whose
+leaves the ECO delayed.
+
+Own checks on the same databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift at the top (48 chains, 35,328 flops) and netlist BIST at the top
+(5 of 5) pass; SLVT share 6.0% in the partition, 7.3% in the top, 6.2% in
+the design (22,597 of 364,983 cells); partition start utilization 45.8%.
+The top's own port registers lie 26.1 ps from its mean at SS and 22.9 ps at
+FF (``scripts/clock_ports.tcl``). Flat IR passes (run record Flat IR).
+``make flat-timing``::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS boundary setup  boundary hold port clock off  port limit  view kinder  view harsher view kinder view harsher  verdict
+    func   SS            1.6          0.0        8.5          0.0           12.2           56.0          28.8        30.0         -5.2          14.6        -2.4          5.5  pass
+    shift  SS          492.1          0.0        8.6          0.0         5310.1           56.0          28.8        30.0          5.3          19.1        -2.4          5.5  fail
+    bist   SS            1.6          0.0        8.5          0.0           12.2           56.0          28.8        30.0         -5.2          14.6        -2.4          5.5  pass
+    func   FF          241.7          0.0        5.0          0.0          332.3           16.3          26.2        30.0         -4.1          12.5        -1.2          5.0  pass
+    shift  FF          748.2          0.0        5.0          0.0         5569.0           16.3          26.2        30.0         -2.9           7.9        -1.2          5.0  pass
+    bist   FF          241.7          0.0        5.0          0.0          332.3           16.3          26.2        30.0         -4.1          12.5        -1.2          5.0  pass
+    FLAT TIMING FAIL: 1 of 6 sessions failed or missed timing
+
+No session has negative slack. The port registers at SS lie from 566.2 to
+619.5 ps about a mean of 595.0 ps (28.8 ps, against 35.7 before), at FF
+from 349.4 to 392.4 ps about 375.5 ps (26.2 ps, against 28.6)::
+
+    Clock ports, flat func at SS: corner SS registers 35291 mean_ps 595.0 min_ps 566.2 max_ps 634.6 port_registers 3219 port_mean_ps 583.1 port_min_ps 566.2 port_max_ps 619.5 port_spread_ps 53.3 port_off_mean_ps 28.8 limit_ps 30.0
+    Clock ports, flat func at FF: corner FF registers 35291 mean_ps 375.5 min_ps 349.4 max_ps 406.2 port_registers 3219 port_mean_ps 362.6 port_min_ps 349.4 port_max_ps 392.4 port_spread_ps 43.0 port_off_mean_ps 26.2 limit_ps 30.0
+
+The one miss is the view bar in shift at SS. The 20 worst partition pins
+in shift are scan pins with 5.3 to 5.5 ns of slack; on the partitions' scan
+outputs the top's view reads 3.6 to 5.3 ps more slack than flat timing
+(``u_partition_0/test_scan_out[3]``: 5,439.2 ps flat, 5,444.5 ps in the
+view), and on their scan inputs 11.6 to 19.1 ps less. Flat timing counts
+the output budgets from the whole design's mean, 3.6 ps after the top's own
+(591.4 ps) now and 6.1 ps on the build of eef248a, when the same pins read
+the view 0.9 ps harsher. The cause inside the view's arcs was not traced.
+
+The top's full run, with the partition's run in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lds_top.toml -j 8 --record`` at 92cf518, after the
+partition's run::
+
+    PASS  power        4 of 4 items passed, 551 s
+            note: each lds_partition counts with the 14.82 mW of its own run
+    PASS  drc          3 of 3 items passed, 3445 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lds_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+It took 59 minutes and wrote the top's 25 figures to ``runs/signoff.csv``:
+power 145.1 mW, setup +0.9 ps and hold +1.7 ps, the slack as in the run
+before. Both levels now give SIGNOFF PASS on these databases. The rebuild
+of both levels from a clean checkout (``make signoff``) has not been run on
+these flow files.

@@ -13,7 +13,7 @@ the power grid from the package bumps.
 <img src="runs/lds_top_final.png" width="360" alt="lds_top routed">
 
 The routed top, 558 x 315 um (`scripts/layout_picture.py`, final database of
-the build of eef248a): the eight partitions facing the 52 um spine, the
+the build of ddfabaa): the eight partitions facing the 52 um spine, the
 port columns at the west and east edges, cell density in grey. Every layer
 of the GDS is drawn in `runs/lds_top_gds.png` (build of 3d901d5), and the
 partition's in `runs/lds_partition_gds.png`.
@@ -21,38 +21,48 @@ partition's in `runs/lds_partition_gds.png`.
 Status
 ------
 
-The design is not signed off. Both levels were built again from an empty
-folder with the barrier mend, the shift constraints that clock every
-register behind a clock gate, and the bound on `test_mode` through the
-partitions (build of eef248a). `lds_partition` signs off (SIGNOFF PASS, 28
-checks). `lds_top` is routed to no marker and meets setup and hold in every
-mode at SS, TT and FF in its own sign-off; its full `signoff run` gave
-SIGNOFF OPEN, with only electrical open, on its row of `signoff/pending`
-(9 slew pins). Flat timing through both levels meets at FF and misses at
-SS by 0.3 ps on one far port path and on the port registers' clock (35.7 ps
-from the mean of every register, against 30). Release 1.0 has not been
+Both levels give SIGNOFF PASS on their current databases, but the design is
+not yet signed off by a full rebuild (`make signoff` from a clean
+checkout), which has not been run on these flow files. Both levels were built from an
+empty folder at eef248a, and the top's ECO and final stages were then run
+again at ddfabaa on that route. The ECO now aims the partitions' clock and
+the port registers' clock leaves at the mean arrival of all registers, the
+partitions' included, and buffers the long one-load nets between the south
+edge's pins and the spine again through the clock channel. `lds_partition`
+signs off (SIGNOFF PASS, 28 checks), and so does `lds_top` (SIGNOFF PASS, 30
+checks), with setup and hold met in every mode at SS, TT and FF, no pin over
+its slew limit and nothing pending. Flat timing through both levels has no
+negative slack in any mode at SS or FF, with the port registers 28.8 ps from
+the mean at SS and 26.2 ps at FF. It misses its own bar once: in shift at SS
+the top's view is 5.3 ps kinder than flat timing on the partitions' scan
+outputs, against 5, on paths with 5.4 ns of slack. Release 1.0 has not been
 made.
 
-The RTL is frozen at eef248a, whose barrier mend is the only change since f9f5299. Each figure below names the run and the build
-that made it; "build of X" means the flow files of commit X built from an
-empty folder, here the partition at 8 threads and the top at 12. The
-history of the runs is in `runs/` (one record a topic, `runs/runs.csv` a
-row a run).
+The RTL is frozen at eef248a, whose barrier mend is the only change since
+f9f5299. Each figure below names the run and the build that made it;
+"build of X" means the flow files of commit X built from an empty folder,
+here the partition at 8 threads and the top at 12. "Build of ddfabaa" is
+the build of eef248a with the top's ECO and final stages run again at
+ddfabaa (`make final LEVEL=lds_top THREADS=12`); the stages before them
+have the same inputs at both commits, and later commits change only
+comments in the ECO's files. The history of the runs is in `runs/` (one
+record a topic, `runs/runs.csv` a row a run).
 
 | Target | Limit | Measured | Run, build |
 |---|---|---|---|
-| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 3 --record` at 728707c, build of eef248a |
-| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed; open: electrical (pending row) | `signoff run signoff/lds_top.toml -j 8 --record` at 500efed, build of eef248a |
+| Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 10 --record` at 92cf518, build of eef248a |
+| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; power 145.1 mW | `signoff run signoff/lds_top.toml -j 8 --record` at 92cf518, build of ddfabaa |
 | Setup and hold, `lds_partition`, func and bist at SS, TT and FF | no negative slack | setup +9.7 ps at SS, +203.0 ps at TT, +307.2 ps at FF; hold +20.4, +12.0 and +6.4 ps | partition sign-off, build of eef248a |
 | Setup and hold, `lds_partition`, shift (every register behind a clock gate timed) | no negative slack | setup +4,806.6 ps at SS, +4,880.2 ps at FF; hold +20.4 ps at SS, +12.0 ps at TT, +6.4 ps at FF | partition sign-off, build of eef248a |
-| Setup, `lds_top`, func and bist | no negative slack | +5.2 ps at SS, +163.2 ps at TT, +252.2 ps at FF | top sign-off, build of eef248a |
-| Setup and hold, `lds_top`, shift (every register behind a clock gate timed) | no negative slack | setup +494.3 ps at SS, +757.4 ps at FF; hold +10.3 ps at SS, +12.1 ps at TT, +10.0 ps at FF | top sign-off, build of eef248a |
-| Hold, `lds_top`, func and bist | no negative slack | +10.3 ps at SS, +12.1 ps at TT, +10.0 ps at FF | top sign-off, build of eef248a |
-| Slew, `lds_top` | 320 ps | 9 pins over at SS, worst 402.1 ps (nets over a bottom-row partition; open) | top sign-off, build of eef248a |
-| Flat timing through both levels, func and bist | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | SS: setup -0.3 ps (`far_req_valid` to `far_req_ready_reg`), hold +16.1 ps, port registers 35.7 ps from the mean (missed); FF: setup +242.1 ps, hold +6.4 ps, port registers 28.6 ps (met); the view at most 1.5 ps kinder | `make flat-timing`, build of eef248a |
-| Flat timing, shift, every register clocked | as above | setup +489.1 ps at SS and +747.4 ps at FF, hold +17.4 and +6.4 ps; the view never kinder; port registers as in func | `make flat-timing`, build of eef248a |
-| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of eef248a |
-| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of eef248a |
+| Setup, `lds_top`, func and bist | no negative slack | +0.9 ps at SS (scan path to `test_scan_out[40]`; +1.8 ps into `u_partition_3`), +162.7 ps at TT, +249.0 ps at FF | top sign-off, build of ddfabaa |
+| Setup and hold, `lds_top`, shift (every register behind a clock gate timed) | no negative slack | setup +492.8 ps at SS, +754.4 ps at FF; hold +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF | top sign-off, build of ddfabaa |
+| Hold, `lds_top`, func and bist | no negative slack | +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF (`far_req_*` into the far queue) | top sign-off, build of ddfabaa |
+| Slew, `lds_top` | 320 ps | no pin over in any mode or corner | top sign-off, build of ddfabaa |
+| Port registers' clock, `lds_top` | within 30 ps of the top's mean | 26.1 ps at SS, 22.9 ps at FF | top sign-off, build of ddfabaa |
+| Flat timing through both levels, func and bist | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | SS: setup +1.6 ps, hold +8.5 ps, port registers 28.8 ps from the mean of 595.0 ps; FF: setup +241.7 ps, hold +5.0 ps, port registers 26.2 ps; the view never kinder | `make flat-timing`, build of ddfabaa |
+| Flat timing, shift, every register clocked | as above | setup +492.1 ps at SS and +748.2 ps at FF, hold +8.6 and +5.0 ps; port registers as in func; the view 5.3 ps kinder at SS on the partitions' scan outputs (missed), never kinder at FF | `make flat-timing`, build of ddfabaa |
+| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of ddfabaa |
+| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of ddfabaa |
 | Register port budget | 4 ns of 10 ns | met: `reg_clk` paths setup +5,053.9 ps, hold +25.2 ps at SS | final stage's reports, build of 3d901d5 |
 | Load latency | at most 8 cycles | 7 at both ports | bench `test=latency`, 2c568ce |
 | Barrier release | at most 4 cycles after the last arrival | 4, every release checked against the bench's model | bench, every run, cfb8129 |
@@ -60,17 +70,17 @@ row a run).
 | Re-offer of a losing lane | at most 4 cycles | 4 (a group refused for the hazard is granted 4 cycles later: latency 11 against 7) | bench `test=ordering`, 008c7cc |
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, f9f5299 |
-| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; coverage passes at both levels | sign-off of both levels, build of eef248a |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, build of eef248a |
-| SLVT share | at most 28% of the cells | partition 6.0%, top 7.1%, design 6.2% | `make design-figures`, build of eef248a |
-| Partition start utilization | 46% | 45.8% | `make design-figures`, build of eef248a |
-| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 1.016% on VDD at the top's register clock root and 0.836% on VSS in the top, at 274.1 mW | `make flat-ir`, build of eef248a |
-| Top IR in sign-off | 1.8% a rail | passes | top sign-off, build of eef248a |
+| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; top 99.5% of lines and 99.1% of branches; coverage passes at both levels | sign-off of both levels, builds of eef248a and ddfabaa |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, builds of eef248a and ddfabaa |
+| SLVT share | at most 28% of the cells | partition 6.0%, top 7.3%, design 6.2% | `make design-figures`, build of ddfabaa |
+| Partition start utilization | 46% | 45.8% | `make design-figures`, build of ddfabaa |
+| Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 1.016% on VDD at the top's register clock root and 0.835% on VSS in the top, at 274.2 mW | `make flat-ir`, build of ddfabaa |
+| Top IR in sign-off | 1.8% a rail | 0.714% on VDD, 0.537% on VSS | top sign-off, build of ddfabaa |
 | Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,304 | synthesis, build of eef248a |
-| Cells placed and final | none | partition 39,146 final; top 51,641 final; 364,809 in the whole design | final stage and `make design-figures`, build of eef248a |
-| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of eef248a |
-| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, build of eef248a |
-| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, build of eef248a |
+| Cells placed and final | none | partition 39,146 final; top 51,815 final; 364,983 in the whole design | final stage and `make design-figures`, build of ddfabaa |
+| Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of ddfabaa |
+| Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, builds of eef248a (partition) and ddfabaa (top) |
+| Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, builds of eef248a (partition) and ddfabaa (top) |
 | Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 36 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of 3d901d5 (not run on this build) |
 
 Closed and open
@@ -81,9 +91,21 @@ Closed:
 - `lds_partition` signs off, and did again on each rebuild of the build
   folder, with its figures in `runs/signoff.csv`.
 - The top routes to no marker. Its ECO swaps the setup paths' cells and
-  registers to SLVT and repairs hold with 112 buffers routed to no marker,
-  and the top meets setup and hold in every mode at SS, TT and FF in
-  sign-off (run record Top detailed routing, "The build of eef248a").
+  registers to SLVT, aims the partitions and the port registers' clock at
+  the whole design's mean, buffers the long one-load nets again, and
+  repairs hold, all routed to no marker; the top meets setup and hold in
+  every mode at SS, TT and FF in sign-off (run record Top detailed
+  routing, "ECO against the whole design's mean, with channel repeaters").
+- Slew at the top: no pin over its limit. The nets that ran 130 um over a
+  bottom-row partition on M7 (up to 402.1 ps) now run through the clock
+  channel with repeaters every 60 um (ddfabaa). A 0.16 um M7 wire was no
+  cure, since the kit's extraction rules give it the resistance of a
+  0.032 um one (same record).
+- Flat timing has no negative slack in any mode at SS or FF, and the port
+  registers lie within 30 ps of the whole design's mean at both corners
+  (28.8 ps at SS, 26.2 ps at FF, against 35.7 and 28.6 before). The ECO
+  brings partitions 3 and 7 back to the other partitions by six SLVT chain
+  buffers and delays 46 early port register leaves by a BUFx2 each.
 - Both barrier releases reach the units in the same cycle through a core
   reset: a round completed up to S+1 releases both, one from S+2 neither
   (eef248a; run record Barrier release at a core reset; `make
@@ -114,23 +136,29 @@ Closed:
 
 Open:
 
-- Slew at the top (`signoff/pending`): 9 pins over 320 ps at SS, worst
-  402.1 ps (`_45943_/A`, register-port read data into `read_data[11]_reg`).
-  Each is the far end of a net that runs about 130 um over a bottom-row
-  partition on M7, between the south edge's test and register pins and the
-  spine, where no buffer can stand. Larger or SLVT drivers left the earlier
-  build's 9 over, and twice the wire width is no legal width in the kit
-  (run record Top detailed routing). Left to try: 0.16 um M7 wires on those
-  nets, or the south pins and their nets kept in the channels between
-  partitions.
-- Flat timing at SS (missed): the port registers' clock is 35.7 ps from the
-  mean arrival of all 35,291 registers (596.1 ps), against 30, and the far
-  port path from `far_req_valid` to `far_req_ready_reg` misses setup by
-  0.3 ps, because its input budget is referred to that whole-design mean,
-  6.1 ps later than the top's own (590.0 ps). The top's own sign-off, whose
-  mean is its own registers', passes both (port registers 29.5 ps). The
-  tree's port taps would need to aim at the mean of the whole design. At
-  FF flat timing passes (28.6 ps).
+- Flat timing's own bar on the top's view, in shift at SS: the view is
+  5.3 ps kinder than flat timing on `u_partition_0/test_scan_out[3]`
+  (limit 5), and 4.7 ps or less on the other scan outputs, all with 5.4 ns
+  of slack. Flat timing counts the output budgets from the whole design's
+  mean, 6.1 ps after the top's own on the build of eef248a and 3.6 ps now,
+  so the view's paths through these pins are 5 to 9 ps shorter than the
+  flat ones, and the smaller offset no longer covers them. Not traced
+  further.
+- Thin margins on the build of ddfabaa, all positive: setup +0.9 ps at SS
+  on the scan path to `test_scan_out[40]`, which the ECO's channel repair
+  lengthened because its slack bar exempted the scan output ports, which
+  func times at the core clock; hold +1.7 ps at FF and +2.2 ps at SS on
+  `far_req_*` into the far queue, whose leaves the ECO delayed after its
+  hold repair had timed the new clock nets without their wires.
+- The tree stage reads each partition's insertion from the partition's
+  final report, which counts its BUFx4 input driver (224.4 ps at SS
+  against 205.0 in the views' figures), so it places the partitions about
+  15 ps earlier than it aims. The ECO uses the views' figures; the tree
+  stage is to be mended at the next build from the clock tree.
+- ECO steps that the top no longer runs stay in `flow/lib/eco_repair.tcl`
+  outside the build: the slew repair by the drivers' flavour and size
+  (`eco_slew_steps {swap size}`, last run at fe40a48) and by twice the
+  width (`{wide}`, at 8fd5b34).
 - Placement by the data flow: the offer loops at the spine's centre gave
   +82.1 ps of placed setup, but the tree stage then lost one clock gate's
   clock pin (run record Top placement on the settled partition); not merged.
@@ -141,8 +169,9 @@ Open:
   two-state, zero-delay netlist simulations. The bench accepts a release of
   both units or of neither for a round completed at S+1, so it would also
   pass a barrier that released neither there.
-- `make signoff` from a clean checkout and release 1.0 (`signoff run
-  --release`) wait for both levels to pass.
+- `make signoff` from a clean checkout has not been run on these flow
+  files, and release 1.0 (`signoff run --release`) has not been made. The
+  hand-off views were last built from the build of 3d901d5.
 
 Own checks
 ----------
@@ -186,8 +215,8 @@ inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of 37552a6 with an empty HOME it passed in about 23
-minutes, beside a layout run.
+it; on a clean clone of 92cf518 with an empty HOME it passed in about 19
+minutes, beside a sign-off run.
 
 | Command | What it does |
 |---|---|
@@ -204,5 +233,6 @@ Make `build/` a link to a folder outside the repository before a long run.
 A stage reruns when the content of its inputs changes. Both levels from an
 empty folder take about four hours: the partition 70 minutes at 8 threads
 with its views, the top about 3 hours 40 minutes at 12, 136 minutes of it in
-detailed routing and 36 in the ECO (build of eef248a). The integration notes are in
+detailed routing and 36 in the ECO (build of eef248a; the ECO of ddfabaa
+took 35 minutes). The integration notes are in
 `doc/integration.rst`, the specification in `doc/specification.rst`.
