@@ -88,6 +88,8 @@ Closed and open
 
 Closed:
 
+- `lds_top` signs off (SIGNOFF PASS, 30 checks, at 92cf518 on the build of
+  ddfabaa), with nothing pending.
 - `lds_partition` signs off, and did again on each rebuild of the build
   folder, with its figures in `runs/signoff.csv`.
 - The top routes to no marker. Its ECO swaps the setup paths' cells and
@@ -120,7 +122,8 @@ Closed:
   `other`, with its reason: a fall reaches every bank unsynchronised while
   `granted` holds the banks idle, bounded in the test constraints and
   checked by `make test-mode-idle` (e63c864). The bound passes sign-off and
-  flat timing in bist (+14.4 ps at SS across the boundary).
+  flat timing in bist (+12.2 ps at SS across the boundary, build of
+  ddfabaa).
 - The top's clock tree is a structure built by script (trunk, partition
   branch, register taps), with the scan chains ordered along it (run
   record Top clock structure).
