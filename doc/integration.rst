@@ -12,8 +12,8 @@ its whole outline.
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.
 These notes cover what you must provide around the block and how the views
 are built. The figures below come from the hand-off of the final databases
-of the build of 3d901d5, which is not yet closed (``make handoff`` and
-``make handoff-check``, see Views and how to rebuild them). Every file of
+of the build of ddfabaa (``make handoff`` and ``make handoff-check``, see
+Views and how to rebuild them). Every file of
 the hand-off is listed with its hash in ``build/handoff/manifest.tsv``.
 
 Outline and pins
@@ -84,17 +84,17 @@ top's own registers for each clock and corner
      - ``clk``, earliest to latest register
      - ``reg_clk``, mean
    * - SS
-     - 555.7 ps
-     - 501.5 to 622.2 ps
-     - 113.5 ps
+     - 586.0 ps
+     - 560.8 to 629.2 ps
+     - 114.0 ps
    * - TT
-     - 429.1 ps
-     - 377.9 to 506.6 ps
-     - 84.4 ps
+     - 445.2 ps
+     - 424.4 to 485.7 ps
+     - 84.7 ps
    * - FF
-     - 356.6 ps
-     - 308.2 to 440.6 ps
-     - 68.1 ps
+     - 365.3 ps
+     - 346.7 to 403.6 ps
+     - 68.2 ps
 
 The port budgets below count from this mean arrival. Balance the clock of
 the far link's retiming registers and of the units' port registers to it, so
@@ -203,17 +203,17 @@ minus the top's own timing:
      - Clock to output, early
    * - SS
      - -0.0 ps
-     - +0.0 ps
+     - -0.0 ps
      - -1.2 ps
      - -1.1 ps
    * - TT
      - -0.0 ps
-     - +0.0 ps
+     - -0.0 ps
+     - -1.1 ps
      - -1.0 ps
-     - -0.9 ps
    * - FF
      - -0.0 ps
-     - +0.0 ps
+     - -0.0 ps
      - -1.0 ps
      - -0.9 ps
 
@@ -386,19 +386,20 @@ fed at its pins, and the top's share, from the bumps to those pins:
      - VSS mV
      - VSS %
    * - top's own cells
-     - 4.70
-     - 0.671
-     - 6.47
-     - 0.924
+     - 7.11
+     - 1.016
+     - 5.85
+     - 0.835
    * - ``u_partition_0`` to ``_7``, worst
      - 5.48
      - 0.783
-     - 5.58
-     - 0.797
+     - 5.60
+     - 0.800
 
-These are the final databases of the build of 3d901d5, at 274.7 mW with
+These are the final databases of the build of ddfabaa, at 274.2 mW with
 every driven net of both levels traced from the workload (run record Flat
-IR drop, fifth run, which gives every placement and rail).
+IR drop, "The build of ddfabaa"; ``build/flat_ir/flat_ir.csv`` gives every
+placement and rail).
 
 Memory BIST through the register port
 -------------------------------------
@@ -592,16 +593,16 @@ stage ran.
 
 ``BUILD_DIR``, ``HANDOFF_DIR``, ``HANDOFF_BUILD_lds_partition``,
 ``HANDOFF_BUILD_lds_top`` and ``THREADS`` point a run at other folders. On
-the final databases of 3d901d5, ``make handoff`` took 13.5 minutes at 3
-threads, with the early views, and ``make handoff-check`` about 5.
+the final databases of the build of ddfabaa, ``make handoff`` took 15
+minutes at 8 threads, with the early views, and ``make handoff-check``
+about 5.
 
 Known limits
 ------------
 
-* Both levels pass sign-off on their current databases, but the full
-  rebuild from a clean checkout (``make signoff``) has not been run on
-  these flow files, and the hand-off views were last built from an earlier
-  build of the top.
+* Both levels pass sign-off on the databases of this hand-off, but the
+  full rebuild from a clean checkout (``make signoff``) has not been run on
+  these flow files.
 * The SRAMs have a typical-only timing model, derated by 10%, so every path
   through an SRAM is an estimate.
 * Each partition has 2 atomic units, each shared by two banks. Atomic adds

@@ -133,6 +133,7 @@ metrics-bad-inputs:
 	if FLAT_OUT=$(CHECKS_OUT)/metrics/flat_gates_closed FLAT_MODES=shift FLAT_CORNERS=SS FLAT_DEVELOPMENT=1 \
 	  FLAT_MODE_SDC=tests/cases/shift_gates_closed.sdc \
 	  TOP_NETLIST=$(PLACED_TOP)/3_place.v PARTITION_NETLIST=$(PLACED_PARTITION)/3_place.v \
+	  TOP_SPEF=$(CHECKS_OUT)/metrics/none.spef PARTITION_SPEF=$(CHECKS_OUT)/metrics/none.spef \
 	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl; then \
 	  echo "flat timing passed unclocked registers"; exit 1; fi
 	grep "FAIL: shift at SS has unclocked registers or unconstrained endpoints" $(CHECKS_OUT)/metrics/flat_gates_closed/shift_SS.log

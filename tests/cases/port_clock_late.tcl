@@ -36,7 +36,7 @@ while {[gets $input line] >= 0} {
     set inside [expr {$name eq $key}]
   } elseif {$inside && [regexp {^\*RES} $line]} {
     set section res
-  } elseif {$inside && $section eq "res" && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> index from to value]} {
+  } elseif {$inside && $section eq "res" && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> index from to value]} {
     set line "$index $from $to [expr {$value * 1000.0}]"
     incr scaled
   } elseif {[regexp {^\*END} $line]} {

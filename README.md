@@ -81,7 +81,7 @@ record a topic, `runs/runs.csv` a row a run).
 | Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of ddfabaa |
 | Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, builds of eef248a (partition) and ddfabaa (top) |
 | Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, builds of eef248a (partition) and ddfabaa (top) |
-| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 36 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of 3d901d5 (not run on this build) |
+| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 37 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of ddfabaa |
 
 Closed and open
 ---------------
@@ -173,8 +173,7 @@ Open:
   both units or of neither for a round completed at S+1, so it would also
   pass a barrier that released neither there.
 - `make signoff` from a clean checkout has not been run on these flow
-  files, and release 1.0 (`signoff run --release`) has not been made. The
-  hand-off views were last built from the build of 3d901d5.
+  files, and release 1.0 (`signoff run --release`) has not been made.
 
 Own checks
 ----------
