@@ -523,3 +523,12 @@ power 145.1 mW, setup +0.9 ps and hold +1.7 ps, the slack as in the run
 before. Both levels now give SIGNOFF PASS on these databases. The rebuild
 of both levels from a clean checkout (``make signoff``) has not been run on
 these flow files.
+
+``make own-checks-bad`` on the same databases first failed two of its own
+cases. The shift case with the clock gates' SE left at 1 read the final
+SPEF against the placed netlists and stopped on 30,698 drivers without
+parasitics instead of on its unclocked registers; it now names no SPEF.
+The late port clock case found no resistor of its net, because the SPEF's
+resistor lines end in a space; its pattern now allows one. At 3c2a9cf every
+damaged input failed for its own reason, and the late port clock read
+498.7 ps off the mean.

@@ -180,7 +180,7 @@ Own checks
 
 `signoff` judges each level on its own. These scripts measure what it does
 not; each is seen to fail on a damaged input in `tests/cases/`
-(`make own-checks-bad`).
+(`make own-checks-bad`, which passed on the build of ddfabaa at 3c2a9cf).
 
 | Check | Command | Damaged input, which must fail |
 |---|---|---|
