@@ -54,6 +54,16 @@ if {[info exists view_input_slew]} {
   set_input_transition -max $view_input_slew $data_inputs
   set_input_transition -min 0 $data_inputs
 }
+
+# Write the views for the slew that the level above delivers at the clock
+# pin, on both sides, since the clock to output arcs, the input checks and
+# the insertion are timed from that pin for one slew only
+if {[info exists view_clock_slew]} {
+  if {![dict exists $view_clock_slew $corner]} {
+    error "view_clock_slew gives no slew at $corner"
+  }
+  set_input_transition [dict get $view_clock_slew $corner] [get_ports clk]
+}
 if {$source eq "6_final"} {
   read_spef $build/6_final.spef
 } else {
@@ -79,9 +89,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
 
 # State the pins' limits in the view, so that the level above repairs to
-# them: the input slew that the view was written for, on every data input,
-# and the last load of the view's tables on every output
-proc view_pin_limits {path input_slew output_load} {
+# them: the input slew that the view was written for, on every data input
+# and, where one is given, on the clock pin, and the last load of the
+# view's tables on every output
+proc view_pin_limits {path input_slew output_load clock_slew} {
   set channel [open $path]
   set lines [split [read $channel] \n]
   close $channel
@@ -108,6 +119,8 @@ proc view_pin_limits {path input_slew output_load} {
       if {$direction eq "input" && $pin ne "clk"} {
         lappend result "${indent}max_transition : $input_slew;"
         incr inputs
+      } elseif {$direction eq "input" && $clock_slew ne ""} {
+        lappend result "${indent}max_transition : $clock_slew;"
       } elseif {$direction eq "output"} {
         lappend result "${indent}max_capacitance : $output_load;"
         incr outputs
@@ -124,8 +137,10 @@ proc view_pin_limits {path input_slew output_load} {
   return [list $inputs $outputs]
 }
 if {[info exists view_input_slew]} {
-  lassign [view_pin_limits $folder/${design}_$corner.lib $view_input_slew $view_output_load] inputs outputs
-  puts "Abstract: $inputs input pins limited to $view_input_slew ps, $outputs output pins to $view_output_load fF"
+  set clock_slew [expr {[info exists view_clock_slew] ? [dict get $view_clock_slew $corner] : ""}]
+  lassign [view_pin_limits $folder/${design}_$corner.lib $view_input_slew $view_output_load $clock_slew] inputs outputs
+  set clock_limit [expr {$clock_slew eq "" ? "" : ", the clock pin to $clock_slew ps"}]
+  puts "Abstract: $inputs input pins limited to $view_input_slew ps, $outputs output pins to $view_output_load fF$clock_limit"
 }
 
 # Put the derates into the view's input checks. write_timing_model leaves
