@@ -263,10 +263,10 @@ proc eco_arrival {pin corner} {
 }
 
 # A hardened block's own clock insertion at a corner, as {mean_ps registers},
-# from the figures written with its timing views. The views' constraints
-# drive the clock pin ideally, as the level above does through its own
+# from the figures written with its timing views. They are timed for the
+# slew that the level above delivers at the clock pin through its own
 # driver, whose delay the level counts itself. The block's final report
-# counts its BUFx4 input driver into the insertion, 19.4 ps more at SS.
+# counts its BUFx4 input driver into the insertion, 13.4 ps more at SS.
 proc eco_block_insertion {master corner} {
   global eco_block_insertion_figures eco_clock
   if {![info exists eco_block_insertion_figures($master,$corner)]} {
@@ -289,8 +289,7 @@ proc eco_block_insertion {master corner} {
 # Mean clock arrival in ps of all the design's registers at a corner: the
 # level's own, and each hardened block's at the block's clock pin plus the
 # block's own mean insertion. Flat timing counts the port budgets from this
-# mean, not from the level's own. It reads each block about 4 ps later at
-# SS than this, from the real slew at the block's clock pin.
+# mean, not from the level's own.
 proc eco_design_mean {corner} {
   global eco_clock macro_clock_pins
   set sum 0.0
