@@ -246,7 +246,9 @@ register to register in one period less the setup uncertainty (1,141 ps).
 
 The partition's views are written for an input slew of 80 ps on the late
 side and none on the early side, and each of its data inputs carries a
-maximum transition of 80 ps. The top's early views, ``make handoff-check``
+maximum transition of 80 ps. They are written for a slew of 20 ps at SS,
+14 ps at TT and 12 ps at FF at the clock pin, which carries that maximum
+transition. The top's early views, ``make handoff-check``
 and the top's view in ``make flat-timing`` read the partition's early views
 as the minimum library, while the top's own flow stages read its late views
 alone. For a flat run, read each level's netlist and SPEF, the partition's

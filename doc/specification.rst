@@ -1384,7 +1384,11 @@ each corner. A view is then conservative for every slew the top delivers
 (setup at offer_addr[151] is 449.4 ps at 80 ps of slew and 429.0 ps at
 none, at SS). Each output carries a maximum capacitance of 184.32 fF,
 the last load of the view's tables and the limit of the partition's
-output buffer.
+output buffer. The clock to output arcs, the input checks and the
+insertion are timed for one slew at the clock pin too: 20 ps at SS, 14 ps
+at TT and 12 ps at FF, which the clk pin carries as its maximum
+transition. The top's driver beside each partition's clk pin must
+therefore deliver its edge within those slews.
 
 The top's own ports have fixed budgets, given here as the time left inside
 the block at 850 MHz after the outside delay and the setup uncertainty.

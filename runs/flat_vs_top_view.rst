@@ -153,3 +153,108 @@ that the comparison shows pin by pin.
 What was not done: the output arcs were not rewritten, and the partition's
 port budgets were not set again. At no input slew, the partition alone meets
 ``offer_addr[151]`` with 23.0 ps to spare, and at 80 ps with 2.6 ps.
+
+The views' clock slew
+---------------------
+
+On the build of ddfabaa, ``make flat-timing`` failed on the view comparison
+alone: in shift at SS the top's view was 5.3 ps kinder than flat timing on
+``u_partition_0/test_scan_out[3]``, and 4 to 5 ps kinder on every partition's
+scan outputs, whose paths have 5.4 ns of slack. One of them,
+``u_partition_0/g_bank[0].u_bank.lane_data[219]_reg`` to ``test_scan_out[2]``,
+was reported with the clock expanded in both views (``sta``, shift at SS, on
+the final databases of that build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Term
+     - Flat
+     - Top's view
+     - Difference
+   * - Arrival at ``macro_clock_u_partition_0/Y``, the clock pin's driver
+     - 408.8
+     - 409.7
+     - -0.9
+   * - From there to ``place34744/A``, the first top cell after the pin
+     - 417.9
+     - 412.0
+     - 5.9
+   * - Arrival at ``test_scan_out[2]``
+     - 1204.5
+     - 1198.9
+     - 5.6
+   * - Slack
+     - 5393.2
+     - 5398.1
+     - -4.9
+
+The top's part of the path agrees within a picosecond; the difference lies
+between the partition's clock pin and its output pin. The partition alone
+(its final database and SPEF, the views' constraints, 10.8 fF on
+``test_scan_out[2]``, SS) takes 402.0 ps from its clock pin to that output
+with no slew at the clock pin, 407.7 ps at 18 ps and 409.6 ps at 24 ps. The
+views were written with no slew at the clock pin, while the top drives each
+partition's clk pin from a BUFx12 beside it. The top's view read the pins'
+slew as follows, on the same databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - Slew at the 8 clk pins, ps
+     - 16.5 to 17.9
+     - 12.2 to 12.9
+     - 10.3 to 10.7
+
+Since 094c639 the views are written for a clock slew of 20 ps at SS, 14 at
+TT and 12 at FF, rounded up from those figures, and state it as the clk pin's
+maximum transition. In the SS view, every entry of the table from the clock to
+``test_scan_out[2]`` (fall) is 6.0 ps later, and the mean insertion at the
+partition's 2,961 registers is 211.0 ps at SS and 126.8 ps at FF, against
+205.0 and 124.0 before. The view sessions of ``scripts/flat_timing.tcl`` were
+then run with the new views against the flat sessions' pin files of the build
+of ddfabaa, and the 20 worst pins of each side compared as the script does
+(ps; a negative kindness means the view is harsher on all 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode and corner
+     - Setup kinder, old views
+     - Setup kinder, new views
+     - Hold kinder, old views
+     - Hold kinder, new views
+   * - func SS
+     - -5.2
+     - 0.5
+     - -2.4
+     - 2.6
+   * - shift SS
+     - 5.3
+     - -1.0
+     - -2.4
+     - 2.6
+   * - func FF
+     - -4.1
+     - -1.6
+     - -1.2
+     - 1.5
+   * - shift FF
+     - -2.9
+     - -1.6
+     - -1.2
+     - 1.5
+
+Every figure is now within the 5 ps that the check allows. At SS the worst
+hold pins are mostly the partitions' outputs into the top's return registers
+(``u_partition_4/rdata[47]``: 56.0 ps flat, 52.4 in the old view, 58.1 in the
+new), which now leave the partition about 6 ps later in the view. At FF they
+are mostly offer inputs, whose view hold checks are about 3 ps harsher
+(``u_partition_3/offer_addr[197]``: 16.3 ps flat, 15.1 old, 12.1 new).
