@@ -109,3 +109,6 @@ flat_timing7,2026-12-25,ddfabaa,lds_top,flat timing (no negative slack; port reg
 flat_ir_final7,2026-12-25,ddfabaa,lds_top,flat IR (worst VDD 1.016% and VSS 0.835% in the top at 274.2 mW),,,,,,,,flat_ir.rst
 partition_signoff7,2026-12-25,92cf518,lds_partition,signoff run --record (build of eef248a; SIGNOFF PASS with 28 checks),9.7,0.0,6.4,,0,4760.9,39146,top_signoff.rst
 top_signoff7,2026-12-25,92cf518,lds_top,signoff run --record (build of ddfabaa; SIGNOFF PASS with 30 checks; no pin over its slew limit),0.9,0.0,1.7,,0,8498.0,51815,top_signoff.rst
+partition_views8,2026-12-25,094c639,lds_partition,abstract (views of the build of eef248a written again for 20/14/12 ps of clock slew at SS/TT/FF; insertion 211.0 ps at SS),,,,,,,,flat_vs_top_view.rst
+top_signoff8,2026-12-25,094c639,lds_top,signoff run --record (build of ddfabaa on the views of 094c639; SIGNOFF PASS with 30 checks),0.9,0.0,1.7,,0,8498.0,51815,top_signoff.rst
+flat_timing8,2026-12-25,fdadab5,lds_top,flat timing (build of ddfabaa on the views of 094c639; FLAT TIMING PASS; the view at most 2.6 ps kinder),1.6,0.0,5.0,,,,,top_signoff.rst

@@ -532,3 +532,44 @@ The late port clock case found no resistor of its net, because the SPEF's
 resistor lines end in a space; its pattern now allows one. At 3c2a9cf every
 damaged input failed for its own reason, and the late port clock read
 498.7 ps off the mean.
+
+Seventh full run: the views' clock slew, on the same layout
+-----------------------------------------------------------
+
+The partition's views were written again at 094c639 for the clock slew that
+the top delivers at the partitions' clk pins (run record Flat timing against
+the top's view, "The views' clock slew"); the partition's layout and the
+top's databases are those of the build of ddfabaa.
+
+``signoff run signoff/lds_top.toml -j 6 --record`` at 094c639 (75 minutes,
+beside the top's rebuild)::
+
+    PASS  electrical   ... slew/func/SS 0 pins over; worst u_partition_5/clk 0.01793 ns (at most 0.02)
+    PASS  drc          3 of 3 items passed, 4481 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lds_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The slack that the top's own paths bound is unchanged (output setup +0.9 ps
+to ``test_scan_out[40]`` and hold +2.2 ps at SS, hold +1.7 ps at FF). Setup
+into the partitions no longer binds: the worst register path at SS is now
+``far_req_valid`` to ``far_req_ready_reg`` at +4.8 ps, where the path into
+``u_partition_3`` read +1.8 ps on the old views. The clk pins now carry
+their maximum transition, and the worst pin against its limit is
+``u_partition_5/clk``, 17.9 ps against 20 at SS. Power (145.1 mW) and the
+other figures in ``runs/signoff.csv`` are unchanged.
+
+The flat timing script on the same databases, with the new views in the
+top's view sessions (``FLAT_OUT=build/flat_timing_views_ddfabaa``, 37
+minutes at 4 threads)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS boundary setup  boundary hold port clock off  port limit  view kinder  view harsher view kinder view harsher  verdict
+    func   SS            1.6          0.0        8.5          0.0           12.2           56.0          28.8        30.0          0.5           8.8         2.6         11.8  pass
+    shift  SS          492.1          0.0        8.6          0.0         5310.1           56.0          28.8        30.0         -1.0          13.4         2.6         11.8  pass
+    bist   SS            1.6          0.0        8.5          0.0           12.2           56.0          28.8        30.0          0.5           8.8         2.6         11.8  pass
+    func   FF          241.7          0.0        5.0          0.0          332.3           16.3          26.2        30.0         -1.6           9.8         1.5          7.9  pass
+    shift  FF          748.2          0.0        5.0          0.0         5569.0           16.3          26.2        30.0         -1.6           7.3         1.5          7.9  pass
+    bist   FF          241.7          0.0        5.0          0.0          332.3           16.3          26.2        30.0         -1.6           9.8         1.5          7.9  pass
+    FLAT TIMING PASS
+
+The flat sessions repeat those of the build of ddfabaa to the tenth of a
+picosecond, as they read neither view.
