@@ -112,3 +112,8 @@ top_signoff7,2026-12-25,92cf518,lds_top,signoff run --record (build of ddfabaa; 
 partition_views8,2026-12-25,094c639,lds_partition,abstract (views of the build of eef248a written again for 20/14/12 ps of clock slew at SS/TT/FF; insertion 211.0 ps at SS),,,,,,,,flat_vs_top_view.rst
 top_signoff8,2026-12-25,094c639,lds_top,signoff run --record (build of ddfabaa on the views of 094c639; SIGNOFF PASS with 30 checks),0.9,0.0,1.7,,0,8498.0,51815,top_signoff.rst
 flat_timing8,2026-12-25,fdadab5,lds_top,flat timing (build of ddfabaa on the views of 094c639; FLAT TIMING PASS; the view at most 2.6 ps kinder),1.6,0.0,5.0,,,,,top_signoff.rst
+top_place8,2026-12-25,094c639,lds_top,place (rebuild on the views of 094c639 at 8 threads; ideal clocks),26.2,0.0,19.1,,,7627.9,44313,top_detail_route.rst
+top_cts8,2026-12-25,094c639,lds_top,cts (rebuild on the views of 094c639; after repair),0.5,0.0,9.3,,,8243.3,49643,top_detail_route.rst
+top_grt8,2026-12-25,094c639,lds_top,global route (rebuild on the views of 094c639; after repair),-17.4,-96.6,8.7,0,,8442.5,51157,top_detail_route.rst
+top_droute8,2026-12-25,094c639,lds_top,detailed route (rebuild on the views of 094c639; 151 min at 8 threads; 7 markers after 8 passes),,,,0,7,,,top_detail_route.rst
+top_eco8,2026-12-25,fdadab5,lds_top,eco (rebuild on the views of 094c639; 1154 swaps; 338 hold buffers; route stopped with 66 markers; stage failed),3.2,,10.0,,66,,,top_detail_route.rst

@@ -870,3 +870,74 @@ the far queue entries, whose leaves the ECO delayed: its hold repair read
 +10.1 ps at FF, on new clock nets that had no extraction yet, so the
 delay buffers' wires were missing from its view. The hold margin came out
 8.6 ps thinner than the repair aimed.
+
+The top rebuilt on the views of 094c639
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's new views change the inputs of every top stage from the
+floorplan on, so ``make final LEVEL=lds_top THREADS=8`` at 094c639 (the ECO
+stage at fdadab5, whose only change is a comment) rebuilt the top in
+``build/lds_top``, its synthesis unchanged. A copy of the final databases
+of the build of ddfabaa was kept outside the build folder, and the sign-off
+and flat timing on the views of 094c639 read that layout. The stages'
+figures against the build of eef248a, which ran at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - Build of eef248a
+     - Rebuild on the views of 094c639
+   * - Placement, setup at SS (ideal clocks)
+     - +21.9 ps, 44,335 cells
+     - +26.2 ps, 44,313 cells
+   * - Tree, partitions' clock pins against the registers' mean at SS
+     - +23.5 to +42.3 ps (partitions 3 and 7 a delay buffer late)
+     - +24.7 to +27.4 ps
+   * - Tree stage after repair, setup and hold at SS, hold at FF
+     - hold +8.1 ps and +8.3 ps
+     - setup +0.5 ps, hold +9.8 ps and +9.3 ps, 49,643 cells
+   * - Global route after repair, setup at SS, hold at FF
+     - -34.3 ps, +4.5 ps, 51,529 cells
+     - -17.4 ps, +8.7 ps, 51,157 cells, no overflow
+   * - Detailed route
+     - 136 minutes, 38,602 to 0 markers in 7 passes
+     - 151 minutes at 8 threads, 39,398, 9,089, 5,254, 276, 13, 8, 7 and 7
+       markers in 8 passes
+
+The ECO, from its log::
+
+    ECO block clock: 0 buffers swapped; offsets from the design's mean of 590.6 ps at SS: u_partition_0 -2.2 u_partition_1 -2.7 u_partition_2 -4.4 u_partition_3 -4.9 u_partition_4 -5.2 u_partition_5 -2.5 u_partition_6 -4.9 u_partition_7 -3.7
+    ECO round 1: worst setup slack at SS -60.3 ps, 542 paths under 5.0 ps, 1141 cells to swap
+    ECO round 2: worst setup slack at SS -12.8 ps, 13 paths under 5.0 ps, 13 cells to swap
+    ECO round 3: worst setup slack at SS -12.8 ps, 11 paths under 5.0 ps, 0 cells to swap
+    ECO: 1154 cells swapped to SLVT; setup at SS -12.8 ps, hold at FF -1.6 ps
+    ECO port clock before at SS: design's mean 590.6 ps, port registers 569.7 to 614.8 ps (-21.0, +24.1)
+    ECO port clock: 4 leaves delayed by 4 buffers, 0 early leaves without room to move
+    ECO channels: 9 nets with one load over 300.0 ps at SS
+    ECO channels: 8 nets buffered again
+    ECO repair: setup at SS 3.2 ps, hold at SS 11.2 ps, hold at FF 10.0 ps
+    ECO: 8 nets named by the detailed route's markers, 6 of them signal nets still in the database
+    ECO: 746 nets to route again
+
+No partition is late against the whole design's mean any more, so the
+block clock repair swapped nothing, and the port registers needed 4
+delayed leaves where the build of ddfabaa needed 46. The ECO's detailed
+route of the 746 nets went 1,674, 70 and 1,741 markers in its first three
+passes, where the route of ddfabaa's ECO fell at every pass (1,428, 43, 36,
+1, 1 and 0). It then went 136, 111, 68, 67, 67, 66 and 66, and the stage
+stopped on its own check::
+
+    Error: eco.tcl, 464 66 route markers left in build/lds_top/reports/5_3_eco_drc.rpt, 0 allowed
+
+Of the 66 markers, 45 lie on M2, 10 on M6 and 6 on M3; 32 are shorts, 12
+metal spacing and 12 end-of-line keep-outs. Most lie between x = 50 and 100
+um and y = 150 and 200 um, among the west port column's offer nets
+(``offer_addr[99]``, ``offer_be[16]``, ``offer_addr[65]``), and five are a
+short of ``channel_net_35`` with VDD. The ECO's hold repair inserted 338
+buffers against 169 in ddfabaa's, after a global route that left hold at
+-16.0 ps at FF before its repair. Whether those buffers crowd the column
+was not traced; the rebuild stops here, at 4 hours 33 minutes, and its
+databases up to the detailed route stay in the build folder for the next
+run of the ECO stage.

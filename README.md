@@ -21,22 +21,30 @@ partition's in `runs/lds_partition_gds.png`.
 Status
 ------
 
-Both levels give SIGNOFF PASS on their current databases, but the design is
-not yet signed off by a full rebuild (`make signoff` from a clean
-checkout), which has not been run on these flow files. Both levels were built from an
+Both levels give SIGNOFF PASS on their current databases, with the
+partition's timing views written again at 094c639, but the design is not
+yet signed off by a full rebuild (`make signoff` from a clean checkout),
+which has not been run on these flow files. Both levels were built from an
 empty folder at eef248a, and the top's ECO and final stages were then run
-again at ddfabaa on that route. The ECO now aims the partitions' clock and
-the port registers' clock leaves at the mean arrival of all registers, the
+again at ddfabaa on that route. The ECO aims the partitions' clock and the
+port registers' clock leaves at the mean arrival of all registers, the
 partitions' included, and buffers the long one-load nets between the south
-edge's pins and the spine again through the clock channel. `lds_partition`
-signs off (SIGNOFF PASS, 28 checks), and so does `lds_top` (SIGNOFF PASS, 30
-checks), with setup and hold met in every mode at SS, TT and FF, no pin over
-its slew limit and nothing pending. Flat timing through both levels has no
-negative slack in any mode at SS or FF, with the port registers 28.8 ps from
-the mean at SS and 26.2 ps at FF. It misses its own bar once: in shift at SS
-the top's view is 5.3 ps kinder than flat timing on the partitions' scan
-outputs, against 5, on paths with 5.4 ns of slack. Release 1.0 has not been
-made.
+edge's pins and the spine again through the clock channel. The partition's
+views are now written for the clock slew that the top delivers at their
+clk pins. `lds_partition` signs off (SIGNOFF PASS, 28 checks), and so does
+`lds_top` on the new views (SIGNOFF PASS, 30 checks), with setup and hold
+met in every mode at SS, TT and FF, no pin over its slew limit and nothing
+pending. Flat timing through both levels passes (`make flat-timing`): no
+negative slack in any mode at SS or FF, the port registers 28.8 ps from the
+mean at SS and 26.2 ps at FF, and the top's view at most 2.6 ps kinder than
+flat timing. Release 1.0 has not been made.
+
+The top's stages read the partition's views, so at this commit `make`
+builds the top again from its floorplan. That rebuild ran at 8 threads up
+to the top's ECO, which failed: its detailed route left 66 markers, where
+the ECO allows none (run record Top detailed routing, "The top rebuilt on
+the views of 094c639"). None of its figures stands in the table below,
+which gives the layout of the build of ddfabaa.
 
 The RTL is frozen at eef248a, whose barrier mend is the only change since
 f9f5299. Each figure below names the run and the build that made it;
@@ -45,24 +53,27 @@ here the partition at 8 threads and the top at 12. "Build of ddfabaa" is
 the build of eef248a with the top's ECO and final stages run again at
 ddfabaa (`make final LEVEL=lds_top THREADS=12`); the stages before them
 have the same inputs at both commits, and later commits change only
-comments in the ECO's files. The history of the runs is in `runs/` (one
+comments in the ECO's files. "On the views of 094c639" means that build
+with the partition's views written again from its final database at
+094c639 (`make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final`), the
+layouts of both levels unchanged. The history of the runs is in `runs/` (one
 record a topic, `runs/runs.csv` a row a run).
 
 | Target | Limit | Measured | Run, build |
 |---|---|---|---|
 | Sign-off, `lds_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/lds_partition.toml -j 10 --record` at 92cf518, build of eef248a |
-| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; power 145.1 mW | `signoff run signoff/lds_top.toml -j 8 --record` at 92cf518, build of ddfabaa |
+| Sign-off, `lds_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; power 145.1 mW | `signoff run signoff/lds_top.toml -j 6 --record` at 094c639, build of ddfabaa on the views of 094c639 |
 | Setup and hold, `lds_partition`, func and bist at SS, TT and FF | no negative slack | setup +9.7 ps at SS, +203.0 ps at TT, +307.2 ps at FF; hold +20.4, +12.0 and +6.4 ps | partition sign-off, build of eef248a |
 | Setup and hold, `lds_partition`, shift (every register behind a clock gate timed) | no negative slack | setup +4,806.6 ps at SS, +4,880.2 ps at FF; hold +20.4 ps at SS, +12.0 ps at TT, +6.4 ps at FF | partition sign-off, build of eef248a |
-| Setup, `lds_top`, func and bist | no negative slack | +0.9 ps at SS (scan path to `test_scan_out[40]`; +1.8 ps into `u_partition_3`), +162.7 ps at TT, +249.0 ps at FF | top sign-off, build of ddfabaa |
-| Setup and hold, `lds_top`, shift (every register behind a clock gate timed) | no negative slack | setup +492.8 ps at SS, +754.4 ps at FF; hold +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF | top sign-off, build of ddfabaa |
-| Hold, `lds_top`, func and bist | no negative slack | +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF (`far_req_*` into the far queue) | top sign-off, build of ddfabaa |
-| Slew, `lds_top` | 320 ps | no pin over in any mode or corner | top sign-off, build of ddfabaa |
-| Port registers' clock, `lds_top` | within 30 ps of the top's mean | 26.1 ps at SS, 22.9 ps at FF | top sign-off, build of ddfabaa |
-| Flat timing through both levels, func and bist | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | SS: setup +1.6 ps, hold +8.5 ps, port registers 28.8 ps from the mean of 595.0 ps; FF: setup +241.7 ps, hold +5.0 ps, port registers 26.2 ps; the view never kinder | `make flat-timing`, build of ddfabaa |
-| Flat timing, shift, every register clocked | as above | setup +492.1 ps at SS and +748.2 ps at FF, hold +8.6 and +5.0 ps; port registers as in func; the view 5.3 ps kinder at SS on the partitions' scan outputs (missed), never kinder at FF | `make flat-timing`, build of ddfabaa |
-| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of ddfabaa |
-| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of ddfabaa |
+| Setup, `lds_top`, func and bist | no negative slack | +0.9 ps at SS (scan path to `test_scan_out[40]`; +4.8 ps on register paths, `far_req_valid` to `far_req_ready_reg`), +162.7 ps at TT, +249.0 ps at FF | top sign-off, build of ddfabaa on the views of 094c639 |
+| Setup and hold, `lds_top`, shift (every register behind a clock gate timed) | no negative slack | setup +492.8 ps at SS, +754.4 ps at FF; hold +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF | top sign-off, build of ddfabaa on the views of 094c639 |
+| Hold, `lds_top`, func and bist | no negative slack | +2.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF (`far_req_*` into the far queue) | top sign-off, build of ddfabaa on the views of 094c639 |
+| Slew, `lds_top` | 320 ps | no pin over in any mode or corner; nearest its limit `u_partition_5/clk`, 17.9 ps of the views' 20 ps at SS | top sign-off, build of ddfabaa on the views of 094c639 |
+| Port registers' clock, `lds_top` | within 30 ps of the top's mean | 26.1 ps at SS, 22.9 ps at FF | top sign-off, build of ddfabaa on the views of 094c639 |
+| Flat timing through both levels, func and bist | no negative slack; port registers within 30 ps of the mean; the top's view at most 5 ps kinder | SS: setup +1.6 ps, hold +8.5 ps, port registers 28.8 ps from the mean of 595.0 ps; FF: setup +241.7 ps, hold +5.0 ps, port registers 26.2 ps; the view at most 0.5 ps kinder in setup and 2.6 ps in hold | `make flat-timing`, build of ddfabaa on the views of 094c639 |
+| Flat timing, shift, every register clocked | as above | setup +492.1 ps at SS and +748.2 ps at FF, hold +8.6 and +5.0 ps; port registers as in func; the view never kinder in setup, at most 2.6 ps in hold | `make flat-timing`, build of ddfabaa on the views of 094c639 |
+| Near port budget | 410 ps outside the block | met: timed by the top's SDC in func and bist, inside the top's setup and hold rows | top sign-off, build of ddfabaa on the views of 094c639 |
+| Far port budget | 590 ps outside the block | met, as the near port | top sign-off, build of ddfabaa on the views of 094c639 |
 | Register port budget | 4 ns of 10 ns | met: `reg_clk` paths setup +5,053.9 ps, hold +25.2 ps at SS | final stage's reports, build of 3d901d5 |
 | Load latency | at most 8 cycles | 7 at both ports | bench `test=latency`, 2c568ce |
 | Barrier release | at most 4 cycles after the last arrival | 4, every release checked against the bench's model | bench, every run, cfb8129 |
@@ -70,12 +81,12 @@ record a topic, `runs/runs.csv` a row a run).
 | Re-offer of a losing lane | at most 4 cycles | 4 (a group refused for the hazard is granted 4 cycles later: latency 11 against 7) | bench `test=ordering`, 008c7cc |
 | Conflict-free load and store rate | 16 lanes a cycle | 16.0 | bench `test=throughput`, f9f5299 |
 | FP32 atomic rate | 8 lanes a cycle with 2 atomic units | 8.0 | bench `test=workload`, f9f5299 |
-| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; top 99.5% of lines and 99.1% of branches; coverage passes at both levels | sign-off of both levels, builds of eef248a and ddfabaa |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, builds of eef248a and ddfabaa |
+| Bench and coverage | every run passes; 90% of lines and branches | 16 of 16 at the top, 15 of 15 in the partition's; top 99.5% of lines and 99.1% of branches; coverage passes at both levels | sign-off of both levels, build of eef248a and build of ddfabaa on the views of 094c639 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 16 of 20; top 29 of 30 and 17 of 20 | sign-off's mutants check, build of eef248a and build of ddfabaa on the views of 094c639 |
 | SLVT share | at most 28% of the cells | partition 6.0%, top 7.3%, design 6.2% | `make design-figures`, build of ddfabaa |
 | Partition start utilization | 46% | 45.8% | `make design-figures`, build of ddfabaa |
 | Flat IR at 1.25 times the peak workload | 3% a rail | every placement passes; worst 1.016% on VDD at the top's register clock root and 0.835% on VSS in the top, at 274.2 mW | `make flat-ir`, build of ddfabaa |
-| Top IR in sign-off | 1.8% a rail | 0.714% on VDD, 0.537% on VSS | top sign-off, build of ddfabaa |
+| Top IR in sign-off | 1.8% a rail | 0.744% on VDD, 0.642% on VSS | top sign-off, build of ddfabaa on the views of 094c639 |
 | Cells at synthesis | partition about 25,000; top at most 32,000 | partition 33,382 (over the plan, open); top 32,304 | synthesis, build of eef248a |
 | Cells placed and final | none | partition 39,146 final; top 51,815 final; 364,983 in the whole design | final stage and `make design-figures`, build of ddfabaa |
 | Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of ddfabaa |
@@ -89,7 +100,7 @@ Closed and open
 Closed:
 
 - `lds_top` signs off (SIGNOFF PASS, 30 checks, at 92cf518 on the build of
-  ddfabaa), with nothing pending.
+  ddfabaa, and at 094c639 on the views of 094c639), with nothing pending.
 - `lds_partition` signs off, and did again on each rebuild of the build
   folder, with its figures in `runs/signoff.csv`.
 - The top routes to no marker. Its ECO swaps the setup paths' cells and
@@ -103,9 +114,11 @@ Closed:
   channel with repeaters every 60 um (ddfabaa). A 0.16 um M7 wire was no
   cure, since the kit's extraction rules give it the resistance of a
   0.032 um one (same record).
-- Flat timing has no negative slack in any mode at SS or FF, and the port
-  registers lie within 30 ps of the whole design's mean at both corners
-  (28.8 ps at SS, 26.2 ps at FF, against 35.7 and 28.6 before). The ECO
+- Flat timing passes (`make flat-timing` on the views of 094c639): no
+  negative slack in any mode at SS or FF, the port registers within 30 ps
+  of the whole design's mean at both corners (28.8 ps at SS, 26.2 ps at FF,
+  against 35.7 and 28.6 before), and the top's view at most 2.6 ps kinder
+  than flat timing on the 20 worst partition pins of each side. The ECO
   brings partitions 3 and 7 back to the other partitions by six SLVT chain
   buffers and delays 46 early port register leaves by a BUFx2 each.
 - Both barrier releases reach the units in the same cycle through a core
@@ -130,7 +143,12 @@ Closed:
 - The partition's timing views are written one corner a session, for 80 ps
   of input slew with their derates and without the clock port's driving
   cell, with an early view a corner (run records Flat timing against the
-  top's view, Early timing views).
+  top's view, Early timing views). Since 094c639 they are written for the
+  clock slew that the top delivers at the clk pins (20 ps at SS, 14 at TT,
+  12 at FF), which the clk pin carries as its maximum transition. Written
+  for none, their clock to output arcs were 6 ps short at SS, and the top's
+  view was 5.3 ps kinder than flat timing in shift at SS against the 5 ps
+  that flat timing allows (same record, "The views' clock slew").
 - The hazard rule of store groups, the clock gates' closed cycles and the
   SRAMs held off in scan are in the specification, each with its check
   (`make hazard-bad`, `make clock-gates`, `make scan-shift`).
@@ -139,14 +157,6 @@ Closed:
 
 Open:
 
-- Flat timing's own bar on the top's view, in shift at SS: the view is
-  5.3 ps kinder than flat timing on `u_partition_0/test_scan_out[3]`
-  (limit 5), and 4.7 ps or less on the other scan outputs, all with 5.4 ns
-  of slack. Flat timing counts the output budgets from the whole design's
-  mean, 6.1 ps after the top's own on the build of eef248a and 3.6 ps now,
-  so the view's paths through these pins are 5 to 9 ps shorter than the
-  flat ones, and the smaller offset no longer covers them. Not traced
-  further.
 - Thin margins on the build of ddfabaa, all positive: setup +0.9 ps at SS
   on the scan path to `test_scan_out[40]`, which the ECO's channel repair
   lengthened because its slack bar exempted the scan output ports, which
@@ -155,9 +165,10 @@ Open:
   hold repair had timed the new clock nets without their wires.
 - The tree stage reads each partition's insertion from the partition's
   final report, which counts its BUFx4 input driver (224.4 ps at SS
-  against 205.0 in the views' figures), so it places the partitions about
-  15 ps earlier than it aims. The ECO uses the views' figures; the tree
-  stage is to be mended at the next build from the clock tree.
+  against 211.0 in the views' figures), so it places the partitions about
+  13 ps earlier than it aims. The ECO uses the views' figures and measures
+  the partitions against the whole design's mean; the tree stage's source
+  is not mended.
 - ECO steps that the top no longer runs stay in `flow/lib/eco_repair.tcl`
   outside the build: the slew repair by the drivers' flavour and size
   (`eco_slew_steps {swap size}`, last run at fe40a48) and by twice the
@@ -172,6 +183,16 @@ Open:
   two-state, zero-delay netlist simulations. The bench accepts a release of
   both units or of neither for a round completed at S+1, so it would also
   pass a barrier that released neither there.
+- The top rebuilt from its floorplan on the views of 094c639 does not
+  pass its ECO stage: the ECO's detailed route of 746 nets ended with 66
+  markers, mostly M2 shorts among the west port column's offer nets,
+  after a hold repair of 338 buffers (169 in the ECO of ddfabaa). Not
+  traced. The signed-off layout is therefore the build of ddfabaa, whose
+  stages before the ECO ran on the views written before 094c639.
+- Sign-off's IR figures on the views of 094c639 (0.744% on VDD, 0.642% on
+  VSS) differ from those that the README gave for the run at 92cf518 on
+  the same layout (0.714% and 0.537%); that run's report is no longer in
+  the build folder, and the difference was not traced.
 - `make signoff` from a clean checkout has not been run on these flow
   files, and release 1.0 (`signoff run --release`) has not been made.
 
