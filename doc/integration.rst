@@ -12,8 +12,11 @@ its whole outline.
 The ports, registers and transfer rules are given in *Kowloon-LDS interface*.
 These notes cover what you must provide around the block and how the views
 are built. The figures below come from the hand-off of the final databases
-of the build of ddfabaa (``make handoff`` and ``make handoff-check``, see
-Views and how to rebuild them). Every file of
+of the build of ddfabaa (``make handoff`` and ``make handoff-check`` at
+3c2a9cf, see Views and how to rebuild them), whose partition views were
+written for no clock slew. The top was closed on those views, and
+``make handoff`` does not deliver the partition's present views with it:
+it stops where they differ from the views that the top's final stage read. Every file of
 the hand-off is listed with its hash in ``build/handoff/manifest.tsv``.
 
 Outline and pins

@@ -117,3 +117,5 @@ top_cts8,2026-12-25,094c639,lds_top,cts (rebuild on the views of 094c639; after 
 top_grt8,2026-12-25,094c639,lds_top,global route (rebuild on the views of 094c639; after repair),-17.4,-96.6,8.7,0,,8442.5,51157,top_detail_route.rst
 top_droute8,2026-12-25,094c639,lds_top,detailed route (rebuild on the views of 094c639; 151 min at 8 threads; 7 markers after 8 passes),,,,0,7,,,top_detail_route.rst
 top_eco8,2026-12-25,fdadab5,lds_top,eco (rebuild on the views of 094c639; 1154 swaps; 338 hold buffers; route stopped with 66 markers; stage failed),3.2,,10.0,,66,,,top_detail_route.rst
+handoff8,2026-12-25,6790571,lds_top,make handoff THREADS=3 (build of ddfabaa on the views of 094c639; stopped: the partition's SS and FF views are not those that the top's final stage read),,,,,,,,top_signoff.rst
+flat_timing9,2026-12-25,64cb0b0,lds_top,make flat-timing (build of ddfabaa on the views of 094c639; FLAT TIMING PASS; same figures as flat_timing8),1.6,0.0,5.0,,,,,top_signoff.rst

@@ -572,4 +572,19 @@ minutes at 4 threads)::
     FLAT TIMING PASS
 
 The flat sessions repeat those of the build of ddfabaa to the tenth of a
-picosecond, as they read neither view.
+picosecond, as they read neither view. ``make flat-timing
+FINAL_TOP=<kept copy of the build of ddfabaa>`` at 64cb0b0 then gave the
+same table to the tenth of a picosecond and ``FLAT TIMING PASS`` (38
+minutes, beside the top's rebuild).
+
+``make handoff THREADS=3`` on the same databases (``HANDOFF_BUILD_lds_top``
+set to the kept copy of the build of ddfabaa, 17 minutes) wrote every view
+of both levels and then stopped on its own check of the partition's views::
+
+    FAIL  lds_partition_SS.lib is not the view that the top's final stage read (/var/cache/kowloon-lds/keep/lds_top_ddfabaa/6_final.inputs)
+    FAIL  lds_partition_FF.lib is not the view that the top's final stage read (/var/cache/kowloon-lds/keep/lds_top_ddfabaa/6_final.inputs)
+
+The top's layout and its own views were made on the partition's views of
+before 094c639, so the hand-off at this commit is not consistent until the
+top's ECO and final stages, or the whole top, run again on the new views.
+``make handoff-check`` was not run.

@@ -37,7 +37,10 @@ met in every mode at SS, TT and FF, no pin over its slew limit and nothing
 pending. Flat timing through both levels passes (`make flat-timing`): no
 negative slack in any mode at SS or FF, the port registers 28.8 ps from the
 mean at SS and 26.2 ps at FF, and the top's view at most 2.6 ps kinder than
-flat timing. Release 1.0 has not been made.
+flat timing. The top's layout was closed on the views of before 094c639,
+and its ECO and final stages have not run on the new ones, so `make
+handoff` stops on its check that the delivered partition views are those
+that the top's final stage read. Release 1.0 has not been made.
 
 The top's stages read the partition's views, so at this commit `make`
 builds the top again from its floorplan. That rebuild ran at 8 threads up
@@ -92,7 +95,7 @@ record a topic, `runs/runs.csv` a row a run).
 | Outline | partition 15,700 um2; top 176,000 um2 | 124.848 x 125.280 um (15,641 um2); 558.144 x 315.090 um (175,865 um2) | floorplan; goals in sign-off, build of ddfabaa |
 | Scan chains | at most 1,000 flops; no SRAM access in shift | 48 chains and 35,328 flops through the final top with the partitions, 4 chains in the partition; no SRAM access in shift | `make scan-shift`, builds of eef248a (partition) and ddfabaa (top) |
 | Memory BIST on the final netlists | every planted fault found | 5 of 5 at both levels | `make bist-netlist`, builds of eef248a (partition) and ddfabaa (top) |
-| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 37 files; within 1.2 ps at SS, TT and FF | `make handoff`, `make handoff-check`, build of ddfabaa |
+| Hand-off views | every view of both levels from make; the top's Liberty within 5 ps of its own timing | 37 files; within 1.2 ps at SS, TT and FF, on the partition's views of before 094c639; at 094c639 `make handoff` stops (open) | `make handoff`, `make handoff-check` at 3c2a9cf, build of ddfabaa |
 
 Closed and open
 ---------------
@@ -153,7 +156,8 @@ Closed:
   SRAMs held off in scan are in the specification, each with its check
   (`make hazard-bad`, `make clock-gates`, `make scan-shift`).
 - The hand-off views, the integration notes, the bump file and the flat IR
-  table build from make (`make handoff`, `make flat-ir`).
+  table build from make (`make handoff`, `make flat-ir`); at this commit
+  `make handoff` stops, as listed under Open.
 
 Open:
 
@@ -183,6 +187,13 @@ Open:
   two-state, zero-delay netlist simulations. The bench accepts a release of
   both units or of neither for a round completed at S+1, so it would also
   pass a barrier that released neither there.
+- The hand-off at this commit. `make handoff` on the build of ddfabaa with
+  the views of 094c639 stops on its own consistency check: the partition's
+  SS and FF views are not those that the top's final stage read. The top's
+  layout was closed on the views of before 094c639, so a consistent
+  hand-off needs the top's ECO and final stages, or the whole top, run
+  again on the new views. The hand-off figures in the integration notes are
+  those of the hand-off at 3c2a9cf, on the old views.
 - The top rebuilt from its floorplan on the views of 094c639 does not
   pass its ECO stage: the ECO's detailed route of 746 nets ended with 66
   markers, mostly M2 shorts among the west port column's offer nets,
@@ -238,8 +249,8 @@ inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of 92cf518 with an empty HOME it passed in about 19
-minutes, beside a sign-off run.
+it; on a clean clone of 6790571 with an empty HOME it passed in about 18
+minutes, beside the top's flat timing and hand-off.
 
 | Command | What it does |
 |---|---|
