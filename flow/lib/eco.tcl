@@ -289,21 +289,24 @@ proc stack_shapes {block supply x1 y1 x2 y2} {
 # tracks, and in the crowded ends the router found no way round 33 of them
 # (run record Top detailed routing). The rail keeps its stacks at the
 # other straps, 5.4 um on either side.
-set stacks_cleared 0
-foreach marker $markers {
-  lassign $marker layer x1 y1 x2 y2 nets
-  if {$layer ni {M3 M4 M5 M6}} continue
-  foreach supply [lsearch -all -inline -regexp $nets {^(VDD|VSS)$}] {
-    set shapes [stack_shapes $block $supply $x1 $y1 $x2 $y2]
-    foreach box $shapes {
-      odb::dbSBox_destroy $box
-    }
-    if {[llength $shapes]} {
-      incr stacks_cleared
+proc clear_stacks {block markers} {
+  set cleared 0
+  foreach marker $markers {
+    lassign $marker layer x1 y1 x2 y2 nets
+    if {$layer ni {M3 M4 M5 M6}} continue
+    foreach supply [lsearch -all -inline -regexp $nets {^(VDD|VSS)$}] {
+      set shapes [stack_shapes $block $supply $x1 $y1 $x2 $y2]
+      foreach box $shapes {
+        odb::dbSBox_destroy $box
+      }
+      if {[llength $shapes]} {
+        incr cleared
+      }
     }
   }
+  return $cleared
 }
-puts "ECO: grid via stacks taken out under $stacks_cleared markers"
+puts "ECO: grid via stacks taken out under [clear_stacks $block $markers] markers"
 
 # Keep signals off the top signal layer over a hardened block along each
 # strap of this level that ends at the block's edge and that a marker on
@@ -413,6 +416,18 @@ set eco_route_passes 7
 # touch; the nets that its error names lose their wires too and the route
 # runs again, at most three times. Any other error, or one that names no
 # net, stops the stage.
+#
+# A route that ends with markers runs again in the same way, at most
+# twice: the grid's via stacks under its markers on M3 to M6 are taken out
+# as above, and every signal net that a marker names loses its wires, the
+# nets that kept their wires as well as the new ones. On the top rebuilt on
+# the views of 094c639, with 338 hold buffers, the route's last five
+# passes stayed at 67 and 66 markers, 40 of them shorts and end-of-line
+# spacings on M2 between a new cell's net and a net beside it that kept
+# its wires, which the passes' tiles ripped up and put back in the same
+# place (run record Top detailed routing, "The top rebuilt on the views of
+# 094c639").
+set eco_marker_rounds 2
 if {[dict size $touched]} {
   # Close the global router's cover layer to the detailed router again
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -433,6 +448,8 @@ if {[dict size $touched]} {
     lappend lifted $net $rule
   }
   puts "ECO: double-spacing rules taken off [expr {[llength $lifted] / 2}] clock nets that keep their wires"
+  set marker_round 0
+  set stops 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -440,8 +457,42 @@ if {[dict size $touched]} {
         -droute_end_iter $eco_route_passes
     } message]
     set routed_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
+    if {!$failed} {
+      set left [eco_markers $build/reports/5_3_eco_drc.rpt]
+      if {[llength $left] <= $kept_markers || $marker_round == $eco_marker_rounds} break
+      incr marker_round
+      set cleared [clear_stacks $block $left]
+      set names {}
+      foreach marker $left {
+        lappend names {*}[lindex $marker 5]
+      }
+      set nets {}
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend nets $net
+      }
+      if {![llength $nets]} break
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        # A clock net routed afresh takes its double-spacing rule again
+        set at [lsearch -exact $lifted $net]
+        if {$at >= 0 && $at % 2 == 0} {
+          $net setNonDefaultRule [lindex $lifted [expr {$at + 1}]]
+          set lifted [lreplace $lifted $at [expr {$at + 1}]]
+        }
+      }
+      puts "ECO: [llength $left] route markers on attempt $attempt, grid via stacks taken out under $cleared of them, [llength $nets] nets they name to route again"
+      continue
+    }
+    incr stops
+    if {![string match *DRT-1231* $message] || $stops == 3} {
       error "ECO: detailed route stopped with $message on attempt $attempt"
     }
     set nets [eco_nets_named $block [lsearch -all -inline [split $routed_log \n] {*DRT-1231*}]]
