@@ -417,16 +417,67 @@ set eco_route_passes 7
 # runs again, at most three times. Any other error, or one that names no
 # net, stops the stage.
 #
-# A route that ends with markers runs again in the same way, at most
-# twice: the grid's via stacks under its markers on M3 to M6 are taken out
-# as above, and every signal net that a marker names loses its wires, the
-# nets that kept their wires as well as the new ones. On the top rebuilt on
-# the views of 094c639, with 338 hold buffers, the route's last five
-# passes stayed at 67 and 66 markers, 40 of them shorts and end-of-line
-# spacings on M2 between a new cell's net and a net beside it that kept
-# its wires, which the passes' tiles ripped up and put back in the same
-# place (run record Top detailed routing, "The top rebuilt on the views of
-# 094c639").
+# A route that ends with markers runs again, at most twice. The grid's via
+# stacks under its markers on M3 to M6 are taken out as above, each new or
+# resized cell with a pin on a marker's net within 0.5 um of it moves one
+# row up, and every signal net that a marker names or that such a cell
+# touches loses its wires. On the top rebuilt on the views of 094c639 the
+# route left 66 markers, 43 of them within 0.5 um of a new cell's pin on
+# the marker's net (40 of those a hold buffer's), mostly on M2, and taking
+# the wires off the 75 nets that they named gave the same 66 markers to
+# the nanometre (run record Top detailed routing, "The top rebuilt on the
+# views of 094c639").
+proc move_marker_cells {block before markers} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {round(0.5 * $dbu)}]
+  set cells {}
+  foreach marker $markers {
+    lassign $marker layer x1 y1 x2 y2 nets
+    set left [expr {round($x1 * $dbu) - $margin}]
+    set right [expr {round($x2 * $dbu) + $margin}]
+    set bottom [expr {round($y1 * $dbu) - $margin}]
+    set top [expr {round($y2 * $dbu) + $margin}]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {[dict exists $before $inst_name]
+            && [lindex [dict get $before $inst_name] 2] eq [footprint_of [$inst getMaster]]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+        dict set cells $inst_name $inst
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    return {}
+  }
+
+  # Legalize the moved cells alone, one row up, with every other cell locked
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  dict for {name inst} $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $height}]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  fill_rows
+  return [dict values $cells]
+}
 set eco_marker_rounds 2
 if {[dict size $touched]} {
   # Close the global router's cover layer to the detailed router again
@@ -462,9 +513,17 @@ if {[dict size $touched]} {
       if {[llength $left] <= $kept_markers || $marker_round == $eco_marker_rounds} break
       incr marker_round
       set cleared [clear_stacks $block $left]
+      set moved [move_marker_cells $block $before $left]
       set names {}
       foreach marker $left {
         lappend names {*}[lindex $marker 5]
+      }
+      foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
       }
       set nets {}
       foreach name [lsort -unique $names] {
@@ -488,7 +547,7 @@ if {[dict size $touched]} {
           set lifted [lreplace $lifted $at [expr {$at + 1}]]
         }
       }
-      puts "ECO: [llength $left] route markers on attempt $attempt, grid via stacks taken out under $cleared of them, [llength $nets] nets they name to route again"
+      puts "ECO: [llength $left] route markers on attempt $attempt, grid via stacks taken out under $cleared of them, [llength $moved] new cells moved a row up, [llength $nets] nets to route again"
       continue
     }
     incr stops
