@@ -558,6 +558,24 @@ their maximum transition, and the worst pin against its limit is
 ``u_partition_5/clk``, 17.9 ps against 20 at SS. Power (145.1 mW) and the
 other figures in ``runs/signoff.csv`` are unchanged.
 
+IR drop reads 0.744% on VDD and 0.642% on VSS. The README had given 0.714%
+and 0.537% for the run at 92cf518. Those figures came from an earlier run
+at that commit whose report was kept: it failed its levels check, because
+the partition's sign-off run was not yet in the build folder, and without
+that run the partitions' power counted as zero::
+
+    note: the power of lds_partition is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    0.71357 % (at most 1.8), 4.99 mV at clkbuf_register_root (278.964, 157.68)
+    0.53743 % (at most 1.8), 3.76 mV at clkbuf_1_0__f_u_near_port.u_offer_loop.offer_clk (32.076, 133.65)
+
+That run's power was 26.5 mW. The passing run at 92cf518, like the one at
+094c639, counted each partition at the 14.82 mW of its own run (145.1 mW
+in all); its IR figures were not kept. At 094c639 the worst VSS drop lies
+in ``u_partition_0``::
+
+    0.74371 % (at most 1.8), 5.21 mV at clkbuf_register_root (278.964, 157.68)
+    0.64171 % (at most 1.8), 4.49 mV at u_partition_0 (82.728, 245.904)
+
 The flat timing script on the same databases, with the new views in the
 top's view sessions (``FLAT_OUT=build/flat_timing_views_ddfabaa``, 37
 minutes at 4 threads)::

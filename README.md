@@ -155,6 +155,11 @@ Closed:
 - The hazard rule of store groups, the clock gates' closed cycles and the
   SRAMs held off in scan are in the specification, each with its check
   (`make hazard-bad`, `make clock-gates`, `make scan-shift`).
+- Sign-off's IR figures. The 0.714% and 0.537% that the README gave for
+  the run at 92cf518 came from an earlier run at that commit, which failed
+  its levels check and counted the partitions' power as zero (26.5 mW in
+  all). The passing runs count each partition at 14.82 mW (run record Top
+  sign-off, "Seventh full run").
 - The hand-off views, the integration notes, the bump file and the flat IR
   table build from make (`make handoff`, `make flat-ir`); at this commit
   `make handoff` stops, as listed under Open.
@@ -200,10 +205,6 @@ Open:
   after a hold repair of 338 buffers (169 in the ECO of ddfabaa). Not
   traced. The signed-off layout is therefore the build of ddfabaa, whose
   stages before the ECO ran on the views written before 094c639.
-- Sign-off's IR figures on the views of 094c639 (0.744% on VDD, 0.642% on
-  VSS) differ from those that the README gave for the run at 92cf518 on
-  the same layout (0.714% and 0.537%); that run's report is no longer in
-  the build folder, and the difference was not traced.
 - `make signoff` from a clean checkout has not been run on these flow
   files, and release 1.0 (`signoff run --release`) has not been made.
 
