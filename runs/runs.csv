@@ -119,3 +119,5 @@ top_droute8,2026-12-25,094c639,lds_top,detailed route (rebuild on the views of 0
 top_eco8,2026-12-25,fdadab5,lds_top,eco (rebuild on the views of 094c639; 1154 swaps; 338 hold buffers; route stopped with 66 markers; stage failed),3.2,,10.0,,66,,,top_detail_route.rst
 handoff8,2026-12-25,6790571,lds_top,make handoff THREADS=3 (build of ddfabaa on the views of 094c639; stopped: the partition's SS and FF views are not those that the top's final stage read),,,,,,,,top_signoff.rst
 flat_timing9,2026-12-25,64cb0b0,lds_top,make flat-timing (build of ddfabaa on the views of 094c639; FLAT TIMING PASS; same figures as flat_timing8),1.6,0.0,5.0,,,,,top_signoff.rst
+top_eco9,2026-12-25,1e7de6c,lds_top,eco (rebuilt top; same repair as top_eco8; the third route with the wires off the 75 nets that the 66 markers name gave the same 66 markers; stopped by hand in its fourth route),3.2,,10.0,,66,,,top_detail_route.rst
+top_eco10,2026-12-25,a17ba9e,lds_top,eco (rebuilt top; the marker round asked 31 new cells to move one row up and took the wires off 104 nets; the same 66 markers; stopped by hand in its fourth route),3.2,,10.0,,66,,,top_detail_route.rst

@@ -419,14 +419,16 @@ set eco_route_passes 7
 #
 # A route that ends with markers runs again, at most twice. The grid's via
 # stacks under its markers on M3 to M6 are taken out as above, each new or
-# resized cell with a pin on a marker's net within 0.5 um of it moves one
-# row up, and every signal net that a marker names or that such a cell
-# touches loses its wires. On the top rebuilt on the views of 094c639 the
-# route left 66 markers, 43 of them within 0.5 um of a new cell's pin on
-# the marker's net (40 of those a hold buffer's), mostly on M2, and taking
-# the wires off the 75 nets that they named gave the same 66 markers to
-# the nanometre (run record Top detailed routing, "The top rebuilt on the
-# views of 094c639").
+# resized cell with a pin on a marker's net within 0.5 um of it moves to
+# the nearest free place from one row up, never its old one, and every
+# signal net that a marker names or that such a cell touches loses its
+# wires. On the top rebuilt on the views of 094c639 the route left 66
+# markers, 43 of them within 0.5 um of a new cell's pin on the marker's
+# net (40 of those a hold buffer's), mostly on M2. Taking the wires off the
+# 75 nets that they named gave the same 66 markers to the nanometre, and so
+# did a round that asked 31 such cells to move one row up, 23 of which
+# the legalizer put back in their old places (run record Top detailed
+# routing, "The ECO's markers on the rebuilt top").
 proc move_marker_cells {block before markers} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -467,11 +469,19 @@ proc move_marker_cells {block before markers} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # Keep each cell off the place it leaves, since the nearest legal place
+  # to one row up is often its own old place
+  set blockages {}
   dict for {name inst} $cells {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + $height}]
   }
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -568,6 +578,11 @@ if {[dict size $touched]} {
   }
   foreach {net rule} $lifted {
     $net setNonDefaultRule $rule
+  }
+
+  # Keep a database of a route that ends with markers, for their diagnosis
+  if {[llength [eco_markers $build/reports/5_3_eco_drc.rpt]] > $kept_markers} {
+    write_db $build/5_3_eco_markers.odb
   }
   check_route_markers $build/reports/5_3_eco_drc.rpt $kept_markers
   eco_report_slack "route"
