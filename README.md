@@ -44,10 +44,13 @@ that the top's final stage read. Release 1.0 has not been made.
 
 The top's stages read the partition's views, so at this commit `make`
 builds the top again from its floorplan. That rebuild ran at 8 threads up
-to the top's ECO, which failed: its detailed route left 66 markers, where
-the ECO allows none (run record Top detailed routing, "The top rebuilt on
-the views of 094c639"). None of its figures stands in the table below,
-which gives the layout of the build of ddfabaa.
+to the top's ECO, which fails: its detailed route leaves 66 markers, where
+the ECO allows none. Two mends of the ECO's route were run on it this far
+(1e7de6c, a17ba9e), and each ended with the same 66 markers; a third
+(742c1fb) has not been run on the top (run record Top detailed routing,
+"The ECO's markers on the rebuilt top"). None of the rebuild's figures
+stands in the table below, which gives the layout of the build of
+ddfabaa.
 
 The RTL is frozen at eef248a, whose barrier mend is the only change since
 f9f5299. Each figure below names the run and the build that made it;
@@ -55,12 +58,15 @@ f9f5299. Each figure below names the run and the build that made it;
 here the partition at 8 threads and the top at 12. "Build of ddfabaa" is
 the build of eef248a with the top's ECO and final stages run again at
 ddfabaa (`make final LEVEL=lds_top THREADS=12`); the stages before them
-have the same inputs at both commits, and later commits change only
-comments in the ECO's files. "On the views of 094c639" means that build
-with the partition's views written again from its final database at
-094c639 (`make abstract LEVEL=lds_partition ABSTRACT_SOURCE=6_final`), the
-layouts of both levels unchanged. The history of the runs is in `runs/` (one
-record a topic, `runs/runs.csv` a row a run).
+have the same inputs at both commits. Later commits add rounds to the
+ECO's route that run only when its route ends with markers, which the
+route of ddfabaa's ECO did not (1,428 markers to 0 in six passes); the
+ECO has not been run again at those commits on that route. "On the views
+of 094c639" means that build with the partition's views written again
+from its final database at 094c639 (`make abstract LEVEL=lds_partition
+ABSTRACT_SOURCE=6_final`), the layouts of both levels unchanged. The
+history of the runs is in `runs/` (one record a topic, `runs/runs.csv` a
+row a run).
 
 | Target | Limit | Measured | Run, build |
 |---|---|---|---|
@@ -200,11 +206,18 @@ Open:
   again on the new views. The hand-off figures in the integration notes are
   those of the hand-off at 3c2a9cf, on the old views.
 - The top rebuilt from its floorplan on the views of 094c639 does not
-  pass its ECO stage: the ECO's detailed route of 746 nets ended with 66
-  markers, mostly M2 shorts among the west port column's offer nets,
-  after a hold repair of 338 buffers (169 in the ECO of ddfabaa). Not
-  traced. The signed-off layout is therefore the build of ddfabaa, whose
-  stages before the ECO ran on the views written before 094c639.
+  pass its ECO stage. The ECO's detailed route of 746 nets, after a hold
+  repair of 338 buffers (169 in the ECO of ddfabaa), ends with 66
+  markers, 43 of them within 0.5 um of a new cell's pin, mostly on M2 in
+  the spine's west end. A round that took the wires off the markers' 75
+  nets gave the same 66 markers to the nanometre, and so did one that
+  asked 31 cells to move one row up, of which the legalizer put 23 back.
+  One moved cell kept its marker at its old pin's place, which is not
+  explained. The mend at 742c1fb, which keeps moved cells off their old
+  places and keeps a database of a route with markers, was tried only on
+  the database written before the route. The signed-off layout is
+  therefore the build of ddfabaa, whose stages before the ECO ran on the
+  views written before 094c639.
 - `make signoff` from a clean checkout has not been run on these flow
   files, and release 1.0 (`signoff run --release`) has not been made.
 
