@@ -121,3 +121,4 @@ handoff8,2026-12-25,6790571,lds_top,make handoff THREADS=3 (build of ddfabaa on 
 flat_timing9,2026-12-25,64cb0b0,lds_top,make flat-timing (build of ddfabaa on the views of 094c639; FLAT TIMING PASS; same figures as flat_timing8),1.6,0.0,5.0,,,,,top_signoff.rst
 top_eco9,2026-12-25,1e7de6c,lds_top,eco (rebuilt top; same repair as top_eco8; the third route with the wires off the 75 nets that the 66 markers name gave the same 66 markers; stopped by hand in its fourth route),3.2,,10.0,,66,,,top_detail_route.rst
 top_eco10,2026-12-25,a17ba9e,lds_top,eco (rebuilt top; the marker round asked 31 new cells to move one row up and took the wires off 104 nets; the same 66 markers; stopped by hand in its fourth route),3.2,,10.0,,66,,,top_detail_route.rst
+router_check1,2026-12-25,742c1fb,lds_partition,two detailed_route calls in one session on the partition's ECO database (outside the flow; 20 ripped nets each; both routed; the second report repeats the first's 377 markers: 755 entries),,,,,377,,,top_detail_route.rst

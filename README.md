@@ -213,9 +213,10 @@ Open:
   nets gave the same 66 markers to the nanometre, and so did one that
   asked 31 cells to move one row up, of which the legalizer put 23 back.
   One moved cell kept its marker at its old pin's place, which is not
-  explained. The mend at 742c1fb, which keeps moved cells off their old
-  places and keeps a database of a route with markers, was tried only on
-  the database written before the route. The signed-off layout is
+  explained. On the partition, a second `detailed_route` in one session
+  reported its first call's markers again. The mend at 742c1fb, which
+  keeps moved cells off their old places and keeps a database of a route
+  with markers, was tried only on the database written before the route. The signed-off layout is
   therefore the build of ddfabaa, whose stages before the ECO ran on the
   views written before 094c639.
 - `make signoff` from a clean checkout has not been run on these flow
@@ -263,8 +264,8 @@ inputs, the partition's flow to its placed views with the flow checks'
 damaged inputs, scan shift and netlist BIST on the placed partition, the
 top's synthesis, the floorplan check, `signoff run --early` at each level
 and the four-state simulation. `.ci/run` installs what it needs and calls
-it; on a clean clone of 6790571 with an empty HOME it passed in about 18
-minutes, beside the top's flat timing and hand-off.
+it; on a clean clone of 5b6af1a with an empty HOME it passed in about 17
+minutes, beside a routing run of the partition at 8 threads.
 
 | Command | What it does |
 |---|---|
